@@ -1,0 +1,214 @@
+=========================
+Mookaite-DES interface
+=========================
+
+This document gives what is seen at the chip's ports and registers.
+Frame format, rates and algorithms are in the specification.
+
+Ports
+=====
+
+Every signal passes through an IHP pad cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - pad cell
+     - function
+   * - ``coax_in[3:0]``
+     - analog
+     - ``sg13g2_IOPadAnalog``
+     - coax inputs, joined to the front end at the pad's ``pad`` pin
+   * - ``avdd[3:0]``, ``avss[3:0]``
+     - analog
+     - ``sg13g2_IOPadAnalog``
+     - front end's analog supplies, joined at the pad's ``pad`` pin
+   * - ``ref_clk``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 57.5 MHz reference, to the front end only
+   * - ``out_clk``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 100 MHz output clock; 25 MHz scan clock in shift mode
+   * - ``out_data[31:0]``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - output bus; scan outputs 0 to 3 on ``out_data[3:0]`` in shift mode
+   * - ``out_valid``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - output bus word valid
+   * - ``out_fwd_clk``
+     - out
+     - ``sg13g2_IOPadOut16mA``
+     - forwarded clock of the output bus
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - ``sg13g2_IOPadIn``
+     - SPI slave
+   * - ``spi_miso``
+     - out
+     - ``sg13g2_IOPadTriOut16mA``
+     - SPI slave data out, driven only while ``spi_cs_n`` is low
+   * - ``rst_n``
+     - in
+     - ``sg13g2_IOPadIn``
+     - chip reset, asynchronous, active low
+   * - ``irq``
+     - out
+     - ``sg13g2_IOPadOut4mA``
+     - interrupt, active high
+   * - ``fsync[3:0]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - frame sync of each camera, asynchronous; scan inputs 0 to 3 in shift mode
+   * - ``test_mode``, ``scan_en``
+     - in
+     - ``sg13g2_IOPadIn``
+     - test controls, 0 in functional operation
+
+Output bus
+==========
+
+``out_data`` and ``out_valid`` change on the rising edge of ``out_clk`` and lag ``out_fwd_clk`` at the pins by 1.0 to 5.5 ns, at a board load of 5 pF on every output.
+A receiver captures them on the next rising edge of ``out_fwd_clk``.
+Word formats are given in the specification's output bus section.
+
+For each link, entries leave the bus in the order in which they were committed, and each line's tag is followed by exactly the number of pixel words that it states, on consecutive cycles.
+The order between links is free, within the round-robin rule.
+
+SPI
+===
+
+Mode 0, most significant bit first, at up to 10 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - bits on ``spi_mosi``
+     - bits on ``spi_miso``
+   * - write
+     - ``0``, address (7), data (16)
+     - undefined
+   * - read
+     - ``1``, address (7), turnaround (8), ignored (16)
+     - undefined (16), data (16)
+
+Timing at the pins: ``spi_mosi`` and ``spi_cs_n`` are valid from 40 ns after a rising edge of ``spi_sck`` to the next one, and ``spi_miso`` is valid from 50 ns after a rising edge.
+``spi_cs_n`` falls at least 60 ns before the first rising edge of ``spi_sck`` and stays high for at least 100 ns between frames.
+
+Registers
+=========
+
+Registers are 16 bits wide.
+Unlisted addresses and bits read 0 and ignore writes.
+Counters saturate at 65,535, and any write to a counter clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``CHIP_ID``
+     - RO
+     - 0x4D44
+     - identification
+   * - 0x01
+     - ``SOFT_RESET``
+     - RW1S
+     - 0
+     - bits 3 to 0: link software reset; bit 4: output-path software reset; a bit reads 1 until its handshake is complete
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0
+     - bits 3 to 0: frame lock of each link; bits 7 to 4: back-channel busy of each link
+   * - 0x03
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - bits 3 to 0: ring overflow; bits 7 to 4: loss of frame lock; bits 11 to 8: uncorrectable word
+   * - 0x04
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``; ``irq`` is high while any enabled status bit is set
+   * - 0x10 + 8i
+     - ``CORRECTED[i]``
+     - counter
+     - 0
+     - single errors corrected on link ``i``
+   * - 0x11 + 8i
+     - ``UNCORRECTABLE[i]``
+     - counter
+     - 0
+     - double errors flagged on link ``i``
+   * - 0x12 + 8i
+     - ``OVERFLOW[i]``
+     - counter
+     - 0
+     - lines dropped on link ``i`` because its ring was full
+   * - 0x13 + 8i
+     - ``LOCK_LOSS[i]``
+     - counter
+     - 0
+     - losses of frame lock on link ``i``
+   * - 0x14 + 8i
+     - ``BC_TX[i]``
+     - RW
+     - 0
+     - write: bits 7 to 0 are sent as a control byte; read: bits 7 to 0 last byte written, bit 8 busy
+   * - 0x15 + 8i
+     - ``ECHO_CTRL[i]``
+     - RW
+     - 0x000B
+     - bit 0: adapt; bit 1: cancel (DAC code 0 when clear); bits 3 to 2: ``ECHO_STEP``
+   * - 0x16 + 8i
+     - ``ECHO_DAC[i]``
+     - RO
+     - 0
+     - DAC code now driven on link ``i``, bits 7 to 0
+   * - 0x17 + 8i
+     - ``CDR_FREQ[i]``
+     - RO
+     - 0
+     - the phase loop's frequency ``F`` of link ``i``, sign-extended to 16 bits
+
+Meeting requests
+================
+
+Where two requests meet on one register or resource in the same cycle, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - SPI write to a counter and a hardware increment of it
+     - the counter reads 0 afterwards; the increment is lost
+   * - SPI write of 1 to an ``IRQ_STATUS`` bit and a hardware event setting it
+     - the bit stays set
+   * - SPI write to ``BC_TX[i]`` while it is busy
+     - the write is dropped and the byte in progress is sent unchanged
+   * - SPI write to ``SOFT_RESET`` while a handshake is in progress
+     - bits already set stay set; newly written bits start their own handshake
+   * - SPI read of a counter and a hardware increment
+     - the read returns the value before the increment
+   * - ring overflow on a link and the arbiter reading that ring
+     - the arbiter reads only committed entries, which the overflow never touches; the order is free
+   * - link software reset while the arbiter sends that link's line
+     - the line is sent to its end before the ring is emptied
+   * - output-path software reset while a line is being sent
+     - the line is cut and followed by a line-cut tag
+   * - frame sync and a control byte on one back-channel
+     - the frame sync is sent at the next bit boundary and the control frame is sent again after it
+   * - SPI frame and ``rst_n``
+     - the frame is dropped, and the rest of a frame in progress when the reset ends is ignored

@@ -1,0 +1,408 @@
+===========================
+Mookaite-DES specification
+===========================
+
+Mookaite-DES is a four-link coax camera deserializer on one IHP SG13G2 die.
+A mixed-signal front end, treated here as a black box, samples each coax four times per bit at 2.0125 Gb/s and hands the digital core one 70-sample word per link on every rising edge of its 115 MHz word clock.
+The core recovers each link's bit stream, aligns and decodes frames into RAW12 pixel pairs, buffers 1.6 lines per link in two-port SRAMs and sends tagged lines on a 32-bit output bus at 100 MHz with a forwarded clock.
+It also sends each camera a Manchester back-channel and cancels that back-channel's echo through the front end's cancel DAC.
+Registers sit behind a 10 MHz SPI slave.
+
+The chip top is ``mookaite_chip``.
+It contains the pad ring, the front end ``u_frontend`` (master ``coax_frontend``) and the core ``u_core`` (``mookaite_core``), and it is signed off as one flat level.
+The ports and registers are specified in the interface document, and the review of the plan is kept in the design review document.
+
+Data flow
+=========
+
+Each link ``u_link0`` to ``u_link3`` is an instance of ``link`` and runs on ``word_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``cdr``
+     - edge vote over 71 samples, proportional-integral phase and frequency loop, bit picker (17 or 18 bits a cycle)
+   * - ``frame_gearbox``
+     - aligns 35-bit frames on their clock bits, hunt, lock and loss of lock
+   * - ``frame_decoder``
+     - undoes DC balance, corrects single errors and flags double errors in the (32,26) code word, counts both
+   * - ``line_writer``
+     - writes pixel pairs and line headers into the link's 1,024-word ring, commits whole lines
+   * - ``backchannel_framer``
+     - 28.75 Mb/s Manchester control bytes and frame sync to the camera
+   * - ``echo_canceller``
+     - ``ECHO_TAPS`` sign-sign LMS taps on the back-channel chip history, drives the 8-bit cancel DAC
+
+The output arbiter ``output_arbiter`` runs on ``out_clk``.
+It reads committed lines from the four rings in round-robin order through one line reader per link and sends them on the output bus.
+The SPI slave ``spi_slave`` runs on ``spi_sck`` and reaches the register file ``register_file`` in the ``word_clk`` domain through a request and acknowledge handshake.
+
+Rates
+-----
+
+One bit lasts four samples, so a 70-sample word carries 17.5 bits.
+A frame is 35 bits, which is one frame every two word-clock cycles, or 57.5 Mframe/s and 115 Mpixel/s on a link while a line is active.
+The output bus moves one 32-bit word (two pixels) per ``out_clk`` cycle, which is 200 Mpixel/s.
+The cameras deliver 1,280-pixel lines and 147 Mpixel/s together on average, so the bus has 36% of headroom over the average and 57% of it is used by four cameras at their average rate.
+
+Frame format
+============
+
+A frame is 35 bits, sent in the order below.
+Bit 0 of a sample word is the earliest sample, and the first bit of a frame is the earliest on the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame bit
+     - content
+   * - 0
+     - clock bit, always 1
+   * - 1
+     - DC-balance flag
+   * - 2 to 33
+     - code word bits ``c[0]`` to ``c[31]``, ``c[0]`` first
+   * - 34
+     - clock bit, always 0
+
+Code word
+---------
+
+The code word is an extended Hamming code of 32 bits with 26 data bits.
+Bit ``c[0]`` is the overall even parity of ``c[1]`` to ``c[31]``.
+For positions 1 to 31, ``c[p]`` is a check bit when ``p`` is a power of two (1, 2, 4, 8 and 16), and the 26 other positions carry data bits ``d[0]`` to ``d[25]`` in ascending order of ``p``.
+Check bit ``c[2^j]`` makes the exclusive OR of every ``c[p]`` with bit ``j`` of ``p`` set equal to zero.
+The data bits are assigned as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - data bits
+     - content
+   * - ``d[11:0]``
+     - first pixel of the pair (earlier on the sensor line)
+   * - ``d[23:12]``
+     - second pixel of the pair
+   * - ``d[24]``
+     - line valid
+   * - ``d[25]``
+     - frame valid
+
+The decoder computes the syndrome ``s`` (five bits, the exclusive OR of the positions of all set bits ``c[1]`` to ``c[31]``) and the overall parity ``q`` of ``c[0]`` to ``c[31]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``s``
+     - ``q``
+     - outcome
+   * - 0
+     - 0
+     - no error
+   * - any
+     - 1
+     - single error at position ``s`` (``c[0]`` when ``s`` is 0), corrected and counted
+   * - not 0
+     - 0
+     - double error, flagged as uncorrectable and counted
+
+DC balance
+----------
+
+The camera keeps a running disparity ``RD`` (ones minus zeros of all flag and code bits sent since it started, initially 0).
+For each frame it computes the disparity ``D`` of code bits ``c[2]`` to ``c[31]``.
+If ``D`` and ``RD`` are both non-zero and have the same sign, it sets the flag and inverts ``c[2]`` to ``c[31]`` before sending.
+Code bits ``c[0]`` and ``c[1]`` are never inverted.
+
+The decoder inverts ``c[2]`` to ``c[31]`` when the flag is set, before the syndrome is computed.
+Because the all-ones word is a code word, an error on the flag alone turns the received word into a valid word with 30 bits inverted, which would be delivered as good data if all 32 bits were inverted.
+With ``c[0]`` and ``c[1]`` left out of the inversion, a wrong flag leaves an error pattern whose syndrome is 1 and whose parity is even, so it is always flagged as a double error.
+The static imbalance that these two bits add is at most two bits per frame, and the running disparity stays within plus or minus 34.
+
+Clock and data recovery
+=======================
+
+The CDR of each link turns 70 samples a cycle into 17 or 18 bits a cycle.
+Its loop runs from the input register to the picker's update in five cycles, which is the limit for tracking the camera's clock, so the input register, edge vote, loop and picker of a link are placed as one cluster beside that link's front-end pins.
+
+Sample classes
+--------------
+
+Sample ``i`` of the word that arrives in cycle ``n`` has the global index ``70n + i``.
+Its class is that index modulo 4, which is ``(i + 2 * (n mod 2)) mod 4``, because 70 is 2 modulo 4.
+The CDR keeps a one-bit word parity that toggles every cycle from reset.
+
+Edge vote
+---------
+
+The 71-sample window holds the last sample of the previous word, as index -1, followed by samples 0 to 69.
+An edge at index ``i`` (0 to 69) is a difference between samples ``i - 1`` and ``i``, and it belongs to the class of sample ``i``.
+The vote ``v[k]`` counts the edges of class ``k``, from 0 to 18.
+
+Phase loop
+----------
+
+The sampling class ``phi`` is the class of the samples that the picker takes.
+An ideal edge lies between classes ``phi + 1`` and ``phi + 2`` (class ``phi + 2``), so edges of class ``phi + 1`` show that the sampling point is late and edges of class ``phi + 3`` that it is early (all modulo 4).
+The phase detector gives ``e = sign(v[phi + 3] - v[phi + 1])``, one of -1, 0 and +1.
+
+The loop keeps a phase ``P`` of 12 bits, in units of 1/1,024 sample, whose upper two bits are ``phi``, and a frequency ``F``, a signed 9-bit count in the same units per cycle.
+Each cycle it computes ``F' = F + KI * e``, saturated at plus or minus 255, and ``P' = P + F' + KP * e`` modulo 4,096, with ``KI = 1`` and ``KP = 64`` (1/16 sample).
+The carry ``delta`` out of the fraction (+1 when ``phi`` moves to the next class, -1 when it moves back, else 0) goes to the picker.
+
+A 300 ppm offset moves the edges by 0.021 sample per cycle, which ``F`` holds at about 22.
+The proportional step of 1/16 sample per cycle is three times that drift, so the loop tracks before ``F`` has settled, and ``F`` settles within about 30 cycles of lock.
+The jitter of a bang-bang loop with these gains is within plus or minus one sample at the picker, which keeps the sampling point inside the bit at every offset up to 300 ppm.
+
+Bit picker
+----------
+
+The picker keeps the offset ``o`` of its first pick in the next word, from -1 to 4, where -1 means the last sample of the previous word.
+It takes samples ``o``, ``o + 4`` and so on up to index 69, which is 18 bits when ``o`` is at most 1 and 17 otherwise.
+After each word it sets ``o`` to ``o + 4 * count - 70 + delta``.
+Without a phase move the offset alternates between two values two apart, and a move of ``delta`` shifts the next pick by one sample, so no bit is taken twice or skipped.
+The picker's bits are delivered with the earliest bit at index 0, with a count of 17 or 18.
+
+The loop measures phase on words that are three cycles older than the word being picked, which adds three cycles of delay to a loop that changes phase by at most 1/16 sample per cycle plus ``F``.
+
+Frame gearbox
+=============
+
+The gearbox collects picked bits and delivers one aligned 35-bit frame whenever 35 bits are available at the current alignment.
+A frame passes its clock check when frame bit 0 is 1 and frame bit 34 is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - rule
+   * - hunt
+     - a frame that fails the check slips the alignment by one bit (one bit is dropped); 16 frames in a row that pass it give lock
+   * - locked
+     - frames go to the decoder; 4 frames in a row that fail the check give loss of lock, which is counted and returns to hunt
+
+Frames are delivered to the decoder only while locked.
+A loss of lock ends the line in progress with its error flag set, and ends the frame as if frame valid had fallen.
+
+Line buffer
+===========
+
+Each link writes a ring of 1,024 words of 32 bits held in its two SRAMs, ``u_ram_low`` for ring addresses 0 to 511 and ``u_ram_high`` for 512 to 1,023.
+Port A writes at ``word_clk`` and port B reads at ``out_clk``.
+
+Ring entries
+------------
+
+The ring holds entries.
+A line entry is a header word followed by the line's pixel words, and a frame-end entry is a header word alone.
+A pixel word holds ``{8'h00, second pixel, first pixel}``.
+The header word is the tag word that the bus sends, with the link number left as 0 (the arbiter inserts it).
+
+The writer opens a line when line valid and frame valid are both 1 in a decoded word, reserves the header position and writes each pixel word behind it.
+When line valid falls it writes the header at the reserved position and then commits the entry.
+When frame valid falls, or lock is lost, it writes and commits a frame-end entry.
+A line is never committed before its last pixel word is written, so the arbiter only ever sees whole lines.
+
+A word flagged as uncorrectable keeps the line valid and frame valid of the word before it, its pixels are written as received, and the error flag of the current line (or of the frame-end entry, outside a line) is set.
+
+Pointers and crossing
+---------------------
+
+The writer keeps an 11-bit write pointer (ring address and wrap bit) and an 8-bit count of committed entries.
+The arbiter keeps an 11-bit read pointer and an 8-bit count of consumed entries.
+The committed count crosses to ``out_clk`` and the read pointer crosses to ``word_clk``, each in Gray code through a two-stage synchronizer.
+Each of these changes by one step at a time, so a synchronized value is always one that the sender held.
+
+Overflow
+--------
+
+The writer needs one free word for each word it writes.
+Free space is ``1024 - (write pointer - synchronized read pointer)``, which can only be smaller than the true free space.
+When a word finds no space, the line in progress is dropped: the write pointer returns to the line's header position, nothing is committed, the link's overflow counter and interrupt bit are set, and the writer waits for the next line.
+Lines already committed are never touched by an overflow.
+
+Fill with four aligned cameras
+------------------------------
+
+A line is 640 words and a header, written at 57.5 Mword/s in 11.1 us, and read at 100 Mword/s in 6.4 us.
+When four cameras end a line in the same cycle, the arbiter reads the four lines one after another and starts the last of them 19.2 us later.
+Until then that link can write only the 383 free words of its ring, 6.7 us of its next line, and once reading starts the ring empties faster than it fills.
+So the last link overflows only if its next line starts less than 12.5 us after the last one ended, that is, if the line period is under 23.7 us (11.1 us plus 12.5 us) with every camera aligned.
+At the cameras' average of 147 Mpixel/s for four links, one camera's line period is 34.8 us, and a camera 300 ppm fast shortens it by 10 ns, so the rings never overflow.
+The worst case differs from the aligned one only in which link is read last.
+
+Output bus
+==========
+
+The arbiter visits the links in round-robin order, starting after the last one served, and sends one committed entry at a time: the header as a tag word, then the line's pixel words, one per cycle with ``out_valid`` high.
+The SRAMs' read data is registered beside the macro before any multiplexing, because its clock-to-output is 6.6 ns of the 10 ns period at the slow corner, so a line starts three cycles after the arbiter chooses it.
+
+.. list-table:: Tag word
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 31
+     - 1 (pixel words have 0)
+   * - 30:29
+     - type: 0 line, 1 frame end, 2 line cut
+   * - 28:27
+     - link
+   * - 26
+     - frame start (first line of its frame)
+   * - 25
+     - error (the line or frame had an uncorrectable word or lost lock)
+   * - 24
+     - 0
+   * - 23:12
+     - line number in the frame from 0 (line tag), lines in the frame (frame-end tag)
+   * - 11:0
+     - pixel words that follow (line tag), 0 otherwise
+
+A line cut by an output-path reset is followed by a line-cut tag of its link, and no further word of it is sent.
+
+Back-channel
+============
+
+Each link sends its camera a Manchester line at 28.75 Mb/s.
+A bit lasts four ``word_clk`` cycles and holds two chips of two cycles each.
+Bit 1 is sent as chips 1 then 0, and bit 0 as 0 then 1.
+An idle line sends bit 0 continuously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequence
+     - chips
+     - meaning
+   * - control marker
+     - 1 1 0 0 (two bit cells)
+     - followed by eight data bits, least significant first, and an even parity bit
+   * - frame-sync marker
+     - 0 0 1 1 (two bit cells)
+     - frame sync, with no data
+
+A control frame is 11 bit cells (44 cycles) and a frame sync is 2 (8 cycles).
+A rising edge on ``fsync[i]``, after its synchronizer, sends a frame sync on link ``i`` at the next bit boundary.
+A control byte written to a link's back-channel register is sent at the next bit boundary when nothing else is in progress.
+A frame sync that arrives during a control frame is sent at the next bit boundary, and the control frame is sent again from its marker after it, so a frame sync is never delayed by more than one bit cell and a control byte is never lost.
+
+Echo cancellation
+=================
+
+The back-channel's reflection reaches the front end's receiver as an echo on the samples.
+The front end subtracts the code on its cancel DAC, in the same units, before the slicer, and its error slicer reports the sign of what remains.
+
+The echo model below is how the front end's behavioural model behaves, and it is the structure that the canceller adapts to.
+Let ``b(m)`` be +1 when the back-channel input captured at edge ``m`` was 1 and -1 otherwise, and ``d(m)`` the DAC code captured at edge ``m`` (two's complement, -128 to 127).
+The word handed over at edge ``n`` carries the echo ``E(n) = sum over k of h[k] * b(n - 2 - 2k)`` and the residual ``r(n) = E(n) - d(n - 1)``.
+Each sample is the camera's bit at a level of plus or minus 64 plus ``r(n)``, sliced at zero, and the error bit handed over with that word is 1 when ``r(n)`` is positive.
+A residual of more than 64 in magnitude therefore turns bits opposite to it into errors.
+
+The canceller holds ``ECHO_TAPS`` weights ``w[k]`` of 14 bits (8 integer and 6 fraction bits, two's complement, saturating).
+It sets the DAC code that the front end captures at edge ``n - 1`` to the sum of ``w[k] * b(n - 2 - 2k)``, rounded and saturated to 8 bits.
+When the error bit of word ``n`` is 1, each ``w[k]`` moves by the step toward ``b(n - 2 - 2k)``, and when it is 0, away from it.
+The step is 2^-(6 - ``ECHO_STEP``) with ``ECHO_STEP`` from 0 to 3 (default 2, 1/16 of a DAC step).
+With 8 taps and an echo of up to 48 a tap, the weights settle within about 12,000 cycles at the default step.
+
+``ECHO_TAPS`` is 8 in the plan and may be set from 4 to 16.
+
+SPI and registers
+=================
+
+The SPI slave uses mode 0 framing.
+``spi_mosi`` is sampled on the rising edge of ``spi_sck``, and ``spi_miso`` changes just after the rising edge, because the 50 ns output delay leaves too little of the period from the falling edge.
+``spi_miso`` is driven only while ``spi_cs_n`` is low.
+A frame starts with a command byte, most significant bit first: bit 7 is 1 for a read and 0 for a write, and bits 6 to 0 give the address.
+A write follows with two data bytes, most significant first, and takes effect when the 24th bit has been sampled.
+A read follows with a turnaround byte, whose bits are ignored, and then two data bytes on ``spi_miso``.
+Any bits after that are ignored, and a frame cut short before its last bit does nothing.
+
+While ``spi_cs_n`` is high, the bit counter, shift register and frame state are cleared asynchronously.
+The ``word_clk`` domain's reset clears them too, and the clear is held after that reset until the synchronized ``spi_cs_n`` has been seen high, so that a reset that ends in the middle of a frame makes the rest of that frame be ignored.
+The clear is released at the falling edge of ``spi_cs_n``, at least 60 ns before the first rising edge of ``spi_sck``, and that release is timed as a recovery check.
+``spi_cs_n`` must stay high for at least 100 ns between frames.
+
+A completed command toggles a request flop in the ``spi_sck`` domain, outside the clear, which crosses into ``word_clk`` through a two-stage synchronizer.
+The address, write data and direction are held stable from that toggle until the next frame's command byte.
+The register file performs the access within five ``word_clk`` cycles of the toggle and toggles an acknowledge flop, which is sampled in the ``spi_sck`` domain at the next command.
+Read data is held stable from the acknowledge, and the turnaround byte (800 ns) leaves far more than five ``word_clk`` cycles for it.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``word_clk``
+     - ``u_frontend/word_clk``
+     - 8.695 ns
+     - links, register file
+   * - ``out_clk``
+     - port ``out_clk``
+     - 10 ns
+     - arbiter, line readers, bus registers
+   * - ``out_fwd_clk``
+     - port ``out_fwd_clk``, from ``out_clk``
+     - 10 ns
+     - forwarded with the bus
+   * - ``spi_clk``
+     - port ``spi_sck``
+     - 100 ns
+     - SPI shift register and frame state
+   * - ``scan_clk``
+     - port ``out_clk``, ``shift`` mode only
+     - 40 ns
+     - every domain, behind its clock mux
+   * - ``ref_clk``
+     - port ``ref_clk``
+     - 17.391 ns
+     - the front end only, which doubles it into ``word_clk``
+
+The three functional clocks are asynchronous to each other.
+Every crossing passes through a two-stage synchronizer, a Gray-coded pointer, or held data qualified by a synchronized toggle, and its delay is bounded in the constraints.
+
+Resets
+======
+
+``rst_n`` is the chip reset, asynchronous and active low.
+The ``word_clk`` and ``out_clk`` domains each have a reset synchronizer on it, which asserts at once and releases two cycles after ``rst_n`` rises.
+While ``test_mode`` is high the synchronizers are bypassed and ``rst_n`` resets every register directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it resets
+     - what is seen
+   * - ``rst_n`` (``word_clk`` domain)
+     - links, register file, SPI frame state (until ``spi_cs_n`` is seen high)
+     - registers at their reset values, rings empty, back-channel idle, DAC codes 0, ``irq`` low
+   * - ``rst_n`` (``out_clk`` domain)
+     - arbiter, line readers, bus registers
+     - ``out_valid`` low, ``out_data`` 0
+   * - link software reset (``SOFT_RESET[i]``)
+     - link ``i``'s CDR, gearbox, decoder, writer, back-channel, echo canceller and counters, and its ring from both ends
+     - the arbiter finishes a line of that link that it is sending, the ring is emptied, and the writer resumes at the next frame start
+   * - output-path software reset (``SOFT_RESET[4]``)
+     - every ring from both ends, and the arbiter's state
+     - the line being sent is cut and followed by a line-cut tag, every ring is emptied, and each writer resumes at the next frame start
+   * - ``spi_cs_n`` high
+     - SPI bit counter, shift register and frame state
+     - the frame in progress is dropped
+
+A software reset empties a ring under a two-way handshake across the domains, so that a ring is never reset from one end alone.
+The writer side raises a hold request, which is synchronized into ``out_clk``.
+The arbiter finishes or cuts its current entry of that ring, sets its read pointer and consumed count to zero, and raises an acknowledge, which is synchronized back.
+The writer side then sets its write pointer and committed count to zero and drops the request.
+The arbiter drops the acknowledge, and once that is seen the writer resumes at the next frame start and the ``SOFT_RESET`` bit reads 0 again.
+No pointer moves while both ends are held, so no Gray pointer ever jumps.
+
+No port accepts a transfer while the logic behind it is in reset.
+Samples and error bits of a link in reset are ignored, ``fsync`` edges during a reset are dropped, control bytes written during a link reset are dropped, and SPI frames are ignored as above.
