@@ -119,7 +119,8 @@ Code bits ``c[0]`` and ``c[1]`` are never inverted.
 The decoder inverts ``c[2]`` to ``c[31]`` when the flag is set, before the syndrome is computed.
 Because the all-ones word is a code word, an error on the flag alone turns the received word into a valid word with 30 bits inverted, which would be delivered as good data if all 32 bits were inverted.
 With ``c[0]`` and ``c[1]`` left out of the inversion, a wrong flag leaves an error pattern whose syndrome is 1 and whose parity is even, so it is always flagged as a double error.
-The static imbalance that these two bits add is at most two bits per frame, and the running disparity stays within plus or minus 34.
+The flag and the two bits left out of the inversion can leave up to three bits of imbalance in a frame, so the running disparity is bounded only for varied data.
+With random data it stays within plus or minus 34, but a pixel pair repeated along a line can move it by one bit per frame (0x02F in both pixels, whose ``D`` is 0, moves it by 640 over a 1,280-pixel line).
 
 Clock and data recovery
 =======================
@@ -184,7 +185,10 @@ A frame passes its clock check when frame bit 0 is 1 and frame bit 34 is 0.
      - frames go to the decoder; 4 frames in a row that fail the check give loss of lock, which is counted and returns to hunt
 
 Frames are delivered to the decoder only while locked.
-A loss of lock ends the line in progress with its error flag set, and ends the frame as if frame valid had fallen.
+A loss of lock ends the line in progress with its error flag set, and ends the frame as if frame valid had fallen, with the frame-end entry's error flag set.
+A loss of lock outside a frame writes no frame-end entry.
+After lock returns, the next decoded word with frame valid set starts a frame.
+The decoder's previous line valid and frame valid are kept across a loss of lock and cleared by a link reset.
 
 Line buffer
 ===========
@@ -205,7 +209,12 @@ When line valid falls it writes the header at the reserved position and then com
 When frame valid falls, or lock is lost, it writes and commits a frame-end entry.
 A line is never committed before its last pixel word is written, so the arbiter only ever sees whole lines.
 
-A word flagged as uncorrectable keeps the line valid and frame valid of the word before it, its pixels are written as received, and the error flag of the current line (or of the frame-end entry, outside a line) is set.
+A word flagged as uncorrectable keeps the line valid and frame valid of the word before it, and its pixels are written as received.
+It sets the error flag of the current line, or, outside a line but within a frame, the error flag of that frame's frame-end entry.
+A line's error flag does not carry into the frame-end entry, and an uncorrectable word outside a frame sets no flag.
+
+Line numbers count every line opened in the frame, lines dropped by an overflow included, and the frame-end entry gives that count.
+Frame start is set on the entry whose line number is 0.
 
 Pointers and crossing
 ---------------------
@@ -262,6 +271,7 @@ The SRAMs' read data is registered beside the macro before any multiplexing, bec
      - pixel words that follow (line tag), 0 otherwise
 
 A line cut by an output-path reset is followed by a line-cut tag of its link, and no further word of it is sent.
+In a line-cut tag, frame start, error, line number and word count are 0.
 
 Back-channel
 ============
@@ -300,6 +310,8 @@ Let ``b(m)`` be +1 when the back-channel input captured at edge ``m`` was 1 and 
 The word handed over at edge ``n`` carries the echo ``E(n) = sum over k of h[k] * b(n - 2 - 2k)`` and the residual ``r(n) = E(n) - d(n - 1)``.
 Each sample is the camera's bit at a level of plus or minus 64 plus ``r(n)``, sliced at zero, and the error bit handed over with that word is 1 when ``r(n)`` is positive.
 A residual of more than 64 in magnitude therefore turns bits opposite to it into errors.
+A sample exactly at zero keeps the camera's bit, so a residual of exactly 64 causes no error.
+Before the first edge, ``b`` is taken as -1 and ``d`` as 0.
 
 The canceller holds ``ECHO_TAPS`` weights ``w[k]`` of 14 bits (8 integer and 6 fraction bits, two's complement, saturating).
 It sets the DAC code that the front end captures at edge ``n - 1`` to the sum of ``w[k] * b(n - 2 - 2k)``, rounded and saturated to 8 bits.
