@@ -117,6 +117,7 @@ If ``D`` and ``RD`` are both non-zero and have the same sign, it sets the flag a
 Code bits ``c[0]`` and ``c[1]`` are never inverted.
 
 The decoder inverts ``c[2]`` to ``c[31]`` when the flag is set, before the syndrome is computed.
+Its outputs follow its input frame by two cycles, and an uncorrectable word carries the received data bits after the flag is undone, without correction.
 Because the all-ones word is a code word, an error on the flag alone turns the received word into a valid word with 30 bits inverted, which would be delivered as good data if all 32 bits were inverted.
 With ``c[0]`` and ``c[1]`` left out of the inversion, a wrong flag leaves an error pattern whose syndrome is 1 and whose parity is even, so it is always flagged as a double error.
 The flag and the two bits left out of the inversion can leave up to three bits of imbalance in a frame, so the running disparity is bounded only for varied data.
@@ -134,6 +135,8 @@ Sample classes
 Sample ``i`` of the word that arrives in cycle ``n`` has the global index ``70n + i``.
 Its class is that index modulo 4, which is ``(i + 2 * (n mod 2)) mod 4``, because 70 is 2 modulo 4.
 The CDR keeps a one-bit word parity that toggles every cycle from reset.
+After reset or a link software reset, ``P``, ``F`` and the word parity are 0.
+The word loaded at the n-th clock edge after the reset ends has parity n mod 2, and the picker's offset is 0 for words of parity 0 and 2 for words of parity 1 until the first phase step, so the picker starts on class 0.
 
 Edge vote
 ---------
@@ -155,7 +158,9 @@ The carry ``delta`` out of the fraction (+1 when ``phi`` moves to the next class
 
 A 300 ppm offset moves the edges by 0.021 sample per cycle, which ``F`` holds at about 22.
 The proportional step of 1/16 sample per cycle is three times that drift, so the loop tracks before ``F`` has settled, and ``F`` settles within about 30 cycles of lock.
-The jitter of a bang-bang loop with these gains is within plus or minus one sample at the picker, which keeps the sampling point inside the bit at every offset up to 300 ppm.
+``F`` settles near -21.5 when the camera runs 300 ppm fast and near +21.5 when it runs 300 ppm slow.
+The picked sample lies two to three samples after an edge of class ``phi + 2``, so a fast camera works against the smaller margin to the next edge.
+With uniform edge jitter of plus or minus 0.3 sample, the recovered stream is free of errors at 0 and plus or minus 300 ppm.
 
 Bit picker
 ----------
@@ -166,7 +171,15 @@ After each word it sets ``o`` to ``o + 4 * count - 70 + delta``.
 Without a phase move the offset alternates between two values two apart, and a move of ``delta`` shifts the next pick by one sample, so no bit is taken twice or skipped.
 The picker's bits are delivered with the earliest bit at index 0, with a count of 17 or 18.
 
-The loop measures phase on words that are three cycles older than the word being picked, which adds three cycles of delay to a loop that changes phase by at most 1/16 sample per cycle plus ``F``.
+Pipeline
+--------
+
+The cycle in which a word is in the input register is cycle 1.
+The edges are counted in twelve partial counts of six edges, registered at the end of cycle 1, and the class votes are registered at the end of cycle 2.
+The comparisons of ``v[3]`` with ``v[1]`` and of ``v[0]`` with ``v[2]`` are registered at the end of cycle 3, and ``P``, ``F`` and the previous ``phi`` at the end of cycle 4.
+The picker offset is registered at the end of cycle 5.
+The picker reads the word two cycles behind the input register, so the offset loaded at the end of cycle 5 applies to the word three cycles younger than the measured one, and its bits leave the CDR one cycle later.
+This adds three cycles of delay to a loop that changes phase by at most 1/16 sample per cycle plus ``F``.
 
 Frame gearbox
 =============
@@ -184,6 +197,10 @@ A frame passes its clock check when frame bit 0 is 1 and frame bit 34 is 0.
    * - locked
      - frames go to the decoder; 4 frames in a row that fail the check give loss of lock, which is counted and returns to hunt
 
+In hunt a frame is checked once 36 bits are held, and a frame that fails is dropped together with the bit after it.
+When locked, a frame is taken at 35 bits.
+The frame that completes the 16 for lock and the frame that completes the 4 for loss are not delivered, and the frame that loses lock does not slip the alignment.
+Frames that fail the check while locked are delivered as received until the fourth in a row.
 Frames are delivered to the decoder only while locked.
 A loss of lock ends the line in progress with its error flag set, and ends the frame as if frame valid had fallen, with the frame-end entry's error flag set.
 A loss of lock outside a frame writes no frame-end entry.

@@ -1,0 +1,121 @@
+module frame_gearbox (
+    input             clk,
+    input             rst_n,
+    input             clear,
+    input      [17:0] bits,
+    input       [4:0] bit_count,
+    output reg [34:0] frame,
+    output reg        frame_valid,
+    output reg        locked,
+    output reg        lock_lost
+);
+
+    localparam [3:0] GOOD_TO_LOCK = 4'd15;
+    localparam [1:0] BAD_TO_LOSE = 2'd3;
+
+    // buffer holds fill bits from bit 0, the oldest, and zeros above them
+    reg [52:0] buffer;
+    reg  [5:0] fill;
+    reg  [3:0] good_frames;
+    reg  [1:0] bad_frames;
+
+    // frame check
+    // hunting waits for 36 bits, so that a failed frame can drop one more
+    wire clock_good = buffer[0] & ~buffer[34];
+    wire frame_ready = locked ? (fill >= 6'd35) : (fill >= 6'd36);
+    wire slip = frame_ready & ~locked & ~clock_good;
+
+    // the frame that gives lock and the frame that loses it are not delivered
+    wire deliver = frame_ready & locked & (clock_good | (bad_frames != BAD_TO_LOSE));
+
+    // barrel insertion
+    wire [17:0] accepted = bits & ~(18'h3ffff << bit_count);
+    wire [70:0] placed = {53'd0, accepted} << fill;
+    wire [70:0] merged = {18'd0, buffer} | placed;
+    reg  [52:0] buffer_next;
+    reg   [5:0] taken;
+
+    always @* begin
+        if (slip) begin
+            buffer_next = {18'd0, merged[70:36]};
+            taken = 6'd36;
+        end else if (frame_ready) begin
+            buffer_next = {17'd0, merged[70:35]};
+            taken = 6'd35;
+        end else begin
+            buffer_next = merged[52:0];
+            taken = 6'd0;
+        end
+    end
+
+    // fill can pass 63 before the frame is taken, and wraps back into range
+    wire [5:0] fill_next = fill + {1'b0, bit_count} - taken;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer <= 53'd0;
+            fill <= 6'd0;
+        end else if (clear) begin
+            buffer <= 53'd0;
+            fill <= 6'd0;
+        end else begin
+            buffer <= buffer_next;
+            fill <= fill_next;
+        end
+    end
+
+    // hunt and lock
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            locked <= 1'b0;
+            lock_lost <= 1'b0;
+            good_frames <= 4'd0;
+            bad_frames <= 2'd0;
+        end else if (clear) begin
+            locked <= 1'b0;
+            lock_lost <= 1'b0;
+            good_frames <= 4'd0;
+            bad_frames <= 2'd0;
+        end else begin
+            lock_lost <= 1'b0;
+            if (frame_ready & ~locked) begin
+                if (!clock_good) begin
+                    good_frames <= 4'd0;
+                end else if (good_frames == GOOD_TO_LOCK) begin
+                    good_frames <= 4'd0;
+                    locked <= 1'b1;
+                end else begin
+                    good_frames <= good_frames + 4'd1;
+                end
+            end
+            if (frame_ready & locked) begin
+                if (clock_good) begin
+                    bad_frames <= 2'd0;
+                end else if (bad_frames == BAD_TO_LOSE) begin
+                    bad_frames <= 2'd0;
+                    locked <= 1'b0;
+                    lock_lost <= 1'b1;
+                end else begin
+                    bad_frames <= bad_frames + 2'd1;
+                end
+            end
+        end
+    end
+
+    // frame output
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame <= 35'd0;
+            frame_valid <= 1'b0;
+        end else if (clear) begin
+            frame <= 35'd0;
+            frame_valid <= 1'b0;
+        end else begin
+            frame_valid <= deliver;
+            if (deliver) begin
+                frame <= buffer[34:0];
+            end
+        end
+    end
+
+endmodule
