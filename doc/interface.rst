@@ -100,6 +100,8 @@ Mode 0, most significant bit first, at up to 10 MHz.
 
 Timing at the pins: ``spi_mosi`` and ``spi_cs_n`` are valid from 40 ns after a rising edge of ``spi_sck`` to the next one, and ``spi_miso`` is valid from 50 ns after a rising edge.
 ``spi_cs_n`` falls at least 60 ns before the first rising edge of ``spi_sck`` and stays high for at least 100 ns between frames.
+A frame whose ``spi_cs_n`` falls while ``rst_n`` is low is ignored, and a frame whose ``spi_cs_n`` falls 20 ns or more after ``rst_n`` rises is accepted.
+A read is performed when its command byte is complete, so a read frame cut short after the command byte has read the register, which has no side effect.
 
 Registers
 =========
@@ -165,12 +167,12 @@ Counters saturate at 65,535, and any write to a counter clears it.
      - ``BC_TX[i]``
      - RW
      - 0
-     - write: bits 7 to 0 are sent as a control byte; read: bits 7 to 0 last byte written, bit 8 busy
+     - write: bits 7 to 0 are sent as a control byte; read: bits 7 to 0 the last byte accepted for sending, bit 8 busy (a control byte waiting or being sent, a resend after a frame sync included; a frame sync alone does not set it)
    * - 0x15 + 8i
      - ``ECHO_CTRL[i]``
      - RW
      - 0x000B
-     - bit 0: adapt; bit 1: cancel (DAC code 0 when clear); bits 3 to 2: ``ECHO_STEP``
+     - bit 0: adapt; bit 1: cancel (DAC code 0 when clear); bits 3 to 2: ``ECHO_STEP``; adapt and cancel act independently
    * - 0x16 + 8i
      - ``ECHO_DAC[i]``
      - RO
@@ -200,6 +202,8 @@ Where two requests meet on one register or resource in the same cycle, the outco
      - the write is dropped and the byte in progress is sent unchanged
    * - SPI write to ``SOFT_RESET`` while a handshake is in progress
      - bits already set stay set; newly written bits start their own handshake
+   * - SPI write of 1 to a ``SOFT_RESET`` bit in the cycle its handshake completes
+     - the bit reads 0 afterwards and no new handshake starts
    * - SPI read of a counter and a hardware increment
      - the read returns the value before the increment
    * - ring overflow on a link and the arbiter reading that ring

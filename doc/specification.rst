@@ -336,6 +336,8 @@ When the error bit of word ``n`` is 1, each ``w[k]`` moves by the step toward ``
 The step is 2^-(6 - ``ECHO_STEP``) with ``ECHO_STEP`` from 0 to 3 (default 2, 1/16 of a DAC step).
 With 8 taps and an echo of up to 48 a tap, the weights settle within about 12,000 cycles at the default step.
 
+The tap sum is pipelined in groups of four taps, so the code uses tap ``k``'s weight as it stood 1 + floor((k - 1) / 4) cycles earlier, and tap 0's current weight.
+
 ``ECHO_TAPS`` is 8 in the plan and may be set from 4 to 16.
 
 SPI and registers
@@ -435,3 +437,4 @@ No pointer moves while both ends are held, so no Gray pointer ever jumps.
 
 No port accepts a transfer while the logic behind it is in reset.
 Samples and error bits of a link in reset are ignored, ``fsync`` edges during a reset are dropped, control bytes written during a link reset are dropped, and SPI frames are ignored as above.
+An ``fsync`` level that is already high when the reset ends sends nothing.

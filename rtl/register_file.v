@@ -1,0 +1,265 @@
+module register_file (
+    input             clk,
+    input             rst_n,
+
+    input             spi_cs_n,
+    output reg        spi_hold,
+    input             request_toggle,
+    input      [6:0]  request_address,
+    input             request_write,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input      [15:0] request_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg        acknowledge_toggle,
+    output reg [15:0] read_data,
+
+    input      [3:0]  frame_lock,
+    input      [3:0]  backchannel_busy,
+    input      [35:0] cdr_frequency,
+    input      [31:0] echo_dac,
+    input      [3:0]  event_corrected,
+    input      [3:0]  event_uncorrectable,
+    input      [3:0]  event_overflow,
+    input      [3:0]  event_lock_loss,
+    input      [3:0]  link_clear,
+    output     [31:0] tx_byte,
+    output     [3:0]  tx_write,
+    output     [15:0] echo_control,
+
+    output     [3:0]  link_reset_request,
+    output            output_reset_request,
+    input      [3:0]  link_reset_done,
+    input      [3:0]  output_reset_done,
+
+    output            irq_request
+);
+
+    localparam [15:0] CHIP_ID = 16'h4D44;
+    localparam [3:0]  ECHO_CTRL_RESET = 4'hB;
+
+    // spi clear hold
+    // the spi_cs_n synchronizer has no reset so that it keeps sampling the pin
+    // through a reset, and a frame that starts as the reset ends is accepted
+    wire cs_n_synchronized;
+
+    synchronizer #(
+        .WIDTH  (1),
+        .STAGES (2)
+    ) u_cs_n_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (spi_cs_n),
+        .q     (cs_n_synchronized)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spi_hold <= 1'b1;
+        end else if (cs_n_synchronized) begin
+            spi_hold <= 1'b0;
+        end
+    end
+
+    // request handshake
+    wire request_synchronized;
+
+    synchronizer #(
+        .WIDTH  (1),
+        .STAGES (2)
+    ) u_request_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (request_toggle),
+        .q     (request_synchronized)
+    );
+
+    wire access = (request_synchronized != acknowledge_toggle);
+    wire write_access = access & request_write;
+    wire read_access = access & ~request_write;
+
+    // address decode
+    wire       link_space = (request_address[6:4] == 3'd1) | (request_address[6:4] == 3'd2);
+    wire [1:0] link_index = request_address[4:3] ^ 2'b10;
+    wire [2:0] link_offset = request_address[2:0];
+
+    wire write_soft_reset = write_access & (request_address == 7'h01);
+    wire write_irq_status = write_access & (request_address == 7'h03);
+    wire write_irq_enable = write_access & (request_address == 7'h04);
+
+    wire write_link = write_access & link_space;
+
+    // soft reset
+    // a written 1 starts a handshake only on a bit that is clear, and a done
+    // signal clears only a bit that was already set
+    reg [4:0] soft_reset;
+    reg [3:0] output_done_seen;
+
+    wire [3:0] output_done_all = output_done_seen | output_reset_done;
+    wire       output_reset_finished = soft_reset[4] & (&output_done_all);
+    wire [4:0] soft_reset_done = {output_reset_finished, link_reset_done & soft_reset[3:0]};
+    wire [4:0] soft_reset_start = request_data[4:0] & ~soft_reset & {5{write_soft_reset}};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            soft_reset <= 5'd0;
+        end else begin
+            soft_reset <= (soft_reset & ~soft_reset_done) | soft_reset_start;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            output_done_seen <= 4'd0;
+        end else if (!soft_reset[4] || output_reset_finished) begin
+            output_done_seen <= 4'd0;
+        end else begin
+            output_done_seen <= output_done_all;
+        end
+    end
+
+    assign link_reset_request = soft_reset[3:0];
+    assign output_reset_request = soft_reset[4];
+
+    // interrupt status and enable
+    reg  [11:0] irq_status;
+    reg  [11:0] irq_enable;
+    wire [11:0] irq_event = {event_uncorrectable, event_lock_loss, event_overflow};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            irq_status <= 12'd0;
+        end else if (write_irq_status) begin
+            irq_status <= (irq_status & ~request_data[11:0]) | irq_event;
+        end else begin
+            irq_status <= irq_status | irq_event;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            irq_enable <= 12'd0;
+        end else if (write_irq_enable) begin
+            irq_enable <= request_data[11:0];
+        end
+    end
+
+    assign irq_request = |(irq_status & irq_enable);
+
+    // event counters, four per link in register order
+    wire [15:0]  counter_event = {event_lock_loss[3], event_overflow[3], event_uncorrectable[3], event_corrected[3],
+                                  event_lock_loss[2], event_overflow[2], event_uncorrectable[2], event_corrected[2],
+                                  event_lock_loss[1], event_overflow[1], event_uncorrectable[1], event_corrected[1],
+                                  event_lock_loss[0], event_overflow[0], event_uncorrectable[0], event_corrected[0]};
+    wire [255:0] counter_value;
+    wire [31:0]  last_byte;
+
+    genvar counter;
+
+    generate
+        for (counter = 0; counter < 16; counter = counter + 1) begin : g_counter
+            localparam [3:0] INDEX = counter;
+
+            reg  [15:0] count;
+            wire        write_hit = write_link & (link_index == INDEX[3:2]) & (link_offset == {1'b0, INDEX[1:0]});
+
+            // a write and an event in the same cycle leave the counter at 0
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    count <= 16'd0;
+                end else if (link_clear[INDEX[3:2]] || write_hit) begin
+                    count <= 16'd0;
+                end else if (counter_event[counter] && (count != 16'hFFFF)) begin
+                    count <= count + 16'd1;
+                end
+            end
+
+            assign counter_value[16*counter +: 16] = count;
+        end
+    endgenerate
+
+    // per-link controls
+    genvar link;
+
+    generate
+        for (link = 0; link < 4; link = link + 1) begin : g_link
+            localparam [1:0] LINK = link;
+
+            wire in_reset = link_clear[link] | soft_reset[link];
+            wire write_bc_tx = write_link & (link_index == LINK) & (link_offset == 3'd4);
+            wire write_echo_ctrl = write_link & (link_index == LINK) & (link_offset == 3'd5);
+
+            // control byte, dropped while busy or in reset
+            reg [7:0] byte_register;
+            reg       byte_write;
+            wire      byte_accept = write_bc_tx & ~backchannel_busy[link] & ~in_reset;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    byte_register <= 8'd0;
+                    byte_write <= 1'b0;
+                end else begin
+                    byte_write <= byte_accept;
+                    if (byte_accept) begin
+                        byte_register <= request_data[7:0];
+                    end
+                end
+            end
+
+            assign last_byte[8*link +: 8] = byte_register;
+            assign tx_byte[8*link +: 8] = byte_register;
+            assign tx_write[link] = byte_write;
+
+            // echo control
+            reg [3:0] echo_register;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    echo_register <= ECHO_CTRL_RESET;
+                end else if (write_echo_ctrl) begin
+                    echo_register <= request_data[3:0];
+                end
+            end
+
+            assign echo_control[4*link +: 4] = echo_register;
+        end
+    endgenerate
+
+    // read multiplexer
+    reg [15:0] read_value;
+
+    always @* begin
+        read_value = 16'd0;
+        if (link_space) begin
+            case (link_offset)
+                3'd0, 3'd1, 3'd2, 3'd3: read_value = counter_value[16*{link_index, link_offset[1:0]} +: 16];
+                3'd4: read_value = {7'd0, backchannel_busy[link_index], last_byte[8*link_index +: 8]};
+                3'd5: read_value = {12'd0, echo_control[4*link_index +: 4]};
+                3'd6: read_value = {8'd0, echo_dac[8*link_index +: 8]};
+                default: read_value = {{7{cdr_frequency[9*link_index + 8]}}, cdr_frequency[9*link_index +: 9]};
+            endcase
+        end else begin
+            case (request_address)
+                7'h00: read_value = CHIP_ID;
+                7'h01: read_value = {11'd0, soft_reset};
+                7'h02: read_value = {8'd0, backchannel_busy, frame_lock};
+                7'h03: read_value = {4'd0, irq_status};
+                7'h04: read_value = {4'd0, irq_enable};
+                default: read_value = 16'd0;
+            endcase
+        end
+    end
+
+    // access and acknowledge
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acknowledge_toggle <= 1'b0;
+            read_data <= 16'd0;
+        end else if (access) begin
+            acknowledge_toggle <= request_synchronized;
+            if (read_access) begin
+                read_data <= read_value;
+            end
+        end
+    end
+
+endmodule

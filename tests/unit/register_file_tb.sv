@@ -1,0 +1,455 @@
+`timescale 1ns/1ps
+
+module register_file_tb;
+
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b0;
+    logic        spi_cs_n = 1'b1;
+    wire         spi_hold;
+    logic        request_toggle = 1'b0;
+    logic [6:0]  request_address = 7'd0;
+    logic        request_write = 1'b0;
+    logic [15:0] request_data = 16'd0;
+    wire         acknowledge_toggle;
+    wire  [15:0] read_data;
+    logic [3:0]  frame_lock = 4'd0;
+    logic [3:0]  backchannel_busy = 4'd0;
+    logic [35:0] cdr_frequency = 36'd0;
+    logic [31:0] echo_dac = 32'd0;
+    logic [3:0]  event_corrected = 4'd0;
+    logic [3:0]  event_uncorrectable = 4'd0;
+    logic [3:0]  event_overflow = 4'd0;
+    logic [3:0]  event_lock_loss = 4'd0;
+    logic [3:0]  link_clear = 4'd0;
+    wire  [31:0] tx_byte;
+    wire  [3:0]  tx_write;
+    wire  [15:0] echo_control;
+    wire  [3:0]  link_reset_request;
+    wire         output_reset_request;
+    logic [3:0]  link_reset_done = 4'd0;
+    logic [3:0]  output_reset_done = 4'd0;
+    wire         irq_request;
+
+    register_file dut (
+        .clk                  (clk),
+        .rst_n                (rst_n),
+        .spi_cs_n             (spi_cs_n),
+        .spi_hold             (spi_hold),
+        .request_toggle       (request_toggle),
+        .request_address      (request_address),
+        .request_write        (request_write),
+        .request_data         (request_data),
+        .acknowledge_toggle   (acknowledge_toggle),
+        .read_data            (read_data),
+        .frame_lock           (frame_lock),
+        .backchannel_busy     (backchannel_busy),
+        .cdr_frequency        (cdr_frequency),
+        .echo_dac             (echo_dac),
+        .event_corrected      (event_corrected),
+        .event_uncorrectable  (event_uncorrectable),
+        .event_overflow       (event_overflow),
+        .event_lock_loss      (event_lock_loss),
+        .link_clear           (link_clear),
+        .tx_byte              (tx_byte),
+        .tx_write             (tx_write),
+        .echo_control         (echo_control),
+        .link_reset_request   (link_reset_request),
+        .output_reset_request (output_reset_request),
+        .link_reset_done      (link_reset_done),
+        .output_reset_done    (output_reset_done),
+        .irq_request          (irq_request)
+    );
+
+    always #4.3475 clk = ~clk;
+
+    int errors = 0;
+
+    // tx_write pulses seen per link
+    int tx_writes[4] = '{0, 0, 0, 0};
+    logic [7:0] tx_last[4];
+
+    always @(posedge clk) begin
+        for (int i = 0; i < 4; i++) begin
+            if (tx_write[i]) begin
+                tx_writes[i]++;
+                tx_last[i] = tx_byte[8*i +: 8];
+            end
+        end
+    end
+
+    task automatic check(string name, logic [15:0] actual, logic [15:0] expected);
+        if (actual !== expected) begin
+            $display("FAIL %s: read %04h, expected %04h", name, actual, expected);
+            errors++;
+        end
+    endtask
+
+    // toggle between edges and wait for the acknowledge, which must come at
+    // the third edge after the toggle
+    task automatic access(logic write, logic [6:0] address, logic [15:0] data, output logic [15:0] value);
+        @(negedge clk);
+        request_write = write;
+        request_address = address;
+        request_data = data;
+        request_toggle = ~request_toggle;
+        repeat (2) @(negedge clk);
+        if (acknowledge_toggle == request_toggle) begin
+            $display("FAIL access %02h: acknowledged early", address);
+            errors++;
+        end
+        @(negedge clk);
+        if (acknowledge_toggle != request_toggle) begin
+            $display("FAIL access %02h: not acknowledged at the third edge", address);
+            errors++;
+        end
+        value = read_data;
+        repeat (2) @(negedge clk);
+    endtask
+
+    task automatic write_register(logic [6:0] address, logic [15:0] data);
+        logic [15:0] unused;
+        access(1'b1, address, data, unused);
+    endtask
+
+    task automatic read_register(logic [6:0] address, output logic [15:0] value);
+        access(1'b0, address, 16'hFFFF, value);
+    endtask
+
+    task automatic expect_register(string name, logic [6:0] address, logic [15:0] expected);
+        logic [15:0] value;
+        read_register(address, value);
+        check(name, value, expected);
+    endtask
+
+    // an access whose register update falls in the same edge as an event
+    // pulse on the given bit of the given event vector
+    task automatic access_with_event(logic write, logic [6:0] address, logic [15:0] data, int kind, int unsigned link, output logic [15:0] value);
+        @(negedge clk);
+        request_write = write;
+        request_address = address;
+        request_data = data;
+        request_toggle = ~request_toggle;
+        repeat (2) @(negedge clk);
+        case (kind)
+            0: event_corrected[link] = 1'b1;
+            1: event_uncorrectable[link] = 1'b1;
+            2: event_overflow[link] = 1'b1;
+            default: event_lock_loss[link] = 1'b1;
+        endcase
+        @(negedge clk);
+        event_corrected = 4'd0;
+        event_uncorrectable = 4'd0;
+        event_overflow = 4'd0;
+        event_lock_loss = 4'd0;
+        if (acknowledge_toggle != request_toggle) begin
+            $display("FAIL access with event %02h: not acknowledged at the third edge", address);
+            errors++;
+        end
+        value = read_data;
+        repeat (2) @(negedge clk);
+    endtask
+
+    // a SOFT_RESET write whose update falls in the same edge as a done pulse
+    task automatic write_with_done(logic [15:0] data, logic [3:0] link_done);
+        @(negedge clk);
+        request_write = 1'b1;
+        request_address = 7'h01;
+        request_data = data;
+        request_toggle = ~request_toggle;
+        repeat (2) @(negedge clk);
+        link_reset_done = link_done;
+        @(negedge clk);
+        link_reset_done = 4'd0;
+        if (acknowledge_toggle != request_toggle) begin
+            $display("FAIL write with done: not acknowledged at the third edge");
+            errors++;
+        end
+        repeat (2) @(negedge clk);
+    endtask
+
+    task automatic pulse_event(int kind, int unsigned link, int count);
+        repeat (count) begin
+            @(negedge clk);
+            case (kind)
+                0: event_corrected[link] = 1'b1;
+                1: event_uncorrectable[link] = 1'b1;
+                2: event_overflow[link] = 1'b1;
+                default: event_lock_loss[link] = 1'b1;
+            endcase
+        end
+        @(negedge clk);
+        event_corrected = 4'd0;
+        event_uncorrectable = 4'd0;
+        event_overflow = 4'd0;
+        event_lock_loss = 4'd0;
+    endtask
+
+    task automatic pulse_done(logic [3:0] link_done, logic [3:0] output_done);
+        @(negedge clk);
+        link_reset_done = link_done;
+        output_reset_done = output_done;
+        @(negedge clk);
+        link_reset_done = 4'd0;
+        output_reset_done = 4'd0;
+    endtask
+
+    initial begin
+        logic [15:0] value;
+        int sent_before;
+
+        repeat (3) @(negedge clk);
+        if (spi_hold !== 1'b1) begin
+            $display("FAIL spi hold not set in reset");
+            errors++;
+        end
+        rst_n = 1'b1;
+        repeat (2) @(negedge clk);
+
+        // reset values
+        expect_register("CHIP_ID", 7'h00, 16'h4D44);
+        expect_register("SOFT_RESET reset", 7'h01, 16'h0000);
+        expect_register("STATUS reset", 7'h02, 16'h0000);
+        expect_register("IRQ_STATUS reset", 7'h03, 16'h0000);
+        expect_register("IRQ_ENABLE reset", 7'h04, 16'h0000);
+        for (int i = 0; i < 4; i++) begin
+            for (int offset = 0; offset < 8; offset++) begin
+                logic [15:0] expected;
+                expected = (offset == 5) ? 16'h000B : 16'h0000;
+                expect_register($sformatf("link %0d register %0d reset", i, offset), 7'(16 + 8*i + offset), expected);
+            end
+        end
+        if (echo_control !== 16'hBBBB || link_reset_request !== 4'd0 || output_reset_request !== 1'b0 || irq_request !== 1'b0) begin
+            $display("FAIL control outputs after reset");
+            errors++;
+        end
+
+        // spi hold released once spi_cs_n is seen high
+        if (spi_hold !== 1'b0) begin
+            $display("FAIL spi hold not released with spi_cs_n high");
+            errors++;
+        end
+
+        // unlisted addresses and read-only registers
+        write_register(7'h00, 16'h1234);
+        expect_register("CHIP_ID after write", 7'h00, 16'h4D44);
+        write_register(7'h05, 16'hFFFF);
+        expect_register("unlisted 05", 7'h05, 16'h0000);
+        write_register(7'h30, 16'hFFFF);
+        expect_register("unlisted 30", 7'h30, 16'h0000);
+        write_register(7'h7F, 16'hFFFF);
+        expect_register("unlisted 7F", 7'h7F, 16'h0000);
+        expect_register("unlisted 0F", 7'h0F, 16'h0000);
+
+        // status
+        frame_lock = 4'b1010;
+        backchannel_busy = 4'b0110;
+        expect_register("STATUS", 7'h02, 16'h006A);
+        frame_lock = 4'd0;
+        backchannel_busy = 4'd0;
+
+        // read-only link registers
+        echo_dac = 32'h80_7F_01_FF;
+        cdr_frequency = {9'h1EA, 9'h016, 9'h100, 9'h0FF};
+        expect_register("ECHO_DAC 0", 7'h16, 16'h00FF);
+        expect_register("ECHO_DAC 1", 7'h1E, 16'h0001);
+        expect_register("ECHO_DAC 2", 7'h26, 16'h007F);
+        expect_register("ECHO_DAC 3", 7'h2E, 16'h0080);
+        expect_register("CDR_FREQ 0", 7'h17, 16'h00FF);
+        expect_register("CDR_FREQ 1", 7'h1F, 16'hFF00);
+        expect_register("CDR_FREQ 2", 7'h27, 16'h0016);
+        expect_register("CDR_FREQ 3", 7'h2F, 16'hFFEA);
+        write_register(7'h16, 16'h1234);
+        expect_register("ECHO_DAC write ignored", 7'h16, 16'h00FF);
+
+        // echo control
+        write_register(7'h15, 16'hFFF4);
+        write_register(7'h2D, 16'h0003);
+        expect_register("ECHO_CTRL 0", 7'h15, 16'h0004);
+        expect_register("ECHO_CTRL 3", 7'h2D, 16'h0003);
+        expect_register("ECHO_CTRL 1", 7'h1D, 16'h000B);
+        if (echo_control !== 16'h3BB4) begin
+            $display("FAIL echo_control outputs %04h", echo_control);
+            errors++;
+        end
+
+        // interrupt enable and status
+        write_register(7'h04, 16'hFFFF);
+        expect_register("IRQ_ENABLE", 7'h04, 16'h0FFF);
+        write_register(7'h04, 16'h0000);
+        pulse_event(2, 1, 1);
+        pulse_event(3, 2, 1);
+        pulse_event(1, 3, 1);
+        expect_register("IRQ_STATUS events", 7'h03, 16'h0842);
+        if (irq_request !== 1'b0) begin
+            $display("FAIL irq without enable");
+            errors++;
+        end
+        write_register(7'h04, 16'h0040);
+        if (irq_request !== 1'b1) begin
+            $display("FAIL irq with enabled status");
+            errors++;
+        end
+        write_register(7'h03, 16'h0040);
+        expect_register("IRQ_STATUS after W1C", 7'h03, 16'h0802);
+        if (irq_request !== 1'b0) begin
+            $display("FAIL irq after clearing");
+            errors++;
+        end
+        write_register(7'h03, 16'h0FFF);
+        expect_register("IRQ_STATUS cleared", 7'h03, 16'h0000);
+
+        // W1C meeting an event sets the bit
+        access_with_event(1'b1, 7'h03, 16'h0FFF, 2, 0, value);
+        expect_register("IRQ_STATUS W1C and event", 7'h03, 16'h0001);
+        write_register(7'h03, 16'h0FFF);
+
+        // counters
+        pulse_event(0, 0, 5);
+        pulse_event(1, 1, 3);
+        pulse_event(2, 2, 7);
+        pulse_event(3, 3, 2);
+        expect_register("CORRECTED 0", 7'h10, 16'd5);
+        expect_register("UNCORRECTABLE 1", 7'h19, 16'd3);
+        expect_register("OVERFLOW 2", 7'h22, 16'd7);
+        expect_register("LOCK_LOSS 3", 7'h2B, 16'd2);
+        expect_register("CORRECTED 1", 7'h18, 16'd0);
+        write_register(7'h10, 16'h5555);
+        expect_register("CORRECTED 0 cleared by write", 7'h10, 16'd0);
+
+        // counter write meeting an increment reads 0
+        pulse_event(2, 2, 1);
+        access_with_event(1'b1, 7'h22, 16'h0000, 2, 2, value);
+        expect_register("OVERFLOW 2 write and event", 7'h22, 16'd0);
+
+        // counter read meeting an increment returns the value sent_before
+        pulse_event(3, 3, 1);
+        access_with_event(1'b0, 7'h2B, 16'h0000, 3, 3, value);
+        check("LOCK_LOSS 3 read and event", value, 16'd3);
+        expect_register("LOCK_LOSS 3 after", 7'h2B, 16'd4);
+
+        // saturation
+        write_register(7'h18, 16'h0000);
+        @(negedge clk);
+        event_corrected[1] = 1'b1;
+        repeat (65540) @(negedge clk);
+        event_corrected[1] = 1'b0;
+        expect_register("CORRECTED 1 saturated", 7'h18, 16'hFFFF);
+
+        // link clear empties that link's counters only
+        pulse_event(0, 2, 4);
+        pulse_event(0, 3, 6);
+        @(negedge clk);
+        link_clear[2] = 1'b1;
+        @(negedge clk);
+        link_clear[2] = 1'b0;
+        expect_register("CORRECTED 2 after link clear", 7'h20, 16'd0);
+        expect_register("UNCORRECTABLE 1 after other link clear", 7'h19, 16'd3);
+        expect_register("CORRECTED 3 kept", 7'h28, 16'd6);
+
+        // control bytes
+        sent_before = tx_writes[1];
+        write_register(7'h1C, 16'hFFA7);
+        @(negedge clk);
+        if (tx_writes[1] != sent_before + 1 || tx_last[1] !== 8'hA7) begin
+            $display("FAIL BC_TX write: %0d pulses, byte %02h", tx_writes[1] - sent_before, tx_last[1]);
+            errors++;
+        end
+        backchannel_busy[1] = 1'b1;
+        expect_register("BC_TX 1 busy", 7'h1C, 16'h01A7);
+        write_register(7'h1C, 16'h0033);
+        expect_register("BC_TX 1 write while busy dropped", 7'h1C, 16'h01A7);
+        backchannel_busy[1] = 1'b0;
+        if (tx_writes[1] != sent_before + 1) begin
+            $display("FAIL BC_TX write while busy was sent");
+            errors++;
+        end
+        link_clear[1] = 1'b1;
+        write_register(7'h1C, 16'h0044);
+        link_clear[1] = 1'b0;
+        expect_register("BC_TX 1 write in reset dropped", 7'h1C, 16'h00A7);
+        if (tx_writes[1] != sent_before + 1) begin
+            $display("FAIL BC_TX write in reset was sent");
+            errors++;
+        end
+        write_register(7'h2C, 16'h005A);
+        expect_register("BC_TX 3", 7'h2C, 16'h005A);
+
+        // soft reset, set by writing 1 and cleared by the handshake's done
+        write_register(7'h01, 16'h0005);
+        expect_register("SOFT_RESET set", 7'h01, 16'h0005);
+        if (link_reset_request !== 4'b0101 || output_reset_request !== 1'b0) begin
+            $display("FAIL soft reset requests %b %b", link_reset_request, output_reset_request);
+            errors++;
+        end
+        write_register(7'h14, 16'h0011);
+        if (tx_writes[0] != 0) begin
+            $display("FAIL BC_TX write during a soft reset request was sent");
+            errors++;
+        end
+
+        // a write meeting a handshake keeps set bits and starts new ones
+        write_register(7'h01, 16'h0003);
+        expect_register("SOFT_RESET write in progress", 7'h01, 16'h0007);
+        pulse_done(4'b0001, 4'b0000);
+        expect_register("SOFT_RESET link 0 done", 7'h01, 16'h0006);
+        pulse_done(4'b0110, 4'b0000);
+        expect_register("SOFT_RESET links done", 7'h01, 16'h0000);
+        pulse_done(4'b0001, 4'b0000);
+        expect_register("SOFT_RESET stray done", 7'h01, 16'h0000);
+
+        // a 1 written to a set bit as its handshake ends starts nothing new,
+        // while a newly written bit starts its own
+        write_register(7'h01, 16'h0002);
+        write_with_done(16'h0003, 4'b0010);
+        expect_register("SOFT_RESET write meeting done", 7'h01, 16'h0001);
+        pulse_done(4'b0001, 4'b0000);
+        expect_register("SOFT_RESET second done", 7'h01, 16'h0000);
+
+        // output-path reset completes when every ring has finished
+        write_register(7'h01, 16'h0010);
+        expect_register("SOFT_RESET output", 7'h01, 16'h0010);
+        pulse_done(4'b0000, 4'b0011);
+        expect_register("SOFT_RESET output partly done", 7'h01, 16'h0010);
+        write_register(7'h01, 16'h0018);
+        pulse_done(4'b0000, 4'b0100);
+        expect_register("SOFT_RESET output three done", 7'h01, 16'h0018);
+        pulse_done(4'b1000, 4'b1000);
+        expect_register("SOFT_RESET all done", 7'h01, 16'h0000);
+        if (output_reset_request !== 1'b0 || link_reset_request !== 4'd0) begin
+            $display("FAIL soft reset requests after done");
+            errors++;
+        end
+
+        // spi hold follows the word_clk reset and waits for spi_cs_n high
+        spi_cs_n = 1'b0;
+        rst_n = 1'b0;
+        repeat (5) @(negedge clk);
+        if (spi_hold !== 1'b1) begin
+            $display("FAIL spi hold not set by reset");
+            errors++;
+        end
+        rst_n = 1'b1;
+        repeat (10) @(negedge clk);
+        if (spi_hold !== 1'b1) begin
+            $display("FAIL spi hold released with spi_cs_n low");
+            errors++;
+        end
+        spi_cs_n = 1'b1;
+        repeat (4) @(negedge clk);
+        if (spi_hold !== 1'b0) begin
+            $display("FAIL spi hold kept with spi_cs_n high");
+            errors++;
+        end
+        expect_register("IRQ_ENABLE after reset", 7'h04, 16'h0000);
+        expect_register("ECHO_CTRL 0 after reset", 7'h15, 16'h000B);
+
+        if (errors == 0) begin
+            $display("PASS register_file_tb");
+            $finish;
+        end else begin
+            $display("FAIL register_file_tb: %0d errors", errors);
+            $fatal(1);
+        end
+    end
+
+endmodule
