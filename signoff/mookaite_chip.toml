@@ -1,0 +1,124 @@
+include = "signoff/mookaite_chip.limits.toml"
+design = "design.json"
+
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/mookaite_chip/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.gds"
+
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "coax_frontend"
+lef = "views/coax_frontend.lef"
+lib = { slow = "views/coax_frontend_slow.lib", typical = "views/coax_frontend_typ.lib", fast = "views/coax_frontend_fast.lib" }
+model = ["views/coax_frontend_model.sv"]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 5000.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.analog_port]]
+name = ["coax_in*", "avdd*", "avss*"]
+reason = "analog pins that join the front end at their pads' pad pin, with no timing"
+
+[[timing.macro_pin]]
+name = ["u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_fwd_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "output pads drive the 5 pF board load, beyond their Liberty limit but inside their delay tables"
+
+[[timing.clock]]
+name = "word_clk"
+modes = ["shift"]
+period_ns = 8.695
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fsync"]
+to = ["u_core.u_fsync_sync.stages"]
+reason = "the cameras' frame-sync inputs are asynchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_register_file.u_cs_n_sync.stages"]
+reason = "the word_clk side watches spi_cs_n to release the SPI frame clear"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core.u_word_reset.stages", "u_core.u_out_reset.stages"]
+reason = "chip reset, asserted at once and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "in test mode rst_n bypasses the reset synchronizers and resets every register directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.commit_gray", "u_core.read_gray"]
+reason = "line-buffer pointers cross in Gray code through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring_reset*.hold_request", "u_core.u_ring_reset*.u_acknowledge_sync.d", "u_core.u_output_arbiter.u_output_reset_sync.d[0]", "u_core.u_register_file.u_request_sync.d[0]", "u_core.u_spi_slave.u_acknowledge_sync.d[0]"]
+reason = "ring-reset and register-access handshakes cross as levels or toggles through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.request_address", "u_core.request_data", "u_core.request_write"]
+reason = "register-access fields are held stable from the request toggle until the next command byte"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.read_data"]
+to = ["u_core.u_spi_slave.miso_shift"]
+reason = "read data is held stable from the acknowledge, and the turnaround byte leaves 800 ns before the SPI side loads it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_register_file.spi_hold"]
+reason = "the frame clear from the word_clk reset is released only while spi_cs_n is high and spi_sck is idle"
