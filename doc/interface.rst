@@ -157,7 +157,7 @@ Counters saturate at 65,535, and any write to a counter clears it.
      - ``OVERFLOW[i]``
      - counter
      - 0
-     - lines dropped on link ``i`` because its ring was full
+     - lines and frame-end entries dropped on link ``i`` because its ring was full
    * - 0x13 + 8i
      - ``LOCK_LOSS[i]``
      - counter
@@ -212,6 +212,10 @@ Where two requests meet on one register or resource in the same cycle, the outco
      - the line is sent to its end before the ring is emptied
    * - output-path software reset while a line is being sent
      - the line is cut and followed by a line-cut tag
+   * - output-path software reset before a link's handshake has been acknowledged
+     - it joins that handshake, and the line being sent is cut
+   * - a software reset after a link's acknowledge
+     - it starts its own handshake when the first one ends
    * - frame sync and a control byte on one back-channel
      - the frame sync is sent at the next bit boundary and the control frame is sent again after it
    * - SPI frame and ``rst_n``

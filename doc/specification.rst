@@ -227,11 +227,14 @@ When frame valid falls, or lock is lost, it writes and commits a frame-end entry
 A line is never committed before its last pixel word is written, so the arbiter only ever sees whole lines.
 
 A word flagged as uncorrectable keeps the line valid and frame valid of the word before it, and its pixels are written as received.
-It sets the error flag of the current line, or, outside a line but within a frame, the error flag of that frame's frame-end entry.
-A line's error flag does not carry into the frame-end entry, and an uncorrectable word outside a frame sets no flag.
+An uncorrectable word inside a written line sets only that line's error flag.
+Any other uncorrectable word in the frame, one in a dropped line included, and a loss of lock set the frame-end entry's error flag.
+An uncorrectable word outside a frame sets no flag.
 
 Line numbers count every line opened in the frame, lines dropped by an overflow included, and the frame-end entry gives that count.
-Frame start is set on the entry whose line number is 0.
+Frame start is set on line 0 of a frame, and a line dropped by an overflow keeps its number.
+After a reset or a loss of lock the writer ignores words until frame valid has been seen low and then high, so the first frame it writes is whole.
+The writer needs one cycle without a decoded word in any three cycles, which the gearbox guarantees because it delivers at most one frame a cycle from at most 18 new bits.
 
 Pointers and crossing
 ---------------------
@@ -248,6 +251,8 @@ The writer needs one free word for each word it writes.
 Free space is ``1024 - (write pointer - synchronized read pointer)``, which can only be smaller than the true free space.
 When a word finds no space, the line in progress is dropped: the write pointer returns to the line's header position, nothing is committed, the link's overflow counter and interrupt bit are set, and the writer waits for the next line.
 Lines already committed are never touched by an overflow.
+A frame-end entry that finds no free word is dropped and counted as an overflow.
+At most 255 entries can wait in a ring, which only frames without lines could exceed.
 
 Fill with four aligned cameras
 ------------------------------
@@ -255,15 +260,17 @@ Fill with four aligned cameras
 A line is 640 words and a header, written at 57.5 Mword/s in 11.1 us, and read at 100 Mword/s in 6.4 us.
 When four cameras end a line in the same cycle, the arbiter reads the four lines one after another and starts the last of them 19.2 us later.
 Until then that link can write only the 383 free words of its ring, 6.7 us of its next line, and once reading starts the ring empties faster than it fills.
-So the last link overflows only if its next line starts less than 12.5 us after the last one ended, that is, if the line period is under 23.7 us (11.1 us plus 12.5 us) with every camera aligned.
-At the cameras' average of 147 Mpixel/s for four links, one camera's line period is 34.8 us, and a camera 300 ppm fast shortens it by 10 ns, so the rings never overflow.
+So a single aligned burst fits the rings down to a line period of 23.7 us (11.1 us plus 12.5 us).
+Four aligned lines take 4 x 641 words, or 25.6 us, on the bus, so a sustained line period below 25.6 us with every camera aligned overflows whatever the ring size.
+At the cameras' average of 147 Mpixel/s for four links, one camera's line period is 34.8 us, and a camera 300 ppm fast shortens it by 10 ns, so the bus is 74% busy and the rings never overflow.
 The worst case differs from the aligned one only in which link is read last.
 
 Output bus
 ==========
 
 The arbiter visits the links in round-robin order, starting after the last one served, and sends one committed entry at a time: the header as a tag word, then the line's pixel words, one per cycle with ``out_valid`` high.
-The SRAMs' read data is registered beside the macro before any multiplexing, because its clock-to-output is 6.6 ns of the 10 ns period at the slow corner, so a line starts three cycles after the arbiter chooses it.
+The SRAMs' read data is registered beside the macro before any multiplexing, because its clock-to-output is 6.6 ns of the 10 ns period at the slow corner.
+The header of each ring's next committed entry is read ahead, so a tag follows the last pixel word of the previous entry without a gap, and the bus carries one word every cycle while lines are waiting.
 
 .. list-table:: Tag word
    :header-rows: 1
@@ -288,7 +295,7 @@ The SRAMs' read data is registered beside the macro before any multiplexing, bec
      - pixel words that follow (line tag), 0 otherwise
 
 A line cut by an output-path reset is followed by a line-cut tag of its link, and no further word of it is sent.
-In a line-cut tag, frame start, error, line number and word count are 0.
+In a line-cut tag, bits 26 and 23 to 12 repeat the cut line's tag, bit 25 is 1 and bits 11 to 0 are 0.
 
 Back-channel
 ============
@@ -429,11 +436,13 @@ While ``test_mode`` is high the synchronizers are bypassed and ``rst_n`` resets 
      - the frame in progress is dropped
 
 A software reset empties a ring under a two-way handshake across the domains, so that a ring is never reset from one end alone.
-The writer side raises a hold request, which is synchronized into ``out_clk``.
-The arbiter finishes or cuts its current entry of that ring, sets its read pointer and consumed count to zero, and raises an acknowledge, which is synchronized back.
-The writer side then sets its write pointer and committed count to zero and drops the request.
-The arbiter drops the acknowledge, and once that is seen the writer resumes at the next frame start and the ``SOFT_RESET`` bit reads 0 again.
-No pointer moves while both ends are held, so no Gray pointer ever jumps.
+The writer side raises a hold request, which is synchronized into ``out_clk``, and a link reset also holds the link's datapath from this point.
+The arbiter starts no further entry of that ring, finishes the entry it is sending (link reset) or cuts it (output-path reset), and raises an acknowledge with its pointers unchanged.
+When the acknowledge is seen, the writer stops, sets its write pointer and committed count to zero, and drops the request two cycles later.
+The arbiter then sets its read pointer and consumed count to zero and drops the acknowledge one cycle later.
+Two cycles after that is seen, the writer resumes at the next frame start and a done pulse clears the ``SOFT_RESET`` bit.
+Each pointer is zeroed only while the other end ignores it, and it crosses ahead of the signal that ends that wait, so no Gray pointer is ever seen to jump.
+While an output-path reset is pending the arbiter starts no entry on any link.
 
 No port accepts a transfer while the logic behind it is in reset.
 Samples and error bits of a link in reset are ignored, ``fsync`` edges during a reset are dropped, control bytes written during a link reset are dropped, and SPI frames are ignored as above.
