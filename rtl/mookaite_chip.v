@@ -1,5 +1,5 @@
 module mookaite_chip #(
-    parameter ECHO_TAPS = 8
+    parameter ECHO_TAPS = 11
 ) (
     inout  [3:0]  coax_in,
     inout  [3:0]  avdd,

@@ -542,8 +542,10 @@ module model_tb;
       $display("PASS");
       $finish;
     end
-    $display("FAIL");
-    $fatal(1, "model self-check failed");
+    else begin
+      $display("FAIL");
+      $fatal(1, "model self-check failed");
+    end
   end
 
 endmodule
