@@ -260,8 +260,9 @@ Fill with four aligned cameras
 A line is 640 words and a header, written at 57.5 Mword/s in 11.1 us, and read at 100 Mword/s in 6.4 us.
 When four cameras end a line in the same cycle, the arbiter reads the four lines one after another and starts the last of them 19.2 us later.
 Until then that link can write only the 383 free words of its ring, 6.7 us of its next line, and once reading starts the ring empties faster than it fills.
-So a single aligned burst fits the rings down to a line period of 23.7 us (11.1 us plus 12.5 us).
-Four aligned lines take 4 x 641 words, or 25.6 us, on the bus, so a sustained line period below 25.6 us with every camera aligned overflows whatever the ring size.
+The decode pipeline, the commit and the pointer crossings add about 0.15 us before the first line is read, so the last link overflows if its next line starts less than 12.7 us after the last one ended.
+So two aligned lines in a row fit the rings down to a line period of 23.9 us (11.1 us plus 12.7 us).
+Four aligned lines keep the bus busy for 25.6 us (4 x 641 words), so a longer run of aligned lines needs a line period of at least 25.7 us, whatever the ring size.
 At the cameras' average of 147 Mpixel/s for four links, one camera's line period is 34.8 us, and a camera 300 ppm fast shortens it by 10 ns, so the bus is 74% busy and the rings never overflow.
 The worst case differs from the aligned one only in which link is read last.
 
@@ -322,6 +323,7 @@ A control frame is 11 bit cells (44 cycles) and a frame sync is 2 (8 cycles).
 A rising edge on ``fsync[i]``, after its synchronizer, sends a frame sync on link ``i`` at the next bit boundary.
 A control byte written to a link's back-channel register is sent at the next bit boundary when nothing else is in progress.
 A frame sync that arrives during a control frame is sent at the next bit boundary, and the control frame is sent again from its marker after it, so a frame sync is never delayed by more than one bit cell and a control byte is never lost.
+The frame-sync marker starts at most 10 ``word_clk`` cycles after the rising edge at the ``fsync`` pin.
 
 Echo cancellation
 =================

@@ -64,6 +64,19 @@ module link #(
 
     assign event_lock_loss = lock_lost;
 
+    // the decoder is two cycles deep, so the loss of lock is delayed to reach the
+    // writer after the last delivered frame's word
+    reg [1:0] lock_lost_delay;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            lock_lost_delay <= 2'b00;
+        else if (clear)
+            lock_lost_delay <= 2'b00;
+        else
+            lock_lost_delay <= {lock_lost_delay[0], lock_lost};
+    end
+
     // decoding
     wire        word_valid;
     wire [11:0] pixel_first;
@@ -99,7 +112,7 @@ module link #(
         .line_valid   (line_valid),
         .frame_valid  (frame_valid_decoded),
         .word_error   (word_error),
-        .lock_lost    (lock_lost),
+        .lock_lost    (lock_lost_delay[1]),
         .ram_write    (ram_write),
         .ram_address  (ram_address),
         .ram_data     (ram_data),

@@ -1,0 +1,1883 @@
+`timescale 1ns/1ps
+
+module mookaite_tb;
+
+  import mookaite_model::*;
+  import frontend_stimulus_pkg::*;
+  import mookaite_bench_pkg::*;
+
+  localparam bit [6:0] REG_CHIP_ID = 7'h00;
+  localparam bit [6:0] REG_SOFT_RESET = 7'h01;
+  localparam bit [6:0] REG_STATUS = 7'h02;
+  localparam bit [6:0] REG_IRQ_STATUS = 7'h03;
+  localparam bit [6:0] REG_IRQ_ENABLE = 7'h04;
+  localparam int CORRECTED = 0;
+  localparam int UNCORRECTABLE = 1;
+  localparam int OVERFLOW = 2;
+  localparam int LOCK_LOSS = 3;
+  localparam int BC_TX = 4;
+  localparam int ECHO_CTRL = 5;
+  localparam int ECHO_DAC = 6;
+  localparam int CDR_FREQ = 7;
+
+  localparam real WORD_NS = 17.3913;
+  localparam real SPI_HALF_NS = 50.0;
+  localparam real SELECT_TO_CLOCK_NS = 60.0;
+  localparam real DESELECT_NS = 100.0;
+  localparam real RESET_TO_SELECT_NS = 100.0;
+
+  // chip ports
+
+  logic ref_clk = 1'b0;
+  logic out_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic spi_sck = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic [3:0] fsync = 4'b0000;
+  wire spi_miso;
+  wire [31:0] out_data;
+  wire out_valid;
+  wire out_fwd_clk;
+  wire irq;
+  wire [3:0] coax_in;
+  wire [3:0] avdd;
+  wire [3:0] avss;
+
+  assign coax_in = 4'b0000;
+  assign avdd = 4'b1111;
+  assign avss = 4'b0000;
+
+  mookaite_chip dut (
+    .coax_in(coax_in),
+    .avdd(avdd),
+    .avss(avss),
+    .ref_clk(ref_clk),
+    .out_clk(out_clk),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_fwd_clk(out_fwd_clk),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .rst_n(rst_n),
+    .irq(irq),
+    .fsync(fsync),
+    .test_mode(test_mode),
+    .scan_en(scan_en)
+  );
+
+  // clocks
+
+  real ref_period_ns = 17.391;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", ref_period_ns))
+      ref_period_ns = 17.391;
+    forever begin
+      #(ref_period_ns / 2.0);
+      ref_clk = ~ref_clk;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      #5.0;
+      out_clk = ~out_clk;
+    end
+  end
+
+  task automatic word_cycles(int count);
+    repeat (count) @(ref_clk);
+  endtask
+
+  task automatic wait_ns(real time_ns);
+    #(time_ns);
+  endtask
+
+  // results
+
+  int failures = 0;
+  string first_failure = "";
+  string test_name = "";
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures == 1)
+      first_failure = message;
+    if (failures <= 40)
+      $display("[%0.1f ns] ERROR %s", $realtime, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, failures, first_failure);
+    $finish;
+  endtask
+
+  // spi master
+
+  real spi_released_ns = -1000.0;
+  bit spi_first = 1'b0;
+
+  task automatic spi_begin();
+    if ($realtime < spi_released_ns + DESELECT_NS)
+      #(spi_released_ns + DESELECT_NS - $realtime);
+    spi_cs_n = 1'b0;
+    spi_first = 1'b1;
+  endtask
+
+  // mosi changes 20 ns after each rising edge, within the 40 ns that the interface allows
+  task automatic spi_bit(bit value, output bit miso);
+    if (spi_first) begin
+      spi_mosi = value;
+      #(SELECT_TO_CLOCK_NS);
+      spi_first = 1'b0;
+    end
+    else begin
+      spi_mosi = value;
+      #(SPI_HALF_NS - 20.0);
+      spi_sck = 1'b0;
+      #(SPI_HALF_NS);
+    end
+    miso = spi_miso;
+    spi_sck = 1'b1;
+    #20.0;
+  endtask
+
+  task automatic spi_end();
+    if (!spi_first) begin
+      #(SPI_HALF_NS - 20.0);
+      spi_sck = 1'b0;
+      #(SPI_HALF_NS);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    spi_released_ns = $realtime;
+  endtask
+
+  task automatic spi_bits(bit [31:0] value, int count, output bit [31:0] miso_bits);
+    bit miso;
+
+    miso_bits = '0;
+    for (int i = count - 1; i >= 0; i--) begin
+      spi_bit(value[i], miso);
+      miso_bits = {miso_bits[30:0], miso};
+    end
+  endtask
+
+  task automatic spi_write(bit [6:0] address, bit [15:0] data);
+    bit [31:0] ignored;
+
+    spi_begin();
+    spi_bits({8'h00, 1'b0, address, data}, 24, ignored);
+    spi_end();
+  endtask
+
+  task automatic spi_read(bit [6:0] address, output bit [15:0] data);
+    bit [31:0] miso_bits;
+
+    spi_begin();
+    spi_bits({1'b1, address, 8'h00, 16'h0000}, 32, miso_bits);
+    spi_end();
+    data = miso_bits[15:0];
+  endtask
+
+  task automatic spi_abort(bit [31:0] value, int total, int sent);
+    bit miso;
+
+    spi_begin();
+    for (int i = total - 1; i >= total - sent; i--)
+      spi_bit(value[i], miso);
+    spi_end();
+  endtask
+
+  function automatic bit [6:0] link_register(int link, int offset);
+    return 7'(8'h10 + 8 * link + offset);
+  endfunction
+
+  task automatic expect_register(bit [6:0] address, bit [15:0] expected, string what);
+    bit [15:0] value;
+
+    spi_read(address, value);
+    check(value == expected, $sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h", what, address, value,
+                                       expected));
+  endtask
+
+  task automatic read_counter(int link, int offset, output int value);
+    bit [15:0] data;
+
+    spi_read(link_register(link, offset), data);
+    value = int'(data);
+  endtask
+
+  task automatic clear_counters();
+    for (int link = 0; link < LINKS; link++)
+      for (int offset = CORRECTED; offset <= LOCK_LOSS; offset++)
+        spi_write(link_register(link, offset), 16'h0000);
+  endtask
+
+  task automatic wait_lock(bit [3:0] links, real timeout_ns, string what);
+    bit [15:0] status;
+    real deadline;
+
+    deadline = $realtime + timeout_ns;
+    do begin
+      spi_read(REG_STATUS, status);
+    end while ((status[3:0] & links) != links && $realtime < deadline);
+    check((status[3:0] & links) == links, $sformatf("%s: frame lock %04b, expected %04b", what, status[3:0], links));
+  endtask
+
+  task automatic soft_reset(bit [4:0] bits, real timeout_ns, bit expect_pending, string what);
+    bit [15:0] value;
+    real deadline;
+
+    spi_write(REG_SOFT_RESET, {11'b0, bits});
+    spi_read(REG_SOFT_RESET, value);
+    if (expect_pending)
+      check((value[4:0] & bits) == bits, $sformatf("%s: SOFT_RESET reads 0x%04h while its handshake runs", what,
+                                                   value));
+    deadline = $realtime + timeout_ns;
+    while ((value[4:0] & bits) != 0 && $realtime < deadline)
+      spi_read(REG_SOFT_RESET, value);
+    check((value & {11'b0, bits}) == 0, $sformatf("%s: SOFT_RESET still 0x%04h", what, value));
+    check(value[15:5] == 0, $sformatf("%s: SOFT_RESET unused bits 0x%04h", what, value));
+  endtask
+
+  // camera streams
+
+  localparam bit [34:0] CLOCK_BITS = 35'h4_0000_0001;
+
+  link_epoch epochs[LINKS][$];
+  bit capture_on = 1'b0;
+  bit [34:0] captured[$];
+
+  function automatic link_epoch current(int link);
+    return epochs[link][epochs[link].size() - 1];
+  endfunction
+
+  // after a ring or chip reset the old epoch may end short of its expected entries
+  function automatic void new_epoch(int link, bit emptied, bit ring_reset, bit link_reset);
+    link_epoch epoch;
+
+    if (epochs[link].size() > 0)
+      current(link).emptied = emptied;
+    epoch = new(link);
+    // the camera's last frame has ended on the wire before the bench sends the next one
+    if (ring_reset) begin
+      epoch.reference.add_ring_reset(link_reset);
+      epoch.reference.add_word(data_word(12'h000, 12'h000, 1'b0, 1'b0));
+    end
+    epochs[link].push_back(epoch);
+  endfunction
+
+  function automatic bit [34:0] send(int link, bit [25:0] data, bit [34:0] flip = '0);
+    bit [34:0] frame;
+
+    frame = send_word(link, data, flip);
+    if (capture_on)
+      captured.push_back(frame);
+    else
+      current(link).reference.add_frame(frame);
+    return frame;
+  endfunction
+
+  function automatic bit [11:0] pixel();
+    return 12'($urandom());
+  endfunction
+
+  function automatic void send_line(int link, int pixels);
+    for (int i = 0; i < pixels / 2; i++)
+      void'(send(link, data_word(pixel(), pixel(), 1'b1, 1'b1)));
+  endfunction
+
+  function automatic void send_blank(int link, int words, bit frame_valid);
+    for (int i = 0; i < words; i++)
+      void'(send(link, data_word(pixel(), pixel(), 1'b0, frame_valid)));
+  endfunction
+
+  function automatic int words_of_us(real period_us);
+    return int'(period_us * 1000.0 / WORD_NS + 0.5);
+  endfunction
+
+  // frame timing in words
+  function automatic void frame_words(ref bit [25:0] words[$], input int lines, int pixels, int period_words,
+                                      int lead = 4, int tail = 4, int hold = 0);
+    words.delete();
+    for (int i = 0; i < lead; i++)
+      words.push_back(data_word(pixel(), pixel(), 1'b0, 1'b1));
+    for (int line = 0; line < lines; line++) begin
+      for (int i = 0; i < pixels / 2; i++)
+        words.push_back(data_word(pixel(), pixel(), 1'b1, 1'b1));
+      if (line < lines - 1)
+        for (int i = 0; i < period_words - pixels / 2; i++)
+          words.push_back(data_word(pixel(), pixel(), 1'b0, 1'b1));
+    end
+    for (int i = 0; i < hold; i++)
+      words.push_back(data_word(pixel(), pixel(), 1'b0, 1'b1));
+    for (int i = 0; i < tail; i++)
+      words.push_back(data_word(pixel(), pixel(), 1'b0, 1'b0));
+  endfunction
+
+  function automatic void send_frame(int link, int lines, int pixels, int period_words, int lead = 4, int tail = 4,
+                                     int hold = 0);
+    bit [25:0] words[$];
+
+    frame_words(words, lines, pixels, period_words, lead, tail, hold);
+    foreach (words[i])
+      void'(send(link, words[i]));
+  endfunction
+
+  task automatic wait_sent(int link, int left);
+    while (frames[link].size() > left)
+      @(ref_clk);
+  endtask
+
+  task automatic wait_streams_done();
+    for (int link = 0; link < LINKS; link++)
+      wait_sent(link, 0);
+  endtask
+
+  // output bus monitor
+
+  bit monitor_on = 1'b0;
+  bit [31:0] entry_words[$];
+  int entry_left = 0;
+  int entry_link = 0;
+  bit entry_gap = 1'b0;
+  real entry_start_ns = 0.0;
+  real last_valid_ns = 0.0;
+  int line_tags = 0;
+  int line_tag_links[$];
+  int cut_tags = 0;
+  bus_record bus_records[$];
+  bit reset_sampled = 1'b0;
+  bit verbose = 1'b0;
+  longint out_edges = 0;
+  longint forwarded_edges = 0;
+
+  function automatic void finish_entry(int link);
+    link_epoch epoch;
+    bus_record record;
+
+    epoch = current(link);
+    foreach (entry_words[i])
+      epoch.observed.push_back(entry_words[i]);
+    record = new();
+    record.link = link;
+    record.kind = tag_kind(entry_words[0]);
+    record.words = entry_words.size() - 1;
+    record.start_ns = entry_start_ns;
+    record.end_ns = $realtime;
+    bus_records.push_back(record);
+    if (verbose)
+      note($sformatf("bus: %s", describe_word(entry_words[0])));
+    entry_words.delete();
+  endfunction
+
+  always @(negedge out_clk) begin
+    bit [31:0] word;
+
+    if (monitor_on) begin
+      if (!rst_n) begin
+        if (reset_sampled)
+          check(out_valid == 1'b0 && out_data == 32'h0, $sformatf("bus not idle in reset: valid %b data %08h",
+                                                                   out_valid, out_data));
+        reset_sampled = 1'b1;
+        entry_left = 0;
+        entry_gap = 1'b0;
+        entry_words.delete();
+      end
+      else if (out_valid) begin
+        reset_sampled = 1'b0;
+        word = out_data;
+        last_valid_ns = $realtime;
+        if (entry_left > 0) begin
+          if (is_tag(word)) begin
+            if (tag_kind(word) == TAG_LINE_CUT && tag_link(word) == entry_link) begin
+              current(entry_link).cut = 1'b1;
+              current(entry_link).cut_words = entry_words;
+              current(entry_link).cut_tag = word;
+              cut_tags++;
+            end
+            else begin
+              fail($sformatf("%s inside a line of link %0d with %0d words left", describe_word(word), entry_link,
+                             entry_left));
+            end
+            entry_words.delete();
+            entry_left = 0;
+          end
+          else begin
+            if (entry_gap)
+              fail($sformatf("gap inside a line of link %0d", entry_link));
+            entry_words.push_back(word);
+            entry_left--;
+            if (entry_left == 0)
+              finish_entry(entry_link);
+          end
+        end
+        else if (!is_tag(word)) begin
+          fail($sformatf("%s outside a line", describe_word(word)));
+        end
+        else begin
+          entry_words.delete();
+          entry_words.push_back(word);
+          entry_link = tag_link(word);
+          entry_start_ns = $realtime;
+          case (tag_kind(word))
+            TAG_LINE: begin
+              line_tags++;
+              line_tag_links.push_back(entry_link);
+              entry_left = tag_words(word);
+              if (entry_left == 0)
+                finish_entry(entry_link);
+            end
+            TAG_FRAME_END:
+              finish_entry(entry_link);
+            default: begin
+              fail($sformatf("%s outside a line", describe_word(word)));
+              entry_words.delete();
+            end
+          endcase
+        end
+        entry_gap = 1'b0;
+      end
+      else begin
+        reset_sampled = 1'b0;
+        if (entry_left > 0)
+          entry_gap = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge out_clk)
+    if (monitor_on && rst_n)
+      out_edges++;
+
+  always @(posedge out_fwd_clk)
+    if (monitor_on && rst_n)
+      forwarded_edges++;
+
+  task automatic wait_line_tags(int count, real timeout_ns);
+    real deadline;
+
+    deadline = $realtime + timeout_ns;
+    while (line_tags < count && $realtime < deadline)
+      @(negedge out_clk);
+    check(line_tags >= count, $sformatf("only %0d line tags seen, waited for %0d", line_tags, count));
+  endtask
+
+  task automatic wait_bus_quiet(real quiet_ns, real timeout_ns);
+    real deadline;
+    real empty_ns;
+
+    deadline = $realtime + timeout_ns;
+    wait_streams_done();
+    empty_ns = $realtime;
+    while (($realtime - (last_valid_ns > empty_ns ? last_valid_ns : empty_ns) < quiet_ns || entry_left > 0)
+           && $realtime < deadline)
+      #100.0;
+    check($realtime < deadline, "bus did not go quiet");
+  endtask
+
+  function automatic int epoch_lines(link_epoch epoch);
+    int lines;
+
+    lines = 0;
+    foreach (epoch.observed[i])
+      if (is_tag(epoch.observed[i]) && tag_kind(epoch.observed[i]) == TAG_LINE)
+        lines++;
+    return lines;
+  endfunction
+
+  // every epoch of every link against its reference
+
+  int lines_dropped[LINKS] = '{0, 0, 0, 0};
+
+  function automatic void check_links();
+    string message;
+    int result;
+    int position;
+
+    for (int link = 0; link < LINKS; link++) begin
+      lines_dropped[link] = 0;
+      foreach (epochs[link][e]) begin
+        link_epoch epoch;
+
+        epoch = epochs[link][e];
+        if (epoch.unchecked)
+          continue;
+        if (epoch.candidates.size() > 0) begin
+          result = -1;
+          foreach (epoch.candidates[c]) begin
+            int attempt;
+            string attempt_message;
+
+            attempt = epoch.candidates[c].match(epoch.observed, epoch.emptied, attempt_message);
+            if (c == 0)
+              message = attempt_message;
+            if (attempt >= 0 && result < 0) begin
+              result = attempt;
+              epoch.reference = epoch.candidates[c];
+              note($sformatf("link %0d epoch %0d matches with %0d frames delivered after the clock bits failed",
+                             link, e, epoch.candidate_delivered[c]));
+            end
+          end
+        end
+        else begin
+          result = epoch.reference.match(epoch.observed, epoch.emptied, message);
+        end
+        if (result < 0) begin
+          fail($sformatf("link %0d epoch %0d: %s", link, e, message));
+          continue;
+        end
+        epoch.dropped = epoch.reference.lines_dropped;
+        if (epoch.dropped > 0 && !epoch.overflow_allowed)
+          fail($sformatf("link %0d epoch %0d: %0d lines missing, as if overflowed", link, e, epoch.dropped));
+        lines_dropped[link] += epoch.dropped;
+
+        if (epoch.cut) begin
+          position = epoch.observed.size();
+          check(epoch.dropped == 0, $sformatf("link %0d: cut line after an overflow", link));
+          check(epoch.cut_words.size() > 0, $sformatf("link %0d: cut line without its tag", link));
+          foreach (epoch.cut_words[i])
+            check(position + i < epoch.reference.expected.size()
+                  && epoch.cut_words[i] == epoch.reference.expected[position + i],
+                  $sformatf("link %0d: word %0d of the cut line is %s, expected %s", link, i,
+                            describe_word(epoch.cut_words[i]),
+                            position + i < epoch.reference.expected.size()
+                            ? describe_word(epoch.reference.expected[position + i]) : "nothing"));
+        end
+      end
+    end
+  endfunction
+
+  task automatic check_entries(string what);
+    check_links();
+    check(entry_left == 0, $sformatf("%s: bus stopped inside a line", what));
+  endtask
+
+  task automatic check_counters(int link, int corrected, int uncorrectable, int overflow, int lock_loss,
+                                string what);
+    int value;
+
+    read_counter(link, CORRECTED, value);
+    check(value == corrected, $sformatf("%s: CORRECTED[%0d] %0d, expected %0d", what, link, value, corrected));
+    read_counter(link, UNCORRECTABLE, value);
+    check(value == uncorrectable, $sformatf("%s: UNCORRECTABLE[%0d] %0d, expected %0d", what, link, value,
+                                            uncorrectable));
+    read_counter(link, OVERFLOW, value);
+    check(value == overflow, $sformatf("%s: OVERFLOW[%0d] %0d, expected %0d", what, link, value, overflow));
+    read_counter(link, LOCK_LOSS, value);
+    check(value == lock_loss, $sformatf("%s: LOCK_LOSS[%0d] %0d, expected %0d", what, link, value, lock_loss));
+  endtask
+
+  task automatic check_bus_clock();
+    check(out_edges > 100 && forwarded_edges > out_edges - 3 && forwarded_edges < out_edges + 3,
+          $sformatf("out_fwd_clk rose %0d times against %0d out_clk edges", forwarded_edges, out_edges));
+  endtask
+
+  // back-channel line
+
+  longint history_base = 0;
+  longint fsync_rise_cycle[LINKS][$];
+
+  task automatic restart_history();
+    @(ref_clk);
+    #0.1;
+    clear_history();
+    history_base = word_count;
+    for (int link = 0; link < LINKS; link++)
+      fsync_rise_cycle[link].delete();
+  endtask
+
+  // cells of two chips of two cycles: 01 bit 0, 10 bit 1, 11 and 00 halves of a marker
+  function automatic void decode_line(int link, output line_event events[$], output string problem);
+    int count;
+    int start;
+    int state;
+    int bits;
+    int value;
+    int marker;
+    line_event item;
+
+    events.delete();
+    problem = "";
+    count = backchannel_seen[link].size();
+    start = -1;
+    for (int p = 0; p + 16 <= count && p < 64; p++) begin
+      bit idle;
+
+      idle = 1'b1;
+      for (int i = 0; i < 16; i++)
+        if (backchannel_seen[link][p + i] != ((i % 4) >= 2))
+          idle = 1'b0;
+      if (idle) begin
+        start = p;
+        break;
+      end
+    end
+    if (start < 0) begin
+      problem = $sformatf("link %0d: no idle cells at the start of the back-channel record", link);
+      return;
+    end
+
+    state = 0;
+    bits = 0;
+    value = 0;
+    marker = 0;
+    for (int symbol_start = start; symbol_start + 4 <= count; symbol_start += 4) begin
+      bit [1:0] symbol;
+
+      if (backchannel_seen[link][symbol_start] != backchannel_seen[link][symbol_start + 1]
+          || backchannel_seen[link][symbol_start + 2] != backchannel_seen[link][symbol_start + 3]) begin
+        problem = $sformatf("link %0d: chip of one cycle at cycle %0d", link, history_base + symbol_start);
+        return;
+      end
+      symbol = {backchannel_seen[link][symbol_start], backchannel_seen[link][symbol_start + 2]};
+      case (state)
+        0: begin
+          if (symbol == 2'b11) begin
+            state = 1;
+            marker = symbol_start;
+          end
+          else if (symbol == 2'b00) begin
+            state = 2;
+            marker = symbol_start;
+          end
+          else if (symbol == 2'b10) begin
+            problem = $sformatf("link %0d: bit 1 on an idle line at cycle %0d", link, history_base + symbol_start);
+            return;
+          end
+        end
+        1: begin
+          if (symbol != 2'b00) begin
+            problem = $sformatf("link %0d: broken control marker at cycle %0d", link, history_base + marker);
+            return;
+          end
+          state = 3;
+          bits = 0;
+          value = 0;
+        end
+        2: begin
+          if (symbol != 2'b11) begin
+            problem = $sformatf("link %0d: broken frame-sync marker at cycle %0d", link, history_base + marker);
+            return;
+          end
+          item = new();
+          item.kind = LINE_FSYNC;
+          item.cycle = history_base + marker;
+          events.push_back(item);
+          state = 0;
+        end
+        default: begin
+          if (symbol == 2'b01 || symbol == 2'b10) begin
+            if (symbol == 2'b10)
+              value |= 1 << bits;
+            bits++;
+            if (bits == 9) begin
+              item = new();
+              item.kind = LINE_CONTROL;
+              item.cycle = history_base + marker;
+              item.value = value & 'hFF;
+              item.parity_ok = ^value[8:0] == 1'b0;
+              events.push_back(item);
+              state = 0;
+            end
+          end
+          else if (symbol == 2'b00) begin
+            item = new();
+            item.kind = LINE_CUT;
+            item.cycle = history_base + marker;
+            item.value = bits;
+            events.push_back(item);
+            state = 2;
+            marker = symbol_start;
+          end
+          else begin
+            problem = $sformatf("link %0d: marker inside a control frame at cycle %0d", link, history_base + symbol_start);
+            return;
+          end
+        end
+      endcase
+    end
+  endfunction
+
+  function automatic string describe_events(line_event events[$]);
+    string text;
+
+    text = "";
+    foreach (events[i])
+      case (events[i].kind)
+        LINE_CONTROL: text = {text, $sformatf(" control %02h@%0d", events[i].value, events[i].cycle)};
+        LINE_FSYNC: text = {text, $sformatf(" fsync@%0d", events[i].cycle)};
+        default: text = {text, $sformatf(" cut(%0d bits)@%0d", events[i].value, events[i].cycle)};
+      endcase
+    return text;
+  endfunction
+
+  // frame-sync inputs
+
+  bit fsync_random_on = 1'b0;
+
+  task automatic pulse_fsync(int link, int high_cycles);
+    fsync[link] = 1'b1;
+    fsync_rise_cycle[link].push_back(word_count);
+    word_cycles(high_cycles);
+    fsync[link] = 1'b0;
+  endtask
+
+  task automatic fsync_random(int link);
+    while (fsync_random_on) begin
+      word_cycles(4 * $urandom_range(5, 2));
+      fsync[link] = 1'b1;
+      word_cycles(4 * $urandom_range(4, 1));
+      fsync[link] = 1'b0;
+    end
+  endtask
+
+  // frame sync window
+  function automatic void check_fsync_delay(int link, longint rise, longint marker, string what);
+    check(marker - rise >= 2 && marker - rise <= 10,
+          $sformatf("%s: frame sync on link %0d starts %0d cycles after the fsync edge", what, link, marker - rise));
+  endfunction
+
+  task automatic expect_dac(int link, string what);
+    int first;
+    bit [15:0] value;
+    bit seen;
+
+    first = dac_seen[link].size();
+    spi_read(link_register(link, ECHO_DAC), value);
+    seen = 1'b0;
+    for (int i = first; i < dac_seen[link].size(); i++)
+      if (value[7:0] == 8'(dac_seen[link][i]))
+        seen = 1'b1;
+    check(seen && value[15:8] == 8'h00, $sformatf("%s: ECHO_DAC[%0d] reads 0x%04h, not a code driven meanwhile",
+                                                  what, link, value));
+  endtask
+
+  // bring-up
+
+  // the ppm run judges lock acquisition too, the others start once the loops have settled
+  task automatic start_chip(bit settle = 1'b1);
+    rst_n = 1'b0;
+    wait_ns(200.0);
+    rst_n = 1'b1;
+    monitor_on = 1'b1;
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b0, 1'b0, 1'b0);
+    wait_ns(RESET_TO_SELECT_NS);
+    wait_lock(4'hF, 30000.0, "start");
+    if (settle) begin
+      wait_ns(5000.0);
+      clear_counters();
+      spi_write(REG_IRQ_STATUS, 16'hFFFF);
+      for (int link = 0; link < LINKS; link++) begin
+        current(link).unchecked = 1'b1;
+        new_epoch(link, 1'b0, 1'b0, 1'b0);
+      end
+    end
+  endtask
+
+  function automatic void random_phases();
+    for (int link = 0; link < LINKS; link++)
+      phase[link] = real'($urandom_range(999)) / 1000.0;
+  endfunction
+
+  // workload
+
+  task automatic test_workload();
+    int period;
+    int lines[LINKS] = '{0, 0, 0, 0};
+    longint pixels;
+    real first_ns;
+    real last_ns;
+    real measured_ns;
+
+    ppm[0] = 100.0;
+    ppm[1] = -300.0;
+    ppm[2] = 20.0;
+    ppm[3] = 250.0;
+    random_phases();
+    start_chip();
+
+    period = words_of_us(30.0);
+    measured_ns = $realtime;
+    for (int link = 0; link < LINKS; link++) begin
+      send_blank(link, 8 + link * words_of_us(7.5), 1'b0);
+      send_frame(link, 4, 1280, period);
+    end
+    wait_bus_quiet(2000.0, 250000.0);
+    check_entries("workload");
+
+    pixels = 0;
+    first_ns = 1.0e15;
+    last_ns = 0.0;
+    foreach (bus_records[i]) begin
+      if (bus_records[i].kind == TAG_LINE && bus_records[i].start_ns > measured_ns) begin
+        lines[bus_records[i].link]++;
+        pixels += 2 * bus_records[i].words;
+        if (bus_records[i].start_ns < first_ns)
+          first_ns = bus_records[i].start_ns;
+        if (bus_records[i].end_ns > last_ns)
+          last_ns = bus_records[i].end_ns;
+      end
+    end
+    for (int link = 0; link < LINKS; link++)
+      check(lines[link] == 4, $sformatf("workload: %0d lines of link %0d delivered", lines[link], link));
+    if (last_ns > first_ns)
+      $display("FIGURE output_mpix_per_s %0.1f", real'(pixels) * 1000.0 / (last_ns - first_ns));
+    else
+      fail("workload: no lines to measure");
+
+    for (int link = 0; link < LINKS; link++)
+      check_counters(link, 0, 0, 0, 0, "workload");
+    expect_register(REG_IRQ_STATUS, 16'h0000, "workload");
+    expect_register(REG_STATUS, 16'h000F, "workload");
+    check(irq == 1'b0, "workload: irq high");
+    check_bus_clock();
+  endtask
+
+  // frequency offsets
+
+  task automatic test_ppm();
+    real offsets[LINKS];
+    int period;
+    bit [15:0] value;
+    real expected;
+
+    offsets[0] = 300.0;
+    offsets[1] = -300.0;
+    offsets[2] = 170.0;
+    offsets[3] = -2.0;
+    for (int link = 0; link < LINKS; link++)
+      ppm[link] = offsets[link];
+    random_phases();
+
+    // at -2 ppm the bit edges reach the boundary between words 25 to 55 us into the run
+    phase[3] = 0.1 + real'($urandom_range(120)) / 1000.0;
+    start_chip(1'b0);
+
+    period = words_of_us(27.0);
+    for (int link = 0; link < LINKS; link++) begin
+      send_blank(link, 8 + link * words_of_us(3.0), 1'b0);
+      send_frame(link, 3, 1280, period);
+    end
+    wait_bus_quiet(2000.0, 200000.0);
+    check_entries("ppm");
+
+    for (int link = 0; link < LINKS; link++) begin
+      check(epoch_lines(current(link)) == 3, $sformatf("ppm: %0d lines of link %0d delivered", epoch_lines(current(link)), link));
+      spi_read(link_register(link, CDR_FREQ), value);
+      expected = -offsets[link] * 70.0 * 1024.0 * 1.0e-6;
+      note($sformatf("link %0d at %0.0f ppm: CDR_FREQ %0d, expected about %0.1f", link, offsets[link],
+                     $signed(value), expected));
+      check(value[15:9] == {7{value[8]}}, $sformatf("ppm: CDR_FREQ[%0d] 0x%04h not sign-extended", link, value));
+      check(real'($signed(value)) > expected - 8.0 && real'($signed(value)) < expected + 8.0,
+            $sformatf("ppm: CDR_FREQ[%0d] is %0d at %0.0f ppm", link, $signed(value), offsets[link]));
+      check_counters(link, 0, 0, 0, 0, "ppm");
+    end
+    expect_register(REG_IRQ_STATUS, 16'h0000, "ppm");
+  endtask
+
+  // bit errors
+
+  task automatic test_bit_errors();
+    bit [25:0] words[$];
+    int injected[LINKS][6];
+    int inverted;
+    int since_clock;
+    bit [15:0] expected_status;
+    bit [15:0] value;
+
+    ppm[0] = 60.0;
+    ppm[1] = -300.0;
+    ppm[2] = 25.0;
+    ppm[3] = 150.0;
+    random_phases();
+    start_chip();
+
+    inverted = 0;
+    for (int link = 0; link < LINKS; link++)
+      for (int kind = 0; kind < 6; kind++)
+        injected[link][kind] = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int frame_index = 0; frame_index < 2; frame_index++) begin
+        frame_words(words, 4, 128, 104);
+        since_clock = 10;
+        foreach (words[w]) begin
+          bit [34:0] flip;
+          bit [34:0] frame;
+          int kind;
+          int first;
+          int second;
+
+          flip = '0;
+          kind = -1;
+          if (w > 0 && (words[w][25] || words[w - 1][25]) && $urandom_range(99) < 8) begin
+            kind = $urandom_range(5);
+            if (kind >= 2 && kind <= 4 && since_clock < 6)
+              kind = 0;
+          end
+          case (kind)
+            0: flip[$urandom_range(33, 2)] = 1'b1;
+            1: begin
+              first = $urandom_range(33, 2);
+              do
+                second = $urandom_range(33, 2);
+              while (second == first);
+              flip[first] = 1'b1;
+              flip[second] = 1'b1;
+            end
+            2: flip[0] = 1'b1;
+            3: flip[34] = 1'b1;
+            4: flip = CLOCK_BITS;
+            5: flip[1] = 1'b1;
+            default: ;
+          endcase
+          if (kind >= 0)
+            injected[link][kind]++;
+          since_clock = kind >= 2 && kind <= 4 ? 0 : since_clock + 1;
+          frame = send(link, words[w], flip);
+          if (frame[1] ^ flip[1])
+            inverted++;
+        end
+        send_blank(link, 20, 1'b0);
+      end
+    end
+    wait_bus_quiet(2000.0, 100000.0);
+    check_entries("bit errors");
+    note($sformatf("%0d frames sent inverted for DC balance", inverted));
+    check(inverted > 100, "bit errors: too few inverted frames in the stimulus");
+
+    expected_status = 16'h0000;
+    for (int link = 0; link < LINKS; link++) begin
+      link_reference reference;
+
+      reference = current(link).reference;
+      note($sformatf("link %0d: %0d code, %0d double, %0d clock 0, %0d clock 34, %0d both clock, %0d flag errors; %0d corrected, %0d uncorrectable words",
+                     link, injected[link][0], injected[link][1], injected[link][2], injected[link][3],
+                     injected[link][4], injected[link][5], reference.corrected_words, reference.uncorrectable_words));
+      for (int kind = 0; kind < 6; kind++)
+        check(injected[link][kind] > 0, $sformatf("bit errors: no error of kind %0d on link %0d", kind, link));
+      check_counters(link, reference.corrected_words, reference.uncorrectable_words, 0, 0, "bit errors");
+      if (reference.uncorrectable_words > 0)
+        expected_status[8 + link] = 1'b1;
+    end
+
+    expect_register(REG_IRQ_STATUS, expected_status, "bit errors");
+    check(irq == 1'b0, "bit errors: irq high with nothing enabled");
+    spi_write(REG_IRQ_ENABLE, 16'h0100);
+    check(irq == expected_status[8], "bit errors: irq does not follow IRQ_STATUS bit 8");
+    spi_write(REG_IRQ_STATUS, 16'h0000);
+    expect_register(REG_IRQ_STATUS, expected_status, "bit errors, writing 0 to IRQ_STATUS");
+    spi_write(REG_IRQ_STATUS, 16'h0100);
+    expected_status[8] = 1'b0;
+    expect_register(REG_IRQ_STATUS, expected_status, "bit errors, clearing bit 8");
+    check(irq == 1'b0, "bit errors: irq high after its status bit was cleared");
+    spi_write(REG_IRQ_ENABLE, 16'h0F00);
+    check(irq == (expected_status != 0), "bit errors: irq does not follow IRQ_STATUS bits 11 to 9");
+    spi_write(REG_IRQ_STATUS, 16'hFFFF);
+    expect_register(REG_IRQ_STATUS, 16'h0000, "bit errors, clearing all");
+    check(irq == 1'b0, "bit errors: irq high after IRQ_STATUS was cleared");
+    spi_read(REG_STATUS, value);
+    check(value == 16'h000F, $sformatf("bit errors: STATUS 0x%04h", value));
+  endtask
+
+  // loss of frame lock
+
+  task automatic slip_link(int link);
+    send_frame(link, 2, 256, 200);
+    wait_sent(link, 0);
+    word_cycles(40);
+    phase_jump[link] = 1.0;
+    current(link).reference.add_lock_loss();
+    word_cycles(words_of_us(4.0) * 2);
+    send_frame(link, 2, 256, 200);
+  endtask
+
+  task automatic test_frame_lock();
+    bit [34:0] corrupted[$];
+    bit [34:0] after[$];
+    link_epoch epoch;
+    bit [25:0] words[$];
+    bit [15:0] value;
+    int remaining;
+    int counts[4];
+
+    random_phases();
+    start_chip();
+
+    // link 0: clock bits fail mid-line
+    send_blank(0, 4, 1'b1);
+    send_line(0, 256);
+    send_blank(0, 100, 1'b1);
+    send_line(0, 80);
+    capture_on = 1'b1;
+    captured.delete();
+    for (int i = 0; i < 88; i++)
+      void'(send(0, data_word(pixel(), pixel(), 1'b1, 1'b1), CLOCK_BITS));
+    for (int i = 0; i < 8; i++)
+      void'(send(0, data_word(pixel(), pixel(), 1'b0, 1'b0), CLOCK_BITS));
+    corrupted = captured;
+    captured.delete();
+    send_blank(0, 300, 1'b0);
+    send_frame(0, 2, 256, 200);
+    after = captured;
+    capture_on = 1'b0;
+    epoch = current(0);
+    for (int delivered = 3; delivered <= 4; delivered++) begin
+      link_reference candidate;
+
+      candidate = new(0);
+      candidate.events = epoch.reference.events;
+      for (int i = 0; i < delivered; i++)
+        candidate.add_frame(corrupted[i]);
+      candidate.add_lock_loss();
+      foreach (after[i])
+        candidate.add_frame(after[i]);
+      epoch.candidates.push_back(candidate);
+      epoch.candidate_delivered.push_back(delivered);
+    end
+
+    // link 2: long failure between frames
+    send_frame(2, 3, 256, 200);
+    for (int i = 0; i < 600; i++)
+      void'(send(2, data_word(12'h000, 12'h000, 1'b0, 1'b0), CLOCK_BITS));
+    current(2).reference.add_lock_loss();
+    frame_words(words, 2, 256, 200);
+    remaining = 300 + words.size();
+    send_blank(2, 300, 1'b0);
+    foreach (words[i])
+      void'(send(2, words[i]));
+
+    // link 3: three failures keep lock
+    send_frame(3, 2, 256, 200);
+    send_blank(3, 500, 1'b0);
+    send_blank(3, 4, 1'b1);
+    send_line(3, 100);
+    for (int i = 0; i < 3; i++)
+      void'(send(3, data_word(pixel(), pixel(), 1'b1, 1'b1), CLOCK_BITS));
+    send_line(3, 150);
+    send_blank(3, 4, 1'b0);
+
+    // link 1: bit slip between frames
+    fork
+      slip_link(1);
+    join_none
+
+    wait_sent(2, remaining + 500);
+    spi_read(REG_STATUS, value);
+    check(value[2] == 1'b0, $sformatf("frame lock: STATUS 0x%04h while link 2 has no valid clock bits", value));
+
+    word_cycles(words_of_us(10.0) * 2);
+    wait_bus_quiet(2000.0, 100000.0);
+    check_entries("frame lock");
+
+    counts = '{1, 1, 1, 0};
+    for (int link = 0; link < LINKS; link++) begin
+      int value_read;
+      int decoded_errors;
+
+      read_counter(link, LOCK_LOSS, value_read);
+      check(value_read == counts[link], $sformatf("frame lock: LOCK_LOSS[%0d] %0d, expected %0d", link,
+                                                  value_read, counts[link]));
+      read_counter(link, OVERFLOW, value_read);
+      check(value_read == 0, $sformatf("frame lock: OVERFLOW[%0d] %0d", link, value_read));
+      // up to four frames after the slip reach the decoder before lock is lost
+      read_counter(link, CORRECTED, value_read);
+      decoded_errors = value_read;
+      read_counter(link, UNCORRECTABLE, value_read);
+      decoded_errors += value_read;
+      check(decoded_errors == 0 || (link == 1 && decoded_errors <= 4),
+            $sformatf("frame lock: %0d corrected and uncorrectable words on link %0d", decoded_errors, link));
+    end
+    spi_read(REG_IRQ_STATUS, value);
+    check(value[7:0] == 8'h70 && value[15:12] == 4'h0 && (value[11:8] & 4'b1101) == 4'b0000,
+          $sformatf("frame lock: IRQ_STATUS 0x%04h, expected lock loss on links 0 to 2", value));
+    expect_register(REG_STATUS, 16'h000F, "frame lock, after");
+  endtask
+
+  // back-channel, frame sync and echo cancellation
+
+  bit fsync_repeat_on = 1'b0;
+
+  task automatic fsync_pulses(int link, int count);
+    for (int i = 0; i < count; i++) begin
+      word_cycles($urandom_range(60, 30));
+      pulse_fsync(link, 6);
+    end
+  endtask
+
+  task automatic fsync_repeat(int link);
+    while (fsync_repeat_on) begin
+      pulse_fsync(link, 20);
+      word_cycles(20);
+    end
+  endtask
+
+  // four ones in a row open a control marker, because an idle line has at most two
+  task automatic wait_control_marker(int link, int from);
+    real deadline;
+    int ones;
+    int next;
+
+    deadline = $realtime + 4000.0;
+    ones = 0;
+    next = from;
+    forever begin
+      while (next < backchannel_seen[link].size() && ones < 4) begin
+        ones = backchannel_seen[link][next] ? ones + 1 : 0;
+        next++;
+      end
+      if (ones == 4)
+        break;
+      if ($realtime > deadline) begin
+        fail($sformatf("backchannel: no control marker on link %0d", link));
+        break;
+      end
+      @(ref_clk);
+    end
+  endtask
+
+  // back-channel record against the stimulus
+  task automatic check_line(int link, bit [7:0] bytes[$], int least_cuts, string what);
+    line_event events[$];
+    string problem;
+    int fsyncs;
+    int controls;
+    int cuts;
+    int delay;
+    int shortest;
+    int longest;
+
+    decode_line(link, events, problem);
+    check(problem == "", $sformatf("%s: %s", what, problem));
+    note($sformatf("link %0d back-channel:%s", link, describe_events(events)));
+    fsyncs = 0;
+    controls = 0;
+    cuts = 0;
+    shortest = 1000;
+    longest = 0;
+    foreach (events[i]) begin
+      case (events[i].kind)
+        LINE_FSYNC: begin
+          if (fsyncs < fsync_rise_cycle[link].size()) begin
+            delay = int'(events[i].cycle - fsync_rise_cycle[link][fsyncs]);
+            check_fsync_delay(link, fsync_rise_cycle[link][fsyncs], events[i].cycle, what);
+            shortest = delay < shortest ? delay : shortest;
+            longest = delay > longest ? delay : longest;
+          end
+          fsyncs++;
+        end
+        LINE_CONTROL: begin
+          check(events[i].parity_ok, $sformatf("%s: control byte %02h on link %0d has odd parity", what,
+                                               events[i].value, link));
+          check(controls < bytes.size() && events[i].value == bytes[controls],
+                $sformatf("%s: control byte %02h on link %0d, expected %s", what, events[i].value, link,
+                          controls < bytes.size() ? $sformatf("%02h", bytes[controls]) : "none"));
+          controls++;
+        end
+        default: begin
+          cuts++;
+          check(i + 2 < events.size() && events[i + 1].kind == LINE_FSYNC && events[i + 2].kind != LINE_FSYNC
+                && events[i + 2].cycle == events[i + 1].cycle + 8,
+                $sformatf("%s: control frame on link %0d cut at cycle %0d is not resent after its frame sync",
+                          what, link, events[i].cycle));
+        end
+      endcase
+    end
+    check(fsyncs == fsync_rise_cycle[link].size(), $sformatf("%s: %0d frame syncs on link %0d for %0d fsync edges",
+                                                             what, fsyncs, link, fsync_rise_cycle[link].size()));
+    check(controls == bytes.size(), $sformatf("%s: %0d control bytes on link %0d, expected %0d", what, controls,
+                                              link, bytes.size()));
+    check(cuts >= least_cuts, $sformatf("%s: %0d cut control frames on link %0d", what, cuts, link));
+    if (fsyncs > 0)
+      note($sformatf("link %0d: frame sync %0d to %0d cycles after the fsync edge", link, shortest, longest));
+  endtask
+
+  task automatic test_backchannel();
+    bit [7:0] bytes[LINKS][$];
+    bit [7:0] value_byte;
+    bit [7:0] dropped_byte;
+    bit [15:0] value;
+    int from;
+    int errors;
+    int counter;
+    longint large_residuals[LINKS];
+    int taps[8];
+    real deadline;
+
+    record_enable = 1'b1;
+    random_phases();
+    start_chip();
+    restart_history();
+
+    // control byte on each link
+    for (int link = 0; link < LINKS; link++) begin
+      value_byte = 8'($urandom());
+      bytes[link].push_back(value_byte);
+      spi_write(link_register(link, BC_TX), {8'($urandom()), value_byte});
+    end
+    for (int link = 0; link < LINKS; link++)
+      expect_register(link_register(link, BC_TX), {8'h00, bytes[link][0]}, "backchannel, byte read back");
+
+    // frame syncs on every link
+    fork
+      fsync_pulses(0, 3);
+      fsync_pulses(1, 3);
+      fsync_pulses(2, 3);
+      fsync_pulses(3, 3);
+    join
+
+    // frame sync inside a control frame
+    for (int link = 0; link < LINKS; link++) begin
+      value_byte = 8'($urandom());
+      bytes[link].push_back(value_byte);
+      from = backchannel_seen[link].size();
+      spi_write(link_register(link, BC_TX), {8'h00, value_byte});
+      wait_control_marker(link, from);
+      word_cycles(16);
+      pulse_fsync(link, 6);
+      word_cycles(120);
+    end
+
+    // control frame held busy by frame syncs
+    fsync_repeat_on = 1'b1;
+    fork
+      fsync_repeat(1);
+    join_none
+    word_cycles(100);
+    value_byte = 8'($urandom());
+    dropped_byte = ~value_byte;
+    bytes[1].push_back(value_byte);
+    spi_write(link_register(1, BC_TX), {8'h00, value_byte});
+    expect_register(link_register(1, BC_TX), {7'b0, 1'b1, value_byte}, "backchannel, busy while frame syncs cut it");
+    spi_read(REG_STATUS, value);
+    check(value[7:4] == 4'b0010, $sformatf("backchannel: STATUS 0x%04h, expected link 1 busy", value));
+    spi_write(link_register(1, BC_TX), {8'h00, dropped_byte});
+    expect_register(link_register(1, BC_TX), {7'b0, 1'b1, value_byte}, "backchannel, write while busy");
+    fsync_repeat_on = 1'b0;
+    word_cycles(200);
+    expect_register(link_register(1, BC_TX), {8'h00, value_byte}, "backchannel, after the frame syncs stop");
+    spi_read(REG_STATUS, value);
+    check(value[7:4] == 4'b0000, $sformatf("backchannel: STATUS 0x%04h, expected no link busy", value));
+
+    for (int link = 0; link < LINKS; link++)
+      check_line(link, bytes[link], 1, "backchannel");
+
+    // echo above the data level, canceller off
+    taps = '{36, -26, 18, -12, 9, -6, 4, -3};
+    for (int link = 0; link < LINKS; link++) begin
+      for (int k = 0; k < 8; k++)
+        echo_tap[link][k] = (link % 2 == 0 ? 1 : -1) * (taps[k] + link);
+      spi_write(link_register(link, ECHO_CTRL), 16'h0008);
+      current(link).unchecked = 1'b1;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      large_residuals[link] = residual_large[link];
+      echo_enable[link] = 1'b1;
+    end
+    fsync_random_on = 1'b1;
+    fork
+      fsync_random(0);
+      fsync_random(1);
+      fsync_random(2);
+      fsync_random(3);
+    join_none
+    word_cycles(400);
+    for (int link = 0; link < LINKS; link++) begin
+      check(residual_large[link] > large_residuals[link], $sformatf("backchannel: echo on link %0d never above the data level",
+                                                          link));
+      expect_register(link_register(link, ECHO_DAC), 16'h0000, "backchannel, cancel off");
+      errors = 0;
+      for (int offset = CORRECTED; offset <= LOCK_LOSS; offset++) begin
+        read_counter(link, offset, counter);
+        errors += counter;
+      end
+      check(errors > 0, $sformatf("backchannel: no bit errors on link %0d before the canceller runs", link));
+    end
+
+    // adaptation at the default step
+    for (int link = 0; link < LINKS; link++)
+      spi_write(link_register(link, ECHO_CTRL), 16'h000B);
+    deadline = $realtime + 110000.0;
+    while ($realtime < deadline)
+      spi_write(link_register($urandom_range(3), BC_TX), 16'($urandom_range(255)));
+
+    // converged echo
+    // idle words first end any frame that the errors opened
+    for (int link = 0; link < LINKS; link++)
+      send_blank(link, 300, 1'b0);
+    wait_streams_done();
+    wait_ns(4000.0);
+    clear_counters();
+    for (int link = 0; link < LINKS; link++) begin
+      large_residuals[link] = residual_large[link];
+      new_epoch(link, 1'b0, 1'b0, 1'b0);
+      send_frame(link, 2, 256, 200);
+    end
+    while (frames[0].size() > 0 || frames[1].size() > 0 || frames[2].size() > 0 || frames[3].size() > 0)
+      spi_write(link_register($urandom_range(3), BC_TX), 16'($urandom_range(255)));
+    wait_bus_quiet(2000.0, 50000.0);
+    check_entries("backchannel, echo cancelled");
+    for (int link = 0; link < LINKS; link++) begin
+      check(residual_large[link] == large_residuals[link], $sformatf("backchannel: %0d words on link %0d with a residual echo above the data level after convergence",
+                                                           residual_large[link] - large_residuals[link], link));
+      check_counters(link, 0, 0, 0, 0, "backchannel, echo cancelled");
+      expect_dac(link, "backchannel, echo cancelled");
+      spi_read(link_register(link, ECHO_DAC), value);
+      check(value[7:0] != 8'h00, $sformatf("backchannel: ECHO_DAC[%0d] is 0 with an echo of %0d", link, echo_tap[link][0]));
+    end
+    fsync_random_on = 1'b0;
+    word_cycles(100);
+  endtask
+
+  // registers and the spi port
+
+  task automatic reset_chip(real low_ns);
+    rst_n = 1'b0;
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b1, 1'b1, 1'b1);
+    wait_ns(low_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_spi();
+    bit [15:0] value;
+    bit [31:0] ignored;
+    bit [7:0] bytes[LINKS][$];
+    bit [15:0] status;
+    bit [15:0] expected_status;
+    int corrected[LINKS];
+    real released_ns;
+
+    record_enable = 1'b1;
+
+    // random samples keep every link out of lock while the reset values are read
+    for (int link = 0; link < LINKS; link++)
+      sample_flip_ppm[link] = 300000;
+    rst_n = 1'b0;
+    wait_ns(200.0);
+    rst_n = 1'b1;
+    released_ns = $realtime;
+    monitor_on = 1'b1;
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b0, 1'b0, 1'b0);
+    restart_history();
+    wait_ns(released_ns + RESET_TO_SELECT_NS - $realtime);
+
+    // reset values
+    expect_register(REG_CHIP_ID, 16'h4D44, "spi, first access after reset");
+    expect_register(REG_SOFT_RESET, 16'h0000, "spi, reset value");
+    expect_register(REG_STATUS, 16'h0000, "spi, reset value");
+    expect_register(REG_IRQ_STATUS, 16'h0000, "spi, reset value");
+    expect_register(REG_IRQ_ENABLE, 16'h0000, "spi, reset value");
+    for (int link = 0; link < LINKS; link++) begin
+      for (int offset = CORRECTED; offset <= BC_TX; offset++)
+        expect_register(link_register(link, offset), 16'h0000, "spi, reset value");
+      expect_register(link_register(link, ECHO_CTRL), 16'h000B, "spi, reset value");
+      expect_dac(link, "spi, after reset");
+      spi_read(link_register(link, CDR_FREQ), value);
+      note($sformatf("link %0d without lock: CDR_FREQ %0d", link, $signed(value)));
+      check(value[15:9] == {7{value[8]}}, $sformatf("spi: CDR_FREQ[%0d] 0x%04h not sign-extended", link, value));
+    end
+    expect_register(7'h05, 16'h0000, "spi, unlisted address");
+    expect_register(7'h0F, 16'h0000, "spi, unlisted address");
+    expect_register(7'h30, 16'h0000, "spi, unlisted address");
+    expect_register(7'h7F, 16'h0000, "spi, unlisted address");
+    check(irq == 1'b0, "spi: irq high after reset");
+
+    // access types
+    spi_write(REG_CHIP_ID, 16'hFFFF);
+    expect_register(REG_CHIP_ID, 16'h4D44, "spi, CHIP_ID written");
+    spi_write(REG_STATUS, 16'hFFFF);
+    expect_register(REG_STATUS, 16'h0000, "spi, STATUS written");
+    spi_write(REG_IRQ_STATUS, 16'hFFFF);
+    expect_register(REG_IRQ_STATUS, 16'h0000, "spi, IRQ_STATUS written with nothing pending");
+    spi_write(REG_IRQ_ENABLE, 16'hFFFF);
+    expect_register(REG_IRQ_ENABLE, 16'h0FFF, "spi, IRQ_ENABLE all ones");
+    check(irq == 1'b0, "spi: irq high with no status bit set");
+    spi_write(REG_IRQ_ENABLE, 16'h0A5A);
+    spi_write(7'h05, 16'hFFFF);
+    spi_write(7'h7F, 16'hFFFF);
+    expect_register(7'h05, 16'h0000, "spi, unlisted address written");
+    expect_register(REG_IRQ_ENABLE, 16'h0A5A, "spi, IRQ_ENABLE after writes to unlisted addresses");
+    spi_write(REG_SOFT_RESET, 16'hFFE0);
+    expect_register(REG_SOFT_RESET, 16'h0000, "spi, SOFT_RESET unused bits written");
+    for (int link = 0; link < LINKS; link++) begin
+      spi_write(link_register(link, ECHO_CTRL), 16'hFFF6);
+      expect_register(link_register(link, ECHO_CTRL), 16'h0006, "spi, ECHO_CTRL written");
+      spi_write(link_register(link, ECHO_CTRL), 16'h0009);
+      word_cycles(8);
+      expect_register(link_register(link, ECHO_DAC), 16'h0000, "spi, ECHO_DAC with cancel clear");
+      spi_write(link_register(link, ECHO_CTRL), 16'h000B);
+      spi_write(link_register(link, ECHO_DAC), 16'h00FF);
+      expect_dac(link, "spi, ECHO_DAC written");
+      spi_write(link_register(link, CDR_FREQ), 16'h0155);
+      spi_read(link_register(link, CDR_FREQ), value);
+      check(value[15:9] == {7{value[8]}}, $sformatf("spi: CDR_FREQ[%0d] 0x%04h after a write", link, value));
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      bytes[link].push_back(8'($urandom()));
+      spi_write(link_register(link, BC_TX), {8'hFF, bytes[link][0]});
+    end
+    for (int link = 0; link < LINKS; link++)
+      expect_register(link_register(link, BC_TX), {8'h00, bytes[link][0]}, "spi, BC_TX read back");
+    for (int link = 0; link < LINKS; link++)
+      check_line(link, bytes[link], 0, "spi");
+
+    // one event of each kind per link
+    // the loop's frequency wandered on random samples, so it settles before counting starts
+    for (int link = 0; link < LINKS; link++)
+      sample_flip_ppm[link] = 0;
+    wait_lock(4'hF, 30000.0, "spi, lock");
+    wait_ns(5000.0);
+    clear_counters();
+    spi_write(REG_IRQ_STATUS, 16'hFFFF);
+    expect_register(REG_STATUS, 16'h000F, "spi, locked");
+    for (int link = 0; link < LINKS; link++) begin
+      corrected[link] = link + 1;
+      for (int i = 0; i < corrected[link]; i++) begin
+        send_blank(link, 20, 1'b0);
+        void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0), 35'(1) << $urandom_range(33, 2)));
+      end
+      send_blank(link, 20, 1'b0);
+      if (link % 2 == 0) begin
+        send_frame(link, 1, 2200, 0);
+        current(link).overflow_allowed = 1'b1;
+      end
+      else begin
+        send_blank(link, 4, 1'b1);
+        send_line(link, 64);
+        send_blank(link, 20, 1'b1);
+        for (int i = 0; i < 6; i++)
+          void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b1), CLOCK_BITS));
+        current(link).reference.add_lock_loss();
+        for (int i = 0; i < 4; i++)
+          void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0), CLOCK_BITS));
+      end
+      send_blank(link, 100, 1'b0);
+      void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0), 35'h0_0000_0084));
+      send_blank(link, 20, 1'b0);
+    end
+    wait_bus_quiet(2000.0, 100000.0);
+    check_entries("spi, events");
+    for (int link = 0; link < LINKS; link++) begin
+      check(lines_dropped[link] == (link % 2 == 0 ? 1 : 0), $sformatf("spi: %0d lines dropped on link %0d",
+                                                                       lines_dropped[link], link));
+      check_counters(link, corrected[link], 1, link % 2 == 0 ? 1 : 0, link % 2, "spi, events");
+    end
+
+    // interrupt status and enable
+    expected_status = 16'h0FA5;
+    expect_register(REG_IRQ_STATUS, expected_status, "spi, events");
+    check(irq == 1'b1, "spi: irq low with enabled status bits set");
+    spi_write(REG_IRQ_ENABLE, 16'h0000);
+    check(irq == 1'b0, "spi: irq high with nothing enabled");
+    spi_write(REG_IRQ_ENABLE, 16'h0004);
+    check(irq == 1'b1, "spi: irq low with bit 2 enabled and set");
+    spi_write(REG_IRQ_STATUS, 16'h0004);
+    expected_status[2] = 1'b0;
+    expect_register(REG_IRQ_STATUS, expected_status, "spi, IRQ_STATUS bit 2 cleared");
+    check(irq == 1'b0, "spi: irq high after its status bit was cleared");
+    spi_write(REG_IRQ_STATUS, 16'h0000);
+    expect_register(REG_IRQ_STATUS, expected_status, "spi, IRQ_STATUS written with zeros");
+    spi_write(REG_IRQ_ENABLE, 16'h0080);
+    check(irq == 1'b1, "spi: irq low with bit 7 enabled and set");
+    spi_write(REG_IRQ_STATUS, 16'h0F80);
+    expected_status = 16'h0021;
+    expect_register(REG_IRQ_STATUS, expected_status, "spi, IRQ_STATUS bits 11 to 7 cleared");
+    check(irq == 1'b0, "spi: irq high after bit 7 was cleared");
+
+    // any write clears a counter
+    spi_write(link_register(2, CORRECTED), 16'hBEEF);
+    spi_write(link_register(0, UNCORRECTABLE), 16'h0001);
+    spi_write(link_register(0, OVERFLOW), 16'h0000);
+    spi_write(link_register(3, LOCK_LOSS), 16'hFFFF);
+    check_counters(2, 0, 1, 1, 0, "spi, counter cleared");
+    check_counters(0, 1, 0, 0, 0, "spi, counters cleared");
+    check_counters(3, 4, 1, 0, 0, "spi, counter cleared");
+    check_counters(1, 2, 1, 0, 1, "spi, other counters kept");
+
+    // SOFT_RESET bits
+    spi_write(REG_SOFT_RESET, 16'h0000);
+    check_counters(3, 4, 1, 0, 0, "spi, SOFT_RESET written with zeros");
+    soft_reset(5'h08, 20000.0, 1'b0, "spi, link 3 reset");
+    new_epoch(3, 1'b1, 1'b1, 1'b1);
+    check_counters(3, 0, 0, 0, 0, "spi, counters after the link 3 reset");
+    soft_reset(5'h10, 20000.0, 1'b0, "spi, output-path reset");
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b1, 1'b1, 1'b0);
+    check_counters(1, 2, 1, 0, 1, "spi, counters after the output-path reset");
+
+    // aborted frames
+    spi_write(REG_IRQ_ENABLE, 16'h0123);
+    spi_abort({8'h00, 1'b0, REG_IRQ_ENABLE, 16'h0FFF}, 24, 23);
+    expect_register(REG_IRQ_ENABLE, 16'h0123, "spi, write cut one bit short");
+    spi_abort({1'b1, REG_CHIP_ID, 24'h0}, 32, 12);
+    spi_abort({8'h00, 1'b0, REG_IRQ_ENABLE, 16'h0FFF}, 24, 7);
+    spi_write(REG_IRQ_ENABLE, 16'h0321);
+    expect_register(REG_IRQ_ENABLE, 16'h0321, "spi, write after aborted frames");
+
+    // rst_n inside a frame
+    spi_write(link_register(0, ECHO_CTRL), 16'h0006);
+    spi_begin();
+    spi_bits({1'b1, REG_CHIP_ID, 24'h0}, 10, ignored);
+    reset_chip(150.0);
+    spi_bits({8'h00, 1'b0, link_register(0, ECHO_CTRL), 16'h0004}, 24, ignored);
+    spi_end();
+    expect_register(link_register(0, ECHO_CTRL), 16'h000B, "spi, write after a reset that ended inside its frame");
+    expect_register(REG_IRQ_ENABLE, 16'h0000, "spi, IRQ_ENABLE after rst_n during a frame");
+
+    // rst_n, then a write at once
+    spi_write(REG_IRQ_ENABLE, 16'h0A0A);
+    wait_ns(200.0);
+    reset_chip(200.0);
+    released_ns = $realtime;
+    spi_released_ns = released_ns + RESET_TO_SELECT_NS - DESELECT_NS;
+    spi_write(REG_IRQ_ENABLE, 16'h0505);
+    expect_register(REG_IRQ_ENABLE, 16'h0505, "spi, write in the first cycle after rst_n");
+    expect_register(REG_CHIP_ID, 16'h4D44, "spi, after rst_n");
+  endtask
+
+  // resets in mid-traffic
+
+  task automatic send_corrected_word();
+    for (int link = 0; link < LINKS; link++) begin
+      send_blank(link, 10, 1'b0);
+      void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0), 35'(1) << $urandom_range(33, 2)));
+      send_blank(link, 10, 1'b0);
+    end
+    wait_streams_done();
+    word_cycles(60);
+  endtask
+
+  task automatic expect_corrected(bit [3:0] reset_links, string what);
+    int value;
+
+    for (int link = 0; link < LINKS; link++) begin
+      read_counter(link, CORRECTED, value);
+      check(value == (reset_links[link] ? 0 : 1), $sformatf("%s: CORRECTED[%0d] %0d after the reset", what, link,
+                                                            value));
+    end
+  endtask
+
+  task automatic clean_frames(string what);
+    for (int link = 0; link < LINKS; link++)
+      send_frame(link, 2, 256, 200);
+    wait_bus_quiet(1500.0, 60000.0);
+  endtask
+
+  task automatic test_resets();
+    int period;
+    int target;
+    int first;
+    int others[$];
+    int cuts;
+    bit [7:0] bytes[$];
+    bit [15:0] value;
+    real released_ns;
+
+    record_enable = 1'b1;
+    random_phases();
+    start_chip();
+    spi_write(link_register(1, ECHO_CTRL), 16'h0005);
+    send_corrected_word();
+
+    // link reset, writer far ahead
+    period = words_of_us(25.0);
+    first = line_tags;
+    for (int link = 0; link < LINKS; link++)
+      send_frame(link, 2, 1280, period, 4, 8);
+    wait_line_tags(first + 4, 60000.0);
+    target = line_tag_links[first + 3];
+    note($sformatf("link %0d reset while its line is sent", target));
+    soft_reset(5'(1 << target), 20000.0, 1'b1, "link reset");
+    new_epoch(target, 1'b1, 1'b1, 1'b1);
+    restart_history();
+    bytes.push_back(8'($urandom()));
+    spi_write(link_register(target, BC_TX), {8'h00, bytes[0]});
+    expect_corrected(4'(1 << target), "link reset");
+    pulse_fsync(target, 6);
+    wait_streams_done();
+    word_cycles(100);
+    check_line(target, bytes, 0, "link reset");
+    clean_frames("after the link reset");
+
+    // output-path reset mid-line
+    first = line_tags;
+    cuts = cut_tags;
+    for (int link = 0; link < LINKS; link++)
+      send_frame(link, 2, 1280, period, 4, 8);
+    wait_line_tags(first + 1, 60000.0);
+    soft_reset(5'h10, 20000.0, 1'b0, "output-path reset");
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b1, 1'b1, 1'b0);
+    expect_register(REG_CHIP_ID, 16'h4D44, "first access after the output-path reset");
+    check(cut_tags == cuts + 1, $sformatf("output-path reset: %0d line-cut tags", cut_tags - cuts));
+    for (int link = 0; link < LINKS; link++)
+      if (epochs[link][epochs[link].size() - 2].cut)
+        note($sformatf("line of link %0d cut after %0d words: %s", link,
+                       epochs[link][epochs[link].size() - 2].cut_words.size() - 1,
+                       describe_word(epochs[link][epochs[link].size() - 2].cut_tag)));
+    wait_streams_done();
+    word_cycles(100);
+    clean_frames("after the output-path reset");
+
+    // rst_n mid-line
+    first = line_tags;
+    for (int link = 0; link < LINKS; link++)
+      send_frame(link, 2, 1280, words_of_us(14.0), 4, 8);
+    wait_line_tags(first + 2, 60000.0);
+    rst_n = 1'b0;
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b1, 1'b1, 1'b1);
+    word_cycles(8);
+    check(irq == 1'b0, "rst_n: irq high in reset");
+    for (int link = 0; link < LINKS; link++)
+      check(dac_seen[link][dac_seen[link].size() - 1] == 0, $sformatf("rst_n: DAC code %0d on link %0d in reset",
+                                                                      dac_seen[link][dac_seen[link].size() - 1],
+                                                                      link));
+    pulse_fsync(1, 6);
+    wait_streams_done();
+    wait_ns(1000.0);
+    rst_n = 1'b1;
+    released_ns = $realtime;
+    restart_history();
+    wait_ns(released_ns + RESET_TO_SELECT_NS - $realtime);
+    expect_register(REG_CHIP_ID, 16'h4D44, "first access after rst_n");
+    expect_register(link_register(1, ECHO_CTRL), 16'h000B, "rst_n");
+    expect_corrected(4'hF, "rst_n");
+    pulse_fsync(0, 6);
+    word_cycles(60);
+    bytes.delete();
+    check_line(0, bytes, 0, "rst_n");
+    check_line(1, bytes, 0, "rst_n");
+    wait_lock(4'hF, 30000.0, "rst_n");
+    clean_frames("after rst_n");
+
+    // spi_cs_n high mid-frame
+    spi_write(REG_IRQ_ENABLE, 16'h0111);
+    spi_abort({8'h00, 1'b0, REG_IRQ_ENABLE, 16'h0FFF}, 24, 16);
+    expect_register(REG_IRQ_ENABLE, 16'h0111, "first access after an aborted write");
+    spi_abort({1'b1, REG_IRQ_ENABLE, 24'h0}, 32, 20);
+    spi_write(REG_IRQ_ENABLE, 16'h0222);
+    expect_register(REG_IRQ_ENABLE, 16'h0222, "write after an aborted read");
+
+    // remaining link resets
+    send_corrected_word();
+    for (int link = 0; link < LINKS; link++)
+      if (link != target)
+        others.push_back(link);
+    for (int link = 0; link < LINKS; link++)
+      send_frame(link, 2, 1280, period, 4, 8);
+    wait_sent(others[2], frames[others[2]].size() - 320);
+    soft_reset(5'(1 << others[2]), 20000.0, 1'b0, "link reset in the middle of a line");
+    new_epoch(others[2], 1'b1, 1'b1, 1'b1);
+    restart_history();
+    bytes.delete();
+    bytes.push_back(8'($urandom()));
+    spi_write(link_register(others[2], BC_TX), {8'h00, bytes[0]});
+
+    first = line_tags;
+    do begin
+      wait_line_tags(first + 1, 60000.0);
+      first++;
+    end while (line_tags >= first && line_tag_links[first - 1] != others[0] && line_tag_links[first - 1] != others[1]);
+    if (line_tag_links[first - 1] == others[1]) begin
+      others[1] = others[0];
+      others[0] = line_tag_links[first - 1];
+    end
+    spi_write(REG_SOFT_RESET, 16'(1 << others[0]));
+    spi_write(REG_SOFT_RESET, 16'(1 << others[1]));
+    spi_read(REG_SOFT_RESET, value);
+    check(value[others[0]] == 1'b1, $sformatf("overlapping link resets: SOFT_RESET 0x%04h while link %0d's line is sent",
+                                              value, others[0]));
+    released_ns = $realtime + 20000.0;
+    while (value[4:0] != 0 && $realtime < released_ns)
+      spi_read(REG_SOFT_RESET, value);
+    check(value[4:0] == 0, $sformatf("overlapping link resets: SOFT_RESET still 0x%04h", value));
+    new_epoch(others[0], 1'b1, 1'b1, 1'b1);
+    new_epoch(others[1], 1'b1, 1'b1, 1'b1);
+    expect_corrected(4'hF & ~4'(1 << target), "link resets");
+    check_line(others[2], bytes, 0, "link reset in the middle of a line");
+    wait_streams_done();
+    word_cycles(100);
+    clean_frames("after the link resets");
+    check_entries("resets");
+  endtask
+
+  // four aligned cameras
+
+  task automatic test_alignment();
+    int period;
+    int total;
+    int value;
+    bit [15:0] status;
+    bit [3:0] overflowed;
+
+    for (int link = 0; link < LINKS; link++) begin
+      ppm[link] = 300.0;
+      phase[link] = 0.5;
+    end
+    start_chip();
+
+    // the shortest line period at which the specification rules out overflow, in whole words at +300 ppm
+    period = int'($ceil(23900.0 * (1.0 + 300.0e-6) / WORD_NS));
+    note($sformatf("aligned lines every %0d words", period));
+    for (int link = 0; link < LINKS; link++)
+      send_frame(link, 2, 1280, period, 4, 8);
+    wait_bus_quiet(2000.0, 150000.0);
+    for (int link = 0; link < LINKS; link++) begin
+      read_counter(link, OVERFLOW, value);
+      check(value == 0, $sformatf("alignment: OVERFLOW[%0d] %0d at the shortest line period without overflow",
+                                  link, value));
+      check(epoch_lines(current(link)) == 2, $sformatf("alignment: %0d lines of link %0d",
+                                                       epoch_lines(current(link)), link));
+    end
+    clear_counters();
+    spi_write(REG_IRQ_STATUS, 16'hFFFF);
+
+    // overflow below that period
+    period = words_of_us(20.0);
+    for (int link = 0; link < LINKS; link++) begin
+      new_epoch(link, 1'b0, 1'b0, 1'b0);
+      current(link).overflow_allowed = 1'b1;
+      send_frame(link, 3, 1280, period, 4, 8);
+    end
+    wait_bus_quiet(2000.0, 150000.0);
+    check_entries("alignment");
+    total = 0;
+    overflowed = 4'b0000;
+    for (int link = 0; link < LINKS; link++) begin
+      read_counter(link, OVERFLOW, value);
+      check(value == current(link).dropped, $sformatf("alignment: OVERFLOW[%0d] %0d for %0d lines dropped", link,
+                                                      value, current(link).dropped));
+      note($sformatf("link %0d: %0d lines dropped at a 20 us line period", link, current(link).dropped));
+      total += current(link).dropped;
+      overflowed[link] = current(link).dropped > 0;
+      check(epoch_lines(current(link)) + current(link).dropped == 3,
+            $sformatf("alignment: link %0d lines %0d, dropped %0d", link, epoch_lines(current(link)),
+                      current(link).dropped));
+    end
+    check(total > 0, "alignment: no overflow at a 20 us line period");
+    spi_read(REG_IRQ_STATUS, status);
+    check(status == {12'h000, overflowed}, $sformatf("alignment: IRQ_STATUS 0x%04h", status));
+  endtask
+
+  // frame valid and line valid
+
+  task automatic test_frame_end();
+    real fall_ns;
+    int lines;
+    int frame_ends;
+
+    random_phases();
+    start_chip();
+
+    // link 0: late frame valid fall
+    send_frame(0, 3, 256, 200, 4, 8, words_of_us(15.0));
+
+    // link 1: back-to-back frames
+    send_frame(1, 2, 128, 100, 0, 1);
+    send_frame(1, 2, 128, 100, 0, 8);
+
+    // link 2: early frame valid, empty frame
+    send_frame(2, 2, 64, 100, words_of_us(5.0), 20);
+    send_frame(2, 0, 0, 0, 50, 20);
+    send_frame(2, 1, 1280, 0, 4, 8);
+
+    // link 3: mixed line lengths
+    send_blank(3, 4, 1'b1);
+    send_line(3, 64);
+    send_blank(3, 30, 1'b1);
+    send_line(3, 1280);
+    send_blank(3, 30, 1'b1);
+    send_line(3, 640);
+    send_blank(3, 8, 1'b0);
+
+    wait_sent(0, 8);
+    fall_ns = $realtime;
+    lines = 0;
+    foreach (bus_records[i])
+      if (bus_records[i].link == 0 && bus_records[i].kind == TAG_LINE)
+        lines++;
+    check(lines == 3, $sformatf("frame end: %0d of 3 lines of link 0 sent before frame valid fell", lines));
+
+    wait_bus_quiet(2000.0, 100000.0);
+    check_entries("frame end");
+    frame_ends = 0;
+    foreach (bus_records[i])
+      if (bus_records[i].link == 0 && bus_records[i].kind == TAG_FRAME_END) begin
+        frame_ends++;
+        check(bus_records[i].start_ns > fall_ns, "frame end: frame-end tag of link 0 before frame valid fell");
+      end
+    check(frame_ends == 1, $sformatf("frame end: %0d frame-end tags of link 0", frame_ends));
+    for (int link = 0; link < LINKS; link++)
+      check_counters(link, 0, 0, 0, 0, "frame end");
+  endtask
+
+  // run selection
+
+  initial begin
+    real limit_ns;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    // gate-level runs start every variable without an initial value at random
+    for (int link = 0; link < LINKS; link++) begin
+      ppm[link] = 0.0;
+      phase[link] = 0.5;
+      phase_jump[link] = 0.0;
+      idle_word[link] = '0;
+      disparity[link] = 0;
+      echo_enable[link] = 1'b0;
+      sample_flip_ppm[link] = 0;
+      for (int k = 0; k < ECHO_TAPS_MAX; k++)
+        echo_tap[link][k] = 0;
+    end
+    record_enable = 1'b0;
+
+    limit_ns = 800000.0;
+    fork
+      begin
+        #(limit_ns);
+        fail("watchdog: the run did not finish");
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "ppm": test_ppm();
+      "bit_errors": test_bit_errors();
+      "frame_lock": test_frame_lock();
+      "backchannel": test_backchannel();
+      "spi": test_spi();
+      "resets": test_resets();
+      "alignment": test_alignment();
+      "frame_end": test_frame_end();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
