@@ -47,26 +47,26 @@ package frontend_stimulus_pkg;
   // testbench to model
 
   bit [34:0] frames[LINKS][$];
-  bit [25:0] idle_word[LINKS];
-  int disparity[LINKS];
-  real ppm[LINKS];
+  bit [25:0] idle_word[LINKS] = '{default: '0};
+  int disparity[LINKS] = '{default: 0};
+  real ppm[LINKS] = '{default: 0.0};
   real phase[LINKS] = '{0.5, 0.5, 0.5, 0.5};
-  real phase_jump[LINKS];
-  int echo_tap[LINKS][ECHO_TAPS_MAX];
-  bit echo_enable[LINKS];
-  int sample_flip_ppm[LINKS];
+  real phase_jump[LINKS] = '{default: 0.0};
+  int echo_tap[LINKS][ECHO_TAPS_MAX] = '{default: '{default: 0}};
+  bit echo_enable[LINKS] = '{default: 1'b0};
+  int sample_flip_ppm[LINKS] = '{default: 0};
   bit record_enable = 1'b1;
 
   // model to testbench
 
-  longint word_count;
+  longint word_count = 0;
   bit backchannel_seen[LINKS][$];
   int dac_seen[LINKS][$];
   int residual[LINKS][$];
-  longint residual_large[LINKS];
-  longint frames_sent[LINKS];
-  longint idle_frames_sent[LINKS];
-  longint samples_flipped[LINKS];
+  longint residual_large[LINKS] = '{default: 0};
+  longint frames_sent[LINKS] = '{default: 0};
+  longint idle_frames_sent[LINKS] = '{default: 0};
+  longint samples_flipped[LINKS] = '{default: 0};
 
   function automatic bit [34:0] send_word(int link, bit [25:0] data, bit [34:0] flip = '0);
     bit [34:0] frame;

@@ -30,13 +30,13 @@ module coax_frontend (
   localparam realtime WORD_HIGH = 4.348;
   localparam realtime LAUNCH_DELAY = 3.5;
 
-  longint position[LINKS];
-  longint frame_base[LINKS];
-  bit [34:0] wire_frame[LINKS];
-  bit [34:0] wire_frame_before[LINKS];
-  bit [33:0] backchannel_history[LINKS];
-  int dac_previous[LINKS];
-  bit started;
+  longint position[LINKS] = '{default: 0};
+  longint frame_base[LINKS] = '{default: 0};
+  bit [34:0] wire_frame[LINKS] = '{default: '0};
+  bit [34:0] wire_frame_before[LINKS] = '{default: '0};
+  bit [33:0] backchannel_history[LINKS] = '{default: '0};
+  int dac_previous[LINKS] = '{default: 0};
+  bit started = 1'b0;
 
   logic [69:0] next_sample[LINKS];
   logic [3:0] next_error;
