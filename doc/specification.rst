@@ -449,3 +449,135 @@ While an output-path reset is pending the arbiter starts no entry on any link.
 No port accepts a transfer while the logic behind it is in reset.
 Samples and error bits of a link in reset are ignored, ``fsync`` edges during a reset are dropped, control bytes written during a link reset are dropped, and SPI frames are ignored as above.
 An ``fsync`` level that is already high when the reset ends sends nothing.
+
+Floorplan
+=========
+
+The die is square, with the pad ring 140 um inside its edge to leave room for the bond pads and the seal ring.
+The core is an L around the front end, which sits in the core's north-west corner with its north and west edges toward the pad ring.
+A 40 um band along the front end's south and east edges is a hard placement blockage, crossed only by the front end's own nets, to keep switching noise off the front end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - north-west notch
+     - front end and its 40 um keep-out band
+   * - east arm, beside the notch
+     - links 0 and 1 with their CDR clusters against the front end's east edge, then the register file and SPI slave toward the north pads
+   * - west strip, below the notch
+     - links 2 and 3 with their CDR clusters against the front end's south edge, and a routing channel west of the SRAM bank
+   * - SRAM bank, south-east interior
+     - eight SRAMs unrotated in two columns and four rows, wholly below the notch's band; each pair of rows faces a logic band of about 100 um with its pins, with 20 um halos inside the bands and shared between back-to-back rows
+   * - south and east edges
+     - a band of about 120 um for the bus registers and pad drivers, with the arbiter at the south-east corner
+
+Links 0 and 1 write the upper SRAM band and links 2 and 3 the lower band from its west end, and the arbiter reads both from the east end.
+Each SRAM's read data is registered in the band beside its pins before any multiplexing.
+
+Sizes and margins
+-----------------
+
+Utilization is the synthesized standard-cell area ``A`` plus the eight SRAMs (1.205 mm2), divided by the core area less the front end and its band (a 640 um square, 0.410 mm2).
+At a starting utilization of 52%, a square core of side ``S`` needs ``S^2 = (A + 1.205 mm2) / 0.52 + 0.410 mm2``.
+Two floors bound ``S`` from below.
+The pad ring needs 24 pads of 80 um on the south and east sides with an I/O filler of at least 1 um in each of their 25 gaps, between 180 um corner cells, and the core starts 20 um inside the pad ring to leave room for the core supply ring, which gives a core side of 1,905 um.
+The SRAM bank must lie wholly below the notch's band, above the 120 um south band, and holds four SRAM rows rounded up to the 3.78 um row grid, two 100 um bands and two 20 um halos, which gives a core side of 1,894 um.
+The flow computes all three sides at every floorplan and takes the largest.
+
+.. list-table:: Outline from the first synthesis with 11 echo taps
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - logic cells (buffers and ties aside)
+     - 30,322
+   * - cell area ``A``
+     - 0.469 mm2
+   * - side at 52% over the L
+     - 1,905.3 um
+   * - side for the pad ring
+     - 1,905.0 um
+   * - side for the SRAM bank
+     - 1,894.2 um
+   * - core
+     - 1,905.6 um by 1,908.9 um
+   * - die
+     - 2,590 um square
+   * - utilization over the L
+     - 51.9%
+
+The 52% side and the pad-ring floor agree within a micrometre, so the outline is set by the cell area, and the die is 2,590 um square.
+The pad pitch is 81.25 um on the south and east sides (24 pads over 1,950 um) and 108 um on the north and west sides (18 pads).
+
+Pads
+----
+
+Each side is listed in the direction of its row.
+The analog pads are placed with their pad-pin stub straight across from the front-end pin that they feed, 85 um apart, and the other pads of a side are spread evenly, so that an I/O filler lies between every two pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads
+   * - south, west to east
+     - iovdd_0, out_data[0:2], iovss_0, out_data[3:5], vdd_0, out_data[6:8], iovdd_1, out_data[9:11], vss_0, out_data[12:14], iovss_1, out_data[15], iovdd_2, out_fwd_clk
+   * - east, south to north
+     - out_valid, iovss_2, out_data[16:18], iovdd_3, out_data[19:21], vss_1, out_data[22:24], iovss_3, out_data[25:27], vdd_1, out_data[28:30], iovdd_4, out_data[31], iovss_4
+   * - north, west to east
+     - avdd[1], coax_in[1], avss[1], avdd[0], coax_in[0], avss[0], vss_2, vdd_2, spi_cs_n, spi_sck, vss_3, spi_mosi, spi_miso, vdd_3, irq, vss_4, vdd_4, out_clk
+   * - west, south to north
+     - vss_5, fsync[3], fsync[2], vdd_5, fsync[1], fsync[0], scan_en, test_mode, vss_6, rst_n, vdd_6, ref_clk, avss[3], coax_in[3], avdd[3], avss[2], coax_in[2], avdd[2]
+
+SRAM bank
+---------
+
+The eight SRAMs stand in two columns and four rows, 120 um from the core's south and east edges, with their pins facing two logic bands of 100 um.
+Each link's two SRAMs face each other across a band, in the west column for links 0 and 2 and the east column for links 1 and 3.
+A routing channel of 40 um west of the bank is held to a third of its area in cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, from the north
+     - orientation
+     - SRAMs
+   * - A
+     - R0, pins south
+     - ``u_ram0_low``, ``u_ram1_low``
+   * - B
+     - MX, pins north
+     - ``u_ram0_high``, ``u_ram1_high``
+   * - C
+     - R0, pins south
+     - ``u_ram2_high``, ``u_ram3_high``
+   * - D
+     - MX, pins north
+     - ``u_ram2_low``, ``u_ram3_low``
+
+Power grid
+----------
+
+The core grid uses TopMetal1 and TopMetal2 straps down to the Metal1 rails, fed from the seven core supply pairs through the pad ring.
+The SRAMs' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4) are joined by Metal5 straps in a macro grid, and the front end's ``VDD`` and ``VSS`` straps on TopMetal1 take the TopMetal2 straps above them.
+Signals route on Metal1 to Metal5 only.
+The static drop is at most 3% on each rail at the typical corner's workload power, at the front end's supply pins too.
+
+Word-clock tree
+---------------
+
+The word clock starts at the front end's south-east corner, at the notch's inner corner, so its longest branch reaches the far south-east SRAMs about 2.8 mm away.
+The tree is a buffered trunk on Metal4 and Metal5 at double width and spacing, with one branch along the east arm, one down the west strip and one into each SRAM band, and leaf clusters of at most 8 sinks below it, which is the kit's fanout limit.
+Insertion delay is the latest clock arrival at any ``word_clk`` sink (register or SRAM clock pin) from the ``word_clk`` pin, and skew is the spread of those arrivals, both at the slow corner with extracted parasitics and no derate.
+The budget is 2.4 ns of insertion and 0.4 ns of skew, against limits of 2.7 ns and 0.6 ns, which leaves 0.3 ns and 0.2 ns for extraction and for the 5% derates that sign-off adds.
+
+Output bus timing
+-----------------
+
+The bus must lag the forwarded clock by 1.0 to 5.5 ns at its pins at both corners, at a board load of 5 pF.
+``out_fwd_clk`` leaves through the same pad cell as the bus, so the pad delays cancel except for the difference between a data edge and the clock's rising edge, which is larger at the slow corner.
+Cell and wire delays roughly halve from the slow to the fast corner, so the window cannot be aimed at its middle at one corner.
+The forwarded clock is therefore taken early from the ``out_clk`` tree, and the bus registers sit on one balanced branch within 150 ps of each other, at an offset derived from both corners' pad tables at 5 pF (near 1.6 ns at the fast corner).
+The output delays of 4.5 ns (maximum) and -1.0 ns (minimum) against ``out_fwd_clk`` hold this window in the constraints.

@@ -1,0 +1,66 @@
+TOP := mookaite_chip
+CONFIG := signoff/$(TOP).toml
+JOBS ?= 8
+PYTHON ?= python3
+
+FLOW_HOME ?= /opt/orfs/flow
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(JOBS)
+RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/base
+
+.PHONY: test ci unit bench mutants coverage synth floorplan global-place place early floorplan-check views views-check signoff clean
+
+test: ci
+
+# every landing
+ci: views-check unit mutants place early floorplan-check
+
+# unit benches of the RTL and the model
+unit:
+	bash tests/unit/run.sh
+
+# top-level bench on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(JOBS)
+
+coverage:
+	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/coverage -j $(JOBS)
+
+# front end's views
+views: views/coax_frontend.lef
+
+views/coax_frontend.lef: views/write_frontend_lef.py
+	$(PYTHON) views/write_frontend_lef.py > $@
+
+views-check:
+	$(PYTHON) scripts/check_frontend_views.py
+
+# flow stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+
+place:
+	$(ORFS) place
+
+early: place
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(JOBS)
+
+# legalization moves the cells that global placement leaves in the keep-out band
+floorplan-check: place
+	PLACED_DB=$(CURDIR)/$(RESULTS)/3_place.odb openroad -no_init -exit scripts/floorplan_check.tcl
+
+# full sign-off, outside CI
+signoff:
+	$(ORFS)
+	signoff run $(CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,96 @@
+export DESIGN_NAME = mookaite_chip
+export DESIGN_NICKNAME = mookaite_chip
+export PLATFORM = ihp-sg13g2
+
+PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_HOME)/flow
+export WORK_HOME ?= $(PROJECT_HOME)/build/flow
+export FLOW_VARIANT ?= base
+
+export NUM_CORES ?= 8
+export OR_SEED ?= 4242
+
+# design sources
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_HOME)/rtl/*.v))
+export SYNTH_BLACKBOXES = coax_frontend
+export CONSTRAINTS_SDC ?= $(PROJECT_HOME)/constraints/func.sdc
+export SDC_FILE = $(CONSTRAINTS_SDC)
+
+# macros: the kit's two-port SRAM and the front end's own views
+SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
+FRONTEND_VIEWS ?= $(PROJECT_HOME)/views
+export ADDITIONAL_LEFS = $(SRAM_KIT)/lef/$(SRAM_NAME).lef \
+                         $(FRONTEND_VIEWS)/coax_frontend.lef
+export ADDITIONAL_GDS = $(SRAM_KIT)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_KIT)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib \
+                              $(FRONTEND_VIEWS)/coax_frontend_slow.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_KIT)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib \
+                             $(FRONTEND_VIEWS)/coax_frontend_typ.lib
+# the kit characterises the SRAM's fast corner at -55 C only
+export ADDITIONAL_FAST_LIBS = $(SRAM_KIT)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib \
+                              $(FRONTEND_VIEWS)/coax_frontend_fast.lib
+
+# the analog pad has a Liberty view only in the kit's dummy pad library, which
+# repeats every other pad, so a run-time copy keeps that one cell
+ANALOG_PAD_LIB = $(WORK_HOME)/views/sg13g2_io_analog.lib
+$(ANALOG_PAD_LIB): $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_dummy.lib
+	mkdir -p $(@D)
+	awk '/^[ \t]*cell[ \t]*\(/ { seen = 1; inside = ($$0 ~ /sg13g2_IOPadAnalog/) } \
+	     !seen || inside { print; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (seen && depth == 1) inside = 0 } \
+	     END { print "}" }' $< > $@
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS) $(ANALOG_PAD_LIB)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS) $(ANALOG_PAD_LIB)
+# synthesis maps at the slow corner
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# floorplan: outline from the synthesized area, pad ring, tracks
+export START_UTILIZATION = 0.52
+export RING_CLEARANCE = 20
+export KEEPOUT_WIDTH = 40
+export EDGE_BAND = 120
+export SRAM_BAND = 100
+export SRAM_HALO = 20
+export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
+export DONT_BUFFER_PORTS = 1
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_check.tcl
+
+# scan
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_timing.tcl
+export TNS_END_PERCENT = 100
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+# the stock balancing of SRAM against register latencies stops the tree
+# builder with signal 11 (dbBTerm::getBBox) on word_clk, whose root is the
+# front end's pin, so it is left out until the word-clock trunk replaces it
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.08
+
+# fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,7 @@
+# port budgets follow the tree, so the constraints are read again once it exists
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

@@ -1,0 +1,581 @@
+# usage: openroad -no_init -exit scripts/floorplan_check.tcl
+# PLACED_DB, SYNTH_DB and FLOW_CONFIG override the defaults below
+set root [file dirname [file dirname [file normalize [info script]]]]
+set results $root/build/flow/results/ihp-sg13g2/mookaite_chip/base
+foreach {name default} [list PLACED_DB $results/3_place.odb SYNTH_DB $results/1_synth.odb \
+                          FLOW_CONFIG $root/flow/config.mk] {
+  set path($name) [expr { [info exists ::env($name)] ? $::env($name) : $default }]
+}
+
+set problems 0
+proc fail { message } {
+  incr ::problems
+  puts "FAIL  $message"
+}
+proc pass { message } {
+  puts "ok    $message"
+}
+proc finish { } {
+  if { $::problems > 0 } {
+    puts "floorplan check: FAIL ($::problems problems)"
+    exit 1
+  }
+  puts "floorplan check: PASS"
+  exit 0
+}
+
+foreach name {PLACED_DB SYNTH_DB FLOW_CONFIG} {
+  if { ![file exists $path($name)] } {
+    fail "$name: $path($name) does not exist"
+  }
+}
+if { ![info exists ::env(FLOW_HOME)] } {
+  fail "FLOW_HOME is not set, so the flow's settings cannot be read"
+}
+if { $problems > 0 } {
+  finish
+}
+
+# specification figures
+set keepout 40.0
+set utilization_limit 0.52
+set pad_inset 140.0
+set pads_expected {IO_SOUTH 24 IO_EAST 24 IO_NORTH 18 IO_WEST 18}
+set band_minimum 80.0
+
+read_db $path(PLACED_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+proc um { value } {
+  return [expr { double($value) / $::dbu }]
+}
+proc overlaps { a b } {
+  return [expr { [lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2]
+                 && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3] }]
+}
+proc box_list { box } {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# routing layers
+set settings [exec make --no-print-directory -s -f $::env(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$path(FLOW_CONFIG) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER]
+foreach line [split $settings "\n"] {
+  if { [regexp {^(\w+)\s*[:=]\s*(\S*)} $line -> name value] } {
+    set setting($name) $value
+  }
+}
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if { ![info exists setting($name)] } {
+    fail "the flow's $name cannot be read"
+    set setting($name) ""
+  }
+}
+if { $setting(MAX_ROUTING_LAYER) == "Metal5" && $setting(MIN_ROUTING_LAYER) in {Metal1 Metal2} } {
+  pass "signals route on $setting(MIN_ROUTING_LAYER) to $setting(MAX_ROUTING_LAYER)"
+} else {
+  fail "signals route on $setting(MIN_ROUTING_LAYER) to $setting(MAX_ROUTING_LAYER), not within Metal1 to Metal5"
+}
+
+# supply strap layers
+set srams {}
+set frontend ""
+foreach inst [$block getInsts] {
+  switch -glob [[$inst getMaster] getName] {
+    RM_IHPSG13_2P_* { lappend srams $inst }
+    coax_frontend { set frontend $inst }
+  }
+}
+set stray_straps 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if { [$wire isVia] || [$wire getWireShapeType] == "DRCFILL" } {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      if { $layer in {Metal1 TopMetal1 TopMetal2} } {
+        continue
+      }
+      set over_sram 0
+      foreach sram $srams {
+        if { $layer == "Metal5" && [overlaps [box_list $wire] [box_list [$sram getBBox]]] } {
+          set over_sram 1
+        }
+      }
+      if { !$over_sram } {
+        incr stray_straps
+      }
+    }
+  }
+}
+if { $stray_straps == 0 } {
+  pass "supply straps on Metal1, TopMetal1 and TopMetal2, and on Metal5 only over the SRAMs"
+} else {
+  fail "$stray_straps supply straps lie on other layers or off the SRAMs"
+}
+
+# front end and keep-out band
+if { $frontend == "" } {
+  fail "the front end is missing"
+  finish
+}
+set notch [box_list [$frontend getBBox]]
+lassign $notch notch_xmin notch_ymin notch_xmax notch_ymax
+if { [$frontend getOrient] == "R0" && $notch_xmin == [$core xMin] && $notch_ymax == [$core yMax] } {
+  pass "front end R0 in the core's north-west corner"
+} else {
+  fail "front end is [$frontend getOrient] at ([um $notch_xmin], [um $notch_ymin]), not R0 in the core's north-west corner"
+}
+set band [expr { round($keepout * $dbu) }]
+set band_south [list [$core xMin] [expr { $notch_ymin - $band }] [expr { $notch_xmax + $band }] $notch_ymin]
+set band_east [list $notch_xmax [expr { $notch_ymin - $band }] [expr { $notch_xmax + $band }] [$core yMax]]
+set intruders {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![string match "CORE*" [$master getType]] || [$inst getPlacementStatus] in {NONE UNPLACED} } {
+    continue
+  }
+  set cell_area [expr { $cell_area + [um [$master getWidth]] * [um [$master getHeight]] }]
+  set box [box_list [$inst getBBox]]
+  if { [overlaps $box $band_south] || [overlaps $box $band_east] || [overlaps $box $notch] } {
+    lappend intruders [$inst getName]
+  }
+}
+if { [llength $intruders] == 0 } {
+  pass "no cell in the front end or its [format %.0f $keepout] um keep-out band"
+} else {
+  fail "[llength $intruders] cells in the front end or its keep-out band, such as [lrange $intruders 0 2]"
+}
+
+# utilization over the L, without the buffers that the floorplan removes
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $path(SYNTH_DB)
+set synth_block [[$synth_db getChip] getBlock]
+set synth_area 0.0
+foreach inst [$synth_block getInsts] {
+  set master [$inst getMaster]
+  if { [string match "CORE*" [$master getType]] && ![string match "sg13g2_buf_*" [$master getName]] } {
+    set synth_area [expr { $synth_area + [um [$master getWidth]] * [um [$master getHeight]] }]
+  }
+}
+set sram_area 0.0
+foreach sram $srams {
+  set sram_area [expr { $sram_area + [um [[$sram getMaster] getWidth]] * [um [[$sram getMaster] getHeight]] }]
+}
+set l_area [expr { [um [$core dx]] * [um [$core dy]]
+                   - ([um [expr { $notch_xmax - $notch_xmin }]] + $keepout)
+                     * ([um [expr { $notch_ymax - $notch_ymin }]] + $keepout) }]
+set start [expr { ($synth_area + $sram_area) / $l_area }]
+set placed [expr { ($cell_area + $sram_area) / $l_area }]
+puts [format "      synthesized cells %.0f um2, SRAMs %.0f um2, L %.0f um2" $synth_area $sram_area $l_area]
+
+# a core larger than 52% needs is allowed only where a floor holds it: the
+# longest pad side with a 1 um filler in each gap, or the bank under the notch
+set pad_length [um [[[ord::get_db] findMaster sg13g2_IOPadIn] getWidth]]
+set corner_length [um [[[ord::get_db] findMaster sg13g2_Corner] getWidth]]
+set longest [tcl::mathfunc::max {*}[dict values $pads_expected]]
+set die_floor [expr { 2 * ($pad_inset + $corner_length) + $longest * $pad_length + ($longest + 1) * 1.0 }]
+set bank_top [$core yMin]
+foreach sram $srams {
+  set bank_top [expr { max($bank_top, [[$sram getBBox] yMax]) }]
+}
+set bank_clearance [um [expr { $notch_ymin - $band - $bank_top }]]
+set pad_floor_holds [expr { [um [$die dx]] <= $die_floor + 5.0 }]
+set bank_floor_holds [expr { $bank_clearance <= 20.0 + 5 * 3.78 }]
+if { $start > $utilization_limit + 0.003 } {
+  fail [format "starting utilization over the L is %.1f%%, above %.0f%%" [expr { 100 * $start }] [expr { 100 * $utilization_limit }]]
+} elseif { $start < $utilization_limit - 0.005 && !$pad_floor_holds && !$bank_floor_holds } {
+  fail [format "starting utilization over the L is %.1f%%, and neither the pad ring nor the SRAM bank holds the core at its size" [expr { 100 * $start }]]
+} else {
+  pass [format "starting utilization over the L %.1f%% (die %.0f um, pad-ring floor %.0f um, bank %.1f um below the notch band)" \
+          [expr { 100 * $start }] [um [$die dx]] $die_floor $bank_clearance]
+}
+puts [format "      placed utilization over the L %.1f%%" [expr { 100 * $placed }]]
+
+# pads by side, in each row's direction: south and north from west to east,
+# east and west from south to north
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match "sg13g2_IOPad*" $master] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$box yMax] <= [$core yMin] } {
+    set row IO_SOUTH
+    set position [$box xMin]
+  } elseif { [$box yMin] >= [$core yMax] } {
+    set row IO_NORTH
+    set position [$box xMin]
+  } elseif { [$box xMax] <= [$core xMin] } {
+    set row IO_WEST
+    set position [$box yMin]
+  } else {
+    set row IO_EAST
+    set position [$box yMin]
+  }
+  set port ""
+  set pad_pin [$inst findITerm pad]
+  if { $pad_pin != "NULL" && [$pad_pin getNet] != "NULL" } {
+    foreach bterm [[$pad_pin getNet] getBTerms] {
+      if { [$bterm getSigType] ni {POWER GROUND} } {
+        set port [$bterm getName]
+      }
+    }
+  }
+  switch $master {
+    sg13g2_IOPadVdd { set kind vdd }
+    sg13g2_IOPadVss { set kind vss }
+    sg13g2_IOPadIOVdd - sg13g2_IOPadIOVss { set kind io_supply }
+    sg13g2_IOPadAnalog { set kind [expr { [string match "coax_in*" $port] ? "coax" : "analog_supply" }] }
+    default { set kind [expr { [regexp {^out_(data|valid|fwd_clk)} $port] ? "bus" : "signal" }] }
+  }
+  lappend pads($row) [list $position $inst $kind $port]
+}
+foreach row {IO_SOUTH IO_EAST IO_NORTH IO_WEST} {
+  if { ![info exists pads($row)] } {
+    set pads($row) {}
+  }
+  set pads($row) [lsort -integer -index 0 $pads($row)]
+  foreach kind {vdd vss io_supply coax analog_supply bus signal} {
+    set count($row,$kind) 0
+  }
+  set kinds($row) {}
+  set ports($row) {}
+  foreach pad $pads($row) {
+    incr count($row,[lindex $pad 2])
+    lappend kinds($row) [lindex $pad 2]
+    lappend ports($row) [lindex $pad 3]
+  }
+  if { [llength $pads($row)] == [dict get $pads_expected $row] } {
+    pass "$row holds [llength $pads($row)] pads"
+  } else {
+    fail "$row holds [llength $pads($row)] pads, not [dict get $pads_expected $row]"
+  }
+}
+foreach row {IO_SOUTH IO_EAST} {
+  if { $count($row,bus) == 17 && $count($row,io_supply) == 5 && $count($row,vdd) == 1 && $count($row,vss) == 1 } {
+    pass "$row: 17 bus pads, 5 I/O supply pads and a core supply pair"
+  } else {
+    fail "$row: $count($row,bus) bus, $count($row,io_supply) I/O supply, $count($row,vdd) vdd and $count($row,vss) vss pads"
+  }
+}
+if { [lindex $ports(IO_SOUTH) end] == "out_fwd_clk" || [lindex $ports(IO_EAST) 0] == "out_fwd_clk" } {
+  pass "out_fwd_clk at the south-east corner"
+} else {
+  fail "out_fwd_clk is not the pad next to the south-east corner"
+}
+foreach {row analog_range pairs signals} {IO_NORTH {0 5} 3 6 IO_WEST {end-5 end} 2 8} {
+  set analog_kinds [lrange $kinds($row) {*}$analog_range]
+  if { [llength [lsearch -all $analog_kinds coax]] == 2 && [llength [lsearch -all $analog_kinds analog_supply]] == 4 } {
+    pass "$row: two coax and four analog supply pads next to the front end"
+  } else {
+    fail "$row: the six pads next to the front end are $analog_kinds"
+  }
+  foreach pad [lrange $pads($row) {*}$analog_range] {
+    set box [[lindex $pad 1] getBBox]
+    if { $row == "IO_NORTH" && [$box xMax] > $notch_xmax } {
+      fail "[lindex $pad 3] lies beyond the front end's north edge"
+    }
+    if { $row == "IO_WEST" && [$box yMin] < $notch_ymin } {
+      fail "[lindex $pad 3] lies beyond the front end's west edge"
+    }
+  }
+  if { $count($row,vdd) == $pairs && $count($row,vss) == $pairs && $count($row,signal) == $signals } {
+    pass "$row: $pairs core supply pairs and $signals signals"
+  } else {
+    fail "$row: $count($row,vdd) vdd, $count($row,vss) vss and $count($row,signal) signal pads"
+  }
+}
+if { [lindex $ports(IO_NORTH) end] == "out_clk" } {
+  pass "out_clk is the north side's last pad before the north-east corner"
+} else {
+  fail "the north side ends with [lindex $ports(IO_NORTH) end], not out_clk"
+}
+
+# fillers beside supply pads
+set fillers {}
+foreach inst [$block getInsts] {
+  if { [string match "sg13g2_Filler*" [[$inst getMaster] getName]] } {
+    lappend fillers [box_list [$inst getBBox]]
+  }
+}
+set bare_supplies {}
+foreach row {IO_SOUTH IO_EAST IO_NORTH IO_WEST} {
+  foreach pad $pads($row) {
+    if { [lindex $pad 2] ni {vdd vss io_supply} } {
+      continue
+    }
+    lassign [box_list [[lindex $pad 1] getBBox]] xmin ymin xmax ymax
+    if { $row in {IO_SOUTH IO_NORTH} } {
+      set sides [list [list [expr { $xmin - 1 }] $ymin $xmin $ymax] [list $xmax $ymin [expr { $xmax + 1 }] $ymax]]
+    } else {
+      set sides [list [list $xmin [expr { $ymin - 1 }] $xmax $ymin] [list $xmin $ymax $xmax [expr { $ymax + 1 }]]]
+    }
+    foreach side $sides {
+      set filled 0
+      foreach filler $fillers {
+        if { [overlaps $side $filler] } {
+          set filled 1
+        }
+      }
+      if { !$filled } {
+        lappend bare_supplies [[lindex $pad 1] getName]
+      }
+    }
+  }
+}
+if { [llength $bare_supplies] == 0 } {
+  pass "every supply pad has an I/O filler on both sides"
+} else {
+  fail "supply pads without an I/O filler beside them: [lsort -unique $bare_supplies]"
+}
+
+# analog pad pins
+set analog_faults {}
+foreach row {IO_SOUTH IO_EAST IO_NORTH IO_WEST} {
+  foreach pad $pads($row) {
+    if { [lindex $pad 2] ni {coax analog_supply} } {
+      continue
+    }
+    set inst [lindex $pad 1]
+    set net [[$inst findITerm pad] getNet]
+    set reaches_frontend 0
+    set others 0
+    if { $net != "NULL" } {
+      foreach iterm [$net getITerms] {
+        if { [$iterm getInst] == $frontend } {
+          set reaches_frontend 1
+        } elseif { [$iterm getInst] != $inst && ![string match "bondpad*" [[[$iterm getInst] getMaster] getName]] } {
+          incr others
+        }
+      }
+    }
+    if { [lindex $pad 3] == "" || !$reaches_frontend || $others > 0 } {
+      lappend analog_faults "[$inst getName]/pad"
+    }
+    set padres [[$inst findITerm padres] getNet]
+    if { $padres != "NULL" && [llength [$padres getITerms]] + [llength [$padres getBTerms]] > 1 } {
+      lappend analog_faults "[$inst getName]/padres"
+    }
+  }
+}
+if { [llength $analog_faults] == 0 } {
+  pass "coax and analog supply nets on each pad's pad pin and at the front end, padres open"
+} else {
+  fail "analog pad pins wrongly joined: $analog_faults"
+}
+
+# SRAM bank
+set notch_band_bottom [expr { $notch_ymin - $band }]
+set sram_faults {}
+set upper {}
+set lower {}
+foreach sram $srams {
+  set box [$sram getBBox]
+  set name [$sram getName]
+  if { [$sram getOrient] ni {R0 MX} } {
+    lappend sram_faults "$name is [$sram getOrient]"
+  }
+  if { [$box yMax] > $notch_band_bottom } {
+    lappend sram_faults "$name reaches into the notch band"
+  }
+  foreach mterm [[$sram getMaster] getMTerms] {
+    if { [$mterm getSigType] == "SIGNAL" } {
+      set pin_box [[lindex [$mterm getMPins] 0] getBBox]
+      break
+    }
+  }
+  set pins_low [expr { [$pin_box yMax] < [[$sram getMaster] getHeight] / 2 }]
+  set mirrored [expr { [$sram getOrient] == "MX" }]
+  set pin_side [expr { $pins_low != $mirrored ? "south" : "north" }]
+  set edge [expr { $pin_side == "north" ? [$box yMax] : [$box yMin] }]
+  set facing_edge [expr { $pin_side == "north" ? $notch_band_bottom : [$core yMin] }]
+  set facing ""
+  foreach other $srams {
+    set other_box [$other getBBox]
+    if { $other == $sram || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax] } {
+      continue
+    }
+    if { $pin_side == "north" && [$other_box yMin] >= [$box yMax] && [$other_box yMin] < $facing_edge } {
+      set facing_edge [$other_box yMin]
+      set facing $other
+    }
+    if { $pin_side == "south" && [$other_box yMax] <= [$box yMin] && [$other_box yMax] > $facing_edge } {
+      set facing_edge [$other_box yMax]
+      set facing $other
+    }
+  }
+  set band_height [um [expr { abs($facing_edge - $edge) }]]
+  if { $facing == "" } {
+    lappend sram_faults "$name faces the [expr { $pin_side == "north" ? "notch" : "south pads" }], not another row"
+  } elseif { [$facing getOrient] == [$sram getOrient] } {
+    lappend sram_faults "$name faces the back of [$facing getName]"
+  } elseif { $band_height < $band_minimum } {
+    lappend sram_faults [format "%s faces a band of only %.0f um" $name $band_height]
+  }
+  if { ![regexp {u_ram([0-3])_(low|high)} $name -> link half] } {
+    lappend sram_faults "cannot tell the link of $name"
+  } elseif { $link < 2 } {
+    lappend upper [expr { ($edge + $facing_edge) / 2 }]
+  } else {
+    lappend lower [expr { ($edge + $facing_edge) / 2 }]
+  }
+}
+if { [llength $upper] != 4 || [llength $lower] != 4
+     || [tcl::mathfunc::min {*}$upper] <= [tcl::mathfunc::max {*}$lower] } {
+  lappend sram_faults "links 0 and 1 do not share the upper band, nor links 2 and 3 the lower"
+}
+if { [llength $sram_faults] == 0 } {
+  pass "8 SRAMs unrotated below the notch band, pins facing shared bands, links 0 and 1 above links 2 and 3"
+} else {
+  foreach fault $sram_faults {
+    fail $fault
+  }
+}
+
+# scan flops and clock gates
+set plain_flops 0
+set scan_flops {}
+set gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match "sg13g2_sdf*" $master] } {
+    lappend scan_flops $inst
+  } elseif { [string match "sg13g2_df*" $master] } {
+    incr plain_flops
+  } elseif { $master == "sg13g2_slgcp_1" } {
+    incr gates
+  }
+}
+set synth_gates 0
+foreach inst [$synth_block getInsts] {
+  if { [[$inst getMaster] getName] == "sg13g2_slgcp_1" } {
+    incr synth_gates
+  }
+}
+if { $plain_flops == 0 && [llength $scan_flops] > 0 } {
+  pass "[llength $scan_flops] flops, every one a scan flop"
+} else {
+  fail "$plain_flops flops without scan among [expr { $plain_flops + [llength $scan_flops] }]"
+}
+if { $gates == $synth_gates && $gates > 0 } {
+  pass "$gates clock gates of the RTL kept"
+} else {
+  fail "$gates clock gates placed, $synth_gates in the synthesized netlist"
+}
+
+# scan chains, each Q to the next SCD through buffers at most
+proc scan_source { iterm } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName]]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver == "" } {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match "sg13g2_sdf*" $master] } {
+      return [list flop $driver]
+    }
+    if { ![string match "sg13g2_buf_*" $master] && $master != "sg13g2_IOPadIn" } {
+      return {}
+    }
+    foreach input [$driver getITerms] {
+      if { [$input isInputSignal] } {
+        set iterm $input
+      }
+    }
+  }
+  return {}
+}
+
+# output port of a chain's last flop
+proc scan_output { flop } {
+  set frontier [list [[$flop findITerm Q] getNet]]
+  for { set depth 0 } { $depth < 4 } { incr depth } {
+    set next {}
+    foreach net $frontier {
+      if { $net == "NULL" } {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] || [string match "sg13g2_sdf*" [[$inst getMaster] getName]] } {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] || [[$output getMTerm] getName] == "pad" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+set heads {}
+foreach flop $scan_flops {
+  lassign [scan_source [$flop findITerm SCD]] kind source
+  if { $kind == "flop" } {
+    set successor($source) $flop
+  } elseif { $kind == "port" } {
+    lappend heads [list $source $flop]
+  }
+}
+if { [array size successor] == 0 && [llength $heads] == 0 } {
+  puts "skip  scan chains: this flow stitches no chains yet, so none are checked"
+} else {
+  set chained 0
+  set chain_faults {}
+  foreach head [lsort -index 0 $heads] {
+    lassign $head port flop
+    set length 0
+    while { 1 } {
+      incr length
+      if { ![info exists successor($flop)] } {
+        break
+      }
+      set flop $successor($flop)
+    }
+    incr chained $length
+    set output [scan_output $flop]
+    puts "      chain $port to $output: $length flops"
+    if { ![regexp {^fsync\[([0-3])\]$} $port -> index] || $output != "out_data\[$index\]" } {
+      lappend chain_faults "a chain runs from $port to $output, not from fsync\[i\] to out_data\[i\]"
+    }
+  }
+  if { [llength $heads] != 4 } {
+    lappend chain_faults "[llength $heads] chains, not 4"
+  }
+  if { $chained != [llength $scan_flops] } {
+    lappend chain_faults "$chained of [llength $scan_flops] scan flops on a chain"
+  }
+  if { [llength $chain_faults] == 0 } {
+    pass "four chains from fsync to out_data hold every scan flop"
+  } else {
+    foreach fault $chain_faults {
+      fail $fault
+    }
+  }
+}
+
+finish
