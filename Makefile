@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(JOBS)
 RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/base
 
-.PHONY: test ci unit bench mutants coverage synth floorplan global-place place early floorplan-check views views-check signoff clean
+.PHONY: test ci unit bench mutants coverage synth floorplan global-place place early floorplan-check picture views views-check signoff clean
 
 test: ci
 
@@ -56,6 +56,12 @@ early: place
 # legalization moves the cells that global placement leaves in the keep-out band
 floorplan-check: place
 	PLACED_DB=$(CURDIR)/$(RESULTS)/3_place.odb openroad -no_init -exit scripts/floorplan_check.tcl
+
+# layout picture of the placed design, for runs/ and the README
+picture: place
+	mkdir -p build/pictures
+	DB=$(CURDIR)/$(RESULTS)/3_place.odb SHAPES=$(CURDIR)/build/pictures/placed.txt openroad -no_init -exit scripts/placement_picture.tcl
+	$(PYTHON) scripts/placement_picture.py build/pictures/placed.txt build/pictures/placed.png 4000
 
 # full sign-off, outside CI
 signoff:

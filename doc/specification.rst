@@ -151,9 +151,12 @@ Phase loop
 The sampling class ``phi`` is the class of the samples that the picker takes.
 An ideal edge lies between classes ``phi + 1`` and ``phi + 2`` (class ``phi + 2``), so edges of class ``phi + 1`` show that the sampling point is late and edges of class ``phi + 3`` that it is early (all modulo 4).
 The phase detector gives ``e = sign(v[phi + 3] - v[phi + 1])``, one of -1, 0 and +1.
+Edges of class ``phi`` lie less than one sample before the picked sample but leave ``e`` at 0, so the detector also gives a nudge ``s``, which is 1 when ``e`` is 0 and ``v[phi]`` is greater than ``v[phi + 2]``, and 0 otherwise.
+Without the nudge the loop can rest half a bit away from the ideal phase, and edges that then drift later through the picked sample make the picker take one bit twice.
+The nudge moves the phase later and leaves ``F`` alone, because on random edges its condition holds in about 6% of the cycles with nothing to balance it, and an integral step would hold ``F`` at its limit.
 
 The loop keeps a phase ``P`` of 12 bits, in units of 1/1,024 sample, whose upper two bits are ``phi``, and a frequency ``F``, a signed 9-bit count in the same units per cycle.
-Each cycle it computes ``F' = F + KI * e``, saturated at plus or minus 255, and ``P' = P + F' + KP * e`` modulo 4,096, with ``KI = 1`` and ``KP = 64`` (1/16 sample).
+Each cycle it computes ``F' = F + KI * e``, saturated at plus or minus 255, and ``P' = P + F' + KP * (e + s)`` modulo 4,096, with ``KI = 1`` and ``KP = 64`` (1/16 sample).
 The carry ``delta`` out of the fraction (+1 when ``phi`` moves to the next class, -1 when it moves back, else 0) goes to the picker.
 
 A 300 ppm offset moves the edges by 0.021 sample per cycle, which ``F`` holds at about 22.
@@ -176,7 +179,7 @@ Pipeline
 
 The cycle in which a word is in the input register is cycle 1.
 The edges are counted in twelve partial counts of six edges, registered at the end of cycle 1, and the class votes are registered at the end of cycle 2.
-The comparisons of ``v[3]`` with ``v[1]`` and of ``v[0]`` with ``v[2]`` are registered at the end of cycle 3, and ``P``, ``F`` and the previous ``phi`` at the end of cycle 4.
+The comparisons of ``v[3]`` with ``v[1]`` and of ``v[0]`` with ``v[2]``, which give both ``e`` and ``s``, are registered at the end of cycle 3, and ``P``, ``F`` and the previous ``phi`` at the end of cycle 4.
 The picker offset is registered at the end of cycle 5.
 The picker reads the word two cycles behind the input register, so the offset loaded at the end of cycle 5 applies to the word three cycles younger than the measured one, and its bits leave the CDR one cycle later.
 This adds three cycles of delay to a loop that changes phase by at most 1/16 sample per cycle plus ``F``.

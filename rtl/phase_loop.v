@@ -46,27 +46,39 @@ module phase_loop (
     end
 
     // phase detector
+    // edges on the sampling class give no error, so the loop could rest half a bit off
+    // and take a bit twice once they drift through the picked sample. the other pair's
+    // comparison then nudges the phase later without the integral step, because random
+    // edges meet that one-sided condition in about 6% of cycles and would pin the
+    // frequency at its limit
     wire [1:0] sampling_class = phase[11:10];
+    wire       equal31 = ~greater31 & ~less31;
+    wire       equal02 = ~greater02 & ~less02;
     reg        early;
     reg        late;
+    reg        nudge;
 
     always @* begin
         case (sampling_class)
             2'd0: begin
                 early = greater31;
                 late = less31;
+                nudge = equal31 & greater02;
             end
             2'd1: begin
                 early = greater02;
                 late = less02;
+                nudge = equal02 & less31;
             end
             2'd2: begin
                 early = less31;
                 late = greater31;
+                nudge = equal31 & less02;
             end
             default: begin
                 early = less02;
                 late = greater02;
+                nudge = equal02 & greater31;
             end
         endcase
     end
@@ -78,6 +90,7 @@ module phase_loop (
     wire        frequency_at_min = (frequency == FREQUENCY_MIN);
     wire [11:0] frequency_wide = {{3{frequency[8]}}, frequency};
     wire [11:0] phase_hold = phase + frequency_wide;
+    wire [11:0] phase_nudge = phase + frequency_wide + PROPORTIONAL_UP;
     wire [11:0] phase_early = phase + frequency_wide + PROPORTIONAL_UP + {11'd0, ~frequency_at_max};
     wire [11:0] phase_late = phase + frequency_wide + PROPORTIONAL_DOWN + {11'd0, frequency_at_min};
     wire  [8:0] frequency_early = frequency_at_max ? frequency : frequency + 9'd1;
@@ -100,6 +113,8 @@ module phase_loop (
             end else if (late) begin
                 phase <= phase_late;
                 frequency <= frequency_late;
+            end else if (nudge) begin
+                phase <= phase_nudge;
             end else begin
                 phase <= phase_hold;
             end

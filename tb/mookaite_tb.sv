@@ -870,7 +870,7 @@ module mookaite_tb;
       ppm[link] = offsets[link];
     random_phases();
 
-    // at -2 ppm the bit edges reach the boundary between words 25 to 55 us into the run
+    // at -2 ppm the edges drift slowly through the picked sample 25 to 55 us into the run
     phase[3] = 0.1 + real'($urandom_range(120)) / 1000.0;
     start_chip(1'b0);
 

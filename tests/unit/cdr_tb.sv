@@ -22,6 +22,36 @@ module cdr_tb;
     localparam longint UNIT = 64'd1 << 20;
     localparam int MAX_BITS = 1 << 20;
 
+    // drift, jump and noise cases
+    localparam int STILL_CYCLES = 6000;
+    localparam real DRIFT_SAMPLES = 0.6;
+    localparam int JUMP_SETTLE_CYCLES = 300;
+    localparam int NOISE_CYCLES = 20000;
+    localparam int PULL_IN_CYCLES = 4000;
+    localparam real FREQUENCY_TOLERANCE = 4.0;
+    real still_offsets [3] = '{-1.0 / 1024.0, 0.0, 1.0 / 1024.0};
+    real drift_offsets [6] = '{1.0, -1.0, 2.0, -2.0, 5.0, -5.0};
+    real jump_offsets [2] = '{-2.0, 2.0};
+    real noise_offsets [3] = '{0.0, 300.0, -300.0};
+
+    // edge movement in samples per cycle
+    function automatic real drift_rate(real ppm);
+        return 70.0 * 1.0e-6 * (ppm < 0.0 ? -ppm : ppm);
+    endfunction
+
+    // start a quarter sample from the boundary once the warm-up has drifted the edges
+    function automatic real drift_lead(real ppm);
+        real lead;
+
+        lead = 0.25 + real'(WARM_CYCLES) * drift_rate(ppm);
+        return ppm > 0.0 ? lead : -lead;
+    endfunction
+
+    // cycles for the edges to move DRIFT_SAMPLES after the warm-up
+    function automatic int drift_cycles(real ppm);
+        return int'(DRIFT_SAMPLES / drift_rate(ppm));
+    endfunction
+
     logic clk = 1'b0;
     logic rst_n = 1'b0;
     logic clear = 1'b0;
@@ -88,11 +118,13 @@ module cdr_tb;
         model_count = 0;
     endfunction
 
-    function automatic int detector(bit [69:0] word, bit previous, bit parity, int phase_class);
+    // nudge is set when the edges sit on the sampling class and e is 0
+    function automatic int detector(bit [69:0] word, bit previous, bit parity, int phase_class, output bit nudge);
         int vote [4];
         bit earlier;
 
         vote = '{0, 0, 0, 0};
+        nudge = 1'b0;
         for (int i = 0; i < 70; i++) begin
             earlier = (i == 0) ? previous : word[i - 1];
             if (earlier != word[i])
@@ -102,11 +134,12 @@ module cdr_tb;
             return 1;
         if (vote[(phase_class + 3) % 4] < vote[(phase_class + 1) % 4])
             return -1;
+        nudge = vote[phase_class] > vote[(phase_class + 2) % 4];
         return 0;
     endfunction
 
     // returns the phase step that goes to the picker
-    function automatic int loop_update(inout int phase, inout int frequency_state, input int e);
+    function automatic int loop_update(inout int phase, inout int frequency_state, input int e, input bit nudge = 1'b0);
         int old_class;
         int new_class;
 
@@ -116,7 +149,7 @@ module cdr_tb;
             frequency_state = 255;
         if (frequency_state < -255)
             frequency_state = -255;
-        phase = (phase + frequency_state + 64 * e) & 4095;
+        phase = (phase + frequency_state + 64 * e + (nudge ? 64 : 0)) & 4095;
         new_class = phase >> 10;
         if (new_class == ((old_class + 1) & 3))
             return 1;
@@ -131,6 +164,7 @@ module cdr_tb;
     function automatic void model_step(bit [69:0] word);
         int measured;
         int e;
+        bit nudge;
         int old_class;
         int start;
         bit [70:0] window;
@@ -142,8 +176,8 @@ module cdr_tb;
         delta_at[model_edge & 15] = 0;
         if (measured >= 1) begin
             old_class = model_phase >> 10;
-            e = detector(word_of(measured), word_of(measured - 1)[69], measured[0], old_class);
-            delta_at[measured & 15] = loop_update(model_phase, model_frequency, e);
+            e = detector(word_of(measured), word_of(measured - 1)[69], measured[0], old_class, nudge);
+            delta_at[measured & 15] = loop_update(model_phase, model_frequency, e, nudge);
         end
 
         // bits leaving now were picked at the previous edge
@@ -173,14 +207,24 @@ module cdr_tb;
         return longint'($urandom_range(0, 2 * 32'(jitter_limit))) - jitter_limit;
     endfunction
 
-    function automatic void stream_start(real ppm, real jitter_samples);
+    // first_edge is the time of the first bit edge in samples after the first sample, or negative for a random one
+    function automatic void stream_start(real ppm, real jitter_samples, real first_edge = -1.0);
         bit_period = longint'(4.0 * real'(UNIT) / (1.0 + ppm * 1.0e-6));
         jitter_limit = longint'(jitter_samples * real'(UNIT));
-        origin = -longint'($urandom_range(0, 32'(bit_period - 1)));
+        if (first_edge < 0.0)
+            origin = -longint'($urandom_range(0, 32'(bit_period - 1)));
+        else
+            origin = longint'(first_edge * real'(UNIT)) - bit_period;
         current_bit = 0;
         sent[0] = 1'($urandom);
         next_boundary = origin + bit_period + jitter_draw();
         stream_sample = 0;
+    endfunction
+
+    // every later edge moves by the given samples
+    function automatic void stream_jump(real samples);
+        origin += longint'(samples * real'(UNIT));
+        next_boundary += longint'(samples * real'(UNIT));
     endfunction
 
     function automatic bit [69:0] stream_word();
@@ -287,47 +331,48 @@ module cdr_tb;
         end
     endtask
 
-    // recovery at a frequency offset, checked bit by bit after lock
-    task automatic run_offset(input real ppm, input real jitter_samples);
+    // bit alignment of the recovered stream against the sent one, or -1000 when none is found
+    function automatic int stream_alignment();
+        int agreeing;
+
+        for (int s = -300; s <= 300; s++) begin
+            agreeing = 0;
+            for (int x = recovered_count - ALIGN_BITS; x < recovered_count; x++)
+                if (x + s >= 0 && x + s <= current_bit && recovered[x] == sent[x + s])
+                    agreeing++;
+            if (agreeing == ALIGN_BITS)
+                return s;
+        end
+        return -1000;
+    endfunction
+
+    // every recovered bit after lock against the sent stream, so a slip shows up as errors
+    task automatic check_stream(input string label, input int cycles, input real ppm);
         int shift;
-        int found;
         int errors;
+        int first_error;
         int first_checked;
         int checked;
         longint frequency_sum;
         int frequency_low;
         int frequency_high;
+        real frequency_mean;
+        real frequency_ideal;
 
-        stream_start(ppm, jitter_samples);
-        repeat (WARM_CYCLES)
-            cycle(stream_word());
-
-        found = 0;
-        shift = 0;
-        for (int s = -300; s <= 300 && found == 0; s++) begin
-            int agreeing;
-            agreeing = 0;
-            for (int x = recovered_count - ALIGN_BITS; x < recovered_count; x++)
-                if (x + s >= 0 && x + s <= current_bit && recovered[x] == sent[x + s])
-                    agreeing++;
-            if (agreeing == ALIGN_BITS) begin
-                found = 1;
-                shift = s;
-            end
-        end
-
-        if (found == 0) begin
-            fail($sformatf("%0.0f ppm: no lock within %0d cycles", ppm, WARM_CYCLES));
+        shift = stream_alignment();
+        if (shift == -1000) begin
+            fail($sformatf("%s: no lock after the warm-up", label));
             return;
         end
 
         first_checked = recovered_count - ALIGN_BITS;
         checked = first_checked;
         errors = 0;
+        first_error = -1;
         frequency_sum = 0;
         frequency_low = 255;
         frequency_high = -255;
-        for (int n = 0; n < CHECK_CYCLES; n++) begin
+        for (int n = 0; n < cycles; n++) begin
             cycle(stream_word());
             frequency_sum += longint'(frequency_now());
             if (frequency_now() < frequency_low)
@@ -337,16 +382,65 @@ module cdr_tb;
             for (; checked < recovered_count; checked++)
                 if (checked + shift > current_bit)
                     break;
-                else if (recovered[checked] != sent[checked + shift])
+                else if (recovered[checked] != sent[checked + shift]) begin
+                    if (errors == 0)
+                        first_error = model_edge;
                     errors++;
+                end
         end
-        $display("offset %0.0f ppm, jitter %0.2f sample: %0d bits checked over %0d cycles, %0d errors, frequency mean %0.1f (ideal %0.1f), range %0d to %0d",
-                 ppm, jitter_samples, checked - first_checked, CHECK_CYCLES, errors,
-                 real'(frequency_sum) / CHECK_CYCLES, -ppm * 1.0e-6 * 70.0 * 1024.0, frequency_low, frequency_high);
+        frequency_mean = real'(frequency_sum) / cycles;
+        frequency_ideal = -ppm * 1.0e-6 * 70.0 * 1024.0;
+        $display("%s: %0d bits checked over %0d cycles, %0d errors, frequency mean %0.1f (ideal %0.1f), range %0d to %0d",
+                 label, checked - first_checked, cycles, errors, frequency_mean, frequency_ideal, frequency_low, frequency_high);
+        if (frequency_mean > frequency_ideal + FREQUENCY_TOLERANCE || frequency_mean < frequency_ideal - FREQUENCY_TOLERANCE)
+            fail($sformatf("%s: frequency mean %0.1f, ideal %0.1f", label, frequency_mean, frequency_ideal));
         if (errors != 0)
-            fail($sformatf("%0.0f ppm: %0d bit errors or slips after lock", ppm, errors));
-        if (checked - first_checked < CHECK_CYCLES * 17)
-            fail($sformatf("%0.0f ppm: only %0d bits checked", ppm, checked - first_checked));
+            fail($sformatf("%s: %0d bit errors or slips after lock, the first at edge %0d", label, errors, first_error));
+        if (checked - first_checked < cycles * 17)
+            fail($sformatf("%s: only %0d bits checked", label, checked - first_checked));
+    endtask
+
+    // recovery at a frequency offset from a random phase
+    task automatic run_offset(input real ppm, input real jitter_samples);
+        stream_start(ppm, jitter_samples);
+        repeat (WARM_CYCLES)
+            cycle(stream_word());
+        check_stream($sformatf("offset %0.0f ppm, jitter %0.2f sample", ppm, jitter_samples), CHECK_CYCLES, ppm);
+    endtask
+
+    // edges that start near a sample instant and drift slowly across it while the loop dithers
+    task automatic run_drift(input real ppm, input real first_edge, input int cycles);
+        stream_start(ppm, 0.0, first_edge);
+        repeat (WARM_CYCLES)
+            cycle(stream_word());
+        check_stream($sformatf("drift %0.0f ppm, first edge at %0.3f sample", ppm, first_edge), cycles, ppm);
+    endtask
+
+    // the jump itself may take a bit twice or skip one, so the stream is aligned again after it
+    task automatic run_jump(input real ppm, input real first_edge, input int cycles);
+        stream_start(ppm, 0.0, first_edge);
+        repeat (WARM_CYCLES)
+            cycle(stream_word());
+        stream_jump(2.0);
+        repeat (JUMP_SETTLE_CYCLES)
+            cycle(stream_word());
+        check_stream($sformatf("jump of 2 samples at %0.0f ppm, first edge at %0.3f sample", ppm, first_edge), cycles, ppm);
+    endtask
+
+    // random words leave the frequency wherever its random walk ends, and a detector with
+    // a bias on random edges would hold it at its limit
+    task automatic run_after_noise(input real ppm, input int noise_cycles);
+        int frequency_after_noise;
+
+        repeat (noise_cycles)
+            cycle(70'($urandom) ^ {38'($urandom), 32'($urandom)});
+        frequency_after_noise = frequency_now();
+        stream_start(ppm, 0.0);
+        recovered_count = 0;
+        repeat (PULL_IN_CYCLES)
+            cycle(stream_word());
+        check_stream($sformatf("%0.0f ppm after %0d cycles of noise (frequency %0d)", ppm, noise_cycles, frequency_after_noise),
+                     CHECK_CYCLES, ppm);
     endtask
 
     // words with every edge in one detector class drive the frequency into its limit, and a
@@ -411,6 +505,34 @@ module cdr_tb;
         run_offset(-300.0, 0.3);
         restart_with_clear(3);
         run_offset(0.0, 0.3);
+
+        // edges at each class boundary, two of which are word boundaries, at 0 ppm and
+        // drifting across it from a quarter sample away at small offsets
+        foreach (still_offsets[k])
+            for (int boundary = 1; boundary <= 4; boundary++) begin
+                restart_with_clear(3);
+                run_drift(0.0, real'(boundary) + still_offsets[k], STILL_CYCLES);
+            end
+        foreach (drift_offsets[k])
+            for (int boundary = 1; boundary <= 4; boundary++) begin
+                restart_with_clear(3);
+                run_drift(drift_offsets[k], real'(boundary) + drift_lead(drift_offsets[k]), drift_cycles(drift_offsets[k]));
+            end
+
+        // a half-bit jump puts the edges on the sampling class, 1 or 3, whose boundaries
+        // never meet a word boundary
+        foreach (jump_offsets[k])
+            for (int locked_edge = 0; locked_edge < 2; locked_edge++) begin
+                restart_with_clear(3);
+                run_jump(jump_offsets[k], 0.5 + 2.0 * real'(locked_edge), drift_cycles(jump_offsets[k]));
+            end
+
+        // noise, then a clean stream
+        foreach (noise_offsets[k]) begin
+            restart_with_clear(3);
+            run_after_noise(noise_offsets[k], NOISE_CYCLES);
+        end
+
         restart_with_clear(3);
         run_saturation(1);
         restart_with_clear(3);
