@@ -489,23 +489,23 @@ The pad ring needs 24 pads of 80 um on the south and east sides with an I/O fill
 The SRAM bank must lie wholly below the notch's band, above the 120 um south band, and holds four SRAM rows rounded up to the 3.78 um row grid, two 100 um bands and two 20 um halos, which gives a core side of 1,894 um.
 The flow computes all three sides at every floorplan and takes the largest.
 
-.. list-table:: Outline from the first synthesis with 11 echo taps
+.. list-table:: Outline from the synthesis with 11 echo taps
    :header-rows: 1
 
    * - figure
      - value
    * - logic cells (buffers and ties aside)
-     - 30,322
+     - 30,528
    * - cell area ``A``
-     - 0.469 mm2
+     - 0.471 mm2
    * - side at 52% over the L
-     - 1,905.3 um
+     - 1,906.1 um
    * - side for the pad ring
      - 1,905.0 um
    * - side for the SRAM bank
      - 1,894.2 um
    * - core
-     - 1,905.6 um by 1,908.9 um
+     - 1,906.6 um by 1,908.9 um
    * - die
      - 2,590 um square
    * - utilization over the L

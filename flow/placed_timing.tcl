@@ -12,3 +12,7 @@ check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $::env(REPORTS_DIR)/3_placed_grid_[string tolower $net].rpt
 }
+
+# a front-end sample path, with the macro's 3.5 ns launch
+report_checks -path_delay max -corner slow -through [get_pins {u_frontend/sample0[5]}] -fields {slew cap fanout} \
+  -digits 3 > $::env(REPORTS_DIR)/3_sample_path.rpt

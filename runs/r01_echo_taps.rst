@@ -42,4 +42,5 @@ Cells are counted as standard cells less buffers, delay cells and ties (the sign
 Each tap adds about 890 logic cells over the four links, against the plan's 350, because the canceller forms the exact 19-bit sum of its weights rather than a truncated one.
 With 8 taps the design is 2,520 cells short of the planned 30,000, and 11 taps comes nearest (244 over), so ``ECHO_TAPS`` is set to 11 at the chip top.
 
+These syntheses ran on the RTL before the ring and arbiter units were committed, so their counts differ slightly from later runs (30,528 logic cells at 11 taps in R03).
 Not checked in this run: timing of the 10 to 12 tap variants, which only synthesized.

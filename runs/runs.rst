@@ -1,0 +1,44 @@
+====
+Runs
+====
+
+Slacks are at the slow corner in ``func``; hold is at the fast corner.
+Area is the placed standard-cell area, or its share of the core less the front end and its band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - R01
+     - synthesis, 8 to 12 echo taps
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 469,440 logic cells at 11 taps
+   * - R03
+     - detailed placement
+     - +0.537
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - 55.2% of the L
+   * - R04
+     - global route (trial)
+     - -0.03
+     - not recorded
+     - not repaired
+     - 0
+     - not run
+     - not recorded
+
+R02 is the first run of the top-level bench and has no layout figures.
