@@ -4,7 +4,7 @@ Design review results
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it.
 Each row below is a fault that was shown with a failing case, the fix that the specification now carries, and the test or run that covers it.
-Rows D1 to D3 come from a second reading of the plan, and were each checked against the specification as it stood.
+Rows D1 to D3 come from a second reading of the plan; each held for the plan, and each is now a directed testbench case that passes on the design.
 
 .. list-table::
    :header-rows: 1

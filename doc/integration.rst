@@ -1,0 +1,37 @@
+=================
+Integration notes
+=================
+
+``mookaite_chip`` is a complete die with its pad ring, so it is integrated on a board and in a package rather than in a larger chip.
+The package is the 84-lead QFN of the single-link part, with one pad per lead.
+
+Board
+=====
+
+Every output is specified at a board load of 5 pF.
+The output bus is captured on the rising edge of ``out_fwd_clk``, which leads the bus by 1.0 to 5.5 ns at the pins at every corner, so the receiver needs no clock delay of its own.
+``out_clk`` (100 MHz) and ``spi_sck`` (10 MHz) may come from any source; they are asynchronous to each other and to the 57.5 MHz ``ref_clk`` that the front end doubles into the word clock.
+``fsync`` inputs are asynchronous and are synchronized on the chip.
+``test_mode`` and ``scan_en`` must be tied low in operation.
+
+The front end's analog supplies (``avdd`` and ``avss``) and the coax inputs reach the front end through the analog pads' ``pad`` pins, without the pads' secondary protection resistor, so the board must provide the analog supply's decoupling and the coax termination.
+
+Bring-up
+========
+
+After ``rst_n`` rises, ``CHIP_ID`` reads 0x4D44 and every link starts to recover its camera's clock without software.
+A link is ready when its bit in ``STATUS`` shows frame lock.
+Software normally enables the interrupts it needs in ``IRQ_ENABLE`` and then only reads counters and clears ``IRQ_STATUS``.
+The echo cancellers adapt from reset with the default step, and ``ECHO_CTRL`` can stop or freeze them.
+
+Test
+====
+
+In ``shift`` mode (``test_mode`` high) every domain is clocked from ``out_clk`` at up to 25 MHz, ``rst_n`` resets every register directly, and four scan chains run from ``fsync[i]`` to ``out_data[i]`` while ``scan_en`` is high.
+The tester holds ``spi_cs_n`` low, because it clears the SPI frame registers.
+
+Hand-off views
+==============
+
+The hand-off is the GDS with seal ring and fill, the front end's LEF, Liberty (slow, typical and fast) and behavioural model, the bonded pad list, the chip's LEF, Liberty, netlist, SPEF and constraints, and the sign-off reports.
+The layout has been placed but not yet routed, so only the front end's views and the constraints exist today.
