@@ -2,7 +2,7 @@
 # test_mode puts scan_clk on every clock root and rst_n on every reset, and scan_en selects the scan inputs
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
-# spi_cs_n still clears the SPI frame registers in test mode, so the tester holds it low through shift
+# the tester holds spi_cs_n low through shift, which keeps its synchronizer in the word_clk domain still
 set_case_analysis 0 [get_ports spi_cs_n]
 
 # word clock

@@ -104,6 +104,9 @@ module mookaite_core #(
     // asynchronous reset
     wire        spi_hold;
     wire        spi_clear = test_mode ? ~rst_n : spi_hold;
+
+    // in test mode only rst_n may reset the frame flops, so spi_cs_n is masked
+    wire        spi_select_n = spi_cs_n & ~test_mode;
     wire        request_toggle;
     wire [6:0]  request_address;
     wire        request_write;
@@ -113,7 +116,7 @@ module mookaite_core #(
 
     spi_slave u_spi_slave (
         .spi_sck            (spi_root),
-        .spi_cs_n           (spi_cs_n),
+        .spi_cs_n           (spi_select_n),
         .spi_mosi           (spi_mosi),
         .spi_miso           (spi_miso),
         .spi_miso_enable    (spi_miso_enable),
