@@ -122,3 +122,15 @@ reason = "read data is held stable from the acknowledge, and the turnaround byte
 scheme = "other"
 from = ["u_core.u_register_file.spi_hold"]
 reason = "the frame clear from the word_clk reset is released only while spi_cs_n is high and spi_sck is idle"
+
+[[fault]]
+patch = "tests/faults/frontend_arc_3p4.patch"
+command = "python3 scripts/check_frontend_views.py"
+says = "front-end views: FAIL"
+
+[[fault]]
+name = "sram_in_notch"
+build = "openroad -no_init -exit tests/faults/sram_in_notch.tcl"
+command = "openroad -no_init -exit scripts/floorplan_check.tcl"
+says = "floorplan check: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/3_place.odb", "build/flow/results/ihp-sg13g2/mookaite_chip/base/1_synth.odb"]
