@@ -7,12 +7,12 @@ FLOW_HOME ?= /opt/orfs/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(JOBS)
 RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/base
 
-.PHONY: test ci unit bench mutants coverage synth floorplan global-place place early floorplan-check picture views views-check signoff clean
+.PHONY: test ci unit bench mutants coverage synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff clean
 
 test: ci
 
 # every landing
-ci: views-check unit mutants place early floorplan-check
+ci: views-check unit reset-rtl mutants place early floorplan-check scan-check
 
 # unit benches of the RTL and the model
 unit:
@@ -57,6 +57,17 @@ early: place
 floorplan-check: place
 	PLACED_DB=$(CURDIR)/$(RESULTS)/3_place.odb openroad -no_init -exit scripts/floorplan_check.tcl
 
+# scan shift through every chain of the placed netlist
+scan-check: place
+	scripts/scan_shift_check.sh $(RESULTS)/3_place.odb
+
+# four-state reset simulation on the RTL and the synthesized netlist
+reset-rtl:
+	scripts/reset_check.sh rtl
+
+reset-check: reset-rtl synth
+	scripts/reset_check.sh netlist $(RESULTS)/1_2_yosys.v
+
 # layout picture of the placed design, for runs/ and the README
 picture: place
 	mkdir -p build/pictures
@@ -64,8 +75,9 @@ picture: place
 	$(PYTHON) scripts/placement_picture.py build/pictures/placed.txt build/pictures/placed.png 4000
 
 # full sign-off, outside CI
-signoff:
-	$(ORFS)
+include flow/finish.mk
+
+signoff: sealed-gds reset-check
 	signoff run $(CONFIG) -j $(JOBS)
 
 clean:

@@ -29,6 +29,7 @@ Test
 
 In ``shift`` mode (``test_mode`` high) every domain is clocked from ``out_clk`` at up to 25 MHz, ``rst_n`` resets every register directly, and four scan chains run from ``fsync[i]`` to ``out_data[i]`` while ``scan_en`` is high.
 Only ``rst_n`` resets the SPI frame registers in this mode, and the tester holds ``spi_cs_n`` low.
+A pattern needs as many shift cycles as the longest chain (1,205 flops in the present netlist).
 
 Hand-off views
 ==============

@@ -453,6 +453,16 @@ No port accepts a transfer while the logic behind it is in reset.
 Samples and error bits of a link in reset are ignored, ``fsync`` edges during a reset are dropped, control bytes written during a link reset are dropped, and SPI frames are ignored as above.
 An ``fsync`` level that is already high when the reset ends sends nothing.
 
+Scan
+====
+
+In shift mode (``test_mode`` and ``scan_en`` high) every register takes its predecessor's value on the rising edge of ``out_clk``.
+Chain ``i`` runs from ``fsync[i]`` to ``out_data[i]``, and the four chain lengths differ by at most two flops.
+Each chain starts at its ``fsync`` synchronizer, whose first stage takes its scan input from the pin it samples, and ends on the ``out_data[i]`` bus register, so the bus has no shift-mode multiplexer.
+Where a chain passes from one clock root to another, a negative-level lock-up latch (``sg13g2_dllrq_1``, reset tied high) holds the bit through the high phase of the launching clock.
+A synchronizer's stages stay together and in order, so no stage but the last feeds anything other than its next stage.
+The bus registers are visited in their pads' order, so that the scan wiring keeps them beside their pads.
+
 Floorplan
 =========
 
@@ -573,6 +583,8 @@ Word-clock tree
 
 The word clock starts at the front end's south-east corner, at the notch's inner corner, so its longest branch reaches the far south-east SRAMs about 2.8 mm away.
 The tree is a buffered trunk on Metal4 and Metal5 at double width and spacing, with one branch along the east arm, one down the west strip and one into each SRAM band, and leaf clusters of at most 8 sinks below it, which is the kit's fanout limit.
+Each register hangs on the nearest trunk buffer through a tap at its registers' centre, and the clock gates and SRAM write clocks hang on the trunk buffer directly.
+Every tap is padded with delay cells and buffers to the latest tap's mean arrival.
 Insertion delay is the latest clock arrival at any ``word_clk`` sink (register or SRAM clock pin) from the ``word_clk`` pin, and skew is the spread of those arrivals, both at the slow corner with extracted parasitics and no derate.
 The budget is 2.4 ns of insertion and 0.4 ns of skew, against limits of 2.7 ns and 0.6 ns, which leaves 0.3 ns and 0.2 ns for extraction and for the 5% derates that sign-off adds.
 
@@ -583,4 +595,5 @@ The bus must lag the forwarded clock by 1.0 to 5.5 ns at its pins at both corner
 ``out_fwd_clk`` leaves through the same pad cell as the bus, so the pad delays cancel except for the difference between a data edge and the clock's rising edge, which is larger at the slow corner.
 Cell and wire delays roughly halve from the slow to the fast corner, so the window cannot be aimed at its middle at one corner.
 The forwarded clock is therefore taken early from the ``out_clk`` tree, and the bus registers sit on one balanced branch within 150 ps of each other, at an offset derived from both corners' pad tables at 5 pF (near 1.6 ns at the fast corner).
+The offset is three ``sg13g2_dlygate4sd3_1`` after the forwarded clock's tap at the south-east corner, read from the pad tables at 5 pF (slow rise 3.40 ns and fall 3.25 ns, fast rise 1.44 ns and fall 1.13 ns), so that a falling data edge at the fast corner, 0.31 ns ahead of the clock's rise, still lags by more than 1.0 ns.
 The output delays of 4.5 ns (maximum) and -1.0 ns (minimum) against ``out_fwd_clk`` hold this window in the constraints.

@@ -73,6 +73,7 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_check.tcl
 
 # scan
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -81,16 +82,48 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_timing.tcl
 export TNS_END_PERCENT = 100
 
 # clock tree
+# the trunks are built by script, and the tree builder adds only the leaves
+# below their taps and the other clocks' trees
+export TRUNK_BUFFER = sg13g2_buf_16
+export TAP_BUFFER = sg13g2_buf_8
+export TRUNK_NODE_PITCH = 700
+export BUS_NODE_PITCH = 300
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trees.tcl
+# the bus registers' clock lags the forwarded clock by this chain, derived
+# from both corners' pad tables at the board load
+export BUS_OFFSET_CELL = sg13g2_dlygate4sd3_1
+export BUS_OFFSET_CELLS = 3
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-# the stock balancing of SRAM against register latencies stops the tree
-# builder with signal 11 (dbBTerm::getBBox) on word_clk, whose root is the
-# front end's pin, so it is left out until the word-clock trunk replaces it
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+# the builder's SRAM balancing stays on, because every tree that it builds
+# starts at a trunk buffer and none behind the front end's pin
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+# tap padding cells, with their slow-corner delay at a light load
+export TAP_PAD_COARSE = sg13g2_dlygate4sd3_1
+export TAP_PAD_COARSE_DELAY = 0.8
+export TAP_PAD_BUFFER = sg13g2_buf_2
+export TAP_PAD_DELAY = 0.11
 export HOLD_SLACK_MARGIN = 0.08
 
-# fill
+# global route
+# both macros' LEFs carry antenna figures, so check_antennas sees their pins
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_legalize.tcl
+export ROUTE_MAX_DISPLACEMENT = 700 500
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_antennas.tcl
+
+# fill, placed before detailed routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_fill.tcl
+
+# detailed route
+# the rows are full by then, so the stock diode round is left out and an own
+# one runs before the fill step
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/route_antenna_repair.tcl
+export ROUTE_ANTENNA_ROUNDS = 3
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_names.tcl

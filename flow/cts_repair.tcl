@@ -3,5 +3,8 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 repair_timing_helper
 detailed_placement

@@ -40,5 +40,22 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - 0
      - not run
      - not recorded
+   * - R05
+     - clock trees, from R03's flow on a clean build
+     - -2.12 (bus outputs, corners mixed)
+     - -55.5
+     - -2.93 (bus outputs, corners mixed)
+     - not routed
+     - not run
+     - 61% of the core
+   * - R06
+     - sealed and filled GDS
+     - -0.807 (fast +2.939)
+     - -13.0
+     - -0.012 (slow -0.059)
+     - 0
+     - 0 router markers, 0 antenna nets, decks not run
+     - 61% of the core
 
 R02 is the first run of the top-level bench and has no layout figures.
+From R06 on, slacks are read with one corner loaded at a time on extracted parasitics, and the other corner's are given in parentheses.

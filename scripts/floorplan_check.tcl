@@ -468,36 +468,71 @@ if { $gates == $synth_gates && $gates > 0 } {
   fail "$gates clock gates placed, $synth_gates in the synthesized netlist"
 }
 
-# scan chains, each Q to the next SCD through buffers at most
+# scan chains: each SCD from the previous flop's Q through buffers, and
+# through one lock-up latch where the clock root changes
+proc is_buffer { inst } {
+  return [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_domain { iterm } {
+  set net [$iterm getNet]
+  set inverted 0
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      return "[$bterm getName] $inverted"
+    }
+    set source [driver_of $net]
+    if { $source == "" } {
+      return "undriven"
+    }
+    set inst [$source getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_buf_* - sg13g2_dlygate* { set net [[$inst findITerm A] getNet] }
+      sg13g2_inv_* {
+        set net [[$inst findITerm A] getNet]
+        set inverted [expr { !$inverted }]
+      }
+      sg13g2_slgcp_* { set net [[$inst findITerm CLK] getNet] }
+      default { return "[$inst getName] $inverted" }
+    }
+  }
+  return "undriven"
+}
+
 proc scan_source { iterm } {
-  for { set depth 0 } { $depth < 16 } { incr depth } {
+  set latches {}
+  for { set depth 0 } { $depth < 32 } { incr depth } {
     set net [$iterm getNet]
     if { $net == "NULL" } {
       return {}
     }
     foreach bterm [$net getBTerms] {
-      return [list port [$bterm getName]]
+      return [list port [$bterm getName] $latches]
     }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver [$candidate getInst]
-      }
-    }
-    if { $driver == "" } {
+    set source [driver_of $net]
+    if { $source == "" } {
       return {}
     }
+    set driver [$source getInst]
     set master [[$driver getMaster] getName]
-    if { [string match "sg13g2_sdf*" $master] } {
-      return [list flop $driver]
-    }
-    if { ![string match "sg13g2_buf_*" $master] && $master != "sg13g2_IOPadIn" } {
-      return {}
-    }
-    foreach input [$driver getITerms] {
-      if { [$input isInputSignal] } {
-        set iterm $input
+    switch -glob $master {
+      sg13g2_sdf* { return [list flop $driver $latches] }
+      sg13g2_dll* {
+        lappend latches $driver
+        set iterm [$driver findITerm D]
       }
+      sg13g2_buf_* - sg13g2_dlygate* { set iterm [$driver findITerm A] }
+      sg13g2_IOPadIn { set iterm [$driver findITerm pad] }
+      default { return {} }
     }
   }
   return {}
@@ -532,49 +567,119 @@ proc scan_output { flop } {
   return ""
 }
 
-set heads {}
+# synchronizer stages and the stage that must follow each
 foreach flop $scan_flops {
-  lassign [scan_source [$flop findITerm SCD]] kind source
-  if { $kind == "flop" } {
-    set successor($source) $flop
-  } elseif { $kind == "port" } {
-    lappend heads [list $source $flop]
+  set domain($flop) [clock_domain [$flop findITerm CLK]]
+}
+foreach flop $scan_flops {
+  if { ![regexp {^(.*)\.stages(\\)?\[} [$flop getName] -> prefix] } {
+    continue
+  }
+  set net [[$flop findITerm D] getNet]
+  set source [expr { $net == "NULL" ? "" : [driver_of $net] }]
+  while { $source != "" && [is_buffer [$source getInst]] } {
+    set source [driver_of [[[$source getInst] findITerm A] getNet]]
+  }
+  if { $source != "" && [regexp {^(.*)\.stages(\\)?\[} [[$source getInst] getName] -> earlier_prefix]
+       && $earlier_prefix == $prefix && [info exists domain([$source getInst])] } {
+    set next_stage([$source getInst]) $flop
   }
 }
-if { [array size successor] == 0 && [llength $heads] == 0 } {
-  puts "skip  scan chains: this flow stitches no chains yet, so none are checked"
-} else {
-  set chained 0
-  set chain_faults {}
-  foreach head [lsort -index 0 $heads] {
-    lassign $head port flop
-    set length 0
-    while { 1 } {
-      incr length
-      if { ![info exists successor($flop)] } {
-        break
-      }
-      set flop $successor($flop)
+
+set heads {}
+set chain_faults {}
+set unfed {}
+foreach flop $scan_flops {
+  lassign [scan_source [$flop findITerm SCD]] kind source latches
+  if { $kind == "flop" } {
+    if { [info exists successor($source)] } {
+      lappend chain_faults "[$source getName] feeds two scan inputs"
     }
-    incr chained $length
-    set output [scan_output $flop]
-    puts "      chain $port to $output: $length flops"
-    if { ![regexp {^fsync\[([0-3])\]$} $port -> index] || $output != "out_data\[$index\]" } {
-      lappend chain_faults "a chain runs from $port to $output, not from fsync\[i\] to out_data\[i\]"
-    }
-  }
-  if { [llength $heads] != 4 } {
-    lappend chain_faults "[llength $heads] chains, not 4"
-  }
-  if { $chained != [llength $scan_flops] } {
-    lappend chain_faults "$chained of [llength $scan_flops] scan flops on a chain"
-  }
-  if { [llength $chain_faults] == 0 } {
-    pass "four chains from fsync to out_data hold every scan flop"
+    set successor($source) $flop
+    set between($flop) $latches
+  } elseif { $kind == "port" } {
+    lappend heads [list $source $flop]
+    set between($flop) $latches
   } else {
-    foreach fault $chain_faults {
-      fail $fault
+    lappend unfed [$flop getName]
+  }
+}
+if { [llength $unfed] > 0 } {
+  lappend chain_faults "[llength $unfed] scan flops take SCD from no flop or port, such as [lindex $unfed 0]"
+}
+
+# scan enable from its pad
+set enable_misses 0
+foreach flop $scan_flops {
+  lassign [scan_source [$flop findITerm SCE]] kind source
+  if { $kind != "port" || $source != "scan_en" } {
+    incr enable_misses
+  }
+}
+if { $enable_misses > 0 } {
+  lappend chain_faults "$enable_misses scan flops take SCE from elsewhere than scan_en"
+}
+
+set chained 0
+set lockups 0
+set lengths {}
+foreach head [lsort -index 0 $heads] {
+  lassign $head port flop
+  set length 0
+  set launch ""
+  while { 1 } {
+    incr length
+    set on_chain($flop) 1
+    set latches $between($flop)
+    if { $launch != "" && $domain($launch) != $domain($flop) } {
+      if { [llength $latches] != 1 } {
+        lappend chain_faults "[llength $latches] lock-up latches between [$launch getName] ([lindex $domain($launch) 0]) and [$flop getName] ([lindex $domain($flop) 0])"
+      } elseif { [clock_domain [[lindex $latches 0] findITerm GATE_N]] != $domain($launch) } {
+        lappend chain_faults "lock-up latch [[lindex $latches 0] getName] is not clocked by its launching flop's clock"
+      } else {
+        incr lockups
+      }
+    } elseif { [llength $latches] > 0 } {
+      lappend chain_faults "latch [[lindex $latches 0] getName] in the chain where the clock does not change"
     }
+    if { [info exists next_stage($flop)] } {
+      if { ![info exists successor($flop)] } {
+        lappend chain_faults "chain from $port ends on synchronizer stage [$flop getName]"
+      } elseif { $successor($flop) != $next_stage($flop) } {
+        lappend chain_faults "synchronizer stage [$flop getName] feeds [$successor($flop) getName], not its next stage"
+      }
+    }
+    if { ![info exists successor($flop)] || [info exists on_chain($successor($flop))] } {
+      break
+    }
+    set launch $flop
+    set flop $successor($flop)
+  }
+  incr chained $length
+  lappend lengths $length
+  set output [scan_output $flop]
+  puts "      chain $port to $output: $length flops"
+  if { ![regexp {^fsync\[([0-3])\]$} $port -> index] || $output != "out_data\[$index\]" } {
+    lappend chain_faults "a chain runs from $port to $output, not from fsync\[i\] to out_data\[i\]"
+  }
+}
+if { [llength $heads] != 4 } {
+  lappend chain_faults "[llength $heads] chains, not 4"
+}
+if { $chained != [llength $scan_flops] } {
+  lappend chain_faults "$chained of [llength $scan_flops] scan flops on a chain"
+}
+if { [llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2 } {
+  lappend chain_faults "chain lengths $lengths differ by more than 2 flops"
+}
+if { [llength $chain_faults] == 0 } {
+  pass "four chains from fsync\[i\] to out_data\[i\] of $lengths flops hold every scan flop once, $lockups lock-up latches where the clock changes"
+} else {
+  foreach fault [lrange $chain_faults 0 19] {
+    fail $fault
+  }
+  if { [llength $chain_faults] > 20 } {
+    fail "[expr { [llength $chain_faults] - 20 }] more scan chain faults"
   }
 }
 

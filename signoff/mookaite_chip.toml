@@ -134,3 +134,26 @@ build = "openroad -no_init -exit tests/faults/sram_in_notch.tcl"
 command = "openroad -no_init -exit scripts/floorplan_check.tcl"
 says = "floorplan check: FAIL"
 needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/3_place.odb", "build/flow/results/ihp-sg13g2/mookaite_chip/base/1_synth.odb"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock root to another"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "scan chains are stitched after a first placement and shift only while scan_en is high"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "openroad -no_init -exit tests/faults/scan_chain_cut.tcl"
+command = "scripts/scan_shift_check.sh"
+says = "scan shift check: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/3_place.odb"]
+
+[[fault]]
+patch = "tests/faults/irq_enable_without_reset.patch"
+command = "scripts/reset_check.sh rtl"
+says = "reset check (rtl): FAIL"

@@ -1,0 +1,103 @@
+# taps padded to the latest tap's mean sink arrival at the slow corner, with
+# delay cells for the bulk and buffers for the rest
+
+proc tap_arrivals { pins } {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+}
+
+proc clock_spread { clock taps label } {
+  set all {}
+  dict for {tap entry} $taps {
+    lassign $entry input pins
+    set arrivals [tap_arrivals $pins]
+    lappend all {*}$arrivals
+    utl::report [format "  %-56s %5d sinks, tap input %.3f ns, sinks %.3f to %.3f ns" $tap [llength $pins] \
+      [get_property [get_pins $input] arrival_max_rise] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  set latest [tcl::mathfunc::max {*}$all]
+  set earliest [tcl::mathfunc::min {*}$all]
+  utl::info FLW 960 [format "%s %s: insertion %.3f ns, skew %.3f ns over %d sinks" \
+    $clock $label $latest [expr { $latest - $earliest }] [llength $all]]
+}
+
+# a chain of pad cells in front of the tap's clock input
+proc pad_tap { tap input cell count } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set pin [sta::sta_to_db_pin [get_pins $input]]
+  set box [$pin getBBox]
+  set location [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  for { set i 0 } { $i < $count } { incr i } {
+    set name ${tap}_pad_[incr ::clock_pad_count]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect [$pin getNet]
+      } elseif { [$iterm isOutputSignal] } {
+        $iterm connect $net
+      }
+    }
+    $pin disconnect
+    $pin connect $net
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# one coarse pass, then fine passes, all against the first measurement's
+# latest tap, so that an overshoot never raises the target
+proc balance_taps { clock taps } {
+  clock_spread $clock $taps "before balancing"
+  set target 0.0
+  dict for {tap entry} $taps {
+    set target [expr { max($target, [mean [tap_arrivals [lindex $entry 1]]]) }]
+  }
+  foreach pass {coarse fine fine} {
+    set deficits {}
+    dict for {tap entry} $taps {
+      dict set deficits $tap [expr { $target - [mean [tap_arrivals [lindex $entry 1]]] }]
+    }
+    dict for {tap entry} $taps {
+      lassign $entry input pins
+      set deficit [dict get $deficits $tap]
+      set coarse 0
+      if { $pass == "coarse" } {
+        set coarse [expr { max(0, int($deficit / $::env(TAP_PAD_COARSE_DELAY))) }]
+        pad_tap $tap $input $::env(TAP_PAD_COARSE) $coarse
+        set deficit [expr { $deficit - $coarse * $::env(TAP_PAD_COARSE_DELAY) }]
+      }
+      set fine [expr { max(0, int(round($deficit / $::env(TAP_PAD_DELAY)))) }]
+      pad_tap $tap $input $::env(TAP_PAD_BUFFER) $fine
+      if { $coarse + $fine > 0 } {
+        utl::info FLW 961 [format "%s: %.3f ns early, %d %s and %d %s" $tap [dict get $deficits $tap] \
+          $coarse $::env(TAP_PAD_COARSE) $fine $::env(TAP_PAD_BUFFER)]
+      }
+    }
+    estimate_parasitics -placement
+  }
+  clock_spread $clock $taps "after balancing"
+}
+
+# the trunks run on Metal4 and Metal5, so their wires are estimated there
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
+set ::clock_pad_count 0
+balance_taps word_clk $::word_clock_taps
+# the bus registers are balanced among themselves, behind their offset, and
+# the rest of out_clk apart from them
+balance_taps out_clk [dict filter $::output_clock_taps key out_clk_tap_bus_*]
+balance_taps out_clk [dict filter $::output_clock_taps key out_clk_tap_core out_clk_sram_*]
+
+# the platform's estimate again for repair
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement

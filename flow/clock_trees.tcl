@@ -1,0 +1,15 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/word_clock_trunk.tcl
+source $flow_dir/output_clock_tree.tcl
+
+# the tree builder gets the nets at register clock pins, which are the taps'
+# and the other clocks' nets, and leaves the trunks alone
+set leaf_nets {}
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { $net != "NULL" && ![string match *_trunk_* [$net getName]] } {
+    dict set leaf_nets [$net getName] 1
+  }
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [dict keys $leaf_nets]]]
+utl::info FLW 953 "tree builder nets: [join [lsort [dict keys $leaf_nets]]]"

@@ -1,0 +1,256 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set keepout [expr { round($::env(KEEPOUT_WIDTH) * $dbu) }]
+set halo [expr { round($::env(SRAM_HALO) * $dbu) }]
+set node_pitch [expr { round($::env(TRUNK_NODE_PITCH) * $dbu) }]
+set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+set tap_master [[ord::get_db] findMaster $::env(TAP_BUFFER)]
+
+# root: the clock mux that the front end's word_clk pin feeds
+set frontend ""
+set srams {}
+foreach inst [$block getInsts] {
+  switch -glob [[$inst getMaster] getName] {
+    coax_frontend { set frontend $inst }
+    RM_IHPSG13_2P_* { lappend srams $inst }
+  }
+}
+set source_net [[$frontend findITerm word_clk] getNet]
+set root_net ""
+foreach iterm [$source_net getITerms] {
+  if { [$iterm getInst] != $frontend && [$iterm isInputSignal] } {
+    foreach output [[$iterm getInst] getITerms] {
+      if { [$output isOutputSignal] } {
+        set root_net [$output getNet]
+        set root_driver $output
+      }
+    }
+  }
+}
+if { $root_net == "" } {
+  utl::error FLW 950 "no clock mux behind the front end's word_clk pin"
+}
+
+proc pin_point { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc median { values } {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr { [llength $sorted] / 2 }]]
+}
+
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend sinks $iterm
+  }
+}
+
+# regions of the L from the notch and the SRAM bank
+set notch [$frontend getBBox]
+set notch_right [expr { [$notch xMax] + $keepout }]
+set notch_bottom [expr { [$notch yMin] - $keepout }]
+set bank_left [tcl::mathfunc::min {*}[lmap sram $srams { [$sram getBBox] xMin }]]
+set bank_top [tcl::mathfunc::max {*}[lmap sram $srams { [$sram getBBox] yMax }]]
+
+# logic bands: gaps between SRAM rows wider than two halos
+set row_bottoms [lsort -integer -unique [lmap sram $srams { [$sram getBBox] yMin }]]
+set row_tops [lsort -integer -unique [lmap sram $srams { [$sram getBBox] yMax }]]
+set bands {}
+foreach top [lrange $row_tops 0 end-1] bottom [lrange $row_bottoms 1 end] {
+  if { $bottom - $top > 2 * $halo } {
+    lappend bands [list $top $bottom]
+  }
+}
+
+# branch lines through the sinks' medians
+set east_y {}
+set east_x {}
+set west_x {}
+set west_y {}
+foreach iterm $sinks {
+  lassign [pin_point $iterm] x y
+  if { $x > $notch_right && $y > $bank_top + $halo } {
+    lappend east_x $x
+    lappend east_y $y
+  } elseif { $x < $bank_left - $halo && $y < $notch_bottom } {
+    lappend west_x $x
+    lappend west_y $y
+  }
+}
+set east_line [median $east_y]
+set west_line [median $west_x]
+set east_end [tcl::mathfunc::max {*}$east_x]
+set west_end [tcl::mathfunc::min {*}$west_y]
+lassign [pin_point $root_driver] root_x root_y
+set corridor [expr { ($notch_bottom + $bank_top + $halo) / 2 }]
+
+proc on_rows { point } {
+  set core [[ord::get_db_block] getCoreArea]
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  lassign $point x y
+  set y [expr { max([$core yMin], min($y, [$core yMax] - $row_height)) }]
+  return [list $x $y]
+}
+
+# nodes along a polyline, at each corner and at most one pitch apart
+proc line_nodes { points pitch } {
+  set nodes {}
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+    set steps [expr { max(1, int(ceil(double($length) / $pitch))) }]
+    for { set i 1 } { $i <= $steps } { incr i } {
+      lappend nodes [on_rows [list [expr { $x0 + ($x1 - $x0) * $i / $steps }] [expr { $y0 + ($y1 - $y0) * $i / $steps }]]]
+    }
+  }
+  return $nodes
+}
+
+# branches with their parent node and line, the west strip turning at
+# each band so that the band branch starts from one of its nodes
+set band_ys [lmap band $bands { expr { ([lindex $band 0] + [lindex $band 1]) / 2 } }]
+set west_points [list [list $root_x $root_y] [list $root_x $corridor] [list $west_line $corridor]]
+foreach y [lsort -integer -decreasing $band_ys] {
+  lappend west_points [list $west_line $y]
+}
+lappend west_points [list $west_line $west_end]
+set branches [list \
+  [list east root [list [list $root_x $root_y] [list $root_x $east_line] [list $east_end $east_line]]] \
+  [list west root $west_points]]
+
+set band_index 0
+foreach band $bands y $band_ys {
+  set band_end 0
+  foreach iterm $sinks {
+    lassign [pin_point $iterm] x sink_y
+    if { $sink_y > [lindex $band 0] - $halo && $sink_y < [lindex $band 1] + $halo } {
+      set band_end [expr { max($band_end, $x) }]
+    }
+  }
+  lappend branches [list band$band_index west:$y [list [list $west_line $y] [list $band_end $y]]]
+  incr band_index
+}
+
+proc add_buffer { master name input_net location } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $input_net
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $net
+    }
+  }
+  lassign $location x y
+  $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# trunk buffers
+set trunk_net [add_buffer $trunk_master word_clk_trunk_root $root_net [list $root_x $root_y]]
+set nodes [list [list root $root_x $root_y $trunk_net]]
+foreach branch $branches {
+  lassign $branch name parent points
+  if { $parent == "root" } {
+    set input $trunk_net
+  } else {
+    set parent_y [lindex [split $parent :] 1]
+    foreach node $nodes {
+      if { [string match "west_*" [lindex $node 0]] && [lindex $node 2] == [lindex [on_rows [list 0 $parent_y]] 1] } {
+        set input [lindex $node 3]
+      }
+    }
+  }
+  set index 0
+  foreach point [line_nodes $points $node_pitch] {
+    incr index
+    set net [add_buffer $trunk_master word_clk_trunk_${name}_$index $input $point]
+    lappend nodes [list ${name}_$index {*}$point $net]
+    set input $net
+  }
+}
+
+# each sink to its nearest node, where a clock gate or an SRAM hangs on the
+# node itself, so that the tap padding sets its arrival alone
+set ::word_clock_taps {}
+set gate_count 0
+set sram_count 0
+foreach iterm $sinks {
+  lassign [pin_point $iterm] x y
+  set best ""
+  foreach node $nodes {
+    lassign $node name node_x node_y node_net
+    set distance [expr { abs($x - $node_x) + abs($y - $node_y) }]
+    if { $best == "" || $distance < $best } {
+      set best $distance
+      set nearest $name
+      set nearest_net $node_net
+    }
+  }
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    $iterm disconnect
+    $iterm connect $nearest_net
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    dict set ::word_clock_taps word_clk_sram_[incr sram_count] [list $pin [list $pin]]
+    utl::info FLW 951 "SRAM [$inst getName] on node $nearest"
+  } elseif { [string match *lgcp* [[$inst getMaster] getName]] } {
+    $iterm disconnect
+    $iterm connect $nearest_net
+    set pins {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if { [$load isInputSignal] } {
+        lappend pins [[$load getInst] getName]/[[$load getMTerm] getName]
+      }
+    }
+    dict set ::word_clock_taps word_clk_gate_[incr gate_count] [list [$inst getName]/[[$iterm getMTerm] getName] $pins]
+    utl::info FLW 951 "clock gate [$inst getName] on node $nearest: [llength $pins] sinks"
+  } else {
+    lappend members($nearest) $iterm
+  }
+}
+
+# one tap for each node, at its sinks' centre
+set tap_count 0
+foreach node $nodes {
+  lassign $node name x y net
+  if { ![info exists members($name)] } {
+    continue
+  }
+  set xs [lmap iterm $members($name) { lindex [pin_point $iterm] 0 }]
+  set ys [lmap iterm $members($name) { lindex [pin_point $iterm] 1 }]
+  set centre [on_rows [list [expr { ([tcl::mathop::+ {*}$xs]) / [llength $xs] }] [expr { ([tcl::mathop::+ {*}$ys]) / [llength $ys] }]]]
+  set tap_net [add_buffer $tap_master word_clk_tap_$name $net $centre]
+  set pins {}
+  foreach iterm $members($name) {
+    $iterm disconnect
+    $iterm connect $tap_net
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set ::word_clock_taps word_clk_tap_$name [list word_clk_tap_$name/A $pins]
+  incr tap_count
+  utl::info FLW 951 "tap word_clk_tap_$name: [llength $pins] sinks"
+}
+utl::info FLW 952 "word_clk trunk: [llength $nodes] buffers, $tap_count taps, $gate_count clock gates, $sram_count SRAMs"
+
+# double width and spacing for the trunk's nets on Metal4 and Metal5
+set trunk_layers {Metal4 Metal5}
+set widths {}
+set spacings {}
+foreach layer $trunk_layers {
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  lappend widths "$layer [expr { 2.0 * [$tech_layer getWidth] / $dbu }]"
+  lappend spacings "$layer [expr { 2.0 * [$tech_layer getSpacing] / $dbu }]"
+}
+create_ndr -name clock_trunk -width [join $widths] -spacing [join $spacings]
+foreach node $nodes {
+  assign_ndr -ndr clock_trunk -net [[lindex $node 3] getName]
+}
+global_connect

@@ -1,0 +1,54 @@
+#!/bin/bash
+# usage: scripts/scan_shift_check.sh [placed or routed .odb]
+root=$(cd "$(dirname "$0")/.." && pwd)
+database=build/flow/results/ihp-sg13g2/mookaite_chip/base/3_place.odb
+[ -n "$1" ] && database=$(realpath -m "$1")
+work=build/scan/shift
+cd "$root"
+
+fail() {
+    echo "$1"
+    echo "scan shift check: FAIL"
+    exit 1
+}
+
+for tool in openroad yosys verilator; do
+    command -v $tool > /dev/null || fail "$tool is not installed"
+done
+[ -f "$database" ] || fail "$database does not exist"
+[ -n "$FLOW_HOME" ] && [ -n "$PDK_ROOT" ] || fail "FLOW_HOME and PDK_ROOT must be set"
+rm -rf $work
+mkdir -p $work
+
+# netlist of the database, without the bond pads, which have no model
+cat > $work/write_netlist.tcl <<EOF
+read_db $database
+write_verilog -remove_cells {bondpad_70x70} $work/netlist.v
+EOF
+openroad -no_init -exit $work/write_netlist.tcl > $work/write_netlist.log 2>&1 || fail "openroad could not write the netlist, see $work/write_netlist.log"
+scan_flops=$(grep -c "^ *sg13g2_sdf" $work/netlist.v)
+[ "$scan_flops" -gt 0 ] || fail "the netlist holds no scan flops"
+
+# cell models from the kit's Liberty; the clock gate's comes from tests/scan
+yosys -q -p "read_liberty -ignore_miss_func $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v" \
+    > $work/cells.log 2>&1 || fail "yosys could not read the kit's Liberty, see $work/cells.log"
+
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-ASSIGNIN \
+    --top-module scan_shift_tb -Mdir $work/obj -o scan_shift -O1 \
+    tests/scan/scan_shift_tb.sv $work/netlist.v $work/cells.v tests/scan/clock_gate_model.v rtl/coax_frontend.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+    $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    > $work/build.log 2>&1 || fail "verilator could not build the bench, see $work/build.log"
+
+timeout 600 $work/obj/scan_shift > $work/shift.log 2>&1 || fail "the bench did not finish, see $work/shift.log"
+grep -E "^chain|^SCAN" $work/shift.log
+grep -q "^SCAN SHIFT PASS" $work/shift.log || fail "a chain is broken"
+
+# the chains must hold every scan flop of the netlist
+chained=$(awk '/^chain [0-9]+: [0-9]+ flops/ { sum += $3 } END { print sum + 0 }' $work/shift.log)
+chains=$(grep -c "^chain [0-9]*: [0-9]* flops" $work/shift.log)
+[ "$chains" -eq 4 ] || fail "$chains chains shift, not 4"
+[ "$chained" -eq "$scan_flops" ] || fail "the chains shift through $chained flops, the netlist holds $scan_flops"
+echo "$scan_flops scan flops shift through four chains"
+echo "scan shift check: PASS"
