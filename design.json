@@ -53,7 +53,9 @@
       "+test=spi",
       "+test=resets",
       "+test=alignment",
-      "+test=frame_end"
+      "+test=frame_end",
+      "+test=echo",
+      "+test=round_robin"
     ]
   },
   "spec": "doc/specification.rst",

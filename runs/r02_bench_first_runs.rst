@@ -40,3 +40,11 @@ The nudge now leaves ``F`` alone.
 
 The workload run gives ``FIGURE output_mpix_per_s 172.1``, which is the cameras' offered load at a 30 us line period, not the bus's limit.
 Not checked by the bench: counter saturation at 65,535, same-cycle meetings of a register write and a hardware update (they cannot be timed from the pins), ``spi_miso`` released while ``spi_cs_n`` is high, and the bus lag behind ``out_fwd_clk`` (zero-delay simulation).
+
+Mutants
+=======
+
+The first mutants run caught 21 of 30 mutants over all modules (70%, against 85%) and 19 of 20 in control logic.
+Each survivor got a directed test: frames of 16 and more lines (line-number bits), more than 32 entries through one ring (the consumed count), an echo beyond the weights' range (saturation), four links waiting at once (round-robin order, new run ``round_robin``), a bit-exact check of the DAC codes against the specification's pipelined tap sum (new run ``echo``), a link reset in progress when the output-path reset is written, and the false-lock nudge on every sampling class.
+The second run caught 28 of 30 (93%) and 20 of 20 in control logic.
+The two survivors change nothing that any output shows in functional mode: an extra read of an SRAM whose data no output uses, and the test clock input of the word-clock mux.

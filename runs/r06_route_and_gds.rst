@@ -1,9 +1,6 @@
-==========================
-R06: route, fill and The double width and spacing on Metal4 and Metal5 did not keep the trunks there.
-Of their 19.8 mm of wire in ``6_final.def``, 8.1 mm lie on Metal2, 11.0 mm on Metal3, 0.56 mm on Metal4 and 0.07 mm on Metal5, so the routed trunk is slower than the balancing's Metal4 estimate, and the far taps end up late.
-
-GDS
-==========================
+================================
+R06: route, fill and GDS
+================================
 
 The run 6 clock-tree database of R05 was routed with ``make do-5_1_grt``, ``make do-5_2_route do-5_3_fillcell do-5_route`` and streamed with the targets in ``flow/finish.mk``, on eight pinned threads.
 Its placement predates the scan stitch in the flow, so the chains are open in this database.

@@ -83,10 +83,13 @@ module mookaite_tb;
     end
   end
 
+  // the resets run slows out_clk for a while, so the half period is a variable
+  real out_half_ns = 5.0;
+
   initial begin
     #3.1;
     forever begin
-      #5.0;
+      #(out_half_ns);
       out_clk = ~out_clk;
     end
   end
@@ -856,6 +859,18 @@ module mookaite_tb;
 
   // frequency offsets
 
+  task automatic ramp_ppm(real target, real time_ns);
+    real start[LINKS];
+
+    for (int link = 0; link < LINKS; link++)
+      start[link] = ppm[link];
+    for (int i = 1; i <= 100; i++) begin
+      wait_ns(time_ns / 100.0);
+      for (int link = 0; link < LINKS; link++)
+        ppm[link] = start[link] + (target - start[link]) * real'(i) / 100.0;
+    end
+  endtask
+
   task automatic test_ppm();
     real offsets[LINKS];
     int period;
@@ -894,6 +909,42 @@ module mookaite_tb;
       check_counters(link, 0, 0, 0, 0, "ppm");
     end
     expect_register(REG_IRQ_STATUS, 16'h0000, "ppm");
+
+    // false lock half a bit off, on each sampling class in turn
+    // at 0 ppm the loop comes to rest with F at 0, so a jump of half a bit puts the edges on
+    // a known sampling class. slowing the camera by 30 ppm once the nudge has had time to act
+    // drifts edges left there later through the picked sample, because F cannot follow.
+    // an equal time at +30 ppm then returns the edges to their class
+    ramp_ppm(0.0, 20000.0);
+    word_cycles(1150);
+    for (int step = 0; step < 4; step++) begin
+      for (int link = 0; link < LINKS; link++)
+        phase_jump[link] = -0.5;
+      word_cycles(230);
+      for (int link = 0; link < LINKS; link++)
+        ppm[link] = -30.0;
+      word_cycles(575);
+      for (int link = 0; link < LINKS; link++)
+        ppm[link] = 30.0;
+      word_cycles(575);
+      for (int link = 0; link < LINKS; link++)
+        ppm[link] = 0.0;
+      word_cycles(1150);
+
+      // a quarter-bit jump between the second and third steps reaches the two other classes
+      if (step == 1) begin
+        for (int link = 0; link < LINKS; link++)
+          phase_jump[link] = -0.25;
+        word_cycles(1150);
+      end
+    end
+    for (int link = 0; link < LINKS; link++)
+      send_frame(link, 1, 256, 0);
+    wait_bus_quiet(2000.0, 50000.0);
+    check_entries("ppm, false lock");
+    for (int link = 0; link < LINKS; link++)
+      check_counters(link, 0, 0, 0, 0, "ppm, false lock");
+    expect_register(REG_STATUS, 16'h000F, "ppm, false lock");
   endtask
 
   // bit errors
@@ -1349,6 +1400,137 @@ module mookaite_tb;
     word_cycles(100);
   endtask
 
+  // echo canceller replayed from the recorded chips and error bits
+
+  // the chip is built with 11 taps, and the replay must hold the same count
+  localparam int ECHO_TAPS = 11;
+  localparam int WEIGHT_LIMIT = 8192;
+
+  // the canceller's chip history is cleared in reset, which reads as -1
+  function automatic int recorded_chip(int link, int edge_index, int first_edge);
+    if (edge_index < first_edge)
+      return -1;
+    return backchannel_seen[link][edge_index] ? 1 : -1;
+  endfunction
+
+  // weights count 1/64 of a DAC step, and the error bit of word n moves them at edge n + 2
+  function automatic int echo_mismatches(int link, int first_edge, int step, output int edges_at_limit,
+                                         output string message);
+    int edges;
+    int weights[];
+    int mismatches;
+
+    edges = dac_seen[link].size();
+    weights = new[(edges + 1) * ECHO_TAPS];
+    foreach (weights[i])
+      weights[i] = 0;
+    edges_at_limit = 0;
+    for (int t = first_edge; t < edges; t++) begin
+      bit error_bit;
+
+      error_bit = t > first_edge && residual[link][t - 2] > 0;
+      for (int k = 0; k < ECHO_TAPS; k++) begin
+        int weight;
+
+        weight = weights[t * ECHO_TAPS + k];
+        weight += error_bit == (recorded_chip(link, t - 4 - 2 * k, first_edge) > 0) ? step : -step;
+        if (weight > WEIGHT_LIMIT - 1)
+          weight = WEIGHT_LIMIT - 1;
+        if (weight < -WEIGHT_LIMIT)
+          weight = -WEIGHT_LIMIT;
+        weights[(t + 1) * ECHO_TAPS + k] = weight;
+      end
+      if (weights[(t + 1) * ECHO_TAPS] == WEIGHT_LIMIT - 1 || weights[(t + 1) * ECHO_TAPS] == -WEIGHT_LIMIT)
+        edges_at_limit++;
+    end
+
+    // code captured at edge m, tap k's weight taken 1 + (k - 1) / 4 cycles early
+    mismatches = 0;
+    message = "";
+    for (int m = first_edge + 8; m < edges; m++) begin
+      int sum;
+      int code;
+
+      sum = 32;
+      for (int k = 0; k < ECHO_TAPS; k++) begin
+        int delay;
+
+        delay = k == 0 ? 0 : 1 + (k - 1) / 4;
+        sum += weights[(m - 1 - delay) * ECHO_TAPS + k] * recorded_chip(link, m - 1 - 2 * k, first_edge);
+      end
+      code = sum >>> 6;
+      if (code > 127)
+        code = 127;
+      if (code < -128)
+        code = -128;
+      if (code != dac_seen[link][m]) begin
+        if (mismatches == 0)
+          message = $sformatf("link %0d: DAC code %0d at edge %0d after the reset, expected %0d", link,
+                              dac_seen[link][m], m - first_edge, code);
+        mismatches++;
+      end
+    end
+    return mismatches;
+  endfunction
+
+  task automatic test_echo();
+    int taps[ECHO_TAPS];
+    int first_edge;
+    int mismatches;
+    int edges_at_limit;
+    string message;
+    real deadline;
+
+    record_enable = 1'b1;
+    taps = '{36, -26, 18, -12, 9, -6, 4, -3, 2, -2, 1};
+    for (int link = 0; link < LINKS; link++) begin
+      for (int k = 0; k < ECHO_TAPS; k++)
+        echo_tap[link][k] = (link % 2 == 0 ? 1 : -1) * (taps[k] + (taps[k] > 0 ? link : -link));
+      echo_enable[link] = 1'b1;
+    end
+
+    // link 1's first tap lies beyond the weights' range, so its weight saturates
+    for (int k = 0; k < ECHO_TAPS; k++)
+      echo_tap[1][k] = 0;
+    echo_tap[1][0] = 150;
+
+    // the reset synchronizer releases two edges after rst_n rises
+    rst_n = 1'b0;
+    wait_ns(204.0);
+    rst_n = 1'b1;
+    first_edge = int'(word_count) + 2;
+    monitor_on = 1'b1;
+    for (int link = 0; link < LINKS; link++) begin
+      new_epoch(link, 1'b0, 1'b0, 1'b0);
+      current(link).unchecked = 1'b1;
+    end
+    wait_ns(RESET_TO_SELECT_NS);
+
+    // control bytes and frame syncs vary the chips
+    fsync_random_on = 1'b1;
+    fork
+      fsync_random(0);
+      fsync_random(1);
+      fsync_random(2);
+      fsync_random(3);
+    join_none
+    deadline = $realtime + 36000.0;
+    while ($realtime < deadline)
+      spi_write(link_register($urandom_range(3), BC_TX), 16'($urandom_range(255)));
+    fsync_random_on = 1'b0;
+    for (int link = 0; link < LINKS; link++)
+      expect_dac(link, "echo");
+
+    for (int link = 0; link < LINKS; link++) begin
+      mismatches = echo_mismatches(link, first_edge, 4, edges_at_limit, message);
+      note($sformatf("link %0d: %0d DAC codes, %0d off the echo cancellation rule, tap 0 at its limit for %0d edges",
+                     link, dac_seen[link].size() - first_edge - 8, mismatches, edges_at_limit));
+      check(mismatches == 0, $sformatf("echo: %0d DAC codes off the rule, first: %s", mismatches, message));
+      if (link == 1)
+        check(edges_at_limit > 1000, "echo: tap 0 of link 1 did not stay at its limit");
+    end
+  endtask
+
   // registers and the spi port
 
   task automatic reset_chip(real low_ns);
@@ -1594,6 +1776,7 @@ module mookaite_tb;
     bit [7:0] bytes[$];
     bit [15:0] value;
     real released_ns;
+    int lagging[2];
 
     record_enable = 1'b1;
     random_phases();
@@ -1721,6 +1904,37 @@ module mookaite_tb;
     wait_streams_done();
     word_cycles(100);
     clean_frames("after the link resets");
+
+    // output-path reset after a link's acknowledge, link 1's ring last and then another ring last
+    // at an out_clk period of 3 us the ring that runs a second handshake ends microseconds after
+    // the others, which SPI reads can resolve. SOFT_RESET[4] reads 1 until that ring is done, so
+    // every camera's next frame after it reads 0 must be delivered
+    lagging = '{1, 2};
+    foreach (lagging[i]) begin
+      out_half_ns = 1500.0;
+      wait_ns(3000.0);
+      spi_write(REG_SOFT_RESET, 16'(1 << lagging[i]));
+      wait_ns(7400.0);
+      spi_write(REG_SOFT_RESET, 16'h0010);
+      for (int link = 0; link < LINKS; link++)
+        new_epoch(link, 1'b1, 1'b1, link == lagging[i]);
+      released_ns = $realtime + 100000.0;
+      do
+        spi_read(REG_SOFT_RESET, value);
+      while (value[4:0] != 0 && $realtime < released_ns);
+      check(value[4:0] == 0, $sformatf("link %0d reset, then output-path reset: SOFT_RESET still 0x%04h",
+                                       lagging[i], value));
+      for (int link = 0; link < LINKS; link++)
+        send_frame(link, 1, 32, 0);
+      wait_streams_done();
+      word_cycles(100);
+      out_half_ns = 5.0;
+      wait_bus_quiet(1500.0, 60000.0);
+      for (int link = 0; link < LINKS; link++)
+        check(epoch_lines(current(link)) == 1,
+              $sformatf("link %0d reset, then output-path reset: %0d lines of link %0d after SOFT_RESET read 0",
+                        lagging[i], epoch_lines(current(link)), link));
+    end
     check_entries("resets");
   endtask
 
@@ -1780,6 +1994,56 @@ module mookaite_tb;
     check(total > 0, "alignment: no overflow at a 20 us line period");
     spi_read(REG_IRQ_STATUS, status);
     check(status == {12'h000, overflowed}, $sformatf("alignment: IRQ_STATUS 0x%04h", status));
+  endtask
+
+  // round-robin order
+
+  task automatic test_round_robin();
+    int first;
+
+    for (int link = 0; link < LINKS; link++)
+      phase[link] = 0.5;
+    start_chip();
+
+    // identical cameras commit in the same cycle, so every entry is of the link after the previous one
+    first = bus_records.size();
+    for (int link = 0; link < LINKS; link++)
+      send_frame(link, 2, 256, words_of_us(8.0));
+    wait_bus_quiet(2000.0, 50000.0);
+    check(bus_records.size() - first == 12, $sformatf("round robin: %0d entries from four aligned frames",
+                                                      bus_records.size() - first));
+    for (int i = first + 1; i < bus_records.size(); i++)
+      check(bus_records[i].link == (bus_records[i - 1].link + 1) % LINKS,
+            $sformatf("round robin: aligned entry %0d from link %0d follows link %0d", i - first,
+                      bus_records[i].link, bus_records[i - 1].link));
+
+    // links 0 and 1 commit 41 entries each while link 3's long line holds the bus
+    first = bus_records.size();
+    send_frame(3, 1, 1280, 0, 4, 4, words_of_us(25.0));
+    for (int link = 0; link < 2; link++) begin
+      send_blank(link, 4 + 640 + 60, 1'b0);
+      send_frame(link, 40, 8, 8);
+    end
+    wait_bus_quiet(2000.0, 100000.0);
+    check_entries("round robin");
+
+    // then the two alternate, back to back
+    if (bus_records.size() - first != 84 || bus_records[first].link != 3) begin
+      fail($sformatf("round robin: %0d entries after the aligned frames, expected 84 from link 3's line on",
+                     bus_records.size() - first));
+      return;
+    end
+    for (int i = first + 1; i < bus_records.size() - 1; i++) begin
+      check(bus_records[i].link == (i - first - 1) % 2,
+            $sformatf("round robin: entry %0d after link 3's line is from link %0d, with links 0 and 1 waiting",
+                      i - first - 1, bus_records[i].link));
+      if (bus_records[i - 1].words > 0)
+        check(bus_records[i].start_ns - bus_records[i - 1].end_ns < 10.5,
+              $sformatf("round robin: %0.1f ns from the last pixel word of entry %0d to the next tag",
+                        bus_records[i].start_ns - bus_records[i - 1].end_ns, i - first - 1));
+    end
+    check(bus_records[first + 83].link == 3 && bus_records[first + 83].kind == TAG_FRAME_END,
+          "round robin: link 3's frame end is not the last entry");
   endtask
 
   // frame valid and line valid
@@ -1871,10 +2135,12 @@ module mookaite_tb;
       "bit_errors": test_bit_errors();
       "frame_lock": test_frame_lock();
       "backchannel": test_backchannel();
+      "echo": test_echo();
       "spi": test_spi();
       "resets": test_resets();
       "alignment": test_alignment();
       "frame_end": test_frame_end();
+      "round_robin": test_round_robin();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
