@@ -45,6 +45,6 @@ Mutants
 =======
 
 The first mutants run caught 21 of 30 mutants over all modules (70%, against 85%) and 19 of 20 in control logic.
-Each survivor got a directed test: frames of 16 and more lines (line-number bits), more than 32 entries through one ring (the consumed count), an echo beyond the weights' range (saturation), four links waiting at once (round-robin order, new run ``round_robin``), a bit-exact check of the DAC codes against the specification's pipelined tap sum (new run ``echo``), a link reset in progress when the output-path reset is written, and the false-lock nudge on every sampling class.
+Each survivor was answered with a directed check derived from the specification, in two new runs (``echo``, which compares the DAC codes with the specification's pipelined tap sum, and ``round_robin``, which checks the order in which waiting links are served) and in the existing runs.
 The second run caught 28 of 30 (93%) and 20 of 20 in control logic.
 The two survivors change nothing that any output shows in functional mode: an extra read of an SRAM whose data no output uses, and the test clock input of the word-clock mux.
