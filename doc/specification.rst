@@ -275,6 +275,7 @@ Output bus
 The arbiter visits the links in round-robin order, starting after the last one served, and sends one committed entry at a time: the header as a tag word, then the line's pixel words, one per cycle with ``out_valid`` high.
 The SRAMs' read data is registered beside the macro before any multiplexing, because its clock-to-output is 6.6 ns of the 10 ns period at the slow corner.
 The header of each ring's next committed entry is read ahead, so a tag follows the last pixel word of the previous entry without a gap, and the bus carries one word every cycle while lines are waiting.
+A tag that follows a frame-end tag can come up to two cycles later, when its ring's previous entry ended just before that tag, because a ring reads its next header only after its previous entry ends.
 
 .. list-table:: Tag word
    :header-rows: 1
@@ -343,14 +344,16 @@ A sample exactly at zero keeps the camera's bit, so a residual of exactly 64 cau
 Before the first edge, ``b`` is taken as -1 and ``d`` as 0.
 
 The canceller holds ``ECHO_TAPS`` weights ``w[k]`` of 14 bits (8 integer and 6 fraction bits, two's complement, saturating).
-It sets the DAC code that the front end captures at edge ``n - 1`` to the sum of ``w[k] * b(n - 2 - 2k)``, rounded and saturated to 8 bits.
+It sets the DAC code that the front end captures at edge ``n - 1`` to the sum of ``w[k] * b(n - 2 - 2k)``, rounded half up (one half is added and the sum truncated toward minus infinity) and saturated to 8 bits.
 When the error bit of word ``n`` is 1, each ``w[k]`` moves by the step toward ``b(n - 2 - 2k)``, and when it is 0, away from it.
+The error bit of word ``n`` moves the weights at edge ``n + 2``, so the code captured at edge ``m`` uses tap 0's weight after the error bits of words up to ``m - 4``.
 The step is 2^-(6 - ``ECHO_STEP``) with ``ECHO_STEP`` from 0 to 3 (default 2, 1/16 of a DAC step).
 With 8 taps and an echo of up to 48 a tap, the weights settle within about 12,000 cycles at the default step.
 
 The tap sum is pipelined in groups of four taps, so the code uses tap ``k``'s weight as it stood 1 + floor((k - 1) / 4) cycles earlier, and tap 0's current weight.
 
 ``ECHO_TAPS`` is 8 in the plan and may be set from 4 to 16.
+The chip is built with ``ECHO_TAPS`` = 11, the count that brings the design nearest the planned 30,000 cells.
 
 SPI and registers
 =================
@@ -409,6 +412,7 @@ Clocking
      - the front end only, which doubles it into ``word_clk``
 
 The three functional clocks are asynchronous to each other.
+The crossings and the software-reset handshake work at any ``out_clk`` frequency up to 100 MHz, and only the bus throughput scales with it.
 Every crossing passes through a two-stage synchronizer, a Gray-coded pointer, or held data qualified by a synchronized toggle, and its delay is bounded in the constraints.
 
 Resets
@@ -417,6 +421,7 @@ Resets
 ``rst_n`` is the chip reset, asynchronous and active low.
 The ``word_clk`` and ``out_clk`` domains each have a reset synchronizer on it, which asserts at once and releases two cycles after ``rst_n`` rises.
 While ``test_mode`` is high the synchronizers are bypassed and ``rst_n`` resets every register directly.
+A domain's registers first update at the third rising edge of its clock after ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
