@@ -57,5 +57,15 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - 0 router markers, 0 antenna nets, decks not run
      - 61% of the core
 
+   * - R07
+     - detailed placement with four scan chains (CI, clean clone of c3d32c4, 25 min 39 s in all)
+     - +0.359
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - 30,469 logic cells, 470,771 um2 synthesized
+
 R02 is the first run of the top-level bench and has no layout figures.
+R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
 From R06 on, slacks are read with one corner loaded at a time on extracted parasitics, and the other corner's are given in parentheses.
