@@ -49,9 +49,26 @@ set derated_early [arrivals $sinks arrival_min_rise]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 lassign [spread [arrivals $sinks arrival_max_rise]] earliest latest
+set skew [expr { $latest - $earliest }]
 puts [format "word_clk %s: %d sinks, insertion %.3f ns, skew %.3f ns, derated spread %.3f ns" $corner \
-  [llength $sinks] $latest [expr { $latest - $earliest }] \
+  [llength $sinks] $latest $skew \
   [expr { [tcl::mathfunc::max {*}$derated_late] - [tcl::mathfunc::min {*}$derated_early] }]]
+
+# limits at the slow corner, nominal arrivals; the budgets are reported only
+set problems {}
+if { [llength $sinks] < 4000 } {
+  lappend problems "only [llength $sinks] word_clk sinks found"
+}
+if { $corner == "slow" } {
+  if { $latest > 2.7 } {
+    lappend problems [format "word_clk insertion %.3f ns over 2.7 ns" $latest]
+  }
+  if { $skew > 0.6 } {
+    lappend problems [format "word_clk skew %.3f ns over 0.6 ns" $skew]
+  }
+  puts [format "word_clk budgets: insertion %s 2.4 ns, skew %s 0.4 ns" \
+    [expr { $latest > 2.4 ? "over" : "within" }] [expr { $skew > 0.4 ? "over" : "within" }]]
+}
 
 # output bus against the forwarded clock, at the pads' outside pins
 set block [ord::get_db_block]
@@ -80,3 +97,18 @@ lassign [spread [arrivals $bus_clock_pins arrival_max_rise]] earliest latest
 lassign [spread $lags] shortest longest
 puts [format "out_data %s: %d bus registers clocked within %.3f ns, %.3f ns after out_clk; out_fwd_clk pin %.3f ns; lag %.3f to %.3f ns" \
   $corner [llength $bus_clock_pins] [expr { $latest - $earliest }] $earliest $forward $shortest $longest]
+
+if { [llength $bus_clock_pins] != 33 } {
+  lappend problems "[llength $bus_clock_pins] bus registers found, not 33"
+}
+if { $latest - $earliest > 0.15 } {
+  lappend problems [format "bus registers spread %.3f ns over 0.15 ns" [expr { $latest - $earliest }]]
+}
+if { $shortest < 1.0 || $longest > 5.5 } {
+  lappend problems [format "bus lag %.3f to %.3f ns outside 1.0 to 5.5 ns" $shortest $longest]
+}
+if { [llength $problems] } {
+  puts "clock report $corner: FAIL ([join $problems {, }])"
+  exit 1
+}
+puts "clock report $corner: PASS"
