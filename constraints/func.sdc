@@ -1,7 +1,12 @@
 # test controls
 # test_mode and scan_en are tied low on the board in functional operation
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# the layout flow leaves scan_en free, so that its hold repair also sees the
+# scan inputs' paths that shift mode uses; sign-off holds it low
+set layout_flow [expr {[info exists ::env(LAYOUT_FLOW)] && $::env(LAYOUT_FLOW)}]
+if {!$layout_flow} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # word clock
 # word_clk starts at the front end's output pin, from which its Liberty launches the samples and checks the DAC codes
@@ -38,6 +43,13 @@ set_load 5.0 [get_ports {out_data* out_valid out_fwd_clk spi_miso irq}]
 # output bus
 set_output_delay -clock out_fwd_clk -max 4.5 [get_ports {out_data* out_valid}]
 set_output_delay -clock out_fwd_clk -min -1.0 [get_ports {out_data* out_valid}]
+# once the tree is built, the flow times the forwarded clock's latency from
+# one corner against the data of the other, with both corners loaded, and
+# then buffers the bus; the bus is balanced by hand and judged one corner at
+# a time by sign-off
+if {$layout_flow && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_false_path -to [get_ports {out_data* out_valid}]
+}
 
 # spi
 # the spi_cs_n delay also times the release of the frame clear as a recovery check against spi_sck

@@ -15,6 +15,9 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_HOME)/rtl/*.v))
 export SYNTH_BLACKBOXES = coax_frontend
 export CONSTRAINTS_SDC ?= $(PROJECT_HOME)/constraints/func.sdc
 export SDC_FILE = $(CONSTRAINTS_SDC)
+# the SDC's own switch for the layout flow: scan_en free, bus outputs left
+# to the hand-built out_clk tree
+export LAYOUT_FLOW = 1
 
 # macros: the kit's two-port SRAM and the front end's own views
 SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -22,7 +25,8 @@ SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
 FRONTEND_VIEWS ?= $(PROJECT_HOME)/views
 export ADDITIONAL_LEFS = $(SRAM_KIT)/lef/$(SRAM_NAME).lef \
                          $(FRONTEND_VIEWS)/coax_frontend.lef
-export ADDITIONAL_GDS = $(SRAM_KIT)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_GDS = $(SRAM_KIT)/gds/$(SRAM_NAME).gds \
+                        $(FRONTEND_VIEWS)/coax_frontend.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_KIT)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib \
                               $(FRONTEND_VIEWS)/coax_frontend_slow.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_KIT)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib \
@@ -74,6 +78,12 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_check.tcl
 # scan
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# the fsync pads drive the chain heads with no hold time against scan_clk
+# (shift SDC), and the head registers' clock arrives up to 1.55 ns late at the
+# fast corner (R06): seven delay cells give about 1.8 ns there (0.26 ns each
+# at a light load in the fast Liberty) and about 5.6 ns at the slow corner
+export SCAN_HEAD_DELAY_CELL = sg13g2_dlygate4sd3_1
+export SCAN_HEAD_DELAY_CELLS = 7
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -93,6 +103,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trees.tcl
 # from both corners' pad tables at the board load
 export BUS_OFFSET_CELL = sg13g2_dlygate4sd3_1
 export BUS_OFFSET_CELLS = 3
+# the rest of out_clk branches off ahead of the offset and is padded to this
+# lead ahead of the bus registers at the slow corner
+export OUT_CLK_CORE_LEAD = 0.5
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 # the builder's SRAM balancing stays on, because every tree that it builds

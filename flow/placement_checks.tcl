@@ -40,6 +40,15 @@ foreach clock [all_clocks] {
     set untimed([get_full_name $source]) clock
   }
 }
+# the flow leaves scan_en free, and every mode of sign-off holds it by case
+# analysis, so the scan enables have no timing of their own
+if { [info exists ::env(LAYOUT_FLOW)] && $::env(LAYOUT_FLOW) } {
+  foreach inst [$block getInsts] {
+    if { [string match "sg13g2_sdf*" [[$inst getMaster] getName]] || [string match "sg13g2_slgcp*" [[$inst getMaster] getName]] } {
+      set untimed([string map {\\ ""} [$inst getName]]/SCE) scan_enable
+    }
+  }
+}
 set report_file $::env(REPORTS_DIR)/3_unconstrained.rpt
 check_setup -verbose -unconstrained_endpoints > $report_file
 set report [open $report_file r]

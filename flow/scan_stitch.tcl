@@ -425,6 +425,7 @@ foreach chain $head_order piece $pieces {
 # clock root changes; the latch opens while the launching clock is low
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
+set head_delay_master [$db findMaster $::env(SCAN_HEAD_DELAY_CELL)]
 set report [open $::env(REPORTS_DIR)/3_scan_chains.rpt w]
 set stitched 0
 for { set chain 0 } { $chain < 4 } { incr chain } {
@@ -464,6 +465,24 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
       if { [$iterm getNet] != "NULL" } {
         $iterm disconnect
       }
+    }
+    if { $launch == "" } {
+      # the chain's head takes its scan input from the fsync pad, which the
+      # tester drives with no hold time against scan_clk, so a fixed delay
+      # line ahead of the scan input keeps shift-mode hold at the fast corner
+      # behind the clock's insertion; the functional input D is not delayed
+      lassign $::location($flop) x y
+      for { set stage 0 } { $stage < $::env(SCAN_HEAD_DELAY_CELLS) } { incr stage } {
+        set name "scan_head_delay_${chain}_$stage"
+        set cell [odb::dbInst_create $block $head_delay_master $name]
+        set delayed [odb::dbNet_create $block ${name}_z]
+        [input_of $cell] connect $signal
+        [$cell findITerm X] connect $delayed
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set signal $delayed
+      }
+      puts $report "chain $chain head: $::env(SCAN_HEAD_DELAY_CELLS) $::env(SCAN_HEAD_DELAY_CELL) ahead of the scan input of [$flop getName]"
     }
     [$flop findITerm SCD] connect $signal
     [$flop findITerm SCE] connect $scan_enable

@@ -21,7 +21,7 @@ if { $view == "lef" } {
 read_spef $::env(SPEF)
 
 # sign-off holds scan_en low in func, and the flow's switch would free it
-unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+unset -nocomplain ::env(LAYOUT_FLOW)
 set ::clock_tree_built 1
 
 # write_timing_model counts a port's driving cell into every arc from that
