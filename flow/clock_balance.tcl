@@ -56,9 +56,9 @@ proc pad_tap { tap input cell count } {
 
 # one coarse pass, then fine passes, all against the first measurement's
 # latest tap, so that an overshoot never raises the target
-proc balance_taps { clock taps } {
+proc balance_taps { clock taps { floor 0.0 } } {
   clock_spread $clock $taps "before balancing"
-  set target 0.0
+  set target $floor
   dict for {tap entry} $taps {
     set target [expr { max($target, [mean [tap_arrivals [lindex $entry 1]]]) }]
   }
@@ -95,8 +95,16 @@ set ::clock_pad_count 0
 balance_taps word_clk $::word_clock_taps
 # the bus registers are balanced among themselves, behind their offset, and
 # the rest of out_clk apart from them
-balance_taps out_clk [dict filter $::output_clock_taps key out_clk_tap_bus_*]
-balance_taps out_clk [dict filter $::output_clock_taps key out_clk_tap_core out_clk_sram_*]
+set bus_taps [dict filter $::output_clock_taps key out_clk_tap_bus_*]
+balance_taps out_clk $bus_taps
+# the core registers and SRAMs are clocked a set lead ahead of the bus
+# registers, which their data paths end on
+set bus_arrivals {}
+dict for {tap entry} $bus_taps {
+  lappend bus_arrivals {*}[tap_arrivals [lindex $entry 1]]
+}
+balance_taps out_clk [dict filter $::output_clock_taps key out_clk_tap_core_* out_clk_sram_*] \
+  [expr { [mean $bus_arrivals] - $::env(OUT_CLK_CORE_LEAD) }]
 
 # the platform's estimate again for repair
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -35,7 +35,11 @@ lassign [pin_point $forward_pin] forward_x forward_y
 set bus_registers {}
 foreach bterm [$block getBTerms] {
   if { [string match out_data* [$bterm getName]] || [$bterm getName] == "out_valid" } {
+    # placement may have buffered the register's net to its pad
     set driver [driver_of [[[pad_of_port [$bterm getName]] findITerm c2p] getNet]]
+    while { [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
     lappend bus_registers [$driver getInst]
   }
 }
@@ -65,9 +69,11 @@ if { [llength $bus_sinks] != [llength $bus_registers] } {
 set trunk_net [add_buffer $trunk_master out_clk_trunk_root $root_net [list $root_x $root_y]]
 set input $trunk_net
 set index 0
+set forward_nodes {}
 foreach point [line_nodes [list [list $root_x $root_y] [list $forward_x $root_y] [list $forward_x $forward_y]] $node_pitch] {
   incr index
   set input [add_buffer $trunk_master out_clk_trunk_forward_$index $input $point]
+  lappend forward_nodes [list {*}$point $input]
 }
 $forward_pin disconnect
 $forward_pin connect $input
@@ -127,28 +133,107 @@ foreach node $bus_nodes {
   }
 }
 
-set xs [lmap iterm $core_sinks { lindex [pin_point $iterm] 0 }]
-set ys [lmap iterm $core_sinks { lindex [pin_point $iterm] 1 }]
-set centre [on_rows [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]]
-set input $offset_net
-set index 0
-foreach point [lrange [line_nodes [list [list $forward_x $forward_y] [list [lindex $centre 0] $forward_y] $centre] $node_pitch] 0 end-1] {
-  incr index
-  set input [add_buffer $trunk_master out_clk_trunk_core_$index $input $point]
-}
-set sram_count 0
-foreach iterm $core_sinks {
-  if { [[[$iterm getInst] getMaster] isBlock] } {
-    set pin [lindex [move_to_tap $input [list $iterm]] 0]
-    dict set ::output_clock_taps out_clk_sram_[incr sram_count] [list $pin [list $pin]]
-  } else {
-    lappend register_sinks $iterm
+# core branches, ahead of the offset, one along each band of the SRAM bank
+# that holds out_clk registers and one above and below the bank; a single
+# tap at the registers' centre would cross the bank (R06)
+set rows {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [string match RM_* [[$inst getMaster] getName]] } {
+    lappend rows [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
   }
 }
-set core_sinks $register_sinks
-set core_net [add_buffer $tap_master out_clk_tap_core $input $centre]
-dict set ::output_clock_taps out_clk_tap_core [list out_clk_tap_core/A [move_to_tap $core_net $core_sinks]]
-utl::info FLW 972 "out_clk: [llength $bus_sinks] bus registers, [llength $core_sinks] other sinks, offset of $::env(BUS_OFFSET_CELLS) $::env(BUS_OFFSET_CELL)"
+set rows [lsort -integer -index 0 -unique $rows]
+set sram_halo [expr { round($::env(SRAM_HALO) * [$block getDbUnitsPerMicron]) }]
+set limits [list [list below -1e12 [lindex $rows 0 0]]]
+foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+  if { [lindex $upper 0] - [lindex $lower 1] > 2 * $sram_halo } {
+    lappend limits [list band[llength $limits] [lindex $lower 1] [lindex $upper 0]]
+  }
+}
+lappend limits [list above [lindex $rows end 1] 1e12]
+
+proc region_of { limits y } {
+  set best ""
+  foreach region $limits {
+    lassign $region name low high
+    set distance [expr { $y < $low ? $low - $y : ($y > $high ? $y - $high : 0) }]
+    if { $best == "" || $distance < $best } {
+      set best $distance
+      set found $name
+    }
+  }
+  return $found
+}
+
+foreach iterm $core_sinks {
+  lassign [pin_point $iterm] x y
+  set region [region_of $limits $y]
+  lappend region_ys($region) $y
+  lappend region_xs($region) $x
+}
+
+set core_nodes {}
+foreach region $limits {
+  set name [lindex $region 0]
+  if { ![info exists region_ys($name)] } {
+    continue
+  }
+  set line_y [lindex [lsort -integer $region_ys($name)] [expr { [llength $region_ys($name)] / 2 }]]
+  set west [tcl::mathfunc::min {*}$region_xs($name)]
+  set parent ""
+  foreach node $forward_nodes {
+    lassign $node node_x node_y node_net
+    if { $parent == "" || abs($node_y - $line_y) < $parent_distance } {
+      set parent $node_net
+      set parent_distance [expr { abs($node_y - $line_y) }]
+    }
+  }
+  set start [on_rows [list $forward_x $line_y]]
+  set input [add_buffer $trunk_master out_clk_trunk_core_${name}_0 $parent $start]
+  lappend core_nodes [list ${name}_0 {*}$start $input]
+  set index 0
+  foreach point [line_nodes [list $start [list $west [lindex $start 1]]] $node_pitch] {
+    incr index
+    set input [add_buffer $trunk_master out_clk_trunk_core_${name}_$index $input $point]
+    lappend core_nodes [list ${name}_$index {*}$point $input]
+  }
+}
+
+# each sink to its nearest node, the SRAMs' read clocks on the node itself
+set sram_count 0
+foreach iterm $core_sinks {
+  lassign [pin_point $iterm] x y
+  set best ""
+  foreach node $core_nodes {
+    lassign $node name node_x node_y node_net
+    set distance [expr { abs($x - $node_x) + abs($y - $node_y) }]
+    if { $best == "" || $distance < $best } {
+      set best $distance
+      set nearest $name
+      set nearest_net $node_net
+    }
+  }
+  if { [[[$iterm getInst] getMaster] isBlock] } {
+    set pin [lindex [move_to_tap $nearest_net [list $iterm]] 0]
+    dict set ::output_clock_taps out_clk_sram_[incr sram_count] [list $pin [list $pin]]
+  } else {
+    lappend core_members($nearest) $iterm
+  }
+}
+set core_taps 0
+foreach node $core_nodes {
+  lassign $node name x y net
+  if { ![info exists core_members($name)] } {
+    continue
+  }
+  set xs [lmap iterm $core_members($name) { lindex [pin_point $iterm] 0 }]
+  set ys [lmap iterm $core_members($name) { lindex [pin_point $iterm] 1 }]
+  set centre [on_rows [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]]
+  set tap_net [add_buffer $tap_master out_clk_tap_core_$name $net $centre]
+  dict set ::output_clock_taps out_clk_tap_core_$name [list out_clk_tap_core_$name/A [move_to_tap $tap_net $core_members($name)]]
+  incr core_taps
+}
+utl::info FLW 972 "out_clk: [llength $bus_sinks] bus registers, [llength $core_sinks] other sinks on $core_taps taps and $sram_count SRAMs, offset of $::env(BUS_OFFSET_CELLS) $::env(BUS_OFFSET_CELL)"
 
 foreach net [$block getNets] {
   if { [string match out_clk_trunk_* [$net getName]] } {

@@ -184,6 +184,35 @@ set gate_count 0
 set sram_count 0
 foreach iterm $sinks {
   lassign [pin_point $iterm] x y
+  set inst [$iterm getInst]
+
+  # a clock gate goes to its registers' centre, since the placer leaves it
+  # where its enable logic pulls it, up to the far side of the notch (R06)
+  if { [string match *lgcp* [[$inst getMaster] getName]] } {
+    set xs {}
+    set ys {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if { [$load isInputSignal] } {
+        lassign [pin_point $load] load_x load_y
+        lappend xs $load_x
+        lappend ys $load_y
+      }
+    }
+    set centre_x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+    set centre_y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+    set best ""
+    foreach load_x $xs load_y $ys {
+      set distance [expr { abs($load_x - $centre_x) + abs($load_y - $centre_y) }]
+      if { $best == "" || $distance < $best } {
+        set best $distance
+        set x $load_x
+        set y $load_y
+      }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+
   set best ""
   foreach node $nodes {
     lassign $node name node_x node_y node_net
@@ -194,7 +223,6 @@ foreach iterm $sinks {
       set nearest_net $node_net
     }
   }
-  set inst [$iterm getInst]
   if { [[$inst getMaster] isBlock] } {
     $iterm disconnect
     $iterm connect $nearest_net
