@@ -1,7 +1,7 @@
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT := KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz
-# the front end's views have no layout, so its cell stays empty in the stream
-GDS_EMPTY_CELLS := coax_frontend|RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+# the SRAM's abstract layout leaves its bit-cell placeholders empty
+GDS_EMPTY_CELLS := RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 .PHONY: route final sealed-gds clock-report
 
@@ -11,9 +11,10 @@ route:
 final: route
 	$(ORFS) finish GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)'
 
-# seal ring on the die's edge, then an own Activ fill outside every cell and
-# the kit's metal fill, all in the top cell. The Activ fill goes first,
-# because it keeps clear of every instance, the kit's fill cells too.
+# seal ring on the die's edge, then an own Activ and GatPoly fill outside
+# every cell and the kit's metal fill, all in the top cell. The own fill goes
+# first, because it keeps clear of every instance, the kit's fill cells too,
+# and it marks the front end's area against the metal fill.
 $(RESULTS)/6_2_sealed.gds: $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.def
 	size=$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { print $$7 / unit }' $(RESULTS)/6_final.def); \
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$< -rd width=$$size -rd height=$$size -rd output=$@
@@ -29,7 +30,4 @@ sealed-gds: final $(RESULTS)/6_4_filled.gds
 
 # slacks, word_clk insertion and skew, and the bus lag at each corner
 clock-report: final
-	for corner in slow fast; do \
-	  DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$$corner \
-	    openroad -no_init -exit scripts/clock_report.tcl | grep -E "^(slack|word_clk|out_data)"; \
-	done
+	scripts/clock_report.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
