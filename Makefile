@@ -7,12 +7,12 @@ FLOW_HOME ?= /opt/orfs/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(JOBS)
 RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/base
 
-.PHONY: test ci unit bench mutants coverage synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff clean
+.PHONY: test ci unit bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff ir-frontend-check clean
 
 test: ci
 
 # every landing
-ci: views-check unit reset-rtl mutants place early floorplan-check scan-check
+ci: views-check unit reset-rtl verify place early floorplan-check scan-check
 
 # unit benches of the RTL and the model
 unit:
@@ -28,14 +28,26 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/coverage -j $(JOBS)
 
+# bench, mutants and coverage in one run for CI
+verify:
+	signoff run $(CONFIG) --only lock,design,rebuilt,bench,mutants,coverage --out build/signoff/verify -j $(JOBS)
+
 # front end's views
-views: views/coax_frontend.lef
+views: views/coax_frontend.lef views/coax_frontend.gds
 
 views/coax_frontend.lef: views/write_frontend_lef.py
-	$(PYTHON) views/write_frontend_lef.py > $@
+	$(PYTHON) views/write_frontend_lef.py $@
 
+# the abstract layout: pins and outline only, as the LEF has them
+views/coax_frontend.gds: views/write_frontend_gds.py views/write_frontend_lef.py
+	$${PYTHON_EXE:-python3} views/write_frontend_gds.py $@
+
+# fresh copies of the generated views, which sign-off holds to the committed ones
 views-check:
 	$(PYTHON) scripts/check_frontend_views.py
+	mkdir -p build/views
+	$(PYTHON) views/write_frontend_lef.py build/views/coax_frontend.lef
+	$(PYTHON) views/write_frontend_gds.py build/views/coax_frontend.gds
 
 # flow stages
 synth:
@@ -74,11 +86,18 @@ picture: place
 	DB=$(CURDIR)/$(RESULTS)/3_place.odb SHAPES=$(CURDIR)/build/pictures/placed.txt openroad -no_init -exit scripts/placement_picture.tcl
 	$(PYTHON) scripts/placement_picture.py build/pictures/placed.txt build/pictures/placed.png 4000
 
-# full sign-off, outside CI
+# full sign-off and hand-off, outside CI
 include flow/finish.mk
+include flow/handoff.mk
 
-signoff: sealed-gds reset-check
-	signoff run $(CONFIG) -j $(JOBS)
+# the drop at the front end's pins is read from sign-off's own ir analysis
+signoff: views-check sealed-gds reset-check
+	signoff run $(CONFIG) -j $(JOBS); status=$$?; \
+	$(PYTHON) scripts/ir_frontend_check.py build/signoff/$(TOP)/ir || status=1; \
+	exit $$status
+
+ir-frontend-check:
+	$(PYTHON) scripts/ir_frontend_check.py build/signoff/$(TOP)/ir
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/handoff

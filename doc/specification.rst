@@ -468,6 +468,9 @@ Where a chain passes from one clock root to another, a negative-level lock-up la
 A synchronizer's stages stay together and in order, so no stage but the last feeds anything other than its next stage.
 The bus registers are visited in their pads' order, so that the scan wiring keeps them beside their pads.
 
+The tester drives the scan inputs with no hold time after the rising edge of ``out_clk`` (input delays of 0 to 10 ns, outputs likewise), while the head registers' clock arrives through the clock mux and the word-clock tree.
+Seven ``sg13g2_dlygate4sd3_1`` therefore sit ahead of each head register's scan input (about 1.8 ns at the fast corner and 5.6 ns at the slow one), and its functional input is not delayed.
+
 Floorplan
 =========
 
@@ -490,6 +493,9 @@ A 40 um band along the front end's south and east edges is a hard placement bloc
      - eight SRAMs unrotated in two columns and four rows, wholly below the notch's band; each pair of rows faces a logic band of about 100 um with its pins, with 20 um halos inside the bands and shared between back-to-back rows
    * - south and east edges
      - a band of about 120 um for the bus registers and pad drivers, with the arbiter at the south-east corner
+
+The front end is streamed as an abstract layout that holds its pins and outline only, written from the same figures as its LEF, so the GDS has no devices in the notch.
+A ``NoMetFiller`` marker over it keeps the metal fill off the area that its own layout fills.
 
 Links 0 and 1 write the upper SRAM band and links 2 and 3 the lower band from its west end, and the arbiter reads both from the east end.
 Each SRAM's read data is registered in the band beside its pins before any multiplexing.
@@ -582,6 +588,9 @@ The core grid uses TopMetal1 and TopMetal2 straps down to the Metal1 rails, fed 
 The SRAMs' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4) are joined by Metal5 straps in a macro grid, and the front end's ``VDD`` and ``VSS`` straps on TopMetal1 take the TopMetal2 straps above them.
 Signals route on Metal1 to Metal5 only.
 The static drop is at most 3% on each rail at the typical corner's workload power, at the front end's supply pins too.
+Sign-off feeds each rail at the core supply pads and reports the worst drop on the rail.
+Its analysis ties the front end's ``VDD`` and ``VSS`` terminals to the centre of each of their six TopMetal1 straps, so the drop along the straps is bounded from the strap segments' currents and the strap resistance and added to the terminal's drop on ``VDD`` and its rise on ``VSS`` (``scripts/ir_frontend_check.py``, run after sign-off).
+The front end draws 24 mW, about 20 mA from the core supply.
 
 Word-clock tree
 ---------------
@@ -589,6 +598,7 @@ Word-clock tree
 The word clock starts at the front end's south-east corner, at the notch's inner corner, so its longest branch reaches the far south-east SRAMs about 2.8 mm away.
 The tree is a buffered trunk on Metal4 and Metal5 at double width and spacing, with one branch along the east arm, one down the west strip and one into each SRAM band, and leaf clusters of at most 8 sinks below it, which is the kit's fanout limit.
 Each register hangs on the nearest trunk buffer through a tap at its registers' centre, and the clock gates and SRAM write clocks hang on the trunk buffer directly.
+A clock gate is first moved onto its gated register nearest their centre, because the placer leaves it where its enable logic pulls it.
 Every tap is padded with delay cells and buffers to the latest tap's mean arrival.
 Insertion delay is the latest clock arrival at any ``word_clk`` sink (register or SRAM clock pin) from the ``word_clk`` pin, and skew is the spread of those arrivals, both at the slow corner with extracted parasitics and no derate.
 The budget is 2.4 ns of insertion and 0.4 ns of skew, against limits of 2.7 ns and 0.6 ns, which leaves 0.3 ns and 0.2 ns for extraction and for the 5% derates that sign-off adds.
@@ -602,3 +612,6 @@ Cell and wire delays roughly halve from the slow to the fast corner, so the wind
 The forwarded clock is therefore taken early from the ``out_clk`` tree, and the bus registers sit on one balanced branch within 150 ps of each other, at an offset derived from both corners' pad tables at 5 pF (near 1.6 ns at the fast corner).
 The offset is three ``sg13g2_dlygate4sd3_1`` after the forwarded clock's tap at the south-east corner, read from the pad tables at 5 pF (slow rise 3.40 ns and fall 3.25 ns, fast rise 1.44 ns and fall 1.13 ns), so that a falling data edge at the fast corner, 0.31 ns ahead of the clock's rise, still lags by more than 1.0 ns.
 The output delays of 4.5 ns (maximum) and -1.0 ns (minimum) against ``out_fwd_clk`` hold this window in the constraints.
+
+The rest of ``out_clk`` (the arbiter, the line readers and the SRAMs' read clocks) branches off the forwarded clock's trunk ahead of the offset, with one branch along each SRAM band that holds its registers and one above and below the bank, so that no leaf net crosses the bank.
+Its taps and the SRAMs' read clocks are padded to 0.5 ns ahead of the bus registers' mean arrival at the slow corner, which gives the arbiter's paths into the bus registers that much of the period back.

@@ -35,14 +35,28 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the extra rules take over an hour on this die, and a release leaves them
+# out above 10,000 cells as well
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "coax_frontend"
 lef = "views/coax_frontend.lef"
+gds = "views/coax_frontend.gds"
 lib = { slow = "views/coax_frontend_slow.lib", typical = "views/coax_frontend_typ.lib", fast = "views/coax_frontend_fast.lib" }
 model = ["views/coax_frontend_model.sv"]
+
+[[rebuilt]]
+committed = "views/coax_frontend.lef"
+built = "build/views/coax_frontend.lef"
+
+[[rebuilt]]
+committed = "views/coax_frontend.gds"
+built = "build/views/coax_frontend.gds"
 
 [[timing.clock]]
 name = "*"
@@ -58,6 +72,10 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[timing.offset]]
+name = ["u_core.out_data*", "u_core.out_valid*"]
+reason = "the bus registers are clocked the designed offset behind the forwarded clock's tap, so that the bus lags out_fwd_clk by 1.0 to 5.5 ns at its pins at both corners"
 
 [[timing.analog_port]]
 name = ["coax_in*", "avdd*", "avss*"]
@@ -157,3 +175,11 @@ needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/3_place.odb"]
 patch = "tests/faults/irq_enable_without_reset.patch"
 command = "scripts/reset_check.sh rtl"
 says = "reset check (rtl): FAIL"
+
+[[fault]]
+name = "word_clk_tap_late"
+build = "openroad -no_init -exit tests/faults/word_clk_tap_late.tcl"
+command = "scripts/clock_report.sh"
+says = "clock report: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb", "build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.spef"]
+
