@@ -469,7 +469,8 @@ A synchronizer's stages stay together and in order, so no stage but the last fee
 The bus registers are visited in their pads' order, so that the scan wiring keeps them beside their pads.
 
 The tester drives the scan inputs with no hold time after the rising edge of ``out_clk`` (input delays of 0 to 10 ns, outputs likewise), while the head registers' clock arrives through the clock mux and the word-clock tree.
-Seven ``sg13g2_dlygate4sd3_1`` therefore sit ahead of each head register's scan input (about 1.8 ns at the fast corner and 5.6 ns at the slow one), and its functional input is not delayed.
+Shift mode times the head register's functional and scan inputs alike, so eight ``sg13g2_dlygate4sd3_1`` sit between each ``fsync`` pad and both inputs of its synchronizer's first stage (about 2.1 ns at the fast corner and 6.4 ns at the slow one).
+In functional operation this only delays an asynchronous input, which stays inside its bound of one word-clock period.
 
 Floorplan
 =========

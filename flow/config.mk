@@ -79,11 +79,12 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_check.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # the fsync pads drive the chain heads with no hold time against scan_clk
-# (shift SDC), and the head registers' clock arrives up to 1.55 ns late at the
-# fast corner (R06): seven delay cells give about 1.8 ns there (0.26 ns each
-# at a light load in the fast Liberty) and about 5.6 ns at the slow corner
+# (shift SDC), and the head registers' clock arrives 1.73 ns late at the fast
+# corner in shift mode (placed parasitics): eight delay cells give about
+# 2.1 ns there (0.26 ns each at a light load in the fast Liberty) and about
+# 6.4 ns at the slow corner, inside fsync's 8.695 ns bound in func
 export SCAN_HEAD_DELAY_CELL = sg13g2_dlygate4sd3_1
-export SCAN_HEAD_DELAY_CELLS = 7
+export SCAN_HEAD_DELAY_CELLS = 8
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -107,6 +108,7 @@ export BUS_OFFSET_CELLS = 3
 # lead ahead of the bus registers at the slow corner
 export OUT_CLK_CORE_LEAD = 0.5
 export CTS_CLUSTER_SIZE = 8
+export CLOCK_MAX_FANOUT = 8
 export CTS_BUF_DISTANCE = 100
 # the builder's SRAM balancing stays on, because every tree that it builds
 # starts at a trunk buffer and none behind the front end's pin

@@ -467,11 +467,13 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
       }
     }
     if { $launch == "" } {
-      # the chain's head takes its scan input from the fsync pad, which the
-      # tester drives with no hold time against scan_clk, so a fixed delay
-      # line ahead of the scan input keeps shift-mode hold at the fast corner
-      # behind the clock's insertion; the functional input D is not delayed
+      # the tester drives fsync with no hold time against scan_clk, and shift
+      # mode times the head register's D and SCD alike, so a delay line
+      # between the pad and both inputs keeps shift-mode hold at the fast
+      # corner behind the clock's insertion; in func it only delays an
+      # asynchronous input inside its one-period bound
       lassign $::location($flop) x y
+      set cells {}
       for { set stage 0 } { $stage < $::env(SCAN_HEAD_DELAY_CELLS) } { incr stage } {
         set name "scan_head_delay_${chain}_$stage"
         set cell [odb::dbInst_create $block $head_delay_master $name]
@@ -480,9 +482,13 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
         [$cell findITerm X] connect $delayed
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
+        lappend cells $cell
         set signal $delayed
       }
-      puts $report "chain $chain head: $::env(SCAN_HEAD_DELAY_CELLS) $::env(SCAN_HEAD_DELAY_CELL) ahead of the scan input of [$flop getName]"
+      set data [$flop findITerm D]
+      $data disconnect
+      $data connect $signal
+      puts $report "chain $chain head: $::env(SCAN_HEAD_DELAY_CELLS) $::env(SCAN_HEAD_DELAY_CELL) between fsync\[$chain\] and [$flop getName]"
     }
     [$flop findITerm SCD] connect $signal
     [$flop findITerm SCE] connect $scan_enable
@@ -504,6 +510,15 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
   utl::info FLW 992 "scan chain $chain: [llength $order] flops, $lockups lock-up latches, $wire_mm mm between flops"
 }
 close $report
+
+# the delay lines are buffers to the placer's remove_buffers, so they are kept
+# once their supplies are joined
+global_connect
+foreach inst [$block getInsts] {
+  if { [string match scan_head_delay_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
 if { $stitched != [llength $flops] } {
   utl::error FLW 993 "$stitched of [llength $flops] scan flops stitched"
 }
