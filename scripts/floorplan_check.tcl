@@ -508,9 +508,10 @@ proc clock_domain { iterm } {
   return "undriven"
 }
 
+# the placer's repair strings scan_en's fanout through dozens of buffers
 proc scan_source { iterm } {
   set latches {}
-  for { set depth 0 } { $depth < 32 } { incr depth } {
+  for { set depth 0 } { $depth < 256 } { incr depth } {
     set net [$iterm getNet]
     if { $net == "NULL" } {
       return {}
