@@ -35,8 +35,18 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {out_clk spi_sck ref_c
 set_load 5.0 [get_ports {out_data* out_valid out_fwd_clk spi_miso irq}]
 
 # tester inputs, scan inputs on fsync
-set_input_delay -clock scan_clk -max 10.0 [get_ports {fsync* spi_mosi}]
-set_input_delay -clock scan_clk -min 0.0 [get_ports {fsync* spi_mosi}]
+set_input_delay -clock scan_clk -max 10.0 [get_ports fsync*]
+set_input_delay -clock scan_clk -min 0.0 [get_ports fsync*]
+# spi_mosi reaches only the SPI shift register's D input, which shift mode
+# does not capture, so it is bounded to one scan_clk period like rst_n
+set_max_delay -ignore_clock_latency -from [get_ports spi_mosi] 40.0
+set_false_path -hold -from [get_ports spi_mosi]
+
+# with scan_en high every scan flop's multiplexer passes SCD, so no D input is
+# captured in this mode, while the kit's Liberty checks D without a condition
+# on SCE; D's hold checks would otherwise compare the three roots' trees,
+# which only the functional clocks have to balance
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
 
 # tester outputs, scan outputs on out_data[3:0]
 set_output_delay -clock scan_clk -max 10.0 [get_ports {out_data* out_valid spi_miso irq}]

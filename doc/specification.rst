@@ -472,6 +472,12 @@ The tester drives the scan inputs with no hold time after the rising edge of ``o
 Shift mode times the head register's functional and scan inputs alike, so eight ``sg13g2_dlygate4sd3_1`` sit between each ``fsync`` pad and both inputs of its synchronizer's first stage (about 2.1 ns at the fast corner and 6.4 ns at the slow one).
 In functional operation this only delays an asynchronous input, which stays inside its bound of one word-clock period.
 
+Shift mode removes the hold checks on every scan flop's D input, which are false paths inside ``scan_clk``.
+The scan flop (``sg13g2_sdfrbpq``) passes SCD whenever SCE is high, and the floorplan check proves for the placed netlist that every scan flop's SCE is driven from ``scan_en`` through buffers only, so with ``scan_en`` held high no D input is captured.
+The kit's Liberty checks D without a condition on SCE, and these checks would otherwise compare the ``word_clk``, ``out_clk`` and ``spi_sck`` roots' trees, which are balanced only within each root.
+``spi_mosi`` reaches nothing but a D input, so in shift mode it is bounded to one ``scan_clk`` period like ``rst_n``.
+A capture mode with these roots on one scan clock is not defined; its cross-root paths would need their own hold margin.
+
 Floorplan
 =========
 
