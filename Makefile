@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(JOBS)
 RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/base
 
-.PHONY: test ci unit bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff ir-frontend-check clean
+.PHONY: test ci unit bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff own-checks clean
 
 test: ci
 
@@ -90,14 +90,21 @@ picture: place
 include flow/finish.mk
 include flow/handoff.mk
 
-# the drop at the front end's pins is read from sign-off's own ir analysis
-signoff: views-check sealed-gds reset-check
+# sign-off, then the project's own checks of the final database, each run
+# whatever the others give
+signoff: views-check sealed-gds
 	signoff run $(CONFIG) -j $(JOBS); status=$$?; \
-	$(PYTHON) scripts/ir_frontend_check.py build/signoff/$(TOP)/ir || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-ir-frontend-check:
-	$(PYTHON) scripts/ir_frontend_check.py build/signoff/$(TOP)/ir
+own-checks:
+	status=0; \
+	scripts/reset_check.sh netlist $(RESULTS)/1_2_yosys.v || status=1; \
+	PLACED_DB=$(CURDIR)/$(RESULTS)/6_final.odb openroad -no_init -exit scripts/floorplan_check.tcl || status=1; \
+	scripts/scan_shift_check.sh $(RESULTS)/6_final.odb || status=1; \
+	scripts/clock_report.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
+	$(PYTHON) scripts/ir_frontend_check.py build/signoff/$(TOP)/ir || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/handoff
