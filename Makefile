@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(JOBS)
 RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/base
 
-.PHONY: test ci unit bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff own-checks clean
+.PHONY: test ci unit bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff own-checks antenna-strict clean
 
 test: ci
 
@@ -96,6 +96,11 @@ signoff: views-check sealed-gds
 	signoff run $(CONFIG) -j $(JOBS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# the kit's antenna deck made strict about drivers that only a higher metal
+# joins (about 40 minutes)
+antenna-strict: sealed-gds
+	scripts/antenna_strict.sh $(RESULTS)/6_final.gds
 
 own-checks:
 	status=0; \

@@ -34,5 +34,29 @@ A pattern needs as many shift cycles as the longest chain (1,205 flops in the pr
 Hand-off views
 ==============
 
-The hand-off is the GDS with seal ring and fill, the front end's LEF, Liberty (slow, typical and fast) and behavioural model, the bonded pad list, the chip's LEF, Liberty, netlist, SPEF and constraints, and the sign-off reports.
-The layout has been placed but not yet routed, so only the front end's views and the constraints exist today.
+The hand-off is the GDS with seal ring and fill, the front end's LEF, abstract GDS, Liberty (slow, typical and fast) and behavioural model, the bonded pad list, the chip's LEF, Liberty, netlist, SPEF and constraints, and the sign-off reports.
+``make handoff`` writes them into ``build/handoff/`` with a manifest of sizes and SHA-256 sums, and fails if any is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``mookaite_chip.gds``
+     - the sealed and filled GDS
+   * - ``mookaite_chip.lef``
+     - the die's abstract, with the bond pads as pins
+   * - ``mookaite_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models, each written with only its corner loaded, from the ``func`` constraints with propagated clocks and without the board's driving cells
+   * - ``mookaite_chip.v``
+     - the final netlist
+   * - ``mookaite_chip_typ.spef``
+     - the flow's extraction, which serves every corner
+   * - ``mookaite_chip_func.sdc``, ``mookaite_chip_shift.sdc``
+     - the constraints of both modes
+   * - ``pad_list.csv``
+     - each pad with its side, order, bond pad centre and package lead
+   * - ``coax_frontend.*``
+     - the front end's LEF, abstract GDS, Liberty and model
+
+The timing models carry no OCV derate, and the falling edge of ``out_fwd_clk`` has no meaningful arc; only its rising edge relates the bus.

@@ -84,10 +84,27 @@ set lags {}
 set forward [get_property [get_pins [[[outside_pin out_fwd_clk] getInst] getName]/pad] arrival_max_rise]
 foreach port [get_ports {out_data* out_valid}] {
   set pad [[outside_pin [get_full_name $port]] getInst]
-  foreach core_pin [[[$pad findITerm c2p] getNet] getITerms] {
-    if { [$core_pin isOutputSignal] } {
-      lappend bus_clock_pins [get_pins [[$core_pin getInst] getName]/CLK]
+  set register ""
+  set net [[$pad findITerm c2p] getNet]
+  while { $register == "" } {
+    set driver ""
+    foreach core_pin [$net getITerms] {
+      if { [$core_pin isOutputSignal] } {
+        set driver [$core_pin getInst]
+      }
     }
+    if { $driver == "" } {
+      lappend problems "$port has no driver"
+      break
+    }
+    if { [string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      set register $driver
+    }
+  }
+  if { $register != "" } {
+    lappend bus_clock_pins [get_pins [$register getName]/CLK]
   }
   foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
     lappend lags [expr { [get_property [get_pins [$pad getName]/pad] $property] - $forward }]
