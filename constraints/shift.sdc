@@ -49,8 +49,16 @@ set_false_path -hold -from [get_ports spi_mosi]
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == D"]
 
 # tester outputs, scan outputs on out_data[3:0]
-set_output_delay -clock scan_clk -max 10.0 [get_ports {out_data* out_valid spi_miso irq}]
-set_output_delay -clock scan_clk -min 0.0 [get_ports {out_data* out_valid spi_miso irq}]
+set_output_delay -clock scan_clk -max 10.0 [get_ports {out_data[0] out_data[1] out_data[2] out_data[3]}]
+set_output_delay -clock scan_clk -min 0.0 [get_ports {out_data[0] out_data[1] out_data[2] out_data[3]}]
+# the other outputs carry no scan data, and the tester strobes them only after
+# a capture, so each is bounded to one scan_clk period from its register
+set quiet_outputs {out_valid spi_miso irq}
+for {set bit 4} {$bit < 32} {incr bit} {
+  lappend quiet_outputs "out_data\[$bit\]"
+}
+set_max_delay -ignore_clock_latency -to [get_ports $quiet_outputs] 40.0
+set_false_path -hold -to [get_ports $quiet_outputs]
 
 # reset
 # rst_n stays high through shift and reaches every register directly, so one scan_clk period bounds its release
