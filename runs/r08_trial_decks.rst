@@ -39,3 +39,15 @@ Gate-level bench
 All eleven runs passed on the synthesized netlist from three random starts and from all ones, and every run failed on the trial's final netlist (frame lock 0000 in each, and every register read as 0).
 In the netlist that sign-off wrote from the trial database, the 4,818 scan flops have no connection on SCD and SCE, since the trial's placement predates the chain stitch, so every flop may take a floating scan input in simulation.
 That is the likely cause, which was not traced further; the configured build ties SCE to ``scan_en`` and is judged by the full run.
+
+Clock report on a planted fault
+===============================
+
+``tests/faults/word_clk_tap_late.tcl`` was run on a copy of the trial's ``6_final.odb``, putting four ``sg13g2_dlygate4sd3_1`` ahead of one word_clk tap, and ``scripts/clock_report.sh`` on that copy failed as it should:
+
+.. code-block:: text
+
+   word_clk slow: 4073 sinks, insertion 4.559 ns, skew 2.457 ns, derated spread 2.797 ns
+   clock report slow: FAIL (word_clk insertion 4.559 ns over 2.7 ns, word_clk skew 2.457 ns over 0.6 ns, bus registers spread 0.164 ns over 0.15 ns)
+
+On the unaltered trial database the report already failed on the bus registers' spread alone (0.164 ns).

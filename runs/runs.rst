@@ -66,6 +66,32 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not run
      - 30,469 logic cells, 470,771 um2 synthesized
 
+   * - R08
+     - sign-off's DRC, LVS and gate-level bench on R06's trial GDS
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - density: Activ 34.67%, GatPoly 9.23%, 3 Metal2 windows; LVS 24 of 26
+     - as R06
+   * - R09
+     - sealed and filled GDS of the configured build (chains, head delay lines, out_clk bands)
+     - -1.248 (fast +3.004)
+     - -39.7
+     - -0.005 (slow +0.028)
+     - 0
+     - 0 router markers, 0 antenna nets after three rounds
+     - 61.1% of the core, 656,813 um2 of cells
+   * - R10
+     - full sign-off of R09 in func and shift at three corners (8b3042f)
+     - -2.115 (fast +3.055, shift +3.251)
+     - -97.7
+     - -0.013 (slow +0.052, shift fast +0.014)
+     - 0
+     - density rules only (25 markers); LVS 26 of 27, 24 open nets
+     - as R09
+
 R02 is the first run of the top-level bench and has no layout figures.
+R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
 From R06 on, slacks are read with one corner loaded at a time on extracted parasitics, and the other corner's are given in parentheses.
