@@ -159,6 +159,9 @@ The clock report, one corner a session on the flow's extraction:
    out_data fast: 33 bus registers clocked within 0.079 ns, 1.842 ns after out_clk; out_fwd_clk pin 1.938 ns; lag 1.230 to 1.795 ns
    clock report fast: PASS
 
+The drop check at the front end's straps was seen to fail on a copy of the trial's ir files with the front end's VDD terminal lowered by 5% (``tests/faults/ir_frontend_high.py``): ``ir front end: FAIL VDD drop 6.557 % above 3 %``.
+The strict antenna check was seen to fail on ``tests/faults/antenna_long_wire.py``'s layout, an inverter input on a 300 um Metal2 wire, with 24 markers at a ratio of 620.8.
+
 Because the report fails on this design, the planted late tap (``tests/faults/word_clk_tap_late.tcl``) had no passing check to turn, and sign-off's faults check marks it; the fault was shown failing the report on a copy of the trial database (R08).
 
 After the run, the shift constraints were changed to bound the outputs that carry no scan data (3d0813c), and ``signoff run --only sdc,constrained,exceptions,clocks,slack`` on the same database (R10b) found the shift-mode port skew at ``spi_miso`` cleared and every other figure of those checks unchanged.
