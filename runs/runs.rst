@@ -91,6 +91,15 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - density rules only (25 markers); LVS 26 of 27, 24 open nets
      - as R09
 
+   * - R11
+     - CI from a clean clone of cdfdae3 (20 min 38 s), coverage included
+     - +0.488, ideal clocks, equal to R09's placement
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R09
+
 R02 is the first run of the top-level bench and has no layout figures.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
