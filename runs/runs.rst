@@ -100,6 +100,15 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not run
      - as R09
 
+   * - R12
+     - ``make sealed-gds`` from a clean clone of cdfdae3 with an empty home (85 min 11 s on eight threads)
+     - as R09
+     - as R09
+     - as R09
+     - 0, the same congestion report as R09
+     - the same router iterations as R09 (9,061 down to 0)
+     - as R09; its DEF differs from R09's only in 44 net names that carry the RTL file's path
+
 R02 is the first run of the top-level bench and has no layout figures.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
