@@ -70,3 +70,7 @@ against = "pin"
 [[goal]]
 figure = "bench_output_mpix_per_s"
 min = 147.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 6708100.0
