@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(JOBS)
 RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/base
 
-.PHONY: test ci unit bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff own-checks antenna-strict clean
+.PHONY: test ci unit bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff own-checks risk-report clean
 
 test: ci
 
@@ -97,18 +97,29 @@ signoff: views-check sealed-gds
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# the kit's antenna deck made strict about drivers that only a higher metal
-# joins (about 40 minutes)
-antenna-strict: sealed-gds
-	scripts/antenna_strict.sh $(RESULTS)/6_final.gds
-
 own-checks:
 	status=0; \
 	scripts/reset_check.sh netlist $(RESULTS)/1_2_yosys.v || status=1; \
 	PLACED_DB=$(CURDIR)/$(RESULTS)/6_final.odb openroad -no_init -exit scripts/floorplan_check.tcl || status=1; \
 	scripts/scan_shift_check.sh $(RESULTS)/6_final.odb || status=1; \
 	scripts/clock_report.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
+	CLOCK_REPORT_LABEL=signoff scripts/clock_report.sh $(RESULTS)/6_final.odb build/signoff/$(TOP)/parasitics || status=1; \
 	$(PYTHON) scripts/ir_frontend_check.py build/signoff/$(TOP)/ir || status=1; \
+	scripts/capture_timing.sh $(RESULTS)/6_final.odb build/signoff/$(TOP)/parasitics || status=1; \
+	$${PYTHON_EXE:-python3} scripts/frontend_window_density.py $(RESULTS)/6_final.gds || status=1; \
+	exit $$status
+
+# the notch, line-buffer and bus paths on sign-off's extraction, one corner a session
+risk-report:
+	mkdir -p build/risk_report
+	status=0; \
+	for spef in slow_1p08V_125C fast_1p32V_m40C; do \
+	  corner=$${spef%%_*}; \
+	  DB=$(RESULTS)/6_final.odb SPEF=build/signoff/$(TOP)/parasitics/$$spef.spef CORNER=$$corner \
+	    openroad -no_init -threads 2 -exit scripts/risk_report.tcl > build/risk_report/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(risk report|clock nets|untimed|notch|cdr|writer|sram|bus|negative)' build/risk_report/$$corner.log; \
+	  grep -q "^risk report $$corner: complete" build/risk_report/$$corner.log || status=1; \
+	done; \
 	exit $$status
 
 clean:

@@ -4,18 +4,46 @@ import pya
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
 EDGE_SEAL = (39, 0)
-PITCH = 5.0
-# the cells leave Activ at 27.8% and GatPoly at 9.2% (R06), so each tile has
-# an Activ square under a GatPoly square that encloses it by the 0.18 um of
-# GFil.j, and the GatPoly squares stand 0.84 um apart against the 0.8 um of
-# GFil.c
-ACTIV_SQUARE = (0.18, 0.18, 3.98, 3.98)
-GATPOLY_SQUARE = (0.0, 0.0, 4.16, 4.16)
-# the kit's AFil.c, AFil.d, GFil.d and GFil.e clearances, rounded up
-CLEARANCE = 1.5
 
-# the macros are drawn only as their abstracts, so the kit's metal fill must
-# keep off the layers that their own layouts hold (their LEF obstructions)
+# each tile is a GatPoly square over an Activ square that it encloses by the
+# 0.18 um of GFil.j, in three sizes, largest first. A tile's footprint is its
+# GatPoly square grown by half the 0.8 um of GFil.c, so footprints that do not
+# overlap keep every two tiles legal. The largest GatPoly square stays under
+# the 5 um of GFil.a, and the smallest Activ square above the 1 um of AFil.a1.
+GATPOLY_SQUARES = [4.9, 2.4, 1.4]
+GATPOLY_ENCLOSURE = 0.18
+HALF_SPACE = 0.4
+
+# clearance from the GatPoly square to each drawn layer (GFil.d, GFil.e,
+# GFil.f), which also covers the Activ square's AFil.c, AFil.c1, AFil.d and
+# AFil.e. Fill stays outside NWell altogether, and 1.5 um from PWell:block
+# for AFil.i. Cont is left out, because every contact sits on Activ or
+# GatPoly, which keep the same clearance, and the pad cells' millions of
+# contacts would take minutes to size.
+CLEARANCES = {
+    (1, 0): 1.1,
+    (1, 2): 1.1,
+    (5, 0): 1.1,
+    (5, 2): 1.1,
+    (7, 21): 1.1,
+    (14, 0): 1.1,
+    (26, 0): 1.1,
+    (28, 0): 1.1,
+    (31, 0): 1.1,
+    (32, 0): 1.1,
+    (44, 0): 1.1,
+    (46, 21): 1.5,
+    (1, 22): 1.0,
+    (5, 22): 0.8,
+    (1, 23): 0.0,
+    (5, 23): 0.0,
+}
+SEAL_CLEARANCE = 1.5
+
+# the macros are drawn only as their abstracts, so the fill keeps off their
+# outlines, and the kit's metal fill off the layers that their own layouts
+# hold (their LEF obstructions)
+MACRO_CLEARANCE = 1.5
 NO_FILL = {
     "coax_frontend": [(160, 0)],
     "RM_IHPSG13_2P_512x32_c2_bm_bist": [(8, 23), (10, 23), (30, 23), (50, 23)],
@@ -26,34 +54,88 @@ layout.read(input)
 top = layout.top_cell()
 dbu = layout.dbu
 
+
+def scaled(value):
+    return round(value / dbu)
+
+
+def grown(region, value):
+    # square corners, so that the clearance holds along the diagonals too
+    value = max(value - HALF_SPACE, 0)
+    return region.sized(scaled(value), scaled(value), 5) if value > 0 else region
+
+# outlines: standard cells and macros by their boxes, the rest by shapes
+# The rows are packed with cells and fill cells whose NWell and pSD reach
+# their boxes, so the boxes cost no tiles and save flattening every cell. Via
+# cells hold metal only and take no part.
 seal = pya.Region()
-outlines = pya.Region()
+boxes = pya.Region()
+macros = pya.Region()
+shaped = []
 for instance in top.each_inst():
     cell = layout.cell(instance.cell_index)
-    if "sealring" in cell.name.lower():
+    name = cell.name
+    if "sealring" in name.lower():
         seal_layer = layout.find_layer(*EDGE_SEAL)
         seal.insert(cell.begin_shapes_rec(seal_layer), instance.cplx_trans)
+        shaped.append(instance)
+    elif name in NO_FILL:
+        macros.insert(instance.bbox())
+        for marker in NO_FILL[name]:
+            top.shapes(layout.layer(*marker)).insert(instance.bbox())
+    elif name.startswith("VIA"):
+        continue
+    elif name.startswith("sg13g2_") and not name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")):
+        boxes.insert(instance.bbox())
     else:
-        outlines.insert(instance.bbox())
-    for marker in NO_FILL.get(cell.name, []):
-        top.shapes(layout.layer(*marker)).insert(instance.bbox())
+        shaped.append(instance)
 if seal.is_empty():
     raise SystemExit("no seal ring in " + input)
 
+# footprint region
+# The clearances hold for the GatPoly squares, and a footprint reaches
+# HALF_SPACE beyond its square, so every clearance shrinks by that much.
+blocked = grown(boxes.merged(), max(CLEARANCES.values()))
+blocked += grown(macros.merged(), MACRO_CLEARANCE)
+for (number, datatype), clearance in CLEARANCES.items():
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        continue
+    shapes = pya.Region(top.shapes(index))
+    for instance in shaped:
+        for transformation in instance.cell_inst.each_cplx_trans():
+            shapes.insert(layout.cell(instance.cell_index).begin_shapes_rec(index), transformation)
+    blocked += grown(shapes.merged(), clearance)
+
 inside = seal.merged().holes()
-area = inside.sized(-round(CLEARANCE / dbu)) - outlines.merged().sized(round(CLEARANCE / dbu))
-
-def box(corners):
-    return pya.Box(*[round(value / dbu) for value in corners])
+area = inside.sized(-scaled(SEAL_CLEARANCE - HALF_SPACE)) - blocked
+area.merge()
 
 
-pattern = layout.create_cell("activ_poly_fill")
-pattern.shapes(layout.layer(*ACTIV_FILL)).insert(box(ACTIV_SQUARE))
-pattern.shapes(layout.layer(*GATPOLY_FILL)).insert(box(GATPOLY_SQUARE))
-step = round(PITCH / dbu)
-top.fill_region(area, pattern.cell_index(), pya.Box(0, 0, step, step), None)
+def box(left, bottom, right, top_edge):
+    return pya.Box(scaled(left), scaled(bottom), scaled(right), scaled(top_edge))
 
-count = sum(max(1, instance.na) * max(1, instance.nb) for instance in top.each_inst()
-            if instance.cell_index == pattern.cell_index())
-print(f"activ and poly fill: {count} tiles at a {PITCH} um pitch")
+# tiles, largest first, each size filling what the one before left
+activ_layer = layout.layer(*ACTIV_FILL)
+gatpoly_layer = layout.layer(*GATPOLY_FILL)
+counts = []
+for side in GATPOLY_SQUARES:
+    pattern = layout.create_cell(f"activ_poly_fill_{round(side * 1000)}")
+    pitch = side + 2 * HALF_SPACE
+    pattern.shapes(gatpoly_layer).insert(box(HALF_SPACE, HALF_SPACE, HALF_SPACE + side, HALF_SPACE + side))
+    inset = HALF_SPACE + GATPOLY_ENCLOSURE
+    pattern.shapes(activ_layer).insert(box(inset, inset, pitch - inset, pitch - inset))
+    parts = pya.Region()
+    unfilled = pya.Region()
+    top.fill_region(area, pattern.cell_index(), box(0, 0, pitch, pitch), None, parts, pya.Vector(), unfilled)
+    count = sum(max(1, instance.na) * max(1, instance.nb) for instance in top.each_inst()
+                if instance.cell_index == pattern.cell_index())
+    counts.append(count)
+    if count == 0:
+        layout.delete_cell(pattern.cell_index())
+    area = parts + unfilled
+    print(f"activ and poly fill: {count} tiles of {side} um GatPoly at a {pitch:.1f} um pitch")
+
+activ = sum(count * (side - 2 * GATPOLY_ENCLOSURE) ** 2 for count, side in zip(counts, GATPOLY_SQUARES))
+print(f"activ and poly fill: {sum(counts)} tiles, {activ:.0f} um2 of Activ")
 layout.write(output)

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] legalize.tcl]
 set flow_dir [file dirname [info script]]
 source $flow_dir/word_clock_trunk.tcl
 source $flow_dir/output_clock_tree.tcl

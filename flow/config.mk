@@ -45,11 +45,18 @@ $(ANALOG_PAD_LIB): $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_dummy.lib
 	     END { print "}" }' $< > $@
 
 # corners
-export CORNERS = slow fast
+# the SRAMs' input slew limits are tightest at the typical corner, so the
+# repairs see it too
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS) $(ANALOG_PAD_LIB)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS) $(ANALOG_PAD_LIB)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS) $(ANALOG_PAD_LIB)
 # synthesis maps at the slow corner
 export LIB_FILES = $(SLOW_LIB_FILES)
+
+# the platform's layer RC reads up to six times the extraction rules' wire
+# resistance and half their Metal5 capacitance (R13)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # synthesis
 export ABC_AREA = 1
@@ -63,6 +70,9 @@ export KEEPOUT_WIDTH = 40
 export EDGE_BAND = 120
 export SRAM_BAND = 100
 export SRAM_HALO = 20
+# the line writers of links 2 and 3 are held to the lower band's west end;
+# links 0 and 1 are left free, since their frame decoders lie in the east arm
+export BAND_REGIONS ?= lower
 export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
@@ -89,6 +99,9 @@ export SCAN_HEAD_DELAY_CELLS = 8
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement_checks.tcl
+# legalization reach in sites and rows, and the SRAM bands' groups
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/legalize.tcl
+export LEGALIZE_MAX_DISPLACEMENT = 700 500
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_timing.tcl
 export TNS_END_PERCENT = 100
 
@@ -104,6 +117,8 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trees.tcl
 # from both corners' pad tables at the board load
 export BUS_OFFSET_CELL = sg13g2_dlygate4sd3_1
 export BUS_OFFSET_CELLS = 3
+export BUS_OFFSET_TRIM_CELL = sg13g2_buf_2
+export BUS_OFFSET_TRIM_CELLS = 2
 # the rest of out_clk branches off ahead of the offset and is padded to this
 # lead ahead of the bus registers at the slow corner
 export OUT_CLK_CORE_LEAD = 0.5
@@ -126,7 +141,6 @@ export HOLD_SLACK_MARGIN = 0.08
 # global route
 # both macros' LEFs carry antenna figures, so check_antennas sees their pins
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_legalize.tcl
-export ROUTE_MAX_DISPLACEMENT = 700 500
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_antennas.tcl
 
 # fill, placed before detailed routing

@@ -11,10 +11,11 @@ route:
 final: route
 	$(ORFS) finish GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)'
 
-# seal ring on the die's edge, then an own Activ and GatPoly fill outside
-# every cell and the kit's metal fill, all in the top cell. The own fill goes
-# first, because it keeps clear of every instance, the kit's fill cells too,
-# and it marks the front end's area against the metal fill.
+# seal ring on the die's edge, then the own Activ and GatPoly fill, the own
+# denser metal fill of the core and the kit's fill of the rest, all in the
+# top cell. The Activ fill goes first, because it marks the macros' areas
+# against the metal fill, and the kit's fill last, in whatever space the own
+# fills leave.
 $(RESULTS)/6_2_sealed.gds: $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.def
 	size=$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { print $$7 / unit }' $(RESULTS)/6_final.def); \
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$< -rd width=$$size -rd height=$$size -rd output=$@
@@ -22,7 +23,10 @@ $(RESULTS)/6_2_sealed.gds: $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.def
 $(RESULTS)/6_3_active_fill.gds: $(RESULTS)/6_2_sealed.gds flow/active_fill.py
 	$(KLAYOUT_KIT) -r flow/active_fill.py -rd input=$< -rd output=$@
 
-$(RESULTS)/6_4_filled.gds: $(RESULTS)/6_3_active_fill.gds
+$(RESULTS)/6_3_metal_fill.gds: $(RESULTS)/6_3_active_fill.gds flow/metal_fill.py
+	$(KLAYOUT_KIT) -r flow/metal_fill.py -rd threads=$(JOBS) -rd input=$< -rd output=$@
+
+$(RESULTS)/6_4_filled.gds: $(RESULTS)/6_3_metal_fill.gds
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ -rd output_file=$@ $<
 
 sealed-gds: final $(RESULTS)/6_4_filled.gds

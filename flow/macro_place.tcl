@@ -103,3 +103,7 @@ foreach sram $srams {
 set channel [odb::dbBlockage_create $block [expr { $column_x(west) - 3 * $halo }] $row_y(D) \
   [expr { $column_x(west) - $halo }] [expr { $row_y(A) + $sram_height }]]
 $channel setMaxDensity 30
+
+if { [llength $::env(BAND_REGIONS)] } {
+  source [file join [file dirname [info script]] band_regions.tcl]
+}

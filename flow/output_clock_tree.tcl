@@ -82,6 +82,10 @@ $forward_pin connect $input
 for { set index 1 } { $index <= $::env(BUS_OFFSET_CELLS) } { incr index } {
   set input [add_buffer $delay_master out_clk_trunk_offset_$index $input [list $forward_x $forward_y]]
 }
+set trim_master [[ord::get_db] findMaster $::env(BUS_OFFSET_TRIM_CELL)]
+for { set index 1 } { $index <= $::env(BUS_OFFSET_TRIM_CELLS) } { incr index } {
+  set input [add_buffer $trim_master out_clk_trunk_trim_$index $input [list $forward_x $forward_y]]
+}
 set offset_net [add_buffer $trunk_master out_clk_trunk_offset $input [list $forward_x $forward_y]]
 
 proc move_to_tap { tap_net sinks } {
@@ -170,6 +174,7 @@ foreach iterm $core_sinks {
   set region [region_of $limits $y]
   lappend region_ys($region) $y
   lappend region_xs($region) $x
+  set sink_region($iterm) $region
 }
 
 set core_nodes {}
@@ -190,22 +195,27 @@ foreach region $limits {
   }
   set start [on_rows [list $forward_x $line_y]]
   set input [add_buffer $trunk_master out_clk_trunk_core_${name}_0 $parent $start]
-  lappend core_nodes [list ${name}_0 {*}$start $input]
+  lappend core_nodes [list ${name}_0 {*}$start $input $name]
   set index 0
   foreach point [line_nodes [list $start [list $west [lindex $start 1]]] $node_pitch] {
     incr index
     set input [add_buffer $trunk_master out_clk_trunk_core_${name}_$index $input $point]
-    lappend core_nodes [list ${name}_$index {*}$point $input]
+    lappend core_nodes [list ${name}_$index {*}$point $input $name]
   }
 }
 
-# each sink to its nearest node, the SRAMs' read clocks on the node itself
+# each sink to the nearest node of its own region, the SRAMs' read clocks on
+# the node itself; a node of the next region can be nearer, but its leaf
+# nets would then cross an SRAM row (R10, clock-pin slew)
 set sram_count 0
 foreach iterm $core_sinks {
   lassign [pin_point $iterm] x y
   set best ""
   foreach node $core_nodes {
-    lassign $node name node_x node_y node_net
+    lassign $node name node_x node_y node_net node_region
+    if { $node_region != $sink_region($iterm) } {
+      continue
+    }
     set distance [expr { abs($x - $node_x) + abs($y - $node_y) }]
     if { $best == "" || $distance < $best } {
       set best $distance
@@ -233,7 +243,7 @@ foreach node $core_nodes {
   dict set ::output_clock_taps out_clk_tap_core_$name [list out_clk_tap_core_$name/A [move_to_tap $tap_net $core_members($name)]]
   incr core_taps
 }
-utl::info FLW 972 "out_clk: [llength $bus_sinks] bus registers, [llength $core_sinks] other sinks on $core_taps taps and $sram_count SRAMs, offset of $::env(BUS_OFFSET_CELLS) $::env(BUS_OFFSET_CELL)"
+utl::info FLW 972 "out_clk: [llength $bus_sinks] bus registers, [llength $core_sinks] other sinks on $core_taps taps and $sram_count SRAMs, offset of $::env(BUS_OFFSET_CELLS) $::env(BUS_OFFSET_CELL) and $::env(BUS_OFFSET_TRIM_CELLS) $::env(BUS_OFFSET_TRIM_CELL)"
 
 foreach net [$block getNets] {
   if { [string match out_clk_trunk_* [$net getName]] } {

@@ -268,13 +268,15 @@ foreach node $nodes {
 }
 utl::info FLW 952 "word_clk trunk: [llength $nodes] buffers, $tap_count taps, $gate_count clock gates, $sram_count SRAMs"
 
-# double width and spacing for the trunk's nets on Metal4 and Metal5
+# double spacing for the trunk's nets on Metal4 and Metal5 at the minimum
+# width: the antenna rounds' detailed route left gaps in 12 of the 50
+# double-width trunk nets, and in none of the other clock nets (R10)
 set trunk_layers {Metal4 Metal5}
 set widths {}
 set spacings {}
 foreach layer $trunk_layers {
   set tech_layer [[[ord::get_db] getTech] findLayer $layer]
-  lappend widths "$layer [expr { 2.0 * [$tech_layer getWidth] / $dbu }]"
+  lappend widths "$layer [expr { double([$tech_layer getWidth]) / $dbu }]"
   lappend spacings "$layer [expr { 2.0 * [$tech_layer getSpacing] / $dbu }]"
 }
 create_ndr -name clock_trunk -width [join $widths] -spacing [join $spacings]

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/clock_report.sh [routed .odb [its .spef]]
+# usage: scripts/clock_report.sh [routed .odb [its .spef, or a folder of sign-off's SPEF per corner]]
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=$root/build/flow/results/ihp-sg13g2/mookaite_chip/base
 database=$(realpath -m "${1:-$results/6_final.odb}")
@@ -15,14 +15,20 @@ fail() {
 command -v openroad > /dev/null || fail "openroad is not installed"
 [ -n "$FLOW_HOME" ] && [ -n "$PDK_ROOT" ] || fail "FLOW_HOME and PDK_ROOT must be set"
 [ -f "$database" ] || fail "$database does not exist"
-[ -f "$parasitics" ] || fail "$parasitics does not exist"
+[ -e "$parasitics" ] || fail "$parasitics does not exist"
+label=${CLOCK_REPORT_LABEL:-flow}
 mkdir -p build/clock_report
 
 # one corner a session, since a second corner's libraries would mix the latencies
 status=0
+declare -A corner_spef=([slow]=slow_1p08V_125C.spef [fast]=fast_1p32V_m40C.spef)
 for corner in slow fast; do
-    log=build/clock_report/$corner.log
-    DB=$database SPEF=$parasitics CORNER=$corner timeout 1200 openroad -no_init -exit scripts/clock_report.tcl > $log 2>&1
+    log=build/clock_report/${label}_$corner.log
+    spef=$parasitics
+    [ -d "$parasitics" ] && spef=$parasitics/${corner_spef[$corner]}
+    [ -f "$spef" ] || fail "$spef does not exist"
+    echo "clock report $corner on $spef"
+    DB=$database SPEF=$spef CORNER=$corner timeout 1200 openroad -no_init -exit scripts/clock_report.tcl > $log 2>&1
     grep -E "^(slack|word_clk|out_data|clock report)" $log
     grep -q "^clock report $corner: PASS" $log || status=1
 done

@@ -1,17 +1,8 @@
 # usage: DB=6_final.odb [SPEF=6_final.spef] CORNER=slow|fast openroad -no_init -exit scripts/clock_report.tcl
 set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/scripts/chip_timing.tcl
 set corner $::env(CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-array set libraries [list \
-  slow [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-             $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-             $root/views/coax_frontend_slow.lib] \
-  fast [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-             $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
-             $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-             $root/views/coax_frontend_fast.lib]]
-foreach library $libraries($corner) {
+foreach library [corner_libraries $root $corner] {
   read_liberty $library
 }
 read_db $::env(DB)
@@ -71,44 +62,17 @@ if { $corner == "slow" } {
 }
 
 # output bus against the forwarded clock, at the pads' outside pins
-set block [ord::get_db_block]
-proc outside_pin { port } {
-  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-    if { [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
-      return $iterm
-    }
-  }
-}
 set bus_clock_pins {}
 set lags {}
-set forward [get_property [get_pins [[[outside_pin out_fwd_clk] getInst] getName]/pad] arrival_max_rise]
+set forward [get_property [pad_pin out_fwd_clk] arrival_max_rise]
 foreach port [get_ports {out_data* out_valid}] {
-  set pad [[outside_pin [get_full_name $port]] getInst]
-  set register ""
-  set net [[$pad findITerm c2p] getNet]
-  while { $register == "" } {
-    set driver ""
-    foreach core_pin [$net getITerms] {
-      if { [$core_pin isOutputSignal] } {
-        set driver [$core_pin getInst]
-      }
-    }
-    if { $driver == "" } {
-      lappend problems "$port has no driver"
-      break
-    }
-    if { [string match sg13g2_buf_* [[$driver getMaster] getName]] } {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      set register $driver
-    }
-  }
-  if { $register != "" } {
+  set register [bus_register [get_full_name $port]]
+  if { $register == "" } {
+    lappend problems "[get_full_name $port] has no driver"
+  } else {
     lappend bus_clock_pins [get_pins [$register getName]/CLK]
   }
-  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
-    lappend lags [expr { [get_property [get_pins [$pad getName]/pad] $property] - $forward }]
-  }
+  lappend lags {*}[bus_lags [get_full_name $port] $forward]
 }
 lassign [spread [arrivals $bus_clock_pins arrival_max_rise]] earliest latest
 lassign [spread $lags] shortest longest

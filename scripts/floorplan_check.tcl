@@ -79,6 +79,162 @@ if { $setting(MAX_ROUTING_LAYER) == "Metal5" && $setting(MIN_ROUTING_LAYER) in {
   fail "signals route on $setting(MIN_ROUTING_LAYER) to $setting(MAX_ROUTING_LAYER), not within Metal1 to Metal5"
 }
 
+# signal layers of the routed design
+set db_name [file tail $path(PLACED_DB)]
+set tech [[ord::get_db] getTech]
+set top_layer [$tech findLayer Metal5]
+set bottom_layer [$tech findLayer Metal1]
+proc layers_of { box } {
+  if { ![$box isVia] } {
+    return [list [$box getTechLayer]]
+  }
+  set via [$box getTechVia]
+  if { $via == "NULL" } {
+    set via [$box getBlockVia]
+  }
+  return [list [$via getBottomLayer] [$via getTopLayer]]
+}
+proc above_top { layers } {
+  foreach layer $layers {
+    if { [$layer getNumber] > $::top_number } {
+      return 1
+    }
+  }
+  return 0
+}
+# the flow's databases from 5_2_route.odb on hold detailed routing. The stage
+# is told by the file name, so a routed database that lost its wires fails
+# instead of passing unchecked.
+if { ![regexp {^(5_2|5_3|5_route|6_)} $db_name] } {
+  puts "      signal layers not checked: $db_name is from before detailed routing"
+} elseif { $top_layer == "NULL" || $bottom_layer == "NULL" } {
+  fail "the technology has no Metal1 or Metal5, so signal layers cannot be checked"
+} else {
+  puts "      signal layers checked: $db_name is from detailed routing or later"
+  set top_number [$top_layer getNumber]
+  set bottom_number [$bottom_layer getNumber]
+  set path_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                      $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]
+  set decoder [odb::dbWireDecoder]
+  set wired_nets 0
+  set stray_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set layers {}
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      incr wired_nets
+      $decoder begin $wire
+      for { set opcode [$decoder next] } { $opcode != $odb::dbWireDecoder_END_DECODE } { set opcode [$decoder next] } {
+        if { $opcode == $odb::dbWireDecoder_VIA } {
+          set via [$decoder getVia]
+          lappend layers [$via getBottomLayer] [$via getTopLayer]
+        } elseif { $opcode == $odb::dbWireDecoder_TECH_VIA } {
+          set via [$decoder getTechVia]
+          lappend layers [$via getBottomLayer] [$via getTopLayer]
+        } elseif { $opcode in $path_opcodes } {
+          lappend layers [$decoder getLayer]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        lappend layers {*}[layers_of $sbox]
+      }
+    }
+    foreach layer [lsort -unique $layers] {
+      if { [$layer getNumber] < $bottom_number || [$layer getNumber] > $top_number } {
+        lappend stray_nets "[$net getName] ([$layer getName])"
+        break
+      }
+    }
+  }
+  if { $wired_nets == 0 } {
+    fail "no signal net of $db_name has a routed wire"
+  } elseif { [llength $stray_nets] == 0 } {
+    pass "wires and vias of $wired_nets signal and clock nets on Metal1 to Metal5"
+  } else {
+    fail "[llength $stray_nets] signal nets wired off Metal1 to Metal5, such as [lrange $stray_nets 0 2]"
+  }
+
+  # ports reach TopMetal2 only through a pad cell and the bond pad on it
+  set stray_pins {}
+  set bond_pads {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![info exists high_terms($master)] } {
+      set high_terms($master) {}
+      foreach mterm [[$inst getMaster] getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if { [above_top [layers_of $box]] } {
+              lappend high_terms($master) [$mterm getName]
+              break
+            }
+          }
+        }
+      }
+      set high_terms($master) [lsort -unique $high_terms($master)]
+    }
+    foreach term $high_terms($master) {
+      set net [[$inst findITerm $term] getNet]
+      if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { [string match sg13g2_IOPad* $master] } {
+        lappend pad_boxes([$net getName]) [box_list [$inst getBBox]]
+      } elseif { [string match bondpad_* $master] } {
+        lappend bond_pads [list $inst $net]
+      } else {
+        lappend stray_pins "[$inst getName]/$term"
+      }
+    }
+  }
+  foreach bond_pad $bond_pads {
+    lassign $bond_pad inst net
+    if { [info exists pad_boxes([$net getName])] } {
+      lappend pad_boxes([$net getName]) [box_list [$inst getBBox]]
+    } else {
+      lappend stray_pins "[$inst getName] on [$net getName], which reaches no pad cell"
+    }
+  }
+  set port_pins 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if { ![above_top [layers_of $box]] } {
+          continue
+        }
+        incr port_pins
+        set inside 0
+        if { [info exists pad_boxes([$net getName])] } {
+          lassign [box_list $box] xmin ymin xmax ymax
+          foreach pad_box $pad_boxes([$net getName]) {
+            lassign $pad_box pad_xmin pad_ymin pad_xmax pad_ymax
+            if { $xmin >= $pad_xmin && $ymin >= $pad_ymin && $xmax <= $pad_xmax && $ymax <= $pad_ymax } {
+              set inside 1
+            }
+          }
+        }
+        if { !$inside } {
+          lappend stray_pins "port [$bterm getName] off its pad cell"
+        }
+      }
+    }
+  }
+  if { [llength $stray_pins] == 0 } {
+    pass "signals above Metal5 only on the pad pins of [array size pad_boxes] ports, their bond pads and the $port_pins port pins on them"
+  } else {
+    fail "[llength $stray_pins] signal pins above Metal5 away from the pad cells, such as [lrange $stray_pins 0 2]"
+  }
+}
+
 # supply strap layers
 set srams {}
 set frontend ""

@@ -1,4 +1,4 @@
-# usage: VIEW=lef|lib DB=6_final.odb OUTPUT=FILE openroad -no_init -exit scripts/handoff_views.tcl
+# usage: VIEW=lef|lib|netlist DB=6_final.odb OUTPUT=FILE openroad -no_init -exit scripts/handoff_views.tcl
 # a timing model also takes CORNER, LIBERTY (one corner's files), SPEF and SDC
 set view $::env(VIEW)
 set output $::env(OUTPUT)
@@ -14,6 +14,12 @@ read_db $::env(DB)
 # abstract
 if { $view == "lef" } {
   write_abstract_lef -bloat_occupied_layers $output
+  exit
+}
+
+# every instance, fill and physical cells too, with the supplies
+if { $view == "netlist" } {
+  write_verilog -include_pwr_gnd $output
   exit
 }
 

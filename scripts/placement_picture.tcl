@@ -25,6 +25,8 @@ foreach inst [$block getInsts] {
     set kind bond
   } elseif { [string match *u_cdr* [$inst getName]] } {
     set kind cdr
+  } elseif { [string match *u_line_writer* [$inst getName]] || [$inst getGroup] != "NULL" } {
+    set kind writer
   }
   set box [$inst getBBox]
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]"

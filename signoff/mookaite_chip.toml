@@ -35,6 +35,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # the extra rules take over an hour on this die, and a release leaves them
 # out above 10,000 cells as well
 [decks]
@@ -69,7 +73,7 @@ load_ff = 5000.0
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
@@ -87,8 +91,13 @@ reason = "output pads drive the 5 pF board load, beyond their Liberty limit but 
 
 [[timing.clock]]
 name = "word_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 8.695
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 40.0
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,9 +120,15 @@ reason = "chip reset, asserted at once and released through a synchronizer in ea
 
 [[crossing]]
 scheme = "other"
-modes = ["shift"]
+modes = ["shift", "capture"]
 from = ["rst_n"]
 reason = "in test mode rst_n bypasses the reset synchronizers and resets every register directly"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["spi_mosi"]
+reason = "in capture the tester forces spi_mosi after a load and holds it through the capture edge and the next load"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -183,3 +198,10 @@ command = "scripts/clock_report.sh"
 says = "clock report: FAIL"
 needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb", "build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.spef"]
 
+
+[[fault]]
+name = "signal_on_topmetal"
+build = "openroad -no_init -exit tests/faults/signal_on_topmetal.tcl"
+command = "env PLACED_DB=build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb openroad -no_init -exit scripts/floorplan_check.tcl"
+says = "floorplan check: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb", "build/flow/results/ihp-sg13g2/mookaite_chip/base/1_synth.odb"]

@@ -1,0 +1,166 @@
+# usage: ECO_DB=6_final.odb ECO_SPEF_DIR=folder ECO_OUTPUT=6_1_fill.odb
+#        openroad -no_init -threads 4 -exit flow/eco_repair.tcl
+# ECO_SPEF_DIR holds slow.spef and fast.spef of ECO_DB (flow/eco_extract.tcl)
+set root [file dirname [file dirname [file normalize [info script]]]]
+set output [file normalize $::env(ECO_OUTPUT)]
+set output_dir [file dirname $output]
+set start [clock seconds]
+
+# slow corner only: with the fast one in the same session, out_fwd_clk's
+# latency mixes the corners and the bus outputs show false setup and hold misses
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set libraries [dict create \
+  slow [list $cells/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+             $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $root/views/coax_frontend_slow.lib]]
+define_corners {*}[dict keys $libraries]
+dict for {corner files} $libraries {
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $root/constraints/func.sdc
+set ::env(CORNERS) [dict keys $libraries]
+source $root/flow/layer_rc.tcl
+foreach corner [dict keys $libraries] {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+}
+set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) :
+  "sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2"}]
+set_dont_use $dont_use
+
+proc summary { label } {
+  foreach corner [dict keys $::libraries] {
+    set worst {}
+    foreach delay {max min} {
+      set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+      set slacks [lmap end $ends { $end slack }]
+      if { $slacks == {} } {
+        set slacks [list [[lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0] slack]]
+        set ends {}
+      }
+      lappend worst [expr {[tcl::mathfunc::min {*}$slacks] * 1e9}] \
+        [expr {[llength $ends] ? [tcl::mathop::+ 0.0 {*}$slacks] * 1e9 : 0.0}] [llength $ends]
+    }
+    puts [format "eco %s %s: setup %.3f ns (tns %.3f ns, %d endpoints), hold %.3f ns (tns %.3f ns, %d endpoints)" \
+      $label $corner {*}$worst]
+  }
+  # sta::max_fanout_violation_count crashes here, so fanout is left to sign-off
+  puts [format "eco %s: %d slew, %d capacitance violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+summary before
+
+# repair on the extracted parasitics
+# buffering moves and buffer removal crash or stop (RSZ-0074) on routes that
+# the incremental router takes from a routed block, so setup is repaired by
+# sizing and pin swaps only, and repair_design does the buffering
+foreach {name value} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
+  if { ![info exists ::env($name)] } {
+    set ::env($name) $value
+  }
+}
+source $root/flow/fastroute.tcl
+remove_fillers
+global_route -start_incremental
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+repair_design -verbose
+repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.05 -repair_tns 100 -verbose
+
+# legalize only the new and resized cells
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net on a new, resized or moved cell go
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# clock trunks held to Metal4 and Metal5 can come apart at buffer pins in the
+# finished block, and the router then stops on them with DRT-0206, so every
+# trunk is routed again along its own guides
+foreach net [$block getNets] {
+  if { [string match *clk_trunk_* [$net getName]] } {
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# detailed route, antennas as in the route stage
+set route_args [list -verbose 1 -output_drc $output_dir/eco_route_drc.rpt]
+detailed_route {*}$route_args
+set round 0
+while { [check_antennas -report_file $output_dir/eco_antennas_$round.rpt] > 0 && $round < 3 } {
+  incr round
+  repair_antennas
+  check_placement -verbose
+  detailed_route {*}$route_args
+}
+
+# fill and supplies
+set fill_cells [expr {[info exists ::env(FILL_CELLS)] ? $::env(FILL_CELLS) : "sg13g2_fill_1 sg13g2_fill_2"}]
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+set unrouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] == "NULL"
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr unrouted
+  }
+}
+if { $unrouted > 0 } {
+  error "eco: $unrouted nets have no wire"
+}
+write_db $output
+write_sdc [file rootname $output].sdc
+puts "eco: wrote $output after [expr {[clock seconds] - $start}] s"
+
+# slack on the new extraction, which comes last because it drops the
+# router's patches from the block in memory
+set ::env(ECO_SPEF_DIR) $output_dir
+source $root/flow/eco_extract.tcl
+foreach corner [dict keys $libraries] {
+  read_spef -corner $corner $output_dir/$corner.spef
+}
+summary after
+puts "eco: done after [expr {[clock seconds] - $start}] s"
