@@ -468,6 +468,33 @@ Where a chain passes from one clock root to another, a negative-level lock-up la
 A synchronizer's stages stay together and in order, so no stage but the last feeds anything other than its next stage.
 The bus registers are visited in their pads' order, so that the scan wiring keeps them beside their pads.
 
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan input
+     - scan output
+     - scan flops
+   * - 0
+     - ``fsync[0]``
+     - ``out_data[0]``
+     - 1,205
+   * - 1
+     - ``fsync[1]``
+     - ``out_data[1]``
+     - 1,205
+   * - 2
+     - ``fsync[2]``
+     - ``out_data[2]``
+     - 1,204
+   * - 3
+     - ``fsync[3]``
+     - ``out_data[3]``
+     - 1,204
+
+The shift simulation drives each ``fsync[i]`` of the final netlist with its own pseudo-random stream for 2,512 cycles of 40 ns with ``scan_en`` high, and takes each chain's length as the one delay at which ``out_data[i]`` repeats that stream.
+It passes when all four chains shift and their lengths add up to the netlist's scan flops, which for the present layout are the 4,818 in the table.
+
 The tester drives the scan inputs with no hold time after the rising edge of ``out_clk`` (input delays of 0 to 10 ns, outputs likewise), while the head registers' clock arrives through the clock mux and the word-clock tree.
 Shift mode times the head register's functional and scan inputs alike, so eight ``sg13g2_dlygate4sd3_1`` sit between each ``fsync`` pad and both inputs of its synchronizer's first stage (about 2.1 ns at the fast corner and 6.4 ns at the slow one).
 In functional operation this only delays an asynchronous input, which stays inside its bound of one word-clock period.
@@ -476,7 +503,62 @@ Shift mode removes the hold checks on every scan flop's D input, which are false
 The scan flop (``sg13g2_sdfrbpq``) passes SCD whenever SCE is high, and the floorplan check proves for the placed netlist that every scan flop's SCE is driven from ``scan_en`` through buffers only, so with ``scan_en`` held high no D input is captured.
 The kit's Liberty checks D without a condition on SCE, and these checks would otherwise compare the ``word_clk``, ``out_clk`` and ``spi_sck`` roots' trees, which are balanced only within each root.
 ``spi_mosi`` reaches nothing but a D input, so in shift mode it is bounded to one ``scan_clk`` period like ``rst_n``.
-A capture mode with these roots on one scan clock is not defined; its cross-root paths would need their own hold margin.
+
+Capture
+-------
+
+A pattern is shifted in with ``scan_en`` high, ``scan_en`` is then held low for one rising edge of ``out_clk`` (the capture edge), and the result is shifted out while the next pattern is shifted in.
+``test_mode`` stays high throughout, so the ``word_clk``, ``out_clk`` and ``spi_sck`` roots all take ``out_clk`` through their clock muxes at up to 25 MHz, as in shift mode.
+The tester holds ``rst_n`` high and ``spi_cs_n`` low, drives ``fsync`` 0 to 10 ns after a rising edge and strobes ``out_data[3:0]`` within 10 ns of one, as in shift mode.
+It forces ``spi_mosi`` after a load and holds it through the capture edge and the next load, and reads the other outputs only after the capture edge.
+The front end keeps running on its own word clock, and the pattern generator treats it as a black box, so the registers that take its samples and error bits capture unknown values without a mask of their own.
+
+In capture a path between two roots is timed as a path inside ``scan_clk``, while the three trees are balanced only within each root.
+The first stage of every synchronizer is fed from another root or from a pin, so it may take either the old or the new value at the capture edge, and the pattern generator must mask its captured value.
+Because each pattern has one capture edge, the second stage captures the value shifted into the first and needs no mask.
+The reset synchronizers are bypassed in test mode and their first stages capture a constant 1, so they are not masked.
+The capture constraints remove the D hold checks of the 92 masked flops below and keep those of every other path between registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer instances
+     - masked flops
+     - count
+   * - ``u_core.u_fsync_sync``
+     - ``stages[0]`` to ``stages[3]``
+     - 4
+   * - ``u_core.u_link*.u_line_writer.u_read_sync``
+     - ``stages[0]`` to ``stages[10]``
+     - 44
+   * - ``u_core.u_output_arbiter.reader*.u_line_reader.u_commit_sync``
+     - ``stages[0]`` to ``stages[7]``
+     - 32
+   * - ``u_core.u_output_arbiter.u_hold_sync``
+     - ``stages[0]`` to ``stages[3]``
+     - 4
+   * - ``u_core.u_output_arbiter.u_output_reset_sync``
+     - ``stages[0]``
+     - 1
+   * - ``u_core.u_ring_reset*.u_acknowledge_sync``
+     - ``stages[0]``
+     - 4
+   * - ``u_core.u_register_file.u_request_sync``
+     - ``stages[0]``
+     - 1
+   * - ``u_core.u_register_file.u_cs_n_sync``
+     - ``stages[0]``
+     - 1
+   * - ``u_core.u_spi_slave.u_acknowledge_sync``
+     - ``stages[0]``
+     - 1
+
+Every hold miss in capture must lie on a masked flop at each of the three corners, and the capture timing script lists every one that does not.
+On the present layout the masks do not cover every miss.
+The register file's registers that load from the SPI slave's request fields (``request_address``, ``request_data`` and ``request_write``) are fed from the ``spi_sck`` root into the ``word_clk`` root.
+In functional operation these fields are held stable from the request toggle, but in capture the SPI slave can change them at the same edge at which the register file loads.
+These registers miss hold by up to 0.98 ns at the slow corner (125 registers), 0.65 ns at the typical corner (165) and 0.49 ns at the fast corner (224), while the masked first stages miss by up to 1.11, 0.73 and 0.53 ns (37 at each corner, R15 on R09's layout).
+Until the layout gives these paths hold margin in capture, a pattern for this die must also mask the register file's ``g_counter*.count*``, ``g_link*.byte_register*``, ``g_link*.echo_register*``, ``g_link*.byte_write``, ``read_data*``, ``irq_status*``, ``irq_enable*`` and ``soft_reset*`` flops, at a cost in coverage of the register file, and the capture mode is not signed off.
 
 Floorplan
 =========
@@ -502,7 +584,28 @@ A 40 um band along the front end's south and east edges is a hard placement bloc
      - a band of about 120 um for the bus registers and pad drivers, with the arbiter at the south-east corner
 
 The front end is streamed as an abstract layout that holds its pins and outline only, written from the same figures as its LEF, so the GDS has no devices in the notch.
-A ``NoMetFiller`` marker over it keeps the metal fill off the area that its own layout fills.
+A ``NoMetFiller`` marker over it keeps the metal fill off the area that its own layout fills, and Metal1 to Metal4 nofill markers over each SRAM keep the metal fill off the layers of its LEF obstructions, so that over the SRAMs only Metal5 is filled, between the grid straps.
+
+The fill is drawn in three steps after the seal ring.
+Activ fill squares lie under GatPoly fill squares that enclose them by 0.18 um, in three sizes (GatPoly squares of 4.9, 2.4 and 1.4 um) placed largest first, with 0.8 um between GatPoly squares.
+They keep 1.1 um from every drawn Activ, GatPoly, pSD, nSD block, SalBlock, TRANS, ThickGateOx, NWell and nBuLay shape, 1.5 um from PWell block, and 1.5 um from the macros' outlines, and stay outside NWell.
+The rows, which the fill cells close, are kept out by their cells' outlines, and the pad cells and seal ring by their shapes.
+In the core, Metal1 to Metal5 are then filled with squares 0.42 um apart, 4.5 um and then 2.5 um on Metal1 to Metal4, where the smaller squares fit between the rails of the fill cells' runs, and 4.5 um alone on Metal5.
+The kit's pattern is too sparse for the logic bands around the SRAM bank, which route little Metal2 and Metal3, and left their 800 um windows below the 25% of M2Fil.h.
+Metal5 takes the large squares alone, because both sizes over the whole core would bring Metal5 to about 60% of the die, the maximum of M5.k.
+The kit's fill then fills Metal1 to TopMetal2 wherever space is left, which is mainly the pad ring.
+
+Fill may lie in the front end's keep-out band.
+It is left unconnected and never switches, so it adds no noise, only a small coupling capacitance to the front end's own nets that cross the band.
+
+The density windows that overlap the front end cannot be judged on the chip's GDS, where the front end is empty.
+The front end's own layout must therefore cover at least 35% of its area on each of Activ and Metal1 to Metal5, the kit's global minimum for those layers, and no less in any part of it that a density window covers.
+``scripts/frontend_window_density.py`` counts the front end at that density in every window that overlaps it and requires 25% of each window on each layer.
+
+Antennas are judged by sign-off's antenna check with the rules that the LEFs state.
+The front end's LEF states an ``ANTENNADIFFAREA`` of 0.6 um2 on each of its 285 outputs, and the front end's own output drivers must provide at least that much diffusion.
+The abstract layout does not draw that diffusion, so the kit's antenna deck on the GDS cannot see it, which is a weakness of the abstract.
+A copy of the deck that counted a net as protected only once the layers up to it joined a diffusion marked 6 gates on R09's GDS in 60 markers, 4 of them above a ratio of 220 (worst 373.6 at 1273.12, 1948.00 um), all near the front end's east and south edges.
 
 Links 0 and 1 write the upper SRAM band and links 2 and 3 the lower band from its west end, and the arbiter reads both from the east end.
 Each SRAM's read data is registered in the band beside its pins before any multiplexing.
@@ -562,12 +665,47 @@ The analog pads are placed with their pad-pin stub straight across from the fron
    * - west, south to north
      - vss_5, fsync[3], fsync[2], vdd_5, fsync[1], fsync[0], scan_en, test_mode, vss_6, rst_n, vdd_6, ref_clk, avss[3], coax_in[3], avdd[3], avss[2], coax_in[2], avdd[2]
 
+Each analog net runs from its pad's core-side ``pad`` stub straight to the front-end pin of the same net as special wiring (``flow/analog_wires.tcl``), with one wire on Metal2 and one on Metal3.
+A wire is as wide as the front-end pin and about 23 um long, and inside the pad cell and the front end it covers only their pins.
+It therefore crosses only the ring clearance of about 20 um, under the core ring and the ring's straps to the pads on TopMetal1 and TopMetal2, and enters neither the keep-out band nor the placement area.
+The two layers are joined inside the pad cell and each one reaches both pins, so the wiring has no vias.
+The wires are drawn at the start of global routing, so that both routers take them as obstructions, and the step stops if a shape of another net lies within the layer's spacing of a wire between the pad and the front end.
+
+No current is specified for the front end's analog supplies.
+Each supply net is sized for 20 mA, the front end's whole draw from the core supply, which is four times an even share of that figure over the four links.
+The coax inputs carry signal current only, and their wires keep the 2 um width of the front-end pin.
+The kit's DC current limit on Metal2 and Metal3 is 2 mA/um of width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - width on each layer
+     - current assumed
+     - density on one layer alone
+     - DC current at the limit on both layers
+   * - avdd[0:3], avss[0:3]
+     - 20 um
+     - 20 mA each
+     - 1.0 mA/um
+     - 80 mA
+   * - coax_in[0:3]
+     - 2 um
+     - signal only
+     - none
+     - 8 mA
+
 SRAM bank
 ---------
 
 The eight SRAMs stand in two columns and four rows, 120 um from the core's south and east edges, with their pins facing two logic bands of 100 um.
 Each link's two SRAMs face each other across a band, in the west column for links 0 and 2 and the east column for links 1 and 3.
 A routing channel of 40 um west of the bank is held to a third of its area in cells.
+
+No placement region holds the line writers.
+In R10, link 3's line writer was placed partly in the south edge band, pulled there by its read-pointer synchronizer and the arbiter, and its nets detoured round the SRAM row to the band.
+Regions that held each writer in its band were tried and made the placed timing worse, because they pushed the writers' predecessors or repair buffers across the SRAM rows, or congested the band's west end (R14).
+The detour is instead seen and repaired at global routing, since the flow's layer RC now follows the extraction rules (R13).
 
 .. list-table::
    :header-rows: 1
@@ -598,15 +736,18 @@ The static drop is at most 3% on each rail at the typical corner's workload powe
 Sign-off feeds each rail at the core supply pads and reports the worst drop on the rail.
 Its analysis ties the front end's ``VDD`` and ``VSS`` terminals to the centre of each of their six TopMetal1 straps, so the drop along the straps is bounded from the strap segments' currents and the strap resistance and added to the terminal's drop on ``VDD`` and its rise on ``VSS`` (``scripts/ir_frontend_check.py``, run after sign-off).
 The front end draws 24 mW, about 20 mA from the core supply.
+Its analog supplies come through their own analog pads, and the current assumed for them is given under Pads.
 
 Word-clock tree
 ---------------
 
 The word clock starts at the front end's south-east corner, at the notch's inner corner, so its longest branch reaches the far south-east SRAMs about 2.8 mm away.
-The tree is a buffered trunk on Metal4 and Metal5 at double width and spacing, with one branch along the east arm, one down the west strip and one into each SRAM band, and leaf clusters of at most 8 sinks below it, which is the kit's fanout limit.
+The tree is a buffered trunk on Metal4 and Metal5 at double spacing, with one branch along the east arm, one down the west strip and one into each SRAM band, and leaf clusters of at most 8 sinks below it, which is the kit's fanout limit.
 Each register hangs on the nearest trunk buffer through a tap at its registers' centre, and the clock gates and SRAM write clocks hang on the trunk buffer directly.
 A clock gate is first moved onto its gated register nearest their centre, because the placer leaves it where its enable logic pulls it.
 Every tap is padded with delay cells and buffers to the latest tap's mean arrival.
+The trunk's wires keep the layers' minimum width.
+At double width, the detailed router's incremental passes after the antenna repair left gaps in 12 of the 50 trunk nets, while no clock net of minimum width came apart (R10).
 Insertion delay is the latest clock arrival at any ``word_clk`` sink (register or SRAM clock pin) from the ``word_clk`` pin, and skew is the spread of those arrivals, both at the slow corner with extracted parasitics and no derate.
 The budget is 2.4 ns of insertion and 0.4 ns of skew, against limits of 2.7 ns and 0.6 ns, which leaves 0.3 ns and 0.2 ns for extraction and for the 5% derates that sign-off adds.
 
@@ -622,3 +763,176 @@ The output delays of 4.5 ns (maximum) and -1.0 ns (minimum) against ``out_fwd_cl
 
 The rest of ``out_clk`` (the arbiter, the line readers and the SRAMs' read clocks) branches off the forwarded clock's trunk ahead of the offset, with one branch along each SRAM band that holds its registers and one above and below the bank, so that no leaf net crosses the bank.
 Its taps and the SRAMs' read clocks are padded to 0.5 ns ahead of the bus registers' mean arrival at the slow corner, which gives the arbiter's paths into the bus registers that much of the period back.
+
+Known risks, measured
+=====================
+
+The requirements name three risks, all set by distance from the notch: the sample buses and CDR loops beside the front end, the SRAMs along the L, and the output bus along two edges.
+``scripts/risk_report.tcl`` measures them on the final database with sign-off's extraction, one corner a session, under the ``func`` constraints with propagated clocks and the 5% derates (``make risk-report`` runs both corners).
+It stops when a section cannot be computed, and when a net on a timed path has no parasitics, because such a net would be timed as a wire of zero length.
+It was seen to stop on a copy of the final database with ``u_frontend/sample2[11]`` disconnected (``link 2: the sample pins reach 69 registers``), and on the slow extraction with that pin's net taken out (``data net sample2\[11\] has no parasitics``).
+
+Every figure below is from R10, which is R09's database with sign-off's extraction, and is a slack in ns unless stated.
+That extraction leaves twelve word_clk and out_clk trunk nets only partly annotated, the open nets of the layout, so the clock arrivals behind those trunks are estimates.
+
+Sample buses
+------------
+
+Each link's 70 sample pins reach exactly its 70 input registers.
+The front end launches the samples 3.5 ns after ``word_clk`` at every corner, while the tree's insertion delay halves from the slow to the fast corner, so setup is tightest at the fast corner and hold at the slow one.
+
+.. list-table:: Sample bus, front-end pin to input register (R10)
+   :header-rows: 1
+
+   * - link
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - 0
+     - 6.209
+     - 5.424
+     - 1.334
+     - 2.417
+   * - 1
+     - 6.232
+     - 5.430
+     - 1.233
+     - 2.394
+   * - 2
+     - 5.331
+     - 5.149
+     - 1.226
+     - 2.382
+   * - 3
+     - 6.268
+     - 5.441
+     - 1.319
+     - 2.415
+
+CDR loop
+--------
+
+The loop's five register stages are those of the pipeline above: the partial counts (cycle 1), the class votes (2), the comparisons (3), ``P``, ``F`` and the previous ``phi`` (4), and the picker offset (5).
+Each stage's worst setup slack at the slow corner is given below.
+At the fast corner every stage has at least 6.111 ns.
+The five-cycle budget therefore holds with at least 2.123 ns in each cycle, and the tightest stage is the loop update of cycle 4 on link 2.
+
+.. list-table:: CDR stages, setup at the slow corner (R10)
+   :header-rows: 1
+
+   * - link
+     - cycle 1
+     - cycle 2
+     - cycle 3
+     - cycle 4
+     - cycle 5
+   * - 0
+     - 5.665
+     - 6.071
+     - 6.792
+     - 3.558
+     - 5.836
+   * - 1
+     - 5.067
+     - 6.043
+     - 6.646
+     - 3.664
+     - 6.088
+   * - 2
+     - 4.624
+     - 5.893
+     - 3.842
+     - 2.123
+     - 4.222
+   * - 3
+     - 5.175
+     - 5.681
+     - 6.336
+     - 2.508
+     - 4.534
+
+Line-buffer paths
+-----------------
+
+Write paths run from a link's line writer to its SRAMs' ``A_*`` pins, read address paths from the line readers to the ``B_*`` pins, and read data paths from ``B_DOUT`` to the read registers beside the macro.
+Each figure is the worse of the link's two SRAMs.
+
+.. list-table:: Line-buffer paths (R10)
+   :header-rows: 1
+
+   * - link
+     - writer's own paths, setup, slow
+     - write setup, slow
+     - write hold, fast
+     - read address setup, slow
+     - read address hold, fast
+     - read data setup, slow
+     - read data hold, fast
+   * - 0
+     - 1.935
+     - 2.970
+     - 0.096
+     - 7.019
+     - 0.158
+     - 2.153
+     - 1.970
+   * - 1
+     - -1.656
+     - 5.809
+     - 0.081
+     - 6.545
+     - 0.170
+     - 2.075
+     - 1.982
+   * - 2
+     - 0.561
+     - 6.231
+     - 0.014
+     - 7.332
+     - 0.039
+     - 1.877
+     - 1.956
+   * - 3
+     - -2.115
+     - 4.106
+     - 0.052
+     - 6.936
+     - 0.188
+     - 1.951
+     - 1.948
+
+The paths to and from the SRAMs' pins meet timing at both corners, with the least margin in the write hold at the fast corner and in the read data at the slow corner.
+The distance shows inside the line writers of links 1 and 3 instead, whose nets between gates on both sides of the lower SRAM row detour round it, which is sign-off's setup miss at the slow corner.
+
+Output bus lag
+--------------
+
+The report reads each bit's lag at its pad, as the clock report does, once on nominal arrivals and once with the derates that sign-off applies.
+
+.. list-table:: Output bus against out_fwd_clk (R10)
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - lag, nominal, flow's extraction (clock report)
+     - 3.304 to 4.162 ns
+     - 1.230 to 1.795 ns
+   * - lag, nominal, sign-off's extraction
+     - 3.325 to 4.229 ns
+     - 1.222 to 1.769 ns
+   * - lag, derated, sign-off's extraction
+     - 2.700 to 4.441 ns
+     - 0.968 to 1.857 ns
+   * - spread of the 33 bus registers' clocks
+     - 0.213 ns
+     - 0.078 ns
+   * - output setup and hold
+     - 0.458 and 1.822
+     - 3.239 and -0.013
+
+The longest lag is on ``out_data[9]`` and the shortest on ``out_data[30]`` at both corners, and the registers of ``out_data[13]`` and ``out_data[14]`` are clocked last.
+On nominal arrivals the lag stays inside its 1.0 to 5.5 ns window at both corners.
+With the derates the shortest lag at the fast corner falls to 0.968 ns, and sign-off's output hold misses by 0.013 ns on ``out_data[30]`` and three more bits.
+The registers' spread of 0.213 ns at the slow corner is over its 150 ps target.

@@ -70,9 +70,6 @@ export KEEPOUT_WIDTH = 40
 export EDGE_BAND = 120
 export SRAM_BAND = 100
 export SRAM_HALO = 20
-# the line writers of links 2 and 3 are held to the lower band's west end;
-# links 0 and 1 are left free, since their frame decoders lie in the east arm
-export BAND_REGIONS ?= lower
 export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
@@ -99,7 +96,7 @@ export SCAN_HEAD_DELAY_CELLS = 8
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement_checks.tcl
-# legalization reach in sites and rows, and the SRAM bands' groups
+# legalization reach in um
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/legalize.tcl
 export LEGALIZE_MAX_DISPLACEMENT = 700 500
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_timing.tcl

@@ -104,6 +104,3 @@ set channel [odb::dbBlockage_create $block [expr { $column_x(west) - 3 * $halo }
   [expr { $column_x(west) - $halo }] [expr { $row_y(A) + $sram_height }]]
 $channel setMaxDensity 30
 
-if { [llength $::env(BAND_REGIONS)] } {
-  source [file join [file dirname [info script]] band_regions.tcl]
-}
