@@ -62,7 +62,6 @@ It runs the front end's view check, the unit benches, the four-state reset simul
 | `make sealed-gds` | the flow through routing, the GDS with seal ring and fill |
 | `make signoff` | the whole flow, a full sign-off run and the project's own checks of the final database |
 | `make own-checks` | reset simulation of the netlist, floorplan check, scan shift and clock report on the final database, and the drop at the front end's straps |
-| `make antenna-strict` | the kit's antenna deck made strict, on the final GDS (about 40 minutes) |
 | `make handoff` | the hand-off views in `build/handoff/` |
 
 The tools it needs are installed on the machine: `signoff` (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT`.
