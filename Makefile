@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(JOBS)
 RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/base
 
-.PHONY: test ci unit bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff own-checks risk-report clean
+.PHONY: test ci unit bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff own-checks risk-report layout-picture clean
 
 test: ci
 
@@ -108,6 +108,11 @@ own-checks:
 	scripts/capture_timing.sh $(RESULTS)/6_final.odb build/signoff/$(TOP)/parasitics || status=1; \
 	$${PYTHON_EXE:-python3} scripts/frontend_window_density.py $(RESULTS)/6_final.gds || status=1; \
 	exit $$status
+
+# picture of the sealed and filled GDS, for runs/ and the README
+layout-picture:
+	mkdir -p build/pictures
+	klayout -zz -r scripts/layout_picture.py -rd input=$(RESULTS)/6_final.gds -rd output=build/pictures/routed.png -rd size=800
 
 # the notch, line-buffer and bus paths on sign-off's extraction, one corner a session
 risk-report:

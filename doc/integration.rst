@@ -9,12 +9,11 @@ Board
 =====
 
 Every output is specified at a board load of 5 pF.
-The output bus is captured on the rising edge of ``out_fwd_clk``, which leads the bus by 1.0 to 5.5 ns at the pins at every corner, so the receiver needs no clock delay of its own.
-``out_clk`` (100 MHz) and ``spi_sck`` (10 MHz) may come from any source; they are asynchronous to each other and to the 57.5 MHz ``ref_clk`` that the front end doubles into the word clock.
+The clocks that the board supplies are listed under Reset and clocks.
 ``fsync`` inputs are asynchronous and are synchronized on the chip.
 ``test_mode`` and ``scan_en`` must be tied low in operation.
 
-The front end's analog supplies (``avdd`` and ``avss``) and the coax inputs reach the front end through the analog pads' ``pad`` pins, without the pads' secondary protection resistor, so the board must provide the analog supply's decoupling and the coax termination.
+The front end's analog supplies (``avdd`` and ``avss``) and the coax inputs are wired from their pads straight to the front end, so the board must provide the analog supplies' decoupling and the coax termination.
 
 Bring-up
 ========
@@ -76,10 +75,9 @@ It resets every register asynchronously and needs no clock while it is low.
 Reset and clocks
 ================
 
-When ``rst_n`` rises, the ``word_clk`` and ``out_clk`` domains each leave reset at the third rising edge of their own clock, through their own reset synchronizers.
-A domain whose clock has not yet started stays in reset until it does.
+When ``rst_n`` rises, the ``word_clk`` and ``out_clk`` domains each leave reset through their own reset synchronizers, and a domain whose clock has not yet started stays in reset until it does.
 The SPI frame logic stays cleared until ``spi_cs_n`` has been seen high after the reset, and the interface document's SPI section states which first frame is accepted.
-What each software reset does is given in the specification's Resets section.
+The release timing and what each software reset does are given in the specification's Resets section.
 
 .. list-table:: Clocks from the board
    :header-rows: 1
@@ -89,18 +87,17 @@ What each software reset does is given in the specification's Resets section.
      - use
    * - ``ref_clk``
      - 57.5 MHz
-     - the front end only, which doubles it into the 115 MHz ``word_clk``; each camera may run up to 300 ppm away from it
+     - the front end only, which doubles it into the 115 MHz ``word_clk``, and each camera may run up to 300 ppm away from it
    * - ``out_clk``
      - up to 100 MHz
-     - the output path and the bus, asynchronous to the others; 25 MHz scan clock in shift mode
+     - the output path and the bus, asynchronous to the others, and the scan clock in test mode
    * - ``spi_sck``
      - up to 10 MHz
      - the SPI slave, running only while ``spi_cs_n`` is low
 
-The bus throughput scales with ``out_clk``, and 100 MHz gives 200 Mpixel/s against the cameras' 147 Mpixel/s on average.
+The bus throughput scales with ``out_clk``, as the specification's Rates section derives.
 
-The front end's sample timing assumes the specification's limits on the word clock at the slow corner, an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns.
-Insertion delay is the latest arrival at any ``word_clk`` register or SRAM write clock from the front end's ``word_clk`` pin, and skew is the spread of those arrivals, without derates.
+The front end's sample timing assumes the limits on word-clock insertion delay and skew that the specification's Word-clock tree section defines.
 
 .. list-table:: Word clock (R10, clock report on the flow's extraction)
    :header-rows: 1
@@ -122,36 +119,22 @@ Insertion delay is the latest arrival at any ``word_clk`` register or SRAM write
      - 0.568 ns
      - 0.411 ns
 
-These figures come from the flow's extraction, because sign-off's extraction leaves five ``word_clk`` trunk nets partly without parasitics (see Known limits).
+These figures come from the flow's extraction, because sign-off's extraction of R09's layout leaves trunk nets of ``word_clk`` and ``out_clk`` partly without parasitics (see Known limits).
+The flow's extraction holds nominal capacitance at both corners, where sign-off's slow corner takes 1.12 times it (R13), so the slow corner's figures are somewhat optimistic.
 
 Output bus
 ==========
 
 The bus is source-synchronous.
-``out_data`` and ``out_valid`` change on the rising edge of ``out_clk`` and are captured on the next rising edge of ``out_fwd_clk``, inside the lag window that the interface document's Output bus section gives.
+``out_data`` and ``out_valid`` change on the rising edge of ``out_clk`` and are captured on the next rising edge of ``out_fwd_clk``, inside the lag window that the interface document's Output bus section gives, so the receiver needs no clock delay of its own.
 At the pins that window leaves the receiver 4.5 ns of setup and 1.0 ns of hold, from which the board's skew between a data trace and the clock trace must come.
 
 The window is timed at the board load of 5 pF given under Board.
 ``out_fwd_clk`` leaves through the same pad cell as the bus, so the pad delays cancel only while the bus and the clock see the same load, and their traces and receiver inputs should be matched.
 
-.. list-table:: Lag of the bus behind out_fwd_clk at the pins (R10)
-   :header-rows: 1
-
-   * - figure
-     - slow
-     - fast
-   * - lag, nominal arrivals, flow's extraction
-     - 3.30 to 4.16 ns
-     - 1.23 to 1.80 ns
-   * - lag, with the 5% derates, sign-off's extraction
-     - 2.70 to 4.44 ns
-     - 0.97 to 1.86 ns
-   * - spread of the 33 bus registers' clocks, flow's extraction
-     - 0.214 ns
-     - 0.079 ns
-
-The longest lag is on ``out_data[9]`` and the shortest on ``out_data[30]`` at both corners.
-With the derates the shortest lag at the fast corner is below the window, and sign-off's output hold misses by 0.013 ns on ``out_data[30]`` and three more bits (see Known limits).
+The lag measured on R10 is given, bit by bit and corner by corner, in the specification's Known risks section (Output bus lag).
+On nominal arrivals it stays inside the window at both corners, and with the derates the shortest lag at the fast corner falls below it, so sign-off's output hold misses on four bus bits.
+The flow now lengthens the bus registers' clock offset and balances their taps again on the global route, as the specification's Output bus timing section gives, and neither change has yet been measured on a routed layout (see Known limits).
 
 SPI timing
 ==========
@@ -232,17 +215,17 @@ The die is built and signed off against the front end's abstract (``coax_fronten
      - six TopMetal1 straps each
      - 20 mA from the core supply
 
-At R10 the die meets these pins with at least 5.149 ns of setup and 1.226 ns of hold on the samples, as the specification's Known risks section lists, and at least 0.801 ns of setup (``dac3[3]``, slow) and 0.988 ns of hold (``dac3[1]``, fast) on the DAC codes and back-channel bits.
-The front end draws its 20 mA through the TopMetal2 straps above its own, and its internal drop must stay within the rest of the 3% given under Supplies and power-up.
+At R10 the die meets the sample pins with the margins that the specification's Known risks section lists, and the DAC codes and back-channel bits with at least 0.801 ns of setup (``dac3[3]``, slow) and 0.988 ns of hold (``dac3[1]``, fast).
+The front end draws its core current through the TopMetal2 straps above its own, and its internal drop must stay within the rest of the 3% given under Supplies and power-up.
 
 The abstract states an ``ANTENNADIFFAREA`` of 0.6 um2 on Metal2 and Metal3 for each of the 285 outputs, and the die's wiring to those pins is checked with that diffusion, so each output driver must provide at least 0.6 um2 of diffusion on its pin.
 Each of the 37 inputs states an ``ANTENNAGATEAREA`` of 0.2 um2, so an input with less gate area needs a diode of its own.
-The abstract layout draws neither, so the kit's antenna deck on the die's GDS cannot see them (see Known limits).
+The abstract layout draws neither, so the kit's antenna deck on the die's GDS cannot see them (see the specification's Floorplan section).
 
-Its own layout must reach at least FRONTEND_MIN% on Activ and on each of Metal1 to Metal5, fill included, over its whole area, so that every 800 um window of the die that takes in part of the front end reaches the kit's 25% (AFil.g2 and M1Fil.h to M5Fil.h).
+Its own layout must reach at least 35% on Activ and on each of Metal1 to Metal5, fill included, in every part of its area, so that every 800 um window of the die that takes in part of the front end reaches the kit's 25% (AFil.g2 and M1Fil.h to M5Fil.h).
 The die's fill keeps off the front end's area.
 
-A 40 um band along the front end's south and east edges is kept free of cells and is crossed only by the front end's own nets, to keep switching noise off the front end.
+The keep-out band along the front end's south and east edges, which the specification's Floorplan section gives, is crossed only by the front end's own nets and holds unconnected fill.
 Its north and west edges face the pad ring, and the analog pads' ``pad`` stubs are wired straight to its analog pins, so those pins see the pads with the pad cells' primary protection only, without their secondary protection resistor.
 
 Test
@@ -251,45 +234,19 @@ Test
 Scan test is entered by holding ``test_mode`` high.
 Every clock domain is then clocked from ``out_clk`` at up to 25 MHz, and ``rst_n`` resets every register directly, including the SPI frame registers.
 After the initial reset the tester holds ``rst_n`` high and ``spi_cs_n`` low.
-While ``scan_en`` is high, four scan chains shift from ``fsync[i]`` to ``out_data[i]``.
-Holding ``scan_en`` low for one rising edge of ``out_clk`` captures every scan flop's functional input.
-The tester drives ``fsync`` 0 to 10 ns after a rising edge of ``out_clk`` and strobes ``out_data[3:0]`` within 10 ns of one.
-``spi_mosi`` is forced after a load and held through the capture edge and the next load.
+While ``scan_en`` is high, four scan chains shift from ``fsync[i]`` to ``out_data[i]``, and holding ``scan_en`` low for one rising edge of ``out_clk`` captures every scan flop's functional input.
+A pattern needs as many shift cycles as the longest chain.
 
-.. list-table::
-   :header-rows: 1
-
-   * - chain
-     - scan input
-     - scan output
-     - scan flops
-   * - 0
-     - ``fsync[0]``
-     - ``out_data[0]``
-     - 1,205
-   * - 1
-     - ``fsync[1]``
-     - ``out_data[1]``
-     - 1,205
-   * - 2
-     - ``fsync[2]``
-     - ``out_data[2]``
-     - 1,204
-   * - 3
-     - ``fsync[3]``
-     - ``out_data[3]``
-     - 1,204
-
-A pattern needs as many shift cycles as the longest chain, 1,205 in the present netlist.
-The pattern generator must mask the captured value of the first stage of every synchronizer (92 flops), whose input crosses from another clock root or from a pin.
-On the present layout it must also mask the register file's registers that load from the SPI request fields, whose paths from the ``spi_sck`` root miss hold in capture.
-Both mask lists are given by instance pattern in the specification's Scan section.
+The specification's Scan section gives the chains and their lengths, the tester's timing at the test ports and, by instance pattern, the flops whose captured values the pattern generator must mask.
+The masks cover the first stage of every synchronizer, whose input crosses from another clock root or from a pin.
+On the present layout they must also cover the register file's registers that load from the SPI request fields, whose paths from the ``spi_sck`` root miss hold in capture (see Known limits).
 
 Hand-off views
 ==============
 
-The hand-off is the GDS with seal ring and fill, the front end's views, the bonded pad list, the chip's LEF, Liberty, netlists, SPEF and constraints, and the sign-off reports.
-``make handoff`` runs the flow to the sealed GDS and writes the views from the final database into ``build/handoff/``, with ``MANIFEST.txt`` listing each file's size and SHA-256 sum.
+The hand-off is the sealed and filled GDS, the chip's LEF, Liberty, netlists, SPEF and constraints, the bonded pad list and the front end's views, 20 files in all.
+The sign-off reports are not part of it.
+``make handoff`` runs the flow to the sealed GDS and writes the files from the final database into ``build/handoff/``, with ``MANIFEST.txt`` listing each file's size and SHA-256 sum.
 ``make handoff-views`` writes them from the database as it stands, without running the flow, and ``HANDOFF_RESULTS`` and ``HANDOFF_DIR`` can point it at another copy of a final database and another output folder.
 
 Each view is read back once after it is written and is held to the final database.
@@ -321,7 +278,7 @@ The figures in the table are from the configured build of run R09.
      - the flow's extraction of the routed database, for every corner
      - every net in the file is in ``mookaite_chip.v``, every net of two or more pins has its parasitics unless the database has no wire on it, and no net is left open at the end of the file
    * - ``mookaite_chip_func.sdc``, ``mookaite_chip_shift.sdc``
-     - the constraints of both modes
+     - the ``func`` and ``shift`` constraints (the ``capture`` constraints are not handed over)
      - read against ``mookaite_chip.v`` at the slow corner without a warning, and every clock that the file creates exists with a source
    * - ``pad_list.csv``, ``pad_list.txt``
      - the bonded pad list (see Pads)
@@ -336,12 +293,15 @@ The figures in the table are from the configured build of run R09.
      - the front end's behavioural model and the two packages that it imports
      - elaborated by Verilator with its packages, with its ports named, directed and indexed as the master's pins
 
-The flow's OpenRCX rules hold a single corner, so one SPEF is handed over and serves every corner.
+The flow's OpenRCX rules hold a single corner at nominal RC, so one SPEF is handed over for every corner.
+Sign-off's extraction equals it except that its slow corner takes 1.12 times the capacitance and its fast corner 0.88 times (R13).
+A slow-corner analysis on the handed-over SPEF is therefore optimistic unless it scales the capacitance, and the three timing models, which are written from this SPEF, carry nominal capacitance at every corner.
 The kit's min, nom and max OpenRCX rules are not used, because on the same database the nominal set gives 848 pF of total net capacitance against 320 pF from the flow's rules.
-The SPEF has no parasitics for the 60 port nets, which have no wire in the database.
-On 48 of them the bond pad joins its pad cell by overlap, while the twelve analog nets to the front end are open in the layout, as the sign-off run R10 records.
+R09's SPEF has no parasitics for the 60 port nets, which have no routed wire.
+On 48 of them the bond pad joins its pad cell by overlap, and the twelve analog nets to the front end were open in R09's layout (R10).
+The flow now draws the analog nets as special wiring (the specification's Pads section), and whether the extraction carries that wiring has not been checked.
 
-The timing models carry no OCV derate, and the falling edge of ``out_fwd_clk`` has no meaningful arc; only its rising edge relates the bus.
+The timing models carry no OCV derate and define no ``out_fwd_clk`` clock, so the bus and ``out_fwd_clk`` itself have arcs from ``out_clk``, and the bus lag is the difference of their rising-edge delays.
 
 The checks hold each view to the database that it was written from, so they catch a damaged, truncated or mismatched view but not a fault in the database itself.
 They read names, counts and sizes only.
@@ -383,6 +343,7 @@ Known limits
 
 The design is not signed off.
 Each open row of sign-off's pending list is given below with its figure, from R10 unless another run is named.
+A row given as a fault of the check is one that sign-off counts against the die where the project's own check, named in the row, finds the rule met.
 
 .. list-table::
    :header-rows: 1
@@ -391,38 +352,34 @@ Each open row of sign-off's pending list is given below with its figure, from R1
      - what is open
      - figure
    * - ``mookaite_chip:slack``
-     - setup at the slow corner in the line writers of links 1 and 3, whose nets detour round the lower SRAM row, and output hold at the fast corner on four bus bits
-     - -2.115 ns over 104 endpoints (97.7 ns in all), and -0.013 ns on ``out_data[30]``
+     - hold in capture on the register file's registers that load from the SPI slave's request fields, across the ``spi_sck`` and ``word_clk`` roots, and setup at the slow corner in the line writers of links 1 and 3, whose nets detour round an SRAM row and which the global route's estimate reads about 20% light in capacitance (R13)
+     - capture hold -0.980 ns over 125 endpoints (slow), -0.649 ns over 165 (typical) and -0.486 ns over 224 (fast) (R15), and setup -2.115 ns over 104 endpoints (97.7 ns in all)
    * - ``mookaite_chip:electrical``
-     - slew and capacitance on the same detoured nets, and the SRAMs' data-input slews
+     - slew and capacitance on the line writers' longest nets at the slow corner, and the SRAMs' data-input slews
      - 39 pins up to 3.796 ns against 2.507 ns, 24 pins up to 351.5 fF against 300 fF, and 0.619 ns against 0.476 ns (typical) and 0.466 ns against 0.38 ns (fast)
-   * - ``mookaite_chip:clocks``
-     - clock-pin slew in the ``out_clk`` leaf clusters below the core taps, at the typical corner
-     - up to 375.5 ps against 150 ps on 352 of 4,823 pins
-   * - ``mookaite_chip:parasitics``
-     - nets without full parasitics in sign-off's extraction, the open nets below
-     - 24 nets
-   * - ``mookaite_chip:routing``
-     - opens on the twelve analog nets, which have no wire drawn, and on ``word_clk`` and ``out_clk`` trunk nets, which come apart at buffer pins, with Min Area markers on the trunks, and port nets that reach TopMetal2 at their bond pads against a top signal layer of Metal5
-     - 24 open nets, 19 markers, 60 port nets
-   * - ``mookaite_chip:lvs``
-     - opens on the same nets, each trunk net in two or three pieces
-     - 24 nets
-   * - ``mookaite_chip:drc``
-     - density only, with the 800 um windows over the front end's and the SRAMs' abstracts short of fill
-     - global Activ 33.40% against 35%, AFil.g2 in 4 windows, M1Fil.h to M5Fil.h in 2 to 8 windows each
-   * - ``mookaite_chip:faults:word_clk_tap_late``
-     - the planted late word-clock tap has no passing clock report to turn, because the report already fails on the bus registers' spread
-     - shown failing on the trial database (R08)
-   * - ``antenna_strict``
-     - the kit's antenna deck made strict marks gates near the front end's east and south edges, where the abstract draws no driver diffusion
-     - 6 gates in 60 markers, 4 above the ratio of 220 (worst 373.6)
-   * - ``bus_register_spread``
-     - the bus registers' clock spread at the slow corner, by the flow's extraction
-     - 0.214 ns against 0.15 ns
-   * - ``shift_capture_mode``
-     - no capture mode is constrained, and the crossings between the three clock roots on one scan clock miss hold
-     - 388 D inputs, up to 0.78 ns at the fast corner (R09)
-   * - ``limits_cells``
-     - the locked limits plan 60,000 cells where the specification plans 30,000, which the design meets as well
-     - 30,475 logic cells
+   * - ``mookaite_chip:routing:top_layer``
+     - fault of the check, which counts the port nets that reach TopMetal2 only at the kit's bond pads as signal routing above Metal5, while the floorplan check's routed-layer test finds no signal or clock wire above Metal5
+     - 60 port nets
+   * - ``mookaite_chip:drc:rule/AFil.g2``
+     - fault of the check, which counts the front end's abstract as empty, so the window at (400, 1600) um misses here and passes with the front end's layout at the density that its obligations require (``scripts/frontend_window_density.py``)
+     - 24.77% against 25% (R16)
+   * - ``mookaite_chip:drc:rule/M2Fil.h``
+     - the same, in the windows at (0, 1600), (400, 1200) and (400, 1600) um
+     - 3 windows, the worst at 17.34% (R16)
+   * - ``mookaite_chip:drc:rule/M3Fil.h``
+     - the same, in the windows at (400, 1200) and (400, 1600) um
+     - 2 windows, the worst at 21.50% (R16)
+   * - ``capture_timing``
+     - the project's capture check fails on the register-file hold misses of the slack row, until the layout gives these paths hold margin in capture or the patterns mask them
+     - as the slack row (R15)
+   * - ``mookaite_chip:record``
+     - sign-off's record of the runs holds R10's figures until the present layout's run is recorded, and the layout and its fill have changed since
+     - R10's figures
+
+R10 also missed the items below, which the flow's later changes address and which have not yet been measured on a routed layout of the present flow:
+
+- opens on 24 nets with partial parasitics, the twelve analog nets without a wire (now drawn as special wiring) and ``word_clk`` and ``out_clk`` trunk nets that came apart at buffer pins, with 19 Min Area markers on the trunks (now at minimum width)
+- clock-pin slew in the ``out_clk`` leaf clusters below the core taps at the typical corner, up to 375.5 ps against 150 ps on 352 of 4,823 pins (sinks now hang on nodes of their own branch)
+- the bus registers' clock spread at the slow corner, 0.214 ns against 0.15 ns by the flow's extraction, and output hold at the fast corner, -0.013 ns on ``out_data[30]`` (now a longer offset and taps balanced again after global routing)
+- global Activ density, 33.40% against 35% (44.01% with the present fill on R09's GDS, R16)
+- the planted late word-clock tap, which had no passing clock report to turn because the report failed on the bus registers' spread (shown failing on the trial database, R08)

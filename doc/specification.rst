@@ -127,7 +127,8 @@ Clock and data recovery
 =======================
 
 The CDR of each link turns 70 samples a cycle into 17 or 18 bits a cycle.
-Its loop runs from the input register to the picker's update in five cycles, which is the limit for tracking the camera's clock, so the input register, edge vote, loop and picker of a link are placed as one cluster beside that link's front-end pins.
+Its loop runs from the input register to the picker's update in five cycles, which is the limit for tracking the camera's clock, so the input register, edge vote, loop and picker of a link must lie together beside that link's front-end pins.
+No placement region holds them, and they are kept together by their connections alone (see CDR loop under Known risks for the loop's margins).
 
 Sample classes
 --------------
@@ -196,9 +197,9 @@ A frame passes its clock check when frame bit 0 is 1 and frame bit 34 is 0.
    * - state
      - rule
    * - hunt
-     - a frame that fails the check slips the alignment by one bit (one bit is dropped); 16 frames in a row that pass it give lock
+     - a frame that fails the check slips the alignment by one bit (one bit is dropped), and 16 frames in a row that pass it give lock
    * - locked
-     - frames go to the decoder; 4 frames in a row that fail the check give loss of lock, which is counted and returns to hunt
+     - frames go to the decoder, and 4 frames in a row that fail the check give loss of lock, which is counted and returns to hunt
 
 In hunt a frame is checked once 36 bits are held, and a frame that fails is dropped together with the bit after it.
 When locked, a frame is taken at 35 bits.
@@ -573,13 +574,13 @@ A 40 um band along the front end's south and east edges is a hard placement bloc
    * - region
      - contents
    * - north-west notch
-     - front end and its 40 um keep-out band
+     - front end and its keep-out band
    * - east arm, beside the notch
      - links 0 and 1 with their CDR clusters against the front end's east edge, then the register file and SPI slave toward the north pads
    * - west strip, below the notch
      - links 2 and 3 with their CDR clusters against the front end's south edge, and a routing channel west of the SRAM bank
    * - SRAM bank, south-east interior
-     - eight SRAMs unrotated in two columns and four rows, wholly below the notch's band; each pair of rows faces a logic band of about 100 um with its pins, with 20 um halos inside the bands and shared between back-to-back rows
+     - eight SRAMs in two columns and four rows, wholly below the notch's band, each pair of rows facing a logic band with its pins (see SRAM bank)
    * - south and east edges
      - a band of about 120 um for the bus registers and pad drivers, with the arbiter at the south-east corner
 
@@ -591,7 +592,7 @@ Activ fill squares lie under GatPoly fill squares that enclose them by 0.18 um, 
 They keep 1.1 um from every drawn Activ, GatPoly, pSD, nSD block, SalBlock, TRANS, ThickGateOx, NWell and nBuLay shape, 1.5 um from PWell block, and 1.5 um from the macros' outlines, and stay outside NWell.
 The rows, which the fill cells close, are kept out by their cells' outlines, and the pad cells and seal ring by their shapes.
 In the core, Metal1 to Metal5 are then filled with squares 0.42 um apart, 4.5 um and then 2.5 um on Metal1 to Metal4, where the smaller squares fit between the rails of the fill cells' runs, and 4.5 um alone on Metal5.
-The kit's pattern is too sparse for the logic bands around the SRAM bank, which route little Metal2 and Metal3, and left their 800 um windows below the 25% of M2Fil.h.
+The kit's pattern is too sparse for the logic bands around the SRAM bank, which route little Metal2 and Metal3, and leaves their 800 um windows below the 25% of M2Fil.h (R16).
 Metal5 takes the large squares alone, because both sizes over the whole core would bring Metal5 to about 60% of the die, the maximum of M5.k.
 The kit's fill then fills Metal1 to TopMetal2 wherever space is left, which is mainly the pad ring.
 
@@ -599,16 +600,15 @@ Fill may lie in the front end's keep-out band.
 It is left unconnected and never switches, so it adds no noise, only a small coupling capacitance to the front end's own nets that cross the band.
 
 The density windows that overlap the front end cannot be judged on the chip's GDS, where the front end is empty.
-The front end's own layout must therefore cover at least 35% of its area on each of Activ and Metal1 to Metal5, the kit's global minimum for those layers, and no less in any part of it that a density window covers.
+The front end's own layout must therefore reach the kit's global minimum for Activ and Metal1 to Metal5 in every part of its area that a window takes in, which the integration notes list among the front end's obligations.
 ``scripts/frontend_window_density.py`` counts the front end at that density in every window that overlaps it and requires 25% of each window on each layer.
 
-Antennas are judged by sign-off's antenna check with the rules that the LEFs state.
-The front end's LEF states an ``ANTENNADIFFAREA`` of 0.6 um2 on each of its 285 outputs, and the front end's own output drivers must provide at least that much diffusion.
-The abstract layout does not draw that diffusion, so the kit's antenna deck on the GDS cannot see it, which is a weakness of the abstract.
-A copy of the deck that counted a net as protected only once the layers up to it joined a diffusion marked 6 gates on R09's GDS in 60 markers, 4 of them above a ratio of 220 (worst 373.6 at 1273.12, 1948.00 um), all near the front end's east and south edges.
+Antennas are judged by sign-off's antenna check with the rules that the LEFs state, the diffusion and gate areas of the front end's pins included, which the integration notes list among the front end's obligations.
+The abstract layout does not draw the front end's output diffusion, so the kit's antenna deck on the GDS cannot see it, which is a weakness of the abstract.
+On R09's GDS, a strict reading of the deck, which counts a net as protected only once the layers up to it join a diffusion, marked 6 gates in 60 markers, 4 of them above a ratio of 220 (worst 373.6 at 1273.12, 1948.00 um), all near the front end's east and south edges.
+That reading is part of neither the flow nor sign-off.
 
 Links 0 and 1 write the upper SRAM band and links 2 and 3 the lower band from its west end, and the arbiter reads both from the east end.
-Each SRAM's read data is registered in the band beside its pins before any multiplexing.
 
 Sizes and margins
 -----------------
@@ -699,13 +699,14 @@ SRAM bank
 ---------
 
 The eight SRAMs stand in two columns and four rows, 120 um from the core's south and east edges, with their pins facing two logic bands of 100 um.
+Their 20 um halos lie inside the bands and are shared between back-to-back rows.
 Each link's two SRAMs face each other across a band, in the west column for links 0 and 2 and the east column for links 1 and 3.
 A routing channel of 40 um west of the bank is held to a third of its area in cells.
 
 No placement region holds the line writers.
 In R10, link 3's line writer was placed partly in the south edge band, pulled there by its read-pointer synchronizer and the arbiter, and its nets detoured round the SRAM row to the band.
 Regions that held each writer in its band were tried and made the placed timing worse, because they pushed the writers' predecessors or repair buffers across the SRAM rows, or congested the band's west end (R14).
-The detour is instead seen and repaired at global routing, since the flow's layer RC now follows the extraction rules (R13).
+The detour is instead repaired at global routing, whose layer RC now follows the extraction rules (R13) but still reads the detoured bundles about 20% light in capacitance, so these paths are judged on the routed extraction (see Line-buffer paths under Known risks).
 
 .. list-table::
    :header-rows: 1
@@ -742,12 +743,11 @@ Word-clock tree
 ---------------
 
 The word clock starts at the front end's south-east corner, at the notch's inner corner, so its longest branch reaches the far south-east SRAMs about 2.8 mm away.
-The tree is a buffered trunk on Metal4 and Metal5 at double spacing, with one branch along the east arm, one down the west strip and one into each SRAM band, and leaf clusters of at most 8 sinks below it, which is the kit's fanout limit.
+The tree is a buffered trunk on Metal4 and Metal5 at the layers' minimum width and double spacing, with one branch along the east arm, one down the west strip and one into each SRAM band, and leaf clusters of at most 8 sinks below it, which is the kit's fanout limit.
 Each register hangs on the nearest trunk buffer through a tap at its registers' centre, and the clock gates and SRAM write clocks hang on the trunk buffer directly.
 A clock gate is first moved onto its gated register nearest their centre, because the placer leaves it where its enable logic pulls it.
 Every tap is padded with delay cells and buffers to the latest tap's mean arrival.
-The trunk's wires keep the layers' minimum width.
-At double width, the detailed router's incremental passes after the antenna repair left gaps in 12 of the 50 trunk nets, while no clock net of minimum width came apart (R10).
+Double-width trunk wires are not used, because the detailed router's incremental passes after the antenna repair left gaps in 12 of the 50 trunk nets at that width, while no clock net of minimum width came apart (R10).
 Insertion delay is the latest clock arrival at any ``word_clk`` sink (register or SRAM clock pin) from the ``word_clk`` pin, and skew is the spread of those arrivals, both at the slow corner with extracted parasitics and no derate.
 The budget is 2.4 ns of insertion and 0.4 ns of skew, against limits of 2.7 ns and 0.6 ns, which leaves 0.3 ns and 0.2 ns for extraction and for the 5% derates that sign-off adds.
 
@@ -757,12 +757,18 @@ Output bus timing
 The bus must lag the forwarded clock by 1.0 to 5.5 ns at its pins at both corners, at a board load of 5 pF.
 ``out_fwd_clk`` leaves through the same pad cell as the bus, so the pad delays cancel except for the difference between a data edge and the clock's rising edge, which is larger at the slow corner.
 Cell and wire delays roughly halve from the slow to the fast corner, so the window cannot be aimed at its middle at one corner.
-The forwarded clock is therefore taken early from the ``out_clk`` tree, and the bus registers sit on one balanced branch within 150 ps of each other, at an offset derived from both corners' pad tables at 5 pF (near 1.6 ns at the fast corner).
-The offset is three ``sg13g2_dlygate4sd3_1`` after the forwarded clock's tap at the south-east corner, read from the pad tables at 5 pF (slow rise 3.40 ns and fall 3.25 ns, fast rise 1.44 ns and fall 1.13 ns), so that a falling data edge at the fast corner, 0.31 ns ahead of the clock's rise, still lags by more than 1.0 ns.
+The forwarded clock is therefore taken early from the ``out_clk`` tree, and the bus registers sit on one balanced branch within 150 ps of each other, behind an offset that follows the forwarded clock's tap at the south-east corner.
+The offset starts with three ``sg13g2_dlygate4sd3_1`` (near 1.6 ns at the fast corner), derived from both corners' pad tables at that load (slow rise 3.40 ns and fall 3.25 ns, fast rise 1.44 ns and fall 1.13 ns), so that a falling data edge at the fast corner, 0.31 ns ahead of the clock's rise, still lags by more than 1.0 ns.
 The output delays of 4.5 ns (maximum) and -1.0 ns (minimum) against ``out_fwd_clk`` hold this window in the constraints.
 
-The rest of ``out_clk`` (the arbiter, the line readers and the SRAMs' read clocks) branches off the forwarded clock's trunk ahead of the offset, with one branch along each SRAM band that holds its registers and one above and below the bank, so that no leaf net crosses the bank.
-Its taps and the SRAMs' read clocks are padded to 0.5 ns ahead of the bus registers' mean arrival at the slow corner, which gives the arbiter's paths into the bus registers that much of the period back.
+With the three delay cells alone, R10 missed output hold at the fast corner on four bus bits and kept its output setup at the slow corner, by the figures under Output bus lag (Known risks).
+The shortest lag at the fast corner must therefore grow by about 0.1 ns, with the derates and the 0.05 ns hold uncertainty included, while the slow corner can give up no more than its setup margin.
+Two ``sg13g2_buf_2`` after the delay cells add about 0.12 ns at the fast corner and 0.22 ns at the slow one (0.11 ns each, the padding step of the taps), which leaves about 0.1 ns of hold at the fast corner and about 0.24 ns of setup at the slow one before the spread is narrowed.
+The bus taps are then balanced again on the global route's parasitics (``flow/bus_rebalance.tcl``), each padded or trimmed by single ``sg13g2_buf_2`` to the taps' mean, because the placement estimate that the tree step balances on had left the registers 0.214 ns apart after routing in R10, by the flow's extraction.
+
+The rest of ``out_clk`` (the arbiter, the line readers and the SRAMs' read clocks) branches off the forwarded clock's trunk ahead of the offset, with one branch along each SRAM band that holds its registers and one above and below the bank, and every sink hangs on a node of its own branch, so that no leaf net crosses an SRAM row.
+In R10 a sink could take a nearer node of the next branch, and the leaves of the upper band's line readers spanned the top SRAM row with clock-pin slews up to 375 ps at the typical corner.
+The core branches' taps and the SRAMs' read clocks are padded to 0.5 ns ahead of the bus registers' mean arrival at the slow corner, which gives the arbiter's paths into the bus registers that much of the period back.
 
 Known risks, measured
 =====================
@@ -903,7 +909,7 @@ Each figure is the worse of the link's two SRAMs.
      - 1.948
 
 The paths to and from the SRAMs' pins meet timing at both corners, with the least margin in the write hold at the fast corner and in the read data at the slow corner.
-The distance shows inside the line writers of links 1 and 3 instead, whose nets between gates on both sides of the lower SRAM row detour round it, which is sign-off's setup miss at the slow corner.
+The distance shows inside the line writers of links 1 and 3 instead, whose nets between gates on both sides of an SRAM row (the top row for link 1 and the bottom row for link 3) detour round it, which is sign-off's setup miss at the slow corner.
 
 Output bus lag
 --------------
@@ -936,3 +942,4 @@ The longest lag is on ``out_data[9]`` and the shortest on ``out_data[30]`` at bo
 On nominal arrivals the lag stays inside its 1.0 to 5.5 ns window at both corners.
 With the derates the shortest lag at the fast corner falls to 0.968 ns, and sign-off's output hold misses by 0.013 ns on ``out_data[30]`` and three more bits.
 The registers' spread of 0.213 ns at the slow corner is over its 150 ps target.
+The longer offset and the second balancing of the bus taps, given under Output bus timing, are aimed at both misses.

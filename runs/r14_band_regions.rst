@@ -36,4 +36,11 @@ Every trial below ran from the floorplan with the corrected layer RC of R13 (``f
      - +0.424 ns
    * - f
      - as d for the lower band only (links 2 and 3), links 0 and 1 free
-     - see below
+     - -2.927 ns at placement; global routing needed 18 extra rounds for overflow at the band's west end, where both writers' address and data buses start, and was stopped there
+
+Trial e was carried on to global routing.
+Its repair there started from -3.103 ns on link 3's writer, which the platform's RC had read as about +0.8 ns in R10, and left +0.09 ns, with no overflow after 8 extra rounds and 2,826,885 um of wire (R09: 2,813,140 um).
+The regions were dropped, and the detour is left to the repair at global routing with the corrected RC, which R13 shows still reads the detoured bundles about 20% light in capacitance.
+The flow keeps only the legalizer's wider reach (``flow/legalize.tcl``) in every stage.
+
+What was not done: no trial was routed in detail or signed off, and the writers of links 0 and 1 were never given a region of their own east of the channel.

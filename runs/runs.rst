@@ -109,6 +109,42 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - the same router iterations as R09 (9,061 down to 0)
      - as R09; its DEF differs from R09's only in 44 net names that carry the RTL file's path
 
+   * - R13
+     - parasitic correlation on R09's database, and two routed ECO rounds of sizing and pin swaps on a copy (48 min)
+     - -2.115 before, -0.331 after the ECO rounds (2 endpoints)
+     - -97.7 before
+     - +0.052 slow after
+     - not rerouted in full
+     - not run
+     - as R09
+
+   * - R14
+     - placement trials a to f with and without the line writers' regions, from the floorplan; e and f to global routing
+     - placed, ideal clocks: -9.727, diverged, -7.777, -2.530, +0.424 (e, no regions), -2.927 (f); e at global routing +0.09
+     - placed: -549.6 (a), 0 (e)
+     - not repaired
+     - e: 0 after 8 extra rounds; f: stopped after 18
+     - not run
+     - e: 2,826,885 um of wire
+
+   * - R15
+     - sign-off's timing checks in the new capture mode on R09's database (11 min 20 s)
+     - capture setup passes
+     - not summed
+     - capture: -0.980 slow, -0.649 typical, -0.486 fast, on the register file
+     - as R09
+     - not run
+     - as R09
+
+   * - R16
+     - own Activ and metal fill on R09's sealed GDS, the kit's density deck (13 min 51 s)
+     - not timed
+     - not timed
+     - not timed
+     - as R09
+     - density: Activ 44.01%, GatPoly 28.32%, 6 windows under 25%, all over the front end
+     - as R09
+
 R02 is the first run of the top-level bench and has no layout figures.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
