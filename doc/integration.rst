@@ -29,7 +29,7 @@ Supplies and power-up
 The die has three supplies: the core supply (``VDD``, ``VSS``), the I/O supply of the pad ring (``IOVDD``, ``IOVSS``) and the front end's analog supplies (``avdd``, ``avss``), which reach the front end only.
 Their pads are listed under Pads.
 
-.. list-table:: Supplies, with the workload at the typical corner (R10)
+.. list-table:: Supplies, with the workload at the typical corner (R17)
    :header-rows: 1
 
    * - supply
@@ -37,7 +37,7 @@ Their pads are listed under Pads.
      - power and current
    * - ``VDD``, ``VSS``
      - 1.08, 1.20 and 1.32 V
-     - 120 mW in the drop analysis, about 100 mA, of which the front end 24.2 mW (about 20 mA)
+     - 121.4 mW in the drop analysis, about 100 mA, of which the front end 24.2 mW (about 20 mA)
    * - ``IOVDD``, ``IOVSS``
      - 3.0, 3.3 and 3.6 V
      - within the pad cells' 122.9 mW, which the power report does not split by supply
@@ -45,12 +45,12 @@ Their pads are listed under Pads.
      - set by the front end
      - not specified, and each net is wired for 20 mA
 
-Sign-off's power analysis of the bench's workload run gives 242.8 mW, of which the pad cells take 122.9 mW and the macros (the front end and the SRAMs) 48.5 mW.
-Its drop analysis loads the rest, 120 mW, onto ``VDD`` and ``VSS``.
+Sign-off's power analysis of the bench's workload run gives 244.3 mW, of which the pad cells take 122.9 mW and the macros (the front end and the SRAMs) 48.5 mW (R17).
+Its drop analysis loads the rest, 121.4 mW, onto ``VDD`` and ``VSS``.
 Note that 98.0 mW of the pad cells' figure is switching power that the analysis puts on the twelve analog pads (8.17 mW each), whose nets carry the front end's supplies and the coax rather than logic, so the total overstates the die's draw.
-The 34 bus output pads take 24.9 mW at 5 pF.
+The 34 bus output pads take 24.9 mW at 5 pF (both R10).
 
-.. list-table:: Static drop at the typical corner (R10)
+.. list-table:: Static drop at the typical corner (R17)
    :header-rows: 1
 
    * - rail
@@ -58,16 +58,16 @@ The 34 bus output pads take 24.9 mW at 5 pF.
      - at the front end's straps
      - limit
    * - ``VDD``
-     - 1.33% (15.9 mV)
-     - 1.46%
+     - 1.34% (16.0 mV)
+     - 1.47%
      - 3%
    * - ``VSS``
-     - 1.25% (15.1 mV)
-     - 1.44%
+     - 1.26% (15.2 mV)
+     - 1.45%
      - 3%
 
 The drop at the front end's straps adds the drop along its TopMetal1 straps to the drop that sign-off finds at their centres.
-The die's drop and the front end's own drop add, so the front end's internal grid has the rest of the 3%, which is 1.54% on ``VDD`` and 1.56% on ``VSS`` at these figures.
+The die's drop and the front end's own drop add, so the front end's internal grid has the rest of the 3%, which is 1.53% on ``VDD`` and 1.55% on ``VSS`` at these figures.
 
 The logic has no power-on reset, so ``rst_n`` must be held low until ``VDD`` is stable.
 It resets every register asynchronously and needs no clock while it is low.
@@ -99,7 +99,7 @@ The bus throughput scales with ``out_clk``, as the specification's Rates section
 
 The front end's sample timing assumes the limits on word-clock insertion delay and skew that the specification's Word-clock tree section defines.
 
-.. list-table:: Word clock (R10, clock report on the flow's extraction)
+.. list-table:: Word clock (R17, clock report on sign-off's extraction)
    :header-rows: 1
 
    * - figure
@@ -108,19 +108,20 @@ The front end's sample timing assumes the limits on word-clock insertion delay a
      - fast
    * - insertion delay
      - 2.7 ns
-     - 2.272 ns
-     - 1.163 ns
+     - 2.338 ns
+     - 1.110 ns
    * - skew
      - 0.6 ns
-     - 0.351 ns
-     - 0.307 ns
+     - 0.381 ns
+     - 0.258 ns
    * - spread with the 5% derates
      -
-     - 0.568 ns
-     - 0.411 ns
+     - 0.604 ns
+     - 0.360 ns
 
-These figures come from the flow's extraction, because sign-off's extraction of R09's layout leaves trunk nets of ``word_clk`` and ``out_clk`` partly without parasitics (see Known limits).
-The flow's extraction holds nominal capacitance at both corners, where sign-off's slow corner takes 1.12 times it (R13), so the slow corner's figures are somewhat optimistic.
+Sign-off's extraction now carries every clock net, and its slow corner takes 1.12 times the flow's nominal capacitance (R13).
+The flow's extraction gives 2.271 ns of insertion and 0.346 ns of skew at the slow corner, with 0.564 ns of derated spread.
+Note that the derated spread at the slow corner on sign-off's extraction is 4 ps over the 0.6 ns that the specification allows for skew.
 
 Output bus
 ==========
@@ -132,9 +133,10 @@ At the pins that window leaves the receiver 4.5 ns of setup and 1.0 ns of hold, 
 The window is timed at the board load of 5 pF given under Board.
 ``out_fwd_clk`` leaves through the same pad cell as the bus, so the pad delays cancel only while the bus and the clock see the same load, and their traces and receiver inputs should be matched.
 
-The lag measured on R10 is given, bit by bit and corner by corner, in the specification's Known risks section (Output bus lag).
-On nominal arrivals it stays inside the window at both corners, and with the derates the shortest lag at the fast corner falls below it, so sign-off's output hold misses on four bus bits.
-The flow now lengthens the bus registers' clock offset and balances their taps again on the global route, as the specification's Output bus timing section gives, and neither change has yet been measured on a routed layout (see Known limits).
+The lag measured on R17 is given, bit by bit and corner by corner, in the specification's Known risks section (Output bus lag).
+On sign-off's extraction it runs from 3.448 to 4.187 ns at the slow corner and from 1.284 to 1.773 ns at the fast corner, and the bus registers are clocked within 0.106 ns and 0.038 ns.
+It stays inside the window at both corners with the derates too, so sign-off's output hold passes with 0.047 ns at the fast corner and output setup with 0.503 ns at the slow corner.
+These figures include the longer clock offset of the bus registers and the second balancing of their taps on the global route, which the specification's Output bus timing section gives.
 
 SPI timing
 ==========
@@ -215,7 +217,7 @@ The die is built and signed off against the front end's abstract (``coax_fronten
      - six TopMetal1 straps each
      - 20 mA from the core supply
 
-At R10 the die meets the sample pins with the margins that the specification's Known risks section lists, and the DAC codes and back-channel bits with at least 0.801 ns of setup (``dac3[3]``, slow) and 0.988 ns of hold (``dac3[1]``, fast).
+The die meets the sample pins with the margins that the specification's Known risks section lists (R17), and met the DAC codes and back-channel bits with at least 0.801 ns of setup (``dac3[3]``, slow) and 0.988 ns of hold (``dac3[1]``, fast) in R10, which R17 did not measure separately.
 The front end draws its core current through the TopMetal2 straps above its own, and its internal drop must stay within the rest of the 3% given under Supplies and power-up.
 
 The abstract states an ``ANTENNADIFFAREA`` of 0.6 um2 on Metal2 and Metal3 for each of the 285 outputs, and the die's wiring to those pins is checked with that diffusion, so each output driver must provide at least 0.6 um2 of diffusion on its pin.
@@ -342,7 +344,7 @@ Known limits
 ============
 
 The design is not signed off.
-Each open row of sign-off's pending list is given below with its figure, from R10 unless another run is named.
+Each open row of sign-off's pending list is given below with its figure, from R17 unless another run is named.
 A row given as a fault of the check is one that sign-off counts against the die where the project's own check, named in the row, finds the rule met.
 
 .. list-table::
@@ -352,34 +354,44 @@ A row given as a fault of the check is one that sign-off counts against the die 
      - what is open
      - figure
    * - ``mookaite_chip:slack``
-     - hold in capture on the register file's registers that load from the SPI slave's request fields, across the ``spi_sck`` and ``word_clk`` roots, and setup at the slow corner in the line writers of links 1 and 3, whose nets detour round an SRAM row and which the global route's estimate reads about 20% light in capacitance (R13)
-     - capture hold -0.980 ns over 125 endpoints (slow), -0.649 ns over 165 (typical) and -0.486 ns over 224 (fast) (R15), and setup -2.115 ns over 104 endpoints (97.7 ns in all)
+     - setup at the slow corner in link 3's line writer (``line_active`` to ``ram_data[7]``), whose nets still run on both sides of the lower SRAM row, and hold in capture on the register file's registers that load from the SPI slave's request fields, across the ``spi_sck`` and ``word_clk`` roots
+     - setup -0.115 ns on one endpoint, and capture hold -1.053 ns over 146 endpoints (slow), -0.703 ns over 195 (typical) and -0.529 ns over 279 (fast)
    * - ``mookaite_chip:electrical``
-     - slew and capacitance on the line writers' longest nets at the slow corner, and the SRAMs' data-input slews
-     - 39 pins up to 3.796 ns against 2.507 ns, 24 pins up to 351.5 fF against 300 fF, and 0.619 ns against 0.476 ns (typical) and 0.466 ns against 0.38 ns (fast)
+     - slew and capacitance on the longest nets of the line writers and line reader 3 at the slow corner, capacitance at the typical corner, and one SRAM output's load at the fast corner, alike in every mode
+     - 13 pins up to 2.927 ns against 2.507 ns and 28 pins up to 381 fF against 300 fF (slow), 11 pins up to 340.7 fF (typical), and 65.07 fF against 64 fF on ``B_DOUT[16]`` (fast)
+   * - ``mookaite_chip:clocks``
+     - clock-pin slew at the typical corner in ``word_clk`` leaves, such as those of link 1's line writer
+     - 287 of 4,823 pins, up to 360.8 ps against 150 ps
+   * - ``mookaite_chip:antenna``
+     - one net left after the flow's three antenna rounds, on Metal2 at line reader 3's ``words_left[2]`` reset pin
+     - ``net11407``, ratio 322.5 against 200
+   * - ``mookaite_chip:parasitics``
+     - fault of the check, which counts the twelve analog nets (``coax_in``, ``avdd``, ``avss``) as loaded nets without parasitics, although they have no timing and are drawn as special wiring that the extraction does not carry, while the flow's read-back of the analog wires and the routing check find no open net
+     - 12 of 38,879 nets at every corner
    * - ``mookaite_chip:routing:top_layer``
      - fault of the check, which counts the port nets that reach TopMetal2 only at the kit's bond pads as signal routing above Metal5, while the floorplan check's routed-layer test finds no signal or clock wire above Metal5
      - 60 port nets
    * - ``mookaite_chip:drc:rule/AFil.g2``
      - fault of the check, which counts the front end's abstract as empty, so the window at (400, 1600) um misses here and passes with the front end's layout at the density that its obligations require (``scripts/frontend_window_density.py``)
-     - 24.77% against 25% (R16)
+     - 24.79% against 25% outside the front end
+   * - ``mookaite_chip:drc:rule/activ_filler_Offgrid``
+     - Activ fill tiles off the 5 nm grid, placed from the fill's free origin, and the fill now places them from a fixed origin, which puts every one of the 74,578 tiles of R17's sealed GDS on the grid by a count that has not yet been through sign-off
+     - 12,880 tiles
+   * - ``mookaite_chip:drc:rule/gatpoly_filler_Offgrid``
+     - GatPoly fill tiles off the 5 nm grid, as for the Activ fill
+     - 12,880 tiles
    * - ``mookaite_chip:drc:rule/M2Fil.h``
      - the same, in the windows at (0, 1600), (400, 1200) and (400, 1600) um
-     - 3 windows, the worst at 17.34% (R16)
+     - 3 windows, the worst at 17.11% outside the front end
    * - ``mookaite_chip:drc:rule/M3Fil.h``
      - the same, in the windows at (400, 1200) and (400, 1600) um
-     - 2 windows, the worst at 21.50% (R16)
-   * - ``capture_timing``
-     - the project's capture check fails on the register-file hold misses of the slack row, until the layout gives these paths hold margin in capture or the patterns mask them
-     - as the slack row (R15)
+     - 2 windows, the worst at 21.53% outside the front end
    * - ``mookaite_chip:record``
      - sign-off's record of the runs holds R10's figures until the present layout's run is recorded, and the layout and its fill have changed since
-     - R10's figures
+     - 5 figures off the record, such as setup slack -0.115 ns against -2.115 ns
+   * - ``capture_timing``
+     - the project's capture check fails on the capture hold misses of the slack row, outside the synchronizers' first-stage masks, until the layout gives these paths hold margin in capture or the patterns mask them
+     - 146, 195 and 279 registers at the slow, typical and fast corners, worst -1.053, -0.703 and -0.529 ns
 
-R10 also missed the items below, which the flow's later changes address and which have not yet been measured on a routed layout of the present flow:
-
-- opens on 24 nets with partial parasitics, the twelve analog nets without a wire (now drawn as special wiring) and ``word_clk`` and ``out_clk`` trunk nets that came apart at buffer pins, with 19 Min Area markers on the trunks (now at minimum width)
-- clock-pin slew in the ``out_clk`` leaf clusters below the core taps at the typical corner, up to 375.5 ps against 150 ps on 352 of 4,823 pins (sinks now hang on nodes of their own branch)
-- the bus registers' clock spread at the slow corner, 0.214 ns against 0.15 ns by the flow's extraction, and output hold at the fast corner, -0.013 ns on ``out_data[30]`` (now a longer offset and taps balanced again after global routing)
-- global Activ density, 33.40% against 35% (44.01% with the present fill on R09's GDS, R16)
-- the planted late word-clock tap, which had no passing clock report to turn because the report failed on the bus registers' spread (shown failing on the trial database, R08)
+R17 no longer shows these misses of R10: the opens on ``word_clk`` and ``out_clk`` trunk nets, the clock-pin slew in the ``out_clk`` leaf clusters, the bus registers' clock spread, the output hold at the fast corner and the global Activ density.
+The planted late word-clock tap, which had no passing clock report to turn in R10, turned R17's passing clock report to a failure in sign-off's faults check (6 of 6 faults seen).

@@ -558,7 +558,7 @@ Every hold miss in capture must lie on a masked flop at each of the three corner
 On the present layout the masks do not cover every miss.
 The register file's registers that load from the SPI slave's request fields (``request_address``, ``request_data`` and ``request_write``) are fed from the ``spi_sck`` root into the ``word_clk`` root.
 In functional operation these fields are held stable from the request toggle, but in capture the SPI slave can change them at the same edge at which the register file loads.
-These registers miss hold by up to 0.98 ns at the slow corner (125 registers), 0.65 ns at the typical corner (165) and 0.49 ns at the fast corner (224), while the masked first stages miss by up to 1.11, 0.73 and 0.53 ns (37 at each corner, R15 on R09's layout).
+These registers miss hold by up to 1.053 ns at the slow corner (146 registers), 0.703 ns at the typical corner (195) and 0.529 ns at the fast corner (279), while the masked first stages miss by up to 1.204, 0.770 and 0.571 ns (R17).
 Until the layout gives these paths hold margin in capture, a pattern for this die must also mask the register file's ``g_counter*.count*``, ``g_link*.byte_register*``, ``g_link*.echo_register*``, ``g_link*.byte_write``, ``read_data*``, ``irq_status*``, ``irq_enable*`` and ``soft_reset*`` flops, at a cost in coverage of the register file, and the capture mode is not signed off.
 
 Floorplan
@@ -750,6 +750,7 @@ Every tap is padded with delay cells and buffers to the latest tap's mean arriva
 Double-width trunk wires are not used, because the detailed router's incremental passes after the antenna repair left gaps in 12 of the 50 trunk nets at that width, while no clock net of minimum width came apart (R10).
 Insertion delay is the latest clock arrival at any ``word_clk`` sink (register or SRAM clock pin) from the ``word_clk`` pin, and skew is the spread of those arrivals, both at the slow corner with extracted parasitics and no derate.
 The budget is 2.4 ns of insertion and 0.4 ns of skew, against limits of 2.7 ns and 0.6 ns, which leaves 0.3 ns and 0.2 ns for extraction and for the 5% derates that sign-off adds.
+On sign-off's slow extraction R17 has 2.338 ns of insertion and 0.381 ns of skew, and its spread with the derates is 0.604 ns, 4 ps over the skew limit.
 
 Output bus timing
 -----------------
@@ -765,6 +766,7 @@ With the three delay cells alone, R10 missed output hold at the fast corner on f
 The shortest lag at the fast corner must therefore grow by about 0.1 ns, with the derates and the 0.05 ns hold uncertainty included, while the slow corner can give up no more than its setup margin.
 Two ``sg13g2_buf_2`` after the delay cells add about 0.12 ns at the fast corner and 0.22 ns at the slow one (0.11 ns each, the padding step of the taps), which leaves about 0.1 ns of hold at the fast corner and about 0.24 ns of setup at the slow one before the spread is narrowed.
 The bus taps are then balanced again on the global route's parasitics (``flow/bus_rebalance.tcl``), each padded or trimmed by single ``sg13g2_buf_2`` to the taps' mean, because the placement estimate that the tree step balances on had left the registers 0.214 ns apart after routing in R10, by the flow's extraction.
+With both changes, R17 keeps 0.047 ns of output hold at the fast corner and 0.503 ns of output setup at the slow one, with the registers clocked within 0.106 ns.
 
 The rest of ``out_clk`` (the arbiter, the line readers and the SRAMs' read clocks) branches off the forwarded clock's trunk ahead of the offset, with one branch along each SRAM band that holds its registers and one above and below the bank, and every sink hangs on a node of its own branch, so that no leaf net crosses an SRAM row.
 In R10 a sink could take a nearer node of the next branch, and the leaves of the upper band's line readers spanned the top SRAM row with clock-pin slews up to 375 ps at the typical corner.
@@ -778,8 +780,8 @@ The requirements name three risks, all set by distance from the notch: the sampl
 It stops when a section cannot be computed, and when a net on a timed path has no parasitics, because such a net would be timed as a wire of zero length.
 It was seen to stop on a copy of the final database with ``u_frontend/sample2[11]`` disconnected (``link 2: the sample pins reach 69 registers``), and on the slow extraction with that pin's net taken out (``data net sample2\[11\] has no parasitics``).
 
-Every figure below is from R10, which is R09's database with sign-off's extraction, and is a slack in ns unless stated.
-That extraction leaves twelve word_clk and out_clk trunk nets only partly annotated, the open nets of the layout, so the clock arrivals behind those trunks are estimates.
+Every figure below is from R17, the release build's final database with sign-off's extraction, and is a slack in ns unless stated.
+That extraction annotates every clock net, and only the twelve analog nets, which carry no timing, have no parasitics.
 
 Sample buses
 ------------
@@ -787,7 +789,7 @@ Sample buses
 Each link's 70 sample pins reach exactly its 70 input registers.
 The front end launches the samples 3.5 ns after ``word_clk`` at every corner, while the tree's insertion delay halves from the slow to the fast corner, so setup is tightest at the fast corner and hold at the slow one.
 
-.. list-table:: Sample bus, front-end pin to input register (R10)
+.. list-table:: Sample bus, front-end pin to input register (R17)
    :header-rows: 1
 
    * - link
@@ -796,35 +798,35 @@ The front end launches the samples 3.5 ns after ``word_clk`` at every corner, wh
      - hold, slow
      - hold, fast
    * - 0
-     - 6.209
-     - 5.424
-     - 1.334
-     - 2.417
+     - 6.264
+     - 5.449
+     - 1.273
+     - 2.392
    * - 1
-     - 6.232
-     - 5.430
-     - 1.233
-     - 2.394
+     - 6.287
+     - 5.451
+     - 1.272
+     - 2.393
    * - 2
-     - 5.331
-     - 5.149
-     - 1.226
-     - 2.382
+     - 5.640
+     - 5.255
+     - 1.198
+     - 2.372
    * - 3
-     - 6.268
-     - 5.441
-     - 1.319
-     - 2.415
+     - 6.278
+     - 5.449
+     - 1.269
+     - 2.393
 
 CDR loop
 --------
 
 The loop's five register stages are those of the pipeline above: the partial counts (cycle 1), the class votes (2), the comparisons (3), ``P``, ``F`` and the previous ``phi`` (4), and the picker offset (5).
 Each stage's worst setup slack at the slow corner is given below.
-At the fast corner every stage has at least 6.111 ns.
-The five-cycle budget therefore holds with at least 2.123 ns in each cycle, and the tightest stage is the loop update of cycle 4 on link 2.
+At the fast corner every stage has at least 6.229 ns.
+The five-cycle budget therefore holds with at least 2.313 ns in each cycle, and the tightest stage is the loop update of cycle 4 on link 2.
 
-.. list-table:: CDR stages, setup at the slow corner (R10)
+.. list-table:: CDR stages, setup at the slow corner (R17)
    :header-rows: 1
 
    * - link
@@ -834,29 +836,29 @@ The five-cycle budget therefore holds with at least 2.123 ns in each cycle, and 
      - cycle 4
      - cycle 5
    * - 0
-     - 5.665
-     - 6.071
-     - 6.792
-     - 3.558
-     - 5.836
+     - 5.641
+     - 6.031
+     - 6.778
+     - 3.465
+     - 6.393
    * - 1
-     - 5.067
-     - 6.043
-     - 6.646
-     - 3.664
-     - 6.088
+     - 5.223
+     - 5.966
+     - 6.649
+     - 3.707
+     - 6.226
    * - 2
-     - 4.624
-     - 5.893
-     - 3.842
-     - 2.123
-     - 4.222
+     - 4.086
+     - 5.796
+     - 4.784
+     - 2.313
+     - 4.020
    * - 3
-     - 5.175
-     - 5.681
-     - 6.336
-     - 2.508
-     - 4.534
+     - 5.177
+     - 5.599
+     - 6.400
+     - 2.803
+     - 5.089
 
 Line-buffer paths
 -----------------
@@ -864,7 +866,7 @@ Line-buffer paths
 Write paths run from a link's line writer to its SRAMs' ``A_*`` pins, read address paths from the line readers to the ``B_*`` pins, and read data paths from ``B_DOUT`` to the read registers beside the macro.
 Each figure is the worse of the link's two SRAMs.
 
-.. list-table:: Line-buffer paths (R10)
+.. list-table:: Line-buffer paths (R17)
    :header-rows: 1
 
    * - link
@@ -876,70 +878,71 @@ Each figure is the worse of the link's two SRAMs.
      - read data setup, slow
      - read data hold, fast
    * - 0
-     - 1.935
-     - 2.970
-     - 0.096
-     - 7.019
-     - 0.158
-     - 2.153
-     - 1.970
-   * - 1
-     - -1.656
-     - 5.809
-     - 0.081
-     - 6.545
-     - 0.170
-     - 2.075
+     - 1.832
+     - 4.030
+     - 0.157
+     - 6.945
+     - 0.138
+     - 2.135
      - 1.982
+   * - 1
+     - 0.144
+     - 5.680
+     - 0.074
+     - 6.808
+     - 0.201
+     - 1.942
+     - 2.036
    * - 2
-     - 0.561
-     - 6.231
-     - 0.014
-     - 7.332
-     - 0.039
-     - 1.877
-     - 1.956
+     - 1.494
+     - 6.550
+     - 0.055
+     - 6.786
+     - 0.116
+     - 1.845
+     - 1.964
    * - 3
-     - -2.115
-     - 4.106
+     - -0.115
+     - 4.546
      - 0.052
-     - 6.936
-     - 0.188
-     - 1.951
-     - 1.948
+     - 6.843
+     - 0.123
+     - 1.874
+     - 1.946
 
 The paths to and from the SRAMs' pins meet timing at both corners, with the least margin in the write hold at the fast corner and in the read data at the slow corner.
-The distance shows inside the line writers of links 1 and 3 instead, whose nets between gates on both sides of an SRAM row (the top row for link 1 and the bottom row for link 3) detour round it, which is sign-off's setup miss at the slow corner.
+The distance shows inside the line writers of links 1 and 3 instead, whose nets between gates on both sides of an SRAM row (the top row for link 1 and the bottom row for link 3) detour round it.
+Link 3's writer misses setup at the slow corner by 0.115 ns on one endpoint (``line_active`` to ``ram_data[7]``), which is sign-off's only setup miss, and link 1's keeps 0.144 ns.
 
 Output bus lag
 --------------
 
 The report reads each bit's lag at its pad, as the clock report does, once on nominal arrivals and once with the derates that sign-off applies.
 
-.. list-table:: Output bus against out_fwd_clk (R10)
+.. list-table:: Output bus against out_fwd_clk (R17)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - lag, nominal, flow's extraction (clock report)
-     - 3.304 to 4.162 ns
-     - 1.230 to 1.795 ns
+     - 3.427 to 4.138 ns
+     - 1.293 to 1.792 ns
    * - lag, nominal, sign-off's extraction
-     - 3.325 to 4.229 ns
-     - 1.222 to 1.769 ns
+     - 3.448 to 4.187 ns
+     - 1.284 to 1.773 ns
    * - lag, derated, sign-off's extraction
-     - 2.700 to 4.441 ns
-     - 0.968 to 1.857 ns
+     - 2.789 to 4.397 ns
+     - 1.020 to 1.861 ns
    * - spread of the 33 bus registers' clocks
-     - 0.213 ns
-     - 0.078 ns
+     - 0.106 ns
+     - 0.038 ns
    * - output setup and hold
-     - 0.458 and 1.822
-     - 3.239 and -0.013
+     - 0.503 and 1.939
+     - 3.236 and 0.047
 
-The longest lag is on ``out_data[9]`` and the shortest on ``out_data[30]`` at both corners, and the registers of ``out_data[13]`` and ``out_data[14]`` are clocked last.
-On nominal arrivals the lag stays inside its 1.0 to 5.5 ns window at both corners.
-With the derates the shortest lag at the fast corner falls to 0.968 ns, and sign-off's output hold misses by 0.013 ns on ``out_data[30]`` and three more bits.
-The registers' spread of 0.213 ns at the slow corner is over its 150 ps target.
-The longer offset and the second balancing of the bus taps, given under Output bus timing, are aimed at both misses.
+The longest lag is on ``out_data[9]`` and the shortest on ``out_data[1]`` at both corners, and the register of ``out_data[15]`` is clocked last at the slow corner and that of ``out_data[8]`` at the fast corner.
+The lag stays inside its 1.0 to 5.5 ns window at both corners, on nominal arrivals and with the derates, whose shortest lag at the fast corner is 1.020 ns.
+Sign-off's output hold at the fast corner passes with 0.047 ns on ``out_data[1]``, and output setup at the slow corner with 0.503 ns on ``out_data[9]``.
+The registers' spread of 0.106 ns at the slow corner is within its 150 ps target.
+These are the first figures with the longer offset and the second balancing of the bus taps given under Output bus timing, which clear R10's output hold miss and its spread of 0.213 ns.

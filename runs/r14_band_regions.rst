@@ -43,4 +43,15 @@ Its repair there started from -3.103 ns on link 3's writer, which the platform's
 The regions were dropped, and the detour is left to the repair at global routing with the corrected RC, which R13 shows still reads the detoured bundles about 20% light in capacitance.
 The flow keeps only the legalizer's wider reach (``flow/legalize.tcl``) in every stage.
 
+.. image:: r14_trial_f_placed.png
+   :width: 400
+   :alt: trial f, links 2 and 3's line writers packed solid into the west half of the lower band
+
+Trial f packs both writers into the west half of the lower band, which is what congested global routing there.
+The release build (R17) places the writers as R09 did, split across the rows:
+
+.. image:: r17_placed.png
+   :width: 400
+   :alt: R17 placement without regions, the writers' registers in the bands and beyond the bottom and top SRAM rows as in R09
+
 What was not done: no trial was routed in detail or signed off, and the writers of links 0 and 1 were never given a region of their own east of the channel.

@@ -145,6 +145,15 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - density: Activ 44.01%, GatPoly 28.32%, 6 windows under 25%, all over the front end
      - as R09
 
+   * - R17
+     - ``make signoff`` from a clean clone of 897bd9a (release 1.0, 8,014 s); sign-off in func, shift and capture at three corners; own checks
+     - -0.115 (1 endpoint; fast +2.984, shift +3.088)
+     - -0.115
+     - +0.013 (slow +0.134, shift fast +0.013; capture -0.529 fast, -1.053 slow)
+     - 0 after 8 extra rounds; router 0 violations
+     - density windows over the front end (6) and 12,880 off-grid fill tiles; LVS clean
+     - 661,238 um2, utilisation 61.2%
+
 R02 is the first run of the top-level bench and has no layout figures.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
