@@ -386,9 +386,6 @@ A row given as a fault of the check is one that sign-off counts against the die 
    * - ``mookaite_chip:drc:rule/M3Fil.h``
      - the same, in the windows at (400, 1200) and (400, 1600) um
      - 2 windows, the worst at 21.53% outside the front end
-   * - ``mookaite_chip:record``
-     - sign-off's record of the runs holds R10's figures until the present layout's run is recorded, and the layout and its fill have changed since
-     - 5 figures off the record, such as setup slack -0.115 ns against -2.115 ns
    * - ``capture_timing``
      - the project's capture check fails on the capture hold misses of the slack row, outside the synchronizers' first-stage masks, until the layout gives these paths hold margin in capture or the patterns mask them
      - 146, 195 and 279 registers at the slow, typical and fast corners, worst -1.053, -0.703 and -0.529 ns

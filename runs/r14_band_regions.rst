@@ -1,6 +1,6 @@
-=======================================
+========================================
 R14: line writers held to the SRAM bands
-=======================================
+========================================
 
 R10 missed setup by 2.115 ns at the slow corner on link 3's line writer.
 Its gates lay on both sides of the lower SRAM row, 67 of its 155 registers in the south edge band (around y = 430 um) and the rest in the lower band (y = 710 um), so its nets ran round the row's Metal2 to Metal4 obstruction.

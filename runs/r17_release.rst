@@ -6,7 +6,7 @@ R17: release 1.0 build and sign-off
 It built the flow from synthesis to the sealed and filled GDS, ran ``signoff run signoff/mookaite_chip.toml`` in ``func``, ``shift`` and ``capture`` at the slow, typical and fast corners, and then the project's own checks.
 The flow reproduced trial e of R14 up to global routing, with the same tree figures and 2,826,885 um of global wire.
 The verdict is SIGNOFF FAIL.
-Two further runs on the same build, from clones of the same commit, applied the release bars (``--release``) and wrote ``runs/signoff.csv`` (``--record``); their verdicts are given below.
+Two further runs on the same build, from clones of the same commit, applied the release bars (``--release``) and wrote ``runs/signoff.csv`` (``--record``); both gave SIGNOFF FAIL.
 
 .. image:: r17_routed.png
    :width: 480
@@ -78,6 +78,27 @@ The clone lay outside the folder that holds the locked limits, so ``lock`` had n
    * - wire
      - 2.10 m
      - 2.12 m, none above Metal5
+
+Release bars and record
+=======================
+
+On the same build, from clones of 897bd9a beside the locked limits, two more runs ran while the own checks did:
+
+.. code-block:: text
+
+   signoff run signoff/mookaite_chip.toml --release -j 4      (2,557 s)
+   SIGNOFF FAIL mookaite_chip (not signed off): 24 passed; failed: routing, antenna, drc, parasitics,
+         slack, clocks, electrical, record; not applicable: frozen, levels
+
+   signoff run signoff/mookaite_chip.toml --record -j 4       (2,251 s)
+   SIGNOFF FAIL mookaite_chip (not signed off): 24 passed; failed: antenna, drc, parasitics, clocks, record;
+         open: routing, slack, electrical; not applicable: frozen, levels
+         record: nothing fails under the pending row mookaite_chip:record: remove the row
+         note: 14 figures were written to runs/signoff.csv, not compared
+
+Under the release bars every open row fails, as it should.
+The recorded run wrote ``runs/signoff.csv`` from this build, and its record check failed only on the pending row for the record, which has been removed since.
+A first try at ``--release --record`` in one run stopped at once with SIGNOFF ERROR, since a release compares its figures with the record.
 
 Own checks
 ==========

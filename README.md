@@ -10,7 +10,7 @@ The chip, `mookaite_chip`, holds the 84-pad ring, the front end and about 30,000
 
 The design is not signed off.
 Release 1.0 is commit 897bd9a (`VERSION` reads 1.0).
-`make signoff` from a clean clone of it rebuilt the die and gave SIGNOFF FAIL (run R17, 2 h 14 min).
+`make signoff` from a clean clone of it rebuilt the die and gave SIGNOFF FAIL (run R17, 2 h 14 min), and `signoff run --release` on the same build gave SIGNOFF FAIL as well, since the release bars allow no open item.
 Setup misses by 0.115 ns on one endpoint at the slow corner, capture-mode hold misses on the register file, and a few slew, load, clock-pin slew and antenna items remain; every miss is listed in `signoff/pending` with its figure.
 
 ## RTL freeze
@@ -52,8 +52,7 @@ Open, each with its figure and run in `signoff/pending`:
 - slew on 13 pins and load on 28 at the slow corner, and one SRAM output's load at the fast corner;
 - clock-pin slew at the typical corner on 287 word_clk leaf pins;
 - one antenna net left after the flow's antenna rounds;
-- fill tiles off the 5 nm grid, fixed in 49cae4d after the release and not yet signed off;
-- the record check, until this layout's figures are recorded.
+- fill tiles off the 5 nm grid, fixed in 49cae4d after the release and not yet signed off.
 
 Five rows are faults of the command, each with the project's own check that stands in:
 
