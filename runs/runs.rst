@@ -154,6 +154,15 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - density windows over the front end (6) and 12,880 off-grid fill tiles; LVS clean
      - 661,238 um2, utilisation 61.2%
 
+   * - R18
+     - CI from a clean clone of ce46fd1 with an empty home, beside R17 on the same machine (1,597 s), capture mode in the early run
+     - +0.424, ideal clocks, equal to R14 e
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
+
 R02 is the first run of the top-level bench and has no layout figures.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
