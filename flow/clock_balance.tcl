@@ -55,6 +55,43 @@ dict for {tap entry} $bus_taps {
 balance_taps out_clk [dict filter $::output_clock_taps key out_clk_tap_core_* out_clk_sram_*] \
   [expr { [mean $bus_arrivals] - $::env(OUT_CLK_CORE_LEAD) }]
 
+# In test mode the spi_sck root takes out_clk through its clock mux like the
+# word_clk root, and capture times the SPI slave's request fields into the
+# register file as paths inside scan_clk. The spi_sck tree is far shorter than
+# the word_clk trunk and its taps, so delay cells go in front of the mux's test
+# input until the chain covers the difference between the two trees' mean
+# arrivals at the register file's and the SPI slave's registers, measured from
+# each mux's output at the slow corner. The functional input is untouched.
+proc offset_spi_test_root { cell } {
+  set spi_mux u_core.u_spi_clock_mux.u_cell
+  set word_mux u_core.u_word_clock_mux.u_cell
+  set spi_sinks [lmap pin [all_registers -clock spi_clk -clock_pins] { get_full_name $pin }]
+  set file_sinks {}
+  foreach pin [all_registers -clock word_clk -clock_pins] {
+    if { [string match u_core.u_register_file.* [get_full_name $pin]] } {
+      lappend file_sinks [get_full_name $pin]
+    }
+  }
+  if { [llength $spi_sinks] == 0 || [llength $file_sinks] == 0 } {
+    utl::error FLW 976 "spi test root: no sinks found ([llength $spi_sinks] spi_clk, [llength $file_sinks] register file)"
+  }
+  set spi_tree [expr { [mean [tap_arrivals $spi_sinks]] - [get_property [get_pins $spi_mux/X] arrival_max_rise] }]
+  set file_tree [expr { [mean [tap_arrivals $file_sinks]] - [get_property [get_pins $word_mux/X] arrival_max_rise] }]
+  set deficit [expr { $file_tree - $spi_tree }]
+  set chain_input [get_property [get_pins $word_mux/A1] arrival_max_rise]
+  set count 0
+  set chain 0.0
+  while { $chain < $deficit && $count < 8 } {
+    pad_tap spi_test_root $spi_mux/A1 $cell 1
+    incr count
+    estimate_parasitics -placement
+    set chain [expr { [get_property [get_pins $spi_mux/A1] arrival_max_rise] - $chain_input }]
+  }
+  utl::info FLW 966 [format "spi test root: trees %.3f ns (spi_sck) and %.3f ns (register file), %d %s give %.3f ns" \
+    $spi_tree $file_tree $count $cell $chain]
+}
+offset_spi_test_root $::env(TAP_PAD_COARSE)
+
 # the flow's estimate again for repair
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement

@@ -122,6 +122,8 @@ export OUT_CLK_CORE_LEAD = 0.5
 export CTS_CLUSTER_SIZE = 8
 export CLOCK_MAX_FANOUT = 8
 export CTS_BUF_DISTANCE = 100
+# leaf drivers farther than this from their registers' centroid are moved onto it (um)
+export CLOCK_LEAF_DISTANCE = 60
 # the builder's SRAM balancing stays on, because every tree that it builds
 # starts at a trunk buffer and none behind the front end's pin
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
@@ -138,6 +140,14 @@ export HOLD_SLACK_MARGIN = 0.08
 # global route
 # both macros' LEFs carry antenna figures, so check_antennas sees their pins
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_legalize.tcl
+# margins of the global route's repair_design, in percent of the slew and
+# capacitance limits: sign-off's extraction read up to 17% more slew and 27%
+# more capacitance than the global route's estimate on the same nets (R17)
+export GRT_SLEW_MARGIN = 20
+export GRT_CAP_MARGIN = 30
+# setup margin of the global route's repair_timing (ns): the writers' paths read
+# up to 0.27 ns worse on the flow's extraction than on the global route
+export GRT_SETUP_SLACK_MARGIN = 0.3
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_antennas.tcl
 
 # fill, placed before detailed routing

@@ -5,6 +5,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_fanout.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 repair_timing_helper
