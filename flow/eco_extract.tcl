@@ -11,9 +11,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 
 # the rules hold nominal RC only; sign-off's slow corner takes 1.12 times the
-# capacitance and its fast corner 0.88 times, with the same resistance.
+# capacitance, its typical corner the nominal values and its fast corner 0.88
+# times, with the same resistance.
 # adjust_rc scales the extracted values each time, not the last adjusted ones
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
   adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
   write_spef $::env(ECO_SPEF_DIR)/$corner.spef
 }

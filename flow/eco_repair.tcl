@@ -1,6 +1,11 @@
-# usage: ECO_DB=6_final.odb ECO_SPEF_DIR=folder ECO_OUTPUT=6_1_fill.odb
-#        openroad -no_init -threads 4 -exit flow/eco_repair.tcl
+# The routed repair stage (make eco), on the flow's own extraction.
+# usage: ECO_DB=5_3_fillcell.odb ECO_SPEF_DIR=folder ECO_OUTPUT=5_route.odb
+#        openroad -no_init -threads N -exit flow/eco_repair.tcl
 # ECO_SPEF_DIR holds slow.spef and fast.spef of ECO_DB (flow/eco_extract.tcl)
+# ECO_SETUP_MARGIN (ns, default 0.05) keeps the repair clear of the limit on the
+# next extraction, which differs a little after the incremental route.
+# Cells move at most ECO_MAX_DISPLACEMENT (um, x and y, default 100 50) when
+# they are legalized.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set output [file normalize $::env(ECO_OUTPUT)]
 set output_dir [file dirname $output]
@@ -59,8 +64,8 @@ summary before
 
 # repair on the extracted parasitics
 # buffering moves and buffer removal crash or stop (RSZ-0074) on routes that
-# the incremental router takes from a routed block, so setup is repaired by
-# sizing and pin swaps only, and repair_design does the buffering
+# the incremental router takes from a routed block (R13), so setup is repaired
+# by sizing and pin swaps only
 foreach {name value} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
   if { ![info exists ::env($name)] } {
     set ::env($name) $value
@@ -73,8 +78,15 @@ set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-repair_design -verbose
-repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.05 -repair_tns 100 -verbose
+# Sizing and pin swaps only. The first form of this stage also ran
+# repair_design here: on R17's routed database it inserted 35 buffers, mostly
+# for the Liberty's fanout limit on nets that sign-off passes, the legalizer
+# put some of them far from their nets, and after the new route setup at the
+# slow corner went from -0.115 ns on 1 endpoint to -0.665 ns on 37.
+if { ![info exists ::env(ECO_SETUP_MARGIN)] } {
+  set ::env(ECO_SETUP_MARGIN) 0.05
+}
+repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 
 # legalize only the new and resized cells
 set changed {}
@@ -88,7 +100,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+if { ![info exists ::env(ECO_MAX_DISPLACEMENT)] } {
+  set ::env(ECO_MAX_DISPLACEMENT) "100 50"
+}
+detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -108,12 +123,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# clock trunks held to Metal4 and Metal5 can come apart at buffer pins in the
-# finished block, and the router then stops on them with DRT-0206, so every
-# trunk is routed again along its own guides
-foreach net [$block getNets] {
-  if { [string match *clk_trunk_* [$net getName]] } {
-    dict set touched [$net getName] $net
+# R09's clock trunks came apart at buffer pins, and the router then stopped on
+# them with DRT-0206, so R13 routed every trunk again along its own guides. The
+# trunks now route whole at minimum width and double spacing (0 opens in R17),
+# so they are routed again only with ECO_REROUTE_TRUNKS=1.
+if { [info exists ::env(ECO_REROUTE_TRUNKS)] && $::env(ECO_REROUTE_TRUNKS) } {
+  foreach net [$block getNets] {
+    if { [string match *clk_trunk_* [$net getName]] } {
+      dict set touched [$net getName] $net
+    }
   }
 }
 dict for {name net} $touched {
@@ -127,13 +145,50 @@ global_route -end_incremental
 
 # detailed route, antennas as in the route stage
 set route_args [list -verbose 1 -output_drc $output_dir/eco_route_drc.rpt]
+if { [info exists ::env(OR_SEED)] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
 detailed_route {*}$route_args
 set round 0
-while { [check_antennas -report_file $output_dir/eco_antennas_$round.rpt] > 0 && $round < 3 } {
+set report $output_dir/eco_antennas_$round.rpt
+while { [check_antennas -report_file $report] > 0 && $round < 3 } {
   incr round
-  repair_antennas
+  repair_antennas -diode_only
   check_placement -verbose
   detailed_route {*}$route_args
+  set report $output_dir/eco_antennas_$round.rpt
+}
+# violations that outlive the diode rounds get a buffer at the gate
+if { [check_antennas -report_file $report] > 0 } {
+  source $root/flow/antenna_buffers.tcl
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  global_route -start_incremental
+  set nets [antenna_buffers $report sg13g2_buf_8]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  set report $output_dir/eco_antennas_buffers.rpt
+  puts "eco: [check_antennas -report_file $report] antenna violations after the buffers"
 }
 
 # fill and supplies

@@ -3,12 +3,41 @@ KLAYOUT_KIT := KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz
 # the SRAM's abstract layout leaves its bit-cell placeholders empty
 GDS_EMPTY_CELLS := RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: route final sealed-gds clock-report
+.PHONY: route eco final sealed-gds clock-report
 
 route:
 	$(ORFS) route
 
-final: route
+# The routed repair on the flow's own extraction (flow/eco_repair.tcl): it
+# reads the filled, routed database 5_3_fillcell.odb and writes 5_route.odb,
+# which the finishing stages read. It runs again only when the routed database
+# or one of its scripts changes content, which build/flow/eco/inputs.sha256
+# records, or when 5_route.odb is not the database that it wrote.
+ECO_DIR := build/flow/eco
+ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb flow/eco_repair.tcl flow/eco_extract.tcl \
+              flow/antenna_buffers.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/legalize.tcl \
+              constraints/func.sdc
+
+eco: route
+	@mkdir -p $(ECO_DIR)
+	@if sha256sum $(ECO_INPUTS) | cmp -s - $(ECO_DIR)/inputs.sha256 && \
+	    sha256sum $(RESULTS)/5_route.odb | cmp -s - $(ECO_DIR)/output.sha256; then \
+	  echo "eco: inputs unchanged, $(RESULTS)/5_route.odb is the repaired database"; \
+	else \
+	  rm -f $(ECO_DIR)/inputs.sha256 $(ECO_DIR)/output.sha256 && \
+	  ECO_DB=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_DIR)/input \
+	    openroad -no_init -threads $(JOBS) -exit flow/eco_extract.tcl > $(ECO_DIR)/extract.log 2>&1 && \
+	  ECO_DB=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_DIR)/input \
+	    ECO_OUTPUT=$(CURDIR)/$(ECO_DIR)/5_route.odb OR_SEED=4242 \
+	    openroad -no_init -threads $(JOBS) -exit flow/eco_repair.tcl > $(ECO_DIR)/eco.log 2>&1 && \
+	  grep '^eco' $(ECO_DIR)/eco.log && \
+	  cp $(ECO_DIR)/5_route.odb $(RESULTS)/5_route.odb && \
+	  sha256sum $(ECO_INPUTS) > $(ECO_DIR)/inputs.sha256 && \
+	  sha256sum $(RESULTS)/5_route.odb > $(ECO_DIR)/output.sha256 || \
+	  { echo "eco: failed, see $(ECO_DIR)/eco.log"; exit 1; }; \
+	fi
+
+final: eco
 	$(ORFS) finish GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)'
 
 # seal ring on the die's edge, then the own Activ and GatPoly fill, the own
