@@ -4,6 +4,7 @@
 # ECO_SPEF_DIR holds slow.spef and fast.spef of ECO_DB (flow/eco_extract.tcl)
 # ECO_SETUP_MARGIN (ns, default 0.05) keeps the repair clear of the limit on the
 # next extraction, which differs a little after the incremental route.
+# ECO_HOLD_LIST names the hold endpoints at the fast corner (flow/eco_hold.tcl).
 # Cells move at most ECO_MAX_DISPLACEMENT (um, x and y, default 100 50) when
 # they are legalized.
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -87,6 +88,42 @@ if { ![info exists ::env(ECO_SETUP_MARGIN)] } {
   set ::env(ECO_SETUP_MARGIN) 0.05
 }
 repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# hold at the fast corner: each endpoint that flow/eco_hold.tcl listed gets
+# sg13g2_buf_1 cells in front of it, about 0.04 ns each at the fast corner,
+# enough to bring it to ECO_HOLD_MARGIN, where its setup slack at the slow
+# corner leaves room for them (0.15 ns each, and 0.2 ns more)
+if { [info exists ::env(ECO_HOLD_LIST)] && [file exists $::env(ECO_HOLD_LIST)] } {
+  if { ![info exists ::env(ECO_HOLD_MARGIN)] } {
+    set ::env(ECO_HOLD_MARGIN) 0.03
+  }
+  set hold_list [open $::env(ECO_HOLD_LIST)]
+  set hold_count 0
+  while { [gets $hold_list line] >= 0 } {
+    lassign $line name slack
+    set pin [get_pins $name]
+    if { [llength $pin] != 1 } {
+      utl::error FLW 977 "eco: hold endpoint $name not found"
+    }
+    set cells [expr { max(1, int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / 0.04))) }]
+    set setup [get_property $pin slack_max]
+    if { $setup < $cells * 0.15 + 0.2 } {
+      utl::warn FLW 978 [format "eco: %s misses hold by %.3f ns at the fast corner, but its %.3f ns of setup leaves no room for %d buffers" $name $slack $setup $cells]
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set units [$block getDbUnitsPerMicron]
+    for { set i 0 } { $i < $cells } { incr i } {
+      incr hold_count
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin \
+        -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+        -buffer_name eco_hold_$hold_count -net_name eco_hold_${hold_count}_net
+    }
+    utl::info FLW 979 [format "eco: %d sg13g2_buf_1 in front of %s (hold %.3f ns at the fast corner, setup %.3f ns at the slow one)" $cells $name $slack $setup]
+  }
+  close $hold_list
+}
 
 # legalize only the new and resized cells
 set changed {}

@@ -14,7 +14,7 @@ route:
 # or one of its scripts changes content, which build/flow/eco/inputs.sha256
 # records, or when 5_route.odb is not the database that it wrote.
 ECO_DIR := build/flow/eco
-ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb flow/eco_repair.tcl flow/eco_extract.tcl \
+ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb flow/eco_repair.tcl flow/eco_extract.tcl flow/eco_hold.tcl \
               flow/antenna_buffers.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/legalize.tcl \
               constraints/func.sdc
 
@@ -28,7 +28,11 @@ eco: route
 	  ECO_DB=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_DIR)/input \
 	    openroad -no_init -threads $(JOBS) -exit flow/eco_extract.tcl > $(ECO_DIR)/extract.log 2>&1 && \
 	  ECO_DB=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_DIR)/input \
-	    ECO_OUTPUT=$(CURDIR)/$(ECO_DIR)/5_route.odb OR_SEED=4242 \
+	    ECO_HOLD_LIST=$(CURDIR)/$(ECO_DIR)/hold.txt \
+	    openroad -no_init -threads $(JOBS) -exit flow/eco_hold.tcl > $(ECO_DIR)/hold.log 2>&1 && \
+	  grep '^eco hold' $(ECO_DIR)/hold.log && \
+	  ECO_DB=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_DIR)/input \
+	    ECO_OUTPUT=$(CURDIR)/$(ECO_DIR)/5_route.odb ECO_HOLD_LIST=$(CURDIR)/$(ECO_DIR)/hold.txt OR_SEED=4242 \
 	    openroad -no_init -threads $(JOBS) -exit flow/eco_repair.tcl > $(ECO_DIR)/eco.log 2>&1 && \
 	  grep '^eco' $(ECO_DIR)/eco.log && \
 	  cp $(ECO_DIR)/5_route.odb $(RESULTS)/5_route.odb && \
