@@ -555,11 +555,15 @@ The capture constraints remove the D hold checks of the 92 masked flops below an
      - 1
 
 Every hold miss in capture must lie on a masked flop at each of the three corners, and the capture timing script lists every one that does not.
-On the present layout the masks do not cover every miss.
+
 The register file's registers that load from the SPI slave's request fields (``request_address``, ``request_data`` and ``request_write``) are fed from the ``spi_sck`` root into the ``word_clk`` root.
 In functional operation these fields are held stable from the request toggle, but in capture the SPI slave can change them at the same edge at which the register file loads.
-These registers miss hold by up to 1.053 ns at the slow corner (146 registers), 0.703 ns at the typical corner (195) and 0.529 ns at the fast corner (279), while the masked first stages miss by up to 1.204, 0.770 and 0.571 ns (R17).
-Until the layout gives these paths hold margin in capture, a pattern for this die must also mask the register file's ``g_counter*.count*``, ``g_link*.byte_register*``, ``g_link*.echo_register*``, ``g_link*.byte_write``, ``read_data*``, ``irq_status*``, ``irq_enable*`` and ``soft_reset*`` flops, at a cost in coverage of the register file, and the capture mode is not signed off.
+The ``spi_sck`` tree is short: from its clock mux it reached the SPI slave's registers in 0.45 ns at the slow corner, while the ``word_clk`` trunk and taps took 2.17 ns to the register file's registers (R17's tree).
+In R17, which had nothing to balance the two, these registers missed hold in capture by up to 1.053 ns at the slow corner (146 registers), 0.703 ns at the typical corner (195) and 0.529 ns at the fast corner (279).
+The flow therefore delays the ``spi_sck`` root in test mode only: once the trees are built and their taps padded, ``sg13g2_dlygate4sd3_1`` cells go one by one between the ``out_clk`` pad and the test input of the ``spi_sck`` clock mux until the chain's delay at the slow corner covers the difference between the two trees' mean arrivals, measured from each mux's output (``flow/clock_balance.tcl``).
+With three cells (about 2.0 ns at the slow corner on the placement estimate) every capture hold check outside the masks passes at the three corners on the flow's extraction (R21).
+The functional input of the mux is not touched, so ``spi_sck``'s own timing, its port budgets and the SPI slave's port registers are unchanged.
+In shift mode the SPI slave's registers are clocked later by the same chain; its chains are timed in shift mode like every other and pass.
 
 Floorplan
 =========
@@ -607,6 +611,9 @@ Antennas are judged by sign-off's antenna check with the rules that the LEFs sta
 The abstract layout does not draw the front end's output diffusion, so the kit's antenna deck on the GDS cannot see it, which is a weakness of the abstract.
 On R09's GDS, a strict reading of the deck, which counts a net as protected only once the layers up to it join a diffusion, marked 6 gates in 60 markers, 4 of them above a ratio of 220 (worst 373.6 at 1273.12, 1948.00 um), all near the front end's east and south edges.
 That reading is part of neither the flow nor sign-off.
+
+A net whose violation outlives the router's diode rounds gets a buffer at each violating gate, so that the gate's own wire is short and the long wire ends on the buffer's larger input (``flow/antenna_buffers.tcl``).
+In R17 and R20 the reset net of line reader 3's ``words_left[2]`` kept a ratio of 322.8 on Metal2 through three rounds, because the router joined each new diode on Metal3; a ``sg13g2_buf_8`` at the reset pin cleared it (R20).
 
 Links 0 and 1 write the upper SRAM band and links 2 and 3 the lower band from its west end, and the arbiter reads both from the east end.
 
@@ -706,7 +713,10 @@ A routing channel of 40 um west of the bank is held to a third of its area in ce
 No placement region holds the line writers.
 In R10, link 3's line writer was placed partly in the south edge band, pulled there by its read-pointer synchronizer and the arbiter, and its nets detoured round the SRAM row to the band.
 Regions that held each writer in its band were tried and made the placed timing worse, because they pushed the writers' predecessors or repair buffers across the SRAM rows, or congested the band's west end (R14).
-The detour is instead repaired at global routing, whose layer RC now follows the extraction rules (R13) but still reads the detoured bundles about 20% light in capacitance, so these paths are judged on the routed extraction (see Line-buffer paths under Known risks).
+The detour is instead repaired at global routing, whose layer RC now follows the extraction rules (R13) but still reads the detoured bundles light: on R17's nets sign-off found up to 17% more slew and 27% more load than the global route's limits allowed, and link 1's writer lost 0.27 ns of setup between the global route and the extraction in R21a.
+The global route's repair therefore keeps margins of 20% of the slew limit, 30% of the load limit and 0.3 ns of setup (``GRT_SLEW_MARGIN``, ``GRT_CAP_MARGIN`` and ``GRT_SETUP_SLACK_MARGIN`` in the flow's configuration, applied by ``flow/route_legalize.tcl`` to that step alone).
+After the detailed route a routed repair stage (``make eco``, ``flow/eco_repair.tcl``) times the flow's own extraction, which equals sign-off's at the slow corner, and sizes cells and swaps pins on any setup miss; it adds buffers only in front of hold endpoints that a session at the fast corner alone lists (``flow/eco_hold.tcl``), and at gates whose antenna violations outlive its diode rounds (``flow/antenna_buffers.tcl``).
+A first form of the stage also ran ``repair_design`` and made R17's setup worse, from -0.115 ns on one endpoint to -0.665 ns on 37, through buffers added for the Liberty's fanout limit and placed far from their nets (R20).
 
 .. list-table::
    :header-rows: 1
@@ -747,6 +757,8 @@ The tree is a buffered trunk on Metal4 and Metal5 at the layers' minimum width a
 Each register hangs on the nearest trunk buffer through a tap at its registers' centre, and the clock gates and SRAM write clocks hang on the trunk buffer directly.
 A clock gate is first moved onto its gated register nearest their centre, because the placer leaves it where its enable logic pulls it.
 Every tap is padded with delay cells and buffers to the latest tap's mean arrival.
+The tree builder left some leaf drivers at the branch points of its tree, up to 550 um from the registers that they drive, and their leaf wires ran round the SRAMs: in R17 287 register clock pins of both trees had more slew at the typical corner than the 150 ps limit, up to 361 ps.
+Before the taps are padded, every buffer that drives registers only and lies more than 60 um from the centre of their bounding box is moved onto that centre with the tree builder's dummy loads on its net, and legalized there (``flow/clock_leaves.tcl``; 176 leaf drivers in R21).
 Double-width trunk wires are not used, because the detailed router's incremental passes after the antenna repair left gaps in 12 of the 50 trunk nets at that width, while no clock net of minimum width came apart (R10).
 Insertion delay is the latest clock arrival at any ``word_clk`` sink (register or SRAM clock pin) from the ``word_clk`` pin, and skew is the spread of those arrivals, both at the slow corner with extracted parasitics and no derate.
 The budget is 2.4 ns of insertion and 0.4 ns of skew, against limits of 2.7 ns and 0.6 ns, which leaves 0.3 ns and 0.2 ns for extraction and for the 5% derates that sign-off adds.

@@ -163,6 +163,34 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not run
      - as R17
 
+   * - R19
+     - sign-off's DRC on R17's sealed GDS refilled by the fixed-origin fill (1,497 s)
+     - not timed
+     - not timed
+     - not timed
+     - as R17
+     - no fill tile off the grid; the 6 density windows over the front end
+     - as R17
+
+   * - R20
+     - the routed repair stage with ``repair_design`` on R17's routed database (3,544 s), then the antenna fallback on its output
+     - -0.115 before, -0.665 after (37 endpoints)
+     - -12.7 after
+     - +0.131 slow after
+     - 1 antenna net after three diode rounds, 0 after the fallback
+     - not run
+     - 35 buffers added
+
+   * - R21
+     - from the clock tree on, with leaf moves, the spi_sck test root and the repair margins; a: stopped before the routed repair; b: through sign-off (2,242 s)
+     - a: -0.228 (flow's extraction); b: +0.519
+     - b: 0
+     - b: -0.030 fast on one scan input; capture passes elsewhere
+     - b: 0; router 0 violations; antenna 0
+     - b: density windows over the front end (6); LVS clean
+     - b: 663,815 um2
+
+
 R02 is the first run of the top-level bench and has no layout figures.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
