@@ -5,6 +5,7 @@
 # ECO_SETUP_MARGIN (ns, default 0.05) keeps the repair clear of the limit on the
 # next extraction, which differs a little after the incremental route.
 # ECO_HOLD_LIST names the hold endpoints at the fast corner (flow/eco_hold.tcl).
+# Nets over their load or slew limit are split (flow/eco_split.tcl).
 # Cells move at most ECO_MAX_DISPLACEMENT (um, x and y, default 100 50) when
 # they are legalized.
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -124,6 +125,10 @@ if { [info exists ::env(ECO_HOLD_LIST)] && [file exists $::env(ECO_HOLD_LIST)] }
   }
   close $hold_list
 }
+
+# nets that still miss their load or slew limit are split (flow/eco_split.tcl)
+source $root/flow/eco_split.tcl
+eco_split_nets
 
 # legalize only the new and resized cells
 set changed {}

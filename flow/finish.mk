@@ -14,7 +14,7 @@ route:
 # or one of its scripts changes content, which build/flow/eco/inputs.sha256
 # records, or when 5_route.odb is not the database that it wrote.
 ECO_DIR := build/flow/eco
-ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb flow/eco_repair.tcl flow/eco_extract.tcl flow/eco_hold.tcl \
+ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb flow/eco_repair.tcl flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_split.tcl \
               flow/antenna_buffers.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/legalize.tcl \
               constraints/func.sdc
 
