@@ -715,7 +715,7 @@ In R10, link 3's line writer was placed partly in the south edge band, pulled th
 Regions that held each writer in its band were tried and made the placed timing worse, because they pushed the writers' predecessors or repair buffers across the SRAM rows, or congested the band's west end (R14).
 The detour is instead repaired at global routing, whose layer RC now follows the extraction rules (R13) but still reads the detoured bundles light: on R17's nets sign-off found up to 17% more slew and 27% more load than the global route's limits allowed, and link 1's writer lost 0.27 ns of setup between the global route and the extraction in R21a.
 The global route's repair therefore keeps margins of 20% of the slew limit, 30% of the load limit and 0.3 ns of setup (``GRT_SLEW_MARGIN``, ``GRT_CAP_MARGIN`` and ``GRT_SETUP_SLACK_MARGIN`` in the flow's configuration, applied by ``flow/route_legalize.tcl`` to that step alone).
-After the detailed route a routed repair stage (``make eco``, ``flow/eco_repair.tcl``) times the flow's own extraction, which equals sign-off's at the slow corner, and sizes cells and swaps pins on any setup miss; it adds buffers only in front of hold endpoints that a session at the fast corner alone lists (``flow/eco_hold.tcl``), and at gates whose antenna violations outlive its diode rounds (``flow/antenna_buffers.tcl``).
+After the detailed route a routed repair stage (``make eco``, ``flow/eco_repair.tcl``) times the flow's own extraction, which equals sign-off's at the slow corner, and sizes cells and swaps pins on any setup miss; it adds buffers only in front of hold endpoints that a session at the fast corner alone lists (``flow/eco_hold.tcl``), in front of the far half of the loads of a net that still misses its load or slew limit (``flow/eco_split.tcl``), and at gates whose antenna violations outlive its diode rounds (``flow/antenna_buffers.tcl``).
 A first form of the stage also ran ``repair_design`` and made R17's setup worse, from -0.115 ns on one endpoint to -0.665 ns on 37, through buffers added for the Liberty's fanout limit and placed far from their nets (R20).
 
 .. list-table::
