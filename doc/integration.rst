@@ -241,7 +241,6 @@ A pattern needs as many shift cycles as the longest chain.
 
 The specification's Scan section gives the chains and their lengths, the tester's timing at the test ports and, by instance pattern, the flops whose captured values the pattern generator must mask.
 The masks cover the first stage of every synchronizer, whose input crosses from another clock root or from a pin.
-On the present layout they must also cover the register file's registers that load from the SPI request fields, whose paths from the ``spi_sck`` root miss hold in capture (see Known limits).
 
 Hand-off views
 ==============
@@ -343,8 +342,8 @@ The list's check fails unless each lead appears exactly once and the supplies ma
 Known limits
 ============
 
-The design is not signed off.
-Each open row of sign-off's pending list is given below with its figure, from R17 unless another run is named.
+The design is not signed off: sign-off gives SIGNOFF OPEN on R22, because five items stay open that are faults of the checks.
+Each open row of sign-off's pending list is given below with its figure, from R22 unless another run is named.
 A row given as a fault of the check is one that sign-off counts against the die where the project's own check, named in the row, finds the rule met.
 
 .. list-table::
@@ -353,18 +352,6 @@ A row given as a fault of the check is one that sign-off counts against the die 
    * - row
      - what is open
      - figure
-   * - ``mookaite_chip:slack``
-     - setup at the slow corner in link 3's line writer (``line_active`` to ``ram_data[7]``), whose nets still run on both sides of the lower SRAM row, and hold in capture on the register file's registers that load from the SPI slave's request fields, across the ``spi_sck`` and ``word_clk`` roots
-     - setup -0.115 ns on one endpoint, and capture hold -1.053 ns over 146 endpoints (slow), -0.703 ns over 195 (typical) and -0.529 ns over 279 (fast)
-   * - ``mookaite_chip:electrical``
-     - slew and capacitance on the longest nets of the line writers and line reader 3 at the slow corner, capacitance at the typical corner, and one SRAM output's load at the fast corner, alike in every mode
-     - 13 pins up to 2.927 ns against 2.507 ns and 28 pins up to 381 fF against 300 fF (slow), 11 pins up to 340.7 fF (typical), and 65.07 fF against 64 fF on ``B_DOUT[16]`` (fast)
-   * - ``mookaite_chip:clocks``
-     - clock-pin slew at the typical corner in ``word_clk`` leaves, such as those of link 1's line writer
-     - 287 of 4,823 pins, up to 360.8 ps against 150 ps
-   * - ``mookaite_chip:antenna``
-     - one net left after the flow's three antenna rounds, on Metal2 at line reader 3's ``words_left[2]`` reset pin
-     - ``net11407``, ratio 322.5 against 200
    * - ``mookaite_chip:parasitics``
      - fault of the check, which counts the twelve analog nets (``coax_in``, ``avdd``, ``avss``) as loaded nets without parasitics, although they have no timing and are drawn as special wiring that the extraction does not carry, while the flow's read-back of the analog wires and the routing check find no open net
      - 12 of 38,879 nets at every corner
@@ -374,21 +361,13 @@ A row given as a fault of the check is one that sign-off counts against the die 
    * - ``mookaite_chip:drc:rule/AFil.g2``
      - fault of the check, which counts the front end's abstract as empty, so the window at (400, 1600) um misses here and passes with the front end's layout at the density that its obligations require (``scripts/frontend_window_density.py``)
      - 24.79% against 25% outside the front end
-   * - ``mookaite_chip:drc:rule/activ_filler_Offgrid``
-     - Activ fill tiles off the 5 nm grid, placed from the fill's free origin, and the fill now places them from a fixed origin, which puts every one of the 74,578 tiles of R17's sealed GDS on the grid by a count that has not yet been through sign-off
-     - 12,880 tiles
-   * - ``mookaite_chip:drc:rule/gatpoly_filler_Offgrid``
-     - GatPoly fill tiles off the 5 nm grid, as for the Activ fill
-     - 12,880 tiles
    * - ``mookaite_chip:drc:rule/M2Fil.h``
      - the same, in the windows at (0, 1600), (400, 1200) and (400, 1600) um
      - 3 windows, the worst at 17.11% outside the front end
    * - ``mookaite_chip:drc:rule/M3Fil.h``
      - the same, in the windows at (400, 1200) and (400, 1600) um
      - 2 windows, the worst at 21.53% outside the front end
-   * - ``capture_timing``
-     - the project's capture check fails on the capture hold misses of the slack row, outside the synchronizers' first-stage masks, until the layout gives these paths hold margin in capture or the patterns mask them
-     - 146, 195 and 279 registers at the slow, typical and fast corners, worst -1.053, -0.703 and -0.529 ns
 
 R17 no longer shows these misses of R10: the opens on ``word_clk`` and ``out_clk`` trunk nets, the clock-pin slew in the ``out_clk`` leaf clusters, the bus registers' clock spread, the output hold at the fast corner and the global Activ density.
 The planted late word-clock tap, which had no passing clock report to turn in R10, turned R17's passing clock report to a failure in sign-off's faults check (6 of 6 faults seen).
+R22 no longer shows R17's setup miss, capture hold misses, slew and load misses, clock-pin slew or antenna net, nor its off-grid fill, and passes sign-off's slack, electrical, clocks, antenna and LVS checks in every mode and corner; its word clock is over the budgets of the specification's Word-clock tree section (2.418 ns and 0.463 ns against 2.4 and 0.4 ns), within the limits.

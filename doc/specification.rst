@@ -561,9 +561,9 @@ In functional operation these fields are held stable from the request toggle, bu
 The ``spi_sck`` tree is short: from its clock mux it reached the SPI slave's registers in 0.45 ns at the slow corner, while the ``word_clk`` trunk and taps took 2.17 ns to the register file's registers (R17's tree).
 In R17, which had nothing to balance the two, these registers missed hold in capture by up to 1.053 ns at the slow corner (146 registers), 0.703 ns at the typical corner (195) and 0.529 ns at the fast corner (279).
 The flow therefore delays the ``spi_sck`` root in test mode only: once the trees are built and their taps padded, ``sg13g2_dlygate4sd3_1`` cells go one by one between the ``out_clk`` pad and the test input of the ``spi_sck`` clock mux until the chain's delay at the slow corner covers the difference between the two trees' mean arrivals, measured from each mux's output (``flow/clock_balance.tcl``).
-With three cells (about 2.0 ns at the slow corner on the placement estimate) every capture hold check outside the masks passes at the three corners on the flow's extraction (R21).
+With three cells (about 2.0 ns at the slow corner on the placement estimate), sign-off's capture hold in R22 is +0.145, +0.122 and +0.055 ns at the slow, typical and fast corners, and the capture timing script finds no miss outside the masks at any of them.
 The functional input of the mux is not touched, so ``spi_sck``'s own timing, its port budgets and the SPI slave's port registers are unchanged.
-In shift mode the SPI slave's registers are clocked later by the same chain; its chains are timed in shift mode like every other and pass.
+In shift mode the SPI slave's registers are clocked later by the same chain; shift mode times their chain paths like every other, and R22 passes them.
 
 Floorplan
 =========
@@ -759,10 +759,12 @@ A clock gate is first moved onto its gated register nearest their centre, becaus
 Every tap is padded with delay cells and buffers to the latest tap's mean arrival.
 The tree builder left some leaf drivers at the branch points of its tree, up to 550 um from the registers that they drive, and their leaf wires ran round the SRAMs: in R17 287 register clock pins of both trees had more slew at the typical corner than the 150 ps limit, up to 361 ps.
 Before the taps are padded, every buffer that drives registers only and lies more than 60 um from the centre of their bounding box is moved onto that centre with the tree builder's dummy loads on its net, and legalized there (``flow/clock_leaves.tcl``; 176 leaf drivers in R21).
+A leaf whose registers lie on both sides of an SRAM, so that their box's centre falls on the SRAM, is first split at the widest gap between its registers under a second buffer of the same kind, unless its input net already has eight loads (5 leaves in R22); in R21 one such leaf left two clock pins at 208.6 ps.
 Double-width trunk wires are not used, because the detailed router's incremental passes after the antenna repair left gaps in 12 of the 50 trunk nets at that width, while no clock net of minimum width came apart (R10).
 Insertion delay is the latest clock arrival at any ``word_clk`` sink (register or SRAM clock pin) from the ``word_clk`` pin, and skew is the spread of those arrivals, both at the slow corner with extracted parasitics and no derate.
 The budget is 2.4 ns of insertion and 0.4 ns of skew, against limits of 2.7 ns and 0.6 ns, which leaves 0.3 ns and 0.2 ns for extraction and for the 5% derates that sign-off adds.
 On sign-off's slow extraction R17 has 2.338 ns of insertion and 0.381 ns of skew, and its spread with the derates is 0.604 ns, 4 ps over the skew limit.
+R22, with the leaf moves and splits, has 2.418 ns of insertion and 0.463 ns of skew there (0.690 ns with the derates), over both budgets and within both limits: the moved leaves put delay into the branch wires ahead of them, which the taps' padding on the placement estimate does not see, and the taps are not yet balanced again on the global route's parasitics as the bus taps are.
 
 Output bus timing
 -----------------
@@ -793,6 +795,7 @@ It stops when a section cannot be computed, and when a net on a timed path has n
 It was seen to stop on a copy of the final database with ``u_frontend/sample2[11]`` disconnected (``link 2: the sample pins reach 69 registers``), and on the slow extraction with that pin's net taken out (``data net sample2\[11\] has no parasitics``).
 
 Every figure below is from R17, the release build's final database with sign-off's extraction, and is a slack in ns unless stated.
+These tables were not read again on R22, which passes every setup and hold check of sign-off (worst setup +0.300 ns at the slow corner in func, worst hold +0.051 ns at the fast corner); R22's figures are in its record.
 That extraction annotates every clock net, and only the twelve analog nets, which carry no timing, have no parasitics.
 
 Sample buses

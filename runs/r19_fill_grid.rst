@@ -1,6 +1,6 @@
-=============================================
+==========================================
 R19: sign-off DRC of the fixed-origin fill
-=============================================
+==========================================
 
 R17's sign-off found 12,880 Activ and 12,880 GatPoly fill tiles off the 5 nm drawing grid (``activ_filler_Offgrid``, ``gatpoly_filler_Offgrid``), placed by ``flow/active_fill.py`` from the fill's free origin.
 Commit 49cae4d places the tiles from a fixed origin, which a count by script had shown to put every tile on the grid.

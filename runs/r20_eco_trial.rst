@@ -1,6 +1,6 @@
-=========================================================
+=============================================================
 R20: the routed repair stage on R17, and its antenna fallback
-=========================================================
+=============================================================
 
 R13 wrote a routed repair stage (``flow/eco_repair.tcl``) but left it out of the flow.
 This run takes it, in the form that R13 left, to R17's routed and filled database (``5_3_fillcell.odb`` of the release build), to judge it before it becomes a step of ``make final``.

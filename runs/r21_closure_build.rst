@@ -1,6 +1,6 @@
-=================================================================
+===================================================================
 R21: clock leaves, spi_sck test root, repair margins, routed repair
-=================================================================
+===================================================================
 
 R17 left setup -0.115 ns on one endpoint, capture hold misses on the register file, 13 slew and 28 load misses, 287 clock pins over the slew limit at the typical corner and one antenna net.
 This run rebuilt the die from the clock tree on, with the changes below, in a build folder that took R17's results up to detailed placement.

@@ -190,6 +190,23 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - b: density windows over the front end (6); LVS clean
      - b: 663,815 um2
 
+   * - R22
+     - from the clock tree on, with leaf splits and the routed repair stage's hold list and net splits; sign-off with ``--record`` (2,252 s): SIGNOFF OPEN; own checks pass (622 s)
+     - +0.300 (typical +2.189, fast +3.013; shift and capture +3.181)
+     - 0
+     - +0.051 (slow +0.145; shift and capture fast +0.055)
+     - 0; router 0 violations; antenna 0
+     - density windows over the front end (6); LVS clean
+     - 663,896 um2, utilisation 61.3%
+
+   * - R23
+     - CI from a clean clone of a7b7084 with an empty home, beside R22's flow on the same machine (1,485 s)
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
 
 R02 is the first run of the top-level bench and has no layout figures.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
