@@ -88,7 +88,19 @@ The clock report passes its limits, but the word clock is over its budgets:
 R17 had 2.338 ns and 0.381 ns on sign-off's extraction.
 The leaf moves and splits put the tree's delay into longer branch wires ahead of the moved buffers, and the taps are padded to their mean arrivals on the placement estimate, which does not see that; the spread within the taps that carry moved leaves grew.
 The budgets (2.4 and 0.4 ns) are missed by 18 and 63 ps; the limits (2.7 and 0.6 ns) are met, and sign-off's clock checks pass.
-Not done in this run: balancing the taps again after the leaf moves on the global route's parasitics, as the bus taps are (``flow/bus_rebalance.tcl``).
+Arrivals of the word_clk registers by tap on sign-off's slow SPEF, read after the run with the late derate of the func constraints (so about 5% above the clock report's nominal figures):
+
+.. code-block:: text
+
+   word_clk_tap_band0_1     57 sinks  min 2.259  mean 2.387  max 2.533   (+1 behind its split buffer, 2.499)
+   word_clk_tap_band0_2    133 sinks  min 2.219  mean 2.305  max 2.478   (+6 behind split buffers, 2.369 to 2.469)
+   word_clk_tap_band1_2     77 sinks  min 2.222  mean 2.370  max 2.539   (+2 behind a split buffer, 2.295)
+   word_clk_tap_west_3     457 sinks  min 2.082  mean 2.221  max 2.243
+   word_clk_tap_west_4     288 sinks  min 2.053  mean 2.188  max 2.208
+   word_clk_tap_east_1     619 sinks  min 2.310  mean 2.321  max 2.330
+
+The latest registers hang on the band taps, whose leaves were the ones moved across or split at the SRAM rows, with up to 0.32 ns between a band tap's first and last register; the earliest are in the west strip.
+Not done in this run: balancing the taps again after the leaf moves on the global route's parasitics, as the bus taps are (``flow/bus_rebalance.tcl``), and padding the west strip's early taps toward the band taps.
 
 Not run
 =======
