@@ -208,6 +208,15 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not run
      - as R17
 
+   * - R24
+     - CI from a clean clone of 2871f41 (R22's record and documents) with an empty home (1,495 s)
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
+
 R02 is the first run of the top-level bench and has no layout figures.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
