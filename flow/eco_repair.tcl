@@ -68,18 +68,8 @@ summary before
 # buffering moves and buffer removal crash or stop (RSZ-0074) on routes that
 # the incremental router takes from a routed block (R13), so setup is repaired
 # by sizing and pin swaps only
-foreach {name value} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
-  if { ![info exists ::env($name)] } {
-    set ::env($name) $value
-  }
-}
-source $root/flow/fastroute.tcl
-remove_fillers
-global_route -start_incremental
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+source $root/flow/eco_route.tcl
+set placed [eco_open]
 # Sizing and pin swaps only. The first form of this stage also ran
 # repair_design here: on R17's routed database it inserted 35 buffers, mostly
 # for the Liberty's fanout limit on nets that sign-off passes, the legalizer
@@ -131,44 +121,14 @@ source $root/flow/eco_split.tcl
 eco_split_nets
 
 # legalize only the new and resized cells
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName] } {
-    lappend changed $inst
-  } elseif { [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-if { ![info exists ::env(ECO_MAX_DISPLACEMENT)] } {
-  set ::env(ECO_MAX_DISPLACEMENT) "100 50"
-}
-detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+set changed [eco_legalize $placed]
+puts "eco: [llength $changed] cells new or resized"
 
-# wires of every net on a new, resized or moved cell go
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
 # R09's clock trunks came apart at buffer pins, and the router then stopped on
 # them with DRT-0206, so R13 routed every trunk again along its own guides. The
 # trunks now route whole at minimum width and double spacing (0 opens in R17),
 # so they are routed again only with ECO_REROUTE_TRUNKS=1.
+set touched {}
 if { [info exists ::env(ECO_REROUTE_TRUNKS)] && $::env(ECO_REROUTE_TRUNKS) } {
   foreach net [$block getNets] {
     if { [string match *clk_trunk_* [$net getName]] } {
@@ -176,78 +136,7 @@ if { [info exists ::env(ECO_REROUTE_TRUNKS)] && $::env(ECO_REROUTE_TRUNKS) } {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets to route again"
-global_route -end_incremental
-
-# detailed route, antennas as in the route stage
-set route_args [list -verbose 1 -output_drc $output_dir/eco_route_drc.rpt]
-if { [info exists ::env(OR_SEED)] } {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-set round 0
-set report $output_dir/eco_antennas_$round.rpt
-while { [check_antennas -report_file $report] > 0 && $round < 3 } {
-  incr round
-  repair_antennas -diode_only
-  check_placement -verbose
-  detailed_route {*}$route_args
-  set report $output_dir/eco_antennas_$round.rpt
-}
-# violations that outlive the diode rounds get a buffer at the gate
-if { [check_antennas -report_file $report] > 0 } {
-  source $root/flow/antenna_buffers.tcl
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
-  global_route -start_incremental
-  set nets [antenna_buffers $report sg13g2_buf_8]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  foreach name $nets {
-    set wire [[$block findNet $name] getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route {*}$route_args
-  set report $output_dir/eco_antennas_buffers.rpt
-  puts "eco: [check_antennas -report_file $report] antenna violations after the buffers"
-}
-
-# fill and supplies
-set fill_cells [expr {[info exists ::env(FILL_CELLS)] ? $::env(FILL_CELLS) : "sg13g2_fill_1 sg13g2_fill_2"}]
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-set unrouted 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] == "NULL"
-       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-    incr unrouted
-  }
-}
-if { $unrouted > 0 } {
-  error "eco: $unrouted nets have no wire"
-}
+eco_route $placed $touched $output_dir eco
 write_db $output
 write_sdc [file rootname $output].sdc
 puts "eco: wrote $output after [expr {[clock seconds] - $start}] s"

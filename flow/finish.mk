@@ -8,15 +8,20 @@ GDS_EMPTY_CELLS := RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_co
 route:
 	$(ORFS) route
 
-# The routed repair on the flow's own extraction (flow/eco_repair.tcl): it
-# reads the filled, routed database 5_3_fillcell.odb and writes 5_route.odb,
-# which the finishing stages read. It runs again only when the routed database
-# or one of its scripts changes content, which build/flow/eco/inputs.sha256
-# records, or when 5_route.odb is not the database that it wrote.
+# The routed repair on the flow's own extraction. It reads the filled, routed
+# database 5_3_fillcell.odb and writes 5_route.odb, which the finishing stages
+# read: the word clock is balanced on the extraction and routed again
+# (flow/eco_word_clock.tcl), that database extracted again, its hold endpoints
+# listed at the fast corner (flow/eco_hold.tcl), and setup, hold, load and
+# slew repaired (flow/eco_repair.tcl). It runs again only when the routed
+# database or one of its scripts changes content, which
+# build/flow/eco/inputs.sha256 records, or when 5_route.odb is not the
+# database that it wrote.
 ECO_DIR := build/flow/eco
-ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb flow/eco_repair.tcl flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_split.tcl \
-              flow/antenna_buffers.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/legalize.tcl \
-              constraints/func.sdc
+ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb flow/eco_word_clock.tcl flow/eco_route.tcl flow/eco_repair.tcl \
+              flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_split.tcl flow/antenna_buffers.tcl flow/layer_rc.tcl \
+              flow/fastroute.tcl flow/legalize.tcl scripts/chip_timing.tcl constraints/func.sdc
+ECO_TREE_DB := $(CURDIR)/$(ECO_DIR)/5_3_word_clock.odb
 
 eco: route
 	@mkdir -p $(ECO_DIR)
@@ -25,20 +30,26 @@ eco: route
 	  echo "eco: inputs unchanged, $(RESULTS)/5_route.odb is the repaired database"; \
 	else \
 	  rm -f $(ECO_DIR)/inputs.sha256 $(ECO_DIR)/output.sha256 && \
-	  ECO_DB=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_DIR)/input \
+	  ECO_DB=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_DIR)/routed \
+	    openroad -no_init -threads $(JOBS) -exit flow/eco_extract.tcl > $(ECO_DIR)/routed_extract.log 2>&1 && \
+	  ECO_DB=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_DIR)/routed \
+	    ECO_OUTPUT=$(ECO_TREE_DB) OR_SEED=4242 \
+	    openroad -no_init -threads $(JOBS) -exit flow/eco_word_clock.tcl > $(ECO_DIR)/word_clock.log 2>&1 && \
+	  grep '^eco word clock' $(ECO_DIR)/word_clock.log && \
+	  ECO_DB=$(ECO_TREE_DB) ECO_SPEF_DIR=$(CURDIR)/$(ECO_DIR)/input \
 	    openroad -no_init -threads $(JOBS) -exit flow/eco_extract.tcl > $(ECO_DIR)/extract.log 2>&1 && \
-	  ECO_DB=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_DIR)/input \
+	  ECO_DB=$(ECO_TREE_DB) ECO_SPEF_DIR=$(CURDIR)/$(ECO_DIR)/input \
 	    ECO_HOLD_LIST=$(CURDIR)/$(ECO_DIR)/hold.txt \
 	    openroad -no_init -threads $(JOBS) -exit flow/eco_hold.tcl > $(ECO_DIR)/hold.log 2>&1 && \
 	  grep '^eco hold' $(ECO_DIR)/hold.log && \
-	  ECO_DB=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_DIR)/input \
+	  ECO_DB=$(ECO_TREE_DB) ECO_SPEF_DIR=$(CURDIR)/$(ECO_DIR)/input \
 	    ECO_OUTPUT=$(CURDIR)/$(ECO_DIR)/5_route.odb ECO_HOLD_LIST=$(CURDIR)/$(ECO_DIR)/hold.txt OR_SEED=4242 \
 	    openroad -no_init -threads $(JOBS) -exit flow/eco_repair.tcl > $(ECO_DIR)/eco.log 2>&1 && \
 	  grep '^eco' $(ECO_DIR)/eco.log && \
 	  cp $(ECO_DIR)/5_route.odb $(RESULTS)/5_route.odb && \
 	  sha256sum $(ECO_INPUTS) > $(ECO_DIR)/inputs.sha256 && \
 	  sha256sum $(RESULTS)/5_route.odb > $(ECO_DIR)/output.sha256 || \
-	  { echo "eco: failed, see $(ECO_DIR)/eco.log"; exit 1; }; \
+	  { echo "eco: failed, see the logs in $(ECO_DIR)"; exit 1; }; \
 	fi
 
 final: eco
