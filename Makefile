@@ -35,12 +35,19 @@ verify:
 # front end's views
 views: views/coax_frontend.lef views/coax_frontend.gds
 
+# The views are committed. A view is written again when its generator is
+# newer, as in a fresh clone, but replaced only when its content differs, so
+# that the layout steps that read it are not made out of date by its date.
 views/coax_frontend.lef: views/write_frontend_lef.py
-	$(PYTHON) views/write_frontend_lef.py $@
+	mkdir -p build/views
+	$(PYTHON) views/write_frontend_lef.py build/views/coax_frontend_new.lef
+	cmp -s build/views/coax_frontend_new.lef $@ || cp build/views/coax_frontend_new.lef $@
 
 # the abstract layout: pins and outline only, as the LEF has them
 views/coax_frontend.gds: views/write_frontend_gds.py views/write_frontend_lef.py
-	$${PYTHON_EXE:-python3} views/write_frontend_gds.py $@
+	mkdir -p build/views
+	$${PYTHON_EXE:-python3} views/write_frontend_gds.py build/views/coax_frontend_new.gds
+	cmp -s build/views/coax_frontend_new.gds $@ || cp build/views/coax_frontend_new.gds $@
 
 # fresh copies of the generated views, which sign-off holds to the committed ones
 views-check:

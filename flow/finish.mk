@@ -52,8 +52,31 @@ eco: route
 	  { echo "eco: failed, see the logs in $(ECO_DIR)"; exit 1; }; \
 	fi
 
+# The finishing stages: final report, netlist, extraction and the merged GDS.
+# The flow's own finish target remakes the merged GDS on every call, since
+# one of its prerequisites is a phony target, and copies it over 6_final.gds;
+# after the sealed GDS was in place, a later make sealed-gds or make handoff
+# therefore redid the seal ring and fill and left the unfilled layout in
+# 6_final.gds for some minutes. It is therefore called only when the repaired
+# database or a project file that the finishing stages read changes content,
+# or when one of its outputs is not what it wrote; build/flow/finish/ records
+# both.
+FINISH_DIR := build/flow/finish
+FINISH_INPUTS := $(RESULTS)/5_route.odb $(sort $(wildcard flow/*.mk flow/*.tcl constraints/*.sdc views/*))
+FINISH_OUTPUTS := $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
+                  $(RESULTS)/6_1_merged.gds
+
 final: eco
-	$(ORFS) finish GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)'
+	@mkdir -p $(FINISH_DIR)
+	@if sha256sum $(FINISH_INPUTS) | cmp -s - $(FINISH_DIR)/inputs.sha256 && \
+	    sha256sum $(FINISH_OUTPUTS) 2>/dev/null | cmp -s - $(FINISH_DIR)/outputs.sha256; then \
+	  echo "final: inputs unchanged, $(RESULTS)/6_final.odb and 6_1_merged.gds stand"; \
+	else \
+	  rm -f $(FINISH_DIR)/inputs.sha256 $(FINISH_DIR)/outputs.sha256 && \
+	  $(ORFS) finish GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' && \
+	  sha256sum $(FINISH_INPUTS) > $(FINISH_DIR)/inputs.sha256 && \
+	  sha256sum $(FINISH_OUTPUTS) > $(FINISH_DIR)/outputs.sha256; \
+	fi
 
 # seal ring on the die's edge, then the own Activ and GatPoly fill, the own
 # denser metal fill of the core and the kit's fill of the rest, all in the
@@ -73,8 +96,11 @@ $(RESULTS)/6_3_metal_fill.gds: $(RESULTS)/6_3_active_fill.gds flow/metal_fill.py
 $(RESULTS)/6_4_filled.gds: $(RESULTS)/6_3_metal_fill.gds
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ -rd output_file=$@ $<
 
+# replaced in one step, so that a reader never sees a part-written file, and
+# with the filled GDS's date, so that the hand-off copy is not remade by date
 sealed-gds: final $(RESULTS)/6_4_filled.gds
-	cp $(RESULTS)/6_4_filled.gds $(RESULTS)/6_final.gds
+	cp -p $(RESULTS)/6_4_filled.gds $(RESULTS)/6_final.gds.new
+	mv -f $(RESULTS)/6_final.gds.new $(RESULTS)/6_final.gds
 
 # slacks, word_clk insertion and skew, and the bus lag at each corner
 clock-report: final
