@@ -342,8 +342,8 @@ The list's check fails unless each lead appears exactly once and the supplies ma
 Known limits
 ============
 
-The design is not signed off: sign-off gives SIGNOFF OPEN on R22, because five items stay open that are faults of the checks.
-Each open row of sign-off's pending list is given below with its figure, from R22 unless another run is named.
+The design is not signed off: sign-off gives SIGNOFF OPEN on R28, a clean-clone build of the committed flow, because five items stay open that are faults of the checks.
+Each open row of sign-off's pending list is given below with its figure, from R28 unless another run is named; the windows are named by their lower-left corners, and sign-off's report names them by their centres.
 A row given as a fault of the check is one that sign-off counts against the die where the project's own check, named in the row, finds the rule met.
 
 .. list-table::
@@ -354,20 +354,21 @@ A row given as a fault of the check is one that sign-off counts against the die 
      - figure
    * - ``mookaite_chip:parasitics``
      - fault of the check, which counts the twelve analog nets (``coax_in``, ``avdd``, ``avss``) as loaded nets without parasitics, although they have no timing and are drawn as special wiring that the extraction does not carry, while the flow's read-back of the analog wires and the routing check find no open net
-     - 12 of 38,879 nets at every corner
+     - 12 of 39,024 nets at every corner
    * - ``mookaite_chip:routing:top_layer``
      - fault of the check, which counts the port nets that reach TopMetal2 only at the kit's bond pads as signal routing above Metal5, while the floorplan check's routed-layer test finds no signal or clock wire above Metal5
      - 60 port nets
    * - ``mookaite_chip:drc:rule/AFil.g2``
      - fault of the check, which counts the front end's abstract as empty, so the window at (400, 1600) um misses here and passes with the front end's layout at the density that its obligations require (``scripts/frontend_window_density.py``)
-     - 24.79% against 25% outside the front end
+     - 24.79% against 25% outside the front end (R17)
    * - ``mookaite_chip:drc:rule/M2Fil.h``
      - the same, in the windows at (0, 1600), (400, 1200) and (400, 1600) um
-     - 3 windows, the worst at 17.11% outside the front end
+     - 3 windows, the worst at 17.11% outside the front end (R17)
    * - ``mookaite_chip:drc:rule/M3Fil.h``
      - the same, in the windows at (400, 1200) and (400, 1600) um
-     - 2 windows, the worst at 21.53% outside the front end
+     - 2 windows, the worst at 21.53% outside the front end (R17)
 
 R17 no longer shows these misses of R10: the opens on ``word_clk`` and ``out_clk`` trunk nets, the clock-pin slew in the ``out_clk`` leaf clusters, the bus registers' clock spread, the output hold at the fast corner and the global Activ density.
 The planted late word-clock tap, which had no passing clock report to turn in R10, turned R17's passing clock report to a failure in sign-off's faults check (6 of 6 faults seen).
-R22 no longer shows R17's setup miss, capture hold misses, slew and load misses, clock-pin slew or antenna net, nor its off-grid fill, and passes sign-off's slack, electrical, clocks, antenna and LVS checks in every mode and corner; its word clock is over the budgets of the specification's Word-clock tree section (2.418 ns and 0.463 ns against 2.4 and 0.4 ns), within the limits.
+R22 no longer shows R17's setup miss, capture hold misses, slew and load misses, clock-pin slew or antenna net, nor its off-grid fill, and passes sign-off's slack, electrical, clocks, antenna and LVS checks in every mode and corner; its word clock was over the budgets of the specification's Word-clock tree section (2.418 ns and 0.463 ns against 2.4 and 0.4 ns), within the limits.
+R28 adds the routed repair stage's word-clock step and has the word clock within its budgets, 2.358 ns of insertion and 0.336 ns of skew on sign-off's slow extraction (0.563 ns with the derates), with setup at +0.232 ns at the slow corner and hold at +0.051 ns at the fast corner; the same five rows stay open, in the same windows and on the same nets.

@@ -715,7 +715,7 @@ In R10, link 3's line writer was placed partly in the south edge band, pulled th
 Regions that held each writer in its band were tried and made the placed timing worse, because they pushed the writers' predecessors or repair buffers across the SRAM rows, or congested the band's west end (R14).
 The detour is instead repaired at global routing, whose layer RC now follows the extraction rules (R13) but still reads the detoured bundles light: on R17's nets sign-off found up to 17% more slew and 27% more load than the global route's limits allowed, and link 1's writer lost 0.27 ns of setup between the global route and the extraction in R21a.
 The global route's repair therefore keeps margins of 20% of the slew limit, 30% of the load limit and 0.3 ns of setup (``GRT_SLEW_MARGIN``, ``GRT_CAP_MARGIN`` and ``GRT_SETUP_SLACK_MARGIN`` in the flow's configuration, applied by ``flow/route_legalize.tcl`` to that step alone).
-After the detailed route a routed repair stage (``make eco``, ``flow/eco_repair.tcl``) times the flow's own extraction, which equals sign-off's at the slow corner, and sizes cells and swaps pins on any setup miss; it adds buffers only in front of hold endpoints that a session at the fast corner alone lists (``flow/eco_hold.tcl``), in front of the far half of the loads of a net that still misses its load or slew limit (``flow/eco_split.tcl``), and at gates whose antenna violations outlive its diode rounds (``flow/antenna_buffers.tcl``).
+After the detailed route a routed repair stage (``make eco``) first balances the word clock on the routed extraction (see Word-clock tree), then (``flow/eco_repair.tcl``) times the flow's own extraction, which equals sign-off's at the slow corner, and sizes cells and swaps pins on any setup miss; it adds buffers only in front of hold endpoints that a session at the fast corner alone lists (``flow/eco_hold.tcl``), in front of the far half of the loads of a net that still misses its load or slew limit (``flow/eco_split.tcl``), and at gates whose antenna violations outlive its diode rounds (``flow/antenna_buffers.tcl``).
 A first form of the stage also ran ``repair_design`` and made R17's setup worse, from -0.115 ns on one endpoint to -0.665 ns on 37, through buffers added for the Liberty's fanout limit and placed far from their nets (R20).
 
 .. list-table::
@@ -764,7 +764,14 @@ Double-width trunk wires are not used, because the detailed router's incremental
 Insertion delay is the latest clock arrival at any ``word_clk`` sink (register or SRAM clock pin) from the ``word_clk`` pin, and skew is the spread of those arrivals, both at the slow corner with extracted parasitics and no derate.
 The budget is 2.4 ns of insertion and 0.4 ns of skew, against limits of 2.7 ns and 0.6 ns, which leaves 0.3 ns and 0.2 ns for extraction and for the 5% derates that sign-off adds.
 On sign-off's slow extraction R17 has 2.338 ns of insertion and 0.381 ns of skew, and its spread with the derates is 0.604 ns, 4 ps over the skew limit.
-R22, with the leaf moves and splits, has 2.418 ns of insertion and 0.463 ns of skew there (0.690 ns with the derates), over both budgets and within both limits: the moved leaves put delay into the branch wires ahead of them, which the taps' padding on the placement estimate does not see, and the taps are not yet balanced again on the global route's parasitics as the bus taps are.
+R22, with the leaf moves and splits, had 2.418 ns of insertion and 0.463 ns of skew there (0.690 ns with the derates), over both budgets and within both limits.
+Its band taps feed registers on both sides of an SRAM row, and on the routed extraction the leaves moved across the row came up to 0.30 ns after those beside the tap, through wire over the SRAM that the placement estimate does not see; the earliest sinks were single registers on the tree's inner nets in the west strip, one buffer level ahead of their neighbours.
+The global route's estimate put the taps 0.10 to 0.27 ns late against sign-off's extraction, by amounts that differ from tap to tap, while the flow's own routed extraction (``flow/eco_extract.tcl``) gave sign-off's arrivals to the picosecond on R22.
+The routed repair stage therefore balances the word clock first, on that extraction at the slow corner without derates (``flow/eco_word_clock.tcl``): a tap whose latest register lies after 2.34 ns loses the ``sg13g2_buf_2`` pads next to its input, one at a time, as long as the cell ahead of the pad is a pad too, so that no trunk net is routed again; then every sink earlier than the latest arrival less 0.34 ns gets a cell in front of it, ahead of its leaf buffer where all of the leaf's registers are early (``sg13g2_buf_8``, about 0.09 ns, or ``sg13g2_buf_2``, about 0.14 ns) and ahead of its own clock pin otherwise (``sg13g2_buf_1``, about 0.10 ns), at most three each and never past the latest arrival.
+The changed nets are routed again and the database is extracted again before the stage's hold list and repair, which therefore see the balanced clock.
+On R22's routed database the step took one pad from each of the band taps ``band0_1`` and ``band1_2`` and added 4 cells ahead of leaves and 7 ahead of single registers; the latest sinks are then those of ``band0_2``, which has no pads to take.
+The new extraction gave 2.360 ns of insertion and 0.338 ns of skew against the step's own reading of 2.361 and 0.341 ns, and sign-off's extraction of the finished die (R25) 2.358 ns and 0.336 ns, 0.563 ns with the derates, within both budgets and within the skew limit with the derates as well.
+The clean-clone build R28 made the same changes and gave the same figures to the picosecond, on the flow's extraction and on sign-off's.
 
 Output bus timing
 -----------------
@@ -795,7 +802,7 @@ It stops when a section cannot be computed, and when a net on a timed path has n
 It was seen to stop on a copy of the final database with ``u_frontend/sample2[11]`` disconnected (``link 2: the sample pins reach 69 registers``), and on the slow extraction with that pin's net taken out (``data net sample2\[11\] has no parasitics``).
 
 Every figure below is from R17, the release build's final database with sign-off's extraction, and is a slack in ns unless stated.
-These tables were not read again on R22, which passes every setup and hold check of sign-off (worst setup +0.300 ns at the slow corner in func, worst hold +0.051 ns at the fast corner); R22's figures are in its record.
+These tables were not brought up to date with later runs; R28, the clean-clone build of the committed flow, passes every setup and hold check of sign-off (worst setup +0.232 ns at the slow corner in func, on link 1's line writer, worst hold +0.051 ns at the fast corner, on ``out_data[1]``), and its risk report at both corners, which finds no negative slack, is kept with its run record.
 That extraction annotates every clock net, and only the twelve analog nets, which carry no timing, have no parasitics.
 
 Sample buses

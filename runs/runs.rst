@@ -217,6 +217,51 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not run
      - as R17
 
+   * - R25
+     - R22's stages to the detailed route with the routed repair stage of 39c5d84, which balances the word clock first; ``make signoff`` (6 jobs): SIGNOFF OPEN, 29 passed (record within 2%); own checks pass; word clock on sign-off's extraction 2.358 ns insertion, 0.336 ns skew
+     - +0.232 (typical +2.192, fast +3.016; shift and capture +3.181)
+     - 0
+     - +0.051 (slow +0.144; shift and capture fast +0.055)
+     - 0; router 0 violations; antenna 0
+     - density windows over the front end (6); LVS clean
+     - 664,023 um2, utilisation 61.3%
+
+   * - R26
+     - clean clone: ``make route`` at d979d47 (4,040 s), then ``make signoff`` of 39c5d84 (8 jobs, 4,826 s) on a machine of the same kind that was shut down before its results were kept: SIGNOFF OPEN, 28 passed, open only the five rows of the command's faults; the routed repair stage gave R25's figures to the picosecond
+     - +0.232
+     - 0
+     - +0.051
+     - 0
+     - as R25
+     - as R25
+
+   * - R27
+     - CI from a clean clone of 39c5d84 with an empty home (1,572 s), passed
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
+
+   * - R28
+     - clean clone of 39c5d84, ``make signoff`` (8 jobs) from an empty build folder with an empty home, 3,284 s: SIGNOFF OPEN, 28 passed (record within 2% of R22's figures), open only the five rows of the command's faults; own checks pass; word clock 2.358 ns and 0.336 ns on sign-off's extraction
+     - +0.232 (typical +2.192, fast +3.016; shift and capture +3.181)
+     - 0
+     - +0.051 (slow +0.144; shift and capture fast +0.055)
+     - 0; router 0 violations; antenna 0
+     - density windows over the front end (6); LVS clean
+     - 664,023 um2, utilisation 61.3%
+
+   * - R29
+     - ``signoff run --record`` on R28's build: a first run (R29a) read the layout while ``make handoff`` was writing it again, and failed on the density rules of the unfilled layout; the second (R29b, 1,076 s) gave SIGNOFF OPEN, 27 passed, and wrote ``runs/signoff.csv``
+     - +0.232
+     - 0
+     - +0.051
+     - 0
+     - R29a: 13 density rules of the unfilled layout; R29b: as R28
+     - as R28
+
 R02 is the first run of the top-level bench and has no layout figures.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.

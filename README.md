@@ -6,13 +6,11 @@ The core recovers each link's bits, aligns and decodes frames into RAW12 pixel p
 It also sends each camera a Manchester back-channel, cancels its echo through the front end's DAC, and has its registers behind a 10 MHz SPI slave.
 The chip, `mookaite_chip`, holds the 84-pad ring, the front end and about 30,000 standard cells, and is signed off flat.
 
-<img src="runs/r22_routed.png" width="320" alt="routed mookaite_chip with seal ring and fill: front end in the north-west corner, SRAM bank with its two logic bands, pads on four sides">
+<img src="runs/r28_routed.png" width="320" alt="routed mookaite_chip with seal ring and fill: front end in the north-west corner, SRAM bank with its two logic bands, pads on four sides">
 
 The design is not signed off.
 Release 1.0 is commit 897bd9a (`VERSION` reads 1.0); `make signoff` from a clean clone of it gave SIGNOFF FAIL (run R17).
-The flow since then, rebuilt from the clock tree on (run R22, at 0312a33's flow), gives SIGNOFF OPEN: every check passes in func, shift and capture at the three corners, LVS is clean, and the five items left open are faults of the command, each with the project's own check standing in (see Status).
-R22 reused R17's stages up to placement, whose inputs no commit has changed since; a clean-clone `make signoff` of the new flow has not been run yet.
-The word clock is over its budgets of 2.4 ns and 0.4 ns by 18 and 63 ps on sign-off's extraction, within its limits.
+`make signoff` from a clean clone of 39c5d84, from an empty build folder (run R28), gives SIGNOFF OPEN: every check passes in func, shift and capture at the three corners, LVS is clean, the word clock is within its budgets, the project's own checks pass, and the five items left open are faults of the command, each with the project's own check standing in (see Status).
 
 ## RTL freeze
 
@@ -22,37 +20,34 @@ A later change to `rtl/` needs a reason from a report, a review or a failing tes
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction.
-All are from R22 (the flow at 0312a33), unless another run is named.
+All are from R28 (a clean-clone build of 39c5d84), unless another run is named.
 
-| target | specification | measured (R22) |
+| target | specification | measured (R28) |
 |---|---|---|
-| word clock | 115 MHz (8.695 ns) | setup +0.300 ns slow in func, +2.189 ns typical, +3.013 ns fast |
-| hold | no negative slack | func +0.145 ns slow, +0.051 ns fast; shift and capture +0.055 ns fast; bus outputs pass |
+| word clock | 115 MHz (8.695 ns) | setup +0.232 ns slow in func, +2.192 ns typical, +3.016 ns fast |
+| hold | no negative slack | func +0.144 ns slow, +0.051 ns fast; shift and capture +0.055 ns fast; bus outputs pass |
 | shift mode (scan_clk 40 ns) | no negative slack | setup +3.181 ns, hold +0.055 ns at fast |
 | capture mode | no negative slack outside the synchronizer masks | setup +3.181 ns, hold +0.055 ns at fast (sign-off); 0 unmasked misses (own check) |
 | output throughput | at least 147 Mpixel/s | 172.1 Mpixel/s (bench run `workload`) |
-| size | about 30,000 cells | 30,475 logic cells, 663,896 um2 of placed cells |
+| size | about 30,000 cells | 30,475 logic cells, 664,023 um2 of placed cells |
 | die | pad-limited square | 2,590 x 2,590 um, 6,708,100 um2; utilization over the L 51.9% at the start |
-| word-clock insertion and skew | at most 2.7 ns and 0.6 ns (budgets 2.4 and 0.4) | 2.418 ns and 0.463 ns, derated spread 0.690 ns: over the budgets |
+| word-clock insertion and skew | at most 2.7 ns and 0.6 ns (budgets 2.4 and 0.4) | 2.358 ns and 0.336 ns, derated spread 0.563 ns: within the budgets |
 | output bus lag | 1.0 to 5.5 ns at both corners, registers within 150 ps | 3.454 to 4.175 ns slow, 1.288 to 1.766 ns fast; registers within 0.113 ns |
 | static IR drop | at most 3% per rail, at the front end too | 1.32% VDD, 1.25% VSS, both at the front end |
 | power | | 242.2 mW on the workload at the typical corner |
-| DRC | clean, with density | six density windows over the front end's black box (a fault of the check, see below); no fill off the grid (R19, R22) |
-| LVS | clean | clean: 330,977 instances, 39,749 nets, 64 ports |
+| DRC | clean, with density | six density windows over the front end's black box (a fault of the check, see below); no fill off the grid (R19, R22, R28) |
+| LVS | clean | clean: 330,952 instances, 39,758 nets, 64 ports |
 | routing | no open, Metal1 to Metal5 | 0 open nets, 0 router violations, 0 antenna violations; no signal wire above Metal5 |
 | coverage | 90% of lines and branches | 98.7% of lines, 96.8% of branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 93% (28 of 30), control 100% |
 
 ## Status
 
-Closed: the RTL and its benches on RTL and netlists, coverage and mutants, equivalence, structure and crossings, placement, macros, power grid, power and IR drop, LVS, routing opens and rules, antennas, slew and load, clock-pin slew, setup and hold in func, shift and capture at every corner, the output bus lag and spread, the constraints of all three modes, the four-state reset simulation, scan shift through four chains, the capture masks, the planted faults, and the hand-off views with their read-back checks and the pad list (`make handoff`, last run on R17).
+Closed: the RTL and its benches on RTL and netlists, coverage and mutants, equivalence, structure and crossings, placement, macros, power grid, power and IR drop, LVS, routing opens and rules, antennas, slew and load, clock-pin slew, setup and hold in func, shift and capture at every corner, the output bus lag and spread, the constraints of all three modes, the four-state reset simulation, scan shift through four chains, the capture masks, the planted faults, the word clock's insertion and skew within their budgets on sign-off's extraction, a clean-clone `make signoff` of the committed flow (R28), and the hand-off views with their read-back checks and the pad list (`make handoff`, last run on R28's build).
 
-Open:
+Open: only the five rows below; the design is not signed off while they stand, since only SIGNOFF PASS is.
 
-- the word clock's budgets: 2.418 ns of insertion and 0.463 ns of skew on sign-off's extraction against 2.4 and 0.4 ns (R17: 2.338 and 0.381 ns); the clock leaves moved onto their registers in R21 and R22 put delay into the branches ahead of them, which the taps' padding on the placement estimate does not see;
-- a clean-clone `make signoff` of the flow as committed.
-
-Five rows of `signoff/pending` are faults of the command, each with the project's own check that stands in:
+Five rows of `signoff/pending` are faults of the command, each with the project's own check that stands in; each was tried again with `signoff` 1.6d in R28 and fails as before:
 
 - `routing:top_layer`: ports reach TopMetal2 only at the kit's bond pads; the floorplan check shows every signal and clock wire on Metal1 to Metal5;
 - `drc:rule/AFil.g2`, `M2Fil.h`, `M3Fil.h`: windows over the front end's black box, which the command counts as empty; `scripts/frontend_window_density.py` passes them with the front end's layout at its required 35%;
