@@ -262,6 +262,15 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - R29a: 13 density rules of the unfilled layout; R29b: as R28
      - as R28
 
+   * - R30
+     - CI from a clean clone of cafd326 (R28's record) with an empty home (750 s), passed
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
+
 R02 is the first run of the top-level bench and has no layout figures.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
