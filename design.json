@@ -55,7 +55,8 @@
       "+test=alignment",
       "+test=frame_end",
       "+test=echo",
-      "+test=round_robin"
+      "+test=round_robin",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/specification.rst",

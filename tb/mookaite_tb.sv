@@ -73,13 +73,15 @@ module mookaite_tb;
   // clocks
 
   real ref_period_ns = 17.391;
+  bit ref_running = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", ref_period_ns))
       ref_period_ns = 17.391;
     forever begin
       #(ref_period_ns / 2.0);
-      ref_clk = ~ref_clk;
+      if (ref_running)
+        ref_clk = ~ref_clk;
     end
   end
 
@@ -2098,6 +2100,48 @@ module mookaite_tb;
       check_counters(link, 0, 0, 0, 0, "frame end");
   endtask
 
+  // test mode
+
+  // in test mode the spi_sck root takes out_clk and only rst_n ends a frame, so every read starts with an rst_n
+  // pulse. spi_mosi changes and spi_miso is read at the falling edge.
+  task automatic test_mode_read(bit [6:0] address, output bit [15:0] data);
+    bit [31:0] value;
+    bit [31:0] miso_bits;
+
+    value = {1'b1, address, 8'h00, 16'h0000};
+    miso_bits = '0;
+    @(negedge out_clk);
+    rst_n = 1'b0;
+    repeat (2)
+      @(negedge out_clk);
+    rst_n = 1'b1;
+    for (int i = 31; i >= 0; i--) begin
+      spi_mosi = value[i];
+      miso_bits = {miso_bits[30:0], spi_miso};
+      @(negedge out_clk);
+    end
+    spi_mosi = 1'b0;
+    data = miso_bits[15:0];
+  endtask
+
+  // with ref_clk stopped the front end gives no word clock, so only out_clk through the clock muxes can serve a read
+  task automatic test_test_clock();
+    bit [15:0] value;
+
+    ref_running = 1'b0;
+    out_half_ns = 20.0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    spi_cs_n = 1'b0;
+    monitor_on = 1'b1;
+
+    test_mode_read(REG_CHIP_ID, value);
+    check(value == 16'h4D44, $sformatf("test clock: CHIP_ID reads 0x%04h, expected 0x4D44", value));
+    test_mode_read(link_register(3, ECHO_CTRL), value);
+    check(value == 16'h000B, $sformatf("test clock: ECHO_CTRL[3] reads 0x%04h, expected 0x000B", value));
+    check(out_valid == 1'b0, "test clock: out_valid high without traffic");
+  endtask
+
   // run selection
 
   initial begin
@@ -2141,6 +2185,7 @@ module mookaite_tb;
       "alignment": test_alignment();
       "frame_end": test_frame_end();
       "round_robin": test_round_robin();
+      "test_clock": test_test_clock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
