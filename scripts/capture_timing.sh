@@ -10,15 +10,9 @@ sdc=$(realpath -m "${CAPTURE_SDC:-$root/constraints/capture.sdc}")
 work=${CAPTURE_WORK:-build/capture}
 cd "$root"
 
-fail() {
-    echo "$1"
-    echo "capture timing: FAIL"
-    exit 1
-}
-
-command -v openroad > /dev/null || fail "openroad is not installed"
-[ -n "$FLOW_HOME" ] && [ -n "$PDK_ROOT" ] || fail "FLOW_HOME and PDK_ROOT must be set"
-[ -f "$database" ] || fail "$database does not exist"
+check_name="capture timing"
+source scripts/database_checks.sh
+check_database "$database"
 [ -f "$sdc" ] || fail "$sdc does not exist"
 rm -rf "$work"
 mkdir -p "$work"

@@ -6,15 +6,9 @@ database=$(realpath -m "${1:-$results/6_final.odb}")
 parasitics=$(realpath -m "${2:-${database%.odb}.spef}")
 cd "$root"
 
-fail() {
-    echo "$1"
-    echo "clock report: FAIL"
-    exit 1
-}
-
-command -v openroad > /dev/null || fail "openroad is not installed"
-[ -n "$FLOW_HOME" ] && [ -n "$PDK_ROOT" ] || fail "FLOW_HOME and PDK_ROOT must be set"
-[ -f "$database" ] || fail "$database does not exist"
+check_name="clock report"
+source scripts/database_checks.sh
+check_database "$database"
 [ -e "$parasitics" ] || fail "$parasitics does not exist"
 label=${CLOCK_REPORT_LABEL:-flow}
 mkdir -p build/clock_report
