@@ -271,7 +271,16 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not run
      - as R17
 
-R02 is the first run of the top-level bench and has no layout figures.
+   * - R32
+     - bench: sign-off's bench and mutants checks on the RTL with the ``test_clock`` run (12 runs, 4 jobs, 152 s): all runs pass, mutants 29 of 30 (96.7%), control 20 of 20
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not synthesized
+
+R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
 From R06 on, slacks are read with one corner loaded at a time on extracted parasitics, and the other corner's are given in parentheses.

@@ -39,7 +39,7 @@ All are from R28 (a clean-clone build of 39c5d84), unless another run is named.
 | LVS | clean | clean: 330,952 instances, 39,758 nets, 64 ports |
 | routing | no open, Metal1 to Metal5 | 0 open nets, 0 router violations, 0 antenna violations; no signal wire above Metal5 |
 | coverage | 90% of lines and branches | 98.7% of lines, 96.8% of branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 93% (28 of 30), control 100% |
+| mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30, R32), control 100%. The one survivor adds only an SRAM read whose data no output uses |
 
 ## Status
 
