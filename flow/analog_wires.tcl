@@ -35,26 +35,12 @@ proc rect_list { rect } {
   return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
 }
 
+source [file join [file dirname [info script]] placed_point.tcl]
+
 # a master's box at its placed instance
 proc placed_box { inst box } {
-  set origin [$inst getBBox]
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set corners {}
-  foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-    switch [$inst getOrient] {
-      R0 { set offset [list $x $y] }
-      R90 { set offset [list [expr { $height - $y }] $x] }
-      R180 { set offset [list [expr { $width - $x }] [expr { $height - $y }]] }
-      R270 { set offset [list $y [expr { $width - $x }]] }
-      MX { set offset [list $x [expr { $height - $y }]] }
-      MY { set offset [list [expr { $width - $x }] $y] }
-      MXR90 { set offset [list $y $x] }
-      MYR90 { set offset [list [expr { $height - $y }] [expr { $width - $x }]] }
-    }
-    lappend corners [expr { [$origin xMin] + [lindex $offset 0] }] [expr { [$origin yMin] + [lindex $offset 1] }]
-  }
-  lassign $corners x1 y1 x2 y2
+  lassign [placed_point $inst [$box xMin] [$box yMin]] x1 y1
+  lassign [placed_point $inst [$box xMax] [$box yMax]] x2 y2
   return [list [expr { min($x1, $x2) }] [expr { min($y1, $y2) }] [expr { max($x1, $x2) }] [expr { max($y1, $y2) }]]
 }
 

@@ -55,23 +55,7 @@ proc along { row x y } {
   return [expr { $row in {IO_NORTH IO_SOUTH} ? $x : $y }]
 }
 
-# a point of a master at its placed instance
-proc placed_point { inst x y } {
-  set box [$inst getBBox]
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  switch [$inst getOrient] {
-    R0 { set offset [list $x $y] }
-    R90 { set offset [list [expr { $height - $y }] $x] }
-    R180 { set offset [list [expr { $width - $x }] [expr { $height - $y }]] }
-    R270 { set offset [list $y [expr { $width - $x }]] }
-    MX { set offset [list $x [expr { $height - $y }]] }
-    MY { set offset [list [expr { $width - $x }] $y] }
-    MXR90 { set offset [list $y $x] }
-    MYR90 { set offset [list [expr { $height - $y }] [expr { $width - $x }]] }
-  }
-  return [list [expr { [$box xMin] + [lindex $offset 0] }] [expr { [$box yMin] + [lindex $offset 1] }]]
-}
+source [file join [file dirname [info script]] placed_point.tcl]
 
 foreach {kind master} {vdd sg13g2_IOPadVdd vss sg13g2_IOPadVss
                        iovdd sg13g2_IOPadIOVdd iovss sg13g2_IOPadIOVss} {
