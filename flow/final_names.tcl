@@ -9,3 +9,5 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 980 "$renamed nets renamed apart from their drivers"
+
+source [file join [file dirname [info script]] coax_wires.tcl]

@@ -213,13 +213,21 @@ if { ![regexp {^(5_2|5_3|5_route|6_)} $db_name] } {
         }
         incr port_pins
         set inside 0
+        # a port may also span a bond pad and the edge of its pad cell, which
+        # abut and do not overlap
         if { [info exists pad_boxes([$net getName])] } {
           lassign [box_list $box] xmin ymin xmax ymax
+          set covered 0
           foreach pad_box $pad_boxes([$net getName]) {
             lassign $pad_box pad_xmin pad_ymin pad_xmax pad_ymax
             if { $xmin >= $pad_xmin && $ymin >= $pad_ymin && $xmax <= $pad_xmax && $ymax <= $pad_ymax } {
               set inside 1
             }
+            set covered [expr { $covered + max(0, min($xmax, $pad_xmax) - max($xmin, $pad_xmin))
+                                           * max(0, min($ymax, $pad_ymax) - max($ymin, $pad_ymin)) }]
+          }
+          if { $covered == ($xmax - $xmin) * ($ymax - $ymin) } {
+            set inside 1
           }
         }
         if { !$inside } {
@@ -377,7 +385,7 @@ foreach inst [$block getInsts] {
   set pad_pin [$inst findITerm pad]
   if { $pad_pin != "NULL" && [$pad_pin getNet] != "NULL" } {
     foreach bterm [[$pad_pin getNet] getBTerms] {
-      if { [$bterm getSigType] ni {POWER GROUND} } {
+      if { [$bterm getSigType] ni {POWER GROUND} || $master == "sg13g2_IOPadAnalog" } {
         set port [$bterm getName]
       }
     }
@@ -513,6 +521,14 @@ foreach row {IO_SOUTH IO_EAST IO_NORTH IO_WEST} {
     if { [lindex $pad 3] == "" || !$reaches_frontend || $others > 0 } {
       lappend analog_faults "[$inst getName]/pad"
     }
+    # analog supplies are supply nets of their own, the coax inputs signals
+    if { $net != "NULL" } {
+      set wanted [expr { [lindex $pad 2] == "coax" ? "SIGNAL"
+                         : [string match "avss*" [$net getName]] ? "GROUND" : "POWER" }]
+      if { [$net getSigType] != $wanted } {
+        lappend analog_faults "[$net getName] is [$net getSigType], not $wanted"
+      }
+    }
     set padres [[$inst findITerm padres] getNet]
     if { $padres != "NULL" && [llength [$padres getITerms]] + [llength [$padres getBTerms]] > 1 } {
       lappend analog_faults "[$inst getName]/padres"
@@ -520,7 +536,7 @@ foreach row {IO_SOUTH IO_EAST IO_NORTH IO_WEST} {
   }
 }
 if { [llength $analog_faults] == 0 } {
-  pass "coax and analog supply nets on each pad's pad pin and at the front end, padres open"
+  pass "coax and analog supply nets on each pad's pad pin and at the front end, analog supplies as supply nets, padres open"
 } else {
   fail "analog pad pins wrongly joined: $analog_faults"
 }

@@ -13,9 +13,7 @@ module coax_frontend (
   input wire [7:0] dac3,
   input wire [3:0] backchannel,
   input wire ref_clk,
-  input wire [3:0] coax,
-  input wire [3:0] avdd,
-  input wire [3:0] avss
+  input wire [3:0] coax
 );
 
   import mookaite_model::*;

@@ -307,9 +307,7 @@ module model_tb;
     .dac3(dac_drive[3]),
     .backchannel(backchannel_drive),
     .ref_clk(ref_clk),
-    .coax(analog),
-    .avdd(analog),
-    .avss(analog)
+    .coax(analog)
   );
 
   localparam int RUN_WORDS = 4000;
