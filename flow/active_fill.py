@@ -1,9 +1,14 @@
 # usage: klayout -n sg13g2 -zz -r flow/active_fill.py -rd input=IN.gds -rd output=OUT.gds
+import os
+import sys
+
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from fill_layout import FillLayout, is_standard_cell  # noqa: E402
 
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
-EDGE_SEAL = (39, 0)
 
 # each tile is a GatPoly square over an Activ square that it encloses by the
 # 0.18 um of GFil.j, in three sizes, largest first. A tile's footprint is its
@@ -49,14 +54,10 @@ NO_FILL = {
     "RM_IHPSG13_2P_512x32_c2_bm_bist": [(8, 23), (10, 23), (30, 23), (50, 23)],
 }
 
-layout = pya.Layout()
-layout.read(input)
-top = layout.top_cell()
-dbu = layout.dbu
-
-
-def scaled(value):
-    return round(value / dbu)
+chip = FillLayout(input)
+layout = chip.layout
+top = chip.top
+scaled = chip.scaled
 
 
 def grown(region, value):
@@ -68,29 +69,22 @@ def grown(region, value):
 # The rows are packed with cells and fill cells whose NWell and pSD reach
 # their boxes, so the boxes cost no tiles and save flattening every cell. Via
 # cells hold metal only and take no part.
-seal = pya.Region()
 boxes = pya.Region()
 macros = pya.Region()
 shaped = []
 for instance in top.each_inst():
     cell = layout.cell(instance.cell_index)
     name = cell.name
-    if "sealring" in name.lower():
-        seal_layer = layout.find_layer(*EDGE_SEAL)
-        seal.insert(cell.begin_shapes_rec(seal_layer), instance.cplx_trans)
-        shaped.append(instance)
-    elif name in NO_FILL:
+    if name in NO_FILL:
         macros.insert(instance.bbox())
         for marker in NO_FILL[name]:
             top.shapes(layout.layer(*marker)).insert(instance.bbox())
     elif name.startswith("VIA"):
         continue
-    elif name.startswith("sg13g2_") and not name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")):
+    elif is_standard_cell(name):
         boxes.insert(instance.bbox())
     else:
         shaped.append(instance)
-if seal.is_empty():
-    raise SystemExit("no seal ring in " + input)
 
 # footprint region
 # The clearances hold for the GatPoly squares, and a footprint reaches
@@ -107,36 +101,21 @@ for (number, datatype), clearance in CLEARANCES.items():
             shapes.insert(layout.cell(instance.cell_index).begin_shapes_rec(index), transformation)
     blocked += grown(shapes.merged(), clearance)
 
-inside = seal.merged().holes()
+inside = chip.seal_inside()
 area = inside.sized(-scaled(SEAL_CLEARANCE - HALF_SPACE)) - blocked
 area.merge()
 
 
-def box(left, bottom, right, top_edge):
-    return pya.Box(scaled(left), scaled(bottom), scaled(right), scaled(top_edge))
-
 # tiles, largest first, each size filling what the one before left
-activ_layer = layout.layer(*ACTIV_FILL)
-gatpoly_layer = layout.layer(*GATPOLY_FILL)
-counts = []
-for side in GATPOLY_SQUARES:
-    pattern = layout.create_cell(f"activ_poly_fill_{round(side * 1000)}")
-    pitch = side + 2 * HALF_SPACE
-    pattern.shapes(gatpoly_layer).insert(box(HALF_SPACE, HALF_SPACE, HALF_SPACE + side, HALF_SPACE + side))
-    inset = HALF_SPACE + GATPOLY_ENCLOSURE
-    pattern.shapes(activ_layer).insert(box(inset, inset, pitch - inset, pitch - inset))
-    parts = pya.Region()
-    unfilled = pya.Region()
-    # a free origin puts tiles off the 5 nm grid (activ_filler_Offgrid, R17)
-    top.fill_region(area, pattern.cell_index(), box(0, 0, pitch, pitch), pya.Point(0, 0), parts, pya.Vector(), unfilled)
-    count = sum(max(1, instance.na) * max(1, instance.nb) for instance in top.each_inst()
-                if instance.cell_index == pattern.cell_index())
-    counts.append(count)
-    if count == 0:
-        layout.delete_cell(pattern.cell_index())
-    area = parts + unfilled
-    print(f"activ and poly fill: {count} tiles of {side} um GatPoly at a {pitch:.1f} um pitch")
+# A free origin put tiles off the 5 nm grid (activ_filler_Offgrid, R17), so
+# the tiles are placed from a fixed one.
+activ_layer = chip.layer(*ACTIV_FILL)
+gatpoly_layer = chip.layer(*GATPOLY_FILL)
+counts, area = chip.place(area, "activ_poly_fill", [(side, side) for side in GATPOLY_SQUARES], HALF_SPACE,
+                          [(gatpoly_layer, 0.0), (activ_layer, GATPOLY_ENCLOSURE)], pya.Point(0, 0))
+for count, side in zip(counts, GATPOLY_SQUARES):
+    print(f"activ and poly fill: {count} tiles of {side} um GatPoly at a {side + 2 * HALF_SPACE:.1f} um pitch")
 
 activ = sum(count * (side - 2 * GATPOLY_ENCLOSURE) ** 2 for count, side in zip(counts, GATPOLY_SQUARES))
 print(f"activ and poly fill: {sum(counts)} tiles, {activ:.0f} um2 of Activ")
-layout.write(output)
+chip.write(output)

@@ -87,10 +87,10 @@ $(RESULTS)/6_2_sealed.gds: $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.def
 	size=$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { print $$7 / unit }' $(RESULTS)/6_final.def); \
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$< -rd width=$$size -rd height=$$size -rd output=$@
 
-$(RESULTS)/6_3_active_fill.gds: $(RESULTS)/6_2_sealed.gds flow/active_fill.py
+$(RESULTS)/6_3_active_fill.gds: $(RESULTS)/6_2_sealed.gds flow/active_fill.py flow/fill_layout.py
 	$(KLAYOUT_KIT) -r flow/active_fill.py -rd input=$< -rd output=$@
 
-$(RESULTS)/6_3_metal_fill.gds: $(RESULTS)/6_3_active_fill.gds flow/metal_fill.py
+$(RESULTS)/6_3_metal_fill.gds: $(RESULTS)/6_3_active_fill.gds flow/metal_fill.py flow/fill_layout.py
 	$(KLAYOUT_KIT) -r flow/metal_fill.py -rd threads=$(JOBS) -rd input=$< -rd output=$@
 
 $(RESULTS)/6_4_filled.gds: $(RESULTS)/6_3_metal_fill.gds
