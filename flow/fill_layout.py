@@ -4,6 +4,11 @@ GRID = 0.005
 EDGE_SEAL = (39, 0)
 FRONTEND = "coax_frontend"
 
+# squares under the 5 um maximum width of the fill rules, then bars down to
+# their 1 um minimum, which fit the strips and channels that the squares leave
+SQUARES_AND_BARS = [(4.9, 4.9), (4.9, 2.9), (2.9, 4.9), (4.9, 1.9), (1.9, 4.9), (4.9, 1.4), (1.4, 4.9),
+                    (4.9, 1.0), (1.0, 4.9), (2.9, 2.9), (2.9, 1.0), (1.0, 2.9), (1.9, 1.9), (1.4, 1.4), (1.0, 1.0)]
+
 
 def is_standard_cell(name):
     return name.startswith("sg13g2_") and not name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner"))
