@@ -67,10 +67,10 @@ class FillLayout:
 
     # Each shape's footprint reaches half_space beyond it, so footprints that
     # do not overlap keep every two shapes legal. Sizes go largest first, each
-    # into what the ones before left. The free origin that fits the most
-    # shapes into each polygon puts them off the 5 nm grid (R17), so every
-    # placed array is moved onto it, and the callers' spaces carry the 5 nm
-    # that this can take from a space.
+    # into what the ones before left. A free origin in each polygon can put
+    # the shapes off the 5 nm grid (R17), so every placed array is moved onto
+    # it, and the callers' spaces carry the 5 nm that this can take from a
+    # space.
     def place(self, area, name, sizes, half_space, layers, origin=None):
         counts = []
         for width, height in sizes:

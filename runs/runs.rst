@@ -271,6 +271,15 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not run
      - as R17
 
+   * - R31
+     - density budget of the windows over the front end and the new fill, on the sealed GDS of 425fde1's build; the kit's density deck and fill tables
+     - not timed
+     - not timed
+     - not timed
+     - as R28
+     - density: no window outside its limits (6 below 25% before), Activ 45.11%, Metal2 53.10%, Metal3 53.41%; no fill marker, none off the grid
+     - as R28
+
 R02 is the first run of the top-level bench and has no layout figures.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.

@@ -35,7 +35,7 @@ All are from R28 (a clean-clone build of 39c5d84), unless another run is named.
 | output bus lag | 1.0 to 5.5 ns at both corners, registers within 150 ps | 3.454 to 4.175 ns slow, 1.288 to 1.766 ns fast; registers within 0.113 ns |
 | static IR drop | at most 3% per rail, at the front end too | 1.32% VDD, 1.25% VSS, both at the front end |
 | power | | 242.2 mW on the workload at the typical corner |
-| DRC | clean, with density | six density windows over the front end's black box (a fault of the check, see below); no fill off the grid (R19, R22, R28) |
+| DRC | clean, with density | R28: six density windows over the front end's black box; with the fill of R31 the kit's density deck finds every window within its limits, and sign-off's DRC has not yet run on that fill; no fill off the grid (R19, R22, R28, R31) |
 | LVS | clean | clean: 330,952 instances, 39,758 nets, 64 ports |
 | routing | no open, Metal1 to Metal5 | 0 open nets, 0 router violations, 0 antenna violations; no signal wire above Metal5 |
 | coverage | 90% of lines and branches | 98.7% of lines, 96.8% of branches |
@@ -45,13 +45,14 @@ All are from R28 (a clean-clone build of 39c5d84), unless another run is named.
 
 Closed: the RTL and its benches on RTL and netlists, coverage and mutants, equivalence, structure and crossings, placement, macros, power grid, power and IR drop, LVS, routing opens and rules, antennas, slew and load, clock-pin slew, setup and hold in func, shift and capture at every corner, the output bus lag and spread, the constraints of all three modes, the four-state reset simulation, scan shift through four chains, the capture masks, the planted faults, the word clock's insertion and skew within their budgets on sign-off's extraction, a clean-clone `make signoff` of the committed flow (R28), and the hand-off views with their read-back checks and the pad list (`make handoff`, last run on R28's build).
 
-Open: only the five rows below; the design is not signed off while they stand, since only SIGNOFF PASS is.
+Open: the two rows below, and sign-off's DRC on the fill of R31, which has not run yet; the design is not signed off while they stand, since only SIGNOFF PASS is.
 
-Five rows of `signoff/pending` are faults of the command, each with the project's own check that stands in; each was tried again with `signoff` 1.6d in R28 and fails as before:
+Two rows of `signoff/pending` are faults of the command, each with the project's own check that stands in; each was tried again with `signoff` 1.6d in R28 and fails as before:
 
 - `routing:top_layer`: ports reach TopMetal2 only at the kit's bond pads; the floorplan check shows every signal and clock wire on Metal1 to Metal5;
-- `drc:rule/AFil.g2`, `M2Fil.h`, `M3Fil.h`: windows over the front end's black box, which the command counts as empty; `scripts/frontend_window_density.py` passes them with the front end's layout at its required 35%;
 - `parasitics`: the analog nets are special wiring, which the extraction does not carry, and have no timing; the flow's read-back of the analog wires and the routing check's zero opens stand in.
+
+The three density rows (`drc:rule/AFil.g2`, `M2Fil.h`, `M3Fil.h`) left the list after R31, which showed that legal fill outside the front end can bring each of their windows to 25%, and whose fill does so in the kit's density deck.
 
 ## Use
 
