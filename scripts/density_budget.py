@@ -6,13 +6,11 @@ import sys
 
 import klayout.db as db
 
+from frontend_window_density import MINIMUM, CheckError, frontend_windows
+
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from fill_layout import SQUARES_AND_BARS  # noqa: E402
 
-FRONTEND = "coax_frontend"
-WINDOW = 800.0
-STEP = 400.0
-MINIMUM = 25.0
 BAND = 40.0
 FILL_DATATYPE = 22
 
@@ -66,18 +64,6 @@ RULES = {
 # channels between wires, whose width the routing pitch sets, so other sizes
 # can do worse there. Filling every um2 of the room is the bound that no
 # pattern passes.
-
-
-class CheckError(Exception):
-    pass
-
-
-def window_starts(low, high):
-    count = max(1, 1 + int((high - low - WINDOW) // STEP))
-    starts = [low + index * STEP for index in range(count)]
-    if high - low > WINDOW + (count - 1) * STEP:
-        starts.append(high - WINDOW)
-    return starts
 
 
 class Chip:
@@ -207,23 +193,11 @@ def main():
     arguments = parser.parse_args()
 
     chip = Chip(arguments.gds)
-    die = chip.top.dbbox()
-    frontends = [instance.dbbox() for instance in chip.top.each_inst()
-                 if chip.layout.cell(instance.cell_index).name == FRONTEND]
-    if len(frontends) != 1:
-        raise CheckError(f"{len(frontends)} instances of {FRONTEND} in {chip.top.name}")
-    frontend = frontends[0]
+    frontend, windows = frontend_windows(chip.layout, chip.top)
     seal = chip.shapes(39, 0, chip.top.bbox()).merged()
     if seal.is_empty():
         raise CheckError("no seal ring in " + arguments.gds)
     seal_inside = seal.holes()
-
-    windows = []
-    for left in window_starts(die.left, die.right):
-        for bottom in window_starts(die.bottom, die.top):
-            window = db.DBox(left, bottom, left + WINDOW, bottom + WINDOW) & die
-            if (window & frontend).area() > 0:
-                windows.append(window)
 
     print(f"front end at {frontend}, {len(windows)} windows over it; areas in um2, densities in %")
     print("rule      window (um)          area     front end  room     band    pattern %  drawn    best %  "

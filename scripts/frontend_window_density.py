@@ -35,6 +35,24 @@ def window_starts(low, high):
     return starts
 
 
+def frontend_windows(layout, top):
+    die = top.dbbox()
+    frontends = [instance.dbbox() for instance in top.each_inst()
+                 if layout.cell(instance.cell_index).name == FRONTEND]
+    if len(frontends) != 1:
+        raise CheckError(f"{len(frontends)} instances of {FRONTEND} in {top.name}")
+    frontend = frontends[0]
+    windows = []
+    for left in window_starts(die.left, die.right):
+        for bottom in window_starts(die.bottom, die.top):
+            window = db.DBox(left, bottom, left + WINDOW, bottom + WINDOW) & die
+            if (window & frontend).area() > 0:
+                windows.append(window)
+    if not windows:
+        raise CheckError("no density window overlaps the front end")
+    return frontend, windows
+
+
 def layer_region(layout, top, number, datatypes):
     region = db.Region()
     for datatype in datatypes:
@@ -58,22 +76,8 @@ def main():
         raise CheckError(f"cannot read {arguments.gds}: {error}")
     top = layout.top_cell()
     dbu = layout.dbu
-    die = top.dbbox()
-    frontends = [instance.dbbox() for instance in top.each_inst()
-                 if layout.cell(instance.cell_index).name == FRONTEND]
-    if len(frontends) != 1:
-        raise CheckError(f"{len(frontends)} instances of {FRONTEND} in {top.name}")
-    frontend = frontends[0]
-    print(f"front end at {frontend}, die {die}, front end counted at {arguments.frontend_density:.1f} %")
-
-    windows = []
-    for left in window_starts(die.left, die.right):
-        for bottom in window_starts(die.bottom, die.top):
-            window = db.DBox(left, bottom, left + WINDOW, bottom + WINDOW) & die
-            if (window & frontend).area() > 0:
-                windows.append(window)
-    if not windows:
-        raise CheckError("no density window overlaps the front end")
+    frontend, windows = frontend_windows(layout, top)
+    print(f"front end at {frontend}, die {top.dbbox()}, front end counted at {arguments.frontend_density:.1f} %")
     reach = db.DBox()
     for window in windows:
         reach += window
