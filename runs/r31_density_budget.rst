@@ -314,3 +314,4 @@ Of the kit's decks only the density deck, the four tables above and the full dec
 The front end's own layout is not in the GDS, so the clearance of its shapes to the fill along its outline rests on its own rules.
 The extraction and the timing ignore the fill, and the coupling of the denser Metal2 and Metal3 fill to the front end's nets that cross the band was not estimated.
 The budget's pattern is the densest that the fill steps know, not a proven optimum, and its bound is the only strict ceiling.
+The kit's technology values give 1.0 um for AFil.b and 0.6 um for MxFil.b, where its full deck and rule table check 0.42 um; the fill follows the deck, and the Activ and metal shapes of this run would not meet the larger values.
