@@ -271,6 +271,15 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not run
      - as R17
 
+   * - R31
+     - density budget of the windows over the front end and the new fill, on the sealed GDS of 425fde1's build; the kit's density deck and fill tables
+     - not timed
+     - not timed
+     - not timed
+     - as R28
+     - density: no window outside its limits (6 below 25% before), Activ 45.11%, Metal2 53.10%, Metal3 53.41%; no fill marker, none off the grid
+     - as R28
+
    * - R32
      - bench: sign-off's bench and mutants checks on the RTL with the ``test_clock`` run (12 runs, 4 jobs, 152 s): all runs pass, mutants 29 of 30 (96.7%), control 20 of 20
      - not timed
