@@ -592,19 +592,25 @@ The front end is streamed as an abstract layout that holds its pins and outline 
 A ``NoMetFiller`` marker over it keeps the metal fill off the area that its own layout fills, and Metal1 to Metal4 nofill markers over each SRAM keep the metal fill off the layers of its LEF obstructions, so that over the SRAMs only Metal5 is filled, between the grid straps.
 
 The fill is drawn in three steps after the seal ring.
-Activ fill squares lie under GatPoly fill squares that enclose them by 0.18 um, in three sizes (GatPoly squares of 4.9, 2.4 and 1.4 um) placed largest first, with 0.8 um between GatPoly squares.
+Activ fill tiles are Activ squares under GatPoly squares that enclose them by 0.18 um, in three sizes (GatPoly squares of 4.9, 2.4 and 1.4 um) placed largest first, with 0.8 um between GatPoly squares.
 They keep 1.1 um from every drawn Activ, GatPoly, pSD, nSD block, SalBlock, TRANS, ThickGateOx, NWell and nBuLay shape, 1.5 um from PWell block, and 1.5 um from the macros' outlines, and stay outside NWell.
 The rows, which the fill cells close, are kept out by their cells' outlines, and the pad cells and seal ring by their shapes.
-In the core, Metal1 to Metal5 are then filled with squares 0.42 um apart, 4.5 um and then 2.5 um on Metal1 to Metal4, where the smaller squares fit between the rails of the fill cells' runs, and 4.5 um alone on Metal5.
+Activ alone then fills the strips that the tiles leave, in squares of 4.9 um and bars down to 1 um wide, 0.42 um apart (AFil.b), 0.42 um from the tiles' Activ and 0.18 um from their GatPoly.
+Within 40 um of the front end only Activ alone is drawn, because the windows there lose up to half their area to the front end's abstract (R31).
+In the core, Metal1 to Metal5 are then filled with squares 0.42 um apart, 4.5 um and then 2.49 um on Metal1 and 2.5 um on Metal2 to Metal4, where the smaller squares fit between the rails of the fill cells' runs, and 4.5 um alone on Metal5.
+Metal2 is filled the same way over the pad ring, and within 400 um of the front end Metal2 and Metal3 also take squares and bars like Activ's, which fill the channels between wires.
+Every fill shape lies on the 5 nm grid.
 The kit's pattern is too sparse for the logic bands around the SRAM bank, which route little Metal2 and Metal3, and leaves their 800 um windows below the 25% of M2Fil.h (R16).
 Metal5 takes the large squares alone, because both sizes over the whole core would bring Metal5 to about 60% of the die, the maximum of M5.k.
-The kit's fill then fills Metal1 to TopMetal2 wherever space is left, which is mainly the pad ring.
+The kit's fill then fills Metal1 to TopMetal2 wherever space is left.
 
 Fill may lie in the front end's keep-out band.
-It is left unconnected and never switches, so it adds no noise, only a small coupling capacitance to the front end's own nets that cross the band.
+The band is kept free of cells because cells switch and draw supply current beside the front end, and only the front end's own nets cross it.
+Fill is no netlist instance, is left unconnected and never switches, so it adds no noise, only a small coupling capacitance to the front end's own nets that cross the band, which the extraction does not include.
+The band is needed for density as well: without fill in it, no legal fill could bring the windows with their lower left at (400, 1600) um to 25% of Activ or Metal2 (22.71% and 23.76% at best, R31).
 
-The density windows that overlap the front end cannot be judged on the chip's GDS, where the front end is empty.
-The front end's own layout must therefore reach the kit's global minimum for Activ and Metal1 to Metal5 in every part of its area that a window takes in, which the integration notes list among the front end's obligations.
+The density windows that overlap the front end meet the kit's 25% on the chip's GDS, where the front end is empty (R31).
+The front end's own layout must still reach the kit's global minimum for Activ and Metal1 to Metal5 in every part of its area that a window takes in, which the integration notes list among the front end's obligations, so that the windows also hold with the front end's own layout in place.
 ``scripts/frontend_window_density.py`` counts the front end at that density in every window that overlaps it and requires 25% of each window on each layer.
 
 Antennas are judged by sign-off's antenna check with the rules that the LEFs state, the diffusion and gate areas of the front end's pins included, which the integration notes list among the front end's obligations.

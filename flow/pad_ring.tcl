@@ -62,29 +62,6 @@ foreach {kind master} {vdd sg13g2_IOPadVdd vss sg13g2_IOPadVss
   set supply($kind) [pads_of_master $block $master]
 }
 
-# analog supplies: supply nets of their own, apart from VDD and VSS, each
-# from its pad's pad pin to the front end's supply pin, with the chip's port
-# on the pad
-foreach {kind type} {avdd POWER avss GROUND} {
-  for {set link 0} {$link < 4} {incr link} {
-    set name "$kind\[$link\]"
-    set pad [$block findInst u_pad_${kind}_$link]
-    if { $pad == "NULL" || [[$pad getMaster] getName] != "sg13g2_IOPadAnalog" } {
-      utl::error FLW 919 "no analog pad u_pad_${kind}_$link for $name"
-    }
-    foreach {pattern pin} [list "^[$pad getName]\$" {^pad$} "^[$frontend getName]\$" "^$kind\\\[$link\\\]\$"] {
-      add_global_connection -net $name -inst_pattern $pattern -pin_pattern $pin -[string tolower $type]
-    }
-    global_connect
-    set net [$block findNet $name]
-    $net setSigType $type
-    $net setSpecial
-    set port [odb::dbBTerm_create $net $name]
-    $port setIoType INOUT
-    $port setSigType $type
-  }
-}
-
 # analog pads by the edge of their front-end pin, in the order of that pin
 foreach row {IO_SOUTH IO_EAST IO_NORTH IO_WEST} {
   set analog($row) {}
@@ -225,8 +202,3 @@ foreach inst [$block getInsts] {
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr { -1.0 * $::env(IO_BONDPAD_SIZE) }]] \
   $ring_pads
 remove_io_rows
-
-# With the front end's supply pins on nets, OpenSTA aborts in
-# makePortInstanceEdges when it first builds the timing graph after the
-# floorplan's tie-cell and buffer edits, so the graph is built here, before them
-report_worst_slack -max

@@ -14,7 +14,9 @@ module coax_frontend (
     input  [7:0]  dac3,
     input  [3:0]  backchannel,
     input         ref_clk,
-    input  [3:0]  coax
+    input  [3:0]  coax,
+    input  [3:0]  avdd,
+    input  [3:0]  avss
 );
 
 endmodule

@@ -2,6 +2,8 @@ module mookaite_chip #(
     parameter ECHO_TAPS = 11
 ) (
     inout  [3:0]  coax_in,
+    inout  [3:0]  avdd,
+    inout  [3:0]  avss,
     input         ref_clk,
     input         out_clk,
     output [31:0] out_data,
@@ -99,9 +101,7 @@ module mookaite_chip #(
 
     // analog pads
     // the front end joins each of these at the pad pin, and padres is left
-    // open because the secondary protection resistor sits behind it. The
-    // analog supplies are supply nets, like VDD and VSS, which the layout
-    // joins from the pad pin to the front end's supply pin.
+    // open because the secondary protection resistor sits behind it
     /* verilator lint_off UNOPTFLAT */
     sg13g2_IOPadAnalog u_pad_coax_in_0 (
         .pad    (coax_in[0]),
@@ -123,51 +123,43 @@ module mookaite_chip #(
         .padres ()
     );
 
-    (* keep *)
     sg13g2_IOPadAnalog u_pad_avdd_0 (
-        .pad    (),
+        .pad    (avdd[0]),
         .padres ()
     );
 
-    (* keep *)
     sg13g2_IOPadAnalog u_pad_avdd_1 (
-        .pad    (),
+        .pad    (avdd[1]),
         .padres ()
     );
 
-    (* keep *)
     sg13g2_IOPadAnalog u_pad_avdd_2 (
-        .pad    (),
+        .pad    (avdd[2]),
         .padres ()
     );
 
-    (* keep *)
     sg13g2_IOPadAnalog u_pad_avdd_3 (
-        .pad    (),
+        .pad    (avdd[3]),
         .padres ()
     );
 
-    (* keep *)
     sg13g2_IOPadAnalog u_pad_avss_0 (
-        .pad    (),
+        .pad    (avss[0]),
         .padres ()
     );
 
-    (* keep *)
     sg13g2_IOPadAnalog u_pad_avss_1 (
-        .pad    (),
+        .pad    (avss[1]),
         .padres ()
     );
 
-    (* keep *)
     sg13g2_IOPadAnalog u_pad_avss_2 (
-        .pad    (),
+        .pad    (avss[2]),
         .padres ()
     );
 
-    (* keep *)
     sg13g2_IOPadAnalog u_pad_avss_3 (
-        .pad    (),
+        .pad    (avss[3]),
         .padres ()
     );
 
@@ -466,7 +458,9 @@ module mookaite_chip #(
         .dac3        (dac3),
         .backchannel (backchannel),
         .ref_clk     (ref_clk_core),
-        .coax        (coax_in)
+        .coax        (coax_in),
+        .avdd        (avdd),
+        .avss        (avss)
     );
 
     // core

@@ -33,9 +33,7 @@ def link_bits(link):
 
 OUTPUTS = [name for link in range(4) for name in link_bits(link)[0]]
 INPUTS = [name for link in range(4) for name in link_bits(link)[1]]
-ANALOG = ["ref_clk"] + [f"coax[{link}]" for link in range(4)]
-SUPPLIES = {"VDD": "POWER", "VSS": "GROUND", **{f"avdd[{link}]": "POWER" for link in range(4)},
-            **{f"avss[{link}]": "GROUND" for link in range(4)}}
+ANALOG = ["ref_clk"] + [f"{name}[{link}]" for name in ("coax", "avdd", "avss") for link in range(4)]
 
 
 class Group:
@@ -256,12 +254,8 @@ def check_liberty(path, corner, problems):
             fail(f"{name} is analog and has arcs")
 
     supplies = {one.args[0]: one.attributes.get("pg_type") for one in cell.all("pg_pin")}
-    wanted_supplies = {name: "primary_" + use.lower() for name, use in SUPPLIES.items()}
-    if supplies != wanted_supplies:
-        fail(f"pg_pins are {supplies}, not {wanted_supplies}")
-    for name in SUPPLIES:
-        if name in pins:
-            fail(f"{name} is a signal pin as well as a supply")
+    if supplies != {"VDD": "primary_power", "VSS": "primary_ground"}:
+        fail(f"pg_pins are {supplies}, not VDD and VSS")
     leakage = [one for one in cell.all("leakage_power") if one.attributes.get("related_pg_pin") == "VDD"]
     wanted = SUPPLY_MA * 1e-3 * volts * 1e12
     for figure in [cell.attributes.get("cell_leakage_power")] + [one.attributes.get("value") for one in leakage]:
@@ -425,20 +419,15 @@ def check_lef(path, problems):
         if not found or not found <= ANALOG_SIDES:
             fail(f"{name} is on {sorted(map(str, found))}, not the north or west edge")
 
-    for name, use in SUPPLIES.items():
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         if name not in pins:
             fail(f"{name} is missing")
             continue
         if pins[name]["use"] != use:
             fail(f"{name} is USE {pins[name]['use']}, not {use}")
-        if name in ("VDD", "VSS"):
-            for layer, _ in pins[name]["shapes"]:
-                if layer not in ("TopMetal1", "Metal5"):
-                    fail(f"{name} is on {layer}, not TopMetal1 or Metal5")
-        else:
-            found = sides(name, set(PITCH_UM))
-            if not found or not found <= ANALOG_SIDES:
-                fail(f"{name} is on {sorted(map(str, found))}, not the north or west edge")
+        for layer, _ in pins[name]["shapes"]:
+            if layer not in ("TopMetal1", "Metal5"):
+                fail(f"{name} is on {layer}, not TopMetal1 or Metal5")
 
     covered = {layer for layer, _ in macro["obs"]}
     for layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):

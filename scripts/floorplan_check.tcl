@@ -385,7 +385,7 @@ foreach inst [$block getInsts] {
   set pad_pin [$inst findITerm pad]
   if { $pad_pin != "NULL" && [$pad_pin getNet] != "NULL" } {
     foreach bterm [[$pad_pin getNet] getBTerms] {
-      if { [$bterm getSigType] ni {POWER GROUND} || $master == "sg13g2_IOPadAnalog" } {
+      if { [$bterm getSigType] ni {POWER GROUND} } {
         set port [$bterm getName]
       }
     }
@@ -521,14 +521,6 @@ foreach row {IO_SOUTH IO_EAST IO_NORTH IO_WEST} {
     if { [lindex $pad 3] == "" || !$reaches_frontend || $others > 0 } {
       lappend analog_faults "[$inst getName]/pad"
     }
-    # analog supplies are supply nets of their own, the coax inputs signals
-    if { $net != "NULL" } {
-      set wanted [expr { [lindex $pad 2] == "coax" ? "SIGNAL"
-                         : [string match "avss*" [$net getName]] ? "GROUND" : "POWER" }]
-      if { [$net getSigType] != $wanted } {
-        lappend analog_faults "[$net getName] is [$net getSigType], not $wanted"
-      }
-    }
     set padres [[$inst findITerm padres] getNet]
     if { $padres != "NULL" && [llength [$padres getITerms]] + [llength [$padres getBTerms]] > 1 } {
       lappend analog_faults "[$inst getName]/padres"
@@ -536,7 +528,7 @@ foreach row {IO_SOUTH IO_EAST IO_NORTH IO_WEST} {
   }
 }
 if { [llength $analog_faults] == 0 } {
-  pass "coax and analog supply nets on each pad's pad pin and at the front end, analog supplies as supply nets, padres open"
+  pass "coax and analog supply nets on each pad's pad pin and at the front end, padres open"
 } else {
   fail "analog pad pins wrongly joined: $analog_faults"
 }

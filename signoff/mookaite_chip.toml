@@ -82,8 +82,8 @@ name = ["u_core.out_data*", "u_core.out_valid*"]
 reason = "the bus registers are clocked the designed offset behind the forwarded clock's tap, so that the bus lags out_fwd_clk by 1.0 to 5.5 ns at its pins at both corners"
 
 [[timing.analog_port]]
-name = ["coax_in*"]
-reason = "coax inputs, which join the front end at their pads' pad pin and have no timing"
+name = ["coax_in*", "avdd*", "avss*"]
+reason = "analog pins that join the front end at their pads' pad pin, with no timing"
 
 [[timing.macro_pin]]
 name = ["u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_fwd_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]

@@ -43,11 +43,17 @@ module mookaite_tb;
   wire out_fwd_clk;
   wire irq;
   wire [3:0] coax_in;
+  wire [3:0] avdd;
+  wire [3:0] avss;
 
   assign coax_in = 4'b0000;
+  assign avdd = 4'b1111;
+  assign avss = 4'b0000;
 
   mookaite_chip dut (
     .coax_in(coax_in),
+    .avdd(avdd),
+    .avss(avss),
     .ref_clk(ref_clk),
     .out_clk(out_clk),
     .out_data(out_data),

@@ -9,8 +9,6 @@ library (coax_frontend_fast_1p32V_m40C) {
   voltage_unit : "1V";
   voltage_map (VDD, 1.32);
   voltage_map (VSS, 0);
-  voltage_map (AVDD, 1.32);
-  voltage_map (AVSS, 0);
   default_cell_leakage_power : 0;
   default_fanout_load : 1;
   default_inout_pin_cap : 0.004;
@@ -85,38 +83,6 @@ library (coax_frontend_fast_1p32V_m40C) {
     pg_pin (VSS) {
       pg_type : primary_ground;
       voltage_name : VSS;
-    }
-    pg_pin ("avdd[0]") {
-      pg_type : primary_power;
-      voltage_name : AVDD;
-    }
-    pg_pin ("avdd[1]") {
-      pg_type : primary_power;
-      voltage_name : AVDD;
-    }
-    pg_pin ("avdd[2]") {
-      pg_type : primary_power;
-      voltage_name : AVDD;
-    }
-    pg_pin ("avdd[3]") {
-      pg_type : primary_power;
-      voltage_name : AVDD;
-    }
-    pg_pin ("avss[0]") {
-      pg_type : primary_ground;
-      voltage_name : AVSS;
-    }
-    pg_pin ("avss[1]") {
-      pg_type : primary_ground;
-      voltage_name : AVSS;
-    }
-    pg_pin ("avss[2]") {
-      pg_type : primary_ground;
-      voltage_name : AVSS;
-    }
-    pg_pin ("avss[3]") {
-      pg_type : primary_ground;
-      voltage_name : AVSS;
     }
 
     pin (word_clk) {
@@ -312,8 +278,22 @@ library (coax_frontend_fast_1p32V_m40C) {
       related_ground_pin : VSS;
     }
 
-    /* coax inputs: joined to their pads, no arcs */
+    /* analog pins: joined to their pads, no arcs */
     bus (coax) {
+      bus_type : link_bus;
+      direction : input;
+      capacitance : 0;
+      related_power_pin : VDD;
+      related_ground_pin : VSS;
+    }
+    bus (avdd) {
+      bus_type : link_bus;
+      direction : input;
+      capacitance : 0;
+      related_power_pin : VDD;
+      related_ground_pin : VSS;
+    }
+    bus (avss) {
       bus_type : link_bus;
       direction : input;
       capacitance : 0;

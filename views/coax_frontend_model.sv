@@ -13,7 +13,9 @@ module coax_frontend (
   input wire [7:0] dac3,
   input wire [3:0] backchannel,
   input wire ref_clk,
-  input wire [3:0] coax
+  input wire [3:0] coax,
+  input wire [3:0] avdd,
+  input wire [3:0] avss
 );
 
   import mookaite_model::*;

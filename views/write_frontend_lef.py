@@ -76,9 +76,7 @@ def floorplan():
     for side, row, first in ((north, north_row, 45.0), (west, west_row, 130.0)):
         for index, name in enumerate(row):
             rect = side(first + 85.0 * index, ANALOG_DEPTH, analog[name.split("[")[0]])
-            kind = name.split("[")[0]
-            direction, use = {"coax": ("INPUT", "SIGNAL"), "avdd": ("INOUT", "POWER"), "avss": ("INOUT", "GROUND")}[kind]
-            pins[name] = (direction, use, [("Metal2", rect), ("Metal3", rect)])
+            pins[name] = ("INPUT", "SIGNAL", [("Metal2", rect), ("Metal3", rect)])
 
     # reference clock from the west pad below the analog ones
     signal("ref_clk", "INPUT", west, below_north(166), "Metal3", "CLOCK")

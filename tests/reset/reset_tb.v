@@ -17,9 +17,13 @@ module reset_tb;
     wire        spi_miso;
     wire        irq;
     wire [3:0]  coax_in;
+    wire [3:0]  avdd;
+    wire [3:0]  avss;
 
     mookaite_chip dut (
         .coax_in     (coax_in),
+        .avdd        (avdd),
+        .avss        (avss),
         .ref_clk     (ref_clk),
         .out_clk     (out_clk),
         .out_data    (out_data),

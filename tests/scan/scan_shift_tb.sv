@@ -12,6 +12,8 @@ module scan_shift_tb;
     reg  [3:0]  fsync = 4'd0;
     wire [31:0] out_data;
     wire [3:0]  coax_in;
+    wire [3:0]  avdd;
+    wire [3:0]  avss;
     wire        out_valid;
     wire        out_fwd_clk;
     wire        spi_miso;
@@ -19,6 +21,8 @@ module scan_shift_tb;
 
     mookaite_chip dut (
         .coax_in     (coax_in),
+        .avdd        (avdd),
+        .avss        (avss),
         .ref_clk     (1'b0),
         .out_clk     (out_clk),
         .out_data    (out_data),

@@ -307,7 +307,9 @@ module model_tb;
     .dac3(dac_drive[3]),
     .backchannel(backchannel_drive),
     .ref_clk(ref_clk),
-    .coax(analog)
+    .coax(analog),
+    .avdd(analog),
+    .avss(analog)
   );
 
   localparam int RUN_WORDS = 4000;
