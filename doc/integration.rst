@@ -298,9 +298,37 @@ The flow's OpenRCX rules hold a single corner at nominal RC, so one SPEF is hand
 Sign-off's extraction equals it except that its slow corner takes 1.12 times the capacitance and its fast corner 0.88 times (R13).
 A slow-corner analysis on the handed-over SPEF is therefore optimistic unless it scales the capacitance, and the three timing models, which are written from this SPEF, carry nominal capacitance at every corner.
 The kit's min, nom and max OpenRCX rules are not used, because on the same database the nominal set gives 848 pF of total net capacitance against 320 pF from the flow's rules.
-R09's SPEF has no parasitics for the 60 port nets, which have no routed wire.
-On 48 of them the bond pad joins its pad cell by overlap, and the twelve analog nets to the front end were open in R09's layout (R10).
-The flow now draws the analog nets as special wiring (the specification's Pads section), and whether the extraction carries that wiring has not been checked.
+The port nets of the digital pads have no routed wire and no parasitics, because each bond pad joins its pad cell by overlap.
+The coax inputs are signal wiring from each pad's ``pad`` stub to the front-end pin (the specification's Pads section), so the SPEF gives their resistance and capacitance over that stretch, which the front end's input termination sees in series.
+The path from the bond pad to the stub lies inside the pad cell and is not extracted.
+The analog supplies are special wiring and have no parasitics in the SPEF.
+
+.. list-table:: Coax inputs from the pad's stub to the front-end pin, sign-off's extraction (R34)
+   :header-rows: 1
+
+   * - net
+     - resistance
+     - capacitance, slow
+     - capacitance, fast
+   * - ``coax_in[0]``
+     - 10.20 ohm
+     - 2.02 fF
+     - 1.59 fF
+   * - ``coax_in[1]``
+     - 10.20 ohm
+     - 2.07 fF
+     - 1.63 fF
+   * - ``coax_in[2]``
+     - 9.95 ohm
+     - 2.02 fF
+     - 1.59 fF
+   * - ``coax_in[3]``
+     - 9.95 ohm
+     - 2.02 fF
+     - 1.59 fF
+
+The resistance is the same at both corners and equals that of a minimum-width wire on one layer at the flow's 0.44 ohm/um, although each wire is 2 um wide and runs on Metal2 and Metal3 in parallel.
+From the kit's 0.103 ohm per square the two layers give about 0.6 ohm, so the table is an upper bound on the series resistance.
 
 The timing models carry no OCV derate and define no ``out_fwd_clk`` clock, so the bus and ``out_fwd_clk`` itself have arcs from ``out_clk``, and the bus lag is the difference of their rising-edge delays.
 
@@ -342,8 +370,8 @@ The list's check fails unless each lead appears exactly once and the supplies ma
 Known limits
 ============
 
-The design is not signed off: sign-off gives SIGNOFF OPEN on R28, a clean-clone build of the committed flow, because five items stay open that are faults of the checks.
-Each open row of sign-off's pending list is given below with its figure, from R28 unless another run is named; the windows are named by their lower-left corners, and sign-off's report names them by their centres.
+The design is not signed off: sign-off gives SIGNOFF OPEN on R34, the clean-clone build of release 1.1, because two items stay open that are faults of the checks.
+Each open row of sign-off's pending list is given below with its figure from R34.
 A row given as a fault of the check is one that sign-off counts against the die where the project's own check, named in the row, finds the rule met.
 
 .. list-table::
@@ -353,22 +381,19 @@ A row given as a fault of the check is one that sign-off counts against the die 
      - what is open
      - figure
    * - ``mookaite_chip:parasitics``
-     - fault of the check, which counts the twelve analog nets (``coax_in``, ``avdd``, ``avss``) as loaded nets without parasitics, although they have no timing and are drawn as special wiring that the extraction does not carry, while the flow's read-back of the analog wires and the routing check find no open net
+     - fault of the check, which counts the twelve analog nets as loaded nets without full parasitics although they have no timing: the coax inputs' wiring from the stub to the front-end pin is extracted, but their ports lie on the bond pads, which the pad cells join to the stubs inside themselves, and the analog supplies are special wiring, which the extraction does not carry; the flow's read-back of the analog wires and LVS stand in
      - 12 of 39,024 nets at every corner
    * - ``mookaite_chip:routing:top_layer``
      - fault of the check, which counts the port nets that reach TopMetal2 only at the kit's bond pads as signal routing above Metal5, while the floorplan check's routed-layer test finds no signal or clock wire above Metal5
      - 60 port nets
-   * - ``mookaite_chip:drc:rule/AFil.g2``
-     - fault of the check, which counts the front end's abstract as empty, so the window at (400, 1600) um misses here and passes with the front end's layout at the density that its obligations require (``scripts/frontend_window_density.py``)
-     - 24.79% against 25% outside the front end (R17)
-   * - ``mookaite_chip:drc:rule/M2Fil.h``
-     - the same, in the windows at (0, 1600), (400, 1200) and (400, 1600) um
-     - 3 windows, the worst at 17.11% outside the front end (R17)
-   * - ``mookaite_chip:drc:rule/M3Fil.h``
-     - the same, in the windows at (400, 1200) and (400, 1600) um
-     - 2 windows, the worst at 21.53% outside the front end (R17)
+
+The analog supplies stay signal nets because, built as supply nets of their own (R33), they stopped sign-off's gate-level simulation, power and drop analysis: its final netlist named each analog supply pad's ``pad`` pin on an undeclared supply net, and its flattening of the kit's pad model turned that into a wire driving itself.
+The front end's abstract therefore still declares ``avdd`` and ``avss`` as signal inputs, and a front end delivered with them as supply pins needs the same change to the chip's netlist and sign-off.
+
+The density windows over the front end no longer miss: with the fill of R31, sign-off's DRC passes every density rule on R34's GDS with the front end counted as empty.
 
 R17 no longer shows these misses of R10: the opens on ``word_clk`` and ``out_clk`` trunk nets, the clock-pin slew in the ``out_clk`` leaf clusters, the bus registers' clock spread, the output hold at the fast corner and the global Activ density.
 The planted late word-clock tap, which had no passing clock report to turn in R10, turned R17's passing clock report to a failure in sign-off's faults check (6 of 6 faults seen).
 R22 no longer shows R17's setup miss, capture hold misses, slew and load misses, clock-pin slew or antenna net, nor its off-grid fill, and passes sign-off's slack, electrical, clocks, antenna and LVS checks in every mode and corner; its word clock was over the budgets of the specification's Word-clock tree section (2.418 ns and 0.463 ns against 2.4 and 0.4 ns), within the limits.
-R28 adds the routed repair stage's word-clock step and has the word clock within its budgets, 2.358 ns of insertion and 0.336 ns of skew on sign-off's slow extraction (0.563 ns with the derates), with setup at +0.232 ns at the slow corner and hold at +0.051 ns at the fast corner; the same five rows stay open, in the same windows and on the same nets.
+R28 adds the routed repair stage's word-clock step and has the word clock within its budgets, 2.358 ns of insertion and 0.336 ns of skew on sign-off's slow extraction (0.563 ns with the derates), with setup at +0.232 ns at the slow corner and hold at +0.051 ns at the fast corner.
+R34 gives the same timing and clock figures to the picosecond, and the density rows are gone.

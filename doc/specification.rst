@@ -684,7 +684,14 @@ It therefore crosses only the ring clearance of about 20 um, under the core ring
 The two layers are joined inside the pad cell and each one reaches both pins, so the wiring has no vias.
 The wires are drawn at the start of global routing, so that both routers take them as obstructions, and the step stops if a shape of another net lies within the layer's spacing of a wire between the pad and the front end.
 
-No current is specified for the front end's analog supplies.
+Before the final extraction the coax wires become signal wiring of the same shapes under a non-default rule of 2 um (``flow/coax_wires.tcl``), because the extraction carries signal wiring only.
+Each coax port's pin on the bond pad then also takes in the pad cell's TopMetal2 that abuts the bond pad, because the extraction stops (ODB-0420) on a routed net whose port pin lies wholly inside the bond pad's pin.
+The extraction therefore gives each coax input's resistance and capacitance from the stub to the front-end pin, which the integration notes list, but not the path from the bond pad to the stub, which lies inside the pad cell.
+
+The analog supplies stay signal nets in special wiring, which the extraction does not carry.
+As supply nets of their own (R33) they were judged by the grid and LVS checks, but sign-off's final netlist then named each analog supply pad's ``pad`` pin on an undeclared supply net, and its flattening of the kit's pad model stopped the benches of its gate-level simulation, power and drop analysis.
+
+No current is specified for the front end's analog supplies, and sign-off is told none, because they are not supply nets of the database and its drop analysis does not reach them.
 Each supply net is sized for 20 mA, the front end's whole draw from the core supply, which is four times an even share of that figure over the four links.
 The coax inputs carry signal current only, and their wires keep the 2 um width of the front-end pin.
 The kit's DC current limit on Metal2 and Metal3 is 2 mA/um of width.
@@ -807,9 +814,9 @@ The requirements name three risks, all set by distance from the notch: the sampl
 It stops when a section cannot be computed, and when a net on a timed path has no parasitics, because such a net would be timed as a wire of zero length.
 It was seen to stop on a copy of the final database with ``u_frontend/sample2[11]`` disconnected (``link 2: the sample pins reach 69 registers``), and on the slow extraction with that pin's net taken out (``data net sample2\[11\] has no parasitics``).
 
-Every figure below is from R17, the release build's final database with sign-off's extraction, and is a slack in ns unless stated.
-These tables were not brought up to date with later runs; R28, the clean-clone build of the committed flow, passes every setup and hold check of sign-off (worst setup +0.232 ns at the slow corner in func, on link 1's line writer, worst hold +0.051 ns at the fast corner, on ``out_data[1]``), and its risk report at both corners, which finds no negative slack, is kept with its run record.
-That extraction annotates every clock net, and only the twelve analog nets, which carry no timing, have no parasitics.
+Every figure below is from R34, the clean-clone build of release 1.1, with sign-off's extraction, and is a slack in ns unless stated.
+The report at both corners finds no negative slack, and its output is kept with the run record.
+That extraction annotates every clock net, and of the nets without full parasitics, which carry no timing, the eight analog supplies have none and the four coax inputs lack only their port's stretch inside the pad cell.
 
 Sample buses
 ------------
@@ -817,7 +824,7 @@ Sample buses
 Each link's 70 sample pins reach exactly its 70 input registers.
 The front end launches the samples 3.5 ns after ``word_clk`` at every corner, while the tree's insertion delay halves from the slow to the fast corner, so setup is tightest at the fast corner and hold at the slow one.
 
-.. list-table:: Sample bus, front-end pin to input register (R17)
+.. list-table:: Sample bus, front-end pin to input register (R34)
    :header-rows: 1
 
    * - link
@@ -826,35 +833,35 @@ The front end launches the samples 3.5 ns after ``word_clk`` at every corner, wh
      - hold, slow
      - hold, fast
    * - 0
-     - 6.264
-     - 5.449
-     - 1.273
-     - 2.392
+     - 6.256
+     - 5.444
+     - 1.280
+     - 2.395
    * - 1
-     - 6.287
-     - 5.451
-     - 1.272
-     - 2.393
+     - 6.282
+     - 5.450
+     - 1.278
+     - 2.395
    * - 2
-     - 5.640
-     - 5.255
-     - 1.198
-     - 2.372
+     - 5.630
+     - 5.251
+     - 1.200
+     - 2.374
    * - 3
-     - 6.278
-     - 5.449
-     - 1.269
-     - 2.393
+     - 6.276
+     - 5.445
+     - 1.279
+     - 2.401
 
 CDR loop
 --------
 
 The loop's five register stages are those of the pipeline above: the partial counts (cycle 1), the class votes (2), the comparisons (3), ``P``, ``F`` and the previous ``phi`` (4), and the picker offset (5).
 Each stage's worst setup slack at the slow corner is given below.
-At the fast corner every stage has at least 6.229 ns.
-The five-cycle budget therefore holds with at least 2.313 ns in each cycle, and the tightest stage is the loop update of cycle 4 on link 2.
+At the fast corner every stage has at least 6.314 ns.
+The five-cycle budget therefore holds with at least 2.683 ns in each cycle, and the tightest stage is the loop update of cycle 4 on link 2.
 
-.. list-table:: CDR stages, setup at the slow corner (R17)
+.. list-table:: CDR stages, setup at the slow corner (R34)
    :header-rows: 1
 
    * - link
@@ -864,29 +871,29 @@ The five-cycle budget therefore holds with at least 2.313 ns in each cycle, and 
      - cycle 4
      - cycle 5
    * - 0
-     - 5.641
-     - 6.031
-     - 6.778
-     - 3.465
-     - 6.393
+     - 5.611
+     - 6.018
+     - 6.780
+     - 3.456
+     - 6.390
    * - 1
-     - 5.223
-     - 5.966
-     - 6.649
-     - 3.707
-     - 6.226
+     - 5.227
+     - 5.962
+     - 6.645
+     - 3.664
+     - 6.209
    * - 2
-     - 4.086
-     - 5.796
-     - 4.784
-     - 2.313
-     - 4.020
+     - 4.183
+     - 5.798
+     - 5.247
+     - 2.683
+     - 4.457
    * - 3
-     - 5.177
-     - 5.599
-     - 6.400
-     - 2.803
-     - 5.089
+     - 5.162
+     - 5.648
+     - 6.447
+     - 2.741
+     - 5.017
 
 Line-buffer paths
 -----------------
@@ -894,7 +901,7 @@ Line-buffer paths
 Write paths run from a link's line writer to its SRAMs' ``A_*`` pins, read address paths from the line readers to the ``B_*`` pins, and read data paths from ``B_DOUT`` to the read registers beside the macro.
 Each figure is the worse of the link's two SRAMs.
 
-.. list-table:: Line-buffer paths (R17)
+.. list-table:: Line-buffer paths (R34)
    :header-rows: 1
 
    * - link
@@ -906,71 +913,71 @@ Each figure is the worse of the link's two SRAMs.
      - read data setup, slow
      - read data hold, fast
    * - 0
-     - 1.832
-     - 4.030
-     - 0.157
-     - 6.945
-     - 0.138
-     - 2.135
-     - 1.982
+     - 1.847
+     - 5.271
+     - 0.164
+     - 6.893
+     - 0.132
+     - 2.145
+     - 1.980
    * - 1
-     - 0.144
-     - 5.680
-     - 0.074
-     - 6.808
-     - 0.201
-     - 1.942
-     - 2.036
-   * - 2
-     - 1.494
-     - 6.550
-     - 0.055
-     - 6.786
-     - 0.116
-     - 1.845
+     - 0.232
+     - 5.663
+     - 0.080
+     - 6.868
+     - 0.209
+     - 1.912
      - 1.964
+   * - 2
+     - 1.992
+     - 6.498
+     - 0.070
+     - 7.046
+     - 0.100
+     - 1.812
+     - 1.876
    * - 3
-     - -0.115
-     - 4.546
-     - 0.052
-     - 6.843
-     - 0.123
-     - 1.874
-     - 1.946
+     - 1.104
+     - 5.870
+     - 0.080
+     - 6.798
+     - 0.106
+     - 1.884
+     - 1.923
 
 The paths to and from the SRAMs' pins meet timing at both corners, with the least margin in the write hold at the fast corner and in the read data at the slow corner.
 The distance shows inside the line writers of links 1 and 3 instead, whose nets between gates on both sides of an SRAM row (the top row for link 1 and the bottom row for link 3) detour round it.
-Link 3's writer misses setup at the slow corner by 0.115 ns on one endpoint (``line_active`` to ``ram_data[7]``), which is sign-off's only setup miss, and link 1's keeps 0.144 ns.
+Link 1's writer keeps 0.232 ns of setup at the slow corner (``write_pointer[0]`` to ``ram_data[2]``), which is sign-off's worst setup slack, and link 3's keeps 1.104 ns.
 
 Output bus lag
 --------------
 
 The report reads each bit's lag at its pad, as the clock report does, once on nominal arrivals and once with the derates that sign-off applies.
 
-.. list-table:: Output bus against out_fwd_clk (R17)
+.. list-table:: Output bus against out_fwd_clk (R34)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - lag, nominal, flow's extraction (clock report)
-     - 3.427 to 4.138 ns
-     - 1.293 to 1.792 ns
+     - 3.433 to 4.126 ns
+     - 1.296 to 1.784 ns
    * - lag, nominal, sign-off's extraction
-     - 3.448 to 4.187 ns
-     - 1.284 to 1.773 ns
+     - 3.454 to 4.175 ns
+     - 1.288 to 1.766 ns
    * - lag, derated, sign-off's extraction
-     - 2.789 to 4.397 ns
-     - 1.020 to 1.861 ns
+     - 2.798 to 4.384 ns
+     - 1.024 to 1.854 ns
    * - spread of the 33 bus registers' clocks
-     - 0.106 ns
-     - 0.038 ns
+     - 0.113 ns
+     - 0.034 ns
    * - output setup and hold
-     - 0.503 and 1.939
-     - 3.236 and 0.047
+     - 0.516 and 1.945
+     - 3.243 and 0.051
 
-The longest lag is on ``out_data[9]`` and the shortest on ``out_data[1]`` at both corners, and the register of ``out_data[15]`` is clocked last at the slow corner and that of ``out_data[8]`` at the fast corner.
-The lag stays inside its 1.0 to 5.5 ns window at both corners, on nominal arrivals and with the derates, whose shortest lag at the fast corner is 1.020 ns.
-Sign-off's output hold at the fast corner passes with 0.047 ns on ``out_data[1]``, and output setup at the slow corner with 0.503 ns on ``out_data[9]``.
-The registers' spread of 0.106 ns at the slow corner is within its 150 ps target.
-These are the first figures with the longer offset and the second balancing of the bus taps given under Output bus timing, which clear R10's output hold miss and its spread of 0.213 ns.
+The longest lag is on ``out_data[12]`` and the shortest on ``out_data[1]`` at both corners, and the register of ``out_data[15]`` is clocked last at the slow corner and that of ``out_data[21]`` at the fast corner.
+The lag stays inside its 1.0 to 5.5 ns window at both corners, on nominal arrivals and with the derates, whose shortest lag at the fast corner is 1.024 ns.
+Sign-off's output hold at the fast corner passes with 0.051 ns on ``out_data[1]``, and output setup at the slow corner with 0.516 ns on ``out_data[12]``.
+The registers' spread of 0.113 ns at the slow corner is within its 150 ps target.
+The longer offset and the second balancing of the bus taps given under Output bus timing cleared R10's output hold miss and its spread of 0.213 ns (R17).

@@ -289,7 +289,62 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not run
      - not synthesized
 
+   * - R33a
+     - sign-off of a build with the analog supplies as supply nets and the chip's ``avdd`` and ``avss`` ports kept (``make signoff``, fill of 425fde1): failed, the final netlist lacks those ports, and disconnected bond pads shorted the coax nets
+     - +0.232
+     - 0
+     - +0.051
+     - as R28
+     - density windows as R28
+     - as R28
+
+   * - R33b
+     - the same without the ports: SIGNOFF FAIL, 24 passed; the bench of gatesim, power and ir does not build (an analog supply pad's pin on an undeclared supply net); LVS and grid pass; the analog supplies went back to signal nets
+     - +0.232
+     - 0
+     - +0.051
+     - as R28
+     - density windows as R28
+     - as R28
+
+   * - R34
+     - release 1.1, clean clone of 7764129, empty build folder and home, ``make signoff`` (3,884 s): SIGNOFF OPEN, 29 passed, open only ``parasitics`` and ``routing:top_layer``; own checks pass
+     - +0.232
+     - 0
+     - +0.051
+     - 0 router violations
+     - 0
+     - 664,023 (61.3%)
+
+   * - R35
+     - ``signoff run --release`` on R34's build (1,079 s): SIGNOFF FAIL, 29 passed, failed only ``routing`` and ``parasitics``, the two rows of the command's faults, which a release may not leave open
+     - as R34
+     - as R34
+     - as R34
+     - as R34
+     - as R34
+     - as R34
+
+   * - R36
+     - ``signoff run --record`` on R34's build, beside R35 (1,078 s): SIGNOFF OPEN, 28 passed, open ``routing`` and ``parasitics``; wrote ``runs/signoff.csv``
+     - as R34
+     - as R34
+     - as R34
+     - as R34
+     - as R34
+     - as R34
+
+   * - R37
+     - CI from a clean clone of 7764129 with an empty home (708 s), passed
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
+
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
+R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
 From R06 on, slacks are read with one corner loaded at a time on extracted parasitics, and the other corner's are given in parentheses.

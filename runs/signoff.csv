@@ -12,4 +12,4 @@ mookaite_chip,power_mw,242.199
 mookaite_chip,setup_slack_ns,0.231737
 mookaite_chip,synth_cells,38684
 mookaite_chip,timed_endpoints,44795
-mookaite_chip,wire_length_um,2.00429e+06
+mookaite_chip,wire_length_um,2.00446e+06
