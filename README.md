@@ -11,6 +11,7 @@ The chip, `mookaite_chip`, holds the 84-pad ring, the front end and about 30,000
 The design is not signed off.
 Release 1.1 is commit 7764129 (`VERSION` reads 1.1).
 `make signoff` from a clean clone of it, from an empty build folder and with an empty home (run R34), gives SIGNOFF OPEN: every check passes in func, shift and capture at the three corners, DRC with density and LVS are clean, the word clock is within its budgets, the project's own checks pass, and the two items left open are faults of the command, each with the project's own check standing in (see Status).
+`signoff run --release` on that build (R35) fails on the same two rows, because a release allows no open row, and `signoff run --record` (R36) wrote `runs/signoff.csv`.
 Release 1.0 is commit 897bd9a; `make signoff` from a clean clone of it gave SIGNOFF FAIL (run R17).
 
 Since 1.0 the routed repair stage balances the word clock on the routed extraction and repairs the last setup, hold, load and slew misses; the finishing stages depend on content; the fill reaches 25% in every density window over the front end (R31); the coax inputs are extracted from their pad's stub to the front end (R33, R34); and a bench run in test mode catches the mutant on the word-clock mux's test input (R32).
