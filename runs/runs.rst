@@ -343,6 +343,15 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not run
      - as R17
 
+   * - R38
+     - CI from a clean clone of 7ad0ec7 (R34 to R37's records) with an empty home (733 s), passed
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
+
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
