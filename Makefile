@@ -96,6 +96,7 @@ picture: place
 # full sign-off and hand-off, outside CI
 include flow/finish.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # sign-off, then the project's own checks of the final database, each run
 # whatever the others give
