@@ -32,3 +32,15 @@ eco-sources:
 # the patched RTL, synthesized with release 1.1's settings
 eco-synth: eco-sources
 	$(ECO_ORFS) synth
+
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+.PHONY: eco-bench eco-verify
+
+# the top-level bench on the patched RTL, for every landing
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(JOBS)
+
+# bench, mutants and coverage on the patched RTL
+eco-verify: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco_verify -j $(JOBS)
