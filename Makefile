@@ -105,16 +105,21 @@ signoff: views-check sealed-gds
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# the release's database by default; the ECO's with OWN_RESULTS and OWN_SIGNOFF
+OWN_RESULTS ?= $(RESULTS)
+OWN_SIGNOFF ?= build/signoff/$(TOP)
+
 own-checks:
 	status=0; \
-	scripts/reset_check.sh netlist $(RESULTS)/1_2_yosys.v || status=1; \
-	PLACED_DB=$(CURDIR)/$(RESULTS)/6_final.odb openroad -no_init -exit scripts/floorplan_check.tcl || status=1; \
-	scripts/scan_shift_check.sh $(RESULTS)/6_final.odb || status=1; \
-	scripts/clock_report.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
-	CLOCK_REPORT_LABEL=signoff scripts/clock_report.sh $(RESULTS)/6_final.odb build/signoff/$(TOP)/parasitics || status=1; \
-	$(PYTHON) scripts/ir_frontend_check.py build/signoff/$(TOP)/ir || status=1; \
-	scripts/capture_timing.sh $(RESULTS)/6_final.odb build/signoff/$(TOP)/parasitics || status=1; \
-	$${PYTHON_EXE:-python3} scripts/frontend_window_density.py $(RESULTS)/6_final.gds || status=1; \
+	scripts/reset_check.sh netlist $(OWN_RESULTS)/1_2_yosys.v || status=1; \
+	PLACED_DB=$(CURDIR)/$(OWN_RESULTS)/6_final.odb SYNTH_DB=$(CURDIR)/$(OWN_RESULTS)/1_synth.odb \
+	  openroad -no_init -exit scripts/floorplan_check.tcl || status=1; \
+	scripts/scan_shift_check.sh $(OWN_RESULTS)/6_final.odb || status=1; \
+	scripts/clock_report.sh $(OWN_RESULTS)/6_final.odb $(OWN_RESULTS)/6_final.spef || status=1; \
+	CLOCK_REPORT_LABEL=signoff scripts/clock_report.sh $(OWN_RESULTS)/6_final.odb $(OWN_SIGNOFF)/parasitics || status=1; \
+	$(PYTHON) scripts/ir_frontend_check.py $(OWN_SIGNOFF)/ir || status=1; \
+	scripts/capture_timing.sh $(OWN_RESULTS)/6_final.odb $(OWN_SIGNOFF)/parasitics || status=1; \
+	$${PYTHON_EXE:-python3} scripts/frontend_window_density.py $(OWN_RESULTS)/6_final.gds || status=1; \
 	exit $$status
 
 # picture of the sealed and filled GDS, for runs/ and the README

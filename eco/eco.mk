@@ -44,3 +44,78 @@ eco-bench: eco-sources
 # bench, mutants and coverage on the patched RTL
 eco-verify: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco_verify -j $(JOBS)
+
+# The ECO's database, in stages that run again only when the content of
+# their inputs changes (eco/stage.sh). It starts from release 1.1's routed
+# repair stage, 5_route.odb, which the finishing stages read; the final
+# report's conversion of the coax wires would stop on 6_final.odb, where they
+# are converted already. The finishing stages are release 1.1's own.
+ECO_NETLIST := $(ECO_RESULTS)/1_2_yosys.v
+ECO_EDIT := $(ECO_BUILD)/edit
+ECO_REPAIR := $(ECO_BUILD)/repair
+ECO_STAGE := eco/stage.sh
+ECO_ROUTE_SCRIPTS := flow/eco_route.tcl flow/fastroute.tcl flow/antenna_buffers.tcl
+ECO_SEAL_SCRIPTS := flow/active_fill.py flow/metal_fill.py flow/fill_layout.py
+ECO_FINAL_OUTPUTS := $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_merged.gds)
+
+.PHONY: eco-build eco-edit eco-repair eco-finish
+
+$(ECO_NETLIST): eco-synth
+
+eco-edit: eco-synth eco
+	$(ECO_STAGE) $(ECO_BUILD)/cones "$(ECO_NETLIST) eco/cones.tcl eco/$(ECO)/endpoints.txt" "$(ECO_BUILD)/cones.tcl" \
+	  env ECO_NETLIST=$(CURDIR)/$(ECO_NETLIST) ECO_ENDPOINTS=eco/$(ECO)/endpoints.txt ECO_CONES=$(ECO_BUILD)/cones.tcl \
+	  openroad -no_init -exit eco/cones.tcl
+	$(ECO_STAGE) $(ECO_BUILD)/edit "$(RESULTS)/5_route.odb $(ECO_BUILD)/cones.tcl eco/apply.tcl $(ECO_ROUTE_SCRIPTS)" \
+	  "$(ECO_EDIT)/5_1_edit.odb $(ECO_EDIT)/added.txt" \
+	  sh -c 'mkdir -p $(ECO_EDIT) && ECO_DB=$(CURDIR)/$(RESULTS)/5_route.odb ECO_CONES=$(CURDIR)/$(ECO_BUILD)/cones.tcl \
+	    ECO_PREFIX=eco_bcd ECO_OUTPUT=$(CURDIR)/$(ECO_EDIT)/5_1_edit.odb OR_SEED=4242 \
+	    openroad -no_init -threads $(JOBS) -exit eco/apply.tcl > $(ECO_EDIT)/edit.log 2>&1; status=$$?; \
+	    grep "^eco edit" $(ECO_EDIT)/edit.log; exit $$status'
+
+# setup, hold, load and slew over the whole design on the flow's extraction
+eco-repair: eco-edit
+	$(ECO_STAGE) $(ECO_BUILD)/repair "$(ECO_EDIT)/5_1_edit.odb $(ECO_EDIT)/added.txt eco/repair.tcl flow/eco_extract.tcl \
+	  flow/eco_hold.tcl flow/eco_split.tcl flow/layer_rc.tcl constraints/func.sdc $(ECO_ROUTE_SCRIPTS)" \
+	  "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc" \
+	  sh -c 'mkdir -p $(ECO_REPAIR) && \
+	    ECO_DB=$(CURDIR)/$(ECO_EDIT)/5_1_edit.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_REPAIR)/input \
+	      openroad -no_init -threads $(JOBS) -exit flow/eco_extract.tcl > $(ECO_REPAIR)/extract.log 2>&1 && \
+	    ECO_DB=$(CURDIR)/$(ECO_EDIT)/5_1_edit.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_REPAIR)/input \
+	      ECO_HOLD_LIST=$(CURDIR)/$(ECO_REPAIR)/hold.txt \
+	      openroad -no_init -threads $(JOBS) -exit flow/eco_hold.tcl > $(ECO_REPAIR)/hold.log 2>&1 && \
+	    grep "^eco hold" $(ECO_REPAIR)/hold.log && \
+	    ECO_DB=$(CURDIR)/$(ECO_EDIT)/5_1_edit.odb ECO_ADDED=$(CURDIR)/$(ECO_EDIT)/added.txt \
+	      ECO_SPEF_DIR=$(CURDIR)/$(ECO_REPAIR)/input ECO_HOLD_LIST=$(CURDIR)/$(ECO_REPAIR)/hold.txt \
+	      ECO_OUTPUT=$(CURDIR)/$(ECO_REPAIR)/5_route.odb OR_SEED=4242 \
+	      openroad -no_init -threads $(JOBS) -exit eco/repair.tcl > $(ECO_REPAIR)/repair.log 2>&1; status=$$?; \
+	    grep "^eco repair" $(ECO_REPAIR)/repair.log; [ $$status = 0 ] && \
+	    mkdir -p $(ECO_RESULTS) && cp $(ECO_REPAIR)/5_route.odb $(ECO_REPAIR)/5_route.sdc $(ECO_RESULTS)/'
+
+# release 1.1's final report, netlist, extraction and merged GDS
+eco-finish: eco-repair
+	$(ECO_STAGE) $(ECO_BUILD)/finish "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(sort $(wildcard flow/*.mk flow/*.tcl constraints/*.sdc views/*))" \
+	  "$(ECO_FINAL_OUTPUTS)" \
+	  sh -c '$(ECO_ORFS) do-finish GDS_ALLOW_EMPTY="$(GDS_EMPTY_CELLS)" && $(ECO_ORFS) do-gds GDS_ALLOW_EMPTY="$(GDS_EMPTY_CELLS)"'
+
+# seal ring and fill, with release 1.1's scripts
+eco-build: eco-finish
+	$(ECO_STAGE) $(ECO_BUILD)/seal "$(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.def $(ECO_SEAL_SCRIPTS)" \
+	  "$(ECO_RESULTS)/6_final.gds" \
+	  sh -c 'size=$$(awk "/^UNITS DISTANCE MICRONS/ { unit = \$$4 } /^DIEAREA/ { print \$$7 / unit }" $(ECO_RESULTS)/6_final.def) && \
+	    $(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$(ECO_RESULTS)/6_1_merged.gds \
+	      -rd width=$$size -rd height=$$size -rd output=$(ECO_RESULTS)/6_2_sealed.gds && \
+	    $(KLAYOUT_KIT) -r flow/active_fill.py -rd input=$(ECO_RESULTS)/6_2_sealed.gds -rd output=$(ECO_RESULTS)/6_3_active_fill.gds && \
+	    $(KLAYOUT_KIT) -r flow/metal_fill.py -rd threads=$(JOBS) -rd input=$(ECO_RESULTS)/6_3_active_fill.gds \
+	      -rd output=$(ECO_RESULTS)/6_3_metal_fill.gds && \
+	    $(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ -rd output_file=$(ECO_RESULTS)/6_4_filled.gds \
+	      $(ECO_RESULTS)/6_3_metal_fill.gds && \
+	    cp -p $(ECO_RESULTS)/6_4_filled.gds $(ECO_RESULTS)/6_final.gds'
+
+.PHONY: eco-signoff
+
+# the ECO's sign-off, then the project's own checks of the ECO's database
+eco-signoff: views-check eco-build
+	signoff run $(ECO_CONFIG) -j $(JOBS); status=$$?; \
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(ECO_RESULTS) OWN_SIGNOFF=build/signoff/$(TOP)_eco || status=1; \
+	exit $$status

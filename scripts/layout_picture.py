@@ -1,4 +1,7 @@
 # usage: klayout -zz -r scripts/layout_picture.py -rd input=GDS -rd output=PNG [-rd size=PIXELS]
+#        [-rd marks=FILE] [-rd margin=UM]
+# With marks, a file of lines "name master x0 y0 x1 y1" in um, the picture
+# shows the region round those boxes, each outlined in red.
 import os
 
 import pya
@@ -12,4 +15,26 @@ view.load_layer_props(properties)
 view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
+
+# marked cells on a layer of their own, drawn over the layout
+if globals().get("marks"):
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    layer = layout.layer(pya.LayerInfo(1000, 0, "marks"))
+    region = pya.DBox()
+    with open(marks) as file:
+        for line in file:
+            fields = line.split()
+            box = pya.DBox(*[float(value) for value in fields[2:6]])
+            top.shapes(layer).insert(box)
+            region += box
+    node = pya.LayerPropertiesNode()
+    node.source = "1000/0@1"
+    node.frame_color = 0xFF0000
+    node.fill_color = 0xFF0000
+    node.dither_pattern = 1
+    node.width = 2
+    view.insert_layer(view.end_layers(), node)
+    view.zoom_box(region.enlarged(float(globals().get("margin", 20))))
+
 view.save_image(output, size, size)

@@ -10,3 +10,22 @@ patience = 4
 synth = "build/flow/results/ihp-sg13g2/mookaite_chip/backchannel_done/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/mookaite_chip/backchannel_done/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/mookaite_chip/backchannel_done/6_final.gds"
+
+# Release 1.1's final database is the start. Ports, pins, outline, the place
+# of every start cell, the clock tree and the two top metals with their vias,
+# which hold the power grid, stay as they are, so that those masks are reused.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "functional ECO on release 1.1's routed database: new registers and their cones, the old cones swept"
+
+# the synthesized estimate is the patched netlist's cones: 540 logic cells and
+# 12 registers (eco/cones.tcl)
+[[goal]]
+figure = "cells_added"
+max = 1104
+
+[[goal]]
+figure = "cells_moved"
+max = 0
