@@ -109,6 +109,8 @@ Registers
 Registers are 16 bits wide.
 Unlisted addresses and bits read 0 and ignore writes.
 Counters saturate at 65,535, and any write to a counter clears it.
+Release 1.2 adds ``REVISION``, ``BC_DONE`` and ``BC_DONE_ENABLE`` at 0x05 to 0x07, which are unlisted addresses in release 1.1 and read 0 there.
+Every other register and bit reads and writes as in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +144,22 @@ Counters saturate at 65,535, and any write to a counter clears it.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - same bits as ``IRQ_STATUS``; ``irq`` is high while any enabled status bit is set
+     - same bits as ``IRQ_STATUS``; ``irq`` is high while any enabled ``IRQ_STATUS`` bit or any enabled ``BC_DONE`` bit is set
+   * - 0x05
+     - ``REVISION``
+     - RO
+     - 0x0001
+     - design revision
+   * - 0x06
+     - ``BC_DONE``
+     - W1C
+     - 0
+     - bits 3 to 0: a control frame has been sent on link ``i``'s back-channel
+   * - 0x07
+     - ``BC_DONE_ENABLE``
+     - RW
+     - 0
+     - bits 3 to 0: interrupt enables of the ``BC_DONE`` bits
    * - 0x10 + 8i
      - ``CORRECTED[i]``
      - counter
@@ -184,6 +201,25 @@ Counters saturate at 65,535, and any write to a counter clears it.
      - 0
      - the phase loop's frequency ``F`` of link ``i``, sign-extended to 16 bits
 
+Back-channel done
+-----------------
+
+A ``BC_DONE`` bit is set once for each control frame that its link's back-channel sends to the end.
+The bit is set one ``word_clk`` cycle after the frame's parity cell ends at the core's back-channel output, and ``irq`` rises one cycle later if the bit is enabled.
+A control frame that a frame sync cuts is sent again from its marker, so it sets the bit once, at the end of the resend.
+A frame that a link software reset or ``rst_n`` ends sets nothing, because its byte has not been sent.
+The bit stays set until software writes 1 to it.
+
+In hardware terms, the bit is set when the link was busy (``BC_TX[i]`` bit 8) and not held in a software reset in one cycle, and is no longer busy in the next.
+This defines the outcome where a reset meets the end of a frame, as listed under Meeting requests.
+
+Software must clear a link's ``BC_DONE`` bit before it writes that link's ``BC_TX``.
+A control frame takes 44 ``word_clk`` cycles (0.38 us) and an SPI write at least 2.4 us, so a clearing write sent after the ``BC_TX`` write lands after the new frame has ended and clears its done.
+
+``rst_n`` clears ``BC_DONE`` and ``BC_DONE_ENABLE``.
+A link software reset leaves both registers as they are, and so do the output-path software reset and ``spi_cs_n``.
+``REVISION`` is a constant.
+
 Meeting requests
 ================
 
@@ -198,6 +234,10 @@ Where two requests meet on one register or resource in the same cycle, the outco
      - the counter reads 0 afterwards; the increment is lost
    * - SPI write of 1 to an ``IRQ_STATUS`` bit and a hardware event setting it
      - the bit stays set
+   * - SPI write of 1 to a ``BC_DONE`` bit and the end of a control frame setting it
+     - the bit stays set
+   * - SPI read of ``BC_DONE`` and the end of a control frame setting one of its bits
+     - the read returns the value before the bit is set
    * - SPI write to ``BC_TX[i]`` while it is busy
      - the write is dropped and the byte in progress is sent unchanged
    * - SPI write to ``SOFT_RESET`` while a handshake is in progress
@@ -218,5 +258,9 @@ Where two requests meet on one register or resource in the same cycle, the outco
      - it starts its own handshake when the first one ends
    * - frame sync and a control byte on one back-channel
      - the frame sync is sent at the next bit boundary and the control frame is sent again after it
+   * - the last cycle of a control frame and the first cycle in which its link is held in a software reset
+     - the reset ends the frame and its ``BC_DONE`` bit is not set, although the whole frame has left the core; a reset that begins one cycle later leaves the bit set
+   * - the end of a control frame and ``rst_n``
+     - no ``BC_DONE`` bit is set, and ``BC_DONE`` and ``BC_DONE_ENABLE`` read 0 after the reset
    * - SPI frame and ``rst_n``
      - the frame is dropped, and the rest of a frame in progress when the reset ends is ignored
