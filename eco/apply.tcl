@@ -64,13 +64,15 @@ proc find_inst { name } {
 # the nets that carry the same signal as net: it and those behind its buffers
 proc buffer_tree { net } {
   set nets [list $net]
+  set seen [dict create $net 1]
   for { set i 0 } { $i < [llength $nets] } { incr i } {
     foreach iterm [[lindex $nets $i] getITerms] {
       set inst [$iterm getInst]
       if { [$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]] } {
         set next [[$inst findITerm X] getNet]
-        if { $next != "NULL" && $next ni $nets } {
+        if { $next != "NULL" && ![dict exists $seen $next] } {
           lappend nets $next
+          dict set seen $next 1
         }
       }
     }
@@ -408,13 +410,13 @@ foreach entry $eco_register_pins {
     utl::error FLW 1112 "eco: no register in the database shares $pin with $name"
   }
   if { $pin eq "RESET_B" } {
-    set candidates {}
+    set roots {}
     foreach net $peer_nets {
-      foreach tree_net [buffer_tree [tree_root $net]] {
-        if { $tree_net ni $candidates } {
-          lappend candidates $tree_net
-        }
-      }
+      dict set roots [tree_root $net] 1
+    }
+    set candidates {}
+    foreach root [dict keys $roots] {
+      lappend candidates {*}[buffer_tree $root]
     }
     set net [net_with_room $candidates [center $inst]]
     [$inst findITerm RESET_B] connect $net

@@ -8,7 +8,7 @@ ECO := backchannel_done
 ECO_BUILD := build/eco/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_COPIED := $(sort $(wildcard rtl/*.v tb/*.sv model/*.sv tests/unit/*))
+ECO_COPIED := $(sort $(wildcard rtl/*.v tb/*.sv model/*.sv tests/unit/*)) views/coax_frontend_model.sv
 ECO_RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/$(ECO)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO) VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SRC)/,$(sort $(wildcard rtl/*.v)))"
 
@@ -35,7 +35,11 @@ eco-synth: eco-sources
 
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 
-.PHONY: eco-bench eco-verify
+.PHONY: eco-unit eco-bench eco-verify
+
+# the unit benches on the patched sources
+eco-unit: eco-sources
+	bash $(ECO_SRC)/tests/unit/run.sh
 
 # the top-level bench on the patched RTL, for every landing
 eco-bench: eco-sources
