@@ -123,3 +123,20 @@ eco-signoff: views-check eco-build
 	signoff run $(ECO_CONFIG) -j $(JOBS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(ECO_RESULTS) OWN_SIGNOFF=build/signoff/$(TOP)_eco || status=1; \
 	exit $$status
+
+.PHONY: eco-except
+
+# the frozen check's except list, from the edit's log, to be committed
+eco-except: eco-edit
+	$(PYTHON) eco/frozen_except.py $(ECO_EDIT)/edit.txt signoff/$(TOP)_eco.frozen.toml
+
+.PHONY: eco-picture
+
+# the ECO's die, and its changed region with the new cells outlined
+eco-picture: eco-build
+	mkdir -p build/pictures
+	ECO_START=$(RESULTS)/6_final.odb ECO_FINAL=$(ECO_RESULTS)/6_final.odb ECO_CELLS=$(ECO_BUILD)/new_cells.txt \
+	  openroad -no_init -exit eco/new_cells.tcl
+	klayout -zz -r scripts/layout_picture.py -rd input=$(ECO_RESULTS)/6_final.gds -rd output=build/pictures/eco_routed.png -rd size=800
+	klayout -zz -r scripts/layout_picture.py -rd input=$(ECO_RESULTS)/6_final.gds -rd output=build/pictures/eco_region.png \
+	  -rd size=1000 -rd marks=$(ECO_BUILD)/new_cells.txt -rd margin=20

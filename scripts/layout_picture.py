@@ -1,7 +1,8 @@
 # usage: klayout -zz -r scripts/layout_picture.py -rd input=GDS -rd output=PNG [-rd size=PIXELS]
 #        [-rd marks=FILE] [-rd margin=UM]
 # With marks, a file of lines "name master x0 y0 x1 y1" in um, the picture
-# shows the region round those boxes, each outlined in red.
+# shows the region that holds the middle 90% of those boxes on each axis, and
+# draws each box in solid white.
 import os
 
 import pya
@@ -21,19 +22,23 @@ if globals().get("marks"):
     layout = view.cellview(0).layout()
     top = view.cellview(0).cell
     layer = layout.layer(pya.LayerInfo(1000, 0, "marks"))
-    region = pya.DBox()
+    boxes = []
     with open(marks) as file:
         for line in file:
             fields = line.split()
-            box = pya.DBox(*[float(value) for value in fields[2:6]])
-            top.shapes(layer).insert(box)
-            region += box
+            boxes.append(pya.DBox(*[float(value) for value in fields[2:6]]))
+    for box in boxes:
+        top.shapes(layer).insert(box)
+    xs = sorted(box.center().x for box in boxes)
+    ys = sorted(box.center().y for box in boxes)
+    cut = len(boxes) // 20
+    region = pya.DBox(xs[cut], ys[cut], xs[-1 - cut], ys[-1 - cut])
     node = pya.LayerPropertiesNode()
     node.source = "1000/0@1"
-    node.frame_color = 0xFF0000
-    node.fill_color = 0xFF0000
-    node.dither_pattern = 1
-    node.width = 2
+    node.frame_color = 0xFFFFFF
+    node.fill_color = 0xFFFFFF
+    node.dither_pattern = 0
+    node.width = 1
     view.insert_layer(view.end_layers(), node)
     view.zoom_box(region.enlarged(float(globals().get("margin", 20))))
 
