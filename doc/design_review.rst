@@ -67,7 +67,7 @@ ECO review of release 1.2
 The plan for release 1.2's functional ECO, which adds the back-channel done interrupt and the revision register to release 1.1's routed database, was read once against the requirements, the register file, the back-channel framer, the flow's finishing stages and the sign-off command's ECO rules.
 Each row below is a fault shown with a failing case, and the plan was corrected for each.
 The testbench runs named below were run on the patched RTL and pass.
-The ECO database has not been built yet, so the checks that need it (equivalence, crossings, frozen, antenna, slack and fanout, and the clock report) have not been run, and the rows that rest on them stay open until they are.
+The checks that need the ECO database were run in R39, on the ECO built from a copy of release 1.1's build, and pass.
 
 .. list-table::
    :header-rows: 1
@@ -82,34 +82,34 @@ The ECO database has not been built yet, so the checks that need it (equivalence
      - The first plan put the done enables in ``IRQ_ENABLE`` bits 15 to 12. Release 1.1 reads no write-data bit above 11, so its synthesis removed the SPI slave's ``request_data[15:12]`` flops, and the ECO would need four new ``spi_sck`` flops or would sample the SPI shift register from the word clock without a synchronizer.
      - serious
      - The done bits and their enables are new registers at 0x06 and 0x07, bits 3 to 0, whose write data exists.
-     - testbench run ``test=spi,done=registers`` (run); equivalence and crossings on the ECO netlist (not run)
+     - testbench run ``test=spi,done=registers``; ``equiv`` and ``crossings`` on the ECO netlist (R39, pass; no new ``spi_sck`` flop)
    * - E2
      - The new read values change ``read_data``, so old decode gates die and are swept. The frozen check counts every start cell missing from the final layout as removed, and an ``except`` name that matches nothing fails as well.
      - serious
      - The ``except`` list is written after the edit, from the cells actually swept or added, each with its reason.
-     - the ECO configuration's ``frozen`` check (not run)
+     - the ECO configuration's ``frozen`` check with its except list from the edit's log (R39, pass; without the list it failed on exactly the 515 swept cells and 12 new registers)
    * - E3
      - An edit on release 1.1's ``6_final.odb`` followed by the frozen finishing stages runs the coax conversion a second time, which stops because the wires are converted already, and no ECO database is written.
      - serious
      - The edit is made on ``5_route.odb``, which the finishing stages read, and ``6_final.odb`` is the frozen start.
-     - the ECO build's log and its sign-off run (not run)
+     - the ECO build's log, where the final report converts the four coax nets, and its sign-off run (R39)
    * - E4
      - A new pin makes the detailed router rip up a passing long net, whose new Metal2 run can break an antenna ratio again (R20 saw 322.8 against 200). Antenna rounds limited to the ECO's nets skip it, and the same holds for hold at the fast corner (+0.051 ns in release 1.1) and for the word clock (2.358 ns and 0.336 ns against 2.4 ns and 0.4 ns).
      - serious
      - Antenna, setup and hold are checked and repaired on every net whose wiring differs from the start, the clock report runs on the ECO's extraction, and a word-clock pad that the repair changes goes under ``except`` with its reason.
-     - the ECO configuration's ``antenna`` and ``slack`` checks and the clock report on the ECO database (not run)
+     - the edit's antenna rounds over every net, the repair stage's timing of every endpoint, the ECO configuration's ``antenna`` and ``slack`` checks and the clock report on the ECO database (R39, pass; hold +0.051 ns at the fast corner, word clock 2.357 ns and 0.336 ns; no word-clock pad changed)
    * - E5
      - The word clock's leaf input nets already carry eight loads, and twelve new flops need more than one leaf.
      - minor
      - New flops join leaves that have room, or as many new leaves as needed on parents that have room.
-     - the fanout limits of the ECO configuration's ``electrical`` check (not run)
+     - the fanout limits of the ECO configuration's ``electrical`` check (R39, pass; every new register found a leaf with room, so no leaf was added)
    * - E6
      - A driver that writes ``BC_TX[i]`` and then clears the link's done bit loses the new done, because the frame (0.38 us) ends before the clearing write (at least 2.4 us) lands.
      - minor
      - The interface states that the done bit is cleared before ``BC_TX[i]`` is written.
-     - testbench run ``test=backchannel,done=frames``, in both orders (run)
+     - testbench run ``test=backchannel,done=frames``, in both orders
    * - E7
      - A release 1.1 driver that writes 0xFFFF to ``IRQ_ENABLE`` would enable done bits at 15 to 12 that its handler never clears, and ``irq`` would stay high.
      - minor
      - As for E1, the new bits live at new addresses, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their release 1.1 bits.
-     - testbench run ``test=spi,done=registers``, where a control byte is sent with 0xFFFF in ``IRQ_ENABLE`` and ``irq`` stays low (run)
+     - testbench run ``test=spi,done=registers``, where a control byte is sent with 0xFFFF in ``IRQ_ENABLE`` and ``irq`` stays low

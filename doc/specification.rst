@@ -806,6 +806,66 @@ The rest of ``out_clk`` (the arbiter, the line readers and the SRAMs' read clock
 In R10 a sink could take a nearer node of the next branch, and the leaves of the upper band's line readers spanned the top SRAM row with clock-pin slews up to 375 ps at the typical corner.
 The core branches' taps and the SRAMs' read clocks are padded to 0.5 ns ahead of the bus registers' mean arrival at the slow corner, which gives the arbiter's paths into the bus registers that much of the period back.
 
+Release 1.2 ECO
+===============
+
+Release 1.2 adds the back-channel done interrupt and the revision register (``REVISION``, ``BC_DONE`` and ``BC_DONE_ENABLE``, see the interface's Registers section) as an all-layer ECO on release 1.1's routed database.
+Release 1.1's RTL, flow and constraints are unchanged, so ``make signoff`` still rebuilds release 1.1, and ``make eco-signoff`` rebuilds it as the ECO's start and then makes and signs off the ECO.
+Release 1.1 holds no spare cells, so a metal-only change is not possible on it.
+
+The RTL, model and bench changes are patches in ``eco/backchannel_done/``, which ``make eco-sources`` applies to a copy of the sources under ``build/eco/backchannel_done/src``.
+The new logic is all in ``register_file`` on ``word_clk``: twelve registers (``busy_seen``, ``bc_done`` and ``bc_done_enable``, four bits each), the read multiplexer's new entries and the new term of ``irq_request``.
+No port, clock, mode, memory or crossing changes.
+
+Database edit
+-------------
+
+The patched RTL is synthesized with release 1.1's settings (``make eco-synth``).
+``eco/cones.tcl`` takes from that netlist the fan-in cones of the registers whose next state changes, which ``eco/backchannel_done/endpoints.txt`` names (``read_data``, ``irq`` and the new registers).
+A cone ends at a register, clock gate, pad or macro, which the database holds under the same name, and buffers are passed through.
+The cones hold 540 logic cells, and with the 12 new registers these 552 cells are the synthesized estimate of the change.
+
+``eco/apply.tcl`` edits release 1.1's ``5_route.odb``, the database that the finishing stages read, because the final report converts the coax wires and would stop on ``6_final.odb``, where they are converted already.
+It disconnects the data input of each changed register, sweeps the cells that then drive nothing (515 in R39), and creates the new cells and registers.
+A kept net takes a new load on the net of its buffer tree that has room under Liberty's fanout limit of 8 and lies nearest, and a net that a logic cell drives (such as the reset's gate) is taken only when no buffered net is left.
+Where every net of a tree is full, one load moves behind a new ``sg13g2_buf_2``.
+A new net with more than eight loads gets a tree of ``sg13g2_buf_4``, each at the centre of up to seven nearby loads, because synthesis buffers fanout without any placement.
+
+The new registers are ``sg13g2_sdfrbpq_1``, as the flow's scan replacement gives.
+Each joins the nearest leaf of the word-clock tree that has room under the fanout limit within 100 um, or else a new leaf buffer on a parent with room, and takes its reset and scan enable from the nearest net of those trees with room.
+Each goes into the shortest of the four scan chains, after the nearest register of the same clock root that is neither a synchronizer stage nor followed by one, so the chains grow from 1,205, 1,205, 1,204 and 1,204 registers to 1,208, 1,208, 1,207 and 1,207.
+
+New cells are placed at the mean of the cells that they connect to and legalized with every start cell locked, and the edit stops if any start cell moved.
+The nets of the new cells and every net that lost or gained a load are routed again incrementally, with the routed repair stage's antenna rounds over the whole design.
+``eco/repair.tcl`` then times the flow's extraction of the edited database over every endpoint, with every start cell held, sizes the edit's cells on a setup miss, puts buffers in front of hold endpoints under 0.03 ns at the fast corner and splits nets over their load or slew limit.
+The finishing stages, seal ring and fill are release 1.1's own.
+
+Sign-off of the ECO
+-------------------
+
+``signoff/mookaite_chip_eco.toml`` shares every setting of release 1.1's sign-off (``signoff/mookaite_chip.common.toml``) and the locked limits, and adds the patched design, the ECO's files and a ``[frozen]`` table whose start is release 1.1's ``6_final.odb``.
+It keeps ports, pins, pin order, outline, the place of every start cell, the clock tree, and TopMetal1, TopMetal2 and their vias, which hold the power grid.
+Its except list (``signoff/mookaite_chip_eco.frozen.toml``) is written by ``eco/frozen_except.py`` from the edit's log: the 12 new registers, which are new sinks of the word-clock tree, and the 515 swept cells.
+
+.. list-table:: ECO targets
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+   * - cells added
+     - at most 1,104
+     - twice the synthesized estimate of 552
+   * - cells removed
+     - at most 1,104
+     - the swept cones are of the copied cones' size
+   * - cells moved
+     - 0
+     - every start cell is locked
+   * - nets rerouted
+     - at most 2,760
+     - about three nets for each estimated cell, and the neighbours that the router rewires
+
 Known risks, measured
 =====================
 

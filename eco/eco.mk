@@ -140,3 +140,10 @@ eco-picture: eco-build
 	klayout -zz -r scripts/layout_picture.py -rd input=$(ECO_RESULTS)/6_final.gds -rd output=build/pictures/eco_routed.png -rd size=800
 	klayout -zz -r scripts/layout_picture.py -rd input=$(ECO_RESULTS)/6_final.gds -rd output=build/pictures/eco_region.png \
 	  -rd size=1000 -rd marks=$(ECO_BUILD)/new_cells.txt -rd margin=20
+
+.PHONY: eco-handoff
+
+# the hand-off views of release 1.2, from the ECO's database, each read back
+eco-handoff: eco-build
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff_eco \
+	  MODEL_PACKAGES="$(ECO_SRC)/model/mookaite_model.sv $(ECO_SRC)/tb/frontend_stimulus_pkg.sv"

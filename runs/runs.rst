@@ -351,6 +351,22 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - as R17
+   * - R39
+     - the release 1.2 ECO on a copy of R34's build, ``make eco-signoff``: SIGNOFF FAIL, 30 passed, failed ``routing`` and ``parasitics`` (the command's faults) and ``record`` (no ECO row yet); own checks pass; 699 cells added, 515 removed, 0 moved, 1,991 nets rerouted
+     - +0.227
+     - 0
+     - +0.051
+     - 0 router violations
+     - 0
+     - 667,117
+   * - R40
+     - ``signoff run --only parasitics,routing`` on R34's database with the command's present version: the same two open items, the coax inputs no longer read as partial
+     - as R34
+     - as R34
+     - as R34
+     - as R34
+     - not run
+     - as R34
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.
