@@ -367,6 +367,22 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - as R34
      - not run
      - as R34
+   * - R41
+     - ``signoff run signoff/mookaite_chip_eco.toml --record`` on R39's build: SIGNOFF OPEN, 30 passed, open only ``routing`` and ``parasitics``; wrote the ECO's rows of ``runs/signoff.csv``
+     - as R39
+     - as R39
+     - as R39
+     - as R39
+     - 0
+     - as R39
+   * - R42
+     - CI from a clean clone of efd5620 (the ECO's scripts, with ``make eco-unit`` and ``make eco-bench``) with an empty home (779 s), passed
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.
