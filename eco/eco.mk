@@ -118,8 +118,9 @@ eco-build: eco-finish
 
 .PHONY: eco-signoff
 
-# the ECO's sign-off, then the project's own checks of the ECO's database
-eco-signoff: views-check eco-build
+# the ECO's sign-off, then the project's own checks of the ECO's database;
+# release 1.1's final database is the frozen start
+eco-signoff: views-check final eco-build
 	signoff run $(ECO_CONFIG) -j $(JOBS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(ECO_RESULTS) OWN_SIGNOFF=build/signoff/$(TOP)_eco || status=1; \
 	exit $$status
@@ -133,7 +134,7 @@ eco-except: eco-edit
 .PHONY: eco-picture
 
 # the ECO's die, and its changed region with the new cells outlined
-eco-picture: eco-build
+eco-picture: final eco-build
 	mkdir -p build/pictures
 	ECO_START=$(RESULTS)/6_final.odb ECO_FINAL=$(ECO_RESULTS)/6_final.odb ECO_CELLS=$(ECO_BUILD)/new_cells.txt \
 	  openroad -no_init -exit eco/new_cells.tcl
