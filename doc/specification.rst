@@ -866,6 +866,10 @@ Its except list (``signoff/mookaite_chip_eco.frozen.toml``) is written by ``eco/
      - at most 2,760
      - about three nets for each estimated cell, and the neighbours that the router rewires
 
+In R44, the clean-clone build of release 1.2, the ECO added 699 cells, removed 515, resized and moved none and routed 1,991 nets again, and sign-off gave SIGNOFF OPEN with only the two rows of the command's faults open.
+Setup at the slow corner in ``func`` went from +0.232 ns to +0.227 ns, hold at the fast corner stayed at +0.051 ns, and the word clock kept 2.357 ns of insertion and 0.336 ns of skew on sign-off's slow extraction.
+The risk report of the next section was not run on release 1.2's database, and its figures are release 1.1's.
+
 Known risks, measured
 =====================
 

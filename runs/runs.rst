@@ -383,6 +383,38 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - as R17
+   * - R43
+     - ``signoff run signoff/mookaite_chip.toml`` and ``make own-checks`` on a copy of R34's build, with release 1.1's configuration drawn from ``signoff/mookaite_chip.common.toml``: SIGNOFF OPEN, 30 passed (lock and record included), open only ``routing`` and ``parasitics``; own checks pass
+     - +0.232
+     - 0
+     - +0.051
+     - 0 router violations
+     - 0
+     - as R34
+   * - R44
+     - release 1.2, clean clone of 891abcb with the lock beside it, empty build folder and home, ``make eco-signoff`` (5,251 s; the ECO 22 min 41 s): SIGNOFF OPEN, 31 passed, open only ``parasitics`` and ``routing:top_layer``; own checks pass; 699 cells added, 515 removed, 0 resized, 0 moved, 1,991 nets rerouted
+     - +0.227
+     - 0
+     - +0.051
+     - 0 router violations
+     - 0
+     - 667,117 (61.4%)
+   * - R45
+     - ``signoff run signoff/mookaite_chip_eco.toml --release`` on R44's build (1,224 s): SIGNOFF FAIL, 31 passed, failed only ``routing`` and ``parasitics``, the rows of the command's faults
+     - as R44
+     - as R44
+     - as R44
+     - as R44
+     - as R44
+     - as R44
+   * - R46
+     - ``signoff run signoff/mookaite_chip_eco.toml --record`` on R44's build, beside R45 (1,203 s): SIGNOFF OPEN, 30 passed, open ``routing`` and ``parasitics``; ``runs/signoff.csv`` unchanged; then ``make eco-handoff eco-picture`` (108 s): 20 views read back, pad list 84 leads
+     - as R44
+     - as R44
+     - as R44
+     - as R44
+     - as R44
+     - as R44
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.

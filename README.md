@@ -6,16 +6,30 @@ The core recovers each link's bits, aligns and decodes frames into RAW12 pixel p
 It also sends each camera a Manchester back-channel, cancels its echo through the front end's DAC, and has its registers behind a 10 MHz SPI slave.
 The chip, `mookaite_chip`, holds the 84-pad ring, the front end and about 30,000 standard cells, and is signed off flat.
 
-<img src="runs/r34_routed.png" width="320" alt="routed mookaite_chip with seal ring and fill: front end in the north-west corner, SRAM bank with its two logic bands, pads on four sides">
+<img src="runs/r44_routed.png" width="320" alt="routed mookaite_chip of release 1.2 with seal ring and fill: front end in the north-west corner, SRAM bank with its two logic bands, pads on four sides">
 
 The design is not signed off.
-Release 1.1 is commit 7764129 (`VERSION` reads 1.1).
-`make signoff` from a clean clone of it, from an empty build folder and with an empty home (run R34), gives SIGNOFF OPEN: every check passes in func, shift and capture at the three corners, DRC with density and LVS are clean, the word clock is within its budgets, the project's own checks pass, and the two items left open are faults of the command, each with the project's own check standing in (see Status).
-`signoff run --release` on that build (R35) fails on the same two rows, because a release allows no open row, and `signoff run --record` (R36) wrote `runs/signoff.csv`.
+Release 1.2 is commit 891abcb (`VERSION` reads 1.2).
+It adds the back-channel done interrupt (`BC_DONE`, `BC_DONE_ENABLE`) and the revision register (`REVISION`) as an all-layer ECO on release 1.1's routed database; no port, pad, clock, mode or memory changes.
+`make eco-signoff` from a clean clone of it, with the specification's lock beside it, an empty build folder and an empty home (run R44), rebuilds release 1.1 as the ECO's start, makes the ECO and gives SIGNOFF OPEN: every check passes, `frozen` included, and the two items left open are the same faults of the command as in release 1.1 (see Status).
+`signoff run --release` on that build (R45) fails on those two rows, because a release allows no open row, and `signoff run --record` (R46) gives SIGNOFF OPEN.
+The hand-off views come from the ECO's database, each read back (`make eco-handoff`, manifest in `runs/r44_handoff_manifest.txt`).
+
+<img src="runs/r44_eco_region.png" width="320" alt="the ECO's changed region over the register file, new cells in white">
+Release 1.1 is commit 7764129; `make signoff` from a clean clone of it gave SIGNOFF OPEN with the same two rows (R34), and still does on its rebuilt database (R43).
 Release 1.0 is commit 897bd9a; `make signoff` from a clean clone of it gave SIGNOFF FAIL (run R17).
 
-Since 1.0 the routed repair stage balances the word clock on the routed extraction and repairs the last setup, hold, load and slew misses; the finishing stages depend on content; the fill reaches 25% in every density window over the front end (R31); the coax inputs are extracted from their pad's stub to the front end (R33, R34); and a bench run in test mode catches the mutant on the word-clock mux's test input (R32).
-The analog supplies stay signal nets in special wiring, because as supply nets they stopped sign-off's gate-level simulation, power and drop analysis (R33).
+Release 1.2's RTL, model and bench changes are patches in `eco/backchannel_done/`, applied to a copy of the sources under `build/`; `rtl/`, the flow and the constraints stay as release 1.1 has them, so `make signoff` still builds release 1.1.
+The ECO copies the patched netlist's cones of the changed registers into release 1.1's routed database with every start cell locked, sweeps the old cones, joins the twelve new registers to word-clock leaves and the scan chains, routes the changed nets again and repairs over the whole design (specification, Release 1.2 ECO).
+
+| ECO figure | target | measured (R44) |
+|---|---|---|
+| cells added | at most 1,104 (twice the synthesized estimate of 552) | 699 |
+| cells removed | at most 1,104 | 515 |
+| cells resized | | 0 |
+| cells moved | 0 | 0 |
+| nets rerouted | at most 2,760 | 1,991 |
+| scan chains | within two flops of each other | 1,208, 1,208, 1,207 and 1,207 flops |
 
 ## RTL freeze
 
@@ -25,45 +39,50 @@ A later change to `rtl/` needs a reason from a report, a review or a failing tes
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction.
-All are from R34 (the clean-clone build of release 1.1), unless another run is named.
+All are from R44 (the clean-clone build of release 1.2), unless another run is named; release 1.1's figures from R34 are in the run record of R44, beside them.
 
-| target | specification | measured (R34) |
+| target | specification | measured (R44) |
 |---|---|---|
-| word clock | 115 MHz (8.695 ns) | setup +0.232 ns slow in func, +2.192 ns typical, +3.016 ns fast |
+| word clock | 115 MHz (8.695 ns) | setup +0.227 ns slow in func, +2.186 ns typical, +3.017 ns fast |
 | hold | no negative slack | func +0.144 ns slow, +0.051 ns fast; shift and capture +0.055 ns fast; bus outputs pass |
-| shift mode (scan_clk 40 ns) | no negative slack | setup +3.181 ns, hold +0.055 ns at fast |
-| capture mode | no negative slack outside the synchronizer masks | setup +3.181 ns, hold +0.055 ns at fast (sign-off); 0 unmasked misses (own check) |
+| shift mode (scan_clk 40 ns) | no negative slack | setup +3.171 ns, hold +0.055 ns at fast |
+| capture mode | no negative slack outside the synchronizer masks | setup +3.171 ns, hold +0.055 ns at fast (sign-off); 0 unmasked misses (own check) |
 | output throughput | at least 147 Mpixel/s | 172.1 Mpixel/s (bench run `workload`) |
-| size | about 30,000 cells | 30,475 logic cells, 664,023 um2 of placed cells |
+| size | about 30,000 cells | 30,560 logic cells, 667,117 um2 of placed cells |
 | die | pad-limited square | 2,590 x 2,590 um, 6,708,100 um2; utilization over the L 51.9% at the start |
-| word-clock insertion and skew | at most 2.7 ns and 0.6 ns (budgets 2.4 and 0.4) | 2.358 ns and 0.336 ns, derated spread 0.563 ns: within the budgets |
+| word-clock insertion and skew | at most 2.7 ns and 0.6 ns (budgets 2.4 and 0.4) | 2.357 ns and 0.336 ns, derated spread 0.564 ns: within the budgets |
 | output bus lag | 1.0 to 5.5 ns at both corners, registers within 150 ps | 3.454 to 4.175 ns slow, 1.288 to 1.766 ns fast; registers within 0.113 ns |
-| static IR drop | at most 3% per rail, at the front end too | 1.32% VDD, 1.25% VSS, both at the front end |
-| power | | 242.2 mW on the workload at the typical corner |
-| DRC | clean, with density | clean: 591 rules with density, no marker; every window over the front end at 25% or more with the front end counted as empty (R31, R34) |
-| LVS | clean | clean: 330,952 instances, 39,758 nets, 64 ports |
+| static IR drop | at most 3% per rail, at the front end too | 1.33% VDD, 1.25% VSS, both at the front end |
+| power | | 242.3 mW on the workload at the typical corner |
+| DRC | clean, with density | clean: no marker, density included; every window over the front end at 25% or more with the front end counted as empty (R31, R44) |
+| LVS | clean | clean: 330,278 instances, 39,942 nets, 64 ports |
 | routing | no open, Metal1 to Metal5 | 0 open nets, 0 router violations, 0 antenna violations; no signal wire above Metal5 |
-| coverage | 90% of lines and branches | 98.7% of lines, 96.8% of branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30, R32 and R34), control 100%; the one survivor adds only an SRAM read whose data no output uses |
+| coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches |
+| mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), control 100%; the one survivor adds only an SRAM read whose data no output uses |
 
 ## Status
 
-Closed: the RTL and its benches on RTL and netlists, coverage and mutants, equivalence, structure and crossings, placement, macros, power grid, power and IR drop, DRC with density, LVS, routing opens and rules, antennas, slew and load, clock-pin slew, setup and hold in func, shift and capture at every corner, the output bus lag and spread, the constraints of all three modes, the four-state reset simulation, scan shift through four chains, the capture masks, the planted faults, the word clock's insertion and skew within their budgets on sign-off's extraction, a clean-clone `make signoff` of release 1.1 (R34), and the hand-off views with their read-back checks and the pad list (`make handoff` on R34's build).
+Closed: the RTL and its benches on RTL and netlists, coverage and mutants, equivalence, structure and crossings, placement, macros, power grid, power and IR drop, DRC with density, LVS, routing opens and rules, antennas, slew and load, clock-pin slew, setup and hold in func, shift and capture at every corner, the output bus lag and spread, the constraints of all three modes, the four-state reset simulation, scan shift through four chains, the capture masks, the planted faults, the word clock's insertion and skew within their budgets on sign-off's extraction, the hand-off views with their read-back checks and the pad list, and for release 1.2 the frozen check against release 1.1 with its except list and the ECO's targets.
 
-Open: the two rows below; the design is not signed off while they stand, since only SIGNOFF PASS is.
-Both rows of `signoff/pending` are faults of the command, each with the project's own check that stands in, and each was tried again with `signoff` 1.6d in R34 and fails as before:
+Open: the four rows of `signoff/pending`, two for each release's configuration; the design is not signed off while they stand, since only SIGNOFF PASS is.
+Each is a fault of the command, with the project's own check that stands in, and each was tried again with `signoff` 1.6d in R40 and R44:
 
-- `routing:top_layer`: the check counts the 60 port nets, which reach TopMetal2 only at the kit's bond pads, as signal routing above Metal5; the floorplan check shows every signal and clock wire on Metal1 to Metal5.
-- `parasitics`: the check counts the 12 analog nets, which have no timing, as loaded nets without full parasitics. The coax inputs' wiring from the pad's stub to the front end is extracted, but their ports lie on the bond pads, which the pad cells join to their stubs inside themselves; the analog supplies are special wiring, which the extraction does not carry. The flow's read-back of the analog wires and LVS stand in.
+- `routing:top_layer` (`mookaite_chip` and `mookaite_chip_eco`): the check counts the 60 port nets, which reach TopMetal2 only at the kit's bond pads, as signal routing above Metal5; the floorplan check shows every signal and clock wire on Metal1 to Metal5.
+- `parasitics` (`mookaite_chip` and `mookaite_chip_eco`): the check counts the 12 analog nets, which have no timing, as loaded nets without parasitics, because the analog supplies are special wiring, which the extraction does not carry. The coax inputs are no longer read as partial (R40). The flow's read-back of the analog wires and LVS stand in.
 
-The three density rows (`drc:rule/AFil.g2`, `M2Fil.h`, `M3Fil.h`) left the list after R31, which showed that legal fill outside the front end brings each of their windows to 25%; sign-off's DRC passes them in R34.
+Weaknesses that stay:
 
-Weaknesses that stay: the front end's abstract still declares its analog supplies as signal inputs (R33); the word clock reaches its budgets only at the routed repair stage, because the tree steps before routing balance on estimates that are 0.10 to 0.27 ns off by tap; the extraction gives the coax wires a minimum-width resistance, about 17 times the kit's sheet figure for their width.
+- Release 1.1's database holds no spare cells, so a metal-only change is not possible on it; release 1.2 changes every layer up to Metal5 and keeps TopMetal1 and TopMetal2.
+- The front end's abstract still declares its analog supplies as signal inputs (R33).
+- The word clock reaches its budgets only at the routed repair stage, because the tree steps before routing balance on estimates that are 0.10 to 0.27 ns off by tap.
+- The extraction gives the coax wires a minimum-width resistance, about 17 times the kit's sheet figure for their width.
+- The mutant that survives (an SRAM read whose data no output uses) survives on release 1.2's bench too.
+- `make unit` runs release 1.1's unit benches and `make eco-unit` the patched ones; the ECO's hold-buffer step repeats the one in the routed repair stage, whose script stays as release 1.1 has it.
 
 ## Use
 
 The test command, which CI runs, is `make test`.
-It runs the front end's view check, the unit benches, the four-state reset simulation on the RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks, the flow through detailed placement with its gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain (12 to 27 minutes on 8 cores; 708 s in the dry run R37).
+It runs the front end's view check, the unit benches, the four-state reset simulation on the RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks, release 1.2's unit benches and sign-off's bench on its patched sources, the flow through detailed placement with its gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain (12 to 27 minutes on 8 cores; 779 s in the dry run R42).
 
 | command | what it does |
 |---|---|
@@ -82,6 +101,11 @@ It runs the front end's view check, the unit benches, the four-state reset simul
 | `make layout-picture` | a picture of the sealed and filled GDS |
 | `make handoff` | the hand-off views in `build/handoff/`, each read back, with the pad list and its check |
 | `make handoff-views`, `make handoff-faults` | the views from an existing final database; the read-back checks run on damaged copies |
+| `make eco-unit`, `make eco-bench`, `make eco-verify` | release 1.2's patched sources: unit benches; sign-off's bench; bench, mutants and coverage |
+| `make eco-build` | release 1.1's routed database, then the ECO's synthesis, edit, repair, finishing stages and sealed GDS under `build/flow/results/ihp-sg13g2/mookaite_chip/backchannel_done/` |
+| `make eco-signoff` | the ECO's build, a full sign-off run of `signoff/mookaite_chip_eco.toml` and the project's own checks of the ECO's database |
+| `make eco-handoff`, `make eco-picture` | release 1.2's hand-off views in `build/handoff_eco/`, each read back; pictures of its die and of the changed region |
+| `make eco-except` | the frozen check's except list, written from the edit's log |
 
 The tools it needs are installed on the machine: `signoff` (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT`.
 `build/` holds every generated file and is never committed.
