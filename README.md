@@ -11,12 +11,14 @@ The chip, `mookaite_chip`, holds the 84-pad ring, the front end and about 30,000
 The design is not signed off.
 Release 1.2 is commit 891abcb (`VERSION` reads 1.2).
 It adds the back-channel done interrupt (`BC_DONE`, `BC_DONE_ENABLE`) and the revision register (`REVISION`) as an all-layer ECO on release 1.1's routed database; no port, pad, clock, mode or memory changes.
-`make eco-signoff` from a clean clone of it, with the specification's lock beside it, an empty build folder and an empty home (run R44), rebuilds release 1.1 as the ECO's start, makes the ECO and gives SIGNOFF OPEN: every check passes, `frozen` included, and the two items left open are the same faults of the command as in release 1.1 (see Status).
+`make eco-signoff` from a clean clone of it, with the specification's lock beside it, an empty build folder and an empty home (run R44), rebuilds release 1.1 as the ECO's start, makes the ECO and gives SIGNOFF OPEN: every other check passes, `frozen` included (`levels` has nothing to judge), and the two items left open are the same faults of the command as in release 1.1 (see Status).
 `signoff run --release` on that build (R45) fails on those two rows, because a release allows no open row, and `signoff run --record` (R46) gives SIGNOFF OPEN.
 The hand-off views come from the ECO's database, each read back (`make eco-handoff`, manifest in `runs/r44_handoff_manifest.txt`).
 
-<img src="runs/r44_eco_region.png" width="320" alt="the ECO's changed region over the register file, new cells in white">
-Release 1.1 is commit 7764129; `make signoff` from a clean clone of it gave SIGNOFF OPEN with the same two rows (R34), and still does on its rebuilt database (R43).
+The changed region, with the new cells marked, is pictured in `runs/r44_eco_region.png`.
+
+Release 1.1 is commit 7764129; `make signoff` from a clean clone of it gave SIGNOFF OPEN with the same two rows (R34), and its sign-off still does so on R34's database (R43).
+R44 rebuilt that database, and its routed repair stage printed R34's lines.
 Release 1.0 is commit 897bd9a; `make signoff` from a clean clone of it gave SIGNOFF FAIL (run R17).
 
 Release 1.2's RTL, model and bench changes are patches in `eco/backchannel_done/`, applied to a copy of the sources under `build/`; `rtl/`, the flow and the constraints stay as release 1.1 has them, so `make signoff` still builds release 1.1.
