@@ -84,7 +84,7 @@ Weaknesses that stay:
 ## Use
 
 The test command, which CI runs, is `make test`.
-It runs the front end's view check, the unit benches, the four-state reset simulation on the RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks, release 1.2's unit benches and sign-off's bench on its patched sources, the flow through detailed placement with its gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain (12 to 27 minutes on 8 cores; 779 s in the dry run R42).
+It runs the front end's view check, the unit benches, the four-state reset simulation on the RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks, release 1.2's unit benches and sign-off's bench on its patched sources, the flow through detailed placement with its gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain (12 to 27 minutes on 8 cores; 855 s in the dry run R47).
 
 | command | what it does |
 |---|---|
