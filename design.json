@@ -49,9 +49,9 @@
       "+test=ppm",
       "+test=bit_errors",
       "+test=frame_lock",
-      "+test=backchannel",
-      "+test=spi",
-      "+test=resets",
+      "+test=backchannel +done=frames",
+      "+test=spi +done=registers",
+      "+test=resets +done=resets",
       "+test=alignment",
       "+test=frame_end",
       "+test=echo",

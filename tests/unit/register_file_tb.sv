@@ -167,6 +167,36 @@ module register_file_tb;
         repeat (2) @(negedge clk);
     endtask
 
+    // an access whose register update falls in the edge at which a link's
+    // back-channel done is set; busy falls on the negative edge before it
+    task automatic access_with_busy_fall(logic write, logic [6:0] address, logic [15:0] data, int unsigned link, int lead,
+                                         output logic [15:0] value);
+        backchannel_busy[link] = 1'b1;
+        repeat (2) @(negedge clk);
+        request_write = write;
+        request_address = address;
+        request_data = data;
+        request_toggle = ~request_toggle;
+        repeat (2 - lead) @(negedge clk);
+        backchannel_busy[link] = 1'b0;
+        repeat (lead + 1) @(negedge clk);
+        value = read_data;
+        repeat (2) @(negedge clk);
+    endtask
+
+    // busy for a frame, and a link clear from cycle clear_start on (-1 for none), which ends busy in the
+    // next cycle as the framer's clear does
+    task automatic busy_frame(int unsigned link, int cycles, int clear_start);
+        for (int cycle = 0; cycle < cycles + 12; cycle++) begin
+            @(negedge clk);
+            backchannel_busy[link] = cycle < cycles && !(clear_start >= 0 && cycle > clear_start);
+            link_clear[link] = clear_start >= 0 && cycle >= clear_start;
+        end
+        @(negedge clk);
+        link_clear[link] = 1'b0;
+        repeat (2) @(negedge clk);
+    endtask
+
     task automatic pulse_event(int kind, int unsigned link, int count);
         repeat (count) begin
             @(negedge clk);
@@ -211,6 +241,9 @@ module register_file_tb;
         expect_register("STATUS reset", 7'h02, 16'h0000);
         expect_register("IRQ_STATUS reset", 7'h03, 16'h0000);
         expect_register("IRQ_ENABLE reset", 7'h04, 16'h0000);
+        expect_register("REVISION", 7'h05, 16'h0001);
+        expect_register("BC_DONE reset", 7'h06, 16'h0000);
+        expect_register("BC_DONE_ENABLE reset", 7'h07, 16'h0000);
         for (int i = 0; i < 4; i++) begin
             for (int offset = 0; offset < 8; offset++) begin
                 logic [15:0] expected;
@@ -233,7 +266,9 @@ module register_file_tb;
         write_register(7'h00, 16'h1234);
         expect_register("CHIP_ID after write", 7'h00, 16'h4D44);
         write_register(7'h05, 16'hFFFF);
-        expect_register("unlisted 05", 7'h05, 16'h0000);
+        expect_register("REVISION after write", 7'h05, 16'h0001);
+        write_register(7'h08, 16'hFFFF);
+        expect_register("unlisted 08", 7'h08, 16'h0000);
         write_register(7'h30, 16'hFFFF);
         expect_register("unlisted 30", 7'h30, 16'h0000);
         write_register(7'h7F, 16'hFFFF);
@@ -302,6 +337,77 @@ module register_file_tb;
         access_with_event(1'b1, 7'h03, 16'h0FFF, 2, 0, value);
         expect_register("IRQ_STATUS W1C and event", 7'h03, 16'h0001);
         write_register(7'h03, 16'h0FFF);
+
+        // back-channel done and its enable
+        // the busy bits of the status read above have left dones on links 1 and 2
+        expect_register("BC_DONE after the status read", 7'h06, 16'h0006);
+        write_register(7'h06, 16'h000F);
+        write_register(7'h07, 16'hFFFF);
+        expect_register("BC_DONE_ENABLE", 7'h07, 16'h000F);
+        expect_register("IRQ_ENABLE with BC_DONE_ENABLE set", 7'h04, 16'h0040);
+        write_register(7'h07, 16'h0000);
+        busy_frame(2, 44, -1);
+        expect_register("BC_DONE after a frame", 7'h06, 16'h0004);
+        if (irq_request !== 1'b0) begin
+            $display("FAIL irq with done not enabled");
+            errors++;
+        end
+        write_register(7'h07, 16'h0004);
+        if (irq_request !== 1'b1) begin
+            $display("FAIL irq without enabled done");
+            errors++;
+        end
+        write_register(7'h07, 16'h000B);
+        if (irq_request !== 1'b0) begin
+            $display("FAIL irq with other dones enabled");
+            errors++;
+        end
+        write_register(7'h06, 16'h000B);
+        expect_register("BC_DONE after writing other bits", 7'h06, 16'h0004);
+        write_register(7'h06, 16'hFFF4);
+        expect_register("BC_DONE cleared", 7'h06, 16'h0000);
+        write_register(7'h07, 16'h0000);
+
+        // done and IRQ_STATUS sources
+        busy_frame(0, 12, -1);
+        pulse_event(2, 3, 1);
+        write_register(7'h04, 16'h0008);
+        write_register(7'h07, 16'h0001);
+        write_register(7'h03, 16'h0008);
+        if (irq_request !== 1'b1) begin
+            $display("FAIL irq with a done bit alone");
+            errors++;
+        end
+        pulse_event(2, 3, 1);
+        write_register(7'h06, 16'h0001);
+        if (irq_request !== 1'b1) begin
+            $display("FAIL irq with an IRQ_STATUS bit alone");
+            errors++;
+        end
+        write_register(7'h03, 16'h0FFF);
+        write_register(7'h04, 16'h0000);
+        write_register(7'h07, 16'h0000);
+
+        // W1C meeting a done, and one cycle after it
+        access_with_busy_fall(1'b1, 7'h06, 16'h0002, 1, 0, value);
+        expect_register("BC_DONE W1C meeting the set", 7'h06, 16'h0002);
+        access_with_busy_fall(1'b1, 7'h06, 16'h0002, 1, 1, value);
+        expect_register("BC_DONE W1C a cycle after the set", 7'h06, 16'h0000);
+        access_with_busy_fall(1'b0, 7'h06, 16'h0000, 3, 0, value);
+        check("BC_DONE read meeting the set", value, 16'h0000);
+        expect_register("BC_DONE after the read", 7'h06, 16'h0008);
+        write_register(7'h06, 16'h000F);
+
+        // link clear inside the frame, in its last cycle, and after it
+        busy_frame(0, 44, 20);
+        expect_register("BC_DONE after a clear in the frame", 7'h06, 16'h0000);
+        busy_frame(0, 44, 43);
+        expect_register("BC_DONE after a clear in the last cycle", 7'h06, 16'h0000);
+        busy_frame(0, 44, 44);
+        expect_register("BC_DONE after a clear one cycle late", 7'h06, 16'h0001);
+        busy_frame(0, 44, 50);
+        expect_register("BC_DONE kept by a later clear", 7'h06, 16'h0001);
+        write_register(7'h06, 16'h0001);
 
         // counters
         pulse_event(0, 0, 5);
@@ -442,6 +548,28 @@ module register_file_tb;
         end
         expect_register("IRQ_ENABLE after reset", 7'h04, 16'h0000);
         expect_register("ECHO_CTRL 0 after reset", 7'h15, 16'h000B);
+
+        // rst_n ends a frame: no done, and the done registers clear
+        write_register(7'h07, 16'h0005);
+        busy_frame(2, 10, -1);
+        @(negedge clk);
+        backchannel_busy[0] = 1'b1;
+        repeat (5) @(negedge clk);
+
+        // the spi slave's request toggle is cleared with the word_clk reset
+        rst_n = 1'b0;
+        request_toggle = 1'b0;
+        @(negedge clk);
+        backchannel_busy[0] = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (4) @(negedge clk);
+        expect_register("BC_DONE after reset", 7'h06, 16'h0000);
+        expect_register("BC_DONE_ENABLE after reset", 7'h07, 16'h0000);
+        if (irq_request !== 1'b0) begin
+            $display("FAIL irq after reset");
+            errors++;
+        end
 
         if (errors == 0) begin
             $display("PASS register_file_tb");
