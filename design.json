@@ -20,6 +20,7 @@
     "rtl/line_reader.v",
     "rtl/output_arbiter.v",
     "rtl/spi_slave.v",
+    "rtl/revision_bit.v",
     "rtl/register_file.v",
     "rtl/mookaite_core.v",
     "rtl/coax_frontend.v",

@@ -111,6 +111,7 @@ Unlisted addresses and bits read 0 and ignore writes.
 Counters saturate at 65,535, and any write to a counter clears it.
 Release 1.2 adds ``REVISION``, ``BC_DONE`` and ``BC_DONE_ENABLE`` at 0x05 to 0x07, which are unlisted addresses in release 1.1 and read 0 there.
 Every other register and bit reads and writes as in release 1.1.
+Revision 2.0 changes only the value of ``REVISION``.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +149,8 @@ Every other register and bit reads and writes as in release 1.1.
    * - 0x05
      - ``REVISION``
      - RO
-     - 0x0001
-     - design revision
+     - 0x0200
+     - bits 15 to 8: all-layer revision; bits 7 to 0: metal revision
    * - 0x06
      - ``BC_DONE``
      - W1C
@@ -200,6 +201,27 @@ Every other register and bit reads and writes as in release 1.1.
      - RO
      - 0
      - the phase loop's frequency ``F`` of link ``i``, sign-extended to 16 bits
+
+Revision
+--------
+
+``REVISION`` tells software which die it is driving.
+Bits 15 to 8 hold the all-layer revision and bits 7 to 0 the metal revision, which a metal-only change raises.
+Each bit is taken from its own pair of tie cells, so that a metal-only change can set it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``REVISION``
+   * - 1.1
+     - 0, as an unlisted address
+   * - 1.2
+     - 0x0001
+   * - 2.0
+     - 0x0200
+
+The first metal-only change of revision 2.0 reads 0x0201.
 
 Back-channel done
 -----------------

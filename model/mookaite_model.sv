@@ -597,7 +597,9 @@ package mookaite_model;
   localparam bit [6:0] ADDRESS_REVISION = 7'h05;
   localparam bit [6:0] ADDRESS_BC_DONE = 7'h06;
   localparam bit [6:0] ADDRESS_BC_DONE_ENABLE = 7'h07;
-  localparam bit [15:0] REVISION = 16'h0001;
+  localparam bit [7:0] REVISION_ALL_LAYER = 8'h02;
+  localparam bit [7:0] REVISION_METAL = 8'h00;
+  localparam bit [15:0] REVISION = {REVISION_ALL_LAYER, REVISION_METAL};
 
   localparam int CONTROL_FRAME_CYCLES = 44;
   localparam int DONE_SET_CYCLES = 1;

@@ -35,7 +35,8 @@ module register_file (
 );
 
     localparam [15:0] CHIP_ID = 16'h4D44;
-    localparam [15:0] REVISION = 16'h0001;
+    // bits 15 to 8: the all-layer revision; bits 7 to 0: the metal revision
+    localparam [15:0] REVISION = 16'h0200;
     localparam [3:0]  ECHO_CTRL_RESET = 4'hB;
 
     // spi clear hold
@@ -264,6 +265,24 @@ module register_file (
         end
     endgenerate
 
+    // REVISION: each bit from its own tie pair, so that the read path is a
+    // real path from a tie cell and a metal-only change can move one bit
+    wire [15:0] revision_hi;
+    wire [15:0] revision_lo;
+    wire [15:0] revision_value;
+
+    genvar revision_index;
+    generate
+        for (revision_index = 0; revision_index < 16; revision_index = revision_index + 1) begin : gen_revision
+            revision_bit u_bit (
+                .hi (revision_hi[revision_index]),
+                .lo (revision_lo[revision_index])
+            );
+            assign revision_value[revision_index] = REVISION[revision_index] ? revision_hi[revision_index]
+                                                                             : revision_lo[revision_index];
+        end
+    endgenerate
+
     // read multiplexer
     reg [15:0] read_value;
 
@@ -284,7 +303,7 @@ module register_file (
                 7'h02: read_value = {8'd0, backchannel_busy, frame_lock};
                 7'h03: read_value = {4'd0, irq_status};
                 7'h04: read_value = {4'd0, irq_enable};
-                7'h05: read_value = REVISION;
+                7'h05: read_value = revision_value;
                 7'h06: read_value = {12'd0, bc_done};
                 7'h07: read_value = {12'd0, bc_done_enable};
                 default: read_value = 16'd0;

@@ -1576,7 +1576,10 @@ module mookaite_tb;
     expect_register(REG_STATUS, 16'h0000, "spi, reset value");
     expect_register(REG_IRQ_STATUS, 16'h0000, "spi, reset value");
     expect_register(REG_IRQ_ENABLE, 16'h0000, "spi, reset value");
-    expect_register(REG_REVISION, REVISION, "spi, reset value");
+    spi_read(REG_REVISION, value);
+    check(value == REVISION, $sformatf("spi: REVISION reads 0x%04h, expected 0x%04h", value, REVISION));
+    check(value[15:8] == 8'h02, $sformatf("spi: REVISION all-layer revision 0x%02h, expected 0x02", value[15:8]));
+    check(value[7:0] == 8'h00, $sformatf("spi: REVISION metal revision 0x%02h, expected 0x00", value[7:0]));
     expect_register(REG_BC_DONE, 16'h0000, "spi, reset value");
     expect_register(REG_BC_DONE_ENABLE, 16'h0000, "spi, reset value");
     for (int link = 0; link < LINKS; link++) begin

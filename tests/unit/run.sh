@@ -16,7 +16,7 @@ model="model/mookaite_model.sv"
 frontend="tb/frontend_stimulus_pkg.sv views/coax_frontend_model.sv"
 receive="rtl/cdr.v rtl/edge_vote.v rtl/phase_loop.v rtl/bit_picker.v"
 ring="rtl/synchronizer.v rtl/line_writer.v rtl/ring_reset_control.v rtl/line_reader.v rtl/output_arbiter.v rtl/line_buffer_ram.v $sram"
-control="rtl/synchronizer.v rtl/reset_synchronizer.v rtl/clock_gate.v rtl/spi_slave.v rtl/register_file.v rtl/backchannel_framer.v rtl/echo_canceller.v $cells"
+control="rtl/synchronizer.v rtl/reset_synchronizer.v rtl/clock_gate.v rtl/spi_slave.v rtl/revision_bit.v rtl/register_file.v rtl/backchannel_framer.v rtl/echo_canceller.v $cells"
 
 declare -A sources=(
   [cdr_tb]="$receive"
