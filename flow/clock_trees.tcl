@@ -4,11 +4,20 @@ source $flow_dir/word_clock_trunk.tcl
 source $flow_dir/output_clock_tree.tcl
 
 # the tree builder gets the nets at register clock pins, which are the taps'
-# and the other clocks' nets, and leaves the trunks alone
+# and the other clocks' nets, and leaves the trunks alone and the spare
+# flops' tied clock pins
+proc tied { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
 set leaf_nets {}
 foreach pin [all_registers -clock_pins] {
   set net [[sta::sta_to_db_pin $pin] getNet]
-  if { $net != "NULL" && ![string match *_trunk_* [$net getName]] } {
+  if { $net != "NULL" && ![string match *_trunk_* [$net getName]] && ![tied $net] } {
     dict set leaf_nets [$net getName] 1
   }
 }

@@ -65,6 +65,9 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 
 # floorplan: outline from the synthesized area, pad ring, tracks
 export START_UTILIZATION = 0.52
+# revision 2.0 keeps release 1.1's die and core
+export HELD_CORE_AREA = 340.320 340.200 2246.400 2249.100
+export HELD_DIE_SIZE = 2590
 export RING_CLEARANCE = 20
 export KEEPOUT_WIDTH = 40
 export EDGE_BAND = 120
@@ -95,7 +98,16 @@ export SCAN_HEAD_DELAY_CELLS = 8
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+# spare-cell islands, placed after scan stitching and global placement (um);
+# the distance target leaves room for the legalizer's moves under the bound
+export SPARE_PITCH = 200
+export SPARE_REACH = 150
+export SPARE_GAP = 20
+export SPARE_CDR_MARGIN = 15
+export SPARE_SRAM_MARGIN = 10
+export SPARE_DISTANCE = 150
+export SPARE_DISTANCE_TARGET = 135
 # legalization reach in um
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/legalize.tcl
 export LEGALIZE_MAX_DISPLACEMENT = 700 500

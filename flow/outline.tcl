@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] pad_order.tcl]
+source [file join [file dirname [info script]] revision_ties.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -84,6 +85,13 @@ set core_lly [expr { ceil($ring_inset / $track_y) * $track_y }]
 set core_urx [expr { $core_llx + ceil($side / $site_width) * $site_width }]
 set core_ury [expr { $core_lly + ceil($side / $row_height) * $row_height }]
 set die_size [expr { ceil(max($core_urx, $core_ury) + $ring_inset) }]
+
+# a later revision keeps the outline that the first synthesis fixed; the
+# floorplan check holds its utilization to the target
+if { [info exists ::env(HELD_CORE_AREA)] && $::env(HELD_CORE_AREA) != "" } {
+  lassign $::env(HELD_CORE_AREA) core_llx core_lly core_urx core_ury
+  set die_size $::env(HELD_DIE_SIZE)
+}
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_size $die_size]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_llx $core_lly $core_urx $core_ury]

@@ -115,8 +115,19 @@ for { set i 0 } { $i < [llength $macros] } { incr i } {
 }
 
 # supplies: every supply pin on a net, and each core net one connected grid;
-# the buffers that placement added take the grid's stored rules first
+# the buffers that placement added take the grid's stored rules first, and
+# the dont_touch revision ties, which global_connect skips, are freed for it
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
