@@ -1,7 +1,6 @@
-# The parts of sign-off that release 1.1 (signoff/mookaite_chip.toml) and the
-# functional ECO of release 1.2 (signoff/mookaite_chip_eco.toml) share: kit
-# views, corners, modes, macros, timing settings, crossings and the faults of
-# the project's own checks.
+# Sign-off settings that the chip's configuration (signoff/mookaite_chip.toml)
+# shares with the trial of a metal-only change: kit views, corners, modes,
+# macros, timing settings, crossings and the faults of the project's own checks.
 
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
