@@ -42,6 +42,36 @@ set utilization_limit 0.52
 set pad_inset 140.0
 set pads_expected {IO_SOUTH 24 IO_EAST 24 IO_NORTH 18 IO_WEST 18}
 set band_minimum 80.0
+set sram_halo 20.0
+set island_count_planned 55
+set island_count_range {45 70}
+set spare_area_planned 29000.0
+set spare_area_range {20000.0 40000.0}
+set island_distance 150.0
+set island_pitch 200.0
+set cdr_register_share 0.9
+set tie_fanout 8
+set revision_reach 20.0
+set revision_default 0x0200
+# island mix: function, master, count
+set island_mix {
+  inv    sg13g2_inv_1         2
+  buf    sg13g2_buf_1         2
+  strong sg13g2_buf_4         2
+  nand2  sg13g2_nand2_1       4
+  nor2   sg13g2_nor2_1        4
+  and2   sg13g2_and2_1        2
+  or2    sg13g2_or2_1         2
+  xor2   sg13g2_xor2_1        2
+  mux2   sg13g2_mux2_1        2
+  a21oi  sg13g2_a21oi_1       2
+  o21ai  sg13g2_o21ai_1       2
+  delay  sg13g2_dlygate4sd3_1 2
+  diode  sg13g2_antennanp     4
+  flop   sg13g2_sdfrbpq_1     2
+  tielo  sg13g2_tielo         9
+  tiehi  sg13g2_tiehi         1
+}
 
 read_db $path(PLACED_DB)
 set block [ord::get_db_block]
@@ -57,6 +87,15 @@ proc overlaps { a b } {
 }
 proc box_list { box } {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# spare cells, counted apart from logic cells in every figure
+set spares {}
+foreach inst [$block getInsts] {
+  if { [string match "spare_*" [$inst getName]] } {
+    lappend spares $inst
+    set is_spare($inst) 1
+  }
 }
 
 # routing layers
@@ -117,6 +156,7 @@ if { ![regexp {^(5_2|5_3|5_route|6_)} $db_name] } {
                       $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]
   set decoder [odb::dbWireDecoder]
   set wired_nets 0
+  set wired_spare_nets 0
   set stray_nets {}
   foreach net [$block getNets] {
     if { [$net getSigType] in {POWER GROUND} } {
@@ -124,8 +164,12 @@ if { ![regexp {^(5_2|5_3|5_route|6_)} $db_name] } {
     }
     set layers {}
     set wire [$net getWire]
-    if { $wire != "NULL" } {
+    if { $wire != "NULL" && [string match "spare_*" [$net getName]] } {
+      incr wired_spare_nets
+    } elseif { $wire != "NULL" } {
       incr wired_nets
+    }
+    if { $wire != "NULL" } {
       $decoder begin $wire
       for { set opcode [$decoder next] } { $opcode != $odb::dbWireDecoder_END_DECODE } { set opcode [$decoder next] } {
         if { $opcode == $odb::dbWireDecoder_VIA } {
@@ -154,7 +198,7 @@ if { ![regexp {^(5_2|5_3|5_route|6_)} $db_name] } {
   if { $wired_nets == 0 } {
     fail "no signal net of $db_name has a routed wire"
   } elseif { [llength $stray_nets] == 0 } {
-    pass "wires and vias of $wired_nets signal and clock nets on Metal1 to Metal5"
+    pass "wires and vias of $wired_nets signal and clock nets and $wired_spare_nets spare tie nets on Metal1 to Metal5"
   } else {
     fail "[llength $stray_nets] signal nets wired off Metal1 to Metal5, such as [lrange $stray_nets 0 2]"
   }
@@ -297,22 +341,32 @@ set band [expr { round($keepout * $dbu) }]
 set band_south [list [$core xMin] [expr { $notch_ymin - $band }] [expr { $notch_xmax + $band }] $notch_ymin]
 set band_east [list $notch_xmax [expr { $notch_ymin - $band }] [expr { $notch_xmax + $band }] [$core yMax]]
 set intruders {}
+set spare_intruders 0
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![string match "CORE*" [$master getType]] || [$inst getPlacementStatus] in {NONE UNPLACED} } {
     continue
   }
-  set cell_area [expr { $cell_area + [um [$master getWidth]] * [um [$master getHeight]] }]
+  set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
+  if { [info exists is_spare($inst)] } {
+    set spare_area [expr { $spare_area + $area }]
+  } elseif { [$master getType] != "CORE_SPACER" } {
+    set cell_area [expr { $cell_area + $area }]
+  }
   set box [box_list [$inst getBBox]]
   if { [overlaps $box $band_south] || [overlaps $box $band_east] || [overlaps $box $notch] } {
     lappend intruders [$inst getName]
+    if { [info exists is_spare($inst)] } {
+      incr spare_intruders
+    }
   }
 }
 if { [llength $intruders] == 0 } {
   pass "no cell in the front end or its [format %.0f $keepout] um keep-out band"
 } else {
-  fail "[llength $intruders] cells in the front end or its keep-out band, such as [lrange $intruders 0 2]"
+  fail "[expr { [llength $intruders] - $spare_intruders }] logic cells and $spare_intruders spare cells in the front end or its keep-out band, such as [lrange $intruders 0 2]"
 }
 
 # utilization over the L, without the buffers that the floorplan removes
@@ -322,7 +376,8 @@ set synth_block [[$synth_db getChip] getBlock]
 set synth_area 0.0
 foreach inst [$synth_block getInsts] {
   set master [$inst getMaster]
-  if { [string match "CORE*" [$master getType]] && ![string match "sg13g2_buf_*" [$master getName]] } {
+  if { [string match "CORE*" [$master getType]] && ![string match "sg13g2_buf_*" [$master getName]]
+       && ![string match "spare_*" [$inst getName]] } {
     set synth_area [expr { $synth_area + [um [$master getWidth]] * [um [$master getHeight]] }]
   }
 }
@@ -335,6 +390,7 @@ set l_area [expr { [um [$core dx]] * [um [$core dy]]
                      * ([um [expr { $notch_ymax - $notch_ymin }]] + $keepout) }]
 set start [expr { ($synth_area + $sram_area) / $l_area }]
 set placed [expr { ($cell_area + $sram_area) / $l_area }]
+set placed_with_spares [expr { ($cell_area + $spare_area + $sram_area) / $l_area }]
 puts [format "      synthesized cells %.0f um2, SRAMs %.0f um2, L %.0f um2" $synth_area $sram_area $l_area]
 
 # a core larger than 52% needs is allowed only where a floor holds it: the
@@ -355,10 +411,11 @@ if { $start > $utilization_limit + 0.003 } {
 } elseif { $start < $utilization_limit - 0.005 && !$pad_floor_holds && !$bank_floor_holds } {
   fail [format "starting utilization over the L is %.1f%%, and neither the pad ring nor the SRAM bank holds the core at its size" [expr { 100 * $start }]]
 } else {
-  pass [format "starting utilization over the L %.1f%% (die %.0f um, pad-ring floor %.0f um, bank %.1f um below the notch band)" \
+  pass [format "starting utilization over the L %.1f%%, before the islands (die %.0f um, pad-ring floor %.0f um, bank %.1f um below the notch band)" \
           [expr { 100 * $start }] [um [$die dx]] $die_floor $bank_clearance]
 }
-puts [format "      placed utilization over the L %.1f%%" [expr { 100 * $placed }]]
+puts [format "      placed utilization over the L %.1f%% with logic cells %.0f um2, %.1f%% with spare cells %.0f um2 as well" \
+        [expr { 100 * $placed }] $cell_area [expr { 100 * $placed_with_spares }] $spare_area]
 
 # pads by side, in each row's direction: south and north from west to east,
 # east and west from south to north
@@ -601,12 +658,605 @@ if { [llength $sram_faults] == 0 } {
   }
 }
 
+# spare islands: names, count and mix
+set island_faults {}
+foreach inst $spares {
+  if { ![regexp {^spare_([0-9]{2})_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> island function index] } {
+    lappend island_faults "spare cell [$inst getName] is not named spare_<island>_<function>_<index>"
+    continue
+  }
+  lappend island_cells($island) $inst
+  lappend island_members($island,$function) $inst
+  set spare_island($inst) $island
+  set spare_function($inst) $function
+}
+set islands [lsort [array names island_cells]]
+lassign $island_count_range count_low count_high
+if { [llength $islands] >= $count_low && [llength $islands] <= $count_high } {
+  pass "[llength $islands] spare islands of [llength $spares] cells, within the specification's $count_low to $count_high (planned $island_count_planned)"
+} else {
+  fail "[llength $islands] spare islands of [llength $spares] cells, not the specification's $count_low to $count_high"
+}
+
+set mix_area 0.0
+set mix_cells 0
+set known_functions {}
+set mix_summary {}
+foreach { function master_name number } $island_mix {
+  lappend known_functions $function
+  lappend mix_summary "$number $function"
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master == "NULL" } {
+    lappend island_faults "the island mix names $master_name, which the database lacks"
+    continue
+  }
+  set mix_area [expr { $mix_area + $number * [um [$master getWidth]] * [um [$master getHeight]] }]
+  incr mix_cells $number
+}
+foreach island $islands {
+  foreach { function master_name number } $island_mix {
+    set members {}
+    if { [info exists island_members($island,$function)] } {
+      set members $island_members($island,$function)
+    }
+    if { [llength $members] != $number } {
+      lappend island_faults "island $island holds [llength $members] $function cells, not $number"
+    }
+    foreach inst $members {
+      if { [[$inst getMaster] getName] != $master_name } {
+        lappend island_faults "[$inst getName] is [[$inst getMaster] getName], not $master_name"
+      }
+    }
+  }
+}
+foreach inst $spares {
+  if { [info exists spare_function($inst)] && $spare_function($inst) ni $known_functions } {
+    lappend island_faults "[$inst getName] is a $spare_function($inst), which the island mix lacks"
+  }
+}
+if { [llength $islands] > 0 && [llength $island_faults] == 0 } {
+  pass [format "every island holds the mix of %d cells, %.1f um2: %s" $mix_cells $mix_area [join $mix_summary ", "]]
+} elseif { [llength $islands] == 0 } {
+  fail "no spare island in $db_name, so the island mix cannot hold"
+} else {
+  foreach fault [lrange $island_faults 0 9] {
+    fail $fault
+  }
+  if { [llength $island_faults] > 10 } {
+    fail "[expr { [llength $island_faults] - 10 }] more island mix faults"
+  }
+}
+
+lassign $spare_area_range area_low area_high
+set spare_share [expr { $cell_area > 0 ? 100 * $spare_area / $cell_area : 0 }]
+set area_figures [format "spare area %.0f um2, %.2f%% of the logic cells' %.0f um2" $spare_area $spare_share $cell_area]
+if { $spare_area >= $area_low && $spare_area <= $area_high } {
+  pass [format "%s, within the specification's %.0f to %.0f um2 (planned %.0f)" $area_figures $area_low $area_high $spare_area_planned]
+} else {
+  fail [format "%s, not the specification's %.0f to %.0f um2" $area_figures $area_low $area_high]
+}
+
+# fixed, and dont_touch but for the flops, which would stop the tree builder
+set loose {}
+set touchable {}
+set touched_flops {}
+foreach inst $spares {
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED} } {
+    lappend loose [$inst getName]
+  }
+  set flop [string match "sg13g2_sdf*" [[$inst getMaster] getName]]
+  if { $flop && [$inst isDoNotTouch] } {
+    lappend touched_flops [$inst getName]
+  } elseif { !$flop && ![$inst isDoNotTouch] } {
+    lappend touchable [$inst getName]
+  }
+}
+if { [llength $spares] == 0 } {
+  fail "no spare cell in $db_name to hold fixed"
+} elseif { [llength $loose] == 0 } {
+  pass "[llength $spares] spare cells fixed"
+} else {
+  fail "[llength $loose] spare cells not fixed, such as [lrange $loose 0 2]"
+}
+if { [llength $spares] == 0 } {
+  fail "no spare cell in $db_name to hold dont_touch"
+} elseif { [llength $touchable] == 0 && [llength $touched_flops] == 0 } {
+  pass "every spare cell dont_touch but the flops, which are not"
+} else {
+  if { [llength $touchable] > 0 } {
+    fail "[llength $touchable] spare cells other than flops not dont_touch, such as [lrange $touchable 0 2]"
+  }
+  if { [llength $touched_flops] > 0 } {
+    fail "[llength $touched_flops] spare flops dont_touch, which stops the tree builder, such as [lrange $touched_flops 0 2]"
+  }
+}
+
+# two adjacent rows, cells side by side
+set side_gap [expr { round(5.0 * $dbu) }]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_faults {}
+foreach island $islands {
+  set ys {}
+  foreach inst $island_cells($island) {
+    set box [$inst getBBox]
+    lappend ys [$box yMin]
+    lappend row_cells($island,[$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+  set ys [lsort -integer -unique $ys]
+  if { [llength $ys] != 2 || [lindex $ys 1] - [lindex $ys 0] != $row_height } {
+    lappend row_faults "island $island lies in [llength $ys] rows at y = [lmap y $ys { um $y }] um, not two adjacent rows"
+  }
+  set xs {}
+  foreach y $ys {
+    set spans [lsort -integer -index 0 $row_cells($island,$y)]
+    set end [lindex $spans 0 0]
+    foreach span $spans {
+      lassign $span xmin xmax
+      if { $xmin < $end || $xmin - $end > $side_gap } {
+        lappend row_faults [format "island %s has a gap or overlap of %.2f um at x = %.2f um in its row at y = %.2f um" \
+                              $island [um [expr { $xmin - $end }]] [um $xmin] [um $y]]
+      }
+      set end $xmax
+      lappend xs $xmin $xmax
+    }
+  }
+  set island_box($island) [list [tcl::mathfunc::min {*}$xs] [lindex $ys 0] [tcl::mathfunc::max {*}$xs] [expr { [lindex $ys end] + $row_height }]]
+}
+if { [llength $islands] > 0 && [llength $row_faults] == 0 } {
+  pass "every island in two adjacent rows, its cells side by side"
+} elseif { [llength $islands] == 0 } {
+  fail "no spare island in $db_name to hold to two rows"
+} else {
+  foreach fault [lrange $row_faults 0 9] {
+    fail $fault
+  }
+}
+
+# islands apart, and their spacing
+set spacings {}
+set overlapping {}
+foreach island $islands {
+  lassign $island_box($island) xmin ymin xmax ymax
+  set nearest Inf
+  foreach other $islands {
+    if { $other eq $island } {
+      continue
+    }
+    lassign $island_box($other) other_xmin other_ymin other_xmax other_ymax
+    if { [overlaps $island_box($island) $island_box($other)] && [string compare $island $other] < 0 } {
+      lappend overlapping "$island and $other"
+    }
+    set spacing [expr { hypot(($xmin + $xmax - $other_xmin - $other_xmax) / 2.0,
+                              ($ymin + $ymax - $other_ymin - $other_ymax) / 2.0) }]
+    set nearest [expr { min($nearest, $spacing) }]
+  }
+  if { $nearest != Inf } {
+    lappend spacings [um $nearest]
+  }
+}
+if { [llength $spacings] < 2 } {
+  fail "[llength $islands] spare islands in $db_name, too few to space"
+} elseif { [llength $overlapping] == 0 } {
+  set spacings [lsort -real $spacings]
+  pass [format "islands apart, each %.0f to %.0f um from its nearest, %.0f um at the median" \
+          [lindex $spacings 0] [lindex $spacings end] [lindex $spacings [expr { [llength $spacings] / 2 }]]]
+} else {
+  fail "islands overlap: [lrange $overlapping 0 4]"
+}
+
+# no island in the front end or its band, an SRAM or its halo, a blockage or the pad ring
+set halo [expr { round($sram_halo * $dbu) }]
+set excluded [list [list "the front end" $notch] [list "the keep-out band" $band_south] [list "the keep-out band" $band_east]]
+foreach sram $srams {
+  lassign [box_list [$sram getBBox]] xmin ymin xmax ymax
+  lappend excluded [list "[$sram getName] or its halo" \
+                      [list [expr { $xmin - $halo }] [expr { $ymin - $halo }] [expr { $xmax + $halo }] [expr { $ymax + $halo }]]]
+}
+foreach blockage [$block getBlockages] {
+  lappend excluded [list "a placement blockage" [box_list [$blockage getBBox]]]
+}
+set core_box [box_list $core]
+set exclusion_faults {}
+foreach inst $spares {
+  lassign [box_list [$inst getBBox]] xmin ymin xmax ymax
+  if { $xmin < [lindex $core_box 0] || $ymin < [lindex $core_box 1] || $xmax > [lindex $core_box 2] || $ymax > [lindex $core_box 3] } {
+    lappend exclusion_faults "[$inst getName] outside the core"
+  }
+  foreach area $excluded {
+    if { [overlaps [list $xmin $ymin $xmax $ymax] [lindex $area 1]] } {
+      lappend exclusion_faults "[$inst getName] in [lindex $area 0]"
+    }
+  }
+}
+set exclusion_faults [lsort -unique $exclusion_faults]
+if { [llength $spares] == 0 } {
+  fail "no spare cell in $db_name to hold to the exclusions"
+} elseif { [llength $exclusion_faults] == 0 } {
+  pass [format "no spare cell outside the core, in the front end or its band, an SRAM or its %.0f um halo, or any of %d placement blockages" \
+          $sram_halo [llength [$block getBlockages]]]
+} else {
+  fail "[llength $exclusion_faults] spare cells in excluded places: [lrange $exclusion_faults 0 4]"
+}
+
+# CDR boxes as the spare stage took them from the registers after global
+# placement, grown for the legalizer, which the database carries; most of
+# each link's CDR registers must still lie in them
+set cdr_faults {}
+set cdr_boxes {}
+set property [odb::dbStringProperty_find $block spare_cdr_boxes]
+if { $property == "NULL" } {
+  lappend cdr_faults "the database carries no CDR boxes of the spare stage"
+} else {
+  set index 0
+  foreach text [split [$property getValue] ";"] {
+    if { ![regexp {^[0-9]+ [0-9]+ [0-9]+ [0-9]+$} $text] } {
+      lappend cdr_faults "unreadable CDR box '$text'"
+      continue
+    }
+    set id "CDR box $index"
+    incr index
+    lappend cdr_boxes $id
+    set cdr_box($id) $text
+    lassign $text xmin ymin xmax ymax
+    set cdr_bound($id) [expr { max([um [expr { $xmax - $xmin }]], [um [expr { $ymax - $ymin }]]) + $island_pitch / 2 }]
+    puts [format "      %s: (%.0f, %.0f) to (%.0f, %.0f) um, %.0f x %.0f um" $id \
+            [um $xmin] [um $ymin] [um $xmax] [um $ymax] [um [expr { $xmax - $xmin }]] [um [expr { $ymax - $ymin }]]]
+    foreach island $islands {
+      if { [overlaps $island_box($island) $cdr_box($id)] } {
+        lappend cdr_faults "island $island overlaps $id"
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_core\.u_link([0-3])\.u_cdr\.} [$inst getName] -> link] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
+    lappend cdr_registers($link) $inst
+  }
+}
+foreach link {0 1 2 3} {
+  if { ![info exists cdr_registers($link)] } {
+    lappend cdr_faults "link $link has no CDR registers, so its cluster is unknown"
+    continue
+  }
+  set covered 0
+  foreach inst $cdr_registers($link) {
+    lassign [box_list [$inst getBBox]] xmin ymin xmax ymax
+    set x [expr { ($xmin + $xmax) / 2 }]
+    set y [expr { ($ymin + $ymax) / 2 }]
+    foreach id $cdr_boxes {
+      lassign $cdr_box($id) box_xmin box_ymin box_xmax box_ymax
+      if { $x >= $box_xmin && $x <= $box_xmax && $y >= $box_ymin && $y <= $box_ymax } {
+        incr covered
+        break
+      }
+    }
+  }
+  set share [expr { double($covered) / [llength $cdr_registers($link)] }]
+  puts [format "      link %d: %d of %d CDR registers in the boxes" $link $covered [llength $cdr_registers($link)]]
+  if { $share < $cdr_register_share } {
+    lappend cdr_faults [format "only %d of link %d's %d CDR registers lie in the CDR boxes" $covered $link [llength $cdr_registers($link)]]
+  }
+}
+if { [llength $islands] == 0 } {
+  fail "no spare island in $db_name to hold out of the CDR boxes"
+} elseif { [llength $cdr_faults] == 0 } {
+  pass "no island overlaps any of [llength $cdr_boxes] CDR boxes"
+} else {
+  foreach fault $cdr_faults {
+    fail $fault
+  }
+}
+
+# distance from each logic cell's centre to the nearest island
+proc nearest_island { x y } {
+  set best Inf
+  foreach box $::island_boxes {
+    lassign $box xmin ymin xmax ymax
+    set dx [expr { $x < $xmin ? $xmin - $x : ($x > $xmax ? $x - $xmax : 0) }]
+    set dy [expr { $y < $ymin ? $ymin - $y : ($y > $ymax ? $y - $ymax : 0) }]
+    set best [expr { min($best, hypot($dx, $dy)) }]
+  }
+  return $best
+}
+set island_boxes {}
+foreach island $islands {
+  lappend island_boxes $island_box($island)
+}
+set outside_cells 0
+set outside_worst 0.0
+set far_cells {}
+foreach id $cdr_boxes {
+  set inside_cells($id) 0
+  set inside_worst($id) 0.0
+}
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if { ![string match "CORE*" $type] || $type in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}
+       || [info exists is_spare($inst)] || [$inst getPlacementStatus] in {NONE UNPLACED} } {
+    continue
+  }
+  lassign [box_list [$inst getBBox]] xmin ymin xmax ymax
+  set x [expr { ($xmin + $xmax) / 2.0 }]
+  set y [expr { ($ymin + $ymax) / 2.0 }]
+  set distance [um [nearest_island $x $y]]
+  set home ""
+  foreach id $cdr_boxes {
+    lassign $cdr_box($id) box_xmin box_ymin box_xmax box_ymax
+    if { $x >= $box_xmin && $x <= $box_xmax && $y >= $box_ymin && $y <= $box_ymax
+         && ($home eq "" || $cdr_bound($id) > $cdr_bound($home)) } {
+      set home $id
+    }
+  }
+  if { $home eq "" } {
+    incr outside_cells
+    set outside_worst [expr { max($outside_worst, $distance) }]
+    if { $distance > $island_distance } {
+      lappend far_cells [format "%s at (%.0f, %.0f) um, %.0f um away" [$inst getName] [um $x] [um $y] $distance]
+    }
+  } else {
+    incr inside_cells($home)
+    set inside_worst($home) [expr { max($inside_worst($home), $distance) }]
+  }
+}
+if { [llength $islands] == 0 } {
+  fail "no spare island in $db_name, so none of $outside_cells logic cells outside the CDR boxes is within [format %.0f $island_distance] um of one"
+} elseif { [llength $far_cells] == 0 } {
+  pass [format "every one of %d logic cells outside the CDR boxes within %.0f um of an island, the farthest %.1f um" \
+          $outside_cells $island_distance $outside_worst]
+} else {
+  fail [format "%d of %d logic cells outside the CDR boxes farther than %.0f um from an island, the farthest %.1f um, such as %s" \
+          [llength $far_cells] $outside_cells $island_distance $outside_worst [join [lrange $far_cells 0 2] ", "]]
+}
+foreach id $cdr_boxes {
+  set figures [format "%s: the farthest of %d logic cells inside %.1f um from an island, bound %.1f um (the longer side and half the pitch)" \
+                 $id $inside_cells($id) $inside_worst($id) $cdr_bound($id)]
+  if { [llength $islands] > 0 && $inside_worst($id) <= $cdr_bound($id) } {
+    pass $figures
+  } else {
+    fail [expr { [llength $islands] == 0 ? "$id: no spare island in $db_name" : $figures }]
+  }
+}
+
+# spare inputs on their island's tie-low nets, spare outputs open
+proc tie_low_net { net island } {
+  if { $net == "NULL" || ![regexp "^spare_${island}_low_\[0-9\]+\$" [$net getName]] } {
+    return 0
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getIoType] == "OUTPUT" } {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  set driver [lindex $drivers 0]
+  return [expr { [llength $drivers] == 1 && [info exists ::spare_island($driver)] && $::spare_island($driver) == $island
+                 && [[$driver getMaster] getName] == "sg13g2_tielo" }]
+}
+set tie_faults {}
+set tied_inputs 0
+set tie_nets 0
+set tie_loads {}
+foreach inst $spares {
+  if { ![info exists spare_island($inst)] } {
+    continue
+  }
+  set island $spare_island($inst)
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin "[$inst getName]/[$mterm getName]"
+    if { [$mterm getIoType] in {INPUT INOUT} } {
+      if { [tie_low_net $net $island] } {
+        incr tied_inputs
+      } elseif { $net == "NULL" } {
+        lappend tie_faults "$pin is open"
+      } else {
+        lappend tie_faults "$pin is on [$net getName], not a tie-low net of island $island"
+      }
+    } elseif { $net != "NULL" && $spare_function($inst) == "tielo" } {
+      incr tie_nets
+      set loads 0
+      foreach load [$net getITerms] {
+        if { $load == $iterm } {
+          continue
+        }
+        set load_inst [$load getInst]
+        if { ![info exists spare_island($load_inst)] || $spare_island($load_inst) != $island } {
+          lappend tie_faults "[$net getName] reaches [$load_inst getName], outside island $island"
+        }
+        incr loads
+      }
+      if { [llength [$net getBTerms]] > 0 } {
+        lappend tie_faults "[$net getName] reaches a port"
+      }
+      if { ![tie_low_net $net $island] } {
+        lappend tie_faults "$pin drives [$net getName], not a tie-low net of island $island"
+      }
+      if { $loads < 1 || $loads > $tie_fanout } {
+        lappend tie_faults "$pin drives $loads inputs, not 1 to $tie_fanout"
+      }
+      lappend tie_loads $loads
+    } elseif { $net != "NULL" } {
+      lappend tie_faults "$pin drives [$net getName], though spare outputs stay open"
+    }
+  }
+}
+if { [llength $spares] == 0 } {
+  fail "no spare cell in $db_name to hold to its tie nets"
+} elseif { [llength $tie_faults] == 0 } {
+  pass "every one of $tied_inputs spare inputs on one of its island's $tie_nets tie-low nets, [tcl::mathfunc::max {*}$tie_loads] loads at most; every other spare output open"
+} else {
+  foreach fault [lrange $tie_faults 0 9] {
+    fail $fault
+  }
+  if { [llength $tie_faults] > 10 } {
+    fail "[expr { [llength $tie_faults] - 10 }] more spare tie faults"
+  }
+}
+
+# spare flops: tied low, and left out of the chains below
+set spare_flops {}
+set flop_faults {}
+foreach inst $spares {
+  if { ![string match "sg13g2_sdf*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  lappend spare_flops $inst
+  foreach pin {CLK SCE RESET_B D SCD} {
+    set iterm [$inst findITerm $pin]
+    if { $iterm == "NULL" || ![info exists spare_island($inst)] || ![tie_low_net [$iterm getNet] $spare_island($inst)] } {
+      lappend flop_faults "[$inst getName]/$pin"
+    }
+  }
+}
+set flop_names [lsort [lmap inst $spare_flops { $inst getName }]]
+for { set index 0 } { $index < [llength $flop_names] } { incr index 8 } {
+  puts "      spare flops: [lrange $flop_names $index [expr { $index + 7 }]]"
+}
+if { [llength $spare_flops] == 0 } {
+  fail "no spare flop in $db_name"
+} elseif { [llength $flop_faults] == 0 } {
+  pass "[llength $spare_flops] spare flops with CLK, SCE, RESET_B, D and SCD on their islands' tie-low nets"
+} else {
+  fail "[llength $flop_faults] spare flop pins not on their island's tie-low net, such as [lrange $flop_faults 0 4]"
+}
+
+# REVISION tie pairs, and the value that their used cells give
+set revision_text $revision_default
+if { [info exists ::env(REVISION_VALUE)] } {
+  set revision_text $::env(REVISION_VALUE)
+}
+if { [regexp {^0[xX][0-9a-fA-F]{1,4}$} $revision_text] } {
+  set revision_expected [expr { $revision_text }]
+} else {
+  fail "REVISION_VALUE $revision_text is not a 16-bit hexadecimal value such as 0x0200"
+  set revision_expected ""
+}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_core\.u_register_file\.gen_revision\\?\[([0-9]+)\\?\]\.u_bit\.u_tie_(hi|lo)$} [$inst getName] -> bit kind] } {
+    set revision_tie($bit,$kind) $inst
+  }
+}
+
+proc net_loads { iterm } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    return {}
+  }
+  set loads [$net getBTerms]
+  foreach load [$net getITerms] {
+    if { $load != $iterm } {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+set revision_faults {}
+set revision_value 0
+set revision_pairs 0
+for { set bit 0 } { $bit < 16 } { incr bit } {
+  set used {}
+  set complete 1
+  foreach { kind master_name pin } {hi sg13g2_tiehi L_HI lo sg13g2_tielo L_LO} {
+    if { ![info exists revision_tie($bit,$kind)] } {
+      lappend revision_faults "bit $bit has no tie_$kind cell"
+      set complete 0
+      continue
+    }
+    set inst $revision_tie($bit,$kind)
+    if { [[$inst getMaster] getName] != $master_name } {
+      lappend revision_faults "bit $bit's tie_$kind is [[$inst getMaster] getName], not $master_name"
+      set complete 0
+      continue
+    }
+    if { ![$inst isDoNotTouch] } {
+      lappend revision_faults "bit $bit's tie_$kind is not dont_touch"
+    }
+    if { [$inst getPlacementStatus] ni {FIRM LOCKED} } {
+      lappend revision_faults "bit $bit's tie_$kind is [$inst getPlacementStatus], not fixed"
+    }
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      lappend revision_faults "bit $bit's tie_$kind has no net"
+    } elseif { ![$net isDoNotTouch] } {
+      lappend revision_faults "bit $bit's tie_$kind net [$net getName] is not dont_touch"
+    }
+    set loads [net_loads $iterm]
+    if { [llength $loads] > 0 } {
+      lappend used [list $kind $inst $loads]
+    }
+  }
+  if { !$complete } {
+    continue
+  }
+  incr revision_pairs
+  lassign [box_list [$revision_tie($bit,hi) getBBox]] high_xmin high_ymin high_xmax high_ymax
+  lassign [box_list [$revision_tie($bit,lo) getBBox]] low_xmin low_ymin low_xmax low_ymax
+  set gap [expr { max($low_xmin - $high_xmax, $high_xmin - $low_xmax) }]
+  if { $high_ymin != $low_ymin || $gap < 0 || $gap > $side_gap } {
+    lappend revision_faults [format "bit %d's tie cells are not side by side in one row (%.2f, %.2f) and (%.2f, %.2f) um" \
+                               $bit [um $high_xmin] [um $high_ymin] [um $low_xmin] [um $low_ymin]]
+  }
+  if { [llength $used] != 1 } {
+    lappend revision_faults "bit $bit has [llength $used] tie cells with loads, not exactly one"
+    continue
+  }
+  lassign [lindex $used 0] kind inst loads
+  if { $kind == "hi" } {
+    set revision_value [expr { $revision_value | (1 << $bit) }]
+  }
+  lassign [box_list [$inst getBBox]] xmin ymin xmax ymax
+  set x [expr { ($xmin + $xmax) / 2.0 }]
+  set y [expr { ($ymin + $ymax) / 2.0 }]
+  foreach load $loads {
+    if { [string match "*dbBTerm" $load] } {
+      lappend revision_faults "bit $bit's tie_$kind reaches port [$load getName]"
+      continue
+    }
+    set load_inst [$load getInst]
+    lassign [box_list [$load_inst getBBox]] load_xmin load_ymin load_xmax load_ymax
+    set dx [expr { $x < $load_xmin ? $load_xmin - $x : ($x > $load_xmax ? $x - $load_xmax : 0) }]
+    set dy [expr { $y < $load_ymin ? $load_ymin - $y : ($y > $load_ymax ? $y - $load_ymax : 0) }]
+    set distance [um [expr { hypot($dx, $dy) }]]
+    if { $distance > $revision_reach } {
+      lappend revision_faults [format "bit %d's tie_%s is %.1f um from its load %s, more than %.0f um" \
+                                 $bit $kind $distance [$load_inst getName] $revision_reach]
+    }
+  }
+}
+if { [llength $revision_faults] == 0 } {
+  pass [format "16 REVISION tie pairs dont_touch, fixed and side by side in one row, one cell of each used and within %.0f um of its load" $revision_reach]
+} else {
+  foreach fault [lrange $revision_faults 0 9] {
+    fail "REVISION: $fault"
+  }
+  if { [llength $revision_faults] > 10 } {
+    fail "REVISION: [expr { [llength $revision_faults] - 10 }] more tie pair faults"
+  }
+}
+set revision_read [format "0x%04X" $revision_value]
+if { $revision_expected == "" } {
+  fail "REVISION's tie pairs give $revision_read, and REVISION_VALUE cannot be read"
+} elseif { $revision_pairs == 16 && $revision_value == $revision_expected } {
+  pass "REVISION's tie pairs give $revision_read, the expected [format 0x%04X $revision_expected]"
+} else {
+  fail "REVISION's $revision_pairs complete tie pairs give $revision_read, not [format 0x%04X $revision_expected]"
+}
+
 # scan flops and clock gates
 set plain_flops 0
 set scan_flops {}
 set gates 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if { [info exists is_spare($inst)] } {
+    continue
+  }
   if { [string match "sg13g2_sdf*" $master] } {
     lappend scan_flops $inst
   } elseif { [string match "sg13g2_df*" $master] } {
@@ -622,9 +1272,9 @@ foreach inst [$synth_block getInsts] {
   }
 }
 if { $plain_flops == 0 && [llength $scan_flops] > 0 } {
-  pass "[llength $scan_flops] flops, every one a scan flop"
+  pass "[llength $scan_flops] logic flops, every one a scan flop, and [llength $spare_flops] spare flops apart"
 } else {
-  fail "$plain_flops flops without scan among [expr { $plain_flops + [llength $scan_flops] }]"
+  fail "$plain_flops flops without scan among [expr { $plain_flops + [llength $scan_flops] }] logic flops"
 }
 if { $gates == $synth_gates && $gates > 0 } {
   pass "$gates clock gates of the RTL kept"
@@ -756,7 +1406,9 @@ set chain_faults {}
 set unfed {}
 foreach flop $scan_flops {
   lassign [scan_source [$flop findITerm SCD]] kind source latches
-  if { $kind == "flop" } {
+  if { $kind == "flop" && [info exists is_spare($source)] } {
+    lappend chain_faults "[$flop getName] takes SCD from spare flop [$source getName]"
+  } elseif { $kind == "flop" } {
     if { [info exists successor($source)] } {
       lappend chain_faults "[$source getName] feeds two scan inputs"
     }
@@ -832,13 +1484,13 @@ if { [llength $heads] != 4 } {
   lappend chain_faults "[llength $heads] chains, not 4"
 }
 if { $chained != [llength $scan_flops] } {
-  lappend chain_faults "$chained of [llength $scan_flops] scan flops on a chain"
+  lappend chain_faults "$chained of [llength $scan_flops] logic scan flops on a chain"
 }
 if { [llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2 } {
   lappend chain_faults "chain lengths $lengths differ by more than 2 flops"
 }
 if { [llength $chain_faults] == 0 } {
-  pass "four chains from fsync\[i\] to out_data\[i\] of $lengths flops hold every scan flop once, $lockups lock-up latches where the clock changes"
+  pass "four chains from fsync\[i\] to out_data\[i\] of $lengths flops hold every logic scan flop once and no spare flop, $lockups lock-up latches where the clock changes"
 } else {
   foreach fault [lrange $chain_faults 0 19] {
     fail $fault

@@ -26,7 +26,9 @@ read_db $database
 write_verilog -remove_cells {bondpad_70x70} $work/netlist.v
 EOF
 openroad -no_init -exit $work/write_netlist.tcl > $work/write_netlist.log 2>&1 || fail "openroad could not write the netlist, see $work/write_netlist.log"
-scan_flops=$(grep -c "^ *sg13g2_sdf" $work/netlist.v)
+# spare flops stay off the chains, with their pins tied low
+spare_flops=$(grep -E -c "^ *sg13g2_sdf[a-z0-9_]* +spare_" $work/netlist.v)
+scan_flops=$(grep -E "^ *sg13g2_sdf" $work/netlist.v | grep -E -v -c "^ *sg13g2_sdf[a-z0-9_]* +spare_")
 [ "$scan_flops" -gt 0 ] || fail "the netlist holds no scan flops"
 
 # cell models from the kit's Liberty; the clock gate's comes from tests/scan
@@ -49,6 +51,8 @@ grep -q "^SCAN SHIFT PASS" $work/shift.log || fail "a chain is broken"
 chained=$(awk '/^chain [0-9]+: [0-9]+ flops/ { sum += $3 } END { print sum + 0 }' $work/shift.log)
 chains=$(grep -c "^chain [0-9]*: [0-9]* flops" $work/shift.log)
 [ "$chains" -eq 4 ] || fail "$chains chains shift, not 4"
-[ "$chained" -eq "$scan_flops" ] || fail "the chains shift through $chained flops, the netlist holds $scan_flops"
-echo "$scan_flops scan flops shift through four chains"
+[ "$chained" -eq "$scan_flops" ] || fail "the chains shift through $chained flops, the netlist holds $scan_flops scan flops besides $spare_flops spare flops"
+spread=$(awk '/^chain [0-9]+: [0-9]+ flops/ { if (n == 0 || $3 > longest) longest = $3; if (n == 0 || $3 < shortest) shortest = $3; n++ } END { print longest - shortest }' $work/shift.log)
+[ "$spread" -le 2 ] || fail "the chains' lengths differ by $spread flops, more than 2"
+echo "$scan_flops scan flops shift through four chains whose lengths differ by at most $spread, $spare_flops spare flops left out"
 echo "scan shift check: PASS"

@@ -174,6 +174,41 @@ stage = "layout"
 reason = "scan chains are stitched after a first placement and shift only while scan_en is high"
 
 [[fault]]
+name = "spare_island_in_cdr"
+build = "openroad -no_init -exit tests/faults/spare_island_in_cdr.tcl"
+command = "openroad -no_init -exit scripts/floorplan_check.tcl"
+says = "floorplan check: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/3_place.odb", "build/flow/results/ihp-sg13g2/mookaite_chip/base/1_synth.odb"]
+
+[[fault]]
+name = "spare_island_removed"
+build = "openroad -no_init -exit tests/faults/spare_island_removed.tcl"
+command = "openroad -no_init -exit scripts/floorplan_check.tcl"
+says = "floorplan check: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/3_place.odb", "build/flow/results/ihp-sg13g2/mookaite_chip/base/1_synth.odb"]
+
+[[fault]]
+name = "revision_tie_removed"
+build = "openroad -no_init -exit tests/faults/revision_tie_removed.tcl"
+command = "openroad -no_init -exit scripts/floorplan_check.tcl"
+says = "floorplan check: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/3_place.odb", "build/flow/results/ihp-sg13g2/mookaite_chip/base/1_synth.odb"]
+
+[[fault]]
+name = "spare_flop_on_chain"
+build = "openroad -no_init -exit tests/faults/spare_flop_on_chain.tcl"
+command = "scripts/scan_shift_check.sh"
+says = "scan shift check: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/3_place.odb"]
+
+[[fault]]
+name = "scan_chains_uneven"
+build = "openroad -no_init -exit tests/faults/scan_chains_uneven.tcl"
+command = "scripts/scan_shift_check.sh"
+says = "scan shift check: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/3_place.odb"]
+
+[[fault]]
 name = "scan_chain_cut"
 build = "openroad -no_init -exit tests/faults/scan_chain_cut.tcl"
 command = "scripts/scan_shift_check.sh"
