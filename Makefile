@@ -7,12 +7,12 @@ FLOW_HOME ?= /opt/orfs/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(JOBS)
 RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/base
 
-.PHONY: test ci unit bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff own-checks risk-report layout-picture clean
+.PHONY: test ci unit bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff own-checks risk-report layout-picture spare-picture clean
 
 test: ci
 
 # every landing
-ci: views-check unit reset-rtl verify eco-unit eco-bench place early floorplan-check scan-check
+ci: views-check unit reset-rtl verify place early floorplan-check scan-check
 
 # unit benches of the RTL and the model
 unit:
@@ -31,6 +31,10 @@ coverage:
 # bench, mutants and coverage in one run for CI
 verify:
 	signoff run $(CONFIG) --only lock,design,rebuilt,bench,mutants,coverage --out build/signoff/verify -j $(JOBS)
+
+# rtl/ against release 1.2's patched sources, in which only REVISION's read value may differ
+revision-equiv:
+	scripts/revision_equiv.sh
 
 # front end's views
 views: views/coax_frontend.lef views/coax_frontend.gds
@@ -96,7 +100,7 @@ picture: place
 # full sign-off and hand-off, outside CI
 include flow/finish.mk
 include flow/handoff.mk
-include eco/eco.mk
+include eco/metal.mk
 
 # sign-off, then the project's own checks of the final database, each run
 # whatever the others give
@@ -126,6 +130,15 @@ own-checks:
 layout-picture:
 	mkdir -p build/pictures
 	klayout -zz -r scripts/layout_picture.py -rd input=$(RESULTS)/6_final.gds -rd output=build/pictures/routed.png -rd size=800
+
+# the die with its spare-cell islands marked, from the spare stage's report
+REPORTS := build/flow/reports/ihp-sg13g2/$(TOP)/base
+spare-picture:
+	mkdir -p build/pictures
+	awk '/^spare_[0-9]+ / { print $$1, $$6, $$2, $$3, $$4, $$5 }' $(REPORTS)/3_spare_cells.rpt > build/pictures/islands.txt
+	test -s build/pictures/islands.txt
+	klayout -zz -r scripts/layout_picture.py -rd input=$(RESULTS)/6_final.gds -rd output=build/pictures/islands.png \
+	  -rd size=1000 -rd marks=build/pictures/islands.txt -rd margin=20
 
 # the notch, line-buffer and bus paths on sign-off's extraction, one corner a session
 risk-report:

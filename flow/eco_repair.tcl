@@ -116,6 +116,77 @@ if { [info exists ::env(ECO_HOLD_LIST)] && [file exists $::env(ECO_HOLD_LIST)] }
   close $hold_list
 }
 
+# A driver whose standard-cell load comes within ECO_SLEW_MARGIN percent of
+# the cells' slew limit is sized up one step, because the split below leaves a
+# net with one load whole: in R48 a sg13g2_a21oi_1 drove one load 320 um away
+# at 2.519 ns, with 2.507 ns allowed. The margin is the global route's, for
+# the incremental route that follows.
+if { ![info exists ::env(ECO_SLEW_MARGIN)] } {
+  set ::env(ECO_SLEW_MARGIN) 20
+}
+set liberty [open [lindex [dict get $libraries slow] 0]]
+set cell_slew_limit ""
+while { [gets $liberty line] >= 0 } {
+  if { [regexp {default_max_transition\s*:\s*([0-9.]+)} $line -> cell_slew_limit] } {
+    break
+  }
+}
+close $liberty
+if { $cell_slew_limit == "" } {
+  utl::error FLW 982 "eco: the standard cells' Liberty gives no default_max_transition"
+}
+set slew_bound [expr { $cell_slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) }]
+set sized 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] == "CLOCK" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] && [string match sg13g2_* [[$inst getMaster] getName]]
+               && ![string match sg13g2_IOPad* [[$inst getMaster] getName]] } {
+      set pin [get_pins -quiet [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+      if { [llength $pin] == 1 } {
+        set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+      }
+    }
+  }
+  if { $driver == "" || $worst <= $slew_bound } {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if { [$inst isDoNotTouch] || [string match sg13g2_IOPad* $master] || ![regexp {^(.*_)([0-9]+)$} $master -> family size] } {
+    continue
+  }
+  set larger ""
+  foreach cell [get_lib_cells -quiet $family*] {
+    set candidate [get_name $cell]
+    if { [regexp {_([0-9]+)$} $candidate -> candidate_size] && [string range $candidate 0 end-[string length $candidate_size]] == $family
+         && $candidate_size > $size && ($larger == "" || $candidate_size < [lindex $larger 1]) } {
+      set usable 1
+      foreach pattern $dont_use {
+        if { [string match $pattern $candidate] } {
+          set usable 0
+        }
+      }
+      if { $usable } {
+        set larger [list $candidate $candidate_size]
+      }
+    }
+  }
+  if { $larger != "" } {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $larger 0]]
+    utl::info FLW 981 [format "eco: %s from %s to %s, slew %.3f ns on %s" [$inst getName] $master [lindex $larger 0] $worst [$net getName]]
+    incr sized
+  }
+}
+puts [format "eco: %d drivers sized up for slew over %.3f ns" $sized $slew_bound]
+
 # nets that still miss their load or slew limit are split (flow/eco_split.tcl)
 source $root/flow/eco_split.tcl
 eco_split_nets

@@ -51,7 +51,7 @@ foreach { function master_name count } $island_mix {
   set master [master_of $master_name]
   set inputs 0
   foreach mterm [$master getMTerms] {
-    if { [$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "INPUT" } {
+    if { [$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] == "INPUT" } {
       incr inputs
     }
   }

@@ -1,0 +1,50 @@
+# The trial of a metal-only change on revision 2.0's routed database
+# (eco/metal/, make metal-trial). It shares every setting of the chip's
+# sign-off but its files and the frozen start. The paths follow the make
+# variables METAL_RESULTS and METAL_START through -D results and -D start.
+include = ["signoff/mookaite_chip.limits.toml", "signoff/mookaite_chip.common.toml"]
+design = "design.json"
+
+patience = 4
+
+[vars]
+results = "build/flow/results/ihp-sg13g2/mookaite_chip/metal_trial"
+start = "build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Revision 2.0's final database is the start. Every cell stays as it is and
+# where it is, fill too, and so do ports, pins and outline, so that every
+# layer below Metal1 is reused; the two top metals and their vias, which hold
+# the power grid and no signal, stay as well.
+[frozen]
+start = "$start"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "metal-only change on revision 2.0's routed database: spare cells of the islands and the REVISION tie cells are reconnected on Metal1 to Metal5, and only the nets whose pins changed are routed again"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[fault]]
+name = "metal_held_wire_moved"
+build = "openroad -no_init -exit eco/metal/faults/held_wire_moved.tcl"
+command = "env METAL_START=build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb METAL_FINAL=build/flow/results/ihp-sg13g2/mookaite_chip/metal_trial/6_final.odb METAL_REROUTED=build/metal/trial/edit/rerouted.txt openroad -no_init -exit eco/metal/compare.tcl"
+says = "metal compare: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb", "build/flow/results/ihp-sg13g2/mookaite_chip/metal_trial/6_final.odb", "build/metal/trial/edit/rerouted.txt"]
