@@ -18,6 +18,11 @@
 #    2.34) loses the sg13g2_buf_2 pads next to its input, one at a time, while
 #    the pad ahead of the one removed is a pad too, so that no trunk net is
 #    routed again (about 0.10 ns a pad).
+#    A tap that is still late with no pad left is sized up from the tap
+#    buffer to sg13g2_buf_16 and drives the loads of the tree's first buffer
+#    below it, which is taken out, and its trunk and output nets are routed
+#    again. In R48 the lower band's second tap had no pad, and its registers
+#    came at 2.411 ns on sign-off's extraction, behind five buffer levels.
 # 2. Every sink earlier than the latest arrival less ECO_WORD_CLK_SKEW (ns,
 #    default 0.34) is padded, at most three cells each and never past the
 #    latest arrival: a leaf whose registers are all early gets a cell ahead of
@@ -36,7 +41,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set output [file normalize $::env(ECO_OUTPUT)]
 set output_dir [file dirname $output]
 set start [clock seconds]
-foreach {name value} {ECO_WORD_CLK_INSERTION 2.34 ECO_WORD_CLK_SKEW 0.34} {
+foreach {name value} {ECO_WORD_CLK_INSERTION 2.34 ECO_WORD_CLK_SKEW 0.34 TAP_BUFFER sg13g2_buf_8} {
   if { ![info exists ::env($name)] } {
     set ::env($name) $value
   }
@@ -208,6 +213,85 @@ dict for {name input} $tap_inputs {
   }
 }
 
+# 1b. a tap that is still late with no pad left is sized up from the tap
+# buffer to sg13g2_buf_16; its trunk and output nets are routed again
+proc tap_above { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set driver [net_driver [$iterm getNet]]
+    if { $driver == "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [regexp {^word_clk_tap_[a-z0-9_]+$} [$inst getName]] && ![regexp {_pad_[0-9]+$} [$inst getName]] } {
+      return $inst
+    }
+    if { [string match word_clk_trunk_* [$inst getName]] } {
+      return ""
+    }
+    set iterm [clock_input $inst]
+    if { $iterm == "" } {
+      return ""
+    }
+  }
+  return ""
+}
+proc input_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+set sized_taps {}
+foreach pin $sinks {
+  if { [arrival $pin] <= $insertion_target } {
+    continue
+  }
+  set tap [tap_above $pin]
+  if { $tap == "" || [[$tap getMaster] getName] ne $::env(TAP_BUFFER) || [dict exists $sized_taps [$tap getName]] } {
+    continue
+  }
+  if { [dict exists $tap_inputs [$tap getName]] } {
+    set input [dict get $tap_inputs [$tap getName]]
+    if { [regexp {_pad_[0-9]+$} [[[net_driver [$input getNet]] getInst] getName]] } {
+      continue
+    }
+  }
+  dict set sized_taps [$tap getName] 1
+  $tap swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+
+  # the tree's first buffer, the tap's only load, is taken out, and the tap
+  # drives its loads
+  set tap_net [[$tap findITerm X] getNet]
+  set loads [input_pins $tap_net]
+  if { [llength $loads] == 1 && [string match clkbuf_* [[[lindex $loads 0] getInst] getName]] } {
+    set first [[lindex $loads 0] getInst]
+    set first_name [$first getName]
+    set first_output [[$first findITerm X] getNet]
+    set moved [input_pins $first_output]
+    foreach iterm $moved {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $first_output
+    foreach iterm $moved {
+      $iterm connect $tap_net
+    }
+    utl::info FLW 989 "eco word clock: [$tap getName] drives the [llength $moved] loads of $first_name in its place"
+  }
+  foreach iterm [$tap getITerms] {
+    if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+      dict set ::reroute [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+}
+foreach name [dict keys $sized_taps] {
+  utl::info FLW 988 "eco word clock: $name sized up to sg13g2_buf_16"
+}
+
 # 2. early sinks are padded
 lassign [word_clock_report "after the taps"] earliest latest
 set floor [expr { $latest - $skew_target }]
@@ -270,8 +354,8 @@ dict for {net_name early} $early_nets {
     }
   }
 }
-puts [format "eco word clock: %d pads removed, %d cells ahead of leaves, %d ahead of sinks" \
-  $removed_total $leaf_pads $sink_pads]
+puts [format "eco word clock: %d pads removed, %d taps sized up, %d cells ahead of leaves, %d ahead of sinks" \
+  $removed_total [dict size $sized_taps] $leaf_pads $sink_pads]
 word_clock_report "balanced, before the route"
 
 set changed [eco_legalize $placed]
