@@ -43,10 +43,10 @@ set pad_inset 140.0
 set pads_expected {IO_SOUTH 24 IO_EAST 24 IO_NORTH 18 IO_WEST 18}
 set band_minimum 80.0
 set sram_halo 20.0
-set island_count_planned 55
-set island_count_range {45 70}
-set spare_area_planned 29000.0
-set spare_area_range {20000.0 40000.0}
+set island_count_planned 60
+set island_count_range {54 66}
+set spare_area_planned 30264.0
+set spare_area_range {27000.0 33500.0}
 set island_distance 150.0
 set island_pitch 200.0
 set cdr_register_share 0.9
