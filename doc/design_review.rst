@@ -113,3 +113,44 @@ The checks that need the ECO database were run in R39, on the ECO built from a c
      - minor
      - As for E1, the new bits live at new addresses, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their release 1.1 bits.
      - testbench run ``test=spi,done=registers``, where a control byte is sent with 0xFFFF in ``IRQ_ENABLE`` and ``irq`` stays low
+
+Review of revision 2.0
+======================
+
+The plan for revision 2.0, which takes release 1.2's function into the RTL and adds spare-cell islands and a revision register set by metal, was read against the requirements, release 1.0's and release 1.2's placement, the flow's floorplan and placement steps, the scan stitch, the floorplan check and the sign-off command's ECO rules.
+Each row below is a fault shown with a failing case, and the plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - No placement region holds a CDR, so islands placed before global placement have no cluster to avoid, and a 200 um grid puts fixed islands inside a CDR loop whose tightest stage had 2.683 ns. If islands avoid the clusters, a cell beside the band is about 260 um from any island, and a 150 um rule fails on every build.
+     - serious
+     - The spare stage runs after global placement, takes each link's CDR register groups as boxes, keeps islands out of them and holds only cells outside the boxes to 150 um; cells inside a box get a bound from the box's size.
+     - the floorplan check's distance and exclusion tests, seen to fail with an island moved into a CDR box (``tests/faults/spare_island_in_cdr.tcl``); placed and routed timing of the CDR loops (R49)
+   * - S2
+     - A stitch that takes every ``sg13g2_sdf*`` cell chains the spare flops and stops at a spare's open output; stitched earlier, the floorplan check finds about 110 scan flops with SCD from no flop and SCE off ``scan_en``, and CI fails.
+     - serious
+     - Spares are created after the stitch; the floorplan check names the spare flops, leaves them out of the chain proofs and proves their clock, scan enable and reset tied low.
+     - the floorplan check in CI and the scan shift simulation (R49), the check seen to fail with a spare flop put on a chain (``tests/faults/spare_flop_on_chain.tcl``)
+   * - S3
+     - For ``REVISION`` bit 0 the tie-low is used and the tie-high unloaded. The floorplan step deletes the tie-high (``eliminate_dead_logic``) and replaces the tie-low with a renamed copy at its load (``repair_tie_fanout``), so the die ships 16 single ties and a metal-only change of the revision has no cell to take.
+     - serious
+     - The 32 wrapper cells and their nets are dont_touch before the floorplan step, and each pair is fixed beside its read-multiplexer input.
+     - the floorplan check's count of 16 complete adjacent pairs, seen to fail with one tie of a pair removed (``tests/faults/revision_tie_removed.tcl``); the metal-only trial that moves bit 0 (R52)
+   * - S4
+     - Release 1.2's ECO needed 14 antenna diodes, and the router also rewires untouched long nets. A metal-only change can add no cell, and an island mix without diodes or strong buffers either fails the antenna check, which has no waiver on IHP, or stops being metal-only.
+     - serious
+     - Each island holds four antenna diodes, two strong buffers and two hold delay cells; the metal-only scripts hold every untouched net's wiring; the trial also drives a net of at least 300 um through a spare strong buffer.
+     - the metal-only trial's antenna and frozen checks (R52)
+   * - S5
+     - The minimum mix with ``sg13g2_sdfrbpq_1`` and eight tie cells is 406 um2 an island, and about 55 islands give 3.3% of release 1.2's 667,117 um2 of placed cells, not the 2% that the plan first gave; a check built on 2% fails, or the mix is cut quietly.
+     - serious
+     - The specification derives the island count and area from the final mix against that one base and reports the starting utilization with and without the islands.
+     - the floorplan check's island count and area against the specification's figures (R49)

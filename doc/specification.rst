@@ -806,19 +806,179 @@ The rest of ``out_clk`` (the arbiter, the line readers and the SRAMs' read clock
 In R10 a sink could take a nearer node of the next branch, and the leaves of the upper band's line readers spanned the top SRAM row with clock-pin slews up to 375 ps at the typical corner.
 The core branches' taps and the SRAMs' read clocks are padded to 0.5 ns ahead of the bus registers' mean arrival at the slow corner, which gives the arbiter's paths into the bus registers that much of the period back.
 
+Revisions
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``REVISION``
+     - change
+   * - 1.1
+     - 0
+     - the first signed-off layout
+   * - 1.2
+     - 0x0001
+     - the back-channel done interrupt, as an all-layer ECO on release 1.1's routed database
+   * - 2.0
+     - 0x0200
+     - release 1.2's function in the RTL, spare-cell islands and a revision register set by metal, on every layer
+
+Revision 2.0 keeps release 1.1's ports, pads, pad order, die, front end, keep-out band, SRAM bank, power grid, clocks, modes and constraints.
+Its outline is release 1.1's, held by the flow (``HELD_CORE_AREA``), because the outline was fixed from the first synthesis; the synthesized cell area grew by 0.4% with release 1.2's logic, and the starting utilization over the L is 52.0%.
+
+Revision register
+-----------------
+
+``REVISION`` gives the all-layer revision in bits 15 to 8 and the metal revision in bits 7 to 0.
+Each bit comes from its own ``revision_bit`` wrapper, which holds a ``sg13g2_tiehi`` and a ``sg13g2_tielo`` cell, and the read multiplexer takes the one that the bit's value selects, so the read path of ``REVISION`` starts at a tie cell and the value is not folded into the multiplexer.
+A metal-only change moves one bit's connection from one cell of its pair to the other.
+The floorplan step deletes unloaded cells and rebuilds tie nets, which would leave one renamed tie per bit, so ``flow/revision_ties.tcl`` sets the 32 cells and their nets dont_touch before it.
+After global placement the spare stage puts each pair side by side beside the read-multiplexer cell that it drives and fixes it.
+
+Spare cells
+-----------
+
+A metal-only change can add no cell, so every cell that it needs, hold delay and antenna diodes included, must already lie on the die.
+Spare cells stand in islands that the spare stage (``flow/spare_cells.tcl``) places after scan stitching and global placement, so that the stitch never sees them and each island can go where the logic is.
+Every island is fixed and dont_touch before detailed placement, and the legalizer places the logic around them.
+The spare flops are fixed but not dont_touch, since a dont_touch flop stops the tree builder (ODB-0370).
+Every spare input, the flops' clock, scan enable and reset included, is tied low by the island's own tie cells, and every output is left open, so a spare's state is known and none is on a scan chain or a clock tree.
+A used spare flop is joined to a word-clock leaf and a chain by metal.
+
+.. list-table:: Cells of one island
+   :header-rows: 1
+
+   * - function
+     - cell
+     - count
+     - width (um)
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - 1.44
+   * - buffer
+     - ``sg13g2_buf_1``
+     - 2
+     - 1.92
+   * - strong buffer
+     - ``sg13g2_buf_4``
+     - 2
+     - 3.84
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 4 each
+     - 1.92
+   * - AND2, OR2
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 2 each
+     - 2.40
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 2
+     - 3.84
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 2
+     - 4.80
+   * - A21OI, O21AI
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - 2.40
+   * - hold delay
+     - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - 4.32
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 4
+     - 1.44
+   * - scan flop
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 16.80
+   * - tie-low
+     - ``sg13g2_tielo``
+     - 9
+     - 1.92
+   * - tie-high
+     - ``sg13g2_tiehi``
+     - 1
+     - 1.92
+
+The 34 logic cells and the 4 diodes have 68 inputs, and the kit's fanout limit of 8 (which sign-off holds on every net) needs 9 tie-low cells for them.
+The tie-high is a spare constant for a change.
+The 44 cells take 133.44 um of row, or 504.4 um2, and stand in two rows of 70.6 um, so an island's box is 70.6 by 7.56 um.
+Each island has its own ties, because a tie on a long net to a spare far away could break the antenna rule.
+
+The islands lie on a pitch of about 200 um over the standard-cell L.
+The core (1,906 by 1,909 um) is cut into 9 by 9 tiles of 211.8 by 212.1 um, and each tile whose centre has a free spot for an island within 100 um gets one, nearest the centre.
+A spot is free when it lies in the core, off the front end and its 40 um band, at least 30 um from every SRAM (its 20 um halo and 10 um more beside its pins), off every placement blockage (the writers' channel too, since the legalizer's row check fails a cell over it), 20 um from every other island and off the CDR boxes below.
+A cell in a tile is then at most half the tile's diagonal, 150 um, from the tile's centre, and nearer than that to the island's box.
+One more island stands beside each of the register file, the arbiter and the four links' frame decoder and back-channel framer, where a change is most likely, at the free spot nearest the median of their registers.
+Where a logic cell outside the CDR boxes would still be more than 135 um from every island after global placement, an island is added beside it, which leaves 15 um for the legalizer's moves under the 150 um bound.
+
+No placement region holds a CDR, so the stage takes each link's CDR cluster from its registers after global placement: the registers of its input register, edge vote, phase loop and picker, grouped where they lie within 50 um of each other, and each group of eight or more taken as its box, grown by 15 um for the legalizer.
+Islands keep out of these boxes, because the five-cycle loop cannot take longer wires.
+One box over a whole cluster does not serve: links 2 and 3 place their phase registers about 700 um from their input registers, and such a box takes in about 0.6 mm2 of other logic.
+The boxes are stored in the database (property ``spare_cdr_boxes``), where the floorplan check reads them.
+A cell inside a box is held to a looser bound, the box's longer side plus half the pitch (100 um), because an island stands beside at least one open side of every box and a cell is never farther than the box's longer side from it.
+
+.. list-table:: Spare cells, revision 2.0 (spare stage in R48)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - islands
+     - 60: 54 on the pitch, 6 beside likely changes, none added for reach
+   * - spare cells
+     - 2,640, of which 120 flops
+   * - spare cell area
+     - 30,264 um2, 4.5% of release 1.2's 667,117 um2 of placed cells
+   * - farthest logic cell outside the CDR boxes
+     - 124.7 um after global placement (bound 150 um)
+   * - CDR boxes
+     - 8, the largest 372 by 443 um (link 2); farthest cell inside a box 360.7 um (bound 543 um)
+   * - starting utilization over the L
+     - 52.0% without the islands, 52.9% with them
+
+The plan's estimate was about 55 islands of about 530 um2 (29,000 um2, 4.4%).
+The mix above is 504.4 um2, and the tiles that the notch and the SRAM bank leave free give 54 islands, with 6 beside likely changes.
+Spare cells are counted apart from logic cells in every figure, and the logic's size and ``ECHO_TAPS`` are unchanged.
+
+Metal-only changes
+------------------
+
+A metal-only change of revision 2.0 is made on its final database by ``eco/metal/`` (``make metal-edit``, ``metal-build``, ``metal-compare``), from a change file of commands.
+Each command takes the nearest free spare of the function it needs, or refuses when none is free: ``revision_bit`` moves one ``REVISION`` bit to the other cell of its pair, ``buffer_net`` drives a net's loads through a spare buffer, ``insert_spare`` and ``use_spare`` put a spare gate into a path, ``move_load`` moves a pin to another net, and ``antenna_diode`` joins a spare diode to a net.
+A used spare's inputs are cut from their tie net and joined to the change's nets, with dont_touch cleared around each pin change and set again after it.
+
+Only the nets whose pins changed are routed again, on Metal2 to Metal5, like the rest of the signal wiring.
+Every other net is held, since the router rewires neighbours and clock trunks otherwise: its shapes become special wiring, its own wire is detached for the route and attached again after it, and ``eco/metal/compare.tcl`` compares every net's shapes with the start's and fails on any held net whose wiring differs.
+No cell is added, removed, moved or resized, so every layer below Metal1 stays as it is, and sign-off's ``[frozen]`` table keeps ``base_layers``.
+A round that breaks an antenna rule joins a spare diode, and one whose paths through the change miss hold by less than 0.03 ns at the fast corner takes a spare delay cell; each round starts again from the start database in a new session, because a second detailed route in one session fails (DRT-0218), and at most four rounds are run.
+Setup through the change is then checked at the slow corner, and the flow's finishing stages, seal ring and fill write the variant's final database and GDS.
+
+``signoff/mookaite_chip_metal.toml`` signs off such a change with the locked limits, its start as ``[frozen]`` start, ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``base_layers`` kept, TopMetal1, TopMetal2 and their vias held, and goals of 0 cells added, removed, moved and resized.
+The trial (``eco/metal/trial.tcl``, ``make metal-trial``) moves ``REVISION`` bit 0 to its tie-high cell, so that ``REVISION`` reads 0x0201, and drives a net of at least 300 um with a nanosecond of setup slack through the nearest spare strong buffer.
+It is a run record, not a release, and its results are in the run table.
+
 Release 1.2 ECO
-===============
+---------------
 
-Release 1.2 adds the back-channel done interrupt and the revision register (``REVISION``, ``BC_DONE`` and ``BC_DONE_ENABLE``, see the interface's Registers section) as an all-layer ECO on release 1.1's routed database.
-Release 1.1's RTL, flow and constraints are unchanged, so ``make signoff`` still rebuilds release 1.1, and ``make eco-signoff`` rebuilds it as the ECO's start and then makes and signs off the ECO.
-Release 1.1 holds no spare cells, so a metal-only change is not possible on it.
+Release 1.2 is commit 891abcb, and ``make eco-signoff`` in a clean clone of it rebuilds release 1.1 as the ECO's start and then makes and signs off the ECO.
+The rest of this section describes that commit.
+Revision 2.0 takes the change into the RTL, so its patches, make fragment and sign-off configuration have left the main line, and ``eco/`` keeps the scripts that a later functional ECO can reuse.
 
+Release 1.2 adds the back-channel done interrupt and the revision register (``REVISION``, ``BC_DONE`` and ``BC_DONE_ENABLE``, see the interface's Registers section) as an all-layer ECO on release 1.1's routed database, which holds no spare cells.
+At that commit, release 1.1's RTL, flow and constraints are unchanged, so ``make signoff`` there rebuilds release 1.1.
 The RTL, model and bench changes are patches in ``eco/backchannel_done/``, which ``make eco-sources`` applies to a copy of the sources under ``build/eco/backchannel_done/src``.
 The new logic is all in ``register_file`` on ``word_clk``: twelve registers (``busy_seen``, ``bc_done`` and ``bc_done_enable``, four bits each), the read multiplexer's new entries and the new term of ``irq_request``.
 No port, clock, mode, memory or crossing changes.
 
 Database edit
--------------
+~~~~~~~~~~~~~
 
 The patched RTL is synthesized with release 1.1's settings (``make eco-synth``).
 ``eco/cones.tcl`` takes from that netlist the fan-in cones of the registers whose next state changes, which ``eco/backchannel_done/endpoints.txt`` names (``read_data``, ``irq`` and the new registers).
@@ -841,7 +1001,7 @@ The nets of the new cells and every net that lost or gained a load are routed ag
 The finishing stages, seal ring and fill are release 1.1's own.
 
 Sign-off of the ECO
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``signoff/mookaite_chip_eco.toml`` shares every setting of release 1.1's sign-off (``signoff/mookaite_chip.common.toml``) and the locked limits, and adds the patched design, the ECO's files and a ``[frozen]`` table whose start is release 1.1's ``6_final.odb``.
 It keeps ports, pins, pin order, outline, the place of every start cell, the clock tree, and TopMetal1, TopMetal2 and their vias, which hold the power grid.

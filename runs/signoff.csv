@@ -1,6 +1,6 @@
 name,figure,value
 mookaite_chip,bench_output_mpix_per_s,172.1
-mookaite_chip,cell_area_um2,696234
+mookaite_chip,cell_area_um2,696082
 mookaite_chip,core_area_um2,3.63852e+06
 mookaite_chip,die_area_um2,6.7081e+06
 mookaite_chip,excepted_endpoints,26810
@@ -8,8 +8,8 @@ mookaite_chip,exceptions,43
 mookaite_chip,hold_slack_ns,0.032761
 mookaite_chip,max_delays_ns,97.39
 mookaite_chip,period_ns,17.391
-mookaite_chip,power_mw,242.857
+mookaite_chip,power_mw,242.8
 mookaite_chip,setup_slack_ns,0.560016
 mookaite_chip,synth_cells,38879
 mookaite_chip,timed_endpoints,44926
-mookaite_chip,wire_length_um,2.12119e+06
+mookaite_chip,wire_length_um,2.12098e+06
