@@ -148,7 +148,7 @@ Each row below is a fault shown with a failing case, and the plan was corrected 
      - Release 1.2's ECO needed 14 antenna diodes, and the router also rewires untouched long nets. A metal-only change can add no cell, and an island mix without diodes or strong buffers either fails the antenna check, which has no waiver on IHP, or stops being metal-only.
      - serious
      - Each island holds four antenna diodes, two strong buffers and two hold delay cells; the metal-only scripts hold every untouched net's wiring; the trial also drives a net of at least 300 um through a spare strong buffer.
-     - the metal-only trial's antenna and frozen checks (R52)
+     - the metal-only trial's antenna and frozen checks and its wiring comparison (R52), and its GDS equal to revision 2.0's on every layer below Metal1 and above Metal5, a check seen to fail on an added Activ rectangle (R55)
    * - S5
      - The minimum mix with ``sg13g2_sdfrbpq_1`` and eight tie cells is 406 um2 an island, and about 55 islands give 3.3% of release 1.2's 667,117 um2 of placed cells, not the 2% that the plan first gave; a check built on 2% fails, or the mix is cut quietly.
      - serious

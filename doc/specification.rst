@@ -925,7 +925,7 @@ One box over a whole cluster does not serve: links 2 and 3 place their phase reg
 The boxes are stored in the database (property ``spare_cdr_boxes``), where the floorplan check reads them.
 A cell inside a box is held to a looser bound, the box's longer side plus half the pitch (100 um), because an island stands beside at least one open side of every box and a cell is never farther than the box's longer side from it.
 
-.. list-table:: Spare cells, revision 2.0 (spare stage in R48)
+.. list-table:: Spare cells, revision 2.0 (spare stage and floorplan check on the final database, R49)
    :header-rows: 1
 
    * - figure
@@ -935,13 +935,13 @@ A cell inside a box is held to a looser bound, the box's longer side plus half t
    * - spare cells
      - 2,640, of which 120 flops
    * - spare cell area
-     - 30,264 um2, 4.5% of release 1.2's 667,117 um2 of placed cells
+     - 30,264 um2: 4.5% of release 1.2's 667,117 um2 of placed cells, and 4.55% of revision 2.0's 665,818 um2 of logic cells on the final database
    * - farthest logic cell outside the CDR boxes
-     - 124.7 um after global placement (bound 150 um)
+     - 124.7 um after global placement, 128.4 um on the final database (bound 150 um)
    * - CDR boxes
-     - 8, the largest 372 by 443 um (link 2); farthest cell inside a box 360.7 um (bound 543 um)
-   * - starting utilization over the L
-     - 52.0% without the islands, 52.9% with them
+     - 8, the largest 372 by 443 um (link 2); farthest cell inside a box 360.7 um after global placement and 362.2 um on the final database (bound 542.5 um)
+   * - utilization over the L
+     - 52.0% at the start without the islands, 52.9% with them; 57.9% placed with the logic cells alone and 58.9% with the spare cells as well
 
 The plan's estimate was about 55 islands of about 530 um2 (29,000 um2, 4.4%).
 The mix above is 504.4 um2, and the tiles that the notch and the SRAM bank leave free give 54 islands, with 6 beside likely changes.
@@ -962,6 +962,7 @@ Setup through the change is then checked at the slow corner, and the flow's fini
 
 ``signoff/mookaite_chip_metal.toml`` signs off such a change with the locked limits, its start as ``[frozen]`` start, ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``base_layers`` kept, TopMetal1, TopMetal2 and their vias held, and goals of 0 cells added, removed, moved and resized.
 The trial (``eco/metal/trial.tcl``, ``make metal-trial``) moves ``REVISION`` bit 0 to its tie-high cell, so that ``REVISION`` reads 0x0201, and drives a net of at least 300 um with a nanosecond of setup slack through the nearest spare strong buffer.
+``make metal-base-layers`` compares the change's sealed and filled GDS with the start's by XOR on every layer and datatype but Metal1 to Metal5 and Via1 to Via4 (``eco/metal/base_layers.py``), so that the masks of the other layers can be reused; fill below Metal1 is drawn from the cell outlines and so comes out the same.
 It is a run record, not a release, and its results are in the run table.
 
 Release 1.2 ECO
@@ -1028,7 +1029,7 @@ Its except list (``signoff/mookaite_chip_eco.frozen.toml``) is written by ``eco/
 
 In R44, the clean-clone build of release 1.2, the ECO added 699 cells, removed 515, resized and moved none and routed 1,991 nets again, and sign-off gave SIGNOFF OPEN with only the two rows of the command's faults open.
 Setup at the slow corner in ``func`` went from +0.232 ns to +0.227 ns, hold at the fast corner stayed at +0.051 ns, and the word clock kept 2.357 ns of insertion and 0.336 ns of skew on sign-off's slow extraction.
-The risk report of the next section was not run on release 1.2's database, and its figures are release 1.1's.
+The risk report was not run on release 1.2's database, and the figures of the next section are revision 2.0's (R49).
 
 Known risks, measured
 =====================
@@ -1038,9 +1039,11 @@ The requirements name three risks, all set by distance from the notch: the sampl
 It stops when a section cannot be computed, and when a net on a timed path has no parasitics, because such a net would be timed as a wire of zero length.
 It was seen to stop on a copy of the final database with ``u_frontend/sample2[11]`` disconnected (``link 2: the sample pins reach 69 registers``), and on the slow extraction with that pin's net taken out (``data net sample2\[11\] has no parasitics``).
 
-Every figure below is from R34, the clean-clone build of release 1.1, with sign-off's extraction, and is a slack in ns unless stated.
+Every figure below is from R49, the clean-clone build of revision 2.0 (commit bff9a8d), with sign-off's extraction, and is a slack in ns unless stated.
 The report at both corners finds no negative slack, and its output is kept with the run record.
 That extraction annotates every clock net, and of the nets without full parasitics, which carry no timing, the eight analog supplies have none and the four coax inputs lack only their port's stretch inside the pad cell.
+The only other nets that the report lists are the 16 unused outputs of the ``REVISION`` tie pairs, which drive no load.
+Each is the output of the cell of its pair that the read multiplexer does not take (``u_core.u_register_file.gen_revision[i].u_bit.hi`` for every bit but bit 9, and ``u_bit.lo`` for bit 9, since ``REVISION`` reads 0x0200).
 
 Sample buses
 ------------
@@ -1048,7 +1051,7 @@ Sample buses
 Each link's 70 sample pins reach exactly its 70 input registers.
 The front end launches the samples 3.5 ns after ``word_clk`` at every corner, while the tree's insertion delay halves from the slow to the fast corner, so setup is tightest at the fast corner and hold at the slow one.
 
-.. list-table:: Sample bus, front-end pin to input register (R34)
+.. list-table:: Sample bus, front-end pin to input register (R49)
    :header-rows: 1
 
    * - link
@@ -1057,35 +1060,36 @@ The front end launches the samples 3.5 ns after ``word_clk`` at every corner, wh
      - hold, slow
      - hold, fast
    * - 0
-     - 6.256
-     - 5.444
-     - 1.280
-     - 2.395
+     - 6.234
+     - 5.440
+     - 1.298
+     - 2.403
    * - 1
-     - 6.282
-     - 5.450
-     - 1.278
-     - 2.395
+     - 6.244
+     - 5.441
+     - 1.196
+     - 2.364
    * - 2
-     - 5.630
-     - 5.251
-     - 1.200
-     - 2.374
+     - 5.758
+     - 5.295
+     - 1.227
+     - 2.390
    * - 3
-     - 6.276
-     - 5.445
-     - 1.279
-     - 2.401
+     - 6.206
+     - 5.436
+     - 1.284
+     - 2.395
 
 CDR loop
 --------
 
 The loop's five register stages are those of the pipeline above: the partial counts (cycle 1), the class votes (2), the comparisons (3), ``P``, ``F`` and the previous ``phi`` (4), and the picker offset (5).
 Each stage's worst setup slack at the slow corner is given below.
-At the fast corner every stage has at least 6.314 ns.
-The five-cycle budget therefore holds with at least 2.683 ns in each cycle, and the tightest stage is the loop update of cycle 4 on link 2.
+At the fast corner every stage has at least 6.394 ns.
+The five-cycle budget therefore holds with at least 3.308 ns in each cycle, and the tightest stage is the loop update of cycle 4 on link 1.
+In R34 the tightest was the same stage on link 2, with 2.683 ns.
 
-.. list-table:: CDR stages, setup at the slow corner (R34)
+.. list-table:: CDR stages, setup at the slow corner (R49)
    :header-rows: 1
 
    * - link
@@ -1095,29 +1099,29 @@ The five-cycle budget therefore holds with at least 2.683 ns in each cycle, and 
      - cycle 4
      - cycle 5
    * - 0
-     - 5.611
-     - 6.018
-     - 6.780
-     - 3.456
-     - 6.390
-   * - 1
-     - 5.227
-     - 5.962
+     - 5.499
+     - 6.113
      - 6.645
-     - 3.664
-     - 6.209
+     - 3.331
+     - 6.436
+   * - 1
+     - 5.146
+     - 6.033
+     - 6.674
+     - 3.308
+     - 6.169
    * - 2
-     - 4.183
-     - 5.798
-     - 5.247
-     - 2.683
-     - 4.457
+     - 4.033
+     - 5.290
+     - 4.903
+     - 3.522
+     - 4.524
    * - 3
-     - 5.162
-     - 5.648
-     - 6.447
-     - 2.741
-     - 5.017
+     - 5.402
+     - 5.943
+     - 5.589
+     - 3.591
+     - 5.101
 
 Line-buffer paths
 -----------------
@@ -1125,7 +1129,7 @@ Line-buffer paths
 Write paths run from a link's line writer to its SRAMs' ``A_*`` pins, read address paths from the line readers to the ``B_*`` pins, and read data paths from ``B_DOUT`` to the read registers beside the macro.
 Each figure is the worse of the link's two SRAMs.
 
-.. list-table:: Line-buffer paths (R34)
+.. list-table:: Line-buffer paths (R49)
    :header-rows: 1
 
    * - link
@@ -1137,71 +1141,75 @@ Each figure is the worse of the link's two SRAMs.
      - read data setup, slow
      - read data hold, fast
    * - 0
-     - 1.847
-     - 5.271
-     - 0.164
-     - 6.893
-     - 0.132
-     - 2.145
-     - 1.980
+     - 1.883
+     - 4.773
+     - 0.240
+     - 6.842
+     - 0.203
+     - 2.165
+     - 1.978
    * - 1
-     - 0.232
-     - 5.663
-     - 0.080
-     - 6.868
-     - 0.209
-     - 1.912
-     - 1.964
+     - 0.848
+     - 5.704
+     - 0.117
+     - 7.098
+     - 0.094
+     - 2.064
+     - 2.023
    * - 2
-     - 1.992
-     - 6.498
-     - 0.070
-     - 7.046
-     - 0.100
-     - 1.812
-     - 1.876
+     - 2.139
+     - 6.364
+     - 0.065
+     - 6.591
+     - 0.078
+     - 1.949
+     - 1.919
    * - 3
-     - 1.104
-     - 5.870
-     - 0.080
-     - 6.798
-     - 0.106
+     - 0.955
+     - 5.377
+     - 0.081
+     - 6.405
+     - 0.198
+     - 1.998
      - 1.884
-     - 1.923
 
 The paths to and from the SRAMs' pins meet timing at both corners, with the least margin in the write hold at the fast corner and in the read data at the slow corner.
-The distance shows inside the line writers of links 1 and 3 instead, whose nets between gates on both sides of an SRAM row (the top row for link 1 and the bottom row for link 3) detour round it.
-Link 1's writer keeps 0.232 ns of setup at the slow corner (``write_pointer[0]`` to ``ram_data[2]``), which is sign-off's worst setup slack, and link 3's keeps 1.104 ns.
+Link 3's write hold at the slow corner, which the table does not show, is 0.041 ns against 0.144 ns in R34, because its line writer's registers lie under the lower band's second word-clock tap, which the routed word-clock stage sized up in R49, and are clocked earlier.
+The least setup margin is on paths into the line writers of links 1 and 3, whose tightest paths in R34 ran on nets between gates on both sides of an SRAM row (the top row for link 1 and the bottom row for link 3) that detour round it.
+The report gives only the ends of R49's paths.
+Link 1's writer keeps 0.848 ns of setup at the slow corner (``read_pointer[0]`` to ``ram_data[21]``), and link 3's keeps 0.955 ns (the frame decoder's ``word_valid`` to ``ram_address[7]``).
+Neither is sign-off's worst setup slack, which is on the output bus.
 
 Output bus lag
 --------------
 
 The report reads each bit's lag at its pad, as the clock report does, once on nominal arrivals and once with the derates that sign-off applies.
 
-.. list-table:: Output bus against out_fwd_clk (R34)
+.. list-table:: Output bus against out_fwd_clk (R49)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - lag, nominal, flow's extraction (clock report)
-     - 3.433 to 4.126 ns
-     - 1.296 to 1.784 ns
+     - 3.440 to 4.089 ns
+     - 1.293 to 1.767 ns
    * - lag, nominal, sign-off's extraction
-     - 3.454 to 4.175 ns
-     - 1.288 to 1.766 ns
+     - 3.462 to 4.133 ns
+     - 1.285 to 1.750 ns
    * - lag, derated, sign-off's extraction
-     - 2.798 to 4.384 ns
-     - 1.024 to 1.854 ns
+     - 2.802 to 4.340 ns
+     - 1.020 to 1.838 ns
    * - spread of the 33 bus registers' clocks
-     - 0.113 ns
-     - 0.034 ns
+     - 0.109 ns
+     - 0.033 ns
    * - output setup and hold
-     - 0.516 and 1.945
-     - 3.243 and 0.051
+     - 0.560 and 1.953
+     - 3.259 and 0.048
 
-The longest lag is on ``out_data[12]`` and the shortest on ``out_data[1]`` at both corners, and the register of ``out_data[15]`` is clocked last at the slow corner and that of ``out_data[21]`` at the fast corner.
-The lag stays inside its 1.0 to 5.5 ns window at both corners, on nominal arrivals and with the derates, whose shortest lag at the fast corner is 1.024 ns.
-Sign-off's output hold at the fast corner passes with 0.051 ns on ``out_data[1]``, and output setup at the slow corner with 0.516 ns on ``out_data[12]``.
-The registers' spread of 0.113 ns at the slow corner is within its 150 ps target.
+The longest lag is on ``out_data[19]`` at both corners, and the shortest on ``out_data[1]`` at the slow corner and on ``out_data[7]`` at the fast corner.
+The register of ``out_data[15]`` is clocked last at the slow corner and that of ``out_data[22]`` at the fast corner.
+The lag stays inside its 1.0 to 5.5 ns window at both corners, on nominal arrivals and with the derates, whose shortest lag at the fast corner is 1.020 ns.
+Sign-off's output hold at the fast corner passes with 0.048 ns on ``out_data[7]``, and output setup at the slow corner with 0.560 ns on ``out_data[19]``, which is sign-off's worst setup slack.
+The registers' spread of 0.109 ns at the slow corner is within its 150 ps target.
 The longer offset and the second balancing of the bus taps given under Output bus timing cleared R10's output hold miss and its spread of 0.213 ns (R17).

@@ -89,6 +89,14 @@ metal-compare: metal-finish
 	METAL_START=$(METAL_START) METAL_FINAL=$(METAL_RESULTS)/6_final.odb METAL_REROUTED=$(METAL_EDIT)/rerouted.txt \
 	  openroad -no_init -exit eco/metal/compare.tcl
 
+# every GDS layer but Metal1 to Metal5 and Via1 to Via4 of the sealed and
+# filled GDS against the start's, so that the masks below Metal1 and above
+# Metal5 can be reused
+METAL_START_GDS ?= $(dir $(METAL_START))6_final.gds
+
+metal-base-layers: metal-build
+	klayout -b -r eco/metal/base_layers.py -rd start=$(METAL_START_GDS) -rd final=$(METAL_RESULTS)/6_final.gds -rd threads=$(JOBS)
+
 # The trial's sign-off, a group a run, each into its own folder
 # (build/signoff/metal_trial_frozen and so on). The configuration's paths
 # follow METAL_RESULTS and METAL_START.
@@ -96,10 +104,15 @@ METAL_CONFIG := signoff/$(TOP)_metal.toml
 METAL_SIGNOFF = signoff run $(METAL_CONFIG) -D results=$(METAL_RESULTS) -D start=$(METAL_START) -j $(JOBS)
 METAL_SIGNOFF_OUT ?= build/signoff/$(METAL_VARIANT)
 
-.PHONY: metal-frozen metal-routing metal-antenna metal-timing metal-decks metal-signoff metal-trial
+.PHONY: metal-base-layers metal-frozen metal-goals metal-routing metal-antenna metal-timing metal-decks metal-signoff metal-trial
 
 metal-frozen: metal-build
 	$(METAL_SIGNOFF) --only frozen --out $(METAL_SIGNOFF_OUT)_frozen
+
+# the goals: cells added, removed, resized and moved from the frozen check, and
+# the locked throughput and die area, which need the bench, size and placement
+metal-goals: metal-build
+	$(METAL_SIGNOFF) --only frozen,size,bench,placement,goals --out $(METAL_SIGNOFF_OUT)_goals
 
 metal-routing: metal-build
 	$(METAL_SIGNOFF) --only routing --out $(METAL_SIGNOFF_OUT)_routing
@@ -116,10 +129,10 @@ metal-decks: metal-build
 # every group of the trial, each run whatever the others give
 metal-signoff: metal-build
 	status=0; \
-	for group in frozen routing antenna timing decks; do \
+	for group in frozen goals routing antenna timing decks; do \
 	  $(MAKE) --no-print-directory metal-$$group || status=1; \
 	done; \
 	exit $$status
 
 # the trial: the change, its comparison with the start and its sign-off
-metal-trial: metal-compare metal-signoff
+metal-trial: metal-compare metal-base-layers metal-signoff

@@ -423,6 +423,70 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - as R17
+   * - R48
+     - first build of revision 2.0 (``make signoff JOBS=8`` in a copy of the working tree at deb0c61): SIGNOFF FAIL on ``electrical`` (slew 2.519 ns against 2.507 on one ``sg13g2_a21oi_1``), ``faults`` and ``record``; word clock 2.411 ns over its 2.4 ns budget; see ``runs/r48_spare_build.rst``
+     - +0.560
+     - 0
+     - +0.033
+     - 0 router violations
+     - 0
+     - 6.9623e+05 as sign-off printed it (spare cells included)
+   * - R49
+     - revision 2.0, clean clone of bff9a8d with the lock beside it, empty build folder and home, ``make signoff JOBS=8`` (4,238 s): SIGNOFF OPEN, 30 passed, open only ``parasitics`` and ``routing:top_layer``; own checks pass; 60 spare islands, 2,640 spare cells; word clock 2.359 ns and 0.330 ns; see ``runs/r49_release_build.rst``
+     - +0.560
+     - 0
+     - +0.033
+     - 0 router violations
+     - 0
+     - 696,082 (30,264 of spare cells; utilisation 62.1%)
+   * - R50
+     - ``signoff run --release`` on R49's build: SIGNOFF FAIL, 30 passed, failed only ``routing`` and ``parasitics``, the rows of the command's faults
+     - as R49
+     - as R49
+     - as R49
+     - as R49
+     - as R49
+     - as R49
+   * - R51
+     - ``signoff run --record`` on R49's build, beside R50: SIGNOFF OPEN, 29 passed, open ``routing`` and ``parasitics``; wrote ``runs/signoff.csv``
+     - as R49
+     - as R49
+     - as R49
+     - as R49
+     - as R49
+     - as R49
+   * - R52
+     - metal-only trial on R49's final database (``make metal-trial JOBS=4``): ``REVISION`` 0x0201 and a spare strong buffer on a 300 um net; 5 nets rerouted, 39,703 held; 0 cells added, removed, resized or moved; frozen with ``base_layers``, antenna, timing checks but ``parasitics``, DRC and LVS pass; see ``runs/r52_metal_trial.rst``
+     - +0.560
+     - 0
+     - +0.033
+     - 0 router violations
+     - 0
+     - as R49
+   * - R53
+     - CI from a clean clone of bff9a8d with an empty home (605 s), passed
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
+   * - R54
+     - ``make handoff`` on R49's build (29 s): 20 views read back, pad list 84 leads; ``signoff run --only routing,parasitics`` there with signoff 1.6d (125 s): the two ``tool:`` rows fail as before
+     - as R49
+     - as R49
+     - as R49
+     - as R49
+     - as R49
+     - as R49
+   * - R55
+     - on R52's trial: ``--only frozen,goals,routing,parasitics`` with the trial's pending rows (routing and parasitics OPEN), ``make metal-goals`` (frozen, size, bench, placement, goals PASS), ``make metal-base-layers`` (33 layers below Metal1 and above Metal5 identical, 86 s), the trial's faults; the risk report on R49's database (``runs/r49_risk_report_*.txt``)
+     - as R52
+     - as R52
+     - as R52
+     - as R52
+     - as R52
+     - as R52
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.

@@ -48,3 +48,10 @@ build = "openroad -no_init -exit eco/metal/faults/held_wire_moved.tcl"
 command = "env METAL_START=build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb METAL_FINAL=build/flow/results/ihp-sg13g2/mookaite_chip/metal_trial/6_final.odb METAL_REROUTED=build/metal/trial/edit/rerouted.txt openroad -no_init -exit eco/metal/compare.tcl"
 says = "metal compare: FAIL"
 needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb", "build/flow/results/ihp-sg13g2/mookaite_chip/metal_trial/6_final.odb", "build/metal/trial/edit/rerouted.txt"]
+
+[[fault]]
+name = "metal_base_layer_shape"
+build = "klayout -b -r eco/metal/faults/base_layer_shape.py"
+command = "klayout -b -r eco/metal/base_layers.py -rd start=build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.gds -rd final=build/flow/results/ihp-sg13g2/mookaite_chip/metal_trial/6_final.gds -rd threads=4"
+says = "base layers: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.gds", "build/flow/results/ihp-sg13g2/mookaite_chip/metal_trial/6_final.gds"]

@@ -53,17 +53,19 @@ Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's ex
 
 ## Spare cells
 
-60 islands (54 on the 200 um pitch, 6 beside the register file, arbiter and link control), 2,640 spare cells including 120 flops, 30,264 um2 (4.5% of release 1.2's placed cells); starting utilization over the L 52.0% without and 52.9% with them; farthest logic cell outside the CDR boxes 128.4 um from an island (bound 150 um, floorplan check on R48's final database; R49's floorplan check passed).
+60 islands (54 on the 200 um pitch, 6 beside the register file, arbiter and link control), 2,640 spare cells including 120 flops, 30,264 um2 (4.5% of release 1.2's placed cells); starting utilization over the L 52.0% without and 52.9% with them; farthest logic cell outside the CDR boxes 128.4 um from an island (bound 150 um), and placed utilization over the L 57.9% with the logic cells and 58.9% with the spare cells as well (floorplan check on R49's final database).
 
 The metal-only trial (R52) moved `REVISION` bit 0 to its tie-high cell (0x0200 to 0x0201) and drove a net of at least 300 um through a spare strong buffer on revision 2.0's final database.
-It routed 5 nets and held 39,703 with identical wiring, with 0 cells added, removed, resized or moved; frozen (with `base_layers`), antenna, electrical, slack, DRC and LVS passed, and routing and parasitics failed only on the two faults of the command, which the trial configuration has no pending rows for.
+It routed 5 nets and held 39,703 with identical wiring, with 0 cells added, removed, resized or moved; frozen (with `base_layers`), antenna, electrical, slack, clocks, DRC and LVS passed, and routing and parasitics failed only on the two faults of the command.
+With the trial configuration's own pending rows for those two (R55), both are OPEN, its goals of 0 cells added, removed, moved and resized pass, and its sealed and filled GDS equals revision 2.0's on all 33 layers below Metal1 and above Metal5 (`make metal-base-layers`, seen to fail on an added Activ rectangle).
+The record is `runs/r52_metal_trial.rst`.
 
 ## Status
 
-Closed: the RTL and its benches on RTL and netlists, coverage and mutants, equivalence, structure and crossings, placement, macros, power grid, power and IR drop, DRC with density, LVS, routing opens and rules, antennas, slew and load, clock-pin slew, setup and hold in func, shift and capture at every corner, the output bus lag and spread, the constraints of all three modes, the four-state reset simulation, scan shift through four chains, the capture masks, the planted faults, the word clock's insertion and skew within their budgets on sign-off's extraction, the floorplan check with the spare plan, and the hand-off views with their read-back checks and the pad list.
+Closed: the RTL and its benches on RTL and netlists, coverage and mutants, equivalence, structure and crossings, placement, macros, power grid, power and IR drop, DRC with density, LVS, routing opens and rules, antennas, slew and load, clock-pin slew, setup and hold in func, shift and capture at every corner, the output bus lag and spread, the constraints of all three modes, the four-state reset simulation, scan shift through four chains, the capture masks, the planted faults, the word clock's insertion and skew within their budgets on sign-off's extraction, the floorplan check with the spare plan, and revision 2.0's hand-off views with their read-back checks and the pad list (R54, manifest in `runs/r49_handoff_manifest.txt`).
 
 Open: the two rows of `signoff/pending` for `mookaite_chip`, and the same two for the metal-only trial's configuration; the design is not signed off while they stand, since only SIGNOFF PASS is.
-Each is a fault of the command, with the project's own check that stands in, and each was tried again with `signoff` 1.6d in R49:
+Each is a fault of the command, with the project's own check that stands in, and each was tried again with `signoff` 1.6d in R49 and R54:
 
 - `routing:top_layer`: the check counts the 60 port nets, which reach TopMetal2 only at the kit's bond pads, as signal routing above Metal5; the floorplan check shows every signal and clock wire on Metal1 to Metal5.
 - `parasitics`: the check counts the 12 analog nets, which have no timing, as loaded nets without parasitics, because the analog supplies are special wiring, which the extraction does not carry. The flow's read-back of the analog wires and LVS stand in.
@@ -77,7 +79,9 @@ Weaknesses that stay:
 - The extraction gives the coax wires a minimum-width resistance, about 17 times the kit's sheet figure for their width.
 - The mutant that survives (an SRAM read whose data no output uses) survives on revision 2.0's bench too.
 - The equivalence run against release 1.2 (`make revision-equiv`) needs the repository's history back to 891abcb, and CI does not run it.
-- The risk report was last run on release 1.1's database (R34).
+- Hold has less margin than in release 1.2: +0.041 ns at the slow corner (link 3's line writer into its low SRAM, whose registers the routed word-clock stage's sized-up tap now clocks earlier) against +0.144 ns, and +0.033 ns at the fast corner against +0.051 ns (R49 and R44).
+- The floorplan check holds revision 2.0's unchanged spare plan: on a metal-only change it reads the new `REVISION` value but fails on every used spare (R55), and has no mode that accepts a change's spares.
+- The trial's change met no hold-timed path (the chosen net carries a crossing from `spi_clk` timed by maximum delay only), so its hold round was not exercised; the gate-level bench, `equiv` and `rtl` were not run on the trial, and would need the new `REVISION` value and a netlist of their own.
 
 ## Use
 
@@ -102,7 +106,8 @@ It runs the front end's view check, the unit benches, the four-state reset simul
 | `make layout-picture`, `make spare-picture` | pictures of the sealed and filled GDS, and of it with the islands marked |
 | `make handoff` | the hand-off views in `build/handoff/`, each read back, with the pad list and its check |
 | `make handoff-views`, `make handoff-faults` | the views from an existing final database; the read-back checks run on damaged copies |
-| `make metal-trial` | the metal-only trial on the final database and its frozen, routing, antenna, timing and decks checks, each with its own output folder |
+| `make metal-trial` | the metal-only trial on the final database, its wiring comparison, its GDS against the start's below Metal1 and above Metal5, and its frozen, goals, routing, antenna, timing and decks checks, each with its own output folder |
+| `make metal-base-layers`, `make metal-goals` | the trial's GDS layers other than Metal1 to Metal5 and Via1 to Via4 against the start's; its goals with the frozen, size, bench and placement checks |
 
 The tools it needs are installed on the machine: `signoff` (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT`.
 `build/` holds every generated file and is never committed.
