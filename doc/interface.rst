@@ -112,6 +112,8 @@ Counters saturate at 65,535, and any write to a counter clears it.
 Release 1.2 adds ``REVISION``, ``BC_DONE`` and ``BC_DONE_ENABLE`` at 0x05 to 0x07, which are unlisted addresses in release 1.1 and read 0 there.
 Every other register and bit reads and writes as in release 1.1.
 Revision 2.0 changes only the value of ``REVISION``.
+Release 2.1 adds ``BC_CONTROL`` at 0x08, an unlisted address in revision 2.0, and changes the value of ``REVISION``.
+While ``AUTO_CLEAR`` is clear, every register behaves exactly as in revision 2.0, so software written for revision 2.0, which never writes 0x08, runs unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +151,7 @@ Revision 2.0 changes only the value of ``REVISION``.
    * - 0x05
      - ``REVISION``
      - RO
-     - 0x0200
+     - 0x0201
      - bits 15 to 8: all-layer revision; bits 7 to 0: metal revision
    * - 0x06
      - ``BC_DONE``
@@ -161,6 +163,11 @@ Revision 2.0 changes only the value of ``REVISION``.
      - RW
      - 0
      - bits 3 to 0: interrupt enables of the ``BC_DONE`` bits
+   * - 0x08
+     - ``BC_CONTROL``
+     - RW
+     - 0
+     - bit 0: ``AUTO_CLEAR``, an accepted ``BC_TX[i]`` write clears ``BC_DONE[i]``
    * - 0x10 + 8i
      - ``CORRECTED[i]``
      - counter
@@ -220,8 +227,10 @@ Each bit is taken from its own pair of tie cells, so that a metal-only change ca
      - 0x0001
    * - 2.0
      - 0x0200
+   * - 2.1
+     - 0x0201
 
-The first metal-only change of revision 2.0 reads 0x0201.
+Release 2.1 is the first metal-only change of revision 2.0.
 
 Back-channel done
 -----------------
@@ -235,12 +244,26 @@ The bit stays set until software writes 1 to it.
 In hardware terms, the bit is set when the link was busy (``BC_TX[i]`` bit 8) and not held in a software reset in one cycle, and is no longer busy in the next.
 This defines the outcome where a reset meets the end of a frame, as listed under Meeting requests.
 
-Software must clear a link's ``BC_DONE`` bit before it writes that link's ``BC_TX``.
+While ``AUTO_CLEAR`` is clear, software must clear a link's ``BC_DONE`` bit before it writes that link's ``BC_TX``.
 A control frame takes 44 ``word_clk`` cycles (0.38 us) and an SPI write at least 2.4 us, so a clearing write sent after the ``BC_TX`` write lands after the new frame has ended and clears its done.
 
 ``rst_n`` clears ``BC_DONE`` and ``BC_DONE_ENABLE``.
 A link software reset leaves both registers as they are, and so do the output-path software reset and ``spi_cs_n``.
 ``REVISION`` is a constant.
+
+Back-channel control
+--------------------
+
+``AUTO_CLEAR`` (``BC_CONTROL`` bit 0) lets a single SPI write both send a control byte and clear the done bit of the byte before it.
+While it is set, a ``BC_TX[i]`` write that is accepted clears ``BC_DONE[i]`` in the cycle in which the byte is taken, and ``irq`` falls one cycle later unless another enabled bit is set.
+A write is accepted under the same condition that loads the byte: the link is neither busy (``BC_TX[i]`` bit 8) nor in a link software reset (``SOFT_RESET[i]`` reads 1).
+A dropped write clears nothing, and the bits of the other links are left as they are.
+The new byte's frame sets the bit again when it ends.
+
+In the cycle in which the byte is taken, the clear wins over a done of the link's previous frame, because that done belongs to a byte that software has already followed with a new one.
+
+``rst_n`` clears ``BC_CONTROL``.
+A link software reset, the output-path software reset and ``spi_cs_n`` leave it as it is.
 
 Meeting requests
 ================
@@ -260,6 +283,14 @@ Where two requests meet on one register or resource in the same cycle, the outco
      - the bit stays set
    * - SPI read of ``BC_DONE`` and the end of a control frame setting one of its bits
      - the read returns the value before the bit is set
+   * - SPI write to ``BC_TX[i]`` accepted with ``AUTO_CLEAR`` set, and the end of link ``i``'s previous control frame
+     - the byte is taken and the ``BC_DONE`` bit is clear after that cycle, until the new byte's frame ends and sets it
+   * - SPI write to ``BC_TX[i]`` dropped because the link is busy, and the end of a control frame
+     - cannot occur, because a frame ends only as busy falls
+   * - SPI write to ``BC_TX[i]`` while ``SOFT_RESET[i]`` waits for another handshake to end, and the end of link ``i``'s control frame
+     - the byte is dropped, and the frame, which the waiting reset does not yet hold, sets the ``BC_DONE`` bit
+   * - SPI write of 1 to a ``BC_DONE`` bit and a ``BC_TX`` write that clears it
+     - cannot occur, because the register file takes one SPI request per cycle
    * - SPI write to ``BC_TX[i]`` while it is busy
      - the write is dropped and the byte in progress is sent unchanged
    * - SPI write to ``SOFT_RESET`` while a handshake is in progress
