@@ -1,57 +1,80 @@
-# Metal-only change on a routed final database (eco/metal/). The start is
-# revision 2.0's final database, the one that its sign-off reads;
-# METAL_START_RESULTS (a folder with 6_final.odb, .spef, .sdc and
-# 1_2_yosys.v), METAL_CHANGE, METAL_VARIANT, METAL_BUILD and METAL_WORK (the
-# flow's work folder) point the same steps at another start.
+# Metal-only change on a routed final database (eco/metal/): release 2.1,
+# the back-channel control register (eco/bc_control/), on revision 2.0's
+# final database. rtl/, tb/, model/ and tests/unit/ stay as revision 2.0 has
+# them; the change's patches apply to a copy in build/metal/bc_control/src.
+# METAL_START_RESULTS (a folder with 6_final.odb, .spef and .sdc),
+# METAL_CHANGE, METAL_VARIANT, METAL_BUILD and METAL_WORK (the flow's work
+# folder) point the same steps at another start or change.
+METAL_NAME := bc_control
 METAL_START_RESULTS ?= $(RESULTS)
 METAL_START = $(METAL_START_RESULTS)/6_final.odb
-METAL_CHANGE ?= eco/metal/trial.tcl
-METAL_VARIANT ?= metal_trial
-METAL_BUILD ?= build/metal/trial
+METAL_CHANGE ?= eco/$(METAL_NAME)/change.tcl
+METAL_VARIANT ?= $(METAL_NAME)
+METAL_BUILD ?= build/metal/$(METAL_NAME)
 METAL_WORK ?= build/flow
 METAL_RESULTS = $(METAL_WORK)/results/ihp-sg13g2/$(TOP)/$(METAL_VARIANT)
 METAL_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(METAL_WORK) FLOW_VARIANT=$(METAL_VARIANT)
+
+# the patched sources: a fresh copy is patched in a scratch folder, and each
+# file replaces the one in METAL_SRC only where it differs, so that the steps
+# that read it are not remade by its date
+METAL_SRC := build/metal/$(METAL_NAME)/src
+METAL_PATCHES := $(sort $(wildcard eco/$(METAL_NAME)/*.patch))
+METAL_COPIED := $(sort $(wildcard rtl/*.v tb/*.sv model/*.sv tests/unit/*)) views/coax_frontend_model.sv
+
+.PHONY: metal-sources metal-synth metal-unit metal-bench metal-verify
+
+metal-sources:
+	@rm -rf $(METAL_SRC).scratch && mkdir -p $(METAL_SRC).scratch $(METAL_SRC)
+	@cp --parents $(METAL_COPIED) $(METAL_SRC).scratch/
+	@for patch in $(METAL_PATCHES); do \
+	  patch -s -p1 -d $(METAL_SRC).scratch < $$patch || { echo "metal-sources: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(METAL_SRC).scratch && find . -type f -not -name '*.orig' | sort | while read file; do \
+	  mkdir -p ../src/$$(dirname $$file); \
+	  cmp -s $$file ../src/$$file || cp $$file ../src/$$file; \
+	done
+	@rm -rf $(METAL_SRC).scratch
+	@echo "metal-sources: $(METAL_SRC) holds revision 2.0's sources with $(notdir $(METAL_PATCHES))"
+
+# the patched RTL, synthesized with revision 2.0's settings; its netlist and
+# synthesized database are the change's own
+metal-synth: metal-sources
+	$(METAL_ORFS) synth VERILOG_FILES="$(addprefix $(CURDIR)/$(METAL_SRC)/,$(sort $(wildcard rtl/*.v)))"
+
+# the unit benches on the patched sources
+metal-unit: metal-sources
+	bash $(METAL_SRC)/tests/unit/run.sh
+
+# the top-level bench, and bench, mutants and coverage, on the patched RTL
+metal-bench: metal-sources
+	signoff run $(METAL_CONFIG) --only lock,design,bench --out build/signoff/$(METAL_NAME)_bench -j $(JOBS)
+
+metal-verify: metal-sources
+	signoff run $(METAL_CONFIG) --only lock,design,rebuilt,bench,mutants,coverage --out build/signoff/$(METAL_NAME)_verify -j $(JOBS)
 METAL_EDIT = $(METAL_BUILD)/edit
 METAL_STAGE := eco/stage.sh
-METAL_SCRIPTS := $(addprefix eco/metal/,apply.tcl spares.tcl route.tcl wiring.tcl timing.tcl) \
-                 flow/fastroute.tcl flow/antenna_buffers.tcl flow/eco_extract.tcl scripts/chip_timing.tcl constraints/func.sdc
+METAL_SCRIPTS := $(addprefix eco/metal/,edit.sh apply.tcl spares.tcl route.tcl wiring.tcl timing.tcl) \
+                 flow/fastroute.tcl flow/antenna_buffers.tcl flow/eco_extract.tcl scripts/chip_timing.tcl \
+                 $(wildcard constraints/*.sdc)
 
-.PHONY: metal-edit metal-finish metal-build metal-compare
+.PHONY: metal-dry-run metal-edit metal-finish metal-build metal-compare
 
-# The change in rounds, each from the start in fresh sessions: apply and route
-# it, then extract it and list the hold misses through it at the fast
-# corner. A round that leaves follow-up commands (held nets in the way,
-# spare diodes for antenna violations, spare delay cells for hold) is run
-# again with them added, up to four rounds. Setup through the change is then
-# checked at the slow corner.
-METAL_ROUNDS := 4
+# the change's connections without the route: each spare taken, by function
+# and island, and its distance from its loads
+metal-dry-run:
+	mkdir -p $(METAL_BUILD)/dry_run
+	METAL_DRY_RUN=1 METAL_START=$(CURDIR)/$(METAL_START) METAL_CHANGE="$(abspath $(METAL_CHANGE))" \
+	  METAL_OUTPUT=$(CURDIR)/$(METAL_BUILD)/dry_run/5_route.odb \
+	  openroad -no_init -threads $(JOBS) -exit eco/metal/apply.tcl > $(METAL_BUILD)/dry_run/apply.log 2>&1; \
+	status=$$?; grep -E "^eco metal" $(METAL_BUILD)/dry_run/apply.log; exit $$status
 
+# the change in rounds (eco/metal/edit.sh), each timed at both corners in
+# func, shift and capture
 metal-edit:
 	$(METAL_STAGE) $(METAL_EDIT)/stage "$(METAL_START) $(METAL_START_RESULTS)/6_final.spef $(METAL_CHANGE) $(METAL_SCRIPTS)" \
-	  "$(METAL_EDIT)/5_route.odb $(METAL_EDIT)/rerouted.txt $(METAL_EDIT)/change.txt" \
-	  sh -c 'rm -rf $(METAL_EDIT)/round_* && changes="$(abspath $(METAL_CHANGE))" && round=1 && \
-	    while true; do \
-	      folder=$(CURDIR)/$(METAL_EDIT)/round_$$round && mkdir -p $$folder && \
-	      METAL_START=$(CURDIR)/$(METAL_START) METAL_CHANGE="$$changes" METAL_OUTPUT=$$folder/5_route.odb OR_SEED=4242 \
-	        openroad -no_init -threads $(JOBS) -exit eco/metal/apply.tcl > $$folder/apply.log 2>&1; status=$$?; \
-	      grep -E "^eco metal|ERROR" $$folder/apply.log; [ $$status = 0 ] || exit 1; \
-	      next=$$folder/next.tcl; \
-	      if ! grep -q "^[a-z]" $$next; then \
-	        ECO_DB=$$folder/5_route.odb ECO_SPEF_DIR=$$folder/spef \
-	          openroad -no_init -threads $(JOBS) -exit flow/eco_extract.tcl > $$folder/extract.log 2>&1 || exit 1; \
-	        METAL_DB=$$folder/5_route.odb METAL_SPEF_DIR=$$folder/spef METAL_CORNER=fast METAL_REROUTED=$$folder/rerouted.txt \
-	          METAL_HOLD_CHANGE=$$folder/hold.tcl openroad -no_init -threads $(JOBS) -exit eco/metal/timing.tcl > $$folder/timing_fast.log 2>&1; \
-	        status=$$?; grep -E "^eco metal timing|ERROR" $$folder/timing_fast.log; [ $$status = 0 ] || exit 1; \
-	        next=$$folder/hold.tcl; \
-	        grep -q "^[a-z]" $$next || break; \
-	      fi; \
-	      if [ $$round = $(METAL_ROUNDS) ]; then echo "metal-edit: round $$round still leaves commands"; cat $$next; exit 1; fi; \
-	      changes="$$changes $$next"; round=$$((round + 1)); \
-	    done; \
-	    METAL_DB=$$folder/5_route.odb METAL_SPEF_DIR=$$folder/spef METAL_CORNER=slow METAL_REROUTED=$$folder/rerouted.txt \
-	      openroad -no_init -threads $(JOBS) -exit eco/metal/timing.tcl > $$folder/timing_slow.log 2>&1; \
-	    status=$$?; grep -E "^eco metal timing|ERROR" $$folder/timing_slow.log; [ $$status = 0 ] || exit 1; \
-	    cp $$folder/5_route.odb $$folder/rerouted.txt $$folder/change.txt $(METAL_EDIT)/'
+	  "$(addprefix $(METAL_EDIT)/,5_route.odb rerouted.txt change.txt used_spares.txt timing.txt)" \
+	  eco/metal/edit.sh $(METAL_START) $(METAL_EDIT) $(JOBS) $(METAL_CHANGE)
 
 # The flow's final report, netlist, extraction and merged GDS in the variant.
 # The start is a final database, whose nets were renamed and whose coax wires
@@ -59,12 +82,12 @@ metal-edit:
 # convert them again and stop, is left out.
 METAL_FINAL_OUTPUTS = $(addprefix $(METAL_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_merged.gds)
 
-metal-finish: metal-edit
-	$(METAL_STAGE) $(METAL_BUILD)/finish "$(METAL_EDIT)/5_route.odb $(METAL_START_RESULTS)/6_final.sdc $(METAL_START_RESULTS)/1_2_yosys.v \
+metal-finish: metal-synth metal-edit
+	$(METAL_STAGE) $(METAL_BUILD)/finish "$(METAL_EDIT)/5_route.odb $(METAL_START_RESULTS)/6_final.sdc $(METAL_RESULTS)/1_2_yosys.v \
 	  $(sort $(wildcard flow/*.mk constraints/*.sdc views/*))" \
 	  "$(METAL_FINAL_OUTPUTS)" \
 	  sh -c 'mkdir -p $(METAL_RESULTS) && cp $(METAL_EDIT)/5_route.odb $(METAL_RESULTS)/5_route.odb && \
-	    cp $(METAL_START_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route.sdc && cp $(METAL_START_RESULTS)/1_2_yosys.v $(METAL_RESULTS)/ && \
+	    cp $(METAL_START_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route.sdc && \
 	    $(METAL_ORFS) $(CURDIR)/$(METAL_WORK)/views/sg13g2_io_analog.lib && \
 	    $(METAL_ORFS) do-finish PRE_FINAL_REPORT_TCL= GDS_ALLOW_EMPTY="$(GDS_EMPTY_CELLS)" && \
 	    $(METAL_ORFS) do-gds GDS_ALLOW_EMPTY="$(GDS_EMPTY_CELLS)"'
@@ -97,42 +120,68 @@ METAL_START_GDS ?= $(dir $(METAL_START))6_final.gds
 metal-base-layers: metal-build
 	klayout -b -r eco/metal/base_layers.py -rd start=$(METAL_START_GDS) -rd final=$(METAL_RESULTS)/6_final.gds -rd threads=$(JOBS)
 
-# The trial's sign-off, a group a run, each into its own folder
-# (build/signoff/metal_trial_frozen and so on). The configuration's paths
-# follow METAL_RESULTS and METAL_START.
+# Release 2.1's sign-off. The configuration's paths follow METAL_RESULTS and
+# METAL_START.
 METAL_CONFIG := signoff/$(TOP)_metal.toml
 METAL_SIGNOFF = signoff run $(METAL_CONFIG) -D results=$(METAL_RESULTS) -D start=$(METAL_START) -j $(JOBS)
-METAL_SIGNOFF_OUT ?= build/signoff/$(METAL_VARIANT)
+METAL_SIGNOFF_OUT ?= build/signoff/$(TOP)_metal
 
-.PHONY: metal-base-layers metal-frozen metal-goals metal-routing metal-antenna metal-timing metal-decks metal-signoff metal-trial
+.PHONY: metal-timing metal-own-checks metal-signoff-run metal-signoff
 
-metal-frozen: metal-build
-	$(METAL_SIGNOFF) --only frozen --out $(METAL_SIGNOFF_OUT)_frozen
-
-# the goals: cells added, removed, resized and moved from the frozen check, and
-# the locked throughput and die area, which need the bench, size and placement
-metal-goals: metal-build
-	$(METAL_SIGNOFF) --only frozen,size,bench,placement,goals --out $(METAL_SIGNOFF_OUT)_goals
-
-metal-routing: metal-build
-	$(METAL_SIGNOFF) --only routing --out $(METAL_SIGNOFF_OUT)_routing
-
-metal-antenna: metal-build
-	$(METAL_SIGNOFF) --only antenna --out $(METAL_SIGNOFF_OUT)_antenna
-
+# timing alone, while working
 metal-timing: metal-build
-	$(METAL_SIGNOFF) --only timing --out $(METAL_SIGNOFF_OUT)_timing
+	$(METAL_SIGNOFF) --only timing --out build/signoff/$(METAL_NAME)_timing
 
-metal-decks: metal-build
-	$(METAL_SIGNOFF) --only decks --out $(METAL_SIGNOFF_OUT)_decks
+# the project's own checks of the change's database, the floorplan and scan
+# checks with its list of used spares and revision 2.0's database beside it
+metal-own-checks:
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(METAL_RESULTS) OWN_SIGNOFF=$(METAL_SIGNOFF_OUT) \
+	  OWN_ENV="METAL_USED_SPARES=$(CURDIR)/$(METAL_EDIT)/used_spares.txt METAL_START_DB=$(CURDIR)/$(METAL_START) REVISION_VALUE=0x0201"
 
-# every group of the trial, each run whatever the others give
-metal-signoff: metal-build
-	status=0; \
-	for group in frozen goals routing antenna timing decks; do \
-	  $(MAKE) --no-print-directory metal-$$group || status=1; \
-	done; \
+# release 2.1's sign-off, then its comparison with the start, its base layers
+# and the project's own checks, each run whatever the others give
+metal-signoff-run: metal-sources metal-build
+	$(METAL_SIGNOFF) --out $(METAL_SIGNOFF_OUT); status=$$?; \
+	$(MAKE) --no-print-directory metal-compare || status=1; \
+	$(MAKE) --no-print-directory metal-base-layers || status=1; \
 	exit $$status
 
-# the trial: the change, its comparison with the start and its sign-off
-metal-trial: metal-compare metal-base-layers metal-signoff
+metal-signoff:
+	status=0; \
+	$(MAKE) --no-print-directory metal-signoff-run || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	exit $$status
+
+# Planted fault: the change with link 3's clear gate left out of the
+# netlist, which equiv must reject against the patched synthesis. The edit's
+# routed database stands in for the final one, since equiv reads only the
+# netlist.
+METAL_FAULT_BUILD := build/metal/fault_link3
+METAL_FAULT_RESULTS := $(METAL_FAULT_BUILD)/results
+
+.PHONY: metal-fault-equiv
+
+metal-fault-equiv: metal-sources metal-synth
+	eco/metal/edit.sh $(METAL_START) $(METAL_FAULT_BUILD)/edit $(JOBS) $(METAL_CHANGE) tests/faults/link3_clear_missing.tcl
+	mkdir -p $(METAL_FAULT_RESULTS)
+	cp $(METAL_FAULT_BUILD)/edit/5_route.odb $(METAL_FAULT_RESULTS)/6_final.odb
+	cp $(METAL_RESULTS)/1_2_yosys.v $(METAL_FAULT_RESULTS)/
+	signoff run $(METAL_CONFIG) -D results=$(METAL_FAULT_RESULTS) -D start=$(METAL_START) -j $(JOBS) \
+	  --only lock,design,equiv --out build/signoff/$(METAL_NAME)_fault_equiv; \
+	$(PYTHON) -c 'import json, sys; status = json.load(open(sys.argv[1]))["checks"]["equiv"]["status"]; \
+	  print("metal-fault-equiv: equiv", status); sys.exit(status != "fail")' build/signoff/$(METAL_NAME)_fault_equiv/report.json
+
+.PHONY: metal-handoff metal-picture
+
+# release 2.1's hand-off views from its final database, each read back
+metal-handoff: metal-build
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RESULTS=$(METAL_RESULTS) HANDOFF_DIR=build/handoff_$(METAL_NAME) \
+	  MODEL_PACKAGES="$(METAL_SRC)/model/mookaite_model.sv $(METAL_SRC)/tb/frontend_stimulus_pkg.sv"
+
+# release 2.1's GDS with the used spares marked, from the edit's list
+metal-picture: metal-build
+	mkdir -p build/pictures
+	METAL_FINAL=$(METAL_RESULTS)/6_final.odb METAL_USED=$(METAL_EDIT)/used_spares.txt METAL_MARKS=build/pictures/used_spares.txt \
+	  openroad -no_init -exit eco/metal/used_marks.tcl
+	klayout -zz -r scripts/layout_picture.py -rd input=$(METAL_RESULTS)/6_final.gds -rd output=build/pictures/$(METAL_NAME)_spares.png \
+	  -rd size=1000 -rd marks=build/pictures/used_spares.txt -rd margin=20

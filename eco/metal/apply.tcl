@@ -22,6 +22,15 @@ foreach file $::env(METAL_CHANGE) {
 if { ![dict size $::metal_changed] } {
   utl::error FLW 1230 "eco metal: the change files connect nothing"
 }
+metal_summary
+metal_write_used $::env(METAL_OUTPUT_DIR)/used_spares.txt
+
+# a dry run stops before the route, with the spares logged
+if { [info exists ::env(METAL_DRY_RUN)] && $::env(METAL_DRY_RUN) } {
+  puts [format "eco metal dry run: %d spares taken, %d nets to route again, %d s" \
+    [dict size $::metal_used] [dict size $::metal_changed] [expr { [clock seconds] - $start }]]
+  exit
+}
 
 # new net names must not be instance names, which the extraction's name map
 # would confuse

@@ -50,10 +50,8 @@ store.threads = threads
 compared = 0
 skipped = 0
 faults = []
+changed_masks = []
 for key in keys:
-    if key[0] in metal_layers:
-        skipped += 1
-        continue
     regions = []
     for layout, top, table in ((start_layout, start_top, start_map), (final_layout, final_top, final_map)):
         if key in table:
@@ -61,6 +59,14 @@ for key in keys:
         else:
             regions.append(pya.Region())
     difference = regions[0] ^ regions[1]
+    # the routing masks may change; which of them do is reported
+    if key[0] in metal_layers:
+        skipped += 1
+        state = "identical" if difference.is_empty() else "changed over %.3f um2" % (difference.area() * start_layout.dbu ** 2)
+        print("note  %s %d/%d %s" % (metal_layers[key[0]], key[0], key[1], state))
+        if not difference.is_empty() and metal_layers[key[0]] not in changed_masks:
+            changed_masks.append(metal_layers[key[0]])
+        continue
     compared += 1
     if not difference.is_empty():
         box = difference.bbox()
@@ -71,8 +77,8 @@ for key in keys:
     else:
         print("ok    layer %d/%d identical" % key)
 
-print("base layers: %d layers compared, %d Metal1 to Metal5 and Via1 to Via4 layers left out, %.0f s" %
-      (compared, skipped, time.time() - began))
+print("base layers: %d layers compared, %d Metal1 to Metal5 and Via1 to Via4 layers left out, of whose masks %s change, %.0f s" %
+      (compared, skipped, ", ".join(changed_masks) if changed_masks else "none", time.time() - began))
 if compared == 0:
     fail("no layer compared")
 if faults:

@@ -92,7 +92,10 @@ proc held_route { names label } {
 
   source [file join $::metal_eco_dir .. .. flow fastroute.tcl]
   global_route -congestion_report_file $::env(METAL_OUTPUT_DIR)/${label}_congestion.rpt
-  set route_args [list -verbose 1 -output_drc $::env(METAL_OUTPUT_DIR)/${label}_route_drc.rpt]
+  # A violation against held wiring never clears, since that wiring is fixed,
+  # and the next round routes the held net again; the router's search past
+  # its twentieth pass only adds minutes.
+  set route_args [list -verbose 1 -droute_end_iter 20 -output_drc $::env(METAL_OUTPUT_DIR)/${label}_route_drc.rpt]
   if { [info exists ::env(OR_SEED)] } {
     lappend route_args -or_seed $::env(OR_SEED)
   }

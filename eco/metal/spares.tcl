@@ -440,6 +440,8 @@ proc metal_read_timing {} {
   set ::clock_tree_built 1
   read_sdc $root/constraints/func.sdc
   read_spef $spef
+  # arrivals are read as pin properties, which need the timing graph
+  sta::find_timing
   set ::metal_timing_read 1
 }
 
@@ -503,4 +505,337 @@ proc long_net { um slack } {
   }
   metal_note [format "long_net picks %s, %.1f um of wire, setup slack %.3f ns at the slow corner" $best $best_length $best_slack]
   return $best
+}
+
+# pin_net PIN: the name of the net on a pin, for a change file that takes an
+# existing signal by the pin that reads it
+proc pin_net { pin_name } {
+  set net [[metal_find_pin $pin_name] getNet]
+  if { $net == "NULL" } {
+    utl::error FLW 1250 "eco metal: $pin_name is on no net"
+  }
+  return [$net getName]
+}
+
+# spare_net SPARE: the name of a taken spare's output net
+proc spare_net { spare } {
+  return [[metal_output_net $spare] getName]
+}
+
+# the clock root of a clock pin, through buffers, inverters, delay cells and
+# clock gates: a port or the first other cell
+proc metal_clock_root { iterm } {
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set source [metal_driver $net]
+    if { $source eq "" } {
+      return ""
+    }
+    set inst [$source getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set net [[$inst findITerm A] getNet] }
+      sg13g2_slgcp_* { set net [[$inst findITerm CLK] getNet] }
+      default { return [$inst getName] }
+    }
+  }
+  return ""
+}
+
+proc metal_scan_flop { inst } {
+  return [expr { [string match "sg13g2_sdf*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]] }]
+}
+
+proc metal_sync_stage { inst } {
+  return [regexp {\.stages\\?\[} [$inst getName]]
+}
+
+# the flop or port that a scan input shifts from, through buffers, delay
+# cells and lock-up latches; any other cell gives nothing
+proc metal_scan_source { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 256 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName]]
+    }
+    set source [metal_driver $net]
+    if { $source eq "" } {
+      return {}
+    }
+    set inst [$source getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_sdf* { return [list flop $inst] }
+      sg13g2_buf_* - sg13g2_dlygate* { set net [[$inst findITerm A] getNet] }
+      sg13g2_dll* { set net [[$inst findITerm D] getNet] }
+      sg13g2_IOPadIn { set net [[$inst findITerm pad] getNet] }
+      default { return {} }
+    }
+  }
+  return {}
+}
+
+# the scan chains, each a list of flops from its port
+proc metal_scan_chains {} {
+  set heads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![metal_scan_flop $inst] } {
+      continue
+    }
+    lassign [metal_scan_source [$inst findITerm SCD]] kind source
+    if { $kind eq "flop" } {
+      set ::metal_scan_next($source) $inst
+    } elseif { $kind eq "port" } {
+      lappend heads [list $source $inst]
+    }
+  }
+  set chains {}
+  foreach head [lsort -index 0 $heads] {
+    lassign $head port flop
+    set chain [list $flop]
+    while { [info exists ::metal_scan_next($flop)] && [llength $chain] < 100000 } {
+      set flop $::metal_scan_next($flop)
+      lappend chain $flop
+    }
+    dict set chains $port $chain
+  }
+  return $chains
+}
+
+# a clock leaf: a buffer that drives scan flops' clock pins and nothing else
+proc metal_clock_leaf { net } {
+  set driver [metal_driver $net]
+  if { $driver eq "" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]] } {
+    return 0
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      if { ![string match "sg13g2_sdf*" [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK" } {
+        return 0
+      }
+      incr sinks
+    }
+  }
+  return [expr { $sinks > 0 }]
+}
+
+proc metal_arrival { iterm } {
+  set pin [get_pins -quiet [metal_pin_name $iterm]]
+  if { [llength $pin] != 1 } {
+    utl::error FLW 1251 "eco metal: the timer does not find [metal_pin_name $iterm]"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { ![string is double -strict $arrival] } {
+    utl::error FLW 1252 "eco metal: [metal_pin_name $iterm] has no clock arrival ($arrival)"
+  }
+  return $arrival
+}
+
+# The nearest net of a pin's kind with room under the fanout limit, among the
+# nets that drive that pin of the given flops (FILTER a name pattern) or of
+# every logic scan flop.
+proc metal_tree_net { pin_name point pattern } {
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![metal_scan_flop $inst] || ![string match $pattern [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if { $net == "NULL" || [info exists seen([$net getName])] } {
+      continue
+    }
+    set seen([$net getName]) 1
+    set driver [metal_driver $net]
+    if { $driver eq "" || [metal_load_count $net] >= $::metal_max_fanout } {
+      continue
+    }
+    set gap [metal_distance [metal_center [$driver getInst]] $point]
+    if { $best eq "" || $gap < $best_gap } {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 1253 "eco metal: no $pin_name net of $pattern has room for another load"
+  }
+  return [list $best [metal_um $best_gap]]
+}
+
+# use_flop NEAR: a spare scan flop for a new register of the word clock,
+# nearest to the cells named in NEAR, whose flops are its reference for the
+# clock arrival. Its clock comes from the word-clock leaf with room under the
+# fanout limit whose arrival at the slow corner is nearest to the NEAR flops'
+# mean, among the leaves within 1.5 times the nearest leaf's distance (at
+# least 60 um); its reset from the NEAR flops' reset tree, its scan enable
+# from the scan-enable tree. It joins the shortest scan chain after the
+# nearest register of the same clock root that is neither a synchronizer
+# stage nor followed by one. D stays tied until the change drives it.
+proc use_flop { near } {
+  metal_read_timing
+  set references [lmap name $near { metal_find_inst $name }]
+  set point [metal_centroid [lmap inst $references { metal_center $inst }]]
+  set flop [metal_take_spare flop $point "new register near [llength $references] cells"]
+  set flop_point [metal_center $flop]
+  set root [metal_clock_root [[lindex $references 0] findITerm CLK]]
+  set arrivals {}
+  foreach inst $references {
+    if { [metal_clock_root [$inst findITerm CLK]] ne $root } {
+      utl::error FLW 1254 "eco metal: [$inst getName] is not on clock root $root"
+    }
+    lappend arrivals [metal_arrival [$inst findITerm CLK]]
+  }
+  set reference_arrival [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+
+  # word-clock leaf
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![metal_clock_leaf $net] || [metal_load_count $net] >= $::metal_max_fanout } {
+      continue
+    }
+    set sink [lindex [metal_loads $net] 0]
+    if { [metal_clock_root $sink] ne $root } {
+      continue
+    }
+    set gap [metal_um [metal_distance [metal_center [[metal_driver $net] getInst]] $flop_point]]
+    lappend leaves [list $net $gap]
+  }
+  if { ![llength $leaves] } {
+    utl::error FLW 1255 "eco metal: no leaf of clock root $root has room for another flop"
+  }
+  set leaves [lsort -real -index 1 $leaves]
+  set reach [expr { max(60.0, 1.5 * [lindex $leaves 0 1]) }]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net gap
+    if { $gap > $reach } {
+      break
+    }
+    set sinks [metal_loads $net]
+    set arrival [expr { [tcl::mathop::+ {*}[lmap sink $sinks { metal_arrival $sink }]] / [llength $sinks] }]
+    set offset [expr { abs($arrival - $reference_arrival) }]
+    if { $best eq "" || $offset < $best_offset } {
+      set best $net
+      set best_offset $offset
+      set best_gap $gap
+      set best_arrival $arrival
+    }
+  }
+  set within 0
+  foreach leaf $leaves {
+    if { [lindex $leaf 1] <= $reach } {
+      incr within
+    }
+  }
+  metal_connect [$flop findITerm CLK] $best
+  metal_check_fanout $best
+  metal_note [format "%s clocked by leaf %s (%d loads now), its flops' arrival %.3f ns at the slow corner against %.3f ns at the reference flops, driver %.1f um away; %d leaves with room within %.1f um" \
+    [$flop getName] [$best getName] [metal_load_count $best] $best_arrival $reference_arrival \
+    $best_gap $within $reach]
+
+  # reset and scan enable
+  set pattern "[join [lrange [split [[lindex $references 0] getName] .] 0 end-1] .].*"
+  lassign [metal_tree_net RESET_B $flop_point $pattern] reset gap
+  metal_connect [$flop findITerm RESET_B] $reset
+  metal_check_fanout $reset
+  metal_note [format "%s takes its reset from %s, %.1f um away" [$flop getName] [$reset getName] $gap]
+  lassign [metal_tree_net SCE $flop_point *] enable gap
+  metal_connect [$flop findITerm SCE] $enable
+  metal_check_fanout $enable
+  metal_note [format "%s takes its scan enable from %s, %.1f um away" [$flop getName] [$enable getName] $gap]
+
+  # scan chain
+  set chains [metal_scan_chains]
+  set shortest ""
+  dict for {port chain} $chains {
+    if { $shortest eq "" || [llength $chain] < $shortest } {
+      set shortest [llength $chain]
+    }
+  }
+  set best ""
+  dict for {port chain} $chains {
+    if { [llength $chain] != $shortest } {
+      continue
+    }
+    for { set index 0 } { $index < [llength $chain] - 1 } { incr index } {
+      set launch [lindex $chain $index]
+      set next [lindex $chain [expr { $index + 1 }]]
+      if { [metal_sync_stage $launch] || [metal_sync_stage $next] ||
+           [metal_clock_root [$launch findITerm CLK]] ne $root || [metal_clock_root [$next findITerm CLK]] ne $root } {
+        continue
+      }
+      set gap [metal_distance [metal_center $launch] $flop_point]
+      if { $best eq "" || $gap < $best_gap } {
+        set best [list $port $launch $next]
+        set best_gap $gap
+      }
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 1256 "eco metal: no chain of $shortest flops has a register of clock root $root to follow"
+  }
+  lassign $best port launch next
+  set shift_net [[$next findITerm SCD] getNet]
+  metal_connect [$flop findITerm SCD] $shift_net
+  metal_check_fanout $shift_net
+  metal_connect [$next findITerm SCD] [metal_output_net $flop]
+  set lengths [lmap {name chain} $chains { expr { $name eq $port ? [llength $chain] + 1 : [llength $chain] } }]
+  metal_note [format "%s joins the chain from %s after %s and before %s, %.1f um from the first; chains %s" \
+    [$flop getName] $port [$launch getName] [$next getName] [metal_um $best_gap] [join $lengths ", "]]
+  return $flop
+}
+
+# The used spares, one line each: instance, function and every signal pin
+# with its net, as the floorplan and scan checks read them.
+proc metal_write_used { path } {
+  set file [open $path w]
+  foreach name [lsort [dict keys $::metal_used]] {
+    set inst [metal_find_inst $name]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] ne "SIGNAL" && [$iterm getSigType] ne "CLOCK" } {
+        continue
+      }
+      set net [$iterm getNet]
+      lappend pins "[[$iterm getMTerm] getName]=[expr { $net == "NULL" ? "" : [$net getName] }]"
+    }
+    puts $file "$name [dict get $::metal_used $name] [join [lsort $pins]]"
+  }
+  close $file
+}
+
+# the spares taken, by function and island, and each one's farthest load
+proc metal_summary {} {
+  set by_function {}
+  set by_island {}
+  dict for {name function} $::metal_used {
+    dict incr by_function $function
+    regexp {^spare_([0-9]+)_} $name -> island
+    dict lappend by_island $island $name
+  }
+  set text {}
+  foreach function [lsort [dict keys $by_function]] {
+    lappend text "$function [dict get $by_function $function]"
+  }
+  metal_note "spares taken by function: [join $text {, }]"
+  foreach island [lsort [dict keys $by_island]] {
+    metal_note "island $island: [llength [dict get $by_island $island]] spares, [join [lsort [dict get $by_island $island]] { }]"
+  }
+  foreach name [lsort [dict keys $::metal_used]] {
+    set inst [metal_find_inst $name]
+    set output [metal_pin_of $inst output]
+    if { [llength $output] != 1 || [$output getNet] == "NULL" } {
+      metal_note "$name drives no net"
+      continue
+    }
+    set farthest 0
+    set load_count 0
+    foreach load [metal_loads [$output getNet]] {
+      set farthest [expr { max($farthest, [metal_distance [metal_center $inst] [metal_center [$load getInst]]]) }]
+      incr load_count
+    }
+    metal_note [format "%s drives %d loads, the farthest %.1f um away" $name $load_count [metal_um $farthest]]
+  }
+  metal_note "[dict size $::metal_used] spares in [dict size $by_island] islands"
 }

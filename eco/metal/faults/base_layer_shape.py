@@ -1,9 +1,9 @@
-# deliberate test bug: one Activ rectangle more in the metal-only trial's sealed
+# deliberate test bug: one Activ rectangle more in the metal-only change's sealed
 # and filled GDS, a change below Metal1 that a metal-only change may not make
 # usage: klayout -b -r eco/metal/faults/base_layer_shape.py [-rd final=6_final.gds]
 import pya
 
-path = globals().get("final", "build/flow/results/ihp-sg13g2/mookaite_chip/metal_trial/6_final.gds")
+path = globals().get("final", "build/flow/results/ihp-sg13g2/mookaite_chip/bc_control/6_final.gds")
 layout = pya.Layout()
 layout.read(path)
 top = layout.top_cell()

@@ -1,7 +1,7 @@
-# deliberate test bug: one Metal2 segment more on a net that the metal-only trial did not route again
+# deliberate test bug: one Metal2 segment more on a net that the metal-only change did not route again
 set final [expr { [info exists ::env(METAL_FINAL)] ? $::env(METAL_FINAL) :
-                  "build/flow/results/ihp-sg13g2/mookaite_chip/metal_trial/6_final.odb" }]
-set rerouted [expr { [info exists ::env(METAL_REROUTED)] ? $::env(METAL_REROUTED) : "build/metal/trial/edit/rerouted.txt" }]
+                  "build/flow/results/ihp-sg13g2/mookaite_chip/bc_control/6_final.odb" }]
+set rerouted [expr { [info exists ::env(METAL_REROUTED)] ? $::env(METAL_REROUTED) : "build/metal/bc_control/edit/rerouted.txt" }]
 set file [open $rerouted]
 set names [split [string trim [read $file]] \n]
 close $file
