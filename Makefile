@@ -11,8 +11,9 @@ RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/base
 
 test: ci
 
-# every landing
-ci: views-check unit reset-rtl verify place early floorplan-check scan-check
+# Every landing. Mutants and coverage run on release 2.1's patched copy, the
+# release; revision 2.0's RTL gets its bench here and the rest in make signoff.
+ci: views-check unit metal-unit reset-rtl bench metal-verify place early floorplan-check scan-check
 
 # unit benches of the RTL and the model
 unit:
@@ -102,28 +103,58 @@ include flow/finish.mk
 include flow/handoff.mk
 include eco/metal.mk
 
-# sign-off, then the project's own checks of the final database, each run
-# whatever the others give
+# Revision 2.0's sign-off and the project's own checks of its final
+# database, then release 2.1's sign-off, each run whatever the others give.
+# Release 2.1's change, finishing, seal and fill (metal-build) run beside
+# revision 2.0's sign-off, and revision 2.0's own checks beside release 2.1's
+# sign-off (they share work folders with release 2.1's own checks, which
+# follow), with their logs in build/metal_build.log and build/own_checks.log.
 signoff: views-check sealed-gds
+	mkdir -p build; \
+	$(MAKE) --no-print-directory metal-build > build/metal_build.log 2>&1 & build=$$!; \
 	signoff run $(CONFIG) -j $(JOBS); status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1 & checks=$$!; \
+	wait $$build; built=$$?; \
+	grep -E "^(eco metal|metal edit|metal-)" build/metal_build.log; \
+	if [ $$built = 0 ]; then \
+	  $(MAKE) --no-print-directory metal-signoff-run || status=1; \
+	else \
+	  echo "signoff: metal-build failed, see build/metal_build.log"; status=1; \
+	fi; \
+	wait $$checks || status=1; \
+	echo "revision 2.0's own checks (build/own_checks.log):"; \
+	grep -E "(check|report|windows|front end|timing)[a-z ()]*: (PASS|FAIL)" build/own_checks.log; \
+	if [ $$built = 0 ]; then \
+	  $(MAKE) --no-print-directory metal-own-checks || status=1; \
+	fi; \
 	exit $$status
 
-# the release's database by default; the ECO's with OWN_RESULTS and OWN_SIGNOFF
+# revision 2.0's database by default; release 2.1's with OWN_RESULTS,
+# OWN_SIGNOFF and OWN_ENV (metal-own-checks)
 OWN_RESULTS ?= $(RESULTS)
 OWN_SIGNOFF ?= build/signoff/$(TOP)
+OWN_ENV ?=
+
+# each check in its own process and log under build/own_checks/, since they
+# share no work folder, and the logs printed in this order afterwards
+OWN_CHECKS := reset floorplan scan clock_flow clock_signoff ir_front_end capture windows
 
 own-checks:
+	rm -rf build/own_checks && mkdir -p build/own_checks; \
+	log=build/own_checks; pids=; \
+	scripts/reset_check.sh netlist $(OWN_RESULTS)/1_2_yosys.v > $$log/reset.log 2>&1 & pids="$$pids $$!"; \
+	env $(OWN_ENV) PLACED_DB=$(CURDIR)/$(OWN_RESULTS)/6_final.odb SYNTH_DB=$(CURDIR)/$(OWN_RESULTS)/1_synth.odb \
+	  openroad -no_init -exit scripts/floorplan_check.tcl > $$log/floorplan.log 2>&1 & pids="$$pids $$!"; \
+	env $(OWN_ENV) scripts/scan_shift_check.sh $(OWN_RESULTS)/6_final.odb > $$log/scan.log 2>&1 & pids="$$pids $$!"; \
+	scripts/clock_report.sh $(OWN_RESULTS)/6_final.odb $(OWN_RESULTS)/6_final.spef > $$log/clock_flow.log 2>&1 & pids="$$pids $$!"; \
+	CLOCK_REPORT_LABEL=signoff scripts/clock_report.sh $(OWN_RESULTS)/6_final.odb $(OWN_SIGNOFF)/parasitics \
+	  > $$log/clock_signoff.log 2>&1 & pids="$$pids $$!"; \
+	$(PYTHON) scripts/ir_frontend_check.py $(OWN_SIGNOFF)/ir > $$log/ir_front_end.log 2>&1 & pids="$$pids $$!"; \
+	scripts/capture_timing.sh $(OWN_RESULTS)/6_final.odb $(OWN_SIGNOFF)/parasitics > $$log/capture.log 2>&1 & pids="$$pids $$!"; \
+	$${PYTHON_EXE:-python3} scripts/frontend_window_density.py $(OWN_RESULTS)/6_final.gds > $$log/windows.log 2>&1 & pids="$$pids $$!"; \
 	status=0; \
-	scripts/reset_check.sh netlist $(OWN_RESULTS)/1_2_yosys.v || status=1; \
-	PLACED_DB=$(CURDIR)/$(OWN_RESULTS)/6_final.odb SYNTH_DB=$(CURDIR)/$(OWN_RESULTS)/1_synth.odb \
-	  openroad -no_init -exit scripts/floorplan_check.tcl || status=1; \
-	scripts/scan_shift_check.sh $(OWN_RESULTS)/6_final.odb || status=1; \
-	scripts/clock_report.sh $(OWN_RESULTS)/6_final.odb $(OWN_RESULTS)/6_final.spef || status=1; \
-	CLOCK_REPORT_LABEL=signoff scripts/clock_report.sh $(OWN_RESULTS)/6_final.odb $(OWN_SIGNOFF)/parasitics || status=1; \
-	$(PYTHON) scripts/ir_frontend_check.py $(OWN_SIGNOFF)/ir || status=1; \
-	scripts/capture_timing.sh $(OWN_RESULTS)/6_final.odb $(OWN_SIGNOFF)/parasitics || status=1; \
-	$${PYTHON_EXE:-python3} scripts/frontend_window_density.py $(OWN_RESULTS)/6_final.gds || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for check in $(OWN_CHECKS); do cat $$log/$$check.log; done; \
 	exit $$status
 
 # picture of the sealed and filled GDS, for runs/ and the README

@@ -1,5 +1,7 @@
 # usage: openroad -no_init -exit scripts/floorplan_check.tcl
-# PLACED_DB, SYNTH_DB and FLOW_CONFIG override the defaults below
+# PLACED_DB, SYNTH_DB and FLOW_CONFIG override the defaults below. A
+# metal-only change is checked with METAL_USED_SPARES (the edit's list of used
+# spares), METAL_START_DB (the database that it started from) and REVISION_VALUE.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set results $root/build/flow/results/ihp-sg13g2/mookaite_chip/base
 foreach {name default} [list PLACED_DB $results/3_place.odb SYNTH_DB $results/1_synth.odb \
@@ -24,7 +26,22 @@ proc finish { } {
   exit 0
 }
 
-foreach name {PLACED_DB SYNTH_DB FLOW_CONFIG} {
+set metal_mode [info exists ::env(METAL_USED_SPARES)]
+set inputs {PLACED_DB SYNTH_DB FLOW_CONFIG}
+if { $metal_mode } {
+  foreach name {METAL_USED_SPARES METAL_START_DB} {
+    if { [info exists ::env($name)] } {
+      set path($name) $::env($name)
+      lappend inputs $name
+    } else {
+      fail "$name is not set"
+    }
+  }
+  if { ![info exists ::env(REVISION_VALUE)] } {
+    fail "REVISION_VALUE is not set, and a metal-only change moves REVISION"
+  }
+}
+foreach name $inputs {
   if { ![file exists $path($name)] } {
     fail "$name: $path($name) does not exist"
   }
@@ -95,6 +112,62 @@ foreach inst [$block getInsts] {
   if { [string match "spare_*" [$inst getName]] } {
     lappend spares $inst
     set is_spare($inst) 1
+  }
+}
+
+# used spares of a metal-only change, a line each: name, function and every
+# signal pin with its net, named as the database names it
+set used_spares {}
+if { $metal_mode } {
+  if { [catch { set file [open $path(METAL_USED_SPARES)]; set text [read $file]; close $file } message] } {
+    fail "the list of used spares $path(METAL_USED_SPARES) cannot be read: $message"
+    finish
+  }
+  set list_faults {}
+  set number 0
+  foreach line [split $text "\n"] {
+    incr number
+    set fields [regexp -all -inline {\S+} $line]
+    if { [llength $fields] == 0 || [string index [lindex $fields 0] 0] == "#" } {
+      continue
+    }
+    set where "line $number of [file tail $path(METAL_USED_SPARES)]"
+    lassign $fields name function
+    set inst [$block findInst $name]
+    if { $inst == "NULL" || ![info exists is_spare($inst)] } {
+      lappend list_faults "$where names $name, which matches no spare cell"
+      continue
+    }
+    if { [info exists is_used($inst)] } {
+      lappend list_faults "$where names $name a second time"
+      continue
+    }
+    if { ![regexp {^spare_[0-9]+_([a-z0-9]+)_[0-9]+$} $name -> island_function] || $island_function != $function } {
+      lappend list_faults "$where gives $name the function '$function'"
+    }
+    set listed_nets($inst) {}
+    foreach field [lrange $fields 2 end] {
+      if { ![regexp {^([A-Za-z0-9_]+)=(\S*)$} $field -> pin net_name] } {
+        lappend list_faults "$where holds '$field', not PIN=NET"
+        continue
+      }
+      if { $net_name != "" && [$block findNet $net_name] == "NULL" } {
+        lappend list_faults "$where joins $name/$pin to $net_name, which matches no net"
+      }
+      dict set listed_nets($inst) $pin $net_name
+    }
+    set is_used($inst) 1
+    lappend used_spares $inst
+  }
+  if { [llength $list_faults] == 0 } {
+    pass "[llength $used_spares] used spares listed in $path(METAL_USED_SPARES)"
+  } else {
+    foreach fault [lrange $list_faults 0 9] {
+      fail $fault
+    }
+    if { [llength $list_faults] > 10 } {
+      fail "[expr { [llength $list_faults] - 10 }] more faults in the list of used spares"
+    }
   }
 }
 
@@ -1036,8 +1109,10 @@ set tie_faults {}
 set tied_inputs 0
 set tie_nets 0
 set tie_loads {}
+# a metal-only change may take a tie net's last load
+set fewest_tie_loads [expr { $metal_mode ? 0 : 1 }]
 foreach inst $spares {
-  if { ![info exists spare_island($inst)] } {
+  if { ![info exists spare_island($inst)] || [info exists is_used($inst)] } {
     continue
   }
   set island $spare_island($inst)
@@ -1075,8 +1150,8 @@ foreach inst $spares {
       if { ![tie_low_net $net $island] } {
         lappend tie_faults "$pin drives [$net getName], not a tie-low net of island $island"
       }
-      if { $loads < 1 || $loads > $tie_fanout } {
-        lappend tie_faults "$pin drives $loads inputs, not 1 to $tie_fanout"
+      if { $loads < $fewest_tie_loads || $loads > $tie_fanout } {
+        lappend tie_faults "$pin drives $loads inputs, not $fewest_tie_loads to $tie_fanout"
       }
       lappend tie_loads $loads
     } elseif { $net != "NULL" } {
@@ -1086,6 +1161,8 @@ foreach inst $spares {
 }
 if { [llength $spares] == 0 } {
   fail "no spare cell in $db_name to hold to its tie nets"
+} elseif { [llength $tie_faults] == 0 && $metal_mode } {
+  pass "every one of $tied_inputs inputs of the [expr { [llength $spares] - [llength $used_spares] }] unused spares on one of its island's $tie_nets tie-low nets, [tcl::mathfunc::max {*}$tie_loads] loads at most; every other output of an unused spare open"
 } elseif { [llength $tie_faults] == 0 } {
   pass "every one of $tied_inputs spare inputs on one of its island's $tie_nets tie-low nets, [tcl::mathfunc::max {*}$tie_loads] loads at most; every other spare output open"
 } else {
@@ -1097,11 +1174,17 @@ if { [llength $spares] == 0 } {
   }
 }
 
-# spare flops: tied low, and left out of the chains below
+# spare flops: tied low, and left out of the chains below; a used one is a
+# chain flop
 set spare_flops {}
+set used_flops {}
 set flop_faults {}
 foreach inst $spares {
   if { ![string match "sg13g2_sdf*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [info exists is_used($inst)] } {
+    lappend used_flops $inst
     continue
   }
   lappend spare_flops $inst
@@ -1113,15 +1196,157 @@ foreach inst $spares {
   }
 }
 set flop_names [lsort [lmap inst $spare_flops { $inst getName }]]
+set used_flop_names [expr { [llength $used_flops] > 0 ? [lsort [lmap inst $used_flops { $inst getName }]] : "none" }]
 for { set index 0 } { $index < [llength $flop_names] } { incr index 8 } {
   puts "      spare flops: [lrange $flop_names $index [expr { $index + 7 }]]"
 }
 if { [llength $spare_flops] == 0 } {
   fail "no spare flop in $db_name"
+} elseif { [llength $flop_faults] == 0 && $metal_mode } {
+  pass "[llength $spare_flops] unused spare flops with CLK, SCE, RESET_B, D and SCD on their islands' tie-low nets, used: $used_flop_names"
 } elseif { [llength $flop_faults] == 0 } {
   pass "[llength $spare_flops] spare flops with CLK, SCE, RESET_B, D and SCD on their islands' tie-low nets"
 } else {
   fail "[llength $flop_faults] spare flop pins not on their island's tie-low net, such as [lrange $flop_faults 0 4]"
+}
+
+# metal-only change: used spares as the list gives them, every other spare
+# and the islands as at the start
+proc pin_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    dict set nets [[$iterm getMTerm] getName] [expr { $net == "NULL" ? "" : [$net getName] }]
+  }
+  return $nets
+}
+proc net_text { name } {
+  return [expr { $name == "" ? "no net" : $name }]
+}
+
+if { $metal_mode } {
+  set start_db [odb::dbDatabase_create]
+  if { [catch { odb::read_db $start_db $path(METAL_START_DB) } message] || [$start_db getChip] == "NULL" } {
+    fail "the start database $path(METAL_START_DB) cannot be read"
+    set start_block ""
+  } else {
+    set start_block [[$start_db getChip] getBlock]
+  }
+}
+if { $metal_mode && $start_block != "" } {
+  foreach inst [$start_block getInsts] {
+    if { [string match "spare_*" [$inst getName]] } {
+      set start_spare([$inst getName]) $inst
+    }
+  }
+  set start_faults {}
+  foreach inst $spares {
+    set name [$inst getName]
+    if { ![info exists start_spare($name)] } {
+      lappend start_faults "$name is not in the start"
+      continue
+    }
+    set before $start_spare($name)
+    set kept($name) 1
+    if { [[$before getMaster] getName] != [[$inst getMaster] getName] } {
+      lappend start_faults "$name is [[$inst getMaster] getName], at the start [[$before getMaster] getName]"
+    }
+    if { [$before getLocation] != [$inst getLocation] || [$before getOrient] != [$inst getOrient] } {
+      lappend start_faults [format "%s is %s at (%.2f, %.2f) um, at the start %s at (%.2f, %.2f) um" $name \
+                               [$inst getOrient] {*}[lmap value [$inst getLocation] { um $value }] \
+                               [$before getOrient] {*}[lmap value [$before getLocation] { um $value }]]
+    }
+  }
+  foreach name [lsort [array names start_spare]] {
+    if { ![info exists kept($name)] } {
+      lappend start_faults "$name of the start is missing"
+    }
+  }
+  if { [llength $start_faults] == 0 && [llength $spares] > 0 } {
+    pass "the [llength $islands] islands as at the start: [llength $spares] spare cells, their masters, places and orientations"
+  } elseif { [llength $spares] == 0 } {
+    fail "no spare cell in $db_name to hold to the start"
+  } else {
+    foreach fault [lrange $start_faults 0 9] {
+      fail $fault
+    }
+    if { [llength $start_faults] > 10 } {
+      fail "[expr { [llength $start_faults] - 10 }] more spare cells differ from the start"
+    }
+  }
+
+  # a used spare on every pin as at the start was left where the change
+  # should have connected it
+  set used_faults {}
+  set used_pins 0
+  foreach inst $used_spares {
+    set name [$inst getName]
+    set nets [pin_nets $inst]
+    set listed $listed_nets($inst)
+    set as_before [info exists start_spare($name)]
+    set start_nets [expr { $as_before ? [pin_nets $start_spare($name)] : {} }]
+    dict for {pin net_name} $nets {
+      if { ![dict exists $listed $pin] } {
+        lappend used_faults "the list gives no net for $name/$pin, which is on [net_text $net_name]"
+      } elseif { [dict get $listed $pin] != $net_name } {
+        lappend used_faults "$name/$pin is on [net_text $net_name], the list gives [net_text [dict get $listed $pin]]"
+      } else {
+        incr used_pins
+      }
+      if { ![dict exists $start_nets $pin] || [dict get $start_nets $pin] != $net_name } {
+        set as_before 0
+      }
+    }
+    dict for {pin net_name} $listed {
+      if { ![dict exists $nets $pin] } {
+        lappend used_faults "the list names $name/$pin, which [[$inst getMaster] getName] lacks"
+      }
+    }
+    if { $as_before } {
+      lappend used_faults "$name is listed as used, yet every pin is on its net of the start"
+    }
+  }
+  if { [llength $used_faults] == 0 } {
+    pass "[llength $used_spares] used spares connected as the list gives, $used_pins pins"
+  } else {
+    foreach fault [lrange $used_faults 0 9] {
+      fail $fault
+    }
+    if { [llength $used_faults] > 10 } {
+      fail "[expr { [llength $used_faults] - 10 }] more used spare faults"
+    }
+  }
+
+  set unused_faults {}
+  set unused_pins 0
+  foreach inst $spares {
+    set name [$inst getName]
+    if { [info exists is_used($inst)] || ![info exists start_spare($name)] } {
+      continue
+    }
+    set before [pin_nets $start_spare($name)]
+    dict for {pin net_name} [pin_nets $inst] {
+      set start_net [expr { [dict exists $before $pin] ? [dict get $before $pin] : "" }]
+      if { $net_name != $start_net } {
+        lappend unused_faults "unused spare pin $name/$pin is on [net_text $net_name], at the start on [net_text $start_net]"
+      } else {
+        incr unused_pins
+      }
+    }
+  }
+  if { [llength $unused_faults] == 0 } {
+    pass "[expr { [llength $spares] - [llength $used_spares] }] unused spares connected as at the start, $unused_pins pins"
+  } else {
+    foreach fault [lrange $unused_faults 0 9] {
+      fail $fault
+    }
+    if { [llength $unused_faults] > 10 } {
+      fail "[expr { [llength $unused_faults] - 10 }] more unused spare pins differ from the start"
+    }
+  }
 }
 
 # REVISION tie pairs, and the value that their used cells give
@@ -1254,7 +1479,7 @@ set scan_flops {}
 set gates 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [info exists is_spare($inst)] } {
+  if { [info exists is_spare($inst)] && ![info exists is_used($inst)] } {
     continue
   }
   if { [string match "sg13g2_sdf*" $master] } {
@@ -1271,7 +1496,9 @@ foreach inst [$synth_block getInsts] {
     incr synth_gates
   }
 }
-if { $plain_flops == 0 && [llength $scan_flops] > 0 } {
+if { $plain_flops == 0 && [llength $scan_flops] > 0 && $metal_mode } {
+  pass "[expr { [llength $scan_flops] - [llength $used_flops] }] logic flops, every one a scan flop, and [llength $spare_flops] unused spare flops apart; used spare flops with the logic flops: $used_flop_names"
+} elseif { $plain_flops == 0 && [llength $scan_flops] > 0 } {
   pass "[llength $scan_flops] logic flops, every one a scan flop, and [llength $spare_flops] spare flops apart"
 } else {
   fail "$plain_flops flops without scan among [expr { $plain_flops + [llength $scan_flops] }] logic flops"
@@ -1406,7 +1633,9 @@ set chain_faults {}
 set unfed {}
 foreach flop $scan_flops {
   lassign [scan_source [$flop findITerm SCD]] kind source latches
-  if { $kind == "flop" && [info exists is_spare($source)] } {
+  if { $kind == "flop" && [info exists is_spare($source)] && $metal_mode && ![info exists is_used($source)] } {
+    lappend chain_faults "[$flop getName] takes SCD from unused spare flop [$source getName]"
+  } elseif { $kind == "flop" && [info exists is_spare($source)] && !$metal_mode } {
     lappend chain_faults "[$flop getName] takes SCD from spare flop [$source getName]"
   } elseif { $kind == "flop" } {
     if { [info exists successor($source)] } {
@@ -1483,13 +1712,25 @@ foreach head [lsort -index 0 $heads] {
 if { [llength $heads] != 4 } {
   lappend chain_faults "[llength $heads] chains, not 4"
 }
-if { $chained != [llength $scan_flops] } {
+if { $chained != [llength $scan_flops] && $metal_mode } {
+  lappend chain_faults "$chained of [llength $scan_flops] logic scan flops and used spare flops on a chain"
+} elseif { $chained != [llength $scan_flops] } {
   lappend chain_faults "$chained of [llength $scan_flops] logic scan flops on a chain"
+}
+foreach flop $used_flops {
+  if { ![info exists on_chain($flop)] } {
+    lappend chain_faults "used spare flop [$flop getName] is on no chain"
+  }
+}
+if { $metal_mode } {
+  puts "      $chained chain flops, among them the used spare flops: $used_flop_names"
 }
 if { [llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2 } {
   lappend chain_faults "chain lengths $lengths differ by more than 2 flops"
 }
-if { [llength $chain_faults] == 0 } {
+if { [llength $chain_faults] == 0 && $metal_mode } {
+  pass "four chains from fsync\[i\] to out_data\[i\] of $lengths flops hold every logic scan flop and used spare flop once and no unused spare flop, $lockups lock-up latches where the clock changes"
+} elseif { [llength $chain_faults] == 0 } {
   pass "four chains from fsync\[i\] to out_data\[i\] of $lengths flops hold every logic scan flop once and no spare flop, $lockups lock-up latches where the clock changes"
 } else {
   foreach fault [lrange $chain_faults 0 19] {

@@ -39,12 +39,16 @@ module scan_shift_tb;
         .scan_en     (1'b1)
     );
 
+    reg              shifting = 1'b0;
     reg [CYCLES-1:0] sent [0:3];
     reg [CYCLES-1:0] seen [0:3];
     reg [31:0]       lfsr [0:3];
 
     // scan clock
     always #(PERIOD_NS / 2) out_clk = ~out_clk;
+
+    // spare flops of the netlist, written by scripts/scan_shift_check.sh
+    `include "spare_flops.svh"
 
     integer cycle;
     integer chain;
@@ -53,6 +57,8 @@ module scan_shift_tb;
     integer length;
     integer found;
     integer broken;
+    integer spare;
+    integer misplaced;
 
     initial begin
         lfsr[0] = 32'h1D872B41;
@@ -64,6 +70,7 @@ module scan_shift_tb;
         #(3 * PERIOD_NS + 5);
         rst_n = 1'b1;
         @(negedge out_clk);
+        shifting = 1'b1;
         for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
             for (chain = 0; chain < 4; chain = chain + 1) begin
                 seen[chain][cycle] = out_data[chain];
@@ -73,6 +80,7 @@ module scan_shift_tb;
             end
             @(negedge out_clk);
         end
+        shifting = 1'b0;
 
         // each chain's length is the one delay at which the output repeats the input
         broken = 0;
@@ -97,10 +105,24 @@ module scan_shift_tb;
             end
         end
 
-        if (broken == 0) begin
+        // a used spare flop shifts, an unused one never changes
+        misplaced = 0;
+        for (spare = 0; spare < SPARE_FLOPS; spare = spare + 1) begin
+            if (spare_used[spare] && spare_changes[spare] == 0) begin
+                $display("spare flop %s is used but never changes while the chains shift", spare_name[spare]);
+                misplaced = misplaced + 1;
+            end else if (!spare_used[spare] && spare_changes[spare] > 0) begin
+                $display("spare flop %s is unused but changes %0d times while the chains shift", spare_name[spare], spare_changes[spare]);
+                misplaced = misplaced + 1;
+            end
+        end
+
+        if (broken == 0 && misplaced == 0) begin
             $display("SCAN SHIFT PASS");
-        end else begin
+        end else if (misplaced == 0) begin
             $display("SCAN SHIFT FAIL: %0d chains broken", broken);
+        end else begin
+            $display("SCAN SHIFT FAIL: %0d chains broken, %0d spare flops against the list", broken, misplaced);
         end
         $finish;
     end
