@@ -154,3 +154,44 @@ Each row below is a fault shown with a failing case, and the plan was corrected 
      - serious
      - The specification derives the island count and area from the final mix against that one base and reports the starting utilization with and without the islands.
      - the floorplan check's island count and area against the specification's figures (R49)
+
+Review of release 2.1
+=====================
+
+The plan for release 2.1, which adds ``BC_CONTROL`` as the first metal-only change of revision 2.0, was read against the requirements, revision 2.0's final database, its scan chains and checks, the metal-only scripts and the sign-off command's ``equiv``, ``[frozen]`` and ``base_layers`` rules.
+Each row below is a fault shown with a failing case, and the plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The scan shift check counts as chain flops every scan flop not named ``spare_*``, and the floorplan check's chain proof fails on a chain flop fed from a spare flop. The ``AUTO_CLEAR`` flop keeps its island name, so with chains of 1208, 1208, 1208 and 1207 both checks fail release 2.1 (4,831 chained against 4,830 counted).
+     - serious
+     - Both checks read the change's list of used spares: a used spare flop counts as a chain flop and must lie on a chain exactly once, and an unused spare flop on a chain still fails.
+     - both checks on the release 2.1 database (R59), the existing planted fault of a spare flop on a chain, and a new one that splices an unused spare flop into a chain of the release 2.1 database
+   * - M2
+     - The metal build copied the start's synthesized netlist, and the design file listed ``rtl/``. With ``AUTO_CLEAR`` set and an accepted write to ``BC_TX[0]``, the edited netlist's next state of ``bc_done[0]`` is 0 and revision 2.0's is ``bc_done | set``, so ``equiv`` fails, and the netlist reset check never sees the new flop.
+     - serious
+     - The patched copy is synthesized with revision 2.0's settings (``make metal-synth``), its netlist and synthesized database are the change's own, and the metal configuration's design file lists the patched sources and bench.
+     - ``equiv``, ``rtl``, ``gatesim`` and the netlist reset check on release 2.1 (R59), and the planted change without link 3's clear gate, on which ``equiv`` fails (R58)
+   * - M3
+     - The edit's timing read only the functional constraints, where every new path from the SPI request registers is a crossing with hold false. In capture mode both ends are on ``scan_clk`` and hold is timed; such paths measured -0.486 ns at the fast corner in release 1.0 (R15), and the word-clock leaves spread by 0.237 ns at the fast corner (R49).
+     - serious
+     - Every round times the paths through the change at both corners under the ``func``, ``shift`` and ``capture`` constraints, and a hold miss in any of them takes a spare delay cell in the next round; the flop's leaf is chosen by its clock arrival against the register file's flops.
+     - the edit's log with one line per mode and corner (R57, R59), and sign-off's timing and the capture-mode hold check on release 2.1 (R59)
+   * - M4
+     - The new next state of ``bc_done[i]`` is the old next state and not (``AUTO_CLEAR`` and accepted), a three-input function that no island cell gives from the existing nets, and four links need four AND2 against two in an island.
+     - minor
+     - Two cells a link (NAND2 and AND2), and the mapping is counted by cell type over at least three islands.
+     - the dry run of the change file, which logs each spare taken and its distance from its loads (R57)
+   * - M5
+     - A write dropped because the link is busy can never meet a done, since a done needs busy low; the meeting occurs only for a write dropped while ``SOFT_RESET`` holds the link before ``link_clear`` rises, as the framer ends its frame.
+     - minor
+     - The interface names that case: the byte is dropped and the bit is set.
+     - the testbench case that requests a link software reset, ends a frame inside the handshake window and writes ``BC_TX`` in that cycle with ``AUTO_CLEAR`` set

@@ -824,6 +824,9 @@ Revisions
    * - 2.0
      - 0x0200
      - release 1.2's function in the RTL, spare-cell islands and a revision register set by metal, on every layer
+   * - 2.1
+     - 0x0201
+     - ``BC_CONTROL`` with ``AUTO_CLEAR``, as a metal-only change of revision 2.0 from its spare islands
 
 Revision 2.0 keeps release 1.1's ports, pads, pad order, die, front end, keep-out band, SRAM bank, power grid, clocks, modes and constraints.
 Its outline is release 1.1's, held by the flow (``HELD_CORE_AREA``), because the outline was fixed from the first synthesis; the synthesized cell area grew by 0.4% with release 1.2's logic, and the starting utilization over the L is 52.0%.
@@ -951,19 +954,96 @@ Metal-only changes
 ------------------
 
 A metal-only change of revision 2.0 is made on its final database by ``eco/metal/`` (``make metal-edit``, ``metal-build``, ``metal-compare``), from a change file of commands.
-Each command takes the nearest free spare of the function it needs, or refuses when none is free: ``revision_bit`` moves one ``REVISION`` bit to the other cell of its pair, ``buffer_net`` drives a net's loads through a spare buffer, ``insert_spare`` and ``use_spare`` put a spare gate into a path, ``move_load`` moves a pin to another net, and ``antenna_diode`` joins a spare diode to a net.
+Each command takes the nearest free spare of the function it needs, or refuses when none is free: ``revision_bit`` moves one ``REVISION`` bit to the other cell of its pair, ``buffer_net`` drives a net's loads through a spare buffer, ``insert_spare`` and ``use_spare`` put a spare gate into a path, ``use_flop`` makes a spare flop a register of the word clock, ``move_load`` moves a pin to another net, and ``antenna_diode`` joins a spare diode to a net.
 A used spare's inputs are cut from their tie net and joined to the change's nets, with dont_touch cleared around each pin change and set again after it.
+No net may exceed the kit's fanout limit of 8, and a command that would break it stops the change.
+``make metal-dry-run`` makes the connections without the route and logs each spare taken, its distance from its place and from its loads, and the count by function and island.
+
+``use_flop`` takes the spare flop nearest to the registers that it names.
+Its clock comes from a word-clock leaf with room under the fanout limit, chosen among the leaves within 1.5 times the nearest one's distance (at least 60 um) by the clock arrival of its flops at the slow corner, nearest to the named registers' mean.
+Its reset comes from the nearest net of the named registers' reset tree with room, its scan enable from the nearest net of the scan-enable tree with room.
+It joins the shortest chain after the nearest register of the same clock root that is neither a synchronizer stage nor followed by one, so no lock-up latch is needed: its scan input takes the net that fed the next flop's, and the next flop's scan input moves to its output.
 
 Only the nets whose pins changed are routed again, on Metal2 to Metal5, like the rest of the signal wiring.
 Every other net is held, since the router rewires neighbours and clock trunks otherwise: its shapes become special wiring, its own wire is detached for the route and attached again after it, and ``eco/metal/compare.tcl`` compares every net's shapes with the start's and fails on any held net whose wiring differs.
+A held net whose fixed wiring blocks a changed pin is routed again in the next round.
 No cell is added, removed, moved or resized, so every layer below Metal1 stays as it is, and sign-off's ``[frozen]`` table keeps ``base_layers``.
-A round that breaks an antenna rule joins a spare diode, and one whose paths through the change miss hold by less than 0.03 ns at the fast corner takes a spare delay cell; each round starts again from the start database in a new session, because a second detailed route in one session fails (DRT-0218), and at most four rounds are run.
-Setup through the change is then checked at the slow corner, and the flow's finishing stages, seal ring and fill write the variant's final database and GDS.
 
-``signoff/mookaite_chip_metal.toml`` signs off such a change with the locked limits, its start as ``[frozen]`` start, ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``base_layers`` kept, TopMetal1, TopMetal2 and their vias held, and goals of 0 cells added, removed, moved and resized.
-The trial (``eco/metal/trial.tcl``, ``make metal-trial``) moves ``REVISION`` bit 0 to its tie-high cell, so that ``REVISION`` reads 0x0201, and drives a net of at least 300 um with a nanosecond of setup slack through the nearest spare strong buffer.
-``make metal-base-layers`` compares the change's sealed and filled GDS with the start's by XOR on every layer and datatype but Metal1 to Metal5 and Via1 to Via4 (``eco/metal/base_layers.py``), so that the masks of the other layers can be reused; fill below Metal1 is drawn from the cell outlines and so comes out the same.
-It is a run record, not a release, and its results are in the run table.
+The change is made in rounds (``eco/metal/edit.sh``), each from the start database in new sessions, because a second detailed route in one session fails (DRT-0218); at most four rounds are run.
+After a clean route, the round extracts the database and times the paths through the change at the fast and slow corners under each of the ``func``, ``shift`` and ``capture`` constraints, one corner and mode a session.
+In ``func`` the paths from the SPI request registers are crossings with hold false, but in ``capture`` both ends are on ``scan_clk`` and hold is timed, so every mode must be read.
+A register input whose hold through the change is under 0.03 ns at the fast corner or negative at the slow corner takes a spare delay cell in the next round, a pin that breaks an antenna rule takes a spare diode, and negative setup stops the change, since a metal-only change has no other repair.
+The flow's finishing stages, seal ring and fill then write the variant's final database and GDS.
+
+``signoff/mookaite_chip_metal.toml`` signs off the change with the locked limits, its start as ``[frozen]`` start, ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``base_layers`` kept, TopMetal1, TopMetal2 and their vias held, and goals of 0 cells added, removed, moved and resized and at most 100 nets routed again.
+``make metal-base-layers`` compares the change's sealed and filled GDS with the start's by XOR on every layer and datatype but Metal1 to Metal5 and Via1 to Via4 (``eco/metal/base_layers.py``), so that the masks of the other layers can be reused, and reports which of the routing masks change; fill below Metal1 is drawn from the cell outlines and so comes out the same.
+The first use of these scripts, a trial that drove one long net through a spare strong buffer, is recorded in ``runs/r52_metal_trial.rst``.
+
+Release 2.1
+-----------
+
+Release 2.1 adds ``BC_CONTROL`` (0x08) with ``AUTO_CLEAR`` (see the interface's Registers section) as a metal-only change of revision 2.0's final database, and sets the metal revision to 0x01.
+``rtl/``, ``tb/``, ``model/`` and ``tests/unit/`` stay as revision 2.0 has them, so that ``make`` still builds revision 2.0's database, the change's start.
+The RTL, model, bench and unit-bench changes are patches in ``eco/bc_control/``, which ``make metal-sources`` applies to a copy in ``build/metal/bc_control/src``.
+That copy is synthesized with revision 2.0's settings (``make metal-synth``), and its netlist and synthesized database are the change's own, which ``equiv`` proves the edited netlist against.
+``eco/bc_control/design.json`` lists the patched sources and bench, so that ``rtl``, ``bench``, ``gatesim``, ``mutants``, ``coverage`` and ``crossings`` judge release 2.1 itself.
+
+The change file, ``eco/bc_control/change.tcl``, maps the patched RTL onto spares.
+
+.. list-table:: Gate-level change of release 2.1
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - ``AUTO_CLEAR`` register
+     - one spare scan flop and its hold multiplexer (MUX2), which takes ``request_data[0]`` on a write to 0x08
+   * - address 0x08
+     - three NOR2 of address bit pairs, two NAND2 and one NOR2
+   * - access and write strobe
+     - XOR2 of the request toggle and the acknowledge (the register file's ``access``), AND2 with the address decode, AND2 with ``request_write``
+   * - read path
+     - NAND2 of the access to 0x08 and ``AUTO_CLEAR``, NOR2 with ``request_write``, OR2 into the data input of ``read_data[0]``, whose old data input is 0 on a read of 0x08
+   * - auto-clear, one set a link
+     - NAND2 of ``AUTO_CLEAR`` and the data input of the link's ``byte_write`` register (the byte is accepted), AND2 of that and the old next state of ``bc_done[i]``
+   * - ``request_data[0]``
+     - its eight loads leave no room for the multiplexer, so the three farthest from its register move behind a spare buffer
+   * - ``REVISION`` bit 0
+     - read from its tie-high cell
+
+.. list-table:: Spares taken by release 2.1 (dry run of the change file on revision 2.0's final database, R57)
+   :header-rows: 1
+
+   * - function
+     - taken
+     - left of 60 islands
+   * - scan flop
+     - 1
+     - 119 of 120
+   * - MUX2
+     - 1
+     - 119 of 120
+   * - NAND2
+     - 7
+     - 233 of 240
+   * - NOR2
+     - 5
+     - 235 of 240
+   * - AND2
+     - 6
+     - 114 of 120
+   * - OR2, XOR2, buffer
+     - 1 each
+     - 119 of 120 each
+   * - inverter, strong buffer, A21OI, O21AI, hold delay, antenna diode
+     - 0
+     - all
+   * - islands used
+     - 5
+     - 11 cells in island 45 beside the register file, 7 in island 54, 2 each in islands 44 and 56, 1 in island 40
+
+The flop, ``spare_54_flop_0``, takes the word-clock leaf ``clknet_leaf_68_word_clk_tap_east_2_out``, whose flops arrive at 2.287 ns at the slow corner against 2.286 ns at the register file's done and read-data flops, and which reaches 8 loads with it.
+It joins chain 3 after ``g_counter[9].count[11]``, 7.1 um away, and the chains become 1208, 1208, 1208 and 1207 flops.
+The masks that change are those of Metal1 to Metal5 and Via1 to Via4 that the routed nets reach, which ``make metal-base-layers`` lists; every other mask is revision 2.0's.
 
 Release 1.2 ECO
 ---------------
