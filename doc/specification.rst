@@ -1010,7 +1010,7 @@ The change file, ``eco/bc_control/change.tcl``, maps the patched RTL onto spares
    * - ``REVISION`` bit 0
      - read from its tie-high cell
 
-.. list-table:: Spares taken by release 2.1 (dry run of the change file on revision 2.0's final database, R57)
+.. list-table:: Spares taken by release 2.1 (dry run of the change file on revision 2.0's final database in R57, and the release build's edit in R59, which took the same spares)
    :header-rows: 1
 
    * - function
@@ -1043,7 +1043,7 @@ The change file, ``eco/bc_control/change.tcl``, maps the patched RTL onto spares
 
 The flop, ``spare_54_flop_0``, takes the word-clock leaf ``clknet_leaf_68_word_clk_tap_east_2_out``, whose flops arrive at 2.287 ns at the slow corner against 2.286 ns at the register file's done and read-data flops, and which reaches 8 loads with it.
 It joins chain 3 after ``g_counter[9].count[11]``, 7.1 um away, and the chains become 1208, 1208, 1208 and 1207 flops.
-The masks that change are those of Metal1 to Metal5 and Via1 to Via4 that the routed nets reach, which ``make metal-base-layers`` lists; every other mask is revision 2.0's.
+The masks that change are all nine of Metal1 to Metal5 and Via1 to Via4, Metal1 only over 0.1 um2 of pin access, and the 33 other GDS layers equal revision 2.0's (``make metal-base-layers``, R57 and R59).
 
 Release 1.2 ECO
 ---------------

@@ -495,6 +495,62 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - as R17
+   * - R57
+     - release 2.1's change on a copy of R49's final database: dry run (23 spares in 5 islands), ``make metal-edit JOBS=8`` (3 rounds, 70 nets rerouted, 39,660 held, timed in func, shift and capture at both corners), ``make metal-build``; the metal configuration's sign-off of that rehearsal (equiv, rtl, frozen, goals, timing, DRC and LVS pass), ``metal-compare``, ``metal-base-layers`` and ``metal-own-checks`` pass; see ``runs/r57_bc_control_edit.rst``
+     - +0.560
+     - 0
+     - +0.033
+     - 0 router violations
+     - 0
+     - as R49
+   * - R58
+     - ``make metal-fault-equiv``: the change with link 3's clear gate left out; ``equiv`` fails on ``bc_done[3]`` alone
+     - not timed
+     - not timed
+     - not timed
+     - 0 router violations
+     - not run
+     - as R49
+   * - R59
+     - ``make signoff JOBS=8`` from a clean clone of e433fa6 (release 2.1) with the lock beside it and an empty home (7,014 s, exit 0): revision 2.0 rebuilt, SIGNOFF OPEN, 30 passed; release 2.1's change (3 rounds, 70 nets rerouted, 39,660 held, 0 cells added, removed, resized or moved), SIGNOFF OPEN, 31 passed, open only ``routing`` and ``parasitics``; every own check passes on both databases; see ``runs/r59_release_build.rst``
+     - +0.560
+     - 0
+     - +0.033
+     - 0 router violations
+     - 0
+     - 696,082 (30,264 of spare cells; utilisation 62.1%)
+   * - R60
+     - CI from a clean clone of f162fd1 (release 2.1's scripts) with an empty home (1,061 s, beside R59), passed
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
+   * - R61
+     - ``signoff run --release`` on R59's build: ``mookaite_chip`` SIGNOFF FAIL, 30 passed, failed only ``routing`` and ``parasitics``; ``mookaite_chip_metal`` SIGNOFF FAIL, 31 passed, failed only the same two, since a release allows no open row
+     - as R59
+     - as R59
+     - as R59
+     - as R59
+     - as R59
+     - as R59
+   * - R62
+     - ``signoff run --record`` on R59's build: ``mookaite_chip`` SIGNOFF OPEN, 29 passed, ``runs/signoff.csv`` unchanged; ``mookaite_chip_metal`` SIGNOFF OPEN, 30 passed, open only the same two; ``runs/signoff.csv`` unchanged for both, so R57's rows stand
+     - as R59
+     - as R59
+     - as R59
+     - as R59
+     - as R59
+     - as R59
+   * - R63
+     - ``make metal-handoff metal-picture`` on R59's build (143 s): 20 views of release 2.1 read back (``runs/r59_handoff_manifest.txt``), used spares marked (``runs/r59_spares.png``)
+     - as R59
+     - as R59
+     - as R59
+     - as R59
+     - as R59
+     - as R59
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.
