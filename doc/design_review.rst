@@ -174,7 +174,7 @@ Each row below is a fault shown with a failing case, and the plan was corrected 
      - The scan shift check counts as chain flops every scan flop not named ``spare_*``, and the floorplan check's chain proof fails on a chain flop fed from a spare flop. The ``AUTO_CLEAR`` flop keeps its island name, so with chains of 1208, 1208, 1208 and 1207 both checks fail release 2.1 (4,831 chained against 4,830 counted).
      - serious
      - Both checks read the change's list of used spares: a used spare flop counts as a chain flop and must lie on a chain exactly once, and an unused spare flop on a chain still fails.
-     - both checks on the release 2.1 database (R59), the existing planted fault of a spare flop on a chain, and a new one that splices an unused spare flop into a chain of the release 2.1 database
+     - both checks on the release 2.1 database (R59: 4,831 chain flops), the existing planted fault of a spare flop on a chain, and a new one that splices an unused spare flop into a chain of the release 2.1 database (``metal_unused_spare_flop_on_chain`` and ``metal_unused_spare_flop_shifts``, R59's ``faults``)
    * - M2
      - The metal build copied the start's synthesized netlist, and the design file listed ``rtl/``. With ``AUTO_CLEAR`` set and an accepted write to ``BC_TX[0]``, the edited netlist's next state of ``bc_done[0]`` is 0 and revision 2.0's is ``bc_done | set``, so ``equiv`` fails, and the netlist reset check never sees the new flop.
      - serious
@@ -189,9 +189,9 @@ Each row below is a fault shown with a failing case, and the plan was corrected 
      - The new next state of ``bc_done[i]`` is the old next state and not (``AUTO_CLEAR`` and accepted), a three-input function that no island cell gives from the existing nets, and four links need four AND2 against two in an island.
      - minor
      - Two cells a link (NAND2 and AND2), and the mapping is counted by cell type over at least three islands.
-     - the dry run of the change file, which logs each spare taken and its distance from its loads (R57)
+     - the dry run of the change file, which logs each spare taken and its distance from its loads (R57: 6 AND2 from 4 islands, 23 spares in 5 islands)
    * - M5
      - A write dropped because the link is busy can never meet a done, since a done needs busy low; the meeting occurs only for a write dropped while ``SOFT_RESET`` holds the link before ``link_clear`` rises, as the framer ends its frame.
      - minor
      - The interface names that case: the byte is dropped and the bit is set.
-     - the testbench case that requests a link software reset, ends a frame inside the handshake window and writes ``BC_TX`` in that cycle with ``AUTO_CLEAR`` set
+     - the testbench case "dropped by a waiting link reset" in run ``test=backchannel,done=frames,control=frames`` (R59's ``bench`` and ``gatesim``): a link software reset waits behind an output-path reset, and a ``BC_TX`` write with ``AUTO_CLEAR`` set lands in the cycle in which the frame ends, so the byte is dropped and the bit is set; the unit bench checks the same meeting to the cycle

@@ -28,6 +28,7 @@ The design is not signed off, because two checks of the command stay open on fau
 | 1.1 | 7764129 | 0 | `make signoff` from a clean clone (R34) | SIGNOFF OPEN, open only the same two rows |
 | 1.0 | 897bd9a | 0 | `make signoff` from a clean clone (R17) | SIGNOFF FAIL |
 
+R59's clone was made of 97278e6 and fast-forwarded to e433fa6, which adds only `VERSION` and release 2.1's rows of `runs/signoff.csv`, during the flow's routing and before either sign-off run; no flow stage reads those two files (`runs/r59_release_build.rst`).
 Revision 2.0 builds from bff9a8d with `make signoff`, and main's `make signoff` rebuilds it as release 2.1's start; release 1.2 builds from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
 `eco/` also keeps the scripts of release 1.2's functional ECO, which a later all-layer change can reuse.
 
