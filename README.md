@@ -105,7 +105,7 @@ Weaknesses that stay:
 ## Use
 
 The test command, which CI runs, is `make test`.
-It runs the front end's view check, the unit benches of revision 2.0 and of release 2.1's patched copy, the four-state reset simulation on the RTL, sign-off's bench on revision 2.0's RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks on release 2.1's patched copy, the flow through detailed placement with its spare stage and gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain (1,061 s in the dry run R60, beside the release build).
+It runs the front end's view check, the unit benches of revision 2.0 and of release 2.1's patched copy, the four-state reset simulation on the RTL, sign-off's bench on revision 2.0's RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks on release 2.1's patched copy, the flow through detailed placement with its spare stage and gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain (904 s in the dry run R64 of release 2.1's records, and 1,061 s in R60 beside the release build).
 
 | command | what it does |
 |---|---|
