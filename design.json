@@ -50,9 +50,9 @@
       "+test=ppm",
       "+test=bit_errors",
       "+test=frame_lock",
-      "+test=backchannel +done=frames",
-      "+test=spi +done=registers",
-      "+test=resets +done=resets",
+      "+test=backchannel +done=frames +control=frames",
+      "+test=spi +done=registers +control=registers",
+      "+test=resets +done=resets +control=resets",
       "+test=alignment",
       "+test=frame_end",
       "+test=echo",
