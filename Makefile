@@ -11,9 +11,8 @@ RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/base
 
 test: ci
 
-# Every landing. Mutants and coverage run on release 2.1's patched copy, the
-# release; revision 2.0's RTL gets its bench here and the rest in make signoff.
-ci: views-check unit metal-unit reset-rtl bench metal-verify place early floorplan-check scan-check
+# every landing
+ci: views-check unit reset-rtl verify place early floorplan-check scan-check
 
 # unit benches of the RTL and the model
 unit:
@@ -33,7 +32,7 @@ coverage:
 verify:
 	signoff run $(CONFIG) --only lock,design,rebuilt,bench,mutants,coverage --out build/signoff/verify -j $(JOBS)
 
-# rtl/ against release 1.2's patched sources, in which only REVISION's read value may differ
+# rtl/ against release 2.1's patched sources, in which only REVISION's read value may differ
 revision-equiv:
 	scripts/revision_equiv.sh
 
@@ -101,36 +100,16 @@ picture: place
 # full sign-off and hand-off, outside CI
 include flow/finish.mk
 include flow/handoff.mk
-include eco/metal.mk
 
-# Revision 2.0's sign-off and the project's own checks of its final
-# database, then release 2.1's sign-off, each run whatever the others give.
-# Release 2.1's change, finishing, seal and fill (metal-build) run beside
-# revision 2.0's sign-off, and revision 2.0's own checks beside release 2.1's
-# sign-off (they share work folders with release 2.1's own checks, which
-# follow), with their logs in build/metal_build.log and build/own_checks.log.
+# sign-off, then the project's own checks of the final database, each run
+# whatever the others give
 signoff: views-check sealed-gds
-	mkdir -p build; \
-	$(MAKE) --no-print-directory metal-build > build/metal_build.log 2>&1 & build=$$!; \
 	signoff run $(CONFIG) -j $(JOBS); status=$$?; \
-	$(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1 & checks=$$!; \
-	wait $$build; built=$$?; \
-	grep -E "^(eco metal|metal edit|metal-)" build/metal_build.log; \
-	if [ $$built = 0 ]; then \
-	  $(MAKE) --no-print-directory metal-signoff-run || status=1; \
-	else \
-	  echo "signoff: metal-build failed, see build/metal_build.log"; status=1; \
-	fi; \
-	wait $$checks || status=1; \
-	echo "revision 2.0's own checks (build/own_checks.log):"; \
-	grep -E "(check|report|windows|front end|timing)[a-z ()]*: (PASS|FAIL)" build/own_checks.log; \
-	if [ $$built = 0 ]; then \
-	  $(MAKE) --no-print-directory metal-own-checks || status=1; \
-	fi; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# revision 2.0's database by default; release 2.1's with OWN_RESULTS,
-# OWN_SIGNOFF and OWN_ENV (metal-own-checks)
+# the release's database by default; a metal change's with OWN_RESULTS,
+# OWN_SIGNOFF and OWN_ENV
 OWN_RESULTS ?= $(RESULTS)
 OWN_SIGNOFF ?= build/signoff/$(TOP)
 OWN_ENV ?=

@@ -827,6 +827,9 @@ Revisions
    * - 2.1
      - 0x0201
      - ``BC_CONTROL`` with ``AUTO_CLEAR``, as a metal-only change of revision 2.0 from its spare islands
+   * - 3.0
+     - 0x0300
+     - release 2.1's function in the RTL, on every layer, as the start of power recovery
 
 Revision 2.0 keeps release 1.1's ports, pads, pad order, die, front end, keep-out band, SRAM bank, power grid, clocks, modes and constraints.
 Its outline is release 1.1's, held by the flow (``HELD_CORE_AREA``), because the outline was fixed from the first synthesis; the synthesized cell area grew by 0.4% with release 1.2's logic, and the starting utilization over the L is 52.0%.

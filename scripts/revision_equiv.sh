@@ -1,6 +1,6 @@
 #!/bin/bash
 root=$(cd "$(dirname "$0")/.." && pwd)
-release=891abcb
+release=e433fa6
 cd "$root"
 
 fail() {
@@ -25,21 +25,21 @@ for tool in git yosys python3 patch tar timeout; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
 [ -n "$FLOW_HOME" ] && [ -n "$PDK_ROOT" ] || fail "FLOW_HOME and PDK_ROOT must be set"
-git rev-parse --git-dir > /dev/null 2>&1 || fail "$root is not a git checkout, so release 1.2's sources cannot be taken from it"
-git cat-file -e "$release^{commit}" 2>/dev/null || fail "commit $release, which holds release 1.2's sources, is not in this repository"
+git rev-parse --git-dir > /dev/null 2>&1 || fail "$root is not a git checkout, so release 2.1's sources cannot be taken from it"
+git cat-file -e "$release^{commit}" 2>/dev/null || fail "commit $release, which holds release 2.1's sources, is not in this repository"
 
 work=$root/build/revision_equiv
 rm -rf $work/release $work/fault
 mkdir -p $work/release
 
-# release 1.2: the commit's rtl/ with its back-channel done patch
+# release 2.1: the commit's rtl/ with its back-channel control patch
 git archive $release rtl design.json | tar -x -C $work/release || fail "git archive of $release failed"
-git show $release:eco/backchannel_done/rtl.patch > $work/release/rtl.patch 2> /dev/null \
-    || fail "commit $release holds no eco/backchannel_done/rtl.patch"
+git show $release:eco/bc_control/rtl.patch > $work/release/rtl.patch 2> /dev/null \
+    || fail "commit $release holds no eco/bc_control/rtl.patch"
 patch -p1 -d $work/release --forward --batch < $work/release/rtl.patch > $work/release/patch.log 2>&1 \
-    || fail "release 1.2's patch does not apply to the rtl/ of $release, see $work/release/patch.log"
+    || fail "release 2.1's patch does not apply to the rtl/ of $release, see $work/release/patch.log"
 
-# revision 2.0: rtl/, or a copy of it with a fault planted
+# revision 3.0: rtl/, or a copy of it with a fault planted
 source=$root
 if [ -n "$fault" ]; then
     [ -f "$fault" ] || fail "$fault does not exist"

@@ -74,6 +74,13 @@ if {[lsearch -exact $revision_sources $wrapper] < 0} {
 }
 set revision_files [lmap file $revision_sources {expr {$file eq $wrapper ? $stand_in : $file}}]
 
+# release 2.1 has the same wrapper, which gets the same stand-in
+set release_files [lmap file $release_files {expr {[file tail $file] eq "revision_bit.v" ? $stand_in : $file}}]
+if {[lsearch -exact $release_files $stand_in] < 0} {
+    report "FAIL release 2.1's files hold no revision_bit.v"
+    exit 1
+}
+
 design -reset
 read_kit
 read_slang {*}$revision_sources --top register_file
@@ -97,14 +104,14 @@ compare release revision chip_equiv
 equiv_simple
 tee -q -o $work/chip_status.txt equiv_status
 
-set release_value 0x0001
-set revision_value 0x0200
+set release_value 0x0201
+set revision_value 0x0300
 set release_text [format 0x%04X $release_value]
 set revision_text [format 0x%04X $revision_value]
 set expected {}
 for {set bit 0} {$bit < 16} {incr bit} {
     if {(($release_value ^ $revision_value) >> $bit) & 1} {
-        lappend expected "u_core.u_register_file.read_value\[$bit\]"
+        lappend expected "u_core.u_register_file.read_value\[$bit\]" "u_core.u_register_file.revision_value\[$bit\]"
     }
 }
 
@@ -163,9 +170,9 @@ tee -q -o $file sat -seq 1 -timeout 300 -set request_address [format 7'h%02X $ad
     -prove read_value_gold [format 16'h%04X $release_value] -prove read_value_gate [format 16'h%04X $revision_value]
 set result [sat_result $file]
 if {$result eq "proved"} {
-    report "REVISION reads $release_text in release 1.2 and $revision_text in revision 2.0: proved"
+    report "REVISION reads $release_text in release 2.1 and $revision_text in revision 3.0: proved"
 } else {
-    report "FAIL REVISION reads $release_text in release 1.2 and $revision_text in revision 2.0: $result"
+    report "FAIL REVISION reads $release_text in release 2.1 and $revision_text in revision 3.0: $result"
     incr failures
 }
 

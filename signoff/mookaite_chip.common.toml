@@ -1,6 +1,7 @@
-# Sign-off settings that the chip's configuration (signoff/mookaite_chip.toml)
-# shares with the trial of a metal-only change: kit views, corners, modes,
-# macros, timing settings, crossings and the faults of the project's own checks.
+# Sign-off settings of the chip (signoff/mookaite_chip.toml), kept apart so
+# that a metal-only change's configuration can share them: kit views, corners,
+# modes, macros, timing settings, crossings and the faults of the project's own
+# checks.
 
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
