@@ -69,7 +69,6 @@ set island_pitch 200.0
 set cdr_register_share 0.9
 set tie_fanout 8
 set revision_reach 20.0
-set revision_default 0x0200
 # island mix: function, master, count
 set island_mix {
   inv    sg13g2_inv_1         2
@@ -1350,9 +1349,21 @@ if { $metal_mode && $start_block != "" } {
 }
 
 # REVISION tie pairs, and the value that their used cells give
-set revision_text $revision_default
+# the value is the RTL's unless a metal-only change has moved it
+set revision_text ""
+set rtl_file $root/rtl/register_file.v
+if { [file exists $rtl_file] } {
+  set handle [open $rtl_file]
+  set rtl_text [read $handle]
+  close $handle
+  if { [regexp {localparam \[15:0\] REVISION = 16'h([0-9a-fA-F]{4});} $rtl_text -> digits] } {
+    set revision_text 0x$digits
+  }
+}
 if { [info exists ::env(REVISION_VALUE)] } {
   set revision_text $::env(REVISION_VALUE)
+} elseif { $revision_text eq "" } {
+  fail "$rtl_file gives no REVISION value"
 }
 if { [regexp {^0[xX][0-9a-fA-F]{1,4}$} $revision_text] } {
   set revision_expected [expr { $revision_text }]
