@@ -74,6 +74,13 @@
 //   follows one cycle later (DONE_SET_CYCLES, IRQ_CYCLES). With AUTO_CLEAR set,
 //   an accepted BC_TX write clears its link's done bit, a done of a frame that
 //   ends in the write's cycle included.
+//
+// Back-channel line after a reset
+//   void reset_line(output bit chips[$], input bit fsync, bit control, bit [7:0] value, int count)
+//              count line values from the first cycle out of reset on: the idle cell
+//              held through the reset, then a frame sync, then a control frame of
+//              value, each only if its request reached the framer in the first cell,
+//              then idle cells
 package mookaite_model;
 
   localparam bit [1:0] TAG_LINE = 2'd0;
@@ -678,5 +685,37 @@ package mookaite_model;
       return |(irq_status & irq_enable) || |(done & done_enable);
     endfunction
   endclass
+
+  // back-channel line after a reset
+
+  localparam bit [3:0] CELL_ZERO = 4'b0011;
+  localparam bit [3:0] CELL_ONE = 4'b1100;
+  localparam bit [3:0] CELL_HIGH = 4'b1111;
+  localparam bit [3:0] CELL_LOW = 4'b0000;
+
+  function automatic void reset_line(output bit chips[$], input bit fsync, bit control, bit [7:0] value, int count);
+    bit [3:0] cells[$];
+
+    cells.push_back(CELL_ZERO);
+    if (fsync) begin
+      cells.push_back(CELL_LOW);
+      cells.push_back(CELL_HIGH);
+    end
+    if (control) begin
+      cells.push_back(CELL_HIGH);
+      cells.push_back(CELL_LOW);
+      for (int i = 0; i < 8; i++)
+        cells.push_back(value[i] ? CELL_ONE : CELL_ZERO);
+      cells.push_back(^value ? CELL_ONE : CELL_ZERO);
+    end
+    chips.delete();
+    while (chips.size() < count) begin
+      bit [3:0] pattern;
+
+      pattern = cells.size() > 0 ? cells.pop_front() : CELL_ZERO;
+      for (int i = 3; i >= 0 && chips.size() < count; i--)
+        chips.push_back(pattern[i]);
+    end
+  endfunction
 
 endpackage

@@ -1965,6 +1965,7 @@ module mookaite_tb;
               $sformatf("link %0d reset, then output-path reset: %0d lines of link %0d after SOFT_RESET read 0",
                         lagging[i], epoch_lines(current(link)), link));
     end
+    first_cycle_resets();
     check_entries("resets");
   endtask
 
@@ -3171,6 +3172,318 @@ module mookaite_tb;
     wait_lock(4'hF, 30000.0, "control, rst_n");
     clean_frames("control, after rst_n");
     check_entries("control resets");
+  endtask
+
+  // first cycle after each reset
+
+  // word_clk rises at every ref_clk edge, numbered as the front end's model counts them
+  real word_edge_ns = 0.0;
+  real word_step_ns = 8.696;
+  longint word_edge_number = 0;
+  real out_toggle_ns = 0.0;
+  bit edge_clash = 1'b0;
+
+  always @(ref_clk) begin
+    real edge_ns;
+
+    edge_ns = $realtime;
+    #0.5;
+    word_step_ns = edge_ns - word_edge_ns;
+    word_edge_ns = edge_ns;
+    word_edge_number = word_count - 1;
+  end
+
+  always @(posedge out_clk or negedge out_clk)
+    out_toggle_ns = $realtime;
+
+  // a crossing whose sampling edge meets the change would have no defined cycle
+  function automatic void note_clash(real position);
+    if (position - $floor(position) < 0.0002 || position - $floor(position) > 0.9998)
+      edge_clash = 1'b1;
+  endfunction
+
+  // n-th word_clk edge after a time
+  function automatic real word_after(real time_ns, int count);
+    real position;
+
+    position = (time_ns - word_edge_ns) / word_step_ns;
+    note_clash(position);
+    return word_edge_ns + ($floor(position) + real'(count)) * word_step_ns;
+  endfunction
+
+  function automatic longint word_number(real edge_ns);
+    return word_edge_number + longint'($floor((edge_ns - word_edge_ns) / word_step_ns + 0.5));
+  endfunction
+
+  // n-th rising edge after a time, on an out_clk that rises at first_ns and runs on
+  function automatic real out_after(real first_ns, real time_ns, int count);
+    real position;
+
+    position = (time_ns - first_ns) / (2.0 * out_half_ns);
+    note_clash(position);
+    return first_ns + ($floor(position) + real'(count)) * 2.0 * out_half_ns;
+  endfunction
+
+  // out_clk is held high from just after a rising edge, and its generator keeps its grid meanwhile
+  task automatic pause_out();
+    @(posedge out_clk);
+    #1.0;
+    out_paused = 1'b1;
+  endtask
+
+  // halfway between two grid points, at least 10 ns on
+  function automatic real resume_time(real earliest_ns);
+    return out_toggle_ns + out_half_ns * ($floor((earliest_ns - out_toggle_ns) / out_half_ns) + 1.5);
+  endfunction
+
+  // first rising edge after a resume, which the pause left high
+  function automatic real resumed_rise(real resume_ns);
+    return out_toggle_ns + out_half_ns * ($floor((resume_ns - out_toggle_ns) / out_half_ns) + 2.0);
+  endfunction
+
+  task automatic resume_out(real resume_ns);
+    #(resume_ns - $realtime);
+    out_paused = 1'b0;
+  endtask
+
+  task automatic pause_after(real rise_ns);
+    #(rise_ns + 1.0 - $realtime);
+    out_paused = 1'b1;
+  endtask
+
+  task automatic pulse_fsync_at(int link, real rise_ns);
+    #(rise_ns - $realtime);
+    fsync[link] = 1'b1;
+    word_cycles(6);
+    fsync[link] = 1'b0;
+  endtask
+
+  // back-channel record against the model from the first cycle out of reset, with the held-low cycles before it
+  function automatic void check_reset_line(int link, longint first_edge, bit fsync_sent, bit control_sent,
+                                           bit [7:0] value, string what);
+    bit chips[$];
+    int first;
+    int mismatches;
+    string text;
+
+    reset_line(chips, fsync_sent, control_sent, value, 64);
+    first = int'(first_edge - history_base);
+    if (first < 4 || first + 64 > backchannel_seen[link].size()) begin
+      fail($sformatf("%s: back-channel record of link %0d does not cover the reset's end", what, link));
+      return;
+    end
+    mismatches = 0;
+    text = "";
+    for (int i = -4; i < 64; i++) begin
+      bit expected;
+
+      expected = i < 0 ? 1'b0 : chips[i];
+      text = {text, backchannel_seen[link][first + i] ? "1" : "0"};
+      if (backchannel_seen[link][first + i] != expected)
+        mismatches++;
+    end
+    check(mismatches == 0, $sformatf("%s: back-channel of link %0d from 4 cycles before the release: %s, %0d chips off the model (frame sync %0d, control %0d)",
+                                     what, link, text, mismatches, fsync_sent, control_sent));
+  endfunction
+
+  // link software reset in the middle of a line, with a frame sync and a control byte each in the first cycle
+  // that takes it, or each one cycle earlier
+  task automatic link_first_cycle(int link, bit early);
+    string what;
+    bit [7:0] value;
+    real resume_ns;
+    real rise_ns;
+    real fall_ns;
+    real release_ns;
+    real cleared_ns;
+    real write_ns;
+    real fsync_ns;
+    int attempt;
+
+    what = $sformatf("link %0d reset, %s", link, early ? "one cycle before each port takes a transfer"
+                                                        : "first cycle of each port");
+    value = 8'($urandom_range(255, 1));
+    for (int other = 0; other < LINKS; other++)
+      if (other != link)
+        send_frame(other, 2, 256, 200);
+    send_blank(link, 150, 1'b0);
+    send_frame(link, 1, 256, 0);
+    wait_sent(link, 68);
+
+    // the pause holds the request until the write is done, and the next one holds the ring in its release
+    pause_out();
+    restart_history();
+    spi_write(REG_SOFT_RESET, 16'(1 << link));
+    new_epoch(link, 1'b1, 1'b1, 1'b1);
+    resume_ns = resume_time($realtime + 10.0);
+    rise_ns = out_after(resumed_rise(resume_ns), resume_ns, 3);
+    fork
+      resume_out(resume_ns);
+    join_none
+    pause_after(rise_ns);
+
+    // the acknowledge falls at the fourth edge after the resume, the link leaves reset at the sixth word_clk
+    // edge after that and SOFT_RESET clears one edge later
+    spi_write_begin(link_register(link, BC_TX), {8'h00, value});
+    attempt = 0;
+    do begin
+      edge_clash = 1'b0;
+      resume_ns = resume_time($realtime + 10.0 + 10.0 * attempt);
+      fall_ns = out_after(resumed_rise(resume_ns), resume_ns, 4);
+      release_ns = word_after(fall_ns, 3) + 3.0 * word_step_ns;
+      cleared_ns = release_ns + word_step_ns;
+      write_ns = cleared_ns + (early ? -2.5 : -1.5) * word_step_ns;
+      fsync_ns = release_ns + (early ? -2.5 : -1.5) * word_step_ns;
+      attempt++;
+    end while ((edge_clash || write_ns < $realtime + 90.0) && attempt < 20);
+    check(!edge_clash, $sformatf("%s: no resume time without an edge clash", what));
+    note($sformatf("%s: release edge %0d at %0.3f ns", what, word_number(release_ns), release_ns));
+    fork
+      resume_out(resume_ns);
+      pulse_fsync_at(link, fsync_ns);
+    join_none
+    spi_write_end(write_ns);
+    registers.write(link_register(link, BC_TX), {8'h00, value}, 4'b0000, !early);
+
+    word_cycles(80);
+    check_reset_line(link, word_number(release_ns) + 1, !early, !early, value, what);
+    if (!early) begin
+      registers.frame_sent(link);
+      expect_register(link_register(link, BC_TX), {8'h00, value}, what);
+    end
+    expect_model(REG_BC_DONE, what);
+    wait_lock(4'(1 << link), 30000.0, what);
+    wait_bus_quiet(1500.0, 60000.0);
+  endtask
+
+  // output-path reset cutting a line, then a short line of each other link ready when the reset ends
+  task automatic output_first_cycle(int cut_link);
+    string what;
+    real resume_ns;
+    real first_ns;
+    real rise_ns;
+    real cleared_ns;
+    real valid_ns;
+    bit [31:0] expected;
+    int cuts;
+    int attempt;
+    int first_link;
+
+    what = "output-path reset, first bus cycle";
+    cuts = cut_tags;
+    send_frame(cut_link, 1, 1280, 0);
+    while (!(entry_left > 200 && entry_link == cut_link))
+      @(negedge out_clk);
+
+    // both requests cross together at the resume: the other rings acknowledge at the third edge and the cut
+    // ring one edge later
+    pause_out();
+    spi_write(REG_SOFT_RESET, 16'h0010);
+    for (int link = 0; link < LINKS; link++)
+      if (link != cut_link)
+        new_epoch(link, 1'b1, 1'b1, 1'b0);
+    resume_ns = resume_time($realtime + 10.0);
+    rise_ns = out_after(resumed_rise(resume_ns), resume_ns, 3);
+    fork
+      resume_out(resume_ns);
+    join_none
+    pause_after(rise_ns);
+    wait_ns(200.0);
+
+    // the other rings drop their acknowledges at the fourth edge while the cut ring raises its own
+    resume_ns = resume_time($realtime + 10.0);
+    rise_ns = out_after(resumed_rise(resume_ns), resume_ns, 4);
+    fork
+      resume_out(resume_ns);
+    join_none
+    pause_after(rise_ns);
+
+    // the other writers resume at their next frame start while the cut ring waits in its release
+    wait_ns(150.0);
+    for (int link = 0; link < LINKS; link++)
+      if (link != cut_link)
+        send_frame(link, 1, 16, 0);
+    wait_streams_done();
+    word_cycles(60);
+
+    // the cut ring's acknowledge falls at the fourth edge, SOFT_RESET[4] clears at the seventh word_clk edge
+    // after it, and the first tag reaches out_data at the seventh out_clk edge after that
+    attempt = 0;
+    do begin
+      edge_clash = 1'b0;
+      resume_ns = resume_time($realtime + 10.0 + 10.0 * attempt);
+      first_ns = resumed_rise(resume_ns);
+      cleared_ns = word_after(out_after(first_ns, resume_ns, 4), 3) + 4.0 * word_step_ns;
+      valid_ns = out_after(first_ns, cleared_ns, 7);
+      attempt++;
+    end while (edge_clash && attempt < 20);
+    check(!edge_clash, $sformatf("%s: no resume time without an edge clash", what));
+    first_link = cut_link == 0 ? 1 : 0;
+    current(first_link).reference.build();
+    expected = current(first_link).reference.expected.size() > 0 ? current(first_link).reference.expected[0] : '0;
+    note($sformatf("%s: SOFT_RESET[4] clears at %0.3f ns, first word expected at %0.3f ns", what, cleared_ns,
+                   valid_ns));
+    fork
+      resume_out(resume_ns);
+    join_none
+    #(valid_ns - 1.0 - $realtime);
+    check(out_valid == 1'b0, $sformatf("%s: bus word one cycle early: %s", what, describe_word(out_data)));
+    #2.0;
+    check(out_valid == 1'b1 && out_data == expected, $sformatf("%s: valid %b, %s, expected %s", what, out_valid,
+                                                               describe_word(out_data), describe_word(expected)));
+    check(cut_tags == cuts + 1, $sformatf("%s: %0d line-cut tags", what, cut_tags - cuts));
+    new_epoch(cut_link, 1'b1, 1'b1, 1'b0);
+    wait_bus_quiet(1500.0, 60000.0);
+    expect_register(REG_SOFT_RESET, 16'h0000, what);
+  endtask
+
+  // rst_n in the middle of lines, then an SPI frame whose spi_cs_n falls a quarter cycle after the first
+  // word_clk edge and an fsync rise after the third, or each in the cycle before
+  task automatic chip_reset_first_cycle(bit early);
+    string what;
+    int first;
+    real edge_ns;
+
+    what = $sformatf("rst_n, %s", early ? "one cycle before each port takes a transfer" : "first cycle of each port");
+    first = line_tags;
+    for (int link = 0; link < LINKS; link++)
+      send_frame(link, 2, 256, 200);
+    wait_line_tags(first + 1, 60000.0);
+    rst_n = 1'b0;
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b1, 1'b1, 1'b1);
+    registers.chip_reset();
+    restart_history();
+    wait_ns(200.0);
+    @(ref_clk);
+    #(word_step_ns / 2.0);
+    rst_n = 1'b1;
+    edge_ns = word_after($realtime, 1);
+    fork
+      pulse_fsync_at(1, edge_ns + (early ? 1.5 : 2.5) * word_step_ns);
+    join_none
+    spi_released_ns = $realtime - DESELECT_NS;
+    #(edge_ns + (early ? -0.25 : 0.25) * word_step_ns - $realtime);
+    spi_write(REG_BC_DONE_ENABLE, 16'h000A);
+    if (!early)
+      registers.write(REG_BC_DONE_ENABLE, 16'h000A);
+    expect_model(REG_BC_DONE_ENABLE, what);
+    word_cycles(20);
+    check_reset_line(1, word_number(edge_ns) + 2, !early, 1'b0, 8'h00, what);
+    write_model(REG_BC_DONE_ENABLE, 16'h0000);
+    wait_lock(4'hF, 30000.0, what);
+  endtask
+
+  task automatic first_cycle_resets();
+    wait_bus_quiet(1500.0, 60000.0);
+    write_model(REG_BC_DONE, 16'h000F);
+    for (int link = 0; link < LINKS; link++) begin
+      link_first_cycle(link, 1'b1);
+      link_first_cycle(link, 1'b0);
+    end
+    output_first_cycle(2);
+    chip_reset_first_cycle(1'b1);
+    chip_reset_first_cycle(1'b0);
   endtask
 
   // run selection
