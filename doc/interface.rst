@@ -101,6 +101,8 @@ Mode 0, most significant bit first, at up to 10 MHz.
 Timing at the pins: ``spi_mosi`` and ``spi_cs_n`` are valid from 40 ns after a rising edge of ``spi_sck`` to the next one, and ``spi_miso`` is valid from 50 ns after a rising edge.
 ``spi_cs_n`` falls at least 60 ns before the first rising edge of ``spi_sck`` and stays high for at least 100 ns between frames.
 A frame whose ``spi_cs_n`` falls while ``rst_n`` is low is ignored, and a frame whose ``spi_cs_n`` falls 20 ns or more after ``rst_n`` rises is accepted.
+In between, the boundary is the first rising edge of ``word_clk`` after ``rst_n`` rises (``word_clk`` rises at every edge of ``ref_clk``).
+A frame whose ``spi_cs_n`` is still high at that edge is accepted, and one whose ``spi_cs_n`` falls before it is ignored.
 A read is performed when its command byte is complete, so a read frame cut short after the command byte has read the register, which has no side effect.
 
 Registers

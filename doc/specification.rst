@@ -451,13 +451,68 @@ The writer side raises a hold request, which is synchronized into ``out_clk``, a
 The arbiter starts no further entry of that ring, finishes the entry it is sending (link reset) or cuts it (output-path reset), and raises an acknowledge with its pointers unchanged.
 When the acknowledge is seen, the writer stops, sets its write pointer and committed count to zero, and drops the request two cycles later.
 The arbiter then sets its read pointer and consumed count to zero and drops the acknowledge one cycle later.
-Two cycles after that is seen, the writer resumes at the next frame start and a done pulse clears the ``SOFT_RESET`` bit.
+Three cycles after that is seen, the writer resumes at the next frame start and a done pulse clears the ``SOFT_RESET`` bit.
 Each pointer is zeroed only while the other end ignores it, and it crosses ahead of the signal that ends that wait, so no Gray pointer is ever seen to jump.
 While an output-path reset is pending the arbiter starts no entry on any link.
 
 No port accepts a transfer while the logic behind it is in reset.
 Samples and error bits of a link in reset are ignored, ``fsync`` edges during a reset are dropped, control bytes written during a link reset are dropped, and SPI frames are ignored as above.
-An ``fsync`` level that is already high when the reset ends sends nothing.
+After ``rst_n`` the ``word_clk`` domain is out of reset from the cycle that ends at the third rising edge after ``rst_n`` rises, and its back-channel lines start with an idle cell in that cycle.
+An ``fsync`` level that is already high at that third edge sends nothing, and a rise after it is sent.
+
+Handshake timing
+----------------
+
+Every signal of the handshake crosses through a two-stage synchronizer, so the receiving domain acts on a change at the third rising edge of its clock after it.
+The handshake of a ring that is not sending an entry then runs as follows, each step at a rising edge of the clock named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock
+     - edge
+   * - ``SOFT_RESET`` bit set by an SPI write
+     - ``word_clk``
+     - third after the write's last ``spi_sck`` rising edge
+   * - hold request raised, and a link reset holds the link from the next cycle
+     - ``word_clk``
+     - next
+   * - acknowledge raised
+     - ``out_clk``
+     - third after the request rises
+   * - writer held, and its pointer and committed count zeroed at the next edge
+     - ``word_clk``
+     - third after the acknowledge rises
+   * - request dropped
+     - ``word_clk``
+     - third after the writer is held
+   * - read pointer and consumed count zeroed
+     - ``out_clk``
+     - third after the request falls
+   * - acknowledge dropped
+     - ``out_clk``
+     - next
+   * - release: the writer resumes, a link reset ends and the done pulse is raised
+     - ``word_clk``
+     - sixth after the acknowledge falls
+   * - ``SOFT_RESET`` bit clear
+     - ``word_clk``
+     - next
+
+A ring that is sending a line of its link acknowledges at the edge after the line's last slot.
+An output-path reset stops the line being sent at the third ``out_clk`` edge after ``SOFT_RESET[4]`` is set, so that ring acknowledges one edge later at the earliest.
+
+A link is out of reset from the cycle that follows its release edge.
+The word captured at the next edge is the first that its CDR takes, and an ``fsync`` rise that reaches the framer in that cycle is sent.
+A rise at the ``fsync`` pin reaches the framer in the second cycle after the ``word_clk`` edge that first samples it high.
+A ``BC_TX`` write is taken from the cycle after the edge that clears ``SOFT_RESET[i]``, the first in which the bit reads 0.
+While a link is in reset its back-channel line is low.
+Its bit cells start again in its first cycle out of reset with an idle cell, so a frame sync or control byte taken in that cell starts at the second.
+
+An output-path reset ends when ``SOFT_RESET[4]`` clears, one ``word_clk`` edge after the last ring's release.
+The arbiter can grant an entry from the third ``out_clk`` edge after that, and a granted tag is on ``out_data`` four edges after its grant.
+A line that is ready when the reset ends therefore has its tag on ``out_data`` from the seventh ``out_clk`` edge after the edge that clears ``SOFT_RESET[4]``.
 
 Scan
 ====
