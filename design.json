@@ -40,6 +40,7 @@
       "tb/frontend_stimulus_pkg.sv",
       "tb/mookaite_bench_pkg.sv",
       "views/coax_frontend_model.sv",
+      "tb/port_checker.sv",
       "tb/mookaite_tb.sv"
     ],
     "inc": [],

@@ -27,6 +27,10 @@
 //   frames_sent[link]      frames started on the wire, idle ones included
 //   idle_frames_sent[link] idle frames among them
 //   samples_flipped[link]  samples inverted by sample_flip_ppm
+//   backchannel_now[link], dac_now[link], error_now[link]
+//                          back-channel bit and DAC code captured at the latest edge, and
+//                          the error bit handed over with that edge's word, whatever
+//                          record_enable is
 //
 // Helpers
 //   bit [34:0] send_word(int link, bit [25:0] data, bit [34:0] flip = '0)
@@ -67,6 +71,9 @@ package frontend_stimulus_pkg;
   longint frames_sent[LINKS] = '{default: 0};
   longint idle_frames_sent[LINKS] = '{default: 0};
   longint samples_flipped[LINKS] = '{default: 0};
+  bit backchannel_now[LINKS] = '{default: 1'b0};
+  int dac_now[LINKS] = '{default: 0};
+  bit error_now[LINKS] = '{default: 1'b0};
 
   function automatic bit [34:0] send_word(int link, bit [25:0] data, bit [34:0] flip = '0);
     bit [34:0] frame;

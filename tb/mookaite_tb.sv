@@ -74,6 +74,21 @@ module mookaite_tb;
     .scan_en(scan_en)
   );
 
+  port_checker port_check (
+    .ref_clk(ref_clk),
+    .out_clk(out_clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .irq(irq),
+    .fsync(fsync)
+  );
+
   // clocks
 
   real ref_period_ns = 17.391;
@@ -135,6 +150,12 @@ module mookaite_tb;
   endfunction
 
   task automatic finish_run();
+    port_check.report();
+    if (port_check.failures > 0) begin
+      if (failures == 0)
+        first_failure = port_check.first_failure;
+      failures += port_check.failures;
+    end
     if (failures == 0)
       $display("BENCH PASS");
     else

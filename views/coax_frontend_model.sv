@@ -146,6 +146,9 @@ module coax_frontend (
 
     if (remainder > LEVEL || remainder < -LEVEL)
       residual_large[link]++;
+    backchannel_now[link] = backchannel[link];
+    dac_now[link] = dac_previous[link];
+    error_now[link] = next_error[link];
     if (record_enable) begin
       backchannel_seen[link].push_back(backchannel[link]);
       dac_seen[link].push_back(dac_previous[link]);
