@@ -80,6 +80,24 @@ Word formats are given in the specification's output bus section.
 For each link, entries leave the bus in the order in which they were committed, and each line's tag is followed by exactly the number of pixel words that it states, on consecutive cycles.
 The order between links is free, within the round-robin rule.
 
+``out_valid`` is high in exactly the cycles that carry a tag or pixel word.
+The cycle in which an entry starts follows the ring's crossing from ``word_clk`` and is free, apart from the rule that a waiting entry's tag follows the previous entry without a gap, which the specification's output bus section states with its exception after a frame-end tag.
+While ``out_valid`` is low, ``out_data`` holds the last word sent, so it changes only in cycles in which ``out_valid`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``out_data`` while ``out_valid`` is low
+   * - ``rst_n`` low, and after it until the first word
+     - 0, from the moment ``rst_n`` falls
+   * - a word sent
+     - that word
+   * - output-path software reset
+     - unchanged, except that a cut line's line-cut tag is sent as a word
+   * - link software reset
+     - unchanged
+
 SPI
 ===
 
@@ -93,10 +111,15 @@ Mode 0, most significant bit first, at up to 10 MHz.
      - bits on ``spi_miso``
    * - write
      - ``0``, address (7), data (16)
-     - undefined
+     - 0 (24)
    * - read
      - ``1``, address (7), turnaround (8), ignored (16)
-     - undefined (16), data (16)
+     - 0 (16), data (16)
+
+Each bit on ``spi_miso`` is the value that the master samples at the rising edge of ``spi_sck`` that ends that bit, and the table gives every bit of a frame.
+Bits after the last one in the table are 0, and so is every bit of a frame after ``rst_n`` has been low during it.
+A frame whose ``spi_cs_n`` falls less than 20 ns after ``rst_n`` rises may be accepted or ignored, so its ``spi_miso`` bits are free.
+While ``spi_cs_n`` is high the pad does not drive ``spi_miso``.
 
 Timing at the pins: ``spi_mosi`` and ``spi_cs_n`` are valid from 40 ns after a rising edge of ``spi_sck`` to the next one, and ``spi_miso`` is valid from 50 ns after a rising edge.
 ``spi_cs_n`` falls at least 60 ns before the first rising edge of ``spi_sck`` and stays high for at least 100 ns between frames.
@@ -210,6 +233,18 @@ While ``AUTO_CLEAR`` is clear, every register behaves exactly as in revision 2.0
      - 0
      - the phase loop's frequency ``F`` of link ``i``, sign-extended to 16 bits
 
+Interrupt
+---------
+
+``irq`` is a register on ``word_clk``.
+After every rising edge of ``word_clk`` it is high exactly when, in the cycle before that edge, an ``IRQ_STATUS`` bit and its ``IRQ_ENABLE`` bit were both set, or a ``BC_DONE`` bit and its ``BC_DONE_ENABLE`` bit.
+``rst_n`` holds it low, and it stays low until a bit is set and enabled.
+
+A register written over SPI changes in the cycle of its access, which the register file performs within five ``word_clk`` cycles of the frame's last rising edge of ``spi_sck``.
+The cycle in which ``irq`` follows such a write is therefore free within those five cycles and the one after them, and fixed at every other edge.
+The cycle in which hardware sets an ``IRQ_STATUS`` bit is not fixed at the pins, so a rise of ``irq`` from such a bit is bound only by the register rule above.
+A ``BC_DONE`` bit, whose cycle is fixed by the back-channel, makes ``irq`` rise in an exactly known cycle, as the back-channel done section below states.
+
 Revision
 --------
 
@@ -268,6 +303,53 @@ In the cycle in which the byte is taken, the clear wins over a done of the link'
 
 ``rst_n`` clears ``BC_CONTROL``.
 A link software reset, the output-path software reset and ``spi_cs_n`` leave it as it is.
+
+Front-end pins
+==============
+
+The core drives each link's cancel DAC code (``dac0`` to ``dac3``) and back-channel bit (``backchannel[3:0]``) into the front end, which captures both at every rising edge of ``word_clk``.
+They are not chip ports, but the camera sees the back-channel and the echo cancellation depends on the code, so they are specified here for every captured edge.
+The front end's behavioural model records both, and the testbench compares them at every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state of the link
+     - back-channel bit
+     - DAC code
+   * - ``rst_n`` low, or the link held in its software reset
+     - 0
+     - 0
+   * - running
+     - the cells of the specification's back-channel section, four cycles each on a grid that starts when the reset ends, idle cells (bit 0) when nothing is sent
+     - the specification's echo rule, with the chips that the front end captured, or 0 while ``ECHO_CTRL[i]`` cancel is clear
+
+The link's registers first update at the third edge after ``rst_n`` rises, or at the first edge after a link's hold ends.
+The reset leaves the back-channel at the first chip of an idle cell, and that cell goes on at this edge, which sets the grid of bit cells.
+Chips captured before this edge count as -1 in the echo rule.
+The codes captured at the second and third edges after it are free, because the tap-sum pipeline starts from zero and its first sums lack the rounding half, so they can differ from the rule by one.
+From the fourth code on, the rule holds in every cycle.
+
+The following inputs reach a link in a cycle that the pins fix only within a window, and the outputs follow in the cycle that is taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - window
+     - effect
+   * - ``BC_TX[i]`` write
+     - the register file's access, within five cycles of the frame's last edge
+     - the byte is accepted if the link is neither busy nor in reset in that cycle, and its control frame starts at the next bit boundary
+   * - ``ECHO_CTRL[i]`` write
+     - the same access
+     - adapt, cancel and ``ECHO_STEP`` act from the cycle after the access
+   * - rising edge on ``fsync[i]``
+     - the synchronizer, 2 or 3 cycles
+     - a frame sync at the next bit boundary, its marker at most 10 cycles after the edge at the pin
+   * - link software reset
+     - from the ``SOFT_RESET`` access until ``SOFT_RESET[i]`` reads 0, with the handshake across ``out_clk``
+     - the link is held for one stretch of cycles inside that window, and resumes as stated above
 
 Meeting requests
 ================
