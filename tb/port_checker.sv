@@ -146,7 +146,17 @@ module port_checker (
 
   // link reference: back-channel cells and the echo canceller
 
-  typedef struct packed {
+  localparam bit [1:0] MODE_IDLE = 2'd0;
+  localparam bit [1:0] MODE_CONTROL = 2'd1;
+  localparam bit [1:0] MODE_FSYNC = 2'd2;
+  localparam bit [3:0] CELL_ONE = 4'b1100;
+  localparam bit [3:0] CELL_ZERO = 4'b0011;
+  localparam bit [3:0] CELL_HIGH = 4'b1111;
+  localparam bit [3:0] CELL_LOW = 4'b0000;
+
+  // one timing of a link; reset_phase is 0 with no link reset, 1 once SOFT_RESET is set, 2 while the
+  // datapath is cleared and 3 in the cycle after the clear
+  class link_model;
     bit [1:0] phase;
     bit [3:0] pattern;
     bit [1:0] mode;
@@ -165,19 +175,210 @@ module port_checker (
     bit [1:0] step;
     bit [24:0] chips;
     bit error_register;
-    bit [TAPS-1:0][13:0] weight;
-    bit [2:0][TAPS-1:0][13:0] weight_before;
-    bit [7:0] dac;
-    bit [2:0] settle;
-  } link_state;
+    int weight[TAPS];
+    int weight_before[3][TAPS];
+    int dac;
+    int settle;
 
-  localparam bit [1:0] MODE_IDLE = 2'd0;
-  localparam bit [1:0] MODE_CONTROL = 2'd1;
-  localparam bit [1:0] MODE_FSYNC = 2'd2;
-  localparam bit [3:0] CELL_ONE = 4'b1100;
-  localparam bit [3:0] CELL_ZERO = 4'b0011;
-  localparam bit [3:0] CELL_HIGH = 4'b1111;
-  localparam bit [3:0] CELL_LOW = 4'b0000;
+    function new();
+      phase = 2'd0;
+      pattern = CELL_ZERO;
+      mode = MODE_IDLE;
+      cell_number = 4'd0;
+      control_byte = 8'd0;
+      control_pending = 1'b0;
+      fsync_pending = 1'b0;
+      byte_write = 1'b0;
+      byte_value = 8'd0;
+      busy_seen = 1'b0;
+      reset_phase = 2'd0;
+      applied = '0;
+      accepted = '0;
+      adapt = 1'b1;
+      cancel = 1'b1;
+      step = 2'd2;
+      clear_echo();
+    endfunction
+
+    function void clear_echo();
+      chips = '0;
+      error_register = 1'b0;
+      for (int k = 0; k < TAPS; k++) begin
+        weight[k] = 0;
+        for (int d = 0; d < 3; d++)
+          weight_before[d][k] = 0;
+      end
+      dac = 0;
+      settle = 0;
+    endfunction
+
+    function link_model copy();
+      link_model other;
+
+      other = new();
+      other.phase = phase;
+      other.pattern = pattern;
+      other.mode = mode;
+      other.cell_number = cell_number;
+      other.control_byte = control_byte;
+      other.control_pending = control_pending;
+      other.fsync_pending = fsync_pending;
+      other.byte_write = byte_write;
+      other.byte_value = byte_value;
+      other.busy_seen = busy_seen;
+      other.reset_phase = reset_phase;
+      other.applied = applied;
+      other.accepted = accepted;
+      other.adapt = adapt;
+      other.cancel = cancel;
+      other.step = step;
+      other.chips = chips;
+      other.error_register = error_register;
+      other.weight = weight;
+      other.weight_before = weight_before;
+      other.dac = dac;
+      other.settle = settle;
+      return other;
+    endfunction
+
+    function bit same(link_model other);
+      if ({phase, pattern, mode, cell_number, control_byte, control_pending, fsync_pending, byte_write, byte_value,
+           busy_seen, reset_phase, applied, accepted, adapt, cancel, step, chips, error_register}
+          != {other.phase, other.pattern, other.mode, other.cell_number, other.control_byte, other.control_pending,
+              other.fsync_pending, other.byte_write, other.byte_value, other.busy_seen, other.reset_phase,
+              other.applied, other.accepted, other.adapt, other.cancel, other.step, other.chips,
+              other.error_register}
+          || dac != other.dac || settle != other.settle)
+        return 1'b0;
+      for (int k = 0; k < TAPS; k++) begin
+        if (weight[k] != other.weight[k])
+          return 1'b0;
+        for (int d = 0; d < 3; d++)
+          if (weight_before[d][k] != other.weight_before[d][k])
+            return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function bit busy();
+      return control_pending || mode == MODE_CONTROL;
+    endfunction
+
+    // one edge: the code captured next and the weights after the error bit, then the cells, where each
+    // fourth edge loads the next cell; byte_slot is the BC_TX access taken at this edge, or -1
+    function void advance(bit fsync_pulse, bit error_in, int byte_slot, bit [7:0] byte_data);
+      bit clear;
+      bit busy_before;
+      bit byte_accept;
+      bit fsync_request;
+      bit control_request;
+      bit control_active;
+      bit control_last;
+      bit [3:0] next_cell;
+      bit [10:0] cells;
+      bit [24:0] chips_next;
+      int sum;
+      int code;
+      int moved;
+
+      clear = reset_phase == 2'd2;
+      busy_before = busy();
+      busy_seen = busy_before && !clear;
+
+      if (clear) begin
+        clear_echo();
+      end
+      else begin
+        chips_next = {chips[23:0], pattern[3]};
+        sum = 32 + (chips_next[0] ? weight[0] : -weight[0]);
+        for (int k = 1; k < TAPS; k++)
+          sum += chips_next[2 * k] ? weight_before[(k - 1) / 4][k] : -weight_before[(k - 1) / 4][k];
+        code = sum >>> 6;
+        if (code > 127)
+          code = 127;
+        if (code < -128)
+          code = -128;
+        dac = cancel ? code : 0;
+        for (int d = 2; d > 0; d--)
+          weight_before[d] = weight_before[d - 1];
+        weight_before[0] = weight;
+        if (adapt) begin
+          for (int k = 0; k < TAPS; k++) begin
+            moved = weight[k] + (error_register == chips_next[4 + 2 * k] ? (1 << step) : -(1 << step));
+            weight[k] = moved > 8191 ? 8191 : (moved < -8192 ? -8192 : moved);
+          end
+        end
+        chips = chips_next;
+        error_register = error_in;
+        if (settle < 7)
+          settle++;
+      end
+
+      if (clear) begin
+        phase = 2'd0;
+        pattern = CELL_ZERO;
+        mode = MODE_IDLE;
+        cell_number = 4'd0;
+        control_byte = 8'd0;
+        control_pending = 1'b0;
+        fsync_pending = 1'b0;
+        byte_write = 1'b0;
+      end
+      else begin
+        byte_accept = byte_write && !busy_before;
+        fsync_request = fsync_pending || fsync_pulse;
+        control_request = control_pending || byte_accept;
+        control_active = mode == MODE_CONTROL;
+        control_last = cell_number == 4'd10;
+        if (byte_accept)
+          control_byte = byte_value;
+        byte_write = 1'b0;
+        next_cell = cell_number + 4'd1;
+        cells = {^control_byte, control_byte, 2'b00};
+        if (phase != 2'd3) begin
+          pattern = {pattern[2:0], 1'b0};
+          fsync_pending = fsync_request;
+          control_pending = control_request;
+        end
+        else if (fsync_request) begin
+          pattern = CELL_LOW;
+          mode = MODE_FSYNC;
+          cell_number = 4'd0;
+          fsync_pending = 1'b0;
+          control_pending = control_request || (control_active && !control_last);
+        end
+        else if (mode == MODE_FSYNC && cell_number != 4'd1) begin
+          pattern = CELL_HIGH;
+          cell_number = next_cell;
+          control_pending = control_request;
+        end
+        else if (control_active && !control_last) begin
+          pattern = next_cell == 4'd1 ? CELL_LOW : (cells[next_cell] ? CELL_ONE : CELL_ZERO);
+          cell_number = next_cell;
+          control_pending = control_request;
+        end
+        else if (control_request) begin
+          pattern = CELL_HIGH;
+          mode = MODE_CONTROL;
+          cell_number = 4'd0;
+          control_pending = 1'b0;
+        end
+        else begin
+          pattern = CELL_ZERO;
+          mode = MODE_IDLE;
+          cell_number = 4'd0;
+        end
+        phase = phase + 2'd1;
+      end
+
+      // a control byte is taken at its access when the link is neither busy nor in reset
+      if (byte_slot >= 0 && !busy_before && reset_phase == 2'd0) begin
+        byte_write = 1'b1;
+        byte_value = byte_data;
+        accepted[byte_slot] = 1'b1;
+      end
+    endfunction
+  endclass
 
   // reset_phase: 0 none, 1 SOFT_RESET set, 2 datapath cleared, 3 the cycle after the clear
   typedef enum int {
@@ -197,29 +398,15 @@ module port_checker (
     int record;
   } link_event;
 
-  link_state states[LINKS][$];
+  link_model states[LINKS][$];
   link_event events[LINKS][SLOTS];
+  int events_used[LINKS] = '{default: 0};
   bit tracking[LINKS] = '{default: 1'b0};
   bit reset_open[LINKS] = '{default: 1'b0};
   bit error_before[LINKS] = '{default: 1'b0};
   bit fsync_before[LINKS] = '{default: 1'b0};
-  // done set of each link at the latest edge: 0, 1, or 2 when the states disagree
+  // done set of each link at the latest edge: 0, 1, or 2 when the timings disagree
   int done_set[LINKS] = '{default: 0};
-
-  function automatic link_state reset_state();
-    link_state state;
-
-    state = '0;
-    state.pattern = CELL_ZERO;
-    state.adapt = 1'b1;
-    state.cancel = 1'b1;
-    state.step = 2'd2;
-    return state;
-  endfunction
-
-  function automatic bit busy_of(link_state state);
-    return state.control_pending || state.mode == MODE_CONTROL;
-  endfunction
 
   function automatic int add_event(int link, event_kind kind, longint first, longint last, bit [15:0] data,
                                    bit mandatory, int record = -1);
@@ -234,6 +421,7 @@ module port_checker (
         events[link][slot].data = data;
         events[link][slot].mandatory = mandatory;
         events[link][slot].record = record;
+        events_used[link]++;
         return slot;
       end
     $display("[%0.1f ns] note: link %0d reference has no free event slot, checking stops until rst_n", $realtime, link);
@@ -241,288 +429,216 @@ module port_checker (
     return -1;
   endfunction
 
-  // one cell: the pattern shifts out its first chip bit, and each fourth edge loads the next cell_number
-  function automatic link_state cell_step(link_state state, bit clear, bit fsync_pulse);
-    link_state next;
-    bit busy;
-    bit byte_accept;
-    bit fsync_request;
-    bit control_request;
-    bit control_active;
-    bit control_last;
-    bit [3:0] next_cell;
-    bit [10:0] cells;
-
-    next = state;
-    busy = busy_of(state);
-    next.busy_seen = busy && !clear;
-    next.byte_write = 1'b0;
-    if (clear) begin
-      next.phase = 2'd0;
-      next.pattern = CELL_ZERO;
-      next.mode = MODE_IDLE;
-      next.cell_number = 4'd0;
-      next.control_byte = 8'd0;
-      next.control_pending = 1'b0;
-      next.fsync_pending = 1'b0;
-      return next;
-    end
-
-    byte_accept = state.byte_write && !busy;
-    fsync_request = state.fsync_pending || fsync_pulse;
-    control_request = state.control_pending || byte_accept;
-    control_active = state.mode == MODE_CONTROL;
-    control_last = state.cell_number == 4'd10;
-    next.phase = state.phase + 2'd1;
-    if (byte_accept)
-      next.control_byte = state.byte_value;
-
-    next_cell = state.cell_number + 4'd1;
-    cells = {^state.control_byte, state.control_byte, 2'b00};
-    if (state.phase != 2'd3) begin
-      next.pattern = {state.pattern[2:0], 1'b0};
-      next.fsync_pending = fsync_request;
-      next.control_pending = control_request;
-    end
-    else if (fsync_request) begin
-      next.pattern = CELL_LOW;
-      next.mode = MODE_FSYNC;
-      next.cell_number = 4'd0;
-      next.fsync_pending = 1'b0;
-      next.control_pending = control_request || (control_active && !control_last);
-    end
-    else if (state.mode == MODE_FSYNC && state.cell_number != 4'd1) begin
-      next.pattern = CELL_HIGH;
-      next.cell_number = next_cell;
-      next.control_pending = control_request;
-    end
-    else if (control_active && !control_last) begin
-      next.pattern = next_cell == 4'd1 ? CELL_LOW : (cells[next_cell] ? CELL_ONE : CELL_ZERO);
-      next.cell_number = next_cell;
-      next.control_pending = control_request;
-    end
-    else if (control_request) begin
-      next.pattern = CELL_HIGH;
-      next.mode = MODE_CONTROL;
-      next.cell_number = 4'd0;
-      next.control_pending = 1'b0;
-    end
-    else begin
-      next.pattern = CELL_ZERO;
-      next.mode = MODE_IDLE;
-      next.cell_number = 4'd0;
-    end
-    return next;
-  endfunction
-
-  // the code captured at the next edge, and the weights after this edge's error bit
-  function automatic link_state echo_step(link_state state, bit clear, bit error_in);
-    link_state next;
-    bit [24:0] chips;
-    int sum;
-    int code;
-    int weight;
-    int step;
-
-    next = state;
-    if (clear) begin
-      next.chips = '0;
-      next.error_register = 1'b0;
-      next.weight = '0;
-      next.weight_before = '0;
-      next.dac = 8'd0;
-      next.settle = 3'd0;
-      return next;
-    end
-
-    chips = {state.chips[23:0], state.pattern[3]};
-    sum = 32;
-    for (int k = 0; k < TAPS; k++) begin
-      int delay;
-
-      delay = k == 0 ? 0 : 1 + (k - 1) / 4;
-      weight = delay == 0 ? int'($signed(state.weight[k])) : int'($signed(state.weight_before[delay - 1][k]));
-      sum += chips[2 * k] ? weight : -weight;
-    end
-    code = sum >>> 6;
-    if (code > 127)
-      code = 127;
-    if (code < -128)
-      code = -128;
-    next.dac = state.cancel ? 8'(code) : 8'd0;
-
-    if (state.adapt) begin
-      step = 1 << state.step;
-      for (int k = 0; k < TAPS; k++) begin
-        weight = int'($signed(state.weight[k]));
-        weight += state.error_register == chips[4 + 2 * k] ? step : -step;
-        if (weight > 8191)
-          weight = 8191;
-        if (weight < -8192)
-          weight = -8192;
-        next.weight[k] = 14'(weight);
-      end
-    end
-    next.weight_before = {state.weight_before[1:0], state.weight};
-    next.chips = chips;
-    next.error_register = error_in;
-    if (state.settle != 3'd7)
-      next.settle = state.settle + 3'd1;
-    return next;
-  endfunction
-
-  function automatic bit known_state(ref link_state list[$], input link_state state);
-    foreach (list[i])
-      if (list[i] == state)
-        return 1'b1;
-    return 1'b0;
+  function automatic void keep_new(ref link_model result[$], input link_model state);
+    foreach (result[i])
+      if (result[i].same(state))
+        return;
+    result.push_back(state);
   endfunction
 
   // every timing of the open events and of a running link reset, one edge on
-  function automatic void expand(int link, link_state state, longint edge_now, int slot, bit fsync_pulse,
-                                 int byte_slot, ref link_state result[$]);
-    link_state next;
-    bit clear;
-    bit [1:0] phases[$];
+  function automatic void expand(int link, link_model state, longint edge_now, ref link_model result[$]);
+    int open_slots[$];
 
-    // the open events, one slot at a time
-    for (int s = slot; s < SLOTS; s++) begin
-      link_event item;
-      link_state taken;
+    for (int s = 0; s < SLOTS; s++)
+      if (events[link][s].used && !state.applied[s] && edge_now >= events[link][s].first
+          && edge_now <= events[link][s].last)
+        open_slots.push_back(s);
 
-      item = events[link][s];
-      if (!item.used || state.applied[s] || edge_now < item.first || edge_now > item.last)
+    // each subset of the open events is taken at this edge, and a closing mandatory one always
+    for (int subset = 0; subset < (1 << open_slots.size()); subset++) begin
+      link_model taken;
+      link_model other;
+      bit skip;
+      bit fsync_pulse;
+      int byte_slot;
+
+      skip = 1'b0;
+      foreach (open_slots[j])
+        if (!subset[j] && edge_now == events[link][open_slots[j]].last && events[link][open_slots[j]].mandatory)
+          skip = 1'b1;
+      if (skip)
         continue;
-      taken = state;
-      taken.applied[s] = 1'b1;
-      case (item.kind)
-        EVENT_ECHO: begin
-          taken.adapt = item.data[0];
-          taken.cancel = item.data[1];
-          taken.step = item.data[3:2];
-        end
-        EVENT_RESET:
-          if (taken.reset_phase == 2'd0)
-            taken.reset_phase = 2'd1;
-        default: ;
-      endcase
-      expand(link, taken, edge_now, s + 1, fsync_pulse || item.kind == EVENT_FSYNC,
-             item.kind == EVENT_BYTE ? s : byte_slot, result);
-      if (edge_now == item.last && item.mandatory)
-        return;
+      taken = state.copy();
+      fsync_pulse = 1'b0;
+      byte_slot = -1;
+      foreach (open_slots[j]) begin
+        link_event item;
+
+        if (!subset[j])
+          continue;
+        item = events[link][open_slots[j]];
+        taken.applied[open_slots[j]] = 1'b1;
+        case (item.kind)
+          EVENT_ECHO: begin
+            taken.adapt = item.data[0];
+            taken.cancel = item.data[1];
+            taken.step = item.data[3:2];
+          end
+          EVENT_RESET:
+            if (taken.reset_phase == 2'd0)
+              taken.reset_phase = 2'd1;
+          EVENT_FSYNC:
+            fsync_pulse = 1'b1;
+          default:
+            byte_slot = open_slots[j];
+        endcase
+      end
+      step_phases(taken, fsync_pulse, error_before[link], byte_slot,
+                  byte_slot >= 0 ? events[link][byte_slot].data[7:0] : 8'd0, result);
     end
+  endfunction
 
-    clear = state.reset_phase == 2'd2;
-    next = echo_step(state, clear, error_before[link]);
-    next = cell_step(next, clear, fsync_pulse);
-    next.busy_seen = busy_of(state) && !clear;
+  // a running link reset may move on at any edge
+  function automatic void step_phases(link_model state, bit fsync_pulse, bit error_in, int byte_slot,
+                                      bit [7:0] byte_data, ref link_model result[$]);
+    link_model other;
+    bit [1:0] phase_before;
 
-    // a control byte is taken at its access when the link is neither busy nor in reset
-    if (byte_slot >= 0 && !busy_of(state) && state.reset_phase == 2'd0) begin
-      next.byte_write = 1'b1;
-      next.byte_value = events[link][byte_slot].data[7:0];
-      next.accepted[byte_slot] = 1'b1;
-    end
-
-    case (state.reset_phase)
-      2'd1: phases = '{2'd1, 2'd2};
-      2'd2: phases = '{2'd2, 2'd3};
-      default: phases = '{2'd0};
+    phase_before = state.reset_phase;
+    state.advance(fsync_pulse, error_in, byte_slot, byte_data);
+    case (phase_before)
+      2'd1, 2'd2: begin
+        other = state.copy();
+        other.reset_phase = phase_before + 2'd1;
+        keep_new(result, other);
+      end
+      2'd3: state.reset_phase = 2'd0;
+      default: ;
     endcase
-    foreach (phases[i]) begin
-      next.reset_phase = phases[i];
-      if (!known_state(result, next))
-        result.push_back(next);
-    end
+    keep_new(result, state);
   endfunction
 
   // rst_n and the start of a run hold every link in its reset state
 
   function automatic void hold_links();
+    link_model state;
+
     for (int link = 0; link < LINKS; link++) begin
+      state = new();
       states[link].delete();
-      states[link].push_back(reset_state());
+      states[link].push_back(state);
       for (int s = 0; s < SLOTS; s++)
         events[link][s].used = 1'b0;
+      events_used[link] = 0;
       tracking[link] = 1'b1;
       reset_open[link] = 1'b0;
       done_set[link] = 0;
     end
+    if (timings_most < 1)
+      timings_most = 1;
+  endfunction
+
+  function automatic bit dac_checked(link_model state);
+    return state.settle == 0 || state.settle >= DAC_SETTLE;
   endfunction
 
   function automatic void link_edge(int link, longint edge_now, bit line, int dac, bit active);
-    link_state kept[$];
-    link_state result[$];
+    link_model kept[$];
+    link_model result[$];
+    link_model state;
+    bit open;
     int ones;
 
     if (!tracking[link])
       return;
 
     // windows that end
-    for (int s = 0; s < SLOTS; s++) begin
-      if (!events[link][s].used || events[link][s].last >= edge_now)
-        continue;
-      kept.delete();
-      foreach (states[link][i])
-        if (states[link][i].applied[s] || !events[link][s].mandatory)
-          kept.push_back(states[link][i]);
-      if (kept.size() == 0) begin
-        fail($sformatf("link %0d: no back-channel timing takes the %s of edges %0d to %0d", link,
-                       event_name(events[link][s].kind), events[link][s].first, events[link][s].last));
+    if (events_used[link] > 0)
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!events[link][s].used || events[link][s].last >= edge_now)
+          continue;
+        kept.delete();
+        foreach (states[link][i])
+          if (states[link][i].applied[s] || !events[link][s].mandatory)
+            kept.push_back(states[link][i]);
+        if (kept.size() == 0) begin
+          fail($sformatf("link %0d: no back-channel timing takes the %s of edges %0d to %0d", link,
+                         event_name(events[link][s].kind), events[link][s].first, events[link][s].last));
+          tracking[link] = 1'b0;
+          return;
+        end
+        if (events[link][s].kind == EVENT_BYTE)
+          byte_outcome(link, s, kept);
+        foreach (kept[i]) begin
+          kept[i].applied[s] = 1'b0;
+          kept[i].accepted[s] = 1'b0;
+        end
+        states[link] = kept;
+        events[link][s].used = 1'b0;
+        events_used[link]--;
+      end
+
+    // the pins against each timing
+    if (states[link].size() == 1) begin
+      state = states[link][0];
+      if (state.pattern[3] != line) begin
+        fail($sformatf("link %0d: back-channel bit %b at edge %0d, expected %b", link, line, edge_now,
+                       state.pattern[3]));
         tracking[link] = 1'b0;
         return;
       end
-      if (events[link][s].kind == EVENT_BYTE)
-        byte_outcome(link, s, kept);
-      foreach (kept[i]) begin
-        kept[i].applied[s] = 1'b0;
-        kept[i].accepted[s] = 1'b0;
+      if (dac_checked(state) && state.dac != dac) begin
+        fail($sformatf("link %0d: DAC code %0d at edge %0d, expected %0d", link, dac, edge_now, state.dac));
+        tracking[link] = 1'b0;
+        return;
+      end
+    end
+    else begin
+      kept.delete();
+      foreach (states[link][i])
+        if (states[link][i].pattern[3] == line)
+          kept.push_back(states[link][i]);
+      if (kept.size() == 0) begin
+        fail($sformatf("link %0d: back-channel bit %b at edge %0d, expected %b", link, line, edge_now,
+                       states[link][0].pattern[3]));
+        tracking[link] = 1'b0;
+        return;
       end
       states[link] = kept;
-      events[link][s].used = 1'b0;
+      kept.delete();
+      foreach (states[link][i])
+        if (!dac_checked(states[link][i]) || states[link][i].dac == dac)
+          kept.push_back(states[link][i]);
+      if (kept.size() == 0) begin
+        fail($sformatf("link %0d: DAC code %0d at edge %0d, expected %0d", link, dac, edge_now,
+                       states[link][0].dac));
+        tracking[link] = 1'b0;
+        return;
+      end
+      states[link] = kept;
     end
-
-    // the pins against each state
-    kept.delete();
-    foreach (states[link][i])
-      if (states[link][i].pattern[3] == line)
-        kept.push_back(states[link][i]);
-    if (kept.size() == 0) begin
-      fail($sformatf("link %0d: back-channel bit %b at edge %0d, expected %b", link, line, edge_now,
-                     states[link][0].pattern[3]));
-      tracking[link] = 1'b0;
-      return;
-    end
-    states[link] = kept;
-    kept.delete();
-    foreach (states[link][i])
-      if ((states[link][i].settle != 3'd0 && states[link][i].settle < DAC_SETTLE) || $signed(states[link][i].dac) == dac)
-        kept.push_back(states[link][i]);
-    if (kept.size() == 0) begin
-      fail($sformatf("link %0d: DAC code %0d at edge %0d, expected %0d", link, dac, edge_now,
-                     $signed(states[link][0].dac)));
-      tracking[link] = 1'b0;
-      return;
-    end
-    states[link] = kept;
     link_edges++;
-    if (states[link][0].settle == 3'd0 || states[link][0].settle >= DAC_SETTLE)
+    if (dac_checked(states[link][0]))
       dac_edges++;
 
     // BC_DONE set at this edge
     ones = 0;
     foreach (states[link][i])
-      if (states[link][i].busy_seen && !busy_of(states[link][i]))
+      if (states[link][i].busy_seen && !states[link][i].busy())
         ones++;
     done_set[link] = ones == 0 ? 0 : (ones == states[link].size() ? 1 : 2);
 
     if (!active) begin
+      state = new();
       states[link].delete();
-      states[link].push_back(reset_state());
+      states[link].push_back(state);
       return;
     end
+
+    // one timing and nothing open moves on in place
+    open = 1'b0;
+    if (events_used[link] > 0)
+      for (int s = 0; s < SLOTS; s++)
+        if (events[link][s].used && edge_now >= events[link][s].first && edge_now <= events[link][s].last)
+          open = 1'b1;
+    if (states[link].size() == 1 && !open && states[link][0].reset_phase == 2'd0) begin
+      states[link][0].advance(1'b0, error_before[link], -1, 8'd0);
+      return;
+    end
+
     foreach (states[link][i])
-      expand(link, states[link][i], edge_now, 0, 1'b0, -1, result);
+      expand(link, states[link][i], edge_now, result);
     if (result.size() > STATES_MAX) begin
       $display("[%0.1f ns] note: link %0d reference holds %0d timings, checking stops until rst_n", $realtime, link,
                result.size());
@@ -609,7 +725,7 @@ module port_checker (
     return -1;
   endfunction
 
-  function automatic void byte_outcome(int link, int slot, ref link_state kept[$]);
+  function automatic void byte_outcome(int link, int slot, ref link_model kept[$]);
     int taken;
     int index;
 
@@ -753,7 +869,7 @@ module port_checker (
 
   // SOFT_RESET reads 0 only after the link's clear has ended
   function automatic void close_reset(int link);
-    link_state kept[$];
+    link_model kept[$];
 
     if (!tracking[link])
       return;
