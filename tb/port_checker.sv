@@ -1,9 +1,5 @@
 `timescale 1ns/1ps
 
-// Every cycle of the outputs that the interface defines, from the pins and the front end's captures.
-// Where the interface gives an input only a window (an SPI access, a frame-sync edge, a link reset), each
-// link's reference keeps one state for every timing that the window allows and drops those that the
-// pins contradict.
 module port_checker (
   input logic ref_clk,
   input logic out_clk,
@@ -145,6 +141,8 @@ module port_checker (
   end
 
   // link reference: back-channel cells and the echo canceller
+  // where the interface gives an input only a window (an SPI access, a frame-sync edge, a link reset), each
+  // link keeps one state for every timing that the window allows, and drops those that the pins contradict
 
   localparam bit [1:0] MODE_IDLE = 2'd0;
   localparam bit [1:0] MODE_CONTROL = 2'd1;
@@ -380,7 +378,6 @@ module port_checker (
     endfunction
   endclass
 
-  // reset_phase: 0 none, 1 SOFT_RESET set, 2 datapath cleared, 3 the cycle after the clear
   typedef enum int {
     EVENT_BYTE,
     EVENT_ECHO,
