@@ -352,6 +352,8 @@ The step is 2^-(6 - ``ECHO_STEP``) with ``ECHO_STEP`` from 0 to 3 (default 2, 1/
 With 8 taps and an echo of up to 48 a tap, the weights settle within about 12,000 cycles at the default step.
 
 The tap sum is pipelined in groups of four taps, so the code uses tap ``k``'s weight as it stood 1 + floor((k - 1) / 4) cycles earlier, and tap 0's current weight.
+The pipeline's group sums are cleared by ``rst_n`` and by the link's software reset, and a cleared group sum carries no rounding half.
+The codes captured at the second and third edges after a reset ends are therefore taken from sums that lack the half and can be one below the rule above; from the fourth edge on, every code follows the rule.
 
 ``ECHO_TAPS`` is 8 in the plan and may be set from 4 to 16.
 The chip is built with ``ECHO_TAPS`` = 11, the count that brings the design nearest the planned 30,000 cells.
