@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(JOBS)
 RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/base
 
-.PHONY: test ci unit bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff own-checks risk-report layout-picture spare-picture clean
+.PHONY: test ci unit bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff own-checks risk-report power-record layout-picture spare-picture clean
 
 test: ci
 
@@ -162,6 +162,14 @@ risk-report:
 	  grep -q "^risk report $$corner: complete" build/risk_report/$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# where the workload's power goes, by unit, clock tree and pad group, from a
+# sign-off folder and the flow's results folder, which are only read;
+# POWER_RUN names the run in every table
+POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_RESULTS ?= $(RESULTS)
+power-record:
+	$(PYTHON) scripts/power_record.py --signoff $(POWER_SIGNOFF) --results $(POWER_RESULTS) $(if $(POWER_RUN),--run $(POWER_RUN))
 
 clean:
 	rm -rf build/flow build/signoff build/handoff
