@@ -52,13 +52,18 @@ def run(command, log, env=None, cwd=ROOT):
         fail(f"{command[0]} failed (exit {done.returncode}); see {log}")
 
 
+def numeric(text):
+    return re.fullmatch(r"[-+]?[\d.]+(e[-+]?\d+)?|", text) is not None
+
+
 def table(title, header, rows):
     print(f"\n{title}")
     cells = [header] + [[str(cell) for cell in row] for row in rows]
     widths = [max(len(row[index]) for row in cells) for index in range(len(header))]
+    right = [index > 0 and all(numeric(row[index]) for row in cells[1:]) for index in range(len(header))]
     for number, row in enumerate(cells):
-        print("  " + "  ".join(cell.ljust(width) if index == 0 else cell.rjust(width)
-                               for index, (cell, width) in enumerate(zip(row, widths))))
+        print("  " + "  ".join(cell.rjust(width) if right[index] else cell.ljust(width)
+                               for index, (cell, width) in enumerate(zip(row, widths))).rstrip())
         if number == 0:
             print("  " + "  ".join("-" * width for width in widths))
 
@@ -257,9 +262,10 @@ def pin_class(netlist, instance, pin):
 
 
 def spread_labels(netlist, groups, free, seeds, backward=True):
-    """Labels free instances from their nearest labelled neighbours, level by level; returns how many took one."""
+    """Labels free instances from their nearest labelled neighbours, level by level: (how many took one, how many of
+    them had neighbours of more than one group and took the commonest)."""
     level = dict(seeds)
-    taken = 0
+    taken = shared = 0
     while level:
         votes = collections.defaultdict(collections.Counter)
         for instance, group in level.items():
@@ -278,7 +284,8 @@ def spread_labels(netlist, groups, free, seeds, backward=True):
             best = max(counter.values())
             groups[instance] = level[instance] = sorted(name for name, count in counter.items() if count == best)[0]
             taken += 1
-    return taken
+            shared += len(counter) > 1
+    return taken, shared
 
 
 def assign_groups(netlist, trees):
@@ -309,7 +316,8 @@ def assign_groups(netlist, trees):
             pins = {pin for pin, direction, _ in netlist.pins[name]
                     if direction == "INPUT" and pin_class(netlist, name, pin) == "data"}
         seeds[name] = (group, pins)
-    how["by the registers that the cell feeds"] = spread_labels(netlist, groups, free, seeds)
+    how["by the registers that the cell feeds"], how["  of which feed more than one group"] = \
+        spread_labels(netlist, groups, free, seeds)
 
     # reset and scan distribution, by the pins that they reach
     for kind, group in (("reset", "reset distribution"), ("scan", "scan enable and chain distribution")):
@@ -319,31 +327,35 @@ def assign_groups(netlist, trees):
                 pins = {pin for pin, direction, _ in netlist.pins[name]
                         if direction == "INPUT" and pin_class(netlist, name, pin) == kind}
                 seeds[name] = (group, pins)
-        how[f"as {group}"] = spread_labels(netlist, groups, free, seeds)
+        how[f"as {group}"] = spread_labels(netlist, groups, free, seeds)[0]
 
     # what feeds only macros and pads takes the group of its nearest driver
-    seeds = {name: groups[name] for name in groups if name not in free and name not in trees}
-    how["by the cells that drive it"] = spread_labels(netlist, groups, free, seeds, backward=False)
+    seeds = {name: group for name, group in groups.items() if name not in trees}
+    how["by the cells that drive it"] = spread_labels(netlist, groups, free, seeds, backward=False)[0]
     return groups, how
 
 
-def word_clock_kind(name, master):
-    if name == "u_core.u_word_clock_mux.u_cell":
+def tree_kind(name, master):
+    if re.match(r"u_core\.u_\w+_clock_mux\.u_cell$", name):
         return "root clock mux"
-    if name.startswith("word_clk_eco_pad_"):
+    if name.startswith("spi_test_root_pad_"):
+        return "spi_sck test-root delay cells"
+    if re.match(r"(word|out)_clk_eco_pad_", name):
         return "routed stage's balancing cells"
-    if re.match(r"word_clk_(tap|gate|sram)_\w+_pad_\d+$", name):
+    if re.match(r"(word|out)_clk_(tap|gate|sram)_\w+_pad_\d+$", name):
         return "tap padding, delay cells" if "dlygate" in master else "tap padding, buffers"
-    if name.startswith("word_clk_trunk_"):
+    if re.match(r"out_clk_trunk_(offset|trim)_\d+$", name):
+        return "bus offset delay cells and trims"
+    if re.match(r"(word|out)_clk_trunk_", name):
         return "trunk buffers"
-    if name.startswith("word_clk_tap_"):
+    if re.match(r"(word|out)_clk_tap_", name):
         return "taps"
     if "gcp" in master:
         return "clock gates"
     if name.startswith("clkload"):
-        return "leaf dummy loads"
+        return "tree builder's dummy loads"
     if name.startswith("clkbuf_") or re.search(r"_split_\d+$|_part$", name):
-        return "leaf buffers"
+        return "leaf buffers (tree builder, splits)"
     return "other"
 
 
@@ -645,20 +657,23 @@ def main():
         ["clock_power_mw (mW)", f"{figures['clock_power_mw']:.3f}"]]
         + [[f"instances {way}", count] for way, count in how.items()])
 
-    # word-clock tree by kind
-    kinds = collections.defaultdict(collections.Counter)
+    # clock trees by kind
+    kinds = collections.defaultdict(lambda: {"count": 0, "internal": 0.0, "switching": 0.0, "total": 0.0,
+                                             "masters": collections.Counter()})
     for name, clock in trees.items():
-        if clock == "word_clk":
-            kind = word_clock_kind(name, netlist.masters[name])
-            kinds[kind]["count"] += 1
-            kinds[kind]["total"] += instances[name]["total"]
-            kinds[kind]["switching"] += instances[name]["switching"]
-            kinds[kind]["internal"] += instances[name]["internal"]
-            kinds[kind][netlist.masters[name]] += 1
-    table(f"word_clk tree by kind ({arguments.run})", ["kind", "cells", "internal", "switching", "total mW", "masters"],
-          [[kind, entry["count"], mw(entry["internal"]), mw(entry["switching"]), mw(entry["total"]),
-            " ".join(f"{master.removeprefix('sg13g2_')}:{count}" for master, count in sorted(entry.items())
-                     if master.startswith("sg13g2_"))] for kind, entry in sorted(kinds.items())])
+        entry = kinds[(clock, tree_kind(name, netlist.masters[name]))]
+        entry["count"] += 1
+        for part in ("internal", "switching", "total"):
+            entry[part] += instances[name][part]
+        entry["masters"][netlist.masters[name].removeprefix("sg13g2_")] += 1
+    rows = []
+    for clock in ("word_clk", "out_clk", "spi_sck"):
+        for (tree, kind), entry in sorted(kinds.items()):
+            if tree == clock:
+                rows.append([f"{clock} {kind}", entry["count"], mw(entry["internal"]), mw(entry["switching"]),
+                             mw(entry["total"]), " ".join(f"{master}:{count}" for master, count in sorted(entry["masters"].items()))])
+    table(f"clock trees by kind ({arguments.run})", ["tree and kind", "cells", "internal", "switching", "total mW", "cells by master"],
+          rows)
 
     # registers, SRAM accesses and the bus from the RTL's workload
     design, module = rtl_design(work)
@@ -681,7 +696,11 @@ def main():
     edges, changes, enabled, bus, length = read_trace(trace, signals, (start, end))
     trace.unlink()
     end = min(end, length)
-    table(f"workload run on the RTL ({arguments.run}'s commit, {' '.join(plusargs)})", ["item", "value"], [
+    commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    changed = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "rtl", "tb", "model", "views"],
+                             capture_output=True, text=True).stdout.strip()
+    table(f"workload run on the RTL ({' '.join(plusargs)})", ["item", "value"], [
+        ["RTL and bench", f"commit {commit or 'unknown'}{', with local changes' if changed else ''}"],
         ["run length (ns)", f"{length / 1000:.1f}"], ["window (ns)", f"{start / 1000:.1f} to {end / 1000:.1f}"],
         ["sign-off workload_ns", f"{figures['workload_ns']:.1f}"]]
         + [[f"{clock} rising edges", count] for clock, count in sorted(edges.items())])
@@ -700,15 +719,19 @@ def main():
         cycles = edges[vector["clock"]]
         share = changes[wire] / cycles if cycles else 0.0
         entry = flop_power[key]
+        per_flop = entry["internal"] / entry["count"] * 1e6 if entry["count"] else 0.0
         rows.append([key, width, entry["count"], vector["clock"], cycles, changes[wire], f"{100 * share:.1f}",
-                     mw(entry["internal"]), mw(entry["total"])])
+                     mw(entry["internal"]), f"{per_flop:.2f}", mw(entry["total"])])
     rows.sort(key=lambda row: -float(row[7]))
     table(f"registers of 8 bits or more, load share over the workload and flop power ({arguments.run})",
-          ["register", "bits", "flops", "clock", "cycles", "loads", "share %", "internal mW", "total mW"], rows)
-    quiet = [row for row in rows if float(row[6]) < 5.0]
-    table(f"registers loading in under 5% of their cycles ({arguments.run})", ["item", "value"], [
-        ["registers", len(quiet)], ["flops", sum(row[2] for row in quiet)],
-        ["internal mW", f"{sum(float(row[7]) for row in quiet):.3f}"], ["total mW", f"{sum(float(row[8]) for row in quiet):.3f}"]])
+          ["register", "bits", "flops", "clock", "cycles", "loads", "share %", "internal mW", "uW a flop", "total mW"], rows)
+    bands = [("never", lambda share: share == 0.0), ("under 5%", lambda share: 0.0 < share < 5.0),
+             ("5% to 50%", lambda share: 5.0 <= share < 50.0), ("50% and more", lambda share: share >= 50.0)]
+    table(f"registers of 8 bits or more by load share ({arguments.run})",
+          ["load share", "registers", "flops", "internal mW", "total mW"],
+          [[band, len(chosen), sum(row[2] for row in chosen), f"{sum(float(row[7]) for row in chosen):.3f}",
+            f"{sum(float(row[9]) for row in chosen):.3f}"]
+           for band, test in bands for chosen in [[row for row in rows if test(float(row[6]))]]])
 
     rows = []
     for wire, (kind, key, _) in signals.items():
