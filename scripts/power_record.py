@@ -725,13 +725,14 @@ def main():
     rows.sort(key=lambda row: -float(row[7]))
     table(f"registers of 8 bits or more, load share over the workload and flop power ({arguments.run})",
           ["register", "bits", "flops", "clock", "cycles", "loads", "share %", "internal mW", "uW a flop", "total mW"], rows)
-    bands = [("never", lambda share: share == 0.0), ("under 5%", lambda share: 0.0 < share < 5.0),
-             ("5% to 50%", lambda share: 5.0 <= share < 50.0), ("50% and more", lambda share: share >= 50.0)]
+    bands = [("never", lambda loads, cycles: loads == 0), ("under 5%", lambda loads, cycles: 0 < loads < 0.05 * cycles),
+             ("5% to 50%", lambda loads, cycles: 0.05 * cycles <= loads < 0.5 * cycles),
+             ("50% and more", lambda loads, cycles: loads >= 0.5 * cycles)]
     table(f"registers of 8 bits or more by load share ({arguments.run})",
           ["load share", "registers", "flops", "internal mW", "total mW"],
           [[band, len(chosen), sum(row[2] for row in chosen), f"{sum(float(row[7]) for row in chosen):.3f}",
             f"{sum(float(row[9]) for row in chosen):.3f}"]
-           for band, test in bands for chosen in [[row for row in rows if test(float(row[6]))]]])
+           for band, test in bands for chosen in [[row for row in rows if test(row[5], row[4])]]])
 
     rows = []
     for wire, (kind, key, _) in signals.items():
@@ -787,12 +788,32 @@ def main():
 
     # cells sized up by the repairs
     upsized = {}
+    fates = collections.Counter()
     for name, cell in synthesized.items():
         final = netlist.masters.get(name)
         before, after = re.match(r"(.+)_(\d+)$", cell), re.match(r"(.+)_(\d+)$", final or "")
-        if before and after and before[1].removeprefix("sg13g2_s") == after[1].removeprefix("sg13g2_s") \
-                and int(after[2]) > int(before[2]):
+        # scan replacement turns a flop into its scan flop, which is no sizing
+        same = before and after and re.sub(r"^sg13g2_s?", "", before[1]) == re.sub(r"^sg13g2_s?", "", after[1])
+        if final is None:
+            fates["not in the final database"] += 1
+        elif same and int(after[2]) > int(before[2]):
             upsized[name] = (cell, final)
+            fates["sized up"] += 1
+        elif same and int(after[2]) < int(before[2]):
+            fates["sized down"] += 1
+        elif same:
+            fates["same drive" + (" (scan flop)" if cell != final else "")] += 1
+        else:
+            fates["other function"] += 1
+    table(f"synthesized cells in the final database ({arguments.run})", ["fate", "cells"], sorted(fates.items()))
+    added_cells = collections.defaultdict(collections.Counter)
+    for name, row in instances.items():
+        found = re.match(r"(place|hold|wire|rebuffer|split|load_slew|input|output|max_length|eco_split_|antenna_buffer_|ANTENNA_)\d+$", name)
+        if found and name not in synthesized:
+            added_cells[found[1]]["count"] += 1
+            added_cells[found[1]]["total"] += row["total"]
+    table(f"cells that the flow's repairs added, by name ({arguments.run})", ["name", "cells", "total mW"],
+          [[f"{prefix}N", entry["count"], mw(entry["total"])] for prefix, entry in sorted(added_cells.items())])
     (work / "upsized.txt").write_text("\n".join(sorted(upsized)) + "\n")
     run(["openroad", "-no_init", "-threads", "2", "-exit", str(ROOT / "scripts" / "power_slack.tcl")], work / "slack.log",
         {"POWER_DB": str(database), "POWER_SPEF": str(spef), "POWER_CELLS": str(work / "upsized.txt"),
