@@ -182,6 +182,9 @@ SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl])\w*")
 CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate\w*|mux2|slgcp|lgcp)_\d+$")
 CLOCK_INPUTS = {"A", "A0", "A1", "CLK"}
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna)")
+REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
+DISTRIBUTION_PADS = {"u_pad_scan_en": "scan and test-mode distribution", "u_pad_test_mode": "scan and test-mode distribution",
+                     "u_pad_rst_n": "reset distribution"}
 
 
 def clock_trees(netlist):
@@ -256,6 +259,8 @@ def named_group(name, master):
 
 
 def pin_class(netlist, instance, pin):
+    if CLOCK_CELL.match(netlist.masters[instance]) and pin in ("S", "SCE"):
+        return "scan"
     if not SEQUENTIAL.match(netlist.masters[instance]):
         return "data"
     return {"D": "data", "RESET_B": "reset", "SET_B": "reset", "SCE": "scan", "SCD": "scan"}.get(pin, "clock")
@@ -301,6 +306,35 @@ def assign_groups(netlist, trees):
         else:
             free.add(name)
 
+    # reset and scan distribution: cells whose every load is a reset or scan pin, or another such cell
+    for kind, group in (("reset", "reset distribution"), ("scan", "scan and test-mode distribution")):
+        changed = True
+        while changed:
+            changed = False
+            for name in free - groups.keys():
+                loads = [load for net in netlist.outputs(name) for load in netlist.loads[net]]
+                if loads and all(groups.get(load) == group or (load not in free and pin_class(netlist, load, pin) == kind)
+                                 for load, pin in loads):
+                    groups[name] = group
+                    how[f"as {group}"] += 1
+                    changed = True
+
+    # buffers and inverters on a named cell's output belong to that cell's group
+    for name in sorted(free - groups.keys()):
+        root = name
+        while root in free and REPEATER.match(netlist.masters[root]):
+            inputs = [net for _, direction, net in netlist.pins[root] if direction == "INPUT"]
+            drivers = [driver for driver, _ in netlist.drivers[inputs[0]]] if len(inputs) == 1 else []
+            if len(drivers) != 1:
+                break
+            root = drivers[0]
+        if root in DISTRIBUTION_PADS:
+            groups[name] = DISTRIBUTION_PADS[root]
+            how[f"as {groups[name]}"] += 1
+        elif root not in free and root not in trees and netlist.kinds[root].startswith("CORE") and root in groups:
+            groups[name] = groups[root]
+            how["by the named cell that drives it through buffers"] += 1
+
     # nearest named register or gate that the cell's output reaches through logic, on a data pin
     seeds = {}
     for name, group in list(groups.items()):
@@ -318,16 +352,6 @@ def assign_groups(netlist, trees):
         seeds[name] = (group, pins)
     how["by the registers that the cell feeds"], how["  of which feed more than one group"] = \
         spread_labels(netlist, groups, free, seeds)
-
-    # reset and scan distribution, by the pins that they reach
-    for kind, group in (("reset", "reset distribution"), ("scan", "scan enable and chain distribution")):
-        seeds = {}
-        for name in netlist.masters:
-            if SEQUENTIAL.match(netlist.masters[name]) and name not in free:
-                pins = {pin for pin, direction, _ in netlist.pins[name]
-                        if direction == "INPUT" and pin_class(netlist, name, pin) == kind}
-                seeds[name] = (group, pins)
-        how[f"as {group}"] = spread_labels(netlist, groups, free, seeds)[0]
 
     # what feeds only macros and pads takes the group of its nearest driver
     seeds = {name: group for name, group in groups.items() if name not in trees}
@@ -645,7 +669,7 @@ def main():
     order = ["line reader 0", "line reader 1", "line reader 2", "line reader 3", "output arbiter", "bus output registers",
              "register file", "SPI slave", "ring reset control", "core resets, frame sync and interrupt", "SRAMs", "SRAM pin ties",
              "front end", "word_clk tree", "out_clk tree", "spi_sck tree", "spare islands", "revision ties",
-             "reset distribution", "scan enable and chain distribution", "scan lock-up latches and head delays"]
+             "reset distribution", "scan and test-mode distribution", "scan lock-up latches and head delays"]
     others = [group for group in order if group in power] + [group for group in others if group not in order]
     table(f"other groups ({arguments.run})", header, [row_of(group, power[group]) for group in others])
     grand = sum(entry["total"] for entry in power.values())
