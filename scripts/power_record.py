@@ -69,7 +69,7 @@ def table(title, header, rows):
 
 
 def mw(watts):
-    return f"{watts * 1e3:.3f}"
+    return f"{watts * 1e3:.3f}" if abs(watts) >= 5e-7 else "0.000"
 
 
 # sign-off's report and instance table
@@ -109,27 +109,22 @@ def read_instances(path):
     return rows
 
 
-def macro_milliwatts(config):
-    """power.macro_mw of the configuration and its includes, which sign-off adds to each copy of the macro."""
-    found = {}
+def read_config(config):
+    """The configuration with its includes, lists of tables joined and other keys merged."""
+    merged = {}
     queue = [config]
     while queue:
         data = tomllib.loads(existing(queue.pop()).read_text())
-        includes = data.get("include", [])
+        includes = data.pop("include", [])
         queue += [ROOT / path for path in ([includes] if isinstance(includes, str) else includes)]
-        found |= data.get("power", {}).get("macro_mw", {})
-    return found
-
-
-def power_window(config):
-    found = {}
-    queue = [config]
-    while queue:
-        data = tomllib.loads(existing(queue.pop()).read_text())
-        includes = data.get("include", [])
-        queue += [ROOT / path for path in ([includes] if isinstance(includes, str) else includes)]
-        found |= {key: value for key, value in data.get("power", {}).items() if key in ("from_ns", "to_ns")}
-    return found
+        for key, value in data.items():
+            if isinstance(value, list) and isinstance(merged.get(key), list):
+                merged[key] += value
+            elif isinstance(value, dict) and isinstance(merged.get(key), dict):
+                merged[key] |= value
+            else:
+                merged[key] = value
+    return merged
 
 
 # final database
@@ -609,7 +604,8 @@ def main():
 
     figures = read_report(signoff)
     instances = read_instances(signoff / "power" / "instances.tsv")
-    additions = macro_milliwatts(CONFIG)
+    config = read_config(CONFIG)
+    additions = config.get("power", {}).get("macro_mw", {})
     synthesized = synthesized_cells(results / "1_2_yosys.v")
     spef = existing(signoff / "parasitics" / "slow_1p08V_125C.spef")
     database = existing(results / "6_final.odb")
@@ -712,7 +708,7 @@ def main():
     printed = [line for line in log if line.strip()]
     if not any(line.strip() == "BENCH PASS" for line in printed) or any("BENCH FAIL" in line for line in printed):
         fail(f"the workload run on the RTL did not pass; see {work / 'workload.log'}")
-    window = power_window(CONFIG)
+    window = {key: value for key, value in config.get("power", {}).items() if key in ("from_ns", "to_ns")}
     if not all(isinstance(value, (int, float)) for value in window.values()):
         fail("power.from_ns and power.to_ns must be times for this record")
     start = window.get("from_ns", 0.0) * 1000
@@ -749,6 +745,14 @@ def main():
     rows.sort(key=lambda row: -float(row[7]))
     table(f"registers of 8 bits or more, load share over the workload and flop power ({arguments.run})",
           ["register", "bits", "flops", "clock", "cycles", "loads", "share %", "internal mW", "uW a flop", "total mW"], rows)
+    flops = [row for row in instances.values() if SEQUENTIAL.match(row["cell"])]
+    never = [flop_power[row[0]] for row in rows if row[5] == 0]
+    floor = sum(entry["internal"] for entry in never) / max(1, sum(entry["count"] for entry in never))
+    table(f"all flops and latches ({arguments.run})", ["item", "value"], [
+        ["cells", len(flops)], ["internal mW", mw(sum(row["internal"] for row in flops))],
+        ["total mW", mw(sum(row["total"] for row in flops))],
+        ["internal uW a flop, registers that never load", f"{floor * 1e6:.2f}"],
+        ["that floor times all flops and latches (mW)", mw(floor * len(flops))]])
     bands = [("never", lambda loads, cycles: loads == 0), ("under 5%", lambda loads, cycles: 0 < loads < 0.05 * cycles),
              ("5% to 50%", lambda loads, cycles: 0.05 * cycles <= loads < 0.5 * cycles),
              ("50% and more", lambda loads, cycles: loads >= 0.5 * cycles)]
@@ -781,34 +785,65 @@ def main():
 
     # analog pads
     activity = {}
-    activity_file = existing(signoff / "activity" / "activity.tcl")
-    for line in activity_file.read_text().splitlines():
-        if found := re.match(r"set \{?::so::activity\((.+?)\)\}? \{(\S+) (\S+)\}$", line):
+    for number, line in enumerate(existing(signoff / "activity" / "activity.tcl").read_text().splitlines(), 1):
+        if found := re.match(r'set "?\{?::so::activity\((.+?)\)\}?"? \{(\S+) (\S+)\}$', line):
             activity[plain(found[1])] = (float(found[2]), float(found[3]))
-    unannotated = {plain(line.strip()) for line in existing(signoff / "power" / "unannotated.txt").read_text().splitlines()}
+    if not activity:
+        fail(f"{signoff / 'activity' / 'activity.tcl'} gives no activity")
+    typical = [corner for corner in config.get("corner", []) if corner.get("role") == "typical"]
+    if len(typical) != 1:
+        fail("the configuration has no single typical corner, at which sign-off measures power")
+    libraries = [existing(FLOW / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib")]
+    libraries += [existing(os.path.expandvars(path)) for path in typical[0].get("extra_lib", [])]
+    pad_library = next((path for path in libraries if "sg13g2_IOPadAnalog" in path.read_text()), None)
+    if pad_library is None:
+        fail("no Liberty of the typical corner holds sg13g2_IOPadAnalog")
+    (work / "analog_pads.txt").write_text("\n".join(ANALOG_PADS) + "\n")
+    run(["openroad", "-no_init", "-threads", "2", "-exit", str(ROOT / "scripts" / "power_pads.tcl")], work / "pads.log",
+        {"POWER_LIBS": " ".join(str(path) for path in libraries), "POWER_DB": str(database),
+         "POWER_CELLS": str(work / "analog_pads.txt"), "POWER_PADS": str(work / "pads.tsv")})
+    assumed = {}
+    for number, line in enumerate(existing(work / "pads.tsv").read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] == "pin" and len(fields) == 7:
+            assumed[plain(fields[1])] = (fields[2], plain(fields[3]), float(fields[4]), fields[6])
+        elif fields[0] != "power" or len(fields) != 6:
+            fail(f"{work / 'pads.tsv'} line {number} cannot be read")
+    text = pad_library.read_text()
+    cell = text[text.index("cell (sg13g2_IOPadAnalog)"):]
+    unit = re.search(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)", text)
+    volts = dict(re.findall(r"voltage_map\s*\(\s*(\w+)\s*,\s*([\d.]+)\s*\)", text))
+    if unit is None or unit[2].lower() != "pf":
+        fail(f"{pad_library}: capacitive_load_unit is not in pF")
     rows = []
     for pad in ANALOG_PADS:
-        row = instances[pad]
-        pins = []
-        for pin, direction, net in netlist.pins[pad]:
-            rate = activity.get(f"{pad}.{pin}") or activity.get(net)
-            note = ("not annotated" if f"{pad}/{pin}" in unannotated else "annotated") if rate is None else \
-                f"{rate[0]:.4g}/s, high {rate[1]:.3g}"
-            pins.append(f"{pin} on {net} ({direction.lower()}): {note}")
-        rows.append([pad, mw(row["internal"]), mw(row["switching"]), mw(row["leakage"]), mw(row["total"]), "; ".join(pins)])
-    analog_total = sum(instances[pad]["total"] for pad in ANALOG_PADS)
+        net = netlist.net(pad, "pad")
+        rate = activity.get(f"{pad}.pad")
+        for pin in sorted(name for name in assumed if name.startswith(f"{pad}/")):
+            direction, pin_net, density, origin = assumed[pin]
+            block = re.search(r"pin\s*\(\s*" + re.escape(pin.split("/")[1]) + r"\s*\)\s*\{(.*?)\n\s*\}", cell, re.S)
+            capacitance = re.search(r"\bcapacitance\s*:\s*([\d.]+)", block[1]) if block else None
+            supply = re.search(r"related_power_pin\s*:\s*(\w+)", block[1]) if block else None
+            picofarads = float(capacitance[1]) * float(unit[1]) if capacitance else 0.0
+            supply_volts = float(volts.get(supply[1], "nan")) if supply else float("nan")
+            on_net = pin_net != "-"
+            toggles = (activity.get(f"{pad}.{pin.split('/')[1]}") or activity.get(pin_net) or (None,))[0] if on_net else None
+            implied = 0.5 * picofarads * 1e-12 * supply_volts ** 2 * (density if toggles is None else toggles)
+            rows.append([pin, pin_net, "none" if toggles is None else f"{toggles:.4g}", f"{density:.4g} ({origin})",
+                         f"{picofarads:g}", f"{supply[1] if supply else '-'} {supply_volts:g} V", mw(implied),
+                         mw(instances[pad]["switching"]) if pin.endswith("/pad") else ""])
+    analog = sum(instances[pad]["total"] for pad in ANALOG_PADS)
     analog_switching = sum(instances[pad]["switching"] for pad in ANALOG_PADS)
-    rows.append(["all twelve", "", mw(analog_switching), "", mw(analog_total), ""])
-    table(f"analog pads in sign-off's power ({arguments.run})",
-          ["pad", "internal", "switching", "leakage", "total mW", "pins and activity"], rows)
-    loads = collections.Counter()
-    for pad in ANALOG_PADS:
-        for _, _, net in netlist.pins[pad]:
-            for load, _ in netlist.loads[net] + netlist.drivers[net]:
-                loads[load] += 1
-    table(f"instances on the analog nets ({arguments.run})", ["instance", "cell", "pins", "total mW"],
-          [[name, netlist.masters[name], count, mw(instances[name]["total"] + added[name])] for name, count in sorted(loads.items())
-           if not name.startswith("u_pad_")])
+    table(f"analog pads' pins: sign-off's annotation, the timer's activity where none reaches, Liberty load ({arguments.run})",
+          ["pin", "net", "annotated toggles/s", "timer toggles/s (origin)", "pin pF", "supply", "0.5 C V2 f mW",
+           "pad's switching mW"], rows)
+    table(f"analog pads in sign-off's power ({arguments.run})", ["item", "value"], [
+        ["pads", len(ANALOG_PADS)], ["internal mW", mw(sum(instances[pad]["internal"] for pad in ANALOG_PADS))],
+        ["switching mW", mw(analog_switching)], ["leakage mW", mw(sum(instances[pad]["leakage"] for pad in ANALOG_PADS))],
+        ["total mW", mw(analog)], ["share of power_mw", f"{100 * analog * 1e3 / figures['power_mw']:.1f}%"],
+        ["analog nets' other instances (mW)", mw(sum(instances[name]["total"] + added[name] for pad in ANALOG_PADS
+                                                     for name in {load for load, _ in netlist.loads[netlist.net(pad, "pad")]}
+                                                     if name != pad and not name.startswith("u_frontend")))]])
 
     # cells sized up by the repairs
     upsized = {}
