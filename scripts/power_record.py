@@ -68,6 +68,11 @@ def table(title, header, rows):
             print("  " + "  ".join("-" * width for width in widths))
 
 
+def difference(measured, stated):
+    gap = measured - stated
+    return f"{gap if abs(gap) >= 5e-7 else 0.0:.6f}"
+
+
 def mw(watts):
     return f"{watts * 1e3:.3f}" if abs(watts) >= 5e-7 else "0.000"
 
@@ -626,14 +631,19 @@ def main():
     total = sum(row["total"] for row in instances.values()) + sum(added.values())
     rows = [[key, f"{figures[key]:.3f}"] for key in FIGURES]
     rows += [["instances.tsv total_w, with power.macro_mw", mw(total)],
-             ["difference from power_mw", f"{total * 1e3 - figures['power_mw']:.6f}"]]
+             ["difference from power_mw", difference(total * 1e3, figures["power_mw"])]]
     for part in ("internal", "switching", "leakage"):
         rows.append([f"instances.tsv {part}_w", mw(sum(row[part] for row in instances.values()))])
     rows += [[f"power.macro_mw on {master}", f"{value:.3f}"] for master, value in additions.items()]
     table(f"sign-off figures ({arguments.run})", ["figure", "value"], rows)
 
     # groups
+    clocked = [plain(found[1]) for found in re.finditer(r"^GROUP clock (\S+)$",
+                                                        existing(signoff / "power" / "clocks.log").read_text(), re.M)]
+    if missing := [name for name in clocked if name not in instances]:
+        fail(f"sign-off's clocks.log names instances that instances.tsv lacks: {', '.join(missing[:3])}")
     trees = clock_trees(netlist)
+    outside = [name for name in clocked if not netlist.kinds[name].startswith("CORE")]
     groups, how = assign_groups(netlist, trees)
     unmatched = sorted(set(instances) - set(groups))
     power = collections.defaultdict(lambda: collections.Counter())
@@ -672,9 +682,14 @@ def main():
     table(f"group sums against sign-off ({arguments.run})", ["item", "value"], [
         ["groups", len(power)], ["instances", sum(entry["count"] for entry in power.values())],
         ["sum of groups (mW)", mw(grand)], ["power_mw (mW)", f"{figures['power_mw']:.3f}"],
-        ["difference (mW)", f"{grand * 1e3 - figures['power_mw']:.6f}"],
+        ["difference (mW)", difference(grand * 1e3, figures["power_mw"])],
         ["clock trees (mW)", mw(sum(power[f"{clock} tree"]["total"] for clock in ("word_clk", "out_clk", "spi_sck")))],
         ["clock_power_mw (mW)", f"{figures['clock_power_mw']:.3f}"]]
+        + [["sign-off's clock group in clocks.log, cells", len(clocked)],
+           ["  of which pads and macros, counted by sign-off as pad and macro power", " ".join(sorted(outside)) or "none"]]
+        + [[f"  of which cells of the {clock} tree", sum(trees.get(name) == clock for name in clocked)]
+           for clock in ("word_clk", "out_clk", "spi_sck")]
+        + [["  power of the rest (mW)", mw(sum(instances[name]["total"] for name in clocked if name not in outside))]]
         + [[f"instances {way}", count] for way, count in how.items()])
 
     # clock trees by kind
@@ -855,13 +870,15 @@ def main():
         same = before and after and re.sub(r"^sg13g2_s?", "", before[1]) == re.sub(r"^sg13g2_s?", "", after[1])
         if final is None:
             fates["not in the final database"] += 1
+        elif final == cell:
+            fates["unchanged"] += 1
         elif same and int(after[2]) > int(before[2]):
             upsized[name] = (cell, final)
             fates["sized up"] += 1
         elif same and int(after[2]) < int(before[2]):
             fates["sized down"] += 1
         elif same:
-            fates["same drive" + (" (scan flop)" if cell != final else "")] += 1
+            fates["made a scan flop, same drive"] += 1
         else:
             fates["other function"] += 1
     table(f"synthesized cells in the final database ({arguments.run})", ["fate", "cells"], sorted(fates.items()))
