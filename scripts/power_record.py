@@ -137,7 +137,7 @@ def read_config(config):
 class Netlist:
     def __init__(self, path):
         self.masters, self.kinds, self.pins = {}, {}, collections.defaultdict(list)
-        self.drivers, self.loads, self.ports = collections.defaultdict(list), collections.defaultdict(list), {}
+        self.drivers, self.loads = collections.defaultdict(list), collections.defaultdict(list)
         count = None
         current = None
         for number, line in enumerate(existing(path).read_text().splitlines(), 1):
@@ -153,7 +153,7 @@ class Netlist:
                 if direction in ("INPUT", "INOUT"):
                     self.loads[net].append((current, pin))
             elif fields[0] == "port" and len(fields) == 5:
-                self.ports[fields[1]] = plain(fields[3])
+                continue
             elif fields[0] == "end" and len(fields) == 2:
                 count = int(fields[1])
             else:
@@ -594,58 +594,12 @@ def read_trace(path, signals, window):
     return edges, changes, enabled, bus, last_time
 
 
-# main
+# tables
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--signoff", required=True, type=Path, help="sign-off's folder of the level")
-    parser.add_argument("--results", required=True, type=Path, help="the flow's results folder")
-    parser.add_argument("--work", type=Path, default=ROOT / "build" / "power_record")
-    parser.add_argument("--run", help="the run's name for every table's title; default: the sign-off folder")
-    arguments = parser.parse_args()
-    signoff, results, work = arguments.signoff.resolve(), arguments.results.resolve(), arguments.work.resolve()
-    work.mkdir(parents=True, exist_ok=True)
-    arguments.run = arguments.run or str(arguments.signoff)
-
-    figures = read_report(signoff)
-    instances = read_instances(signoff / "power" / "instances.tsv")
-    config = read_config(CONFIG)
-    additions = config.get("power", {}).get("macro_mw", {})
-    synthesized = synthesized_cells(results / "1_2_yosys.v")
-    spef = existing(signoff / "parasitics" / "slow_1p08V_125C.spef")
-    database = existing(results / "6_final.odb")
-    print(f"power record of {arguments.run}: {signoff} and {results}")
-
-    netlist = dump_netlist(database, work)
-    if set(netlist.masters) != set(instances):
-        only_table = sorted(set(instances) - set(netlist.masters))
-        only_database = sorted(set(netlist.masters) - set(instances))
-        fail(f"instances.tsv and the final database differ: {len(only_table)} only in the table "
-             f"({', '.join(only_table[:3])}), {len(only_database)} only in the database ({', '.join(only_database[:3])})")
-    for name, row in instances.items():
-        if row["cell"] != netlist.masters[name]:
-            fail(f"{name} is a {row['cell']} in instances.tsv and a {netlist.masters[name]} in the database")
-
-    # sign-off's figures and the table's sums
-    added = {name: additions.get(netlist.masters[name], 0.0) / 1e3 for name in instances}
-    total = sum(row["total"] for row in instances.values()) + sum(added.values())
-    rows = [[key, f"{figures[key]:.3f}"] for key in FIGURES]
-    rows += [["instances.tsv total_w, with power.macro_mw", mw(total)],
-             ["difference from power_mw", difference(total * 1e3, figures["power_mw"])]]
-    for part in ("internal", "switching", "leakage"):
-        rows.append([f"instances.tsv {part}_w", mw(sum(row[part] for row in instances.values()))])
-    rows += [[f"power.macro_mw on {master}", f"{value:.3f}"] for master, value in additions.items()]
-    table(f"sign-off figures ({arguments.run})", ["figure", "value"], rows)
-
-    # groups
-    clocked = [plain(found[1]) for found in re.finditer(r"^GROUP clock (\S+)$",
-                                                        existing(signoff / "power" / "clocks.log").read_text(), re.M)]
-    if missing := [name for name in clocked if name not in instances]:
-        fail(f"sign-off's clocks.log names instances that instances.tsv lacks: {', '.join(missing[:3])}")
+def record_groups(run_name, figures, instances, netlist, added, clocked):
     trees = clock_trees(netlist)
     outside = [name for name in clocked if not netlist.kinds[name].startswith("CORE")]
     groups, how = assign_groups(netlist, trees)
-    unmatched = sorted(set(instances) - set(groups))
     power = collections.defaultdict(lambda: collections.Counter())
     for name, row in instances.items():
         group = groups.get(name, "unmatched")
@@ -669,7 +623,7 @@ def main():
     link_rows.append(["link total"] + [mw(value) for value in sums]
                      + [sum(power.get(f"link{link} {unit}", {}).get("count", 0) for unit in LINK_UNITS for link in range(4)),
                         mw(sum(sums))])
-    table(f"links, mW by unit ({arguments.run})", ["unit", "link0", "link1", "link2", "link3", "cells", "total mW"],
+    table(f"links, mW by unit ({run_name})", ["unit", "link0", "link1", "link2", "link3", "cells", "total mW"],
           link_rows)
     others = sorted(group for group in power if not group.startswith("link"))
     order = ["line reader 0", "line reader 1", "line reader 2", "line reader 3", "output arbiter", "bus output registers",
@@ -677,9 +631,9 @@ def main():
              "front end", "word_clk tree", "out_clk tree", "spi_sck tree", "spare islands", "revision ties",
              "reset distribution", "scan and test-mode distribution", "scan lock-up latches and head delays"]
     others = [group for group in order if group in power] + [group for group in others if group not in order]
-    table(f"other groups ({arguments.run})", header, [row_of(group, power[group]) for group in others])
+    table(f"other groups ({run_name})", header, [row_of(group, power[group]) for group in others])
     grand = sum(entry["total"] for entry in power.values())
-    table(f"group sums against sign-off ({arguments.run})", ["item", "value"], [
+    table(f"group sums against sign-off ({run_name})", ["item", "value"], [
         ["groups", len(power)], ["instances", sum(entry["count"] for entry in power.values())],
         ["sum of groups (mW)", mw(grand)], ["power_mw (mW)", f"{figures['power_mw']:.3f}"],
         ["difference (mW)", difference(grand * 1e3, figures["power_mw"])],
@@ -707,10 +661,14 @@ def main():
             if tree == clock:
                 rows.append([f"{clock} {kind}", entry["count"], mw(entry["internal"]), mw(entry["switching"]),
                              mw(entry["total"]), " ".join(f"{master}:{count}" for master, count in sorted(entry["masters"].items()))])
-    table(f"clock trees by kind ({arguments.run})", ["tree and kind", "cells", "internal", "switching", "total mW", "cells by master"],
+    table(f"clock trees by kind ({run_name})", ["tree and kind", "cells", "internal", "switching", "total mW", "cells by master"],
           rows)
 
-    # registers, SRAM accesses and the bus from the RTL's workload
+    return trees, power, sorted(set(instances) - set(groups))
+
+
+def record_activity(run_name, figures, instances, synthesized, config, power, work):
+    # registers, SRAM accesses and the bus on the RTL's workload run
     design, module = rtl_design(work)
     clocks = clock_names(module)
     vectors = register_vectors(module, synthesized, clocks)
@@ -758,12 +716,12 @@ def main():
         rows.append([key, width, entry["count"], vector["clock"], cycles, changes[wire], f"{100 * share:.1f}",
                      mw(entry["internal"]), f"{per_flop:.2f}", mw(entry["total"])])
     rows.sort(key=lambda row: -float(row[7]))
-    table(f"registers of 8 bits or more, load share over the workload and flop power ({arguments.run})",
+    table(f"registers of 8 bits or more, load share over the workload and flop power ({run_name})",
           ["register", "bits", "flops", "clock", "cycles", "loads", "share %", "internal mW", "uW a flop", "total mW"], rows)
     flops = [row for row in instances.values() if SEQUENTIAL.match(row["cell"])]
     never = [flop_power[row[0]] for row in rows if row[5] == 0]
     floor = sum(entry["internal"] for entry in never) / max(1, sum(entry["count"] for entry in never))
-    table(f"all flops and latches ({arguments.run})", ["item", "value"], [
+    table(f"all flops and latches ({run_name})", ["item", "value"], [
         ["cells", len(flops)], ["internal mW", mw(sum(row["internal"] for row in flops))],
         ["total mW", mw(sum(row["total"] for row in flops))],
         ["internal uW a flop, registers that never load", f"{floor * 1e6:.2f}"],
@@ -771,7 +729,7 @@ def main():
     bands = [("never", lambda loads, cycles: loads == 0), ("under 5%", lambda loads, cycles: 0 < loads < 0.05 * cycles),
              ("5% to 50%", lambda loads, cycles: 0.05 * cycles <= loads < 0.5 * cycles),
              ("50% and more", lambda loads, cycles: loads >= 0.5 * cycles)]
-    table(f"registers of 8 bits or more by load share ({arguments.run})",
+    table(f"registers of 8 bits or more by load share ({run_name})",
           ["load share", "registers", "flops", "internal mW", "total mW"],
           [[band, len(chosen), sum(row[2] for row in chosen), f"{sum(float(row[7]) for row in chosen):.3f}",
             f"{sum(float(row[9]) for row in chosen):.3f}"]
@@ -786,21 +744,23 @@ def main():
     writes = sum(count for (kind, _), count in enabled.items() if kind == "write")
     reads = sum(count for (kind, _), count in enabled.items() if kind == "read")
     forwarded = sum(count for (kind, _), count in enabled.items() if kind == "slot")
-    table(f"SRAM accesses over the workload ({arguments.run})", ["macro", "port", "clock", "accesses", "per cycle", "macro mW"], rows)
-    table(f"SRAM reads against reads that reach out_data ({arguments.run})", ["item", "value"], [
+    table(f"SRAM accesses over the workload ({run_name})", ["macro", "port", "clock", "accesses", "per cycle", "macro mW"], rows)
+    table(f"SRAM reads against reads that reach out_data ({run_name})", ["item", "value"], [
         ["writes", writes], ["writes per word_clk cycle, all macros", f"{writes / edges['word_clk']:.4f}"],
         ["reads", reads], ["reads per out_clk cycle, all macros", f"{reads / edges['out_clk']:.4f}"],
         ["reads forwarded by the line readers (slots)", forwarded],
         ["forwarded reads per out_clk cycle", f"{forwarded / edges['out_clk']:.4f}"],
         ["reads not forwarded", reads - forwarded]])
-    table(f"output bus pads over the workload ({arguments.run})", ["item", "value"], [
+    table(f"output bus pads over the workload ({run_name})", ["item", "value"], [
         ["out_data bit toggles while out_valid is low", bus["idle toggles"]],
         ["out_data bit toggles while out_valid is high", bus["valid toggles"]],
         ["output bus pads (mW)", mw(power["pads: output bus"]["total"])]])
 
-    # analog pads
+
+
+def record_analog_pads(run_name, figures, instances, netlist, added, config, signoff, database, work):
     activity = {}
-    for number, line in enumerate(existing(signoff / "activity" / "activity.tcl").read_text().splitlines(), 1):
+    for line in existing(signoff / "activity" / "activity.tcl").read_text().splitlines():
         if found := re.match(r'set "?\{?::so::activity\((.+?)\)\}?"? \{(\S+) (\S+)\}$', line):
             activity[plain(found[1])] = (float(found[2]), float(found[3]))
     if not activity:
@@ -832,27 +792,26 @@ def main():
         fail(f"{pad_library}: capacitive_load_unit is not in pF")
     rows = []
     for pad in ANALOG_PADS:
-        net = netlist.net(pad, "pad")
-        rate = activity.get(f"{pad}.pad")
         for pin in sorted(name for name in assumed if name.startswith(f"{pad}/")):
-            direction, pin_net, density, origin = assumed[pin]
+            _, pin_net, density, origin = assumed[pin]
             block = re.search(r"pin\s*\(\s*" + re.escape(pin.split("/")[1]) + r"\s*\)\s*\{(.*?)\n\s*\}", cell, re.S)
             capacitance = re.search(r"\bcapacitance\s*:\s*([\d.]+)", block[1]) if block else None
             supply = re.search(r"related_power_pin\s*:\s*(\w+)", block[1]) if block else None
             picofarads = float(capacitance[1]) * float(unit[1]) if capacitance else 0.0
             supply_volts = float(volts.get(supply[1], "nan")) if supply else float("nan")
-            on_net = pin_net != "-"
-            toggles = (activity.get(f"{pad}.{pin.split('/')[1]}") or activity.get(pin_net) or (None,))[0] if on_net else None
+            toggles = None
+            if pin_net != "-":
+                toggles = (activity.get(f"{pad}.{pin.split('/')[1]}") or activity.get(pin_net) or (None,))[0]
             implied = 0.5 * picofarads * 1e-12 * supply_volts ** 2 * (density if toggles is None else toggles)
             rows.append([pin, pin_net, "none" if toggles is None else f"{toggles:.4g}", f"{density:.4g} ({origin})",
                          f"{picofarads:g}", f"{supply[1] if supply else '-'} {supply_volts:g} V", mw(implied),
                          mw(instances[pad]["switching"]) if pin.endswith("/pad") else ""])
     analog = sum(instances[pad]["total"] for pad in ANALOG_PADS)
     analog_switching = sum(instances[pad]["switching"] for pad in ANALOG_PADS)
-    table(f"analog pads' pins: sign-off's annotation, the timer's activity where none reaches, Liberty load ({arguments.run})",
+    table(f"analog pads' pins: sign-off's annotation, the timer's activity where none reaches, Liberty load ({run_name})",
           ["pin", "net", "annotated toggles/s", "timer toggles/s (origin)", "pin pF", "supply", "0.5 C V2 f mW",
            "pad's switching mW"], rows)
-    table(f"analog pads in sign-off's power ({arguments.run})", ["item", "value"], [
+    table(f"analog pads in sign-off's power ({run_name})", ["item", "value"], [
         ["pads", len(ANALOG_PADS)], ["internal mW", mw(sum(instances[pad]["internal"] for pad in ANALOG_PADS))],
         ["switching mW", mw(analog_switching)], ["leakage mW", mw(sum(instances[pad]["leakage"] for pad in ANALOG_PADS))],
         ["total mW", mw(analog)], ["share of power_mw", f"{100 * analog * 1e3 / figures['power_mw']:.1f}%"],
@@ -860,7 +819,9 @@ def main():
                                                      for name in {load for load, _ in netlist.loads[netlist.net(pad, "pad")]}
                                                      if name != pad and not name.startswith("u_frontend")))]])
 
-    # cells sized up by the repairs
+
+
+def record_sizing(run_name, instances, netlist, synthesized, database, spef, work):
     upsized = {}
     fates = collections.Counter()
     for name, cell in synthesized.items():
@@ -881,14 +842,14 @@ def main():
             fates["made a scan flop, same drive"] += 1
         else:
             fates["other function"] += 1
-    table(f"synthesized cells in the final database ({arguments.run})", ["fate", "cells"], sorted(fates.items()))
+    table(f"synthesized cells in the final database ({run_name})", ["fate", "cells"], sorted(fates.items()))
     added_cells = collections.defaultdict(collections.Counter)
     for name, row in instances.items():
         found = re.match(r"(place|hold|wire|rebuffer|split|load_slew|input|output|max_length|eco_split_|antenna_buffer_|ANTENNA_)\d+$", name)
         if found and name not in synthesized:
             added_cells[found[1]]["count"] += 1
             added_cells[found[1]]["total"] += row["total"]
-    table(f"cells that the flow's repairs added, by name ({arguments.run})", ["name", "cells", "total mW"],
+    table(f"cells that the flow's repairs added, by name ({run_name})", ["name", "cells", "total mW"],
           [[f"{prefix}N", entry["count"], mw(entry["total"])] for prefix, entry in sorted(added_cells.items())])
     (work / "upsized.txt").write_text("\n".join(sorted(upsized)) + "\n")
     run(["openroad", "-no_init", "-threads", "2", "-exit", str(ROOT / "scripts" / "power_slack.tcl")], work / "slack.log",
@@ -909,11 +870,63 @@ def main():
         bins[band]["count"] += 1
         bins[band]["total"] += instances[name]["total"]
         bins[band]["cells"][f"{upsized[name][0].removeprefix('sg13g2_')}>{upsized[name][1].removeprefix('sg13g2_')}"] += 1
-    table(f"cells sized up since synthesis, by worst setup slack at the slow corner ({arguments.run})",
+    table(f"cells sized up since synthesis, by worst setup slack at the slow corner ({run_name})",
           ["setup slack", "cells", "total mW", "commonest changes"],
           [[band, entry["count"], mw(entry["total"]),
             " ".join(f"{change}:{count}" for change, count in entry["cells"].most_common(4))]
            for band, entry in sorted(bins.items())])
+
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--signoff", required=True, type=Path, help="sign-off's folder of the level")
+    parser.add_argument("--results", required=True, type=Path, help="the flow's results folder")
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "power_record")
+    parser.add_argument("--run", help="the run's name for every table's title; default: the sign-off folder")
+    arguments = parser.parse_args()
+    signoff, results, work = arguments.signoff.resolve(), arguments.results.resolve(), arguments.work.resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    arguments.run = arguments.run or str(arguments.signoff)
+
+    figures = read_report(signoff)
+    instances = read_instances(signoff / "power" / "instances.tsv")
+    config = read_config(CONFIG)
+    additions = config.get("power", {}).get("macro_mw", {})
+    synthesized = synthesized_cells(results / "1_2_yosys.v")
+    spef = existing(signoff / "parasitics" / "slow_1p08V_125C.spef")
+    database = existing(results / "6_final.odb")
+    print(f"power record of {arguments.run}: {signoff} and {results}")
+
+    netlist = dump_netlist(database, work)
+    if set(netlist.masters) != set(instances):
+        only_table = sorted(set(instances) - set(netlist.masters))
+        only_database = sorted(set(netlist.masters) - set(instances))
+        fail(f"instances.tsv and the final database differ: {len(only_table)} only in the table "
+             f"({', '.join(only_table[:3])}), {len(only_database)} only in the database ({', '.join(only_database[:3])})")
+    for name, row in instances.items():
+        if row["cell"] != netlist.masters[name]:
+            fail(f"{name} is a {row['cell']} in instances.tsv and a {netlist.masters[name]} in the database")
+
+    # sign-off's figures and the table's sums
+    added = {name: additions.get(netlist.masters[name], 0.0) / 1e3 for name in instances}
+    total = sum(row["total"] for row in instances.values()) + sum(added.values())
+    rows = [[key, f"{figures[key]:.3f}"] for key in FIGURES]
+    rows += [["instances.tsv total_w, with power.macro_mw", mw(total)],
+             ["difference from power_mw", difference(total * 1e3, figures["power_mw"])]]
+    for part in ("internal", "switching", "leakage"):
+        rows.append([f"instances.tsv {part}_w", mw(sum(row[part] for row in instances.values()))])
+    rows += [[f"power.macro_mw on {master}", f"{value:.3f}"] for master, value in additions.items()]
+    table(f"sign-off figures ({arguments.run})", ["figure", "value"], rows)
+
+    clocked = [plain(found[1]) for found in re.finditer(r"^GROUP clock (\S+)$",
+                                                        existing(signoff / "power" / "clocks.log").read_text(), re.M)]
+    if missing := [name for name in clocked if name not in instances]:
+        fail(f"sign-off's clocks.log names instances that instances.tsv lacks: {', '.join(missing[:3])}")
+    trees, power, unmatched = record_groups(arguments.run, figures, instances, netlist, added, clocked)
+    record_activity(arguments.run, figures, instances, synthesized, config, power, work)
+    record_analog_pads(arguments.run, figures, instances, netlist, added, config, signoff, database, work)
+    record_sizing(arguments.run, instances, netlist, synthesized, database, spef, work)
 
     if unmatched:
         print(f"\nunmatched instances: {len(unmatched)}, {mw(sum(instances[name]['total'] for name in unmatched))} mW: "
