@@ -12,7 +12,7 @@ Its sign-off measured the bench's workload run (``test=workload``, 248,291.52 ns
    note activity comes from a run without cell delays, so glitch power is left out
    note the power of coax_frontend is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
 
-``make power-record POWER_SIGNOFF=... POWER_RESULTS=... POWER_RUN=R65`` read R65's sign-off folder and flow results in place and grouped every one of the 325,452 instances of ``power/instances.tsv``.
+``make power-record POWER_RUN=R65``, with ``POWER_SIGNOFF`` and ``POWER_RESULTS`` set to the clone's ``build/signoff/mookaite_chip`` and ``build/flow/results/ihp-sg13g2/mookaite_chip/base``, read them in place and grouped every one of the 325,452 instances of ``power/instances.tsv``.
 The groups add up to ``power_mw`` with a difference of 0.000000 mW.
 Every figure below is R65's, from that command, unless a table says otherwise.
 

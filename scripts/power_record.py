@@ -777,13 +777,17 @@ def record_analog_pads(run_name, figures, instances, netlist, added, config, sig
     run(["openroad", "-no_init", "-threads", "2", "-exit", str(ROOT / "scripts" / "power_pads.tcl")], work / "pads.log",
         {"POWER_LIBS": " ".join(str(path) for path in libraries), "POWER_DB": str(database),
          "POWER_CELLS": str(work / "analog_pads.txt"), "POWER_PADS": str(work / "pads.tsv")})
-    assumed = {}
+    assumed, measured = {}, set()
     for number, line in enumerate(existing(work / "pads.tsv").read_text().splitlines(), 1):
         fields = line.split("\t")
         if fields[0] == "pin" and len(fields) == 7:
             assumed[plain(fields[1])] = (fields[2], plain(fields[3]), float(fields[4]), fields[6])
-        elif fields[0] != "power" or len(fields) != 6:
+        elif fields[0] == "power" and len(fields) == 6:
+            measured.add(fields[1])
+        else:
             fail(f"{work / 'pads.tsv'} line {number} cannot be read")
+    if measured != set(ANALOG_PADS) or any(not name.startswith(tuple(f"{pad}/" for pad in ANALOG_PADS)) for name in assumed):
+        fail(f"{work / 'pads.tsv'} does not hold the twelve analog pads alone")
     text = pad_library.read_text()
     cell = text[text.index("cell (sg13g2_IOPadAnalog)"):]
     unit = re.search(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)", text)
