@@ -2,7 +2,7 @@
 R65: where the workload power goes
 =========================================
 
-R65 is ``make signoff`` in a clean clone of e076503, the start of revision 3.0, with no power change.
+R65 is ``make signoff`` in a clean clone of e076503, the start of revision 3.0, with no power change (fast-forwarded to cc16d07 before its sign-off run, see ``runs/r65_release_build.rst``).
 Its sign-off measured the bench's workload run (``test=workload``, 248,291.52 ns) on the final netlist at the typical corner, and the power check passed:
 
 .. code-block:: text
