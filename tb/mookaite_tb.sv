@@ -1072,6 +1072,21 @@ module mookaite_tb;
     check(irq == 1'b0, "bit errors: irq high after IRQ_STATUS was cleared");
     spi_read(REG_STATUS, value);
     check(value == 16'h000F, $sformatf("bit errors: STATUS 0x%04h", value));
+    error_at_line_end();
+  endtask
+
+  // a double error in the last pixel word of a line, whose tag must carry the error
+  task automatic error_at_line_end();
+    for (int link = 0; link < LINKS; link++) begin
+      send_blank(link, 4, 1'b1);
+      send_line(link, 62);
+      void'(send(link, data_word(pixel(), pixel(), 1'b1, 1'b1), 35'h0_0000_0084));
+      send_blank(link, 20, 1'b1);
+      send_line(link, 64);
+      send_blank(link, 4, 1'b0);
+    end
+    wait_bus_quiet(2000.0, 50000.0);
+    check_entries("double error at a line end");
   endtask
 
   // loss of frame lock
@@ -1084,6 +1099,35 @@ module mookaite_tb;
     current(link).reference.add_lock_loss();
     word_cycles(words_of_us(4.0) * 2);
     send_frame(link, 2, 256, 200);
+  endtask
+
+  // hunt after a loss of lock
+  // the fourth failing frame leaves the alignment in place, so the hunt counts the next 15 good frames on
+  // it. The failing 16th must slip the alignment and restart the count, never give lock
+  task automatic hunt_after_loss();
+    int value;
+
+    for (int link = 0; link < LINKS; link++)
+      spi_write(link_register(link, LOCK_LOSS), 16'h0000);
+    for (int link = 0; link < LINKS; link++) begin
+      new_epoch(link, 1'b0, 1'b0, 1'b0);
+      send_blank(link, 20, 1'b0);
+      for (int i = 0; i < 4; i++)
+        void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0), CLOCK_BITS));
+      current(link).reference.add_lock_loss();
+      send_blank(link, 15, 1'b0);
+      void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0), CLOCK_BITS));
+      send_blank(link, 200, 1'b0);
+      send_frame(link, 1, 256, 0);
+    end
+    wait_bus_quiet(2000.0, 60000.0);
+    check_entries("hunt after a loss of lock");
+    for (int link = 0; link < LINKS; link++) begin
+      read_counter(link, LOCK_LOSS, value);
+      check(value == 1, $sformatf("hunt after a loss of lock: LOCK_LOSS[%0d] %0d, expected 1", link, value));
+      check(epoch_lines(current(link)) == 1, $sformatf("hunt after a loss of lock: %0d lines of link %0d",
+                                                       epoch_lines(current(link)), link));
+    end
   endtask
 
   task automatic test_frame_lock();
@@ -1186,6 +1230,7 @@ module mookaite_tb;
     check(value[7:0] == 8'h70 && value[15:12] == 4'h0 && (value[11:8] & 4'b1101) == 4'b0000,
           $sformatf("frame lock: IRQ_STATUS 0x%04h, expected lock loss on links 0 to 2", value));
     expect_register(REG_STATUS, 16'h000F, "frame lock, after");
+    hunt_after_loss();
   endtask
 
   // back-channel, frame sync and echo cancellation
@@ -1970,6 +2015,127 @@ module mookaite_tb;
 
   // four aligned cameras
 
+  // four links in step
+  // links with the same phase, offset and stream from the same reset must hold the same F and drive the
+  // same back-channel and DAC codes. A line held at 0 has no edges, so F stands still while it is read
+  function automatic void send_in_step(bit [25:0] words[$]);
+    foreach (words[i])
+      for (int link = 0; link < LINKS; link++)
+        void'(send(link, words[i]));
+  endfunction
+
+  function automatic void blank_in_step(int count, bit frame_valid);
+    bit [25:0] words[$];
+
+    for (int i = 0; i < count; i++)
+      words.push_back(data_word(pixel(), pixel(), 1'b0, frame_valid));
+    send_in_step(words);
+  endfunction
+
+  function automatic void line_in_step(int pixels);
+    bit [25:0] words[$];
+
+    for (int i = 0; i < pixels / 2; i++)
+      words.push_back(data_word(pixel(), pixel(), 1'b1, 1'b1));
+    send_in_step(words);
+  endfunction
+
+  task automatic frozen_frequencies(output bit [15:0] values[LINKS], input string what);
+    for (int link = 0; link < LINKS; link++) begin
+      frames[link].delete();
+      for (int i = 0; i < 1000; i++)
+        send_raw(link, 35'd0);
+    end
+    word_cycles(40);
+    for (int link = 0; link < LINKS; link++)
+      spi_read(link_register(link, CDR_FREQ), values[link]);
+    for (int link = 0; link < LINKS; link++) begin
+      check(values[link] == values[0], $sformatf("%s: CDR_FREQ[%0d] 0x%04h, link 0 0x%04h with the same samples",
+                                                what, link, values[link], values[0]));
+      frames[link].delete();
+    end
+    note($sformatf("%s: F %0d", what, $signed(values[0])));
+  endtask
+
+  // ring filled exactly, then overflowed inside a line
+  // after the link resets the first line of 8 words puts the next header at 8, so the last pixel
+  // words of the line of 1,023 go to addresses 1,024 to 1,031. The line of 1,100 cannot fit
+  task automatic ring_lines_in_step();
+    int value;
+
+    for (int link = 0; link < LINKS; link++) begin
+      new_epoch(link, 1'b0, 1'b0, 1'b0);
+      current(link).overflow_allowed = 1'b1;
+    end
+    blank_in_step(4, 1'b1);
+    line_in_step(14);
+    blank_in_step(4, 1'b1);
+    line_in_step(2046);
+    blank_in_step(words_of_us(35.0), 1'b1);
+    line_in_step(2200);
+    blank_in_step(4, 1'b1);
+    line_in_step(256);
+    blank_in_step(4, 1'b0);
+    wait_bus_quiet(2000.0, 150000.0);
+    check_entries("links in step, ring lines");
+    for (int link = 0; link < LINKS; link++) begin
+      check(epoch_lines(current(link)) == 3 && current(link).dropped == 1,
+            $sformatf("links in step: link %0d sent %0d lines and dropped %0d, expected 3 and the line of 1,100 words",
+                      link, epoch_lines(current(link)), current(link).dropped));
+      read_counter(link, OVERFLOW, value);
+      check(value == 1, $sformatf("links in step: OVERFLOW[%0d] %0d, expected 1", link, value));
+    end
+  endtask
+
+  task automatic links_in_step();
+    bit [15:0] values[LINKS];
+    int frequency;
+
+    // chip reset, then 300 cycles of acquisition
+    for (int link = 0; link < LINKS; link++)
+      disparity[link] = 0;
+    rst_n = 1'b0;
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b1, 1'b1, 1'b1);
+    wait_ns(200.0);
+    rst_n = 1'b1;
+    spi_released_ns = $realtime + RESET_TO_SELECT_NS - DESELECT_NS;
+    blank_in_step(400, 1'b0);
+    word_cycles(300);
+    frozen_frequencies(values, "links in step, acquisition after rst_n");
+
+    // link resets of all four, and frame syncs on all four
+    record_enable = 1'b1;
+    restart_history();
+    soft_reset(5'h0F, 20000.0, 1'b0, "links in step");
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b1, 1'b1, 1'b1);
+    blank_in_step(400, 1'b0);
+    fsync = 4'hF;
+    word_cycles(4);
+    fsync = 4'h0;
+    word_cycles(300);
+    frozen_frequencies(values, "links in step, acquisition after the link resets");
+    blank_in_step(1000, 1'b0);
+    wait_lock(4'hF, 30000.0, "links in step");
+    ring_lines_in_step();
+
+    // at 3,700 ppm the drift of 265/1,024 sample a cycle holds F at its limit of -255. The offset
+    // ramps, because a step of more than about 1,000 ppm throws the loop out of lock
+    blank_in_step(1000, 1'b0);
+    ramp_ppm(3700.0, 10000.0);
+    word_cycles(500);
+    frozen_frequencies(values, "links in step, -255 limit");
+    frequency = int'($signed(values[0]));
+    check(frequency >= -255 && frequency <= -250,
+          $sformatf("links in step: F %0d at +3700 ppm, expected -255 to -250", frequency));
+    for (int link = 1; link < LINKS; link++) begin
+      check(backchannel_seen[link] == backchannel_seen[0],
+            $sformatf("links in step: back-channel of link %0d differs from link 0's", link));
+      check(dac_seen[link] == dac_seen[0], $sformatf("links in step: DAC codes of link %0d differ from link 0's", link));
+    end
+  endtask
+
   task automatic test_alignment();
     int period;
     int total;
@@ -2024,6 +2190,7 @@ module mookaite_tb;
     check(total > 0, "alignment: no overflow at a 20 us line period");
     spi_read(REG_IRQ_STATUS, status);
     check(status == {12'h000, overflowed}, $sformatf("alignment: IRQ_STATUS 0x%04h", status));
+    links_in_step();
   endtask
 
   // round-robin order
@@ -2152,10 +2319,58 @@ module mookaite_tb;
     data = miso_bits[15:0];
   endtask
 
+  // test mode entered with state kept
+  // a done bit and its enable set in functional operation hold irq high. test_mode then rises with out_clk
+  // and spi_sck low, and an SPI write clears the bit. Every root takes out_clk in test mode, so irq must
+  // fall at a rising edge of out_clk
+  task automatic test_mode_irq_edge();
+    bit [15:0] identity;
+    bit [31:0] value;
+    real fall_ns;
+    bit clock_at_fall;
+
+    rst_n = 1'b0;
+    wait_ns(200.0);
+    rst_n = 1'b1;
+    spi_released_ns = $realtime + RESET_TO_SELECT_NS - DESELECT_NS;
+    // an RTL run from an all-ones start loses the first frame after power-up, so a read goes first
+    spi_read(REG_CHIP_ID, identity);
+    spi_write(REG_BC_DONE_ENABLE, 16'h0001);
+    spi_write(link_register(0, BC_TX), 16'h00A5);
+    word_cycles(CONTROL_FRAME_CYCLES + 20);
+    check(irq === 1'b1, "test mode entry: irq low after the control frame with its done enabled");
+
+    out_half_ns = 20.0;
+    @(negedge out_clk);
+    ref_running = 1'b0;
+    test_mode = 1'b1;
+    spi_cs_n = 1'b0;
+    fall_ns = -1.0;
+    clock_at_fall = 1'b0;
+    fork
+      begin
+        @(negedge irq);
+        fall_ns = $realtime;
+        clock_at_fall = out_clk;
+      end
+    join_none
+    value = {8'h00, 1'b0, REG_BC_DONE, 16'h0001};
+    for (int i = 23; i >= 0; i--) begin
+      spi_mosi = value[i];
+      @(negedge out_clk);
+    end
+    spi_mosi = 1'b0;
+    repeat (12)
+      @(negedge out_clk);
+    check(fall_ns > 0.0, "test mode entry: irq did not fall after BC_DONE was cleared");
+    check(clock_at_fall, $sformatf("test mode entry: irq fell at %0.1f ns with out_clk low", fall_ns));
+  endtask
+
   // with ref_clk stopped the front end gives no word clock, so only out_clk through the clock muxes can serve a read
   task automatic test_test_clock();
     bit [15:0] value;
 
+    test_mode_irq_edge();
     ref_running = 1'b0;
     out_half_ns = 20.0;
     test_mode = 1'b1;
@@ -2833,6 +3048,46 @@ module mookaite_tb;
     return cycle_ns(set_cycle) + real'(trial - 13) * ref_period_ns / 6.0;
   endfunction
 
+  // link reset meeting the end of a control frame
+  // the SOFT_RESET write takes the path of a BC_TX write, so moving the auto-clear meeting's last edge back
+  // by 9 and 6 trials lands it 3 and 2 cycles before the cycle that sets the done bit, which follows the
+  // frame's last cycle. A write that lands in cycle n holds the link from cycle n + 2, so the first trial
+  // holds it from the frame's last cycle (no done) and the second from the cycle after (done)
+  task automatic link_reset_meeting(int meeting_trial);
+    longint markers[LINKS];
+    bit [15:0] value;
+    real deadline;
+    int shift[2];
+
+    shift = '{-9, -6};
+    write_model(REG_BC_DONE_ENABLE, 16'h0001);
+    foreach (shift[i]) begin
+      string what;
+
+      what = $sformatf("link reset meeting, %0d cycles before the done", -shift[i] / 3);
+      write_model(REG_BC_DONE, 16'h0001);
+      restart_history();
+      start_hold();
+      hold_control(0, 8'(8'h60 + i));
+      registers.write(link_register(0, BC_TX), {8'h00, 8'(8'h60 + i)});
+      spi_write_begin(REG_SOFT_RESET, 16'h0001);
+      release_hold(markers, what);
+      spi_write_end(trial_rise_ns(done_irq_cycle(markers[0]) - IRQ_CYCLES, meeting_trial + shift[i]));
+      new_epoch(0, 1'b1, 1'b1, 1'b1);
+      deadline = $realtime + 20000.0;
+      do
+        spi_read(REG_SOFT_RESET, value);
+      while (value[0] && $realtime < deadline);
+      check(!value[0], $sformatf("%s: SOFT_RESET[0] still set", what));
+      if (shift[i] > -9)
+        registers.frame_sent(0);
+      expect_model(REG_BC_DONE, what);
+      expect_irq(what);
+    end
+    write_model(REG_BC_DONE_ENABLE, 16'h0000);
+    wait_lock(4'h1, 30000.0, "link reset meeting");
+  endtask
+
   // auto-clear with control frames
   task automatic test_control_frames();
     bit [7:0] bytes[$];
@@ -3094,6 +3349,7 @@ module mookaite_tb;
             $sformatf("dropped by a waiting link reset: control marker at cycle %0d", history_base + i));
     wait_streams_done();
     write_model(REG_BC_DONE_ENABLE, 16'h0000);
+    link_reset_meeting(meeting_trial);
   endtask
 
   // BC_CONTROL across each reset alone, in mid-traffic
