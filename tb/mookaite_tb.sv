@@ -2120,10 +2120,15 @@ module mookaite_tb;
     wait_lock(4'hF, 30000.0, "links in step");
     ring_lines_in_step();
 
-    // at 3,700 ppm the drift of 265/1,024 sample a cycle holds F at its limit of -255. The offset
-    // ramps, because a step of more than about 1,000 ppm throws the loop out of lock
+    // a fast camera moves the edges across a class inside many words, so that two classes share a
+    // word's votes. At 3,700 ppm the drift of 265/1,024 sample a cycle holds F at its limit of -255. The
+    // offset ramps, because a step of more than about 1,000 ppm throws the loop out of lock
     blank_in_step(1000, 1'b0);
-    ramp_ppm(3700.0, 10000.0);
+    ramp_ppm(3000.0, 8000.0);
+    word_cycles(500);
+    frozen_frequencies(values, "links in step, 3000 ppm");
+    blank_in_step(800, 1'b0);
+    ramp_ppm(3700.0, 3000.0);
     word_cycles(500);
     frozen_frequencies(values, "links in step, -255 limit");
     frequency = int'($signed(values[0]));
