@@ -2326,24 +2326,54 @@ module mookaite_tb;
 
   // in test mode the spi_sck root takes out_clk and only rst_n ends a frame, so every read starts with an rst_n
   // pulse. spi_mosi changes and spi_miso is read at the falling edge.
-  task automatic test_mode_read(bit [6:0] address, output bit [15:0] data);
-    bit [31:0] value;
-    bit [31:0] miso_bits;
-
-    value = {1'b1, address, 8'h00, 16'h0000};
+  // frame bits on spi_mosi after each falling edge of out_clk, from the one just past
+  task automatic test_mode_shift(bit [31:0] value, int bits, output bit [31:0] miso_bits);
     miso_bits = '0;
-    @(negedge out_clk);
-    rst_n = 1'b0;
-    repeat (2)
-      @(negedge out_clk);
-    rst_n = 1'b1;
-    for (int i = 31; i >= 0; i--) begin
+    for (int i = bits - 1; i >= 0; i--) begin
       spi_mosi = value[i];
       miso_bits = {miso_bits[30:0], spi_miso};
       @(negedge out_clk);
     end
     spi_mosi = 1'b0;
+  endtask
+
+  task automatic test_mode_read(bit [6:0] address, output bit [15:0] data);
+    bit [31:0] miso_bits;
+
+    @(negedge out_clk);
+    rst_n = 1'b0;
+    repeat (2)
+      @(negedge out_clk);
+    rst_n = 1'b1;
+    test_mode_shift({1'b1, address, 8'h00, 16'h0000}, 32, miso_bits);
     data = miso_bits[15:0];
+  endtask
+
+  // In test mode rst_n bypasses the reset synchronizers, so a pulse between two
+  // out_clk edges meets whatever a BC_TX write left in flight. The sweep puts it
+  // in each cycle after the write, and no control frame may start after it.
+  task automatic test_mode_reset_after_byte();
+    bit [31:0] miso_bits;
+    bit [15:0] status;
+
+    for (int delay = 0; delay < 12; delay++) begin
+      @(negedge out_clk);
+      rst_n = 1'b0;
+      repeat (2)
+        @(negedge out_clk);
+      rst_n = 1'b1;
+      test_mode_shift({8'h00, 1'b0, link_register(0, BC_TX), 16'h00C3}, 24, miso_bits);
+      repeat (delay)
+        @(negedge out_clk);
+      #(out_half_ns / 4.0);
+      rst_n = 1'b0;
+      #(out_half_ns / 4.0);
+      rst_n = 1'b1;
+      test_mode_shift({1'b1, REG_STATUS, 8'h00, 16'h0000}, 32, miso_bits);
+      status = miso_bits[15:0];
+      check(status == 16'h0000, $sformatf("test clock: STATUS reads 0x%04h after rst_n %0d cycles after a BC_TX write, expected 0",
+                                          status, delay));
+    end
   endtask
 
   // test mode entered with state kept
@@ -2410,6 +2440,7 @@ module mookaite_tb;
     test_mode_read(link_register(3, ECHO_CTRL), value);
     check(value == 16'h000B, $sformatf("test clock: ECHO_CTRL[3] reads 0x%04h, expected 0x000B", value));
     check(out_valid == 1'b0, "test clock: out_valid high without traffic");
+    test_mode_reset_after_byte();
   endtask
 
   // back-channel done
