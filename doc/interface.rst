@@ -329,7 +329,7 @@ The front end's behavioural model records both, and the testbench compares them 
 The link's registers first update at the third edge after ``rst_n`` rises, or at the first edge after a link's hold ends.
 The reset leaves the back-channel at the first chip of an idle cell, and that cell goes on at this edge, which sets the grid of bit cells.
 Chips captured before this edge count as -1 in the echo rule.
-The codes captured at the second and third edges after it are free, because the tap-sum pipeline starts from zero and its first sums lack the rounding half, so they can differ from the rule by one.
+The codes captured up to the third edge after it equal the rule or are one below it, because the tap-sum pipeline starts from zero and its first sums lack the rounding half.
 From the fourth code on, the rule holds in every cycle.
 
 The following inputs reach a link in a cycle that the pins fix only within a window, and the outputs follow in the cycle that is taken:

@@ -530,6 +530,13 @@ module port_checker (
     return state.settle == 0 || state.settle >= DAC_SETTLE;
   endfunction
 
+  // the first sums after a reset lack the rounding half
+  function automatic bit dac_fits(link_model state, int dac);
+    if (dac_checked(state))
+      return state.dac == dac;
+    return dac == state.dac || dac == state.dac - 1;
+  endfunction
+
   function automatic void link_edge(int link, longint edge_now, bit line, int dac, bit active);
     link_model kept[$];
     link_model result[$];
@@ -575,7 +582,7 @@ module port_checker (
         tracking[link] = 1'b0;
         return;
       end
-      if (dac_checked(state) && state.dac != dac) begin
+      if (!dac_fits(state, dac)) begin
         fail($sformatf("link %0d: DAC code %0d at edge %0d, expected %0d", link, dac, edge_now, state.dac));
         tracking[link] = 1'b0;
         return;
@@ -595,7 +602,7 @@ module port_checker (
       states[link] = kept;
       kept.delete();
       foreach (states[link][i])
-        if (!dac_checked(states[link][i]) || states[link][i].dac == dac)
+        if (dac_fits(states[link][i], dac))
           kept.push_back(states[link][i]);
       if (kept.size() == 0) begin
         fail($sformatf("link %0d: DAC code %0d at edge %0d, expected %0d", link, dac, edge_now,
