@@ -2351,18 +2351,20 @@ module mookaite_tb;
 
   // In test mode rst_n bypasses the reset synchronizers, so a pulse between two
   // out_clk edges meets whatever a BC_TX write left in flight. The sweep puts it
-  // in each cycle after the write, and no control frame may start after it.
+  // in each cycle after a write to each link, and no control frame may start after it.
   task automatic test_mode_reset_after_byte();
     bit [31:0] miso_bits;
     bit [15:0] status;
+    int delay;
 
-    for (int delay = 0; delay < 12; delay++) begin
+    for (int trial = 0; trial < 4 * 8; trial++) begin
+      delay = trial % 8;
       @(negedge out_clk);
       rst_n = 1'b0;
       repeat (2)
         @(negedge out_clk);
       rst_n = 1'b1;
-      test_mode_shift({8'h00, 1'b0, link_register(0, BC_TX), 16'h00C3}, 24, miso_bits);
+      test_mode_shift({8'h00, 1'b0, link_register(trial / 8, BC_TX), 16'h00C3}, 24, miso_bits);
       repeat (delay)
         @(negedge out_clk);
       #(out_half_ns / 4.0);
@@ -2371,8 +2373,8 @@ module mookaite_tb;
       rst_n = 1'b1;
       test_mode_shift({1'b1, REG_STATUS, 8'h00, 16'h0000}, 32, miso_bits);
       status = miso_bits[15:0];
-      check(status == 16'h0000, $sformatf("test clock: STATUS reads 0x%04h after rst_n %0d cycles after a BC_TX write, expected 0",
-                                          status, delay));
+      check(status == 16'h0000, $sformatf("test clock: STATUS reads 0x%04h after rst_n %0d cycles after a BC_TX[%0d] write, expected 0",
+                                          status, delay, trial / 8));
     end
   endtask
 
