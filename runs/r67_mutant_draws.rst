@@ -1,5 +1,5 @@
 ================================================
-R66: mutant draws on revision 3.0's RTL
+R67: mutant draws on revision 3.0's RTL
 ================================================
 
 Four mutant draws ran on the RTL of revision 3.0 with the bench of e076503, each with 4 jobs and its own folder:

@@ -6,15 +6,13 @@ The core recovers each link's bits, aligns and decodes frames into RAW12 pixel p
 It also sends each camera a Manchester back-channel with a done interrupt, cancels its echo through the front end's DAC, and has its registers behind a 10 MHz SPI slave.
 The chip, `mookaite_chip`, holds the 84-pad ring, the front end and about 30,000 standard cells, and is signed off flat.
 
-<img src="runs/r59_routed.png" width="320" alt="routed mookaite_chip of release 2.1 with seal ring and fill: front end in the north-west corner, SRAM bank with its two logic bands, pads on four sides">
+<img src="runs/r65_routed.png" width="320" alt="routed mookaite_chip of revision 3.0's start with seal ring and fill: front end in the north-west corner, SRAM bank with its two logic bands, pads on four sides">
 
-Release 2.1 is the first metal-only change of revision 2.0.
-It adds `BC_CONTROL` (0x08) with an `AUTO_CLEAR` bit, off at reset, so that an accepted `BC_TX[i]` write clears `BC_DONE[i]` and software needs no clearing write before each control byte, and it sets the metal revision, so that `REVISION` reads 0x0201.
-The change uses 23 spare cells of revision 2.0's islands, one of them a scan flop, and routes 70 nets again; every layer below Metal1 and above Metal5, every placed cell and the wiring of every other net are revision 2.0's.
-The used spares are marked in `runs/r59_spares.png`.
+Main is the start of revision 3.0, an all-layer revision for lower power.
+It holds release 2.1's function in the RTL, with `REVISION` 0x0300, and no power change yet; ports, pads, pad order, die, front end, SRAM bank, spare islands, clocks, modes, constraints and the locked limits are release 2.1's.
+Its clean-clone build (R65) gives the power picture from which the power work starts (`runs/r65_power_picture.rst`).
 
-Revision 2.0 is the all-layer revision under it: release 1.2's back-channel done interrupt in the RTL, sixty islands of spare cells over the core, and a `REVISION` register whose bits each come from a tie-high and a tie-low cell side by side.
-Ports, pads, pad order, die, front end, keep-out band, SRAM bank, power grid, clocks, modes, constraints and the locked limits are release 1.1's.
+Release 2.1, the released part, is the first metal-only change of revision 2.0: `BC_CONTROL` (0x08) with an `AUTO_CLEAR` bit, made from 23 spare cells, with `REVISION` 0x0201 (R59).
 
 The design is not signed off, because two checks of the command stay open on faults of the command itself (see Status).
 
@@ -22,115 +20,141 @@ The design is not signed off, because two checks of the command stay open on fau
 
 | release | commit | `REVISION` | how it was built | verdict |
 |---|---|---|---|---|
+| 3.0's start (main, not a release) | e076503, fast-forwarded to cc16d07 before its sign-off run | 0x0300 | `make signoff` from a clean clone with the lock beside it (R65) | SIGNOFF FAIL, 29 passed, failed only `record` against revision 2.0's recorded figures, open only the two rows; `--record` SIGNOFF OPEN (R66), whose figures `runs/signoff.csv` now holds |
 | 2.1 | e433fa6 | 0x0201 | `make signoff` from a clean clone with the lock beside it (R59): revision 2.0 rebuilt and signed off, then the metal-only change on its final database | `mookaite_chip_metal` SIGNOFF OPEN, 31 passed, open only the two rows; `mookaite_chip` SIGNOFF OPEN, 30 passed, open only the same two; `--release` FAIL on the two rows for each (R61); `--record` SIGNOFF OPEN for each (R62) |
 | 2.0 | bff9a8d | 0x0200 | `make signoff` from a clean clone with the lock beside it (R49) | SIGNOFF OPEN, 30 passed, open only the two rows; `--release` FAIL on the two rows (R50); `--record` SIGNOFF OPEN (R51) |
 | 1.2 | 891abcb | 0x0001 | `make eco-signoff` in a clean clone of 891abcb (R44): release 1.1 rebuilt, then the functional ECO on its routed database | SIGNOFF OPEN, 31 passed, open only the same two rows |
 | 1.1 | 7764129 | 0 | `make signoff` from a clean clone (R34) | SIGNOFF OPEN, open only the same two rows |
 | 1.0 | 897bd9a | 0 | `make signoff` from a clean clone (R17) | SIGNOFF FAIL |
 
-R59's clone was made of 97278e6 and fast-forwarded to e433fa6, which adds only `VERSION` and release 2.1's rows of `runs/signoff.csv`, during the flow's routing and before either sign-off run; no flow stage reads those two files (`runs/r59_release_build.rst`).
-Revision 2.0 builds from bff9a8d with `make signoff`, and main's `make signoff` rebuilds it as release 2.1's start; release 1.2 builds from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
-`eco/` also keeps the scripts of release 1.2's functional ECO, which a later all-layer change can reuse.
+R65's clone was fast-forwarded to cc16d07 during the flow's routing, before its sign-off run; that commit changes only the floorplan check's expected `REVISION`, which no flow stage reads (`runs/r65_release_build.rst`).
+R59's clone was likewise made of 97278e6 and fast-forwarded to e433fa6, which adds only `VERSION` and release 2.1's rows of `runs/signoff.csv` (`runs/r59_release_build.rst`).
+Release 2.1 as released builds from e433fa6 with `make signoff`, revision 2.0 from bff9a8d with `make signoff` and release 1.2 from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
+`eco/` keeps the scripts of release 1.2's functional ECO and `eco/metal/` those of release 2.1's metal-only change, with their planted faults, for later changes; release 2.1's patches, change file, configuration and make targets are in e433fa6.
 
 ## RTL freeze
 
-The RTL is frozen at bff9a8d, revision 2.0: `rtl/` is as it was there, and release 2.1's RTL is `rtl/` with `eco/bc_control/rtl.patch`.
-The freeze of release 1.1 was lifted for two changes only: release 1.2's released ECO, applied exactly from its patches (73e1f5a), and the revision-bit wrappers of `REVISION` that the revision 2.0 review's S3 calls for (4acc90e).
+The RTL of revision 2.0 (bff9a8d) was frozen, and the freeze was lifted for one reason only: release 2.1's released change, applied exactly from its RTL, model, bench and unit-bench patches (916cd52), with `REVISION` set to 0x0300.
+`make revision-equiv` proves `rtl/` against release 2.1's patched sources, with only `REVISION`'s bits 0 and 8 differing (R65's record), and fails on each of its two planted faults.
+Earlier, release 1.1's freeze was lifted for release 1.2's ECO (73e1f5a) and for the revision-bit wrappers (4acc90e).
 A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for release 2.1 and its rebuilt start in R59 and for revision 2.0 in R49.
-Revision 2.0's figures in R59 equal R49's.
+Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for revision 3.0's start in R65 and for release 2.1 in R59.
 
-| target | specification | 2.1 (R59) | 2.0 (R49) |
+| target | specification | 3.0's start (R65) | 2.1 (R59) |
 |---|---|---|---|
-| setup func slow / typ / fast | no negative slack | +0.560 / +2.113 / +2.916 ns | +0.560 / +2.113 / +2.916 ns |
-| hold func slow / typ / fast | no negative slack | +0.041 / +0.075 / +0.033 ns | +0.041 / +0.075 / +0.033 ns |
-| shift and capture setup / hold | no negative slack | +3.336 / +0.033 ns | +3.336 / +0.033 ns |
-| paths through the change, setup slow / hold fast | no negative slack | +1.096 / +0.164 ns, in all three modes (edit's timing) | none |
-| word clock insertion / skew | budgets 2.4 / 0.4 ns | 2.359 / 0.330 ns over 4,090 sinks | 2.359 / 0.330 ns over 4,089 |
-| bus lag slow / fast | 1.0 to 5.5 ns, within 150 ps | 3.462-4.133 / 1.285-1.750 ns, 0.109 ns | 3.462-4.133 / 1.285-1.750 ns, 0.109 ns |
-| IR drop VDD / VSS | at most 3% | 1.320% / 1.248% (straps 1.456% / 1.433%) | 1.320% / 1.248% (straps 1.456% / 1.433%) |
+| setup func slow / typ / fast | no negative slack | +0.436 / +2.039 / +2.929 ns | +0.560 / +2.113 / +2.916 ns |
+| hold func slow / typ / fast | no negative slack | +0.024 / +0.038 / +0.040 ns | +0.041 / +0.075 / +0.033 ns |
+| shift and capture setup / hold | no negative slack | +2.942 / +0.024 ns | +3.336 / +0.033 ns |
+| word clock insertion / skew | budgets 2.4 / 0.4 ns | 2.326 / 0.328 ns over 4,090 sinks | 2.359 / 0.330 ns over 4,090 sinks |
+| bus lag slow / fast | 1.0 to 5.5 ns, within 150 ps | 3.455-4.232 / 1.287-1.781 ns, 0.088 ns | 3.462-4.133 / 1.285-1.750 ns, 0.109 ns |
+| IR drop VDD / VSS | at most 3% | 1.312% / 1.241% (straps 1.446% / 1.425%) | 1.320% / 1.248% (straps 1.456% / 1.433%) |
 | throughput | at least 147 Mpixel/s | 172.1 | 172.1 |
-| cells added, removed, moved, resized / nets rerouted | 0 / at most 100 | 0 / 70 | not a change |
-| logic cells / placed area | about 30,000 | 30,562 of the patched synthesis / 696,082 um2 with spares | 30,574 / 696,082 um2 with spares |
-| DRC / LVS / antenna | clean | clean / clean, 324,741 instances, 42,249 nets / clean | clean |
-| coverage lines / branches | 90% | 99.2% / 98.0% | 98.7% / 97.4% |
-| mutants all / control | 85% / 70% | 96.7% / 100% | 96.7% / 100% |
-| power | none | 242.8 mW | 242.8 mW |
+| logic cells / placed area | about 30,000 | 30,562 / 693,168 um2 with spares | 30,562 of the patched synthesis / 696,082 um2 with spares |
+| spare islands / cells / flops | 54 to 66 islands | 59 / 2,596 / 118 | 60 / 2,640 / 120, 23 used |
+| DRC / LVS / antenna | clean | clean / clean, 325,452 instances, 42,167 nets / clean | clean / clean, 324,741 instances, 42,249 nets / clean |
+| coverage lines / branches | 90% | 99.2% / 98.0% | 99.2% / 98.0% |
+| mutants all / control, default draw | 85% / 70% | 96.7% / 100% | 96.7% / 100% |
+| power | none | 241.1 mW | 242.8 mW |
+
+Revision 3.0's start places differently from revision 2.0, so its hold margin at the slow corner, link 3's line writer into its low SRAM, fell to +0.024 ns, and its worst setup path is link 3's DAC output at +0.436 ns (`runs/r65_release_build.rst`).
+
+## Power of revision 3.0's start
+
+`make power-record` groups R65's power by unit, clock tree and pad group, and takes register load shares, SRAM accesses and bus toggles from its own trace of the workload run on the RTL (`runs/r65_power_picture.rst`).
+
+| group (R65) | mW | share |
+|---|---|---|
+| twelve analog pads | 98.010 | 40.6% |
+| front end (24.000 from its Liberty view's leakage and 24.000 from sign-off's `power.macro_mw`) | 48.150 | 20.0% |
+| four links | 32.184 | 13.3% |
+| `word_clk` tree, 1,458 cells | 25.630 | 10.6% |
+| output bus pads | 24.893 | 10.3% |
+| `out_clk` tree | 6.582 | 2.7% |
+| all else | 5.697 | 2.4% |
+| total, `power_mw` | 241.146 | |
+
+Each analog pad's 8.167 mW lies on its open `padres` pin, to which the analysis gives the timer's default activity of 1e8 toggles a second, and none on the analog nets themselves.
+
+## Bench
+
+The bench (`tb/`, the model and the front end's model) is complete for revision 3.0's power work, which must not change what it sees.
+In every run and every cycle it compares each output that the interface defines: `out_data` and `out_valid` on every `out_clk` cycle, with `out_data` holding the last word sent while `out_valid` is low; `irq` at every `word_clk` edge; `spi_miso` at every bit while `spi_cs_n` is low; and each link's back-channel bit and DAC code at every `word_clk` edge, against a reference that keeps every timing that an SPI access, a frame-sync edge or a link reset allows.
+The interface names the cycles that it leaves free, and the bench leaves only those.
+Each reset alone (`rst_n`, each link's software reset and the output-path software reset) is met in mid-traffic by an access in its first cycle after the reset ends, exact to the cycle against the model, and by one in the cycle before, which must be refused.
+
+| check (RTL, `signoff run --only`) | bar | result |
+|---|---|---|
+| runs | at most 12 | 12, all pass |
+| coverage lines / branches | 90% | 99.4% / 98.6% |
+| mutants, default draw | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 |
+| mutants, `--seed 2` | same | 29 of 30, 20 of 20 |
+| mutants, `--seed 3` | same | 27 of 30, 18 of 20 |
+| mutants, `--seed 4` | same | 27 of 30, 18 of 20 |
+
+Every survivor is listed with the reason that no run of the bench's length reaches it in `runs/r67_mutant_draws.rst`.
 
 ## Release 2.1
 
-`eco/bc_control/` holds the change: the RTL, model, bench and unit-bench patches, which `make metal-sources` applies to a copy in `build/metal/bc_control/src`, the design file of that copy, and the change file `change.tcl`, which maps the patched RTL onto spares with the commands of `eco/metal/`.
-The patched copy is synthesized with revision 2.0's settings, and `equiv` proves the edited netlist against that synthesis; `rtl`, `bench`, `gatesim`, `mutants`, `coverage` and `crossings` judge release 2.1's own sources.
+Release 2.1's change is in e433fa6: `eco/bc_control/` with its patches and change file `change.tcl`, which maps the patched RTL onto spares with the commands of `eco/metal/`, its configuration `signoff/mookaite_chip_metal.toml` and the make targets of `eco/metal.mk`.
 
-| figure | release 2.1 |
+| figure | release 2.1 (R59) |
 |---|---|
-| spares taken | 23 in 5 islands: 7 NAND2, 6 AND2, 5 NOR2, one each of MUX2, OR2, XOR2, buffer and scan flop (R57 and R59) |
-| spares left | 2,617 of 2,640, 119 of the 120 flops |
-| new register | `spare_54_flop_0` on leaf `clknet_leaf_68_word_clk_tap_east_2_out`, whose flops arrive within 1 ps of the register file's at the slow corner; chains 1208, 1208, 1207 and 1208 |
+| spares taken | 23 in 5 islands: 7 NAND2, 6 AND2, 5 NOR2, one each of MUX2, OR2, XOR2, buffer and scan flop |
+| new register | `spare_54_flop_0` on leaf `clknet_leaf_68_word_clk_tap_east_2_out`; chains 1208, 1208, 1207 and 1208 |
 | nets routed again / held | 70 / 39,660 with identical wiring |
-| rounds | 3, the first two leaving held nets in the way of the change; no antenna or hold round needed |
 | cells added, removed, moved, resized | 0, 0, 0, 0 |
 | masks changed | Metal1 to Metal5 and Via1 to Via4; the 33 other GDS layers equal revision 2.0's |
 
-The first use of the metal-only scripts, a trial that drove one long net through a spare strong buffer (R52), is recorded in `runs/r52_metal_trial.rst`; release 2.1's change replaced its change file and targets.
-
-Revision 2.0's spare plan: 60 islands (54 on the 200 um pitch, 6 beside the register file, arbiter and link control), 2,640 spare cells including 120 flops, 30,264 um2 (4.5% of release 1.2's placed cells); starting utilization over the L 52.0% without and 52.9% with them; farthest logic cell outside the CDR boxes 128.4 um from an island (bound 150 um) (floorplan check on R49's final database).
+Revision 3.0's spare plan is revision 2.0's: islands on a 200 um pitch and beside the register file, arbiter and link control, 44 cells each, with 59 islands, 2,596 cells and 118 flops placed in R65 (floorplan check on R65's final database, farthest logic cell outside the CDR boxes 123.0 um from an island, bound 150 um).
 
 ## Status
 
-Closed on release 2.1 (R59) and revision 2.0 (R59, as in R49): the RTL and its benches on RTL and netlists, coverage and mutants, equivalence (release 2.1's edited netlist against its patched synthesis), structure and crossings, placement, macros, power grid, power and IR drop, DRC with density, LVS, routing opens and rules, antennas, slew and load, clock-pin slew, setup and hold in func, shift and capture at every corner, the output bus lag and spread, the constraints of all three modes, the frozen start and the goals of the metal-only change, the four-state reset simulation, scan shift through four chains, the capture masks, the planted faults, the word clock's insertion and skew within their budgets on sign-off's extraction, the floorplan check with the spare plan (for release 2.1 in its metal-change mode), and the hand-off views with their read-back checks and the pad list.
+Closed on revision 3.0's start (R65, with R66's record): the RTL and its benches on RTL and netlists, coverage and mutants, equivalence, structure and crossings, placement, macros, power grid, power and IR drop, DRC with density, LVS, routing opens and rules, antennas, slew and load, clock-pin slew, setup and hold in func, shift and capture at every corner, the output bus lag and spread, the constraints of all three modes, the four-state reset simulation, scan shift through four chains, the capture masks, the planted faults, the word clock's insertion and skew within their budgets on sign-off's extraction, and the floorplan check with the spare plan and `REVISION`'s ties.
+`make revision-equiv` passes against release 2.1 and fails on its two planted faults.
 
-Open: the two rows of `signoff/pending` for `mookaite_chip`, and the same two for release 2.1's configuration `mookaite_chip_metal`; the design is not signed off while they stand, since only SIGNOFF PASS is.
-Each is a fault of the command, with the project's own check that stands in:
+Open: the two rows of `signoff/pending`; the design is not signed off while they stand, since only SIGNOFF PASS is.
+Each is a fault of the command, tried again in R65 with signoff 1.6d and failing as before, with the project's own check that stands in:
 
 - `routing:top_layer`: the check counts the 60 port nets, which reach TopMetal2 only at the kit's bond pads, as signal routing above Metal5; the floorplan check shows every signal and clock wire on Metal1 to Metal5.
 - `parasitics`: the check counts the 12 analog nets, which have no timing, as loaded nets without parasitics, because the analog supplies are special wiring, which the extraction does not carry. The flow's read-back of the analog wires and LVS stand in.
 
 Weaknesses that stay:
 
-- The word clock reaches its budgets only at the routed repair stage, because the tree steps before routing balance on estimates that are 0.10 to 0.27 ns off by tap; in R48 it needed a tap sized up there as well.
+- The slow-corner hold margin is +0.024 ns in R65, the smallest of any build (link 3's line writer into its low SRAM), against +0.041 ns in release 2.1 and +0.144 ns in release 1.2.
+- The word clock reaches its budgets only at the routed repair stage, because the tree steps before routing balance on estimates that are 0.10 to 0.27 ns off by tap.
 - A cell inside a CDR box can lie farther from an island than the 150 um bound, up to the box's longer side and half the pitch (specification, Spare cells), because islands keep out of the CDR loops.
-- Release 2.1's change met no antenna violation and no hold endpoint under its margin, so its diode and delay-cell rounds were not exercised on this change; they ran on a test copy before R48 only.
-- Two of the change's AND2 gates lie 158 and 189 um from their places, because the island beside the register file holds only two; the setup through the change keeps +1.096 ns at the slow corner (R57, R59).
-- The front end's abstract still declares its analog supplies as signal inputs (R33).
+- The front end's abstract still declares its analog supplies as signal inputs (R33), and the power analysis gives each analog pad's open `padres` pin the timer's default activity, 98.0 mW of the 241.1 mW (R65's power record).
+- Sign-off counts the front end's 24 mW twice, from its Liberty view's leakage and from `power.macro_mw` (R65's power record).
 - The extraction gives the coax wires a minimum-width resistance, about 17 times the kit's sheet figure for their width.
-- The mutant that survives (an SRAM read whose data no output uses) survives on revision 2.0's bench too. Of two other draws of mutants on release 2.1 (`--seed 2` and `--seed 3`), the third catches 25 of 30, under the 85% bar, with survivors in revision 2.0's CDR, gearbox, echo canceller, line writer and ring reset control; one survivor of the second delays `link_clear` by a cycle, a meeting that the bench does not test that sharply.
-- The bench's accesses in the first cycle after a reset are exact to the cycle only in the unit bench; at top level they follow the first read of `SOFT_RESET` as 0.
-- The equivalence run against release 1.2 (`make revision-equiv`) needs the repository's history back to 891abcb, and CI does not run it.
-- Hold has less margin than in release 1.2: +0.041 ns at the slow corner (link 3's line writer into its low SRAM, whose registers the routed word-clock stage's sized-up tap now clocks earlier) against +0.144 ns, and +0.033 ns at the fast corner against +0.051 ns (R49 and R44); release 2.1 leaves both unchanged.
+- `make revision-equiv` needs the repository's history back to e433fa6, and CI does not run it.
 
 ## Use
 
 The test command, which CI runs, is `make test`.
-It runs the front end's view check, the unit benches of revision 2.0 and of release 2.1's patched copy, the four-state reset simulation on the RTL, sign-off's bench on revision 2.0's RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks on release 2.1's patched copy, the flow through detailed placement with its spare stage and gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain (904 s in the dry run R64 of release 2.1's records, and 1,061 s in R60 beside the release build).
+It runs the front end's view check, the unit benches, the four-state reset simulation on the RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks, the flow through detailed placement with its spare stage and gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain.
 
 | command | what it does |
 |---|---|
 | `make test` | everything CI runs |
 | `make bench` | sign-off's bench check on the RTL |
 | `make unit` | the unit benches in `tests/unit/` |
-| `make revision-equiv` | `rtl/` against release 1.2's patched sources: only `REVISION`'s value may differ |
+| `make revision-equiv` | `rtl/` against release 2.1's patched sources: only `REVISION`'s value may differ |
 | `make place` | the flow through detailed placement, spare stage included, under `build/flow/` |
 | `make floorplan-check` | the project's check of the placed floorplan and the spare plan |
 | `make picture` | the placement picture |
 | `make scan-check`, `make reset-check` | scan shift through every chain; four-state reset simulation on RTL and netlist |
 | `make eco` | the flow through routing and the routed repair stage on the flow's extraction |
 | `make sealed-gds` | the flow through routing, the GDS with seal ring and fill |
-| `make signoff` | the whole flow, revision 2.0's sign-off and own checks, then release 2.1's change, sign-off and own checks |
+| `make signoff` | the whole flow, sign-off and the own checks |
+| `make power-record` | sign-off's power grouped by unit, clock tree and pad group, with register load shares, SRAM accesses and bus toggles from a trace of the workload run (`POWER_SIGNOFF`, `POWER_RESULTS` and `POWER_RUN` name its inputs and run) |
 | `make own-checks` | on the final database: reset simulation of the netlist, floorplan check with the routed signal layers, scan shift, clock report on the flow's and on sign-off's extraction, drop at the front end's straps, capture-mode hold against the masks, and the density windows that take in the front end |
 | `make risk-report` | the notch, line-buffer and bus paths on sign-off's extraction at both corners |
 | `make layout-picture`, `make spare-picture` | pictures of the sealed and filled GDS, and of it with the islands marked |
 | `make handoff` | the hand-off views in `build/handoff/`, each read back, with the pad list and its check |
 | `make handoff-views`, `make handoff-faults` | the views from an existing final database; the read-back checks run on damaged copies |
-| `make metal-sources`, `make metal-unit`, `make metal-bench`, `make metal-verify` | release 2.1's patched copy; its unit benches; its bench; its bench, mutants and coverage |
-| `make metal-synth`, `make metal-dry-run` | the patched copy's synthesis with revision 2.0's settings; the change's connections without the route, with each spare logged |
-| `make metal-edit`, `make metal-build` | the change in rounds on revision 2.0's final database, timed in every mode at both corners; finishing, seal ring and fill |
-| `make metal-signoff` | release 2.1's sign-off, its wiring comparison, its GDS against revision 2.0's below Metal1 and above Metal5, and the own checks in the metal-change mode |
-| `make metal-handoff`, `make metal-picture` | release 2.1's hand-off views, each read back; its GDS with the used spares marked |
-| `make metal-fault-equiv` | the change without link 3's clear gate, on which `equiv` must fail |
 
 The tools it needs are installed on the machine: `signoff` (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT`.
 `build/` holds every generated file and is never committed.
