@@ -178,7 +178,8 @@ module port_checker (
     int dac;
     int settle;
 
-    function new();
+    // framer state that a link clear resets
+    function void clear_framer();
       phase = 2'd0;
       pattern = CELL_ZERO;
       mode = MODE_IDLE;
@@ -187,6 +188,10 @@ module port_checker (
       control_pending = 1'b0;
       fsync_pending = 1'b0;
       byte_write = 1'b0;
+    endfunction
+
+    function new();
+      clear_framer();
       byte_value = 8'd0;
       busy_seen = 1'b0;
       reset_phase = 2'd0;
@@ -313,14 +318,7 @@ module port_checker (
       end
 
       if (clear) begin
-        phase = 2'd0;
-        pattern = CELL_ZERO;
-        mode = MODE_IDLE;
-        cell_number = 4'd0;
-        control_byte = 8'd0;
-        control_pending = 1'b0;
-        fsync_pending = 1'b0;
-        byte_write = 1'b0;
+        clear_framer();
       end
       else begin
         byte_accept = byte_write && !busy_before;
