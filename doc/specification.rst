@@ -891,6 +891,10 @@ Revisions
 Revision 2.0 keeps release 1.1's ports, pads, pad order, die, front end, keep-out band, SRAM bank, power grid, clocks, modes and constraints.
 Its outline is release 1.1's, held by the flow (``HELD_CORE_AREA``), because the outline was fixed from the first synthesis; the synthesized cell area grew by 0.4% with release 1.2's logic, and the starting utilization over the L is 52.0%.
 
+Revision 3.0 keeps release 2.1's function, ports, pads, pad order, die, front end, SRAM bank, spare islands, clocks, modes and constraints, and is built on every layer with revision 2.0's flow.
+Its RTL is revision 2.0's with release 2.1's change applied from its patches and ``REVISION`` set to 0x0300, and ``make revision-equiv`` proves that only ``REVISION``'s read value differs from release 2.1's patched sources.
+Its start has no power change. The power work that follows must leave the bench's files as they are.
+
 Revision register
 -----------------
 

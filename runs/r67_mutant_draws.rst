@@ -225,6 +225,7 @@ Six lost resets survive because the register is loaded during the reset itself.
 
 In test mode ``rst_n`` resets these registers directly, so only a test-mode pulse of ``rst_n`` that spans no rising edge of ``out_clk`` could leave an old value.
 No run gives such a pulse, and this is a weakness for 4-101, where a ``BC_TX`` write accepted in the cycle before that pulse would still send a control byte of 0 after it.
+R68 adds that pulse to the ``test_clock`` run, swept over the cycles after a ``BC_TX`` write to each link, and catches 4-101 there.
 
 The others:
 

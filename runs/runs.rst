@@ -559,6 +559,38 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - as R17
+   * - R65
+     - ``make signoff JOBS=8`` from a clean clone of e076503 (revision 3.0's start: release 2.1's function in the RTL, ``REVISION`` 0x0300), fast-forwarded to cc16d07 before its sign-off run, with the lock beside it and an empty home (4,208 s): SIGNOFF FAIL, 29 passed, failed only ``record`` against revision 2.0's figures, open only ``routing`` and ``parasitics``; every own check passes; see ``runs/r65_release_build.rst`` and ``runs/r65_power_picture.rst``
+     - +0.436
+     - 0
+     - +0.040 (+0.024 at the slow corner)
+     - 0 router violations
+     - 0
+     - 693,168 (2,596 spare cells in 59 islands; utilisation 62.1%)
+   * - R66
+     - ``signoff run --record`` on R65's build: SIGNOFF OPEN, 29 passed, open only ``routing`` and ``parasitics``; ``runs/signoff.csv`` takes revision 3.0's figures
+     - as R65
+     - as R65
+     - as R65
+     - as R65
+     - as R65
+     - as R65
+   * - R67
+     - four mutant draws on the RTL before and after the survivors' tests (default, ``--seed 2``, 3 and 4): 29, 26, 25 and 23 of 30 before, 29, 29, 27 and 27 after; see ``runs/r67_mutant_draws.rst``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
+   * - R68
+     - the bench to be held fixed (7cde086): 12 runs pass, coverage 99.4% / 98.6%, mutants 29, 29, 27 and 27 of 30 in the four draws; see ``runs/r68_bench_lock.rst``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.

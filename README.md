@@ -92,7 +92,7 @@ Each reset alone (`rst_n`, each link's software reset and the output-path softwa
 | mutants, default draw | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 |
 | mutants, `--seed 2` | same | 29 of 30, 20 of 20 |
 | mutants, `--seed 3` | same | 27 of 30, 18 of 20 |
-| mutants, `--seed 4` | same | 27 of 30, 18 of 20 |
+| mutants, `--seed 4` | same | 27 of 30, 19 of 20 |
 
 Every survivor is listed with the reason that no run of the bench's length reaches it in `runs/r67_mutant_draws.rst`.
 
