@@ -98,6 +98,7 @@ Results
 
 Coverage and the four draws first ran on 86f18b8, whose bench lacks only the sweep over links 1 to 3 and the shared framer function of 7cde086, and gave 27 of 30 and 18 of 20 for ``--seed 4``.
 The ``--seed 4`` draw then ran on 4af83d2, which has the sweep, and its survivor 101 (link 3's ``byte_write`` without its reset) is caught there.
+The ``--seed 2``, ``--seed 3`` and ``--seed 4`` draws ran once more on 7cde086's bench itself (``build/signoff/lock_m2`` to ``lock_m4``) and gave the figures of the table, with the same survivors; its default draw is R69's.
 The survivors left are those of R67 less 4-101, with the reasons given there.
 
 Not run on this bench: a gate-level run outside ``make signoff``; R69, the clean-clone build of 7cde086, runs the bench on both netlists.
