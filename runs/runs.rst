@@ -591,6 +591,22 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - not placed
+   * - R69
+     - ``make signoff JOBS=8`` from a clean clone of 7cde086 (the bench to be held fixed) with the lock beside it and an empty home (4,259 s, exit 0): SIGNOFF OPEN, 30 passed, open only ``routing`` and ``parasitics``; every own check passes; every layout figure equals R65's; see ``runs/r69_release_build.rst``
+     - +0.436
+     - 0
+     - +0.040 (+0.024 at the slow corner)
+     - 0 router violations
+     - 0
+     - as R65
+   * - R70
+     - CI from a clean clone of b248669 (the bench of 7cde086 and R68's records) with an empty home (1,115 s, beside R69), passed
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.

@@ -10,7 +10,7 @@ The chip, `mookaite_chip`, holds the 84-pad ring, the front end and about 30,000
 
 Main is the start of revision 3.0, an all-layer revision for lower power.
 It holds release 2.1's function in the RTL, with `REVISION` 0x0300, and no power change yet; ports, pads, pad order, die, front end, SRAM bank, spare islands, clocks, modes, constraints and the locked limits are release 2.1's.
-Its clean-clone build (R65) gives the power picture from which the power work starts (`runs/r65_power_picture.rst`).
+Its clean-clone build (R65) gives the power picture from which the power work starts (`runs/r65_power_picture.rst`), and R69 rebuilds it with the completed bench, which is to be held fixed from 7cde086, with the same layout and power.
 
 Release 2.1, the released part, is the first metal-only change of revision 2.0: `BC_CONTROL` (0x08) with an `AUTO_CLEAR` bit, made from 23 spare cells, with `REVISION` 0x0201 (R59).
 
@@ -20,6 +20,7 @@ The design is not signed off, because two checks of the command stay open on fau
 
 | release | commit | `REVISION` | how it was built | verdict |
 |---|---|---|---|---|
+| 3.0's start with the completed bench (main, not a release) | 7cde086 | 0x0300 | `make signoff` from a clean clone with the lock beside it (R69) | SIGNOFF OPEN, 30 passed, open only the two rows; every layout figure equals R65's |
 | 3.0's start (main, not a release) | e076503, fast-forwarded to cc16d07 before its sign-off run | 0x0300 | `make signoff` from a clean clone with the lock beside it (R65) | SIGNOFF FAIL, 29 passed, failed only `record` against revision 2.0's recorded figures, open only the two rows; `--record` SIGNOFF OPEN (R66), whose figures `runs/signoff.csv` now holds |
 | 2.1 | e433fa6 | 0x0201 | `make signoff` from a clean clone with the lock beside it (R59): revision 2.0 rebuilt and signed off, then the metal-only change on its final database | `mookaite_chip_metal` SIGNOFF OPEN, 31 passed, open only the two rows; `mookaite_chip` SIGNOFF OPEN, 30 passed, open only the same two; `--release` FAIL on the two rows for each (R61); `--record` SIGNOFF OPEN for each (R62) |
 | 2.0 | bff9a8d | 0x0200 | `make signoff` from a clean clone with the lock beside it (R49) | SIGNOFF OPEN, 30 passed, open only the two rows; `--release` FAIL on the two rows (R50); `--record` SIGNOFF OPEN (R51) |
@@ -41,7 +42,7 @@ A later change to `rtl/` needs a reason from a report, a review or a failing tes
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for revision 3.0's start in R65 and for release 2.1 in R59.
+Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for revision 3.0's start in R65, whose layout, timing, power and drop figures R69 repeats, and for release 2.1 in R59.
 
 | target | specification | 3.0's start (R65) | 2.1 (R59) |
 |---|---|---|---|
@@ -55,7 +56,7 @@ Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's ex
 | logic cells / placed area | about 30,000 | 30,562 / 693,168 um2 with spares | 30,562 of the patched synthesis / 696,082 um2 with spares |
 | spare islands / cells / flops | 54 to 66 islands | 59 / 2,596 / 118 | 60 / 2,640 / 120, 23 used |
 | DRC / LVS / antenna | clean | clean / clean, 325,452 instances, 42,167 nets / clean | clean / clean, 324,741 instances, 42,249 nets / clean |
-| coverage lines / branches | 90% | 99.2% / 98.0% | 99.2% / 98.0% |
+| coverage lines / branches | 90% | 99.4% / 98.6% with the completed bench (R69); 99.2% / 98.0% in R65 | 99.2% / 98.0% |
 | mutants all / control, default draw | 85% / 70% | 96.7% / 100% | 96.7% / 100% |
 | power | none | 241.1 mW | 242.8 mW |
 
@@ -112,11 +113,11 @@ Revision 3.0's spare plan is revision 2.0's: islands on a 200 um pitch and besid
 
 ## Status
 
-Closed on revision 3.0's start (R65, with R66's record): the RTL and its benches on RTL and netlists, coverage and mutants, equivalence, structure and crossings, placement, macros, power grid, power and IR drop, DRC with density, LVS, routing opens and rules, antennas, slew and load, clock-pin slew, setup and hold in func, shift and capture at every corner, the output bus lag and spread, the constraints of all three modes, the four-state reset simulation, scan shift through four chains, the capture masks, the planted faults, the word clock's insertion and skew within their budgets on sign-off's extraction, and the floorplan check with the spare plan and `REVISION`'s ties.
+Closed on revision 3.0's start (R65 with R66's record, and R69): the RTL and its benches on RTL and netlists, coverage and mutants, equivalence, structure and crossings, placement, macros, power grid, power and IR drop, DRC with density, LVS, routing opens and rules, antennas, slew and load, clock-pin slew, setup and hold in func, shift and capture at every corner, the output bus lag and spread, the constraints of all three modes, the four-state reset simulation, scan shift through four chains, the capture masks, the planted faults, the word clock's insertion and skew within their budgets on sign-off's extraction, and the floorplan check with the spare plan and `REVISION`'s ties.
 `make revision-equiv` passes against release 2.1 and fails on its two planted faults.
 
 Open: the two rows of `signoff/pending`; the design is not signed off while they stand, since only SIGNOFF PASS is.
-Each is a fault of the command, tried again in R65 with signoff 1.6d and failing as before, with the project's own check that stands in:
+Each is a fault of the command, tried again in R65 and R69 with signoff 1.6d and failing as before, with the project's own check that stands in:
 
 - `routing:top_layer`: the check counts the 60 port nets, which reach TopMetal2 only at the kit's bond pads, as signal routing above Metal5; the floorplan check shows every signal and clock wire on Metal1 to Metal5.
 - `parasitics`: the check counts the 12 analog nets, which have no timing, as loaded nets without parasitics, because the analog supplies are special wiring, which the extraction does not carry. The flow's read-back of the analog wires and LVS stand in.
@@ -134,7 +135,7 @@ Weaknesses that stay:
 ## Use
 
 The test command, which CI runs, is `make test`.
-It runs the front end's view check, the unit benches, the four-state reset simulation on the RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks, the flow through detailed placement with its spare stage and gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain.
+It runs the front end's view check, the unit benches, the four-state reset simulation on the RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks, the flow through detailed placement with its spare stage and gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain (1,115 s in the dry run R70, beside a release build).
 
 | command | what it does |
 |---|---|
