@@ -22,3 +22,6 @@ Every layout, timing, power and drop figure equals R65's, so the layout is the s
 The default draw of mutants catches 29 of 30 and 20 of 20, as in R68.
 
 R70 is the CI dry run of b248669 (R68's records on 7cde086's bench) from a clean clone with an empty home, beside R69: passed in 1,115 s.
+
+``make risk-report`` then ran on R69's final database with sign-off's extraction, one corner a session, in 27 s, and found no negative slack at either corner (``runs/r69_risk_report_slow.txt`` and ``runs/r69_risk_report_fast.txt``).
+The notch's sample paths keep at least 5.777 ns of setup at the slow corner (link 2), the tightest line-writer path is link 1's at +0.610 ns, and the bus's 33 bits lag 1.287 to 1.781 ns at the fast corner with their registers clocked within 0.034 ns.
