@@ -114,6 +114,7 @@ Revision 3.0's spare plan is revision 2.0's: islands on a 200 um pitch and besid
 ## Status
 
 Closed on revision 3.0's start (R65 with R66's record, and R69): the RTL and its benches on RTL and netlists, coverage and mutants, equivalence, structure and crossings, placement, macros, power grid, power and IR drop, DRC with density, LVS, routing opens and rules, antennas, slew and load, clock-pin slew, setup and hold in func, shift and capture at every corner, the output bus lag and spread, the constraints of all three modes, the four-state reset simulation, scan shift through four chains, the capture masks, the planted faults, the word clock's insertion and skew within their budgets on sign-off's extraction, and the floorplan check with the spare plan and `REVISION`'s ties.
+The risk report of the notch, line-buffer and bus paths ran on R69's final database and finds no negative slack at either corner.
 `make revision-equiv` passes against release 2.1 and fails on its two planted faults.
 
 Open: the two rows of `signoff/pending`; the design is not signed off while they stand, since only SIGNOFF PASS is.
