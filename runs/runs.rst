@@ -669,3 +669,19 @@ R33a and R33b ran in the build folder of a working copy and are recorded in ``ru
 R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
 R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
 From R06 on, slacks are read with one corner loaded at a time on extracted parasitics, and the other corner's are given in parentheses.
+   * - R78
+     - sign-off, clean-clone ``make signoff`` of 41f61ea (5,651 s): SIGNOFF FAIL on ``goals`` (setup +0.185 ns slow), ``faults`` and ``record``; every hold goal met (+0.079 ns fast), electrical clean; core power 48.38 mW; word clock 2.316 / 0.550 ns routed against 2.073 / 0.294 ns at the tree stage; see ``runs/r78_release_build.rst``
+     - +0.185
+     - 0
+     - +0.079 (+0.276 slow)
+     - 0
+     - 0
+     - 651,920
+   * - R79
+     - tree stage only, R78's placement with late branches moved only to trunk nodes within 700 um (H1) or 900 um (H2): the flow's view 2.516 / 0.352 ns and 2.436 / 0.453 ns, both over the tree stage's 2.3 ns; not committed; see ``runs/r78_release_build.rst``
+     - not timed
+     - not timed
+     - not repaired
+     - not routed
+     - not run
+     - as R78

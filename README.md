@@ -10,7 +10,7 @@ The chip, `mookaite_chip`, holds the 84-pad ring, the front end and about 30,000
 
 Main is revision 3.0, an all-layer revision for lower power, with release 2.1's function and `REVISION` 0x0300.
 Its clock trees' leaves are sized to their load by the tree builder's own settings, and 37 RTL clock gates stop 880 flops that seldom load, with the bench of 7cde086 held fixed.
-Its first full build (R75) brings the core's own power from 69.76 mW (R65) to 48.31 mW, under the goal of 52.0 mW, but it is not a release: sign-off failed on one trunk node over the fanout limit and on 3 ps of fast-corner output hold under the goal, and the routed word clock misses its skew budget by 2 ps (see Status).
+Its first full build (R75) brought the core's own power from 69.76 mW (R65) to 48.31 mW, under the goal of 52.0 mW, and its second (R78, main's flow) holds it at 48.38 mW with every hold goal met, but neither is a release: in R78 the routed word clock misses its skew budget (0.550 ns against 0.4 ns) and slow setup in `func` its goal by 15 ps, because branches hung far up the trunk route much slower than the tree stage estimates (see Status).
 Ports, pads, pad order, die, front end, SRAM bank, spare islands, clocks, modes, constraints and the locked limits are release 2.1's.
 
 Release 2.1, the released part, is the first metal-only change of revision 2.0: `BC_CONTROL` (0x08) with an `AUTO_CLEAR` bit, made from 23 spare cells, with `REVISION` 0x0201 (R59).
@@ -21,6 +21,7 @@ The design is not signed off, because two checks of the command stay open on fau
 
 | release | commit | `REVISION` | how it was built | verdict |
 |---|---|---|---|---|
+| 3.0, second full build (main's flow, not a release) | 41f61ea | 0x0300 | `make signoff` from a clean clone with the lock beside it (R78) | SIGNOFF FAIL, 27 passed, failed `goals` (slow setup +0.185 ns), `faults` (the clock report fails on the build) and `record`; open only the two rows |
 | 3.0, first full build (not a release) | 24ce4d1 | 0x0300 | `make signoff` from a clean clone with the lock beside it (R75) | SIGNOFF FAIL, 26 passed, failed `electrical` (one trunk node at 11 loads), `goals` (fast hold +0.047 ns), `faults` (the clock report fails on the build) and `record`; open only the two rows |
 | 3.0's start with the completed bench (main, not a release) | 7cde086 | 0x0300 | `make signoff` from a clean clone with the lock beside it (R69) | SIGNOFF OPEN, 30 passed, open only the two rows; every layout figure equals R65's |
 | 3.0's start (main, not a release) | e076503, fast-forwarded to cc16d07 before its sign-off run | 0x0300 | `make signoff` from a clean clone with the lock beside it (R65) | SIGNOFF FAIL, 29 passed, failed only `record` against revision 2.0's recorded figures, open only the two rows; `--record` SIGNOFF OPEN (R66), whose figures `runs/signoff.csv` now holds |
@@ -32,7 +33,7 @@ The design is not signed off, because two checks of the command stay open on fau
 
 R65's clone was fast-forwarded to cc16d07 during the flow's routing, before its sign-off run; that commit changes only the floorplan check's expected `REVISION`, which no flow stage reads (`runs/r65_release_build.rst`).
 R59's clone was likewise made of 97278e6 and fast-forwarded to e433fa6, which adds only `VERSION` and release 2.1's rows of `runs/signoff.csv` (`runs/r59_release_build.rst`).
-Release 3.0 is not yet built: main after R75 holds two flow fixes run only to the tree stage (R76), whose tree passes the tree-stage targets (2.073 / 0.294 ns).
+Release 3.0 is not yet built: main's flow is R78's.
 Release 2.1 as released builds from e433fa6 with `make signoff`, revision 2.0 from bff9a8d with `make signoff` and release 1.2 from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
 `eco/` keeps the scripts of release 1.2's functional ECO and `eco/metal/` those of release 2.1's metal-only change, with their planted faults, for later changes; release 2.1's patches, change file, configuration and make targets are in e433fa6.
 
@@ -46,34 +47,35 @@ A later change to `rtl/` needs a reason from a report, a review or a failing tes
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for revision 3.0's first build in R75 and for its start in R65, whose layout, timing, power and drop figures R69 repeats.
+Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for revision 3.0's second build in R78 (main's flow), its first in R75 and its start in R65, whose layout, timing, power and drop figures R69 repeats.
 Revision 3.0's own goals are in `signoff/mookaite_chip.toml`.
 
-| target | specification or goal | revision 3.0 (R75) | 3.0's start (R65) |
-|---|---|---|---|
-| core power, `power_mw - pad_power_mw - macro_power_mw` | at most 52.0 mW | 48.31 mW, met | 69.76 mW |
-| power, `power_mw` | none | 219.69 mW | 241.15 mW |
-| setup func slow / typ / fast | at least +0.2 ns slow | +0.361 / +2.201 / +3.020 ns | +0.436 / +2.039 / +2.929 ns |
-| hold func slow / fast | at least +0.05 ns | +0.259 / **+0.047** ns, missed at the fast corner (bus output) | +0.024 / +0.040 ns |
-| hold shift and capture slow / fast | at least +0.05 ns | +0.259 / +0.082 ns | +0.024 / +0.040 ns |
-| word clock at the tree stage, insertion / skew | at most 2.3 / 0.3 ns | 2.080 / **0.333** ns, missed | 2.534 / 0.548 ns (R72) |
-| word clock routed, insertion / skew / derated spread | 2.4 / 0.4 / 0.6 ns, no tap sized after routing | 2.114 / **0.402** / **0.601** ns, missed by 2 and 1 ps | 2.326 / 0.328 ns after the routed tap sizing |
-| taps within 0.05 ns of the tree-stage estimate | all | **51 of 62**, largest 0.109 ns | 25 of 27 (R72) |
-| electrical (fanout 8) | every pin | **1 pin**, `word_clk_trunk_west_3/X` at 11 | clean |
-| bus lag slow / fast, register spread | -1.0 to 4.5 ns, 150 ps | 3.458-4.322 / 1.283-1.800 ns, 0.076 ns | 3.455-4.232 / 1.287-1.781 ns, 0.088 ns |
-| IR drop VDD / VSS | at most 3% | 1.180% / 1.116% | 1.312% / 1.241% |
-| throughput | at least 147 Mpixel/s | 172.1 | 172.1 |
-| logic cells / placed area | about 30,000 | 29,621 / 651,540 um2 | 30,562 / 693,168 um2 |
-| DRC / LVS / antenna | clean | clean / clean, 335,777 instances, 41,114 nets / clean | clean / clean / clean |
-| clock-pin slew, typical | at most 150 ps | 122 ps | 52 ps |
-| coverage lines / branches | 90% | 99.4% / 98.6% | 99.2% / 98.0% |
-| mutants all / control, four draws | 26 of 30, 14 of 20 each | 29/20, 29/19, 27/17, 26/20 of 30/20 (R74) | 29/20, 29/20, 27/18, 27/19 (R68) |
+| target | specification or goal | R78 (41f61ea) | R75 (24ce4d1) | 3.0's start (R65) |
+|---|---|---|---|---|
+| core power, `power_mw - pad_power_mw - macro_power_mw` | at most 52.0 mW | 48.38 mW, met | 48.31 mW | 69.76 mW |
+| power, `power_mw` | none | 219.77 mW | 219.69 mW | 241.15 mW |
+| setup func slow / typ / fast | at least +0.2 ns slow | **+0.185** / +2.177 / +3.056 ns, missed at slow | +0.361 / +2.201 / +3.020 ns | +0.436 / +2.039 / +2.929 ns |
+| setup shift and capture slow / typ / fast | none | +3.164 / +3.784 / +4.151 ns | | |
+| hold func slow / typ / fast | at least +0.05 ns slow and fast | +0.276 / +0.157 / +0.079 ns, met | +0.259 / - / **+0.047** ns | +0.024 / - / +0.040 ns |
+| hold shift and capture slow / typ / fast | at least +0.05 ns slow and fast | +0.276 / +0.157 / +0.079 ns, met | +0.259 / - / +0.082 ns | +0.024 / - / +0.040 ns |
+| word clock at the tree stage, insertion / skew | at most 2.3 / 0.3 ns | 2.073 / 0.294 ns, met | 2.080 / **0.333** ns | 2.534 / 0.548 ns (R72) |
+| word clock routed, insertion / skew / derated spread | 2.4 / 0.4 / 0.6 ns, no tap sized after routing | 2.316 / **0.550** / **0.762** ns, missed | 2.114 / **0.402** / **0.601** ns | 2.326 / 0.328 ns after the routed tap sizing |
+| taps within 0.05 ns of the tree-stage estimate | all | **40 of 62**, largest 0.318 ns | **51 of 62**, largest 0.109 ns | 25 of 27 (R72) |
+| electrical (fanout 8) | every pin | clean | **1 pin**, `word_clk_trunk_west_3/X` at 11 | clean |
+| bus lag slow / fast, register spread | -1.0 to 4.5 ns, 150 ps | 3.560-4.352 / 1.325-1.821 ns, 0.079 ns | 3.458-4.322 / 1.283-1.800 ns, 0.076 ns | 3.455-4.232 / 1.287-1.781 ns, 0.088 ns |
+| IR drop VDD / VSS | at most 3% | 1.180% / 1.117% | 1.180% / 1.116% | 1.312% / 1.241% |
+| throughput | at least 147 Mpixel/s | 172.1 | 172.1 | 172.1 |
+| logic cells / placed area | about 30,000 | 29,621 / 651,920 um2 | 29,621 / 651,540 um2 | 30,562 / 693,168 um2 |
+| DRC / LVS / antenna | clean | clean / clean, 335,708 instances, 41,132 nets / clean | clean / clean, 335,777 instances, 41,114 nets / clean | clean / clean / clean |
+| clock-pin slew, typical | at most 150 ps | 114 ps | 122 ps | 52 ps |
+| coverage lines / branches | 90% | 99.4% / 98.6% | 99.4% / 98.6% | 99.2% / 98.0% |
+| mutants all / control, four draws | 26 of 30, 14 of 20 each | default 29/20 (R78) | 29/20, 29/19, 27/17, 26/20 of 30/20 (R74) | 29/20, 29/20, 27/18, 27/19 (R68) |
 
-The R75 record (`runs/r75_release_build.rst`) has the causes; R73 (`runs/r73_clock_tree_options.rst`) compares the leaf options at the tree stage, and R74 (`runs/r74_gated_rtl.rst`) the gated RTL's checks and mutant draws.
+The R78 record (`runs/r78_release_build.rst`) and the R75 record (`runs/r75_release_build.rst`) have the causes; R73 (`runs/r73_clock_tree_options.rst`) compares the leaf options at the tree stage, and R74 (`runs/r74_gated_rtl.rst`) the gated RTL's checks and mutant draws.
 
 ## Power
 
-R75's power record (`runs/r75_power_record.txt`) puts the `word_clk` tree at 10.50 mW (882 leaves of `buf_2` and `buf_8`, 8.20 mW), the `out_clk` tree at 4.21 mW and all flops at 25.81 mW, against R65's figures below.
+R75's power record (`runs/r75_power_record.txt`) puts the `word_clk` tree at 10.50 mW (882 leaves of `buf_2` and `buf_8`, 8.20 mW), the `out_clk` tree at 4.21 mW and all flops at 25.81 mW, against R65's figures below; R78's (`runs/r78_power_record.txt`) gives 10.51, 4.25 and 25.81 mW.
 The analog pads' 98.0 mW (their open `padres` pins at the timer's default activity) and the front end's 24 mW counted twice (its Liberty leakage and `power.macro_mw`) are not the chip's, and are the same in both.
 
 
@@ -126,19 +128,18 @@ Revision 3.0's spare plan is revision 2.0's: islands on a 200 um pitch and besid
 
 ## Status
 
-R75, revision 3.0's first full build, passed every check of sign-off but `electrical`, `goals`, `faults` and `record`, with the command's two faults open: RTL, bench, gate-level simulation, coverage and mutants, equivalence, structure and crossings, placement, macros, power grid, power and IR drop, DRC with density, LVS, routing, antennas, slack and the constraints of all three modes.
-Of the own checks it passed the netlist reset simulation, the floorplan check, scan shift through four chains, the drop at the front end's straps, capture-mode timing and the density windows, and the risk report finds no negative slack at either corner.
+R78, revision 3.0's second full build and main's flow, passed every check of sign-off but `goals`, `faults` and `record`, with the command's two faults open: RTL, bench, gate-level simulation, coverage and mutants, equivalence, structure and crossings, placement, macros, electrical, power grid, power and IR drop, DRC with density, LVS, routing, antennas, slack and the constraints of all three modes.
+Of the own checks it passed the netlist reset simulation, the floorplan check, scan shift through four chains, the drop at the front end's straps, capture-mode timing, the density windows and the tree stage's verdict.
 `make revision-equiv` proves the gated RTL against 7cde086 (20,344 key points, 23 s) and fails on a counter gate without its saturation term (`tests/faults/counter_gate_without_saturation.patch`).
 A clock gate's test enable tied low fails the scan shift check (`tests/faults/clock_gate_test_enable_low.tcl`), and the routed clock report fails on a far tap sized after routing (`word_clk_far_tap_sized`, R72).
 
-Open in R75, with what limits each:
+Open in R78, with what limits each:
 
-- `electrical`: the tree stage moved late branches up the trunk without counting the node's loads, and `word_clk_trunk_west_3` drives 11. A late branch now skips nodes that already drive 8 loads (R76, tree stage only, largest clock fanout 8).
-- Fast hold in func is +0.047 ns on the output bus against the forwarded clock (goal +0.05 ns). The bus offset now has three trims, about 0.05 ns more lag at the fast corner (R76, not yet routed).
-- The tree-stage skew is 0.333 ns on the clock report's tree mode (goal 0.3 ns), while the flow balanced to 0.199 ns on its own incremental estimate of the same tree: the two estimates differ by up to 0.12 ns. With the fanout fix, R76's tree stage passes the tree mode at 2.073 ns and 0.294 ns, not yet routed.
-- The routed skew is 0.402 ns and the derated spread 0.601 ns, over 0.4 and 0.6 ns, with no tap sized after routing; eleven of 62 taps lie 0.052 to 0.109 ns from the tree-stage estimate, most of them the SRAM write clocks and the lower band, so the estimate's RC factors fitted on R69 do not hold to 0.05 ns on the new tree.
-- Because the clock report fails on the build, the faults `word_clk_tap_late` and `word_clk_far_tap_sized` have no passing baseline in R75.
+- The routed word clock is 2.316 ns of insertion, 0.550 ns of skew and 0.762 ns of derated spread (goals 2.4, 0.4 and 0.6 ns), and 22 of 62 taps lie more than 0.05 ns from the tree-stage estimate, up to 0.318 ns. The tree stage passed at 2.073 / 0.294 ns. The word-clock trunk reaches the lower band's east end only by the west strip, six trunk buffers from the root, so the tree stage moves that region's late branches up the trunk, and in R78 five of them hang 1.2 to 2.2 mm from their trunk node. The estimate's trunk factors, fitted to short trunk segments, give such a wire 0.22 ns where sign-off's extraction gives 0.55 ns, and the whole net below it runs late. Bounding the move to 700 or 900 um (R79) puts the tree stage at 2.52 or 2.44 ns, over its 2.3 ns budget, so the room has to come from the trunk's topology.
+- Slow setup in `func` is +0.185 ns (goal +0.2 ns), on link 3's line writer from `write_pointer[0]` under the late `word_clk_tap_band0_2` to `ram_address[1]` behind the early SRAM-port gate, with 0.63 ns of clock skew on the path; it follows the routed skew.
+- Because the clock report fails on the build, the faults `word_clk_tap_late` and `word_clk_far_tap_sized` have no passing baseline in R75 or R78, and `faults` fails.
 - `runs/signoff.csv` still holds R65's figures; it is to be recorded from the release build.
+- Only the default mutant draw ran on R78's RTL, which is R74's; the four draws are R74's.
 - The two rows of `signoff/pending`, faults of the command, with the project's own check that stands in:
   - `routing:top_layer`: the check counts the 60 port nets, which reach TopMetal2 only at the kit's bond pads, as signal routing above Metal5; the floorplan check shows every signal and clock wire on Metal1 to Metal5.
   - `parasitics`: the check counts the 12 analog nets, which have no timing, as loaded nets without parasitics, because the analog supplies are special wiring, which the extraction does not carry. The flow's read-back of the analog wires and LVS stand in.
