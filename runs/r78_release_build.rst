@@ -116,6 +116,8 @@ The clock report failed at the slow corner on both extractions and passed at the
 
 ``make power-record POWER_RUN=R78`` wrote ``runs/r78_power_record.txt``: the ``word_clk`` tree draws 10.512 mW (R75: 10.504), the ``out_clk`` tree 4.250 mW (4.210) and all flops and latches 25.812 mW (25.807).
 
+``make handoff-views`` on R78's database, in the release clone with an empty home, wrote 21 views and read each back with the project's hand-off checks: the chip's GDS, LEF, logical and physical netlists (40,340 and 335,708 instances), SPEF, Liberty at three corners, SDC for ``func`` (5 clocks), ``shift`` and ``capture`` (4 clocks each), the pad list and the front end's views and model, all PASS.
+
 Why the routed word clock moved away from the estimate
 -------------------------------------------------------
 

@@ -685,3 +685,11 @@ From R06 on, slacks are read with one corner loaded at a time on extracted paras
      - not routed
      - not run
      - as R78
+   * - R80
+     - CI from a clean clone of 2ce3be1 with an empty home (900 s), passed
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
