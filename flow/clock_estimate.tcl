@@ -4,11 +4,20 @@
 # The placement estimate runs every clock wire straight, but a net from a
 # band tap to a buffer across an SRAM row is routed round the row's end, and
 # in R69 such leaves came up to 0.29 ns later than estimated. The global route
-# sees those detours. Its wires are longer than the detailed route's and the
-# layer capacitance in layer_rc.tcl was fitted to dense signal routing, so
-# clock nets take 0.77 of that capacitance and 1.2 of the resistance, and the
-# trunk nets, which are double spaced, take 0.55 and 1.3. These factors were
-# fitted to R69's extraction of its routed database before the routed repair.
+# sees those detours.
+#
+# Its wires are longer than the detailed route's, and layer_rc.tcl's
+# capacitance was fitted to dense signal routing, so each net class takes its
+# own factor on the layer values. Against sign-off's slow extraction of R75 the
+# double-spaced nets (the trunk and the tree builder's upper levels) carry 0.60
+# of the raw estimate's capacitance, the nets into register clock pins 0.82
+# and the other clock nets 0.70. The resistance factors are R69's fit, since
+# the extracted resistance alone does not reproduce the routed wire delays.
+#
+# Two cases stay beyond the estimate: a padding chain that legalization
+# spreads beside an SRAM's clock pin, whose nets lie inside one routing cell
+# and get no wire, and a leaf net that the detailed route takes round a
+# crowded region.
 #
 # The first call routes every net and the later ones only the nets that
 # changed since, as an incremental route, since a second full route in the
@@ -23,9 +32,9 @@ proc estimate_clock_parasitics {} {
   }
   uplevel #0 [list source $::clock_estimate_dir/layer_rc.tcl]
 
-  # the route is made with the trunk's factors in place, as in the fit,
-  # because its layer assignment reads the layer RC
-  clock_estimate_layer_rc 1.3 0.55
+  # the route is made with the spaced nets' factors in place, as in the
+  # fits, because its layer assignment reads the layer RC
+  clock_estimate_layer_rc {*}[dict get $::clock_estimate_factors spaced]
   if { [info exists ::clock_estimate_routed] } {
     global_route -end_incremental -allow_congestion
   } else {
@@ -34,17 +43,21 @@ proc estimate_clock_parasitics {} {
     set ::clock_estimate_routed 1
   }
 
-  # Each corner's estimate is written once with the trunk's factors and once
-  # with the clock factors, and read back as one SPEF with the trunk nets of
-  # the first. A SPEF read into a session with several corners replaces that
-  # corner's estimate of every net, not only of the nets that it holds.
-  set trunk_files [clock_estimate_spef]
-  clock_estimate_layer_rc 1.2 0.77
-  set clock_files [clock_estimate_spef]
-  dict for {corner trunk_file} $trunk_files {
-    set merged [clock_estimate_merge $trunk_file [dict get $clock_files $corner]]
+  # Each corner's estimate is written once with each class's factors and
+  # read back as one SPEF that takes every net from its own class's file.
+  # A SPEF read into a session with several corners replaces that corner's
+  # estimate of every net, not only of the nets that it holds.
+  set files {}
+  dict for {class factors} $::clock_estimate_factors {
+    clock_estimate_layer_rc {*}$factors
+    dict set files $class [clock_estimate_spef]
+  }
+  set classes [clock_estimate_classes]
+  dict for {corner path} [dict get $files spaced] {
+    set corner_files [dict map {class by_corner} $files { dict get $by_corner $corner }]
+    set merged [clock_estimate_merge $classes $corner_files]
     read_spef {*}[expr { $corner eq "" ? {} : [list -corner $corner] }] $merged
-    file delete $trunk_file [dict get $clock_files $corner] $merged
+    file delete {*}[dict values $corner_files] $merged
   }
 
   # opened after the estimate, since a route left with some overflow gives no
@@ -53,6 +66,13 @@ proc estimate_clock_parasitics {} {
 }
 
 set ::clock_estimate_dir [file dirname [file normalize [info script]]]
+
+# resistance and capacitance factors by net class
+set ::clock_estimate_factors {
+  spaced {1.3 0.60}
+  leaf {1.2 0.82}
+  other {1.2 0.70}
+}
 
 # layer_rc.tcl's wire values, scaled, for each RC corner that it set
 proc clock_estimate_layer_rc { resistance_factor capacitance_factor } {
@@ -85,45 +105,77 @@ proc clock_estimate_spef {} {
   return $files
 }
 
-# the clock factors' SPEF with the trunk nets, which carry the clock_trunk
-# rule, taken from the trunk factors' SPEF
-proc clock_estimate_merge { trunk_path clock_path } {
-  set trunk {}
+# each net's class: spaced for a net with a non-default rule (the trunk's
+# clock_trunk and the tree builder's CTS_NDR rules, both double spaced), leaf
+# for a clock net whose loads are all register or macro clock pins, and
+# other for the rest, signal nets included
+proc clock_estimate_classes {} {
+  set classes {}
+  set spaced 0
   foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if { $rule != "NULL" && [$rule getName] == "clock_trunk" } {
-      dict set trunk [$net getName] 1
+    if { [$net getNonDefaultRule] != "NULL" } {
+      dict set classes [$net getName] spaced
+      incr spaced
+    } elseif { [$net getSigType] == "CLOCK" && [clock_estimate_leaf $net] } {
+      dict set classes [$net getName] leaf
     }
   }
-  if { [dict size $trunk] == 0 } {
-    utl::error FLW 990 "clock estimate: no net carries the clock_trunk rule"
+  if { $spaced == 0 } {
+    utl::error FLW 990 "clock estimate: no net carries a non-default rule"
   }
+  return $classes
+}
 
-  set sections {}
-  foreach {name path} [list trunk $trunk_path clock $clock_path] {
+proc clock_estimate_leaf { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    incr loads
+    foreach output [[$iterm getInst] getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" && [[$output getNet] getSigType] == "CLOCK" } {
+        return 0
+      }
+    }
+  }
+  return [expr { $loads > 0 }]
+}
+
+# one SPEF with each net's section taken from its class's file
+proc clock_estimate_merge { classes files } {
+  foreach {class path} $files {
     set input [open $path]
-    set text($name) [read $input]
+    set text($class) [read $input]
     close $input
   }
-  set start [string first "*D_NET " $text(trunk)]
-  while { [set at [string first "*D_NET " $text(trunk) $start]] >= 0 } {
-    set end [expr { [string first "*END" $text(trunk) $at] + 4 }]
-    set section [string range $text(trunk) $at [expr { $end - 1 }]]
-    if { [dict exists $trunk [lindex $section 1]] } {
-      dict set sections [lindex $section 1] $section
+  set sections {}
+  set found {}
+  foreach class {spaced leaf} {
+    set start [string first "*D_NET " $text($class)]
+    while { [set at [string first "*D_NET " $text($class) $start]] >= 0 } {
+      set end [expr { [string first "*END" $text($class) $at] + 4 }]
+      set section [string range $text($class) $at [expr { $end - 1 }]]
+      set name [lindex $section 1]
+      if { [dict exists $classes $name] && [dict get $classes $name] eq $class } {
+        dict set sections $name $section
+        dict incr found $class
+      }
+      set start $end
     }
-    set start $end
   }
-  if { [dict size $sections] != [dict size $trunk] } {
-    utl::error FLW 991 "clock estimate: [dict size $sections] of [dict size $trunk] trunk nets found in the estimate"
+  dict for {name class} $classes {
+    if { ![dict exists $sections $name] } {
+      utl::error FLW 991 "clock estimate: $class net $name not found in the estimate"
+    }
   }
 
   set output [file tempfile merged_path .spef]
-  set start [string first "*D_NET " $text(clock)]
-  puts -nonewline $output [string range $text(clock) 0 [expr { $start - 1 }]]
-  while { [set at [string first "*D_NET " $text(clock) $start]] >= 0 } {
-    set end [expr { [string first "*END" $text(clock) $at] + 4 }]
-    set section [string range $text(clock) $at [expr { $end - 1 }]]
+  set start [string first "*D_NET " $text(other)]
+  puts -nonewline $output [string range $text(other) 0 [expr { $start - 1 }]]
+  while { [set at [string first "*D_NET " $text(other) $start]] >= 0 } {
+    set end [expr { [string first "*END" $text(other) $at] + 4 }]
+    set section [string range $text(other) $at [expr { $end - 1 }]]
     set name [lindex $section 1]
     puts $output [expr { [dict exists $sections $name] ? [dict get $sections $name] : $section }]
     puts $output ""
