@@ -14,10 +14,11 @@
 # and the other clock nets 0.70. The resistance factors are R69's fit, since
 # the extracted resistance alone does not reproduce the routed wire delays.
 #
-# Two cases stay beyond the estimate: a padding chain that legalization
+# Three cases stay beyond the estimate: a padding chain that legalization
 # spreads beside an SRAM's clock pin, whose nets lie inside one routing cell
-# and get no wire, and a leaf net that the detailed route takes round a
-# crowded region.
+# and get no wire, a leaf net that the detailed route takes round a crowded
+# region, and a branch hung on a trunk node over 1 mm away, which routed up
+# to 0.3 ns later than estimated in R78.
 #
 # The first call routes every net and the later ones only the nets that
 # changed since, as an incremental route, since a second full route in the

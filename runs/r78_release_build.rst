@@ -188,3 +188,30 @@ Two trials on R78's placement bounded the move to trunk nodes within 700 um (H1)
 Without the long moves the far branches set the whole tree's target, and the tree stage misses its 2.3 ns insertion budget.
 The room has to come from the trunk itself: a shorter path from the root to the lower band's east end than the west strip, or a buffered branch with its own trunk node near link 3's line writer, with the estimate checked on that long wire.
 Neither was built in this session.
+
+R81, the estimate by net class
+------------------------------
+
+The tree stage's estimate of clock-net capacitance now takes a factor for each net class, measured net by net against sign-off's slow extraction of R75's routed database: double-spaced nets (the trunk and the tree builder's upper levels, both minimum width with double spacing) 0.60 of the raw global-route estimate, nets into register clock pins 0.82 and other clock nets 0.70, in place of 0.55 for trunk nets and 0.77 for the rest.
+The resistance factors stay at R69's fit, since the extracted resistance ratios alone made the per-tap match worse (45 of 62 within 0.05 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - taps within 0.05 ns, before
+     - after
+   * - R75 (its ``4_cts.odb`` against sign-off's slow extraction of ``6_final.odb``)
+     - 51 of 62, largest 0.109 ns
+     - 60 of 62, largest 0.094 ns (link 2's echo weight gate, latest register; ``u_ram2_low`` write clock 0.072 ns)
+   * - R78
+     - 40 of 62, largest 0.318 ns
+     - 48 of 62, largest 0.309 ns (``word_clk_tap_band0_2``; link 3's frame-end and code-word gates 0.241 and 0.170 ns)
+   * - R69 (25 taps that its routed repair left alone)
+     - 24 of 25, largest 0.052 ns
+     - 23 of 25, largest 0.078 ns
+
+The clock report's tree mode with the new estimate gives R75's tree 2.073 / 0.325 ns and R78's 2.106 / 0.347 ns, so both would now fail the tree stage, as their routed figures did.
+The long branches of R78 stay beyond the estimate.
+
+A tree stage with the new estimate on R78's placement (``make do-cts`` in a work folder of its own, 4 threads) made the same long moves, and its own view after balancing was 2.224 ns of insertion and 0.447 ns of skew; the tree stage is now judged by an estimate that sees more of what routing does, and the tree itself is what has to change.

@@ -33,7 +33,7 @@ The design is not signed off, because two checks of the command stay open on fau
 
 R65's clone was fast-forwarded to cc16d07 during the flow's routing, before its sign-off run; that commit changes only the floorplan check's expected `REVISION`, which no flow stage reads (`runs/r65_release_build.rst`).
 R59's clone was likewise made of 97278e6 and fast-forwarded to e433fa6, which adds only `VERSION` and release 2.1's rows of `runs/signoff.csv` (`runs/r59_release_build.rst`).
-Release 3.0 is not yet built: main's flow is R78's.
+Release 3.0 is not yet built: main's flow is R78's with the clock estimate by net class (R81), which has run only to the tree stage.
 Release 2.1 as released builds from e433fa6 with `make signoff`, revision 2.0 from bff9a8d with `make signoff` and release 1.2 from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
 `eco/` keeps the scripts of release 1.2's functional ECO and `eco/metal/` those of release 2.1's metal-only change, with their planted faults, for later changes; release 2.1's patches, change file, configuration and make targets are in e433fa6.
 
@@ -139,6 +139,7 @@ Open in R78, with what limits each:
 - Slow setup in `func` is +0.185 ns (goal +0.2 ns), on link 3's line writer from `write_pointer[0]` under the late `word_clk_tap_band0_2` to `ram_address[1]` behind the early SRAM-port gate, with 0.63 ns of clock skew on the path; it follows the routed skew.
 - Because the clock report fails on the build, the faults `word_clk_tap_late` and `word_clk_far_tap_sized` have no passing baseline in R75 or R78, and `faults` fails.
 - `runs/signoff.csv` still holds R65's figures; it is to be recorded from the release build.
+- The clock estimate by net class (R81) matches the routed taps better (R75: 60 of 62 within 0.05 ns, was 51; R78: 48 of 62, was 40), and with it the tree stage sees the skew that routing gave: on R78's placement the flow's own view after balancing is 2.224 / 0.447 ns, so main's tree stage now misses its 0.3 ns skew until the trunk serves the lower band's east end sooner.
 - Only the default mutant draw ran on R78's RTL, which is R74's; the four draws are R74's.
 - The two rows of `signoff/pending`, faults of the command, with the project's own check that stands in:
   - `routing:top_layer`: the check counts the 60 port nets, which reach TopMetal2 only at the kit's bond pads, as signal routing above Metal5; the floorplan check shows every signal and clock wire on Metal1 to Metal5.
@@ -147,6 +148,8 @@ Open in R78, with what limits each:
 Weaknesses that stay:
 
 - Mutant survivors behind the new counter gates (`--seed 3` 92, a clear term of a counter's enable; `--seed 4` 29, a counter never reset) are reached by the register file's unit bench and `make revision-equiv`, not by the locked bench, and the `--seed 4` draw sits on its bar of 26 of 30.
+- The fault `word_clk_far_tap_sized` does not bite on R75's database by itself: its far tap, `word_clk_tap_band0_3`, is already a `buf_16`, so the fault's resize leaves it as it was, and removing its first buffer moves the tap by under 0.035 ns. Its failing run on R75 rests on the baseline's own misses; it was seen to fail properly only on R69's database (R72).
+- The tree-stage estimate misreads trunk branches over about 1 mm (R78: 0.22 ns estimated against 0.55 ns routed on one wire).
 - The echo cancellers' weight gates never close during the workload, so they cost their cells and padding there.
 - The line readers' pointers and the arbiter's bus data are not gated, because the `out_clk` tree takes no gate.
 - A cell inside a CDR box can lie farther from an island than the 150 um bound, up to the box's longer side and half the pitch (specification, Spare cells), because islands keep out of the CDR loops.
