@@ -214,4 +214,4 @@ The resistance factors stay at R69's fit, since the extracted resistance ratios 
 The clock report's tree mode with the new estimate gives R75's tree 2.073 / 0.325 ns and R78's 2.106 / 0.347 ns, so both would now fail the tree stage, as their routed figures did.
 The long branches of R78 stay beyond the estimate.
 
-A tree stage with the new estimate on R78's placement (``make do-cts`` in a work folder of its own, 4 threads) made the same long moves, and its own view after balancing was 2.224 ns of insertion and 0.447 ns of skew; the tree stage is now judged by an estimate that sees more of what routing does, and the tree itself is what has to change.
+A tree stage with the new estimate on R78's placement (``make do-cts`` in a work folder of its own, 4 threads) (1,943 s) made the same long moves, and its own view after balancing was 2.224 ns of insertion and 0.447 ns of skew; after the leaf balancing the clock report's tree mode gives 2.154 / 0.352 ns, derated 0.558 ns, a FAIL against 0.3 ns; the tree stage is now judged by an estimate that sees more of what routing does, and the tree itself is what has to change.

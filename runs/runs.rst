@@ -694,7 +694,7 @@ From R06 on, slacks are read with one corner loaded at a time on extracted paras
      - not run
      - as R17
    * - R81
-     - the clock estimate by net class, measured on R75: taps within 0.05 ns of the routed figure 60 of 62 on R75 (was 51) and 48 of 62 on R78 (was 40); tree stage with it on R78's placement, the flow's view after balancing 2.224 / 0.447 ns; see ``runs/r78_release_build.rst``
+     - the clock estimate by net class, measured on R75: taps within 0.05 ns of the routed figure 60 of 62 on R75 (was 51) and 48 of 62 on R78 (was 40); tree stage with it on R78's placement, the flow's view after balancing 2.224 / 0.447 ns, clock report tree mode 2.154 / 0.352 ns (FAIL); see ``runs/r78_release_build.rst``
      - not timed
      - not timed
      - not repaired

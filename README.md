@@ -139,7 +139,7 @@ Open in R78, with what limits each:
 - Slow setup in `func` is +0.185 ns (goal +0.2 ns), on link 3's line writer from `write_pointer[0]` under the late `word_clk_tap_band0_2` to `ram_address[1]` behind the early SRAM-port gate, with 0.63 ns of clock skew on the path; it follows the routed skew.
 - Because the clock report fails on the build, the faults `word_clk_tap_late` and `word_clk_far_tap_sized` have no passing baseline in R75 or R78, and `faults` fails.
 - `runs/signoff.csv` still holds R65's figures; it is to be recorded from the release build.
-- The clock estimate by net class (R81) matches the routed taps better (R75: 60 of 62 within 0.05 ns, was 51; R78: 48 of 62, was 40), and with it the tree stage sees the skew that routing gave: on R78's placement the flow's own view after balancing is 2.224 / 0.447 ns, so main's tree stage now misses its 0.3 ns skew until the trunk serves the lower band's east end sooner.
+- The clock estimate by net class (R81) matches the routed taps better (R75: 60 of 62 within 0.05 ns, was 51; R78: 48 of 62, was 40), and with it the tree stage sees the skew that routing gave: on R78's placement the clock report's tree mode gives 2.154 / 0.352 ns, so main's tree stage now misses its 0.3 ns skew until the trunk serves the lower band's east end sooner.
 - Only the default mutant draw ran on R78's RTL, which is R74's; the four draws are R74's.
 - The two rows of `signoff/pending`, faults of the command, with the project's own check that stands in:
   - `routing:top_layer`: the check counts the 60 port nets, which reach TopMetal2 only at the kit's bond pads, as signal routing above Metal5; the floorplan check shows every signal and clock wire on Metal1 to Metal5.
