@@ -121,17 +121,45 @@ proc line_nodes { points pitch } {
   return $nodes
 }
 
-# branches with their parent node and line, the west strip turning at
-# each band so that the band branch starts from one of its nodes
+# the gap between the SRAM bank's two columns nearest the bank's centre: the
+# middle drop's wire runs down it on Metal4, which the SRAMs leave free
+set column_lefts [lsort -integer -unique [lmap sram $srams { [$sram getBBox] xMin }]]
+set column_rights [lsort -integer -unique [lmap sram $srams { [$sram getBBox] xMax }]]
+set bank_right [lindex $column_rights end]
+set middle_x ""
+foreach right [lrange $column_rights 0 end-1] left [lrange $column_lefts 1 end] {
+  set gap_x [expr { ($right + $left) / 2 }]
+  if { $left > $right && ($middle_x == ""
+       || abs($gap_x - ($bank_left + $bank_right) / 2) < abs($middle_x - ($bank_left + $bank_right) / 2)) } {
+    set middle_x $gap_x
+  }
+}
+if { $middle_x == "" } {
+  utl::error FLW 955 "no gap between the SRAM bank's columns for the word_clk trunk's middle drop"
+}
+
+# branches with their parent node and line. The west strip serves the
+# logic west of the bank and turns at each band. The middle drop runs from
+# the root along the corridor to the column gap and down it, with a node in
+# each band, and each band's branches start from that node, east to the
+# band's end and west to halfway to the strip: from the strip's end, the
+# lower band's far east end lay six trunk buffers and 3.4 mm of wire from
+# the root, and its taps and gates were moved up to nodes over 1 mm away,
+# 0.25 to 0.32 ns later routed than estimated (R78)
 set band_ys [lmap band $bands { expr { ([lindex $band 0] + [lindex $band 1]) / 2 } }]
 set west_points [list [list $root_x $root_y] [list $root_x $corridor] [list $west_line $corridor]]
 foreach y [lsort -integer -decreasing $band_ys] {
   lappend west_points [list $west_line $y]
 }
 lappend west_points [list $west_line $west_end]
+set middle_points [list [list $root_x $root_y] [list $middle_x $corridor]]
+foreach y [lsort -integer -decreasing $band_ys] {
+  lappend middle_points [list $middle_x $y]
+}
 set branches [list \
   [list east root [list [list $root_x $root_y] [list $root_x $east_line] [list $east_end $east_line]]] \
-  [list west root $west_points]]
+  [list west root $west_points] \
+  [list middle root $middle_points]]
 
 set band_index 0
 foreach band $bands y $band_ys {
@@ -142,7 +170,8 @@ foreach band $bands y $band_ys {
       set band_end [expr { max($band_end, $x) }]
     }
   }
-  lappend branches [list band$band_index west:$y [list [list $west_line $y] [list $band_end $y]]]
+  lappend branches [list band${band_index}_east middle:$y [list [list $middle_x $y] [list $band_end $y]]]
+  lappend branches [list band${band_index}_west middle:$y [list [list $middle_x $y] [list [expr { ($west_line + $middle_x) / 2 }] $y]]]
   incr band_index
 }
 
@@ -172,11 +201,15 @@ foreach branch $branches {
   if { $parent == "root" } {
     set input $trunk_net
   } else {
-    set parent_y [lindex [split $parent :] 1]
+    lassign [split $parent :] parent_branch parent_y
+    set input ""
     foreach node $nodes {
-      if { [string match "west_*" [lindex $node 0]] && [lindex $node 2] == [lindex [on_rows [list 0 $parent_y]] 1] } {
+      if { [string match "${parent_branch}_*" [lindex $node 0]] && [lindex $node 2] == [lindex [on_rows [list 0 $parent_y]] 1] } {
         set input [lindex $node 3]
       }
+    }
+    if { $input == "" } {
+      utl::error FLW 956 "branch $name: no node of $parent_branch at y [expr { $parent_y / $dbu }] um"
     }
   }
   set index 0
