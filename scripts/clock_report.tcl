@@ -148,6 +148,16 @@ if { $tree_stage } {
     puts $file [format "tap %s %d %.4f %.4f" $tap {*}[dict get $figures $tap]]
     puts [format "tap %-56s %5d sinks, mean %.3f ns, latest %.3f ns" $tap {*}[dict get $figures $tap]]
   }
+  # the cell of each trunk buffer, tap and tap padding, which the routed
+  # database must keep: no tap is sized after the tree stage
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match word_clk_trunk_* [$inst getName]] || [string match word_clk_tap_* [$inst getName]] } {
+      puts $file "cell [$inst getName] [[$inst getMaster] getName]"
+      incr cells
+    }
+  }
+  puts "word_clk trunk and tap cells: $cells"
   puts $file "totals $totals"
   puts $file "verdict $verdict"
   close $file
@@ -158,6 +168,7 @@ if { $tree_stage } {
 }
 
 # the tree stage's estimate, at the slow corner
+set ::estimate_cells {}
 proc read_estimate { path expected_hash } {
   set problems {}
   set estimate {}
@@ -180,6 +191,10 @@ proc read_estimate { path expected_hash } {
       dict set estimate $tap [list $count $average $last]
       continue
     }
+    if { [regexp {^cell (\S+) (\S+)$} $line -> name master] } {
+      dict set ::estimate_cells $name $master
+      continue
+    }
     if { [regexp {^totals (.*)$} $line -> totals] } {
       puts "estimate: $totals"
       continue
@@ -189,7 +204,7 @@ proc read_estimate { path expected_hash } {
     }
     lappend problems "unread line in $path: $line"
   }
-  if { $hash == "" || $verdict == "" || [dict size $estimate] == 0 } {
+  if { $hash == "" || $verdict == "" || [dict size $estimate] == 0 || [dict size $::estimate_cells] == 0 } {
     lappend problems "$path is incomplete"
   } elseif { $hash ne $expected_hash } {
     lappend problems "$path is stale: it was written from another tree-stage database"
@@ -231,6 +246,25 @@ if { $corner == "slow" && [info exists ::env(ESTIMATE)] } {
       lappend problems "$tap of the clock-tree-stage estimate is not in the routed database"
     }
   }
+  # the trunk, taps and padding as the tree stage left them
+  set block [ord::get_db_block]
+  set sized 0
+  dict for {name master} $::estimate_cells {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      lappend problems "$name of the clock-tree stage is not in the routed database"
+    } elseif { [[$inst getMaster] getName] ne $master } {
+      lappend problems "$name sized after the clock-tree stage: [[$inst getMaster] getName], $master in the estimate"
+      incr sized
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { ([string match word_clk_trunk_* [$inst getName]] || [string match word_clk_tap_* [$inst getName]])
+         && ![dict exists $::estimate_cells [$inst getName]] } {
+      lappend problems "[$inst getName] is not in the clock-tree-stage estimate"
+    }
+  }
+  puts [format "word_clk trunk and tap cells: %d at the tree stage, %d sized since" [dict size $::estimate_cells] $sized]
   puts [format "word_clk taps: %d, largest difference from the estimate %.3f ns, at most %.2f ns allowed" \
     [dict size $figures] $worst $tolerance]
 } elseif { $corner == "slow" } {

@@ -239,7 +239,7 @@ needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb", "build/
 name = "word_clk_far_tap_sized"
 build = "openroad -no_init -exit tests/faults/word_clk_far_tap_sized.tcl"
 command = "scripts/clock_report.sh"
-says = "from the clock-tree-stage estimate"
+says = "sized after the clock-tree stage"
 needs = ["build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb", "build/flow/results/ihp-sg13g2/mookaite_chip/base/4_cts.odb", "build/flow/reports/ihp-sg13g2/mookaite_chip/base/4_word_clock_taps.txt"]
 
 

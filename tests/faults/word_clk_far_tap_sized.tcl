@@ -35,6 +35,16 @@ foreach inst [$block getInsts] {
 }
 # sized up as the removed routed repair did it: the tap drives the loads of
 # the tree's first buffer below it, which goes, and the wires stay as routed
+# a tap that the tree stage already drives with the largest buffer, as most
+# are (R78: 12 of 13), is sized down one step, as a routed repair for power
+# or hold would size it; on R75's database the upward sizing left
+# word_clk_tap_band0_3 as it was and moved it by under 0.035 ns
+if { [[$far getMaster] getName] == "sg13g2_buf_16" } {
+  puts "sizing [$far getName] from sg13g2_buf_16 to sg13g2_buf_8"
+  $far swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  write_db $results/6_final.odb
+  exit
+}
 puts "sizing [$far getName] from [[$far getMaster] getName] to sg13g2_buf_16"
 $far swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
 set tap_net [[$far findITerm X] getNet]
