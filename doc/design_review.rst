@@ -215,7 +215,7 @@ Each row below is a fault shown with a failing case, and the plan was corrected 
      - A tree accepted at the tree stage at 2.4 ns of insertion and 0.4 ns of skew, with 0.1 ns a tap of estimate error, reaches a derated spread of about 0.62 ns once routed, and two taps off in opposite directions turn 0.35 ns of skew into 0.55 ns.
      - serious
      - The routed targets add a derated spread of at most 0.6 ns; the tree stage accepts at most 2.3 ns and 0.3 ns, and the tree-stage estimate must lie within 0.05 ns of the routed figure at every tap.
-     - the clock report's tree mode and routed mode with the per-tap comparison (R72 on R69, and the release build), and the planted far tap sized after routing (``word_clk_far_tap_sized``)
+     - the clock report's tree mode and routed mode with the per-tap comparison (R72 on R69, and the release build), its comparison of every trunk buffer's, tap's and tap pad's cell with the tree stage's, and the planted far tap sized after routing (``word_clk_far_tap_sized``, seen to fail on R78's database through the cell comparison)
    * - P2
      - A gate hangs on a trunk node and is padded like a tap, about 20 uW a gate with its padding, so 72 gates of 8 flops would cost about 1.5 mW against the plan's margin of 1.24 mW.
      - serious

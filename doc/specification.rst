@@ -1018,7 +1018,10 @@ Word-clock tree
 ---------------
 
 The word clock starts at the front end's south-east corner, at the notch's inner corner, so its longest branch reaches the far south-east SRAMs about 2.8 mm away.
-The tree is a buffered trunk on Metal4 and Metal5 at the layers' minimum width and double spacing, with one branch along the east arm, one down the west strip and one into each SRAM band, and leaf clusters of at most 8 sinks below it, which is the kit's fanout limit.
+The tree is a buffered trunk on Metal4 and Metal5 at the layers' minimum width and double spacing, with one branch along the east arm, one down the west strip and a middle drop, and leaf clusters of at most 8 sinks below it, which is the kit's fanout limit.
+The middle drop runs from the root along the corridor above the bank to the gap between the bank's two SRAM columns and down that gap on Metal4, which the SRAMs leave free, with a trunk buffer in each logic band; each band's branches start from that buffer, one east to the band's end and one west halfway to the west strip, whose own nodes serve the band's west end.
+Until R78 each band's branch started from the west strip, so the lower band's far east end lay six trunk buffers and about 3.4 mm of wire from the root; the tree stage then hung that region's late taps and gates on trunk buffers up to 2.2 mm away, whose wires routed up to 0.32 ns later than the tree stage's estimate (``runs/r78_release_build.rst``).
+With the middle drop the same end is four trunk buffers from the root, and on R78's placement the tree stage gives 1.881 ns of insertion and 0.210 ns of skew against 2.154 ns and 0.352 ns (R83, ``runs/r83_middle_drop.rst``).
 Each register hangs on the nearest trunk buffer through a tap at its registers' centre, and the clock gates and SRAM write clocks hang on the trunk buffer directly.
 A clock gate is first moved onto its gated register nearest their centre, because the placer leaves it where its enable logic pulls it.
 Every tap is padded with delay cells and buffers to the latest tap's mean arrival.
@@ -1057,12 +1060,17 @@ The global route's wires run from cell to cell through the routing grid, so they
    * - nets
      - resistance
      - capacitance
-   * - trunk nets (``clock_trunk`` rule)
+   * - double-spaced nets: the trunk (``clock_trunk`` rule) and the tree builder's upper levels
      - 1.3
-     - 0.55
-   * - every other net
+     - 0.60
+   * - nets into register clock pins
      - 1.2
-     - 0.77
+     - 0.82
+   * - every other clock net
+     - 1.2
+     - 0.70
+
+The resistance factors are R69's fit; the capacitance factors by net class were measured net by net against sign-off's slow extraction of R75 (R81), in place of R69's 0.55 for the trunk and 0.77 for the rest.
 
 The global route is made with the trunk's factors in place, as in the fit, because the route itself changes with the layer RC.
 Later calls route again only the nets that changed since, as an incremental route, because a second full route in one session left some nets without a route.
@@ -1103,6 +1111,7 @@ The clock report measures each tap's mean and latest sink arrival at the slow co
      - within 0.05 ns of the tree stage's
 
 The routed report fails when the tree stage's file is missing, holds a line that it cannot read, lacks a tap or has one more, or was written from another database than the ``4_cts.odb`` beside the routed database, whose SHA-256 it records.
+The file also lists the cell of every trunk buffer, tap and tap padding cell (``word_clk_trunk_*`` and ``word_clk_tap_*``), and the routed report fails on any of them that the routed database has sized, added or lost, so that no tap is sized after the tree stage.
 The finish stage's ``6_final.spef`` holds the extraction rules' nominal capacitance, not the slow corner's maximum, and puts R69's taps up to 0.06 ns earlier than sign-off's extraction, so the routed report extracts the database itself as the routed repair stage does, which gives sign-off's arrivals to the picosecond.
 The release build writes the tree stage's file before it routes and routes on when the tree misses the stage's targets; the own checks then fail on the file's verdict.
 

@@ -701,3 +701,19 @@ From R06 on, slacks are read with one corner loaded at a time on extracted paras
      - not routed
      - not run
      - as R78
+   * - R82
+     - the two rows of the pending list run again on R78's final database with signoff 1.6d (``signoff run --only parasitics,routing`` with its own output folder): ``parasitics`` still counts the 12 analog nets ("12 of 38936 loaded nets have no or partial parasitics"), ``routing:top_layer`` the 60 port nets at the bond pads ("60 nets above Metal5"); both stay open
+     - as R78
+     - as R78
+     - as R78
+     - as R78
+     - as R78
+     - as R78
+   * - R83
+     - tree stage only, R78's placement with the word-clock trunk's middle drop (4272020), 8 threads, 1,422 s: clock report tree mode 1.881 / 0.210 ns, derated 0.396 ns, PASS; see ``runs/r83_middle_drop.rst``
+     - not timed
+     - not timed
+     - not repaired
+     - not routed
+     - not run
+     - as R78

@@ -1,4 +1,4 @@
-# deliberate test bug: the far word_clk tap sized up after routing
+# deliberate test bug: the far word_clk tap sized after routing
 set results build/flow/results/ihp-sg13g2/mookaite_chip/base
 read_db $results/6_final.odb
 set block [ord::get_db_block]
