@@ -1111,7 +1111,7 @@ The clock report measures each tap's mean and latest sink arrival at the slow co
      - within 0.05 ns of the tree stage's
 
 The routed report fails when the tree stage's file is missing, holds a line that it cannot read, lacks a tap or has one more, or was written from another database than the ``4_cts.odb`` beside the routed database, whose SHA-256 it records.
-The file also lists the cell of every trunk buffer, tap and tap padding cell (``word_clk_trunk_*`` and ``word_clk_tap_*``), and the routed report fails on any of them that the routed database has sized, added or lost, so that no tap is sized after the tree stage.
+The file also lists the cell of every cell that the flow names for the word clock (``word_clk_*``: trunk buffers, taps and the padding of taps, gates, SRAM clock pins and leaves) and of every clock gate, and the routed report fails on any of them that the routed database has sized, added or lost, so that no tap is sized after the tree stage.
 The finish stage's ``6_final.spef`` holds the extraction rules' nominal capacitance, not the slow corner's maximum, and puts R69's taps up to 0.06 ns earlier than sign-off's extraction, so the routed report extracts the database itself as the routed repair stage does, which gives sign-off's arrivals to the picosecond.
 The release build writes the tree stage's file before it routes and routes on when the tree misses the stage's targets; the own checks then fail on the file's verdict.
 

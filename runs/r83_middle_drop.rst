@@ -48,9 +48,9 @@ The clock report's tree mode read its ``4_cts.odb`` (``scripts/clock_report.sh -
      - 8
      - 7
      - 8
-   * - tap padding cells
-     - 52 (R78)
-     - 64
+   * - padding buffers and delay cells of taps, gates and SRAM clock pins
+     - 307 and 7 (R78's power record)
+     - 281 and 7 (R84's power record, the same tree)
      -
 
 The tree-stage power was measured as in R73 (``report_power`` at the typical corner on the workload's activity with the placement estimate, every standard cell's power with pads and macros aside): 53.82 mW for R83's tree and 53.74 mW for R78's, with the clock group at 16.2 mW in both.

@@ -717,3 +717,19 @@ From R06 on, slacks are read with one corner loaded at a time on extracted paras
      - not routed
      - not run
      - as R78
+   * - R84
+     - clean-clone ``make signoff JOBS=8`` of 18d4ba4 with the lock beside it and an empty home, 5,982 s: SIGNOFF FAIL, 28 passed, failed ``faults`` (the clock report: 5 of 64 taps over 0.05 ns from the estimate, up to 0.117 ns) and ``record``; every goal met, core power 48.30 mW, word clock routed 1.899 / 0.219 / 0.405 ns; see ``runs/r84_release_build.rst``
+     - +0.231
+     - 0
+     - +0.080 (+0.234 slow)
+     - 0
+     - 0
+     - 650,297
+   * - R85
+     - the clock report's cell comparison widened to every ``word_clk_*`` cell and clock gate, on R84's databases: 416 cells, 0 sized; the planted far tap sized on a copy fails it; see ``runs/r84_release_build.rst``
+     - as R84
+     - as R84
+     - as R84
+     - as R84
+     - as R84
+     - as R84

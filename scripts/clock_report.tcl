@@ -127,6 +127,11 @@ dict for {tap pins} $taps {
   dict set figures $tap [list [llength $pins] [mean $values] [tcl::mathfunc::max {*}$values]]
 }
 
+# the word clock's own cells, named by the flow, and the clock gates
+proc word_clock_cell { inst } {
+  return [expr { [string match word_clk_* [$inst getName]] || [string match *lgcp* [[$inst getMaster] getName]] }]
+}
+
 # estimate file: a header line, the database, one line a tap, the totals and the verdict
 if { $tree_stage } {
   if { $corner != "slow" } {
@@ -148,16 +153,18 @@ if { $tree_stage } {
     puts $file [format "tap %s %d %.4f %.4f" $tap {*}[dict get $figures $tap]]
     puts [format "tap %-56s %5d sinks, mean %.3f ns, latest %.3f ns" $tap {*}[dict get $figures $tap]]
   }
-  # the cell of each trunk buffer, tap and tap padding, which the routed
-  # database must keep: no tap is sized after the tree stage
+  # the cell of each of the word clock's own cells (trunk buffers, taps, the
+  # padding of taps, gates, SRAM clock pins and leaves) and of each clock
+  # gate, which the routed database must keep: no tap is sized after the
+  # tree stage
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match word_clk_trunk_* [$inst getName]] || [string match word_clk_tap_* [$inst getName]] } {
+    if { [word_clock_cell $inst] } {
       puts $file "cell [$inst getName] [[$inst getMaster] getName]"
       incr cells
     }
   }
-  puts "word_clk trunk and tap cells: $cells"
+  puts "word_clk tree cells: $cells"
   puts $file "totals $totals"
   puts $file "verdict $verdict"
   close $file
@@ -259,12 +266,11 @@ if { $corner == "slow" && [info exists ::env(ESTIMATE)] } {
     }
   }
   foreach inst [$block getInsts] {
-    if { ([string match word_clk_trunk_* [$inst getName]] || [string match word_clk_tap_* [$inst getName]])
-         && ![dict exists $::estimate_cells [$inst getName]] } {
+    if { [word_clock_cell $inst] && ![dict exists $::estimate_cells [$inst getName]] } {
       lappend problems "[$inst getName] is not in the clock-tree-stage estimate"
     }
   }
-  puts [format "word_clk trunk and tap cells: %d at the tree stage, %d sized since" [dict size $::estimate_cells] $sized]
+  puts [format "word_clk tree cells: %d at the tree stage, %d sized since" [dict size $::estimate_cells] $sized]
   puts [format "word_clk taps: %d, largest difference from the estimate %.3f ns, at most %.2f ns allowed" \
     [dict size $figures] $worst $tolerance]
 } elseif { $corner == "slow" } {

@@ -6,11 +6,13 @@ The core recovers each link's bits, aligns and decodes frames into RAW12 pixel p
 It also sends each camera a Manchester back-channel with a done interrupt, cancels its echo through the front end's DAC, and has its registers behind a 10 MHz SPI slave.
 The chip, `mookaite_chip`, holds the 84-pad ring, the front end and about 30,000 standard cells, and is signed off flat.
 
-<img src="runs/r75_routed.png" width="320" alt="routed mookaite_chip of revision 3.0 (R75) with seal ring and fill: front end in the north-west corner, SRAM bank with its two logic bands, pads on four sides">
+<img src="runs/r84_routed.png" width="320" alt="routed mookaite_chip of revision 3.0 (R84) with seal ring and fill: front end in the north-west corner, SRAM bank with its two logic bands, pads on four sides">
 
 Main is revision 3.0, an all-layer revision for lower power, with release 2.1's function and `REVISION` 0x0300.
 Its clock trees' leaves are sized to their load by the tree builder's own settings, and 37 RTL clock gates stop 880 flops that seldom load, with the bench of 7cde086 held fixed.
-Its first full build (R75) brought the core's own power from 69.76 mW (R65) to 48.31 mW, under the goal of 52.0 mW, and its second (R78, main's flow) holds it at 48.38 mW with every hold goal met, but neither is a release: in R78 the routed word clock misses its skew budget (0.550 ns against 0.4 ns) and slow setup in `func` its goal by 15 ps, because branches hung far up the trunk route much slower than the tree stage estimates (see Status).
+Its first full build (R75) brought the core's own power from 69.76 mW (R65) to 48.31 mW, under the goal of 52.0 mW.
+Its third (R84, main's flow) meets every goal of the revision, 48.30 mW of core power and +0.231 ns of slow setup among them, with the routed word clock at 1.899 ns of insertion and 0.219 ns of skew, after the word-clock trunk gained a middle drop down the SRAM bank.
+None is a release: in R84 5 of the word clock's 64 taps lie 0.051 to 0.117 ns from the tree stage's estimate, against 0.05 ns allowed, so the clock report fails, and with it the sign-off's check of the two faults planted for that report (see Status).
 Ports, pads, pad order, die, front end, SRAM bank, spare islands, clocks, modes, constraints and the locked limits are release 2.1's.
 
 Release 2.1, the released part, is the first metal-only change of revision 2.0: `BC_CONTROL` (0x08) with an `AUTO_CLEAR` bit, made from 23 spare cells, with `REVISION` 0x0201 (R59).
@@ -21,7 +23,8 @@ The design is not signed off, because two checks of the command stay open on fau
 
 | release | commit | `REVISION` | how it was built | verdict |
 |---|---|---|---|---|
-| 3.0, second full build (main's flow, not a release) | 41f61ea | 0x0300 | `make signoff` from a clean clone with the lock beside it (R78) | SIGNOFF FAIL, 27 passed, failed `goals` (slow setup +0.185 ns), `faults` (the clock report fails on the build) and `record`; open only the two rows |
+| 3.0, third full build (main's flow, not a release) | 18d4ba4 | 0x0300 | `make signoff` from a clean clone with the lock beside it (R84) | SIGNOFF FAIL, 28 passed, failed `faults` (the clock report fails on the build) and `record`; open only the two rows |
+| 3.0, second full build (not a release) | 41f61ea | 0x0300 | `make signoff` from a clean clone with the lock beside it (R78) | SIGNOFF FAIL, 27 passed, failed `goals` (slow setup +0.185 ns), `faults` (the clock report fails on the build) and `record`; open only the two rows |
 | 3.0, first full build (not a release) | 24ce4d1 | 0x0300 | `make signoff` from a clean clone with the lock beside it (R75) | SIGNOFF FAIL, 26 passed, failed `electrical` (one trunk node at 11 loads), `goals` (fast hold +0.047 ns), `faults` (the clock report fails on the build) and `record`; open only the two rows |
 | 3.0's start with the completed bench (main, not a release) | 7cde086 | 0x0300 | `make signoff` from a clean clone with the lock beside it (R69) | SIGNOFF OPEN, 30 passed, open only the two rows; every layout figure equals R65's |
 | 3.0's start (main, not a release) | e076503, fast-forwarded to cc16d07 before its sign-off run | 0x0300 | `make signoff` from a clean clone with the lock beside it (R65) | SIGNOFF FAIL, 29 passed, failed only `record` against revision 2.0's recorded figures, open only the two rows; `--record` SIGNOFF OPEN (R66), whose figures `runs/signoff.csv` now holds |
@@ -33,7 +36,7 @@ The design is not signed off, because two checks of the command stay open on fau
 
 R65's clone was fast-forwarded to cc16d07 during the flow's routing, before its sign-off run; that commit changes only the floorplan check's expected `REVISION`, which no flow stage reads (`runs/r65_release_build.rst`).
 R59's clone was likewise made of 97278e6 and fast-forwarded to e433fa6, which adds only `VERSION` and release 2.1's rows of `runs/signoff.csv` (`runs/r59_release_build.rst`).
-Release 3.0 is not yet built: main's flow is R78's with the clock estimate by net class (R81), which has run only to the tree stage.
+Release 3.0 is not yet built: main's flow is R84's, with the clock report's comparison widened to every cell of the word clock's tree (`runs/r84_release_build.rst`).
 Release 2.1 as released builds from e433fa6 with `make signoff`, revision 2.0 from bff9a8d with `make signoff` and release 1.2 from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
 `eco/` keeps the scripts of release 1.2's functional ECO and `eco/metal/` those of release 2.1's metal-only change, with their planted faults, for later changes; release 2.1's patches, change file, configuration and make targets are in e433fa6.
 
@@ -47,35 +50,35 @@ A later change to `rtl/` needs a reason from a report, a review or a failing tes
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for revision 3.0's second build in R78 (main's flow), its first in R75 and its start in R65, whose layout, timing, power and drop figures R69 repeats.
+Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for revision 3.0's third build in R84 (main's flow), its second in R78 and its start in R65, whose layout, timing, power and drop figures R69 repeats; R75's figures are in its record.
 Revision 3.0's own goals are in `signoff/mookaite_chip.toml`.
 
-| target | specification or goal | R78 (41f61ea) | R75 (24ce4d1) | 3.0's start (R65) |
+| target | specification or goal | R84 (18d4ba4) | R78 (41f61ea) | 3.0's start (R65) |
 |---|---|---|---|---|
-| core power, `power_mw - pad_power_mw - macro_power_mw` | at most 52.0 mW | 48.38 mW, met | 48.31 mW | 69.76 mW |
-| power, `power_mw` | none | 219.77 mW | 219.69 mW | 241.15 mW |
-| setup func slow / typ / fast | at least +0.2 ns slow | **+0.185** / +2.177 / +3.056 ns, missed at slow | +0.361 / +2.201 / +3.020 ns | +0.436 / +2.039 / +2.929 ns |
-| setup shift and capture slow / typ / fast | none | +3.164 / +3.784 / +4.151 ns | | |
-| hold func slow / typ / fast | at least +0.05 ns slow and fast | +0.276 / +0.157 / +0.079 ns, met | +0.259 / - / **+0.047** ns | +0.024 / - / +0.040 ns |
-| hold shift and capture slow / typ / fast | at least +0.05 ns slow and fast | +0.276 / +0.157 / +0.079 ns, met | +0.259 / - / +0.082 ns | +0.024 / - / +0.040 ns |
-| word clock at the tree stage, insertion / skew | at most 2.3 / 0.3 ns | 2.073 / 0.294 ns, met | 2.080 / **0.333** ns | 2.534 / 0.548 ns (R72) |
-| word clock routed, insertion / skew / derated spread | 2.4 / 0.4 / 0.6 ns, no tap sized after routing | 2.316 / **0.550** / **0.762** ns, missed | 2.114 / **0.402** / **0.601** ns | 2.326 / 0.328 ns after the routed tap sizing |
-| taps within 0.05 ns of the tree-stage estimate | all | **40 of 62**, largest 0.318 ns | **51 of 62**, largest 0.109 ns | 25 of 27 (R72) |
-| electrical (fanout 8) | every pin | clean | **1 pin**, `word_clk_trunk_west_3/X` at 11 | clean |
-| bus lag slow / fast, register spread | -1.0 to 4.5 ns, 150 ps | 3.560-4.352 / 1.325-1.821 ns, 0.079 ns | 3.458-4.322 / 1.283-1.800 ns, 0.076 ns | 3.455-4.232 / 1.287-1.781 ns, 0.088 ns |
-| IR drop VDD / VSS | at most 3% | 1.180% / 1.117% | 1.180% / 1.116% | 1.312% / 1.241% |
+| core power, `power_mw - pad_power_mw - macro_power_mw` | at most 52.0 mW | 48.30 mW, met | 48.38 mW | 69.76 mW |
+| power, `power_mw` | none | 219.68 mW | 219.77 mW | 241.15 mW |
+| setup func slow / typ / fast | at least +0.2 ns slow | +0.231 / +2.122 / +3.112 ns, met | **+0.185** / +2.177 / +3.056 ns | +0.436 / +2.039 / +2.929 ns |
+| setup shift and capture slow / typ / fast | none | +3.189 / +3.799 / +4.159 ns | +3.164 / +3.784 / +4.151 ns | |
+| hold func slow / typ / fast | at least +0.05 ns slow and fast | +0.234 / +0.151 / +0.080 ns, met | +0.276 / +0.157 / +0.079 ns | +0.024 / - / +0.040 ns |
+| hold shift and capture slow / typ / fast | at least +0.05 ns slow and fast | +0.234 / +0.150 / +0.080 ns, met | +0.276 / +0.157 / +0.079 ns | +0.024 / - / +0.040 ns |
+| word clock at the tree stage, insertion / skew | at most 2.3 / 0.3 ns | 1.881 / 0.210 ns, met | 2.073 / 0.294 ns | 2.534 / 0.548 ns (R72) |
+| word clock routed, insertion / skew / derated spread | 2.4 / 0.4 / 0.6 ns, no tap sized after routing | 1.899 / 0.219 / 0.405 ns, none sized, met | 2.316 / **0.550** / **0.762** ns | 2.326 / 0.328 ns after the routed tap sizing |
+| taps within 0.05 ns of the tree-stage estimate | all | **59 of 64**, largest 0.117 ns | **40 of 62**, largest 0.318 ns | 25 of 27 (R72) |
+| electrical (fanout 8) | every pin | clean | clean | clean |
+| bus lag slow / fast, register spread | -1.0 to 4.5 ns, 150 ps | 3.561-4.446 / 1.325-1.848 ns, 0.079 ns | 3.560-4.352 / 1.325-1.821 ns, 0.079 ns | 3.455-4.232 / 1.287-1.781 ns, 0.088 ns |
+| IR drop VDD / VSS | at most 3% | 1.179% / 1.116% | 1.180% / 1.117% | 1.312% / 1.241% |
 | throughput | at least 147 Mpixel/s | 172.1 | 172.1 | 172.1 |
-| logic cells / placed area | about 30,000 | 29,621 / 651,920 um2 | 29,621 / 651,540 um2 | 30,562 / 693,168 um2 |
-| DRC / LVS / antenna | clean | clean / clean, 335,708 instances, 41,132 nets / clean | clean / clean, 335,777 instances, 41,114 nets / clean | clean / clean / clean |
-| clock-pin slew, typical | at most 150 ps | 114 ps | 122 ps | 52 ps |
+| logic cells / placed area | about 30,000 | 29,621 / 650,297 um2 | 29,621 / 651,920 um2 | 30,562 / 693,168 um2 |
+| DRC / LVS / antenna | clean | clean / clean, 336,021 instances, 41,011 nets / clean | clean / clean, 335,708 instances, 41,132 nets / clean | clean / clean / clean |
+| clock-pin slew, typical | at most 150 ps | 138 ps | 114 ps | 52 ps |
 | coverage lines / branches | 90% | 99.4% / 98.6% | 99.4% / 98.6% | 99.2% / 98.0% |
-| mutants all / control, four draws | 26 of 30, 14 of 20 each | default 29/20 (R78) | 29/20, 29/19, 27/17, 26/20 of 30/20 (R74) | 29/20, 29/20, 27/18, 27/19 (R68) |
+| mutants all / control, four draws | 26 of 30, 14 of 20 each | default 29/20 (R84); the four draws are R74's on the same RTL: 29/20, 29/19, 27/17, 26/20 | default 29/20 | 29/20, 29/20, 27/18, 27/19 (R68) |
 
-The R78 record (`runs/r78_release_build.rst`) and the R75 record (`runs/r75_release_build.rst`) have the causes; R73 (`runs/r73_clock_tree_options.rst`) compares the leaf options at the tree stage, and R74 (`runs/r74_gated_rtl.rst`) the gated RTL's checks and mutant draws.
+The R84 record (`runs/r84_release_build.rst`), the R83 record of the middle drop (`runs/r83_middle_drop.rst`), the R78 record (`runs/r78_release_build.rst`) and the R75 record (`runs/r75_release_build.rst`) have the causes; R73 (`runs/r73_clock_tree_options.rst`) compares the leaf options at the tree stage, and R74 (`runs/r74_gated_rtl.rst`) the gated RTL's checks and mutant draws.
 
 ## Power
 
-R75's power record (`runs/r75_power_record.txt`) puts the `word_clk` tree at 10.50 mW (882 leaves of `buf_2` and `buf_8`, 8.20 mW), the `out_clk` tree at 4.21 mW and all flops at 25.81 mW, against R65's figures below; R78's (`runs/r78_power_record.txt`) gives 10.51, 4.25 and 25.81 mW.
+R75's power record (`runs/r75_power_record.txt`) puts the `word_clk` tree at 10.50 mW (882 leaves of `buf_2` and `buf_8`, 8.20 mW), the `out_clk` tree at 4.21 mW and all flops at 25.81 mW, against R65's figures below; R78's (`runs/r78_power_record.txt`) gives 10.51, 4.25 and 25.81 mW, and R84's (`runs/r84_power_record.txt`) 10.51, 4.24 and 25.81 mW.
 The analog pads' 98.0 mW (their open `padres` pins at the timer's default activity) and the front end's 24 mW counted twice (its Liberty leakage and `power.macro_mw`) are not the chip's, and are the same in both.
 
 
@@ -128,19 +131,19 @@ Revision 3.0's spare plan is revision 2.0's: islands on a 200 um pitch and besid
 
 ## Status
 
-R78, revision 3.0's second full build and main's flow, passed every check of sign-off but `goals`, `faults` and `record`, with the command's two faults open: RTL, bench, gate-level simulation, coverage and mutants, equivalence, structure and crossings, placement, macros, electrical, power grid, power and IR drop, DRC with density, LVS, routing, antennas, slack and the constraints of all three modes.
-Of the own checks it passed the netlist reset simulation, the floorplan check, scan shift through four chains, the drop at the front end's straps, capture-mode timing, the density windows and the tree stage's verdict.
+R84, revision 3.0's third full build and main's flow but for the clock report's wider cell comparison, passed every check of sign-off but `faults` and `record`, with the command's two faults open: RTL, bench, gate-level simulation, coverage and mutants, equivalence, structure and crossings, placement, macros, electrical, power grid, power and IR drop, DRC with density, LVS, routing, antennas, slack, the constraints of all three modes and every goal of the revision.
+Of the own checks it passed the netlist reset simulation, the floorplan check, scan shift through four chains, the drop at the front end's straps, capture-mode timing, the density windows and the tree stage's verdict; the clock report failed.
 `make revision-equiv` proves the gated RTL against 7cde086 (20,344 key points, 23 s) and fails on a counter gate without its saturation term (`tests/faults/counter_gate_without_saturation.patch`).
-A clock gate's test enable tied low fails the scan shift check (`tests/faults/clock_gate_test_enable_low.tcl`), and the routed clock report fails on a far tap sized after routing (`word_clk_far_tap_sized`, R72).
+A clock gate's test enable tied low fails the scan shift check (`tests/faults/clock_gate_test_enable_low.tcl`).
+The clock report's tree-stage file lists the cell of each of the word clock's own cells (`word_clk_*`) and of each clock gate, and the routed report fails on any that was sized, added or lost since; the planted fault `word_clk_far_tap_sized` sizes the far tap after routing and fails it so on R78's and R84's databases (`word_clk_tap_band0_3` and `word_clk_tap_west_4`), where the earlier fault, which sized only a tap below `sg13g2_buf_16`, left R75's far tap as it was.
+The two rows of `signoff/pending` were run again with signoff 1.6d on R78's database (R82) and fail as before.
 
-Open in R78, with what limits each:
+Open in R84, with what limits each:
 
-- The routed word clock is 2.316 ns of insertion, 0.550 ns of skew and 0.762 ns of derated spread (goals 2.4, 0.4 and 0.6 ns), and 22 of 62 taps lie more than 0.05 ns from the tree-stage estimate, up to 0.318 ns. The tree stage passed at 2.073 / 0.294 ns. The word-clock trunk reaches the lower band's east end only by the west strip, six trunk buffers from the root, so the tree stage moves that region's late branches up the trunk, and in R78 five of them hang 1.2 to 2.2 mm from their trunk node. The estimate's trunk factors, fitted to short trunk segments, give such a wire 0.22 ns where sign-off's extraction gives 0.55 ns, and the whole net below it runs late. Bounding the move to 700 or 900 um (R79) puts the tree stage at 2.52 or 2.44 ns, over its 2.3 ns budget, so the room has to come from the trunk's topology.
-- Slow setup in `func` is +0.185 ns (goal +0.2 ns), on link 3's line writer from `write_pointer[0]` under the late `word_clk_tap_band0_2` to `ram_address[1]` behind the early SRAM-port gate, with 0.63 ns of clock skew on the path; it follows the routed skew.
-- Because the clock report fails on the build, the faults `word_clk_tap_late` and `word_clk_far_tap_sized` have no passing baseline in R75 or R78, and `faults` fails.
+- 5 of the word clock's 64 taps lie more than 0.05 ns from the tree stage's estimate: link 1's and link 3's line-writer SRAM-port gates (+0.117 and +0.059 ns at their latest sinks), link 2's and link 0's echo-canceller weight gates (+0.085 and -0.051 ns) and `word_clk_tap_band1_east_1` (+0.051 ns in its mean). The mean difference over all taps is 0.000 ns; the misses sit on a few long inner nets of those gates' trees, 90 to 190 fF of estimated wire driven by `sg13g2_buf_8`, which cross an SRAM row or run in the corridor by the front end's corner and route at 1.28 to 1.64 times their estimated capacitance (0.64 to 1.75 in R75), and on padding chains whose abutting cells get no global-route wire. Every routed budget is met with room (1.899 / 0.219 / 0.405 ns against 2.4 / 0.4 / 0.6 ns).
+- Because the clock report fails on the build, the faults `word_clk_tap_late` and `word_clk_far_tap_sized` have no passing baseline, and `faults` fails.
 - `runs/signoff.csv` still holds R65's figures; it is to be recorded from the release build.
-- The clock estimate by net class (R81) matches the routed taps better (R75: 60 of 62 within 0.05 ns, was 51; R78: 48 of 62, was 40), and with it the tree stage sees the skew that routing gave: on R78's placement the clock report's tree mode gives 2.154 / 0.352 ns, so main's tree stage now misses its 0.3 ns skew until the trunk serves the lower band's east end sooner.
-- Only the default mutant draw ran on R78's RTL, which is R74's; the four draws are R74's.
+- Only the default mutant draw ran on R84; its RTL is R74's, whose four draws stand.
 - The two rows of `signoff/pending`, faults of the command, with the project's own check that stands in:
   - `routing:top_layer`: the check counts the 60 port nets, which reach TopMetal2 only at the kit's bond pads, as signal routing above Metal5; the floorplan check shows every signal and clock wire on Metal1 to Metal5.
   - `parasitics`: the check counts the 12 analog nets, which have no timing, as loaded nets without parasitics, because the analog supplies are special wiring, which the extraction does not carry. The flow's read-back of the analog wires and LVS stand in.
@@ -148,8 +151,8 @@ Open in R78, with what limits each:
 Weaknesses that stay:
 
 - Mutant survivors behind the new counter gates (`--seed 3` 92, a clear term of a counter's enable; `--seed 4` 29, a counter never reset) are reached by the register file's unit bench and `make revision-equiv`, not by the locked bench, and the `--seed 4` draw sits on its bar of 26 of 30.
-- The fault `word_clk_far_tap_sized` does not bite on R75's database by itself: its far tap, `word_clk_tap_band0_3`, is already a `buf_16`, so the fault's resize leaves it as it was, and removing its first buffer moves the tap by under 0.035 ns. Its failing run on R75 rests on the baseline's own misses; it was seen to fail properly only on R69's database (R72).
-- The tree-stage estimate misreads trunk branches over about 1 mm (R78: 0.22 ns estimated against 0.55 ns routed on one wire).
+- The tree-stage estimate misreads single long clock nets by up to 64% of their capacitance, and trunk branches over about 1 mm (R78: 0.22 ns estimated against 0.55 ns routed on one wire); R84 hangs no branch over 0.94 mm from its trunk node.
+- The sign-off run's `faults` check has not yet judged `word_clk_tap_late` and `word_clk_far_tap_sized` against a passing baseline. `word_clk_far_tap_sized` was seen to fail through the cell comparison on R78's and R84's databases; `word_clk_tap_late` was last seen to fail on its own figure (insertion 4.363 ns) in R72.
 - The echo cancellers' weight gates never close during the workload, so they cost their cells and padding there.
 - The line readers' pointers and the arbiter's bus data are not gated, because the `out_clk` tree takes no gate.
 - A cell inside a CDR box can lie farther from an island than the 150 um bound, up to the box's longer side and half the pitch (specification, Spare cells), because islands keep out of the CDR loops.
