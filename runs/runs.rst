@@ -733,3 +733,11 @@ From R06 on, slacks are read with one corner loaded at a time on extracted paras
      - as R84
      - as R84
      - as R84
+   * - R87
+     - CI from a clean clone of 9889dab with an empty home (1,114 s), passed
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
