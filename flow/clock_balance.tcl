@@ -42,6 +42,47 @@ proc balance_taps { clock taps { floor 0.0 } { statistic mean } } {
 estimate_clock_parasitics
 set ::clock_pad_count 0
 
+# The global route misjudges the tree builder's long inner nets one by one.
+# In R84 the nets of 90 to 190 fF of estimated wire, all behind
+# sg13g2_buf_8, routed with 1.28 to 1.64 times their estimated wire
+# capacitance (0.64 to 1.75 on such nets in R75), and five of the 64 taps
+# ended 0.051 to 0.117 ns off the estimate, while nets under 80 fF scattered
+# far less. The mean tap error was 0.000 ns, so no factor removes it. Each
+# inner buffer whose net carries more than CLOCK_LONG_NET_CAP of estimated
+# wire at the slow corner goes up to CLOCK_LONG_NET_BUFFER, which leaves the
+# net's delay less dependent on its wire, and the taps are then balanced on
+# the new estimate. The final legalization finds the wider cells their sites.
+set long_net_master [[ord::get_db] findMaster $::env(CLOCK_LONG_NET_BUFFER)]
+set long_net_limit [expr { $::env(CLOCK_LONG_NET_CAP) * 1e-15 }]
+set long_net_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] || [$inst getMaster] == $long_net_master } {
+    continue
+  }
+  set output [$inst findITerm X]
+  if { $output == "NULL" || [$output getNet] == "NULL" } {
+    continue
+  }
+  set net_name [[$output getNet] getName]
+  set net [get_nets -quiet $net_name]
+  if { $net == "" } {
+    utl::error FLW 957 "long clock net $net_name not found in the timing graph"
+  }
+  set wire [$net wire_capacitance [sta::cmd_scene] max]
+  if { $wire <= $long_net_limit } {
+    continue
+  }
+  set previous [[$inst getMaster] getName]
+  $inst swapMaster $long_net_master
+  incr long_net_count
+  utl::info FLW 958 [format "%s: %.1f fF of estimated wire, %s sized from %s to %s" $net_name \
+    [expr { $wire * 1e15 }] [$inst getName] $previous $::env(CLOCK_LONG_NET_BUFFER)]
+}
+if { $long_net_count > 0 } {
+  estimate_clock_parasitics
+}
+utl::info FLW 959 "$long_net_count clock tree buffers sized for long nets over $::env(CLOCK_LONG_NET_CAP) fF"
+
 # A clock gate adds about 0.3 ns and its own first buffer to its branch, and
 # a tap whose registers lie on both sides of an SRAM row reaches the far side
 # only round the row's end, so such a branch can end well after the others

@@ -169,6 +169,10 @@ export WORD_CLK_LEAF_SKEW = 0.20
 # a tap or gate branch that ends more than this after the latest tap's mean
 # hangs one trunk node higher
 export WORD_CLK_BRANCH_MARGIN = 0.10
+# inner tree buffers whose net carries more estimated wire than this (fF,
+# slow corner) are sized up before the taps are balanced
+export CLOCK_LONG_NET_CAP = 80
+export CLOCK_LONG_NET_BUFFER = sg13g2_buf_16
 export LEAF_PAD_PIN_BUFFER = sg13g2_buf_1
 export HOLD_SLACK_MARGIN = 0.08
 
