@@ -1044,6 +1044,7 @@ A corner of the trunk that ends a segment under 150 um gets no node, which takes
 The builder's inner buffers go onto their loads' centre, or beside their driver where that centre lies over an SRAM, and a clock gate goes to its registers' median, so that only the branches to registers on the far side of an SRAM row go round its end.
 A tap or gate whose latest register comes more than 0.10 ns after the latest tap's mean hangs one trunk node higher, every tap and gate is then padded to the latest register of the latest branch, and leaves whose registers lie more than 0.20 ns before it are padded at the leaf (``flow/clock_balance.tcl``, ``flow/clock_leaf_balance.tcl``), all on the tree-stage estimate below.
 The leaf options were compared at the tree stage in R73 (``runs/r73_clock_tree_options.rst``).
+Before the move-up, each inner buffer of the tree builder whose net carries more than 80 fF of estimated wire at the slow corner is sized to ``sg13g2_buf_16`` (``CLOCK_LONG_NET_CAP`` and ``CLOCK_LONG_NET_BUFFER``), because such nets route at 0.64 to 1.75 times their estimated capacitance, one by one, and a stronger driver makes the tap's delay depend less on them; on R84's placement it sized 11 buffers and brought the taps more than 0.05 ns from the estimate from 5 to 2 (R86, ``runs/r86_long_net_drivers.rst``).
 
 Tree-stage estimate
 ~~~~~~~~~~~~~~~~~~~

@@ -2,7 +2,7 @@
 R86: long inner clock nets driven by sg13g2_buf_16
 ==================================================
 
-R84, the release build of the middle drop (18d4ba4, whose flow main still carries), met every routed word-clock budget at the slow corner, but its clock report failed on five of the 64 taps, which lay more than 0.05 ns from the tree-stage estimate.
+R84, the full build of the middle drop (18d4ba4; not a release), met every routed word-clock budget at the slow corner, but its clock report failed on five of the 64 taps, which lay more than 0.05 ns from the tree-stage estimate.
 Most of that error sat on a few long inner nets of the clock gates' trees, with 90 to 190 fF of estimated wire behind sg13g2_buf_8.
 Their routed wire capacitance was 1.28 to 1.64 times the estimate in R84 and 0.64 to 1.75 times on the same kind of nets in R75, while nets under 80 fF scattered far less.
 The mean of the per-tap differences was 0.000 ns, so no class factor removes the error.

@@ -741,3 +741,11 @@ From R06 on, slacks are read with one corner loaded at a time on extracted paras
      - not routed
      - not run
      - as R17
+   * - R86
+     - tree stage and detailed route on R84's placement with the long inner clock nets' drivers sized (7166313), 8 threads, 1,340 s and 831 s: tree mode 1.882 / 0.261 ns, PASS; routed slow 1.920 / 0.279 / 0.464 ns; taps over 0.05 ns from the estimate 2 of 64 (largest 0.082 ns); no route-stage repair, fill or sign-off; see ``runs/r86_long_net_drivers.rst``
+     - not timed
+     - not timed
+     - not repaired
+     - 0
+     - 0 (router)
+     - as R84

@@ -36,7 +36,7 @@ The design is not signed off, because two checks of the command stay open on fau
 
 R65's clone was fast-forwarded to cc16d07 during the flow's routing, before its sign-off run; that commit changes only the floorplan check's expected `REVISION`, which no flow stage reads (`runs/r65_release_build.rst`).
 R59's clone was likewise made of 97278e6 and fast-forwarded to e433fa6, which adds only `VERSION` and release 2.1's rows of `runs/signoff.csv` (`runs/r59_release_build.rst`).
-Release 3.0 is not yet built: main's flow is R84's, with the clock report's comparison widened to every cell of the word clock's tree (`runs/r84_release_build.rst`).
+Release 3.0 is not yet built: main's flow is R84's with two changes since, the clock report's cell comparison widened to every cell of the word clock's tree (R85, `runs/r84_release_build.rst`) and the long inner clock nets' drivers sized at the tree stage (R86, `runs/r86_long_net_drivers.rst`), which has run through detailed routing on R84's placement but not through a full build.
 Release 2.1 as released builds from e433fa6 with `make signoff`, revision 2.0 from bff9a8d with `make signoff` and release 1.2 from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
 `eco/` keeps the scripts of release 1.2's functional ECO and `eco/metal/` those of release 2.1's metal-only change, with their planted faults, for later changes; release 2.1's patches, change file, configuration and make targets are in e433fa6.
 
@@ -142,6 +142,7 @@ Open in R84, with what limits each:
 
 - 5 of the word clock's 64 taps lie more than 0.05 ns from the tree stage's estimate: link 1's and link 3's line-writer SRAM-port gates (+0.117 and +0.059 ns at their latest sinks), link 2's and link 0's echo-canceller weight gates (+0.085 and -0.051 ns) and `word_clk_tap_band1_east_1` (+0.051 ns in its mean). The mean difference over all taps is 0.000 ns; the misses sit on a few long inner nets of those gates' trees, 90 to 190 fF of estimated wire driven by `sg13g2_buf_8`, which cross an SRAM row or run in the corridor by the front end's corner and route at 1.28 to 1.64 times their estimated capacitance (0.64 to 1.75 in R75), and on padding chains whose abutting cells get no global-route wire. Every routed budget is met with room (1.899 / 0.219 / 0.405 ns against 2.4 / 0.4 / 0.6 ns).
 - Because the clock report fails on the build, the faults `word_clk_tap_late` and `word_clk_far_tap_sized` have no passing baseline, and `faults` fails.
+- R86 sized the 11 inner tree buffers whose nets carry over 80 fF of estimated wire up to `sg13g2_buf_16` and routed the tree on R84's placement: 2 taps stay over 0.05 ns (link 0's weight gate -0.053 ns, `word_clk_tap_band0_east_1` +0.082 ns), both from the trunk's own wire (the east arm routed 9 to 19% under its estimate, the middle drop's last two nets 7 and 10% over), at 1.920 / 0.279 / 0.464 ns routed; the sizing's extra 0.05 to 0.06 ns of skew was not traced. R86 stopped at detailed routing, without the route-stage repairs, fill or sign-off.
 - `runs/signoff.csv` still holds R65's figures; it is to be recorded from the release build.
 - Only the default mutant draw ran on R84; its RTL is R74's, whose four draws stand.
 - The two rows of `signoff/pending`, faults of the command, with the project's own check that stands in:
