@@ -749,3 +749,11 @@ From R06 on, slacks are read with one corner loaded at a time on extracted paras
      - 0
      - 0 (router)
      - as R84
+   * - R88
+     - CI from a clean clone of 52ca335 with an empty home (1,053 s), passed
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
