@@ -14,6 +14,8 @@ top_supply_layer = "TopMetal2"
 density = true
 
 [power]
+# the requirements set every target at the slow corner, the static drop included
+corner = "slow_1p08V_125C"
 macro_mw.coax_frontend = 24.0
 
 [[timing.clock]]
