@@ -190,6 +190,7 @@ Frame gearbox
 
 The gearbox collects picked bits and delivers one aligned 35-bit frame whenever 35 bits are available at the current alignment.
 A frame passes its clock check when frame bit 0 is 1 and frame bit 34 is 0.
+In hunt a frame passes only when it also passes its code check: after the flag is undone, its code word has a zero syndrome and even parity.
 
 .. list-table::
    :header-rows: 1
@@ -197,18 +198,21 @@ A frame passes its clock check when frame bit 0 is 1 and frame bit 34 is 0.
    * - state
      - rule
    * - hunt
-     - a frame that fails the check slips the alignment by one bit (one bit is dropped), and 16 frames in a row that pass it give lock
+     - a frame that fails either check slips the alignment by one bit (one bit is dropped), and 16 counted frames without a failing frame between them give lock
    * - locked
-     - frames go to the decoder, and 4 frames in a row that fail the check give loss of lock, which is counted and returns to hunt
+     - frames go to the decoder, and 4 frames in a row that fail the clock check give loss of lock, which is counted and returns to hunt
 
 In hunt a frame is checked once 36 bits are held, and a frame that fails is dropped together with the bit after it.
+A passing frame is counted when no frame has been counted since hunt began or since the last failing frame, or when its data bits differ from those of the passing frame before it.
+The count needs changed data because a camera that repeats one word, as in blanking, can send a stream that passes both checks at a wrong alignment too, while it leaves at most one counted frame at any wrong alignment of such a stream.
+A link therefore locks once the camera's data changes, and never while one word is repeated.
 When locked, a frame is taken at 35 bits.
 The frame that completes the 16 for lock and the frame that completes the 4 for loss are not delivered, and the frame that loses lock does not slip the alignment.
-Frames that fail the check while locked are delivered as received until the fourth in a row.
+Frames that fail the clock check while locked are delivered as received until the fourth in a row.
 Frames are delivered to the decoder only while locked.
 A loss of lock ends the line in progress with its error flag set, and ends the frame as if frame valid had fallen, with the frame-end entry's error flag set.
 A loss of lock outside a frame writes no frame-end entry.
-After lock returns, the next decoded word with frame valid set starts a frame.
+After lock returns, the writer starts at the next frame start (see Line buffer).
 The decoder's previous line valid and frame valid are kept across a loss of lock and cleared by a link reset.
 
 Line buffer
@@ -233,18 +237,20 @@ A line is never committed before its last pixel word is written, so the arbiter 
 A word flagged as uncorrectable keeps the line valid and frame valid of the word before it, and its pixels are written as received.
 An uncorrectable word inside a written line sets only that line's error flag.
 Any other uncorrectable word in the frame, one in a dropped line included, and a loss of lock set the frame-end entry's error flag.
+When a line is dropped, its error flag so far passes to the frame's.
 An uncorrectable word outside a frame sets no flag.
 
 Line numbers count every line opened in the frame, lines dropped by an overflow included, and the frame-end entry gives that count.
-Frame start is set on line 0 of a frame, and a line dropped by an overflow keeps its number.
+Line numbers and the frame-end entry's count are taken modulo 4,096.
+Frame start is set on the first line opened in a frame only, and a line dropped by an overflow keeps its number.
 After a reset or a loss of lock the writer ignores words until frame valid has been seen low and then high, so the first frame it writes is whole.
 The writer needs one cycle without a decoded word in any three cycles, which the gearbox guarantees because it delivers at most one frame a cycle from at most 18 new bits.
 
 Pointers and crossing
 ---------------------
 
-The writer keeps an 11-bit write pointer (ring address and wrap bit) and an 8-bit count of committed entries.
-The arbiter keeps an 11-bit read pointer and an 8-bit count of consumed entries.
+The writer keeps an 11-bit write pointer (ring address and wrap bit) and an 11-bit count of committed entries.
+The arbiter keeps an 11-bit read pointer and an 11-bit count of consumed entries.
 The committed count crosses to ``out_clk`` and the read pointer crosses to ``word_clk``, each in Gray code through a two-stage synchronizer.
 Each of these changes by one step at a time, so a synchronized value is always one that the sender held.
 
@@ -256,7 +262,7 @@ Free space is ``1024 - (write pointer - synchronized read pointer)``, which can 
 When a word finds no space, the line in progress is dropped: the write pointer returns to the line's header position, nothing is committed, the link's overflow counter and interrupt bit are set, and the writer waits for the next line.
 Lines already committed are never touched by an overflow.
 A frame-end entry that finds no free word is dropped and counted as an overflow.
-At most 255 entries can wait in a ring, which only frames without lines could exceed.
+Every waiting entry holds at least one word, so at most 1,024 entries can wait in a ring, and the 11-bit counts tell every number of waiting entries apart.
 
 Fill with four aligned cameras
 ------------------------------
