@@ -249,7 +249,7 @@ The masks cover the first stage of every synchronizer, whose input crosses from 
 Hand-off views
 ==============
 
-The hand-off is the sealed and filled GDS, the chip's LEF, Liberty, netlists, SPEF and constraints, the bonded pad list and the front end's views, 20 files in all.
+The hand-off is the sealed and filled GDS, the chip's LEF, Liberty, netlists, SPEF and constraints, the bonded pad list and the front end's views, 21 files in all.
 The sign-off reports are not part of it.
 ``make handoff`` runs the flow to the sealed GDS and writes the files from the final database into ``build/handoff/``, with ``MANIFEST.txt`` listing each file's size and SHA-256 sum.
 ``make handoff-views`` writes them from the database as it stands, without running the flow, and ``HANDOFF_RESULTS`` and ``HANDOFF_DIR`` can point it at another copy of a final database and another output folder.
@@ -282,8 +282,8 @@ The figures in the table are from the configured build of run R09.
    * - ``mookaite_chip.spef``
      - the flow's extraction of the routed database, for every corner
      - every net in the file is in ``mookaite_chip.v``, every net of two or more pins has its parasitics unless the database has no wire on it, and no net is left open at the end of the file
-   * - ``mookaite_chip_func.sdc``, ``mookaite_chip_shift.sdc``
-     - the ``func`` and ``shift`` constraints (the ``capture`` constraints are not handed over)
+   * - ``mookaite_chip_func.sdc``, ``mookaite_chip_shift.sdc``, ``mookaite_chip_capture.sdc``
+     - the ``func``, ``shift`` and ``capture`` constraints
      - read against ``mookaite_chip.v`` at the slow corner without a warning, and every clock that the file creates exists with a source
    * - ``pad_list.csv``, ``pad_list.txt``
      - the bonded pad list (see Pads)

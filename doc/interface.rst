@@ -64,7 +64,7 @@ Every signal passes through an IHP pad cell.
    * - ``fsync[3:0]``
      - in
      - ``sg13g2_IOPadIn``
-     - frame sync of each camera, asynchronous; scan inputs 0 to 3 in shift mode
+     - frame sync of each camera, asynchronous, and each level must last at least two ``word_clk`` periods (17.4 ns); scan inputs 0 to 3 in shift mode
    * - ``test_mode``, ``scan_en``
      - in
      - ``sg13g2_IOPadIn``
@@ -81,7 +81,7 @@ For each link, entries leave the bus in the order in which they were committed, 
 The order between links is free, within the round-robin rule.
 
 ``out_valid`` is high in exactly the cycles that carry a tag or pixel word.
-The cycle in which an entry starts follows the ring's crossing from ``word_clk`` and is free, apart from the rule that a waiting entry's tag follows the previous entry without a gap, which the specification's output bus section states with its exception after a frame-end tag.
+The cycle in which an entry starts follows the ring's crossing from ``word_clk`` and is free, apart from the rule that a waiting entry's tag follows the previous entry without a gap, which the specification's output bus section states with its exception for a ring that has just ended an entry.
 While ``out_valid`` is low, ``out_data`` holds the last word sent, so it changes only in cycles in which ``out_valid`` is high.
 
 .. list-table::
@@ -329,6 +329,7 @@ The front end's behavioural model records both, and the testbench compares them 
 The link's registers first update at the third edge after ``rst_n`` rises, or at the first edge after a link's hold ends.
 The reset leaves the back-channel at the first chip of an idle cell, and that cell goes on at this edge, which sets the grid of bit cells.
 Chips captured before this edge count as -1 in the echo rule.
+At this edge every weight also takes one step up while ``ECHO_CTRL[i]`` adapt is set, as for an error bit of 0.
 The codes captured up to the third edge after it equal the rule or are one below it, because the tap-sum pipeline starts from zero and its first sums lack the rounding half.
 From the fourth code on, the rule holds in every cycle.
 
@@ -342,10 +343,10 @@ The following inputs reach a link in a cycle that the pins fix only within a win
      - effect
    * - ``BC_TX[i]`` write
      - the register file's access, within five cycles of the frame's last edge
-     - the byte is accepted if the link is neither busy nor in reset in that cycle, and its control frame starts at the next bit boundary
+     - the byte is accepted if the link is neither busy nor in reset in that cycle, and its control frame starts at the first bit boundary after the cycle that follows the access
    * - ``ECHO_CTRL[i]`` write
      - the same access
-     - adapt, cancel and ``ECHO_STEP`` act from the cycle after the access
+     - adapt, cancel and ``ECHO_STEP`` act from the cycle after the access, so the front end captures a code that follows a new cancel bit from the second edge after the access
    * - rising edge on ``fsync[i]``
      - the synchronizer, 2 or 3 cycles
      - a frame sync at the next bit boundary, its marker at most 10 cycles after the edge at the pin
@@ -395,6 +396,8 @@ Where two requests meet on one register or resource in the same cycle, the outco
      - the line is cut and followed by a line-cut tag
    * - output-path software reset before a link's handshake has been acknowledged
      - it joins that handshake, and the line being sent is cut
+   * - link software reset while an output-path reset's handshake runs on its ring
+     - it joins that handshake if the ring has not yet acknowledged, and otherwise starts its own handshake when the output-path reset ends
    * - a software reset after a link's acknowledge
      - it starts its own handshake when the first one ends
    * - frame sync and a control byte on one back-channel

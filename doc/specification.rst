@@ -137,6 +137,7 @@ Sample ``i`` of the word that arrives in cycle ``n`` has the global index ``70n 
 Its class is that index modulo 4, which is ``(i + 2 * (n mod 2)) mod 4``, because 70 is 2 modulo 4.
 The CDR keeps a one-bit word parity that toggles every cycle from reset.
 After reset or a link software reset, ``P``, ``F`` and the word parity are 0.
+For the CDR, ``rst_n`` ends at the second edge after it rises and a link software reset at its release edge, so the next word loaded is the first, with parity 1.
 The word loaded at the n-th clock edge after the reset ends has parity n mod 2, and the picker's offset is 0 for words of parity 0 and 2 for words of parity 1 until the first phase step, so the picker starts on class 0.
 
 Edge vote
@@ -161,10 +162,11 @@ Each cycle it computes ``F' = F + KI * e``, saturated at plus or minus 255, and 
 The carry ``delta`` out of the fraction (+1 when ``phi`` moves to the next class, -1 when it moves back, else 0) goes to the picker.
 
 A 300 ppm offset moves the edges by 0.021 sample per cycle, which ``F`` holds at about 22.
-The proportional step of 1/16 sample per cycle is three times that drift, so the loop tracks before ``F`` has settled, and ``F`` settles within about 30 cycles of lock.
+The proportional step of 1/16 sample per cycle is three times that drift, and ``F`` settles within about 30 cycles of lock.
 ``F`` settles near -21.5 when the camera runs 300 ppm fast and near +21.5 when it runs 300 ppm slow.
 The picked sample lies two to three samples after an edge of class ``phi + 2``, so a fast camera works against the smaller margin to the next edge.
-With uniform edge jitter of plus or minus 0.3 sample, the recovered stream is free of errors at 0 and plus or minus 300 ppm.
+Once ``F`` has settled, with uniform edge jitter of plus or minus 0.3 sample, the recovered stream is free of errors at 0 and plus or minus 300 ppm.
+In the first 300 cycles after a reset the counters can count errors, and one loss of lock, of frames that the gearbox delivers before the loop tracks a camera that runs fast.
 
 Bit picker
 ----------
@@ -189,6 +191,7 @@ Frame gearbox
 =============
 
 The gearbox collects picked bits and delivers one aligned 35-bit frame whenever 35 bits are available at the current alignment.
+After a reset the picker first hands the gearbox 53 zero bits from its cleared registers, ahead of the CDR's first word.
 A frame passes its clock check when frame bit 0 is 1 and frame bit 34 is 0.
 In hunt a frame passes only when it also passes its code check: after the flag is undone, its code word has a zero syndrome and even parity.
 
@@ -281,8 +284,8 @@ Output bus
 
 The arbiter visits the links in round-robin order, starting after the last one served, and sends one committed entry at a time: the header as a tag word, then the line's pixel words, one per cycle with ``out_valid`` high.
 The SRAMs' read data is registered beside the macro before any multiplexing, because its clock-to-output is 6.6 ns of the 10 ns period at the slow corner.
-The header of each ring's next committed entry is read ahead, so a tag follows the last pixel word of the previous entry without a gap, and the bus carries one word every cycle while lines are waiting.
-A tag that follows a frame-end tag can come up to two cycles later, when its ring's previous entry ended just before that tag, because a ring reads its next header only after its previous entry ends.
+A ring reads the header of its next committed entry once its previous entry has ended, so that entry's tag comes in the fourth cycle after the previous entry's last word at the earliest.
+A tag of a ring whose header has been read follows the previous entry without a gap, and the round robin passes over a ring whose header has not yet been read.
 
 .. list-table:: Tag word
    :header-rows: 1
@@ -349,6 +352,7 @@ Each sample is the camera's bit at a level of plus or minus 64 plus ``r(n)``, sl
 A residual of more than 64 in magnitude therefore turns bits opposite to it into errors.
 A sample exactly at zero keeps the camera's bit, so a residual of exactly 64 causes no error.
 Before the first edge, ``b`` is taken as -1 and ``d`` as 0.
+At the first edge at which the link's registers update after a reset, every weight also takes one step up while adapt is set, as for an error bit of 0.
 
 The canceller holds ``ECHO_TAPS`` weights ``w[k]`` of 14 bits (8 integer and 6 fraction bits, two's complement, saturating).
 It sets the DAC code that the front end captures at edge ``n - 1`` to the sum of ``w[k] * b(n - 2 - 2k)``, rounded half up (one half is added and the sum truncated toward minus infinity) and saturated to 8 bits.
@@ -640,7 +644,7 @@ A domain's registers first update at the third rising edge of its clock after ``
      - arbiter, line readers, bus registers
      - ``out_valid`` low, ``out_data`` 0
    * - link software reset (``SOFT_RESET[i]``)
-     - link ``i``'s CDR, gearbox, decoder, writer, back-channel, echo canceller and counters, and its ring from both ends
+     - link ``i``'s CDR, gearbox, decoder, writer, back-channel, echo canceller and counters, and its ring from both ends. ``BC_TX[i]``'s last byte and ``ECHO_CTRL[i]`` are kept.
      - the arbiter finishes a line of that link that it is sending, the ring is emptied, and the writer resumes at the next frame start
    * - output-path software reset (``SOFT_RESET[4]``)
      - every ring from both ends, and the arbiter's state
