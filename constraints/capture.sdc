@@ -98,8 +98,9 @@ foreach mask $capture_masks {
     error "capture mask $instance matches $stages first-stage flops, fewer than its width of $width"
   }
 }
+# the capture timing script sets CAPTURE_UNMASKED to keep the masked flops'
+# D hold checks and list every miss
 if {![info exists ::env(CAPTURE_UNMASKED)] || !$::env(CAPTURE_UNMASKED)} {
-  # masked values are never compared, so their D hold checks go. The capture
-  # timing script sets CAPTURE_UNMASKED to keep them and list every miss.
+  # masked values are never compared, so their D hold checks go
   set_false_path -hold -to $capture_mask_pins
 }

@@ -283,8 +283,8 @@ The figures in the table are from the configured build of run R09.
      - the flow's extraction of the routed database, for every corner
      - every net in the file is in ``mookaite_chip.v``, every net of two or more pins has its parasitics unless the database has no wire on it, and no net is left open at the end of the file
    * - ``mookaite_chip_func.sdc``, ``mookaite_chip_shift.sdc``, ``mookaite_chip_capture.sdc``
-     - the ``func``, ``shift`` and ``capture`` constraints
-     - read against ``mookaite_chip.v`` at the slow corner without a warning, and every clock that the file creates exists with a source
+     - the ``func``, ``shift`` and ``capture`` constraints as sign-off reads them on the routed design, with every clock propagated
+     - read against ``mookaite_chip.v`` at the slow corner without a warning, every clock that the file creates exists with a source, and every clock is propagated
    * - ``pad_list.csv``, ``pad_list.txt``
      - the bonded pad list (see Pads)
      - each of the 84 leads once and the supply counts of the specification
@@ -334,14 +334,18 @@ The analog supplies are special wiring and have no parasitics in the SPEF.
 The resistance is the same at both corners and equals that of a minimum-width wire on one layer at the flow's 0.44 ohm/um, although each wire is 2 um wide and runs on Metal2 and Metal3 in parallel.
 From the kit's 0.103 ohm per square the two layers give about 0.6 ohm, so the table is an upper bound on the series resistance.
 
+The constraints that the flow reads make the clocks propagated only once the flow has built the clock tree, and in the flow's own stages they leave ``scan_en`` free and the bus outputs untimed.
+The handed-over files are written from them with these switches resolved for the routed design, as sign-off reads them, so they depend on no variable of the flow.
+A timer that reads ``mookaite_chip.v``, ``mookaite_chip.spef`` and one of them therefore propagates every clock, with the word clock's insertion and the bus registers' clock offset, as sign-off does.
+
 The timing models carry no OCV derate and define no ``out_fwd_clk`` clock, so the bus and ``out_fwd_clk`` itself have arcs from ``out_clk``, and the bus lag is the difference of their rising-edge delays.
 
 The checks hold each view to the database that it was written from, so they catch a damaged, truncated or mismatched view but not a fault in the database itself.
-They read names, counts and sizes only.
+They read names, counts and sizes only, and whether each clock of the constraints is propagated.
 The timing arcs of the Liberty views and the shapes of the GDS beyond its outline and bond pads are not compared.
 ``make handoff-faults`` runs the same checks on damaged copies of built views, at least one for each kind of check, and passes only when every check rejects its copy.
-The copies are a truncated GDS, netlist and SPEF, a LEF without one pin, a Liberty view with a pin renamed, a netlist without one instance, constraints with the word clock on a missing pin, and a model with a port added and with a bus one bit wider.
-It also runs the pad list's check on ``tests/cases/pad_list_lead_missing.csv``, a list without lead 27.
+The copies are a truncated GDS, netlist and SPEF, a LEF without one pin, a Liberty view with a pin renamed, a netlist without one instance, constraints with the word clock on a missing pin and with ``out_fwd_clk`` left ideal, and a model with a port added and with a bus one bit wider.
+It also runs the constraints' check on the functional constraints as the flow reads them, whose clocks are ideal, and the pad list's check on ``tests/cases/pad_list_lead_missing.csv``, a list without lead 27.
 
 Pads
 ====

@@ -117,9 +117,12 @@ $(HANDOFF_DIR)/coax_frontend_%.lib: views/coax_frontend_%.lib $(HANDOFF_REFERENC
 	cp $< $@
 	$(call handoff_check,$(call HANDOFF_CHECK,liberty,$@,coax_frontend))
 
-# constraints, read against the netlist at the slow corner
-$(HANDOFF_DIR)/mookaite_chip_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/mookaite_chip.v $(HANDOFF_REFERENCE) scripts/handoff_check.tcl
-	cp $< $@
+# constraints as sign-off reads them on the routed design, with the clock
+# tree's and the flow's switches resolved, so that every clock is propagated
+# without a variable; read against the netlist at the slow corner
+$(HANDOFF_DIR)/mookaite_chip_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/mookaite_chip.v $(HANDOFF_REFERENCE) \
+                                    scripts/handoff_sdc.tcl scripts/handoff_check.tcl
+	tclsh scripts/handoff_sdc.tcl $< $@ || { rm -f $@; echo "handoff: FAIL $@ not written"; exit 1; }
 	$(call handoff_check,NETLIST=$(HANDOFF_DIR)/mookaite_chip.v LIBERTY='$(HANDOFF_LIBERTY_slow)' \
 	  $(call HANDOFF_CHECK,sdc,$@,mookaite_chip))
 

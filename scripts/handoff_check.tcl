@@ -320,7 +320,8 @@ if { $check == "spef" } {
   set summary "[dict size $nets] nets of [dict size $joined] in the netlist, [dict size $unwired] without wires in the database"
 }
 
-# constraints: read against the netlist, every clock bound to a source
+# constraints: read against the netlist, every clock bound to a source and
+# propagated, since the file is read for the routed design without the flow
 if { $check == "sdc" } {
   foreach liberty $::env(LIBERTY) {
     read_liberty $liberty
@@ -355,11 +356,14 @@ if { $check == "sdc" } {
     if { [llength [get_property $clock sources]] == 0 } {
       lappend problems "clock [get_name $clock] has no source in the netlist"
     }
+    if { ![get_property $clock is_propagated] } {
+      lappend problems "clock [get_name $clock] is ideal, not propagated"
+    }
   }
   if { [lsort $clocks] != [lsort -unique $declared] || [llength $declared] == 0 } {
     lappend problems "clocks [lsort $clocks], the file declares [lsort -unique $declared]"
   }
-  set summary "[llength $clocks] clocks ([join [lsort $clocks] {, }])"
+  set summary "[llength $clocks] clocks ([join [lsort $clocks] {, }]), all propagated"
 }
 
 if { ![info exists summary] } {

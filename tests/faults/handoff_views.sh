@@ -74,6 +74,17 @@ sed 's#u_frontend/word_clk#u_frontend/word_clock#' "$views/mookaite_chip_func.sd
 expect_failure sdc_clock_pin "u_frontend/word_clock' not found" env CHECK=sdc FILE="$scratch/clock_pin.sdc" NETLIST="$views/mookaite_chip.v" \
     LIBERTY="$HANDOFF_LIBERTY" REFERENCE="$reference" CELL=mookaite_chip LEFS="$HANDOFF_LEFS" "${check_session[@]}"
 
+# constraints that leave the forwarded clock ideal
+sed 's/^set_propagated_clock \[all_clocks\]$/set_propagated_clock [get_clocks {word_clk out_clk spi_clk ref_clk}]/' \
+    "$views/mookaite_chip_func.sdc" > "$scratch/clock_ideal.sdc"
+expect_failure sdc_clock_ideal "clock out_fwd_clk is ideal" env CHECK=sdc FILE="$scratch/clock_ideal.sdc" NETLIST="$views/mookaite_chip.v" \
+    LIBERTY="$HANDOFF_LIBERTY" REFERENCE="$reference" CELL=mookaite_chip LEFS="$HANDOFF_LEFS" "${check_session[@]}"
+
+# the functional constraints as the flow reads them, with the clock tree's switch unresolved
+cp constraints/func.sdc "$scratch/switch_unresolved.sdc"
+expect_failure sdc_switch_unresolved "clock word_clk is ideal" env CHECK=sdc FILE="$scratch/switch_unresolved.sdc" NETLIST="$views/mookaite_chip.v" \
+    LIBERTY="$HANDOFF_LIBERTY" REFERENCE="$reference" CELL=mookaite_chip LEFS="$HANDOFF_LEFS" "${check_session[@]}"
+
 # front end's model with a port that the LEF does not have
 sed 's/^  input wire ref_clk,$/  input wire spare,\n  input wire ref_clk,/' "$views/coax_frontend_model.sv" > "$scratch/port_added.sv"
 expect_failure model_port_added "port spare is not in the front end's LEF" python3 scripts/handoff_model_check.py "$scratch/port_added.sv" "$reference" \
