@@ -76,7 +76,7 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks word_clk]
 set capture_masks {
   {u_core.u_fsync_sync 4}
   {u_core.u_link*.u_line_writer.u_read_sync 11}
-  {u_core.u_output_arbiter.reader*.u_line_reader.u_commit_sync 8}
+  {u_core.u_output_arbiter.reader*.u_line_reader.u_commit_sync 11}
   {u_core.u_output_arbiter.u_hold_sync 4}
   {u_core.u_output_arbiter.u_output_reset_sync 1}
   {u_core.u_ring_reset*.u_acknowledge_sync 1}

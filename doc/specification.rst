@@ -482,6 +482,14 @@ The run is refused when the bench fails, when a flop cannot be given to exactly 
      - asynchronous to 0, held by ``clear`` and ``ring_hold``
      - 99.8
      - 399.0
+   * - line writer, committed count ``commit_count``, ``commit_gray``
+     - 4
+     - 21
+     - 0.02%
+     - ``ring_hold | commit_request``
+     - asynchronous to 0, and a synchronous clear to 0 on ``ring_hold``
+     - 84.8
+     - 339.1
    * - register file, SPI read data ``read_data``
      - 1
      - 16
@@ -523,15 +531,15 @@ The run is refused when the bench fails, when a flop cannot be given to exactly 
      - 62.9
      - 251.4
    * - all
-     - 37
-     - 880 flops
+     - 41
+     - 964 flops
      -
      -
      -
      -
-     - 2,690.6
+     - 3,029.7
 
-Flop counts are those of the synthesized netlist, in which constant bits are removed (two bits of ``frame``, six of ``code_held`` and four of ``ram_data`` in each link).
+Flop counts are those of the synthesized netlist, in which constant bits are removed (two bits of ``frame``, six of ``code_held`` and four of ``ram_data`` in each link) and the top bits of ``commit_count`` and ``commit_gray``, which are always equal, are merged.
 The decoder's and the gearbox's shares are near one half because a frame arrives every second cycle while a link is locked.
 Registers of at least 8 flops that load at fewer than half of the edges and are not gated are listed below.
 
@@ -550,10 +558,6 @@ Registers of at least 8 flops that load at fewer than half of the edges and are 
      - 12, and 8 each
      - 0%
      - fewer than 16 flops, each on its own write strobe
-   * - line writer ``commit_count``, ``commit_gray``
-     - 15 a link after synthesis, which merges the top bits of the count and its Gray code
-     - 0.02%
-     - fewer than 16 flops
    * - line reader (``out_clk``) ``read_pointer``, ``words_left``
      - 23 a reader
      - 10.33%
@@ -567,7 +571,7 @@ Registers of at least 8 flops that load at fewer than half of the edges and are 
      - 0.01%, 0.02%
      - fewer than 16 flops each, on different load conditions (``open_line``, and ``frame_rise | open_line``)
    * - line reader ``consumed_count``
-     - 8 a reader
+     - 11 a reader
      - 0.02%
      - fewer than 16 flops
    * - output arbiter ``cut_line_number``, ``cut_frame_start``
@@ -776,7 +780,7 @@ In capture a path between two roots is timed as a path inside ``scan_clk``, whil
 The first stage of every synchronizer is fed from another root or from a pin, so it may take either the old or the new value at the capture edge, and the pattern generator must mask its captured value.
 Because each pattern has one capture edge, the second stage captures the value shifted into the first and needs no mask.
 The reset synchronizers are bypassed in test mode and their first stages capture a constant 1, so they are not masked.
-The capture constraints remove the D hold checks of the 92 masked flops below and keep those of every other path between registers.
+The capture constraints remove the D hold checks of the 104 masked flops below and keep those of every other path between registers.
 
 .. list-table::
    :header-rows: 1
@@ -791,8 +795,8 @@ The capture constraints remove the D hold checks of the 92 masked flops below an
      - ``stages[0]`` to ``stages[10]``
      - 44
    * - ``u_core.u_output_arbiter.reader*.u_line_reader.u_commit_sync``
-     - ``stages[0]`` to ``stages[7]``
-     - 32
+     - ``stages[0]`` to ``stages[10]``
+     - 44
    * - ``u_core.u_output_arbiter.u_hold_sync``
      - ``stages[0]`` to ``stages[3]``
      - 4

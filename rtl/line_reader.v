@@ -1,7 +1,7 @@
 module line_reader (
     input             clk,
     input             rst_n,
-    input       [7:0] commit_gray,
+    input      [10:0] commit_gray,
     input             hold,
     input             clear_pointers,
     input             start,
@@ -25,21 +25,21 @@ module line_reader (
     localparam [2:0] SEND = 3'd4;
     localparam [2:0] STOPPED = 3'd5;
 
-    function [7:0] gray_to_binary;
-        input [7:0] gray;
+    function [10:0] gray_to_binary;
+        input [10:0] gray;
         integer bit_index;
         begin
-            gray_to_binary[7] = gray[7];
-            for (bit_index = 6; bit_index >= 0; bit_index = bit_index - 1) begin
+            gray_to_binary[10] = gray[10];
+            for (bit_index = 9; bit_index >= 0; bit_index = bit_index - 1) begin
                 gray_to_binary[bit_index] = gray_to_binary[bit_index + 1] ^ gray[bit_index];
             end
         end
     endfunction
 
     // committed count from word_clk
-    wire [7:0] commit_gray_sync;
+    wire [10:0] commit_gray_sync;
 
-    synchronizer #(.WIDTH(8), .STAGES(2)) u_commit_sync (
+    synchronizer #(.WIDTH(11), .STAGES(2)) u_commit_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .d     (commit_gray),
@@ -48,7 +48,7 @@ module line_reader (
 
     reg   [2:0] state;
     reg  [10:0] read_pointer;
-    reg   [7:0] consumed_count;
+    reg  [10:0] consumed_count;
     reg  [11:0] words_left;
 
     wire        entry_available = (gray_to_binary(commit_gray_sync) != consumed_count);
@@ -65,7 +65,7 @@ module line_reader (
         if (!rst_n) begin
             state <= IDLE;
             read_pointer <= 11'd0;
-            consumed_count <= 8'd0;
+            consumed_count <= 11'd0;
             words_left <= 12'd0;
             ram_read <= 1'b0;
             ram_address <= 10'd0;
@@ -74,7 +74,7 @@ module line_reader (
         end else if (clear_pointers) begin
             state <= IDLE;
             read_pointer <= 11'd0;
-            consumed_count <= 8'd0;
+            consumed_count <= 11'd0;
             words_left <= 12'd0;
             ram_read <= 1'b0;
             slot_valid <= 1'b0;
@@ -106,7 +106,7 @@ module line_reader (
                         read_pointer <= pointer_next;
                         words_left <= header_words;
                         if (header_words == 12'd0) begin
-                            consumed_count <= consumed_count + 8'd1;
+                            consumed_count <= consumed_count + 11'd1;
                             state <= IDLE;
                         end else begin
                             state <= SEND;
@@ -123,7 +123,7 @@ module line_reader (
                         read_pointer <= pointer_next;
                         words_left <= words_left - 12'd1;
                         if (words_left == 12'd1) begin
-                            consumed_count <= consumed_count + 8'd1;
+                            consumed_count <= consumed_count + 11'd1;
                             state <= IDLE;
                         end
                     end

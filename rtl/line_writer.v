@@ -13,7 +13,7 @@ module line_writer (
     output reg        ram_write,
     output reg  [9:0] ram_address,
     output reg [31:0] ram_data,
-    output reg  [7:0] commit_gray,
+    output reg [10:0] commit_gray,
     input      [10:0] read_gray,
     input             ring_hold,
     output reg        overflow
@@ -66,9 +66,9 @@ module line_writer (
     reg        frame_end_error;
     reg        header_written;
     reg        commit_request;
-    reg  [7:0] commit_count;
+    reg [10:0] commit_count;
 
-    wire [7:0] commit_next = commit_count + 8'd1;
+    wire [10:0] commit_next = commit_count + 11'd1;
 
     // free space
     // the synchronized read pointer lags, so the space seen is never more than the true space
@@ -273,20 +273,34 @@ module line_writer (
         if (!rst_n) begin
             header_written <= 1'b0;
             commit_request <= 1'b0;
-            commit_count <= 8'd0;
-            commit_gray <= 8'd0;
         end else if (ring_hold) begin
             header_written <= 1'b0;
             commit_request <= 1'b0;
-            commit_count <= 8'd0;
-            commit_gray <= 8'd0;
         end else begin
             header_written <= ~clear & (close_line | write_frame_end);
             commit_request <= header_written;
-            if (commit_request) begin
-                commit_count <= commit_next;
-                commit_gray <= commit_next ^ (commit_next >> 1);
-            end
+        end
+    end
+
+    wire commit_clk;
+
+    clock_gate u_commit_gate (
+        .clk         (clk),
+        .enable      (ring_hold | commit_request),
+        .test_enable (scan_enable),
+        .gated_clk   (commit_clk)
+    );
+
+    always @(posedge commit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_count <= 11'd0;
+            commit_gray <= 11'd0;
+        end else if (ring_hold) begin
+            commit_count <= 11'd0;
+            commit_gray <= 11'd0;
+        end else begin
+            commit_count <= commit_next;
+            commit_gray <= commit_next ^ (commit_next >> 1);
         end
     end
 

@@ -26,7 +26,7 @@ module link #(
     output        ram_write,
     output [9:0]  ram_address,
     output [31:0] ram_data,
-    output [7:0]  commit_gray,
+    output [10:0] commit_gray,
     input  [10:0] read_gray,
     input         ring_hold
 );

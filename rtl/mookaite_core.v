@@ -247,7 +247,7 @@ module mookaite_core #(
     wire [3:0]   ram_write;
     wire [39:0]  write_address;
     wire [127:0] write_data;
-    wire [31:0]  commit_gray;
+    wire [43:0]  commit_gray;
     wire [43:0]  read_gray;
 
     link #(
@@ -275,7 +275,7 @@ module mookaite_core #(
         .ram_write           (ram_write[0]),
         .ram_address         (write_address[9:0]),
         .ram_data            (write_data[31:0]),
-        .commit_gray         (commit_gray[7:0]),
+        .commit_gray         (commit_gray[10:0]),
         .read_gray           (read_gray[10:0]),
         .ring_hold           (ring_hold[0])
     );
@@ -305,7 +305,7 @@ module mookaite_core #(
         .ram_write           (ram_write[1]),
         .ram_address         (write_address[19:10]),
         .ram_data            (write_data[63:32]),
-        .commit_gray         (commit_gray[15:8]),
+        .commit_gray         (commit_gray[21:11]),
         .read_gray           (read_gray[21:11]),
         .ring_hold           (ring_hold[1])
     );
@@ -335,7 +335,7 @@ module mookaite_core #(
         .ram_write           (ram_write[2]),
         .ram_address         (write_address[29:20]),
         .ram_data            (write_data[95:64]),
-        .commit_gray         (commit_gray[23:16]),
+        .commit_gray         (commit_gray[32:22]),
         .read_gray           (read_gray[32:22]),
         .ring_hold           (ring_hold[2])
     );
@@ -365,7 +365,7 @@ module mookaite_core #(
         .ram_write           (ram_write[3]),
         .ram_address         (write_address[39:30]),
         .ram_data            (write_data[127:96]),
-        .commit_gray         (commit_gray[31:24]),
+        .commit_gray         (commit_gray[43:33]),
         .read_gray           (read_gray[43:33]),
         .ring_hold           (ring_hold[3])
     );

@@ -1,7 +1,7 @@
 module output_arbiter (
     input              clk,
     input              rst_n,
-    input       [31:0] commit_gray,
+    input       [43:0] commit_gray,
     output      [43:0] read_gray,
     output       [3:0] ram_read,
     output      [39:0] ram_address,
@@ -48,7 +48,7 @@ module output_arbiter (
             line_reader u_line_reader (
                 .clk            (clk),
                 .rst_n          (rst_n),
-                .commit_gray    (commit_gray[8*link +: 8]),
+                .commit_gray    (commit_gray[11*link +: 11]),
                 .hold           (hold_sync[link] | hold_acknowledge[link]),
                 .clear_pointers (clear_pointers[link]),
                 .start          (start[link]),

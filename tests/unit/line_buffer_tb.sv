@@ -49,9 +49,9 @@ module line_buffer_tb;
     wire   [3:0] ram_write;
     wire   [9:0] write_address [4];
     wire  [31:0] write_data [4];
-    wire  [31:0] commit_gray;
+    wire  [43:0] commit_gray;
     wire  [43:0] read_gray;
-    logic [31:0] commit_gray_late = 32'd0;
+    logic [43:0] commit_gray_late = 44'd0;
     logic [43:0] read_gray_late = 44'd0;
     logic  [3:0] hold_request_late = 4'd0;
     logic  [3:0] hold_acknowledge_late = 4'd0;
@@ -90,7 +90,7 @@ module line_buffer_tb;
                 .ram_write    (ram_write[link]),
                 .ram_address  (write_address[link]),
                 .ram_data     (write_data[link]),
-                .commit_gray  (commit_gray[8*link +: 8]),
+                .commit_gray  (commit_gray[11*link +: 11]),
                 .read_gray    (read_gray_late[11*link +: 11]),
                 .ring_hold    (ring_hold[link]),
                 .overflow     (overflow[link])
@@ -161,7 +161,7 @@ module line_buffer_tb;
         return arrival - $realtime;
     endfunction
 
-    realtime commit_arrival [32];
+    realtime commit_arrival [44];
     realtime read_arrival [44];
     realtime hold_arrival [4];
     realtime acknowledge_arrival [4];
@@ -169,7 +169,7 @@ module line_buffer_tb;
 
     genvar bit_index;
     generate
-        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : commit_skew
+        for (bit_index = 0; bit_index < 44; bit_index = bit_index + 1) begin : commit_skew
             initial commit_arrival[bit_index] = 0.0;
             always @(commit_gray[bit_index]) begin
                 fork
@@ -491,7 +491,7 @@ module line_buffer_tb;
         for (int l = 0; l < 4; l++) begin
             int commit_count = reader_commit_count(l);
             bit held = !out_rst_n || u_arbiter.hold_sync[l] || hold_acknowledge[l];
-            if (!held && !last_reader_held[l] && ((commit_count - last_commit_count[l]) & 255) >= 128) begin
+            if (!held && !last_reader_held[l] && ((commit_count - last_commit_count[l]) & 2047) >= 1024) begin
                 fail($sformatf("link %0d reader saw its committed count go back from %0d to %0d", l, last_commit_count[l], commit_count));
             end
             last_commit_count[l] = commit_count;

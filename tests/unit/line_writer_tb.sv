@@ -21,7 +21,7 @@ module line_writer_tb;
     wire         ram_write;
     wire   [9:0] ram_address;
     wire  [31:0] ram_data;
-    wire   [7:0] commit_gray;
+    wire  [10:0] commit_gray;
     wire         overflow;
 
     // the reader never moves, so the ring fills and lines are dropped until a ring hold
@@ -82,7 +82,7 @@ module line_writer_tb;
             frame_end_in_clear++;
         if (ring_hold && reserve)
             frame_end_in_hold++;
-        if (ring_hold && dut.commit_request && dut.commit_count != 8'd0)
+        if (ring_hold && dut.commit_request && dut.commit_count != 11'd0)
             commit_in_hold++;
         if (!clear && !ring_hold && reserve)
             frame_ends++;
@@ -101,8 +101,8 @@ module line_writer_tb;
     bit [31:0] data_before = 32'd0;
     bit [34:0] frame_end_before = 35'd0;
 
-    function automatic bit [7:0] gray(int value);
-        bit [7:0] binary = 8'(value);
+    function automatic bit [10:0] gray(int value);
+        bit [10:0] binary = 11'(value);
         return binary ^ (binary >> 1);
     endfunction
 
@@ -119,7 +119,7 @@ module line_writer_tb;
             commit_model = 0;
             request_model = 1'b0;
         end else begin
-            commit_model = (commit_model + int'(request_model)) % 256;
+            commit_model = (commit_model + int'(request_model)) % 2048;
             request_model = written_model;
         end
         written_model = ram_write & ram_data[31];
