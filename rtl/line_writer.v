@@ -87,7 +87,8 @@ module line_writer (
     wire close_frame = frame_active & ((word & ~frame_valid) | lock_lost);
 
     wire write_pixel = (open_line & room_for_two) | (pixel_word & room_for_one);
-    wire drop_line = (open_line & ~room_for_two) | (pixel_word & ~room_for_one);
+    wire drop_pixel = pixel_word & ~room_for_one;
+    wire drop_line = (open_line & ~room_for_two) | drop_pixel;
     wire reserve_frame_end = close_frame & room_for_one;
     wire drop_frame_end = close_frame & ~room_for_one;
 
@@ -104,6 +105,11 @@ module line_writer (
     wire        word_error_in_frame = in_frame & word & word_error & ~write_pixel;
     wire [10:0] pointer_plus_one = write_pointer + 11'd1;
     wire [10:0] pointer_plus_two = write_pointer + 11'd2;
+
+    // a line dropped at its opening word has no error of its own yet, and
+    // line_error still holds the previous line's, so only a drop inside a
+    // written line passes its error to the frame
+    wire dropped_line_error = drop_pixel & line_error;
 
     // header words
     wire [31:0] line_header = {1'b1, 2'd0, 2'd0, first_line, line_error | lock_lost, 1'b0, line_number, line_words};
@@ -146,7 +152,7 @@ module line_writer (
 
             if (frame_rise) begin
                 frame_error <= word_error_in_frame;
-            end else if (word_error_in_frame) begin
+            end else if (word_error_in_frame | dropped_line_error) begin
                 frame_error <= 1'b1;
             end
 
@@ -189,7 +195,7 @@ module line_writer (
             end
             frame_end_pending <= 1'b0;
         end else begin
-            if (pixel_word & ~room_for_one) begin
+            if (drop_pixel) begin
                 write_pointer <= line_start;
             end else if (open_line & room_for_two) begin
                 write_pointer <= pointer_plus_two;
