@@ -54,11 +54,13 @@ module line_writer (
     reg [10:0] write_pointer;
     reg [10:0] line_start;
     reg        line_error;
+    reg        line_first;
     reg        line_active;
     reg        line_skipped;
     reg [11:0] line_count;
     reg        frame_error;
     reg        frame_active;
+    reg        first_line_due;
     reg        previous_frame_valid;
     reg        frame_end_pending;
     reg [10:0] frame_end_address;
@@ -101,7 +103,6 @@ module line_writer (
     wire [11:0] line_number = line_count - 12'd1;
     wire [10:0] line_span = write_pointer - line_start - 11'd1;
     wire [11:0] line_words = {1'b0, line_span};
-    wire        first_line = (line_count == 12'd1);
     wire        word_error_in_frame = in_frame & word & word_error & ~write_pixel;
     wire [10:0] pointer_plus_one = write_pointer + 11'd1;
     wire [10:0] pointer_plus_two = write_pointer + 11'd2;
@@ -112,7 +113,7 @@ module line_writer (
     wire dropped_line_error = drop_pixel & line_error;
 
     // header words
-    wire [31:0] line_header = {1'b1, 2'd0, 2'd0, first_line, line_error | lock_lost, 1'b0, line_number, line_words};
+    wire [31:0] line_header = {1'b1, 2'd0, 2'd0, line_first, line_error | lock_lost, 1'b0, line_number, line_words};
     wire [31:0] frame_end_header = {1'b1, 2'd1, 2'd0, 1'b0, frame_end_error, 1'b0, frame_end_lines, 12'd0};
 
     // line and frame tracking
@@ -120,11 +121,13 @@ module line_writer (
         if (!rst_n) begin
             line_start <= 11'd0;
             line_error <= 1'b0;
+            line_first <= 1'b0;
             line_active <= 1'b0;
             line_skipped <= 1'b0;
             line_count <= 12'd0;
             frame_error <= 1'b0;
             frame_active <= 1'b0;
+            first_line_due <= 1'b0;
             previous_frame_valid <= 1'b1;
         end else if (clear | ring_hold) begin
             line_active <= 1'b0;
@@ -151,6 +154,12 @@ module line_writer (
             end
 
             if (frame_rise) begin
+                first_line_due <= ~open_line;
+            end else if (open_line) begin
+                first_line_due <= 1'b0;
+            end
+
+            if (frame_rise) begin
                 frame_error <= word_error_in_frame;
             end else if (word_error_in_frame | dropped_line_error) begin
                 frame_error <= 1'b1;
@@ -159,6 +168,7 @@ module line_writer (
             if (open_line) begin
                 line_start <= write_pointer;
                 line_error <= word_error;
+                line_first <= frame_rise | first_line_due;
             end else if (pixel_word) begin
                 line_error <= line_error | word_error;
             end
