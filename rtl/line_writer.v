@@ -13,7 +13,7 @@ module line_writer (
     output reg        ram_write,
     output reg  [9:0] ram_address,
     output reg [31:0] ram_data,
-    output reg  [7:0] commit_gray,
+    output reg [10:0] commit_gray,
     input      [10:0] read_gray,
     input             ring_hold,
     output reg        overflow
@@ -54,11 +54,13 @@ module line_writer (
     reg [10:0] write_pointer;
     reg [10:0] line_start;
     reg        line_error;
+    reg        line_first;
     reg        line_active;
     reg        line_skipped;
     reg [11:0] line_count;
     reg        frame_error;
     reg        frame_active;
+    reg        first_line_due;
     reg        previous_frame_valid;
     reg        frame_end_pending;
     reg [10:0] frame_end_address;
@@ -66,9 +68,9 @@ module line_writer (
     reg        frame_end_error;
     reg        header_written;
     reg        commit_request;
-    reg  [7:0] commit_count;
+    reg [10:0] commit_count;
 
-    wire [7:0] commit_next = commit_count + 8'd1;
+    wire [10:0] commit_next = commit_count + 11'd1;
 
     // free space
     // the synchronized read pointer lags, so the space seen is never more than the true space
@@ -87,7 +89,8 @@ module line_writer (
     wire close_frame = frame_active & ((word & ~frame_valid) | lock_lost);
 
     wire write_pixel = (open_line & room_for_two) | (pixel_word & room_for_one);
-    wire drop_line = (open_line & ~room_for_two) | (pixel_word & ~room_for_one);
+    wire drop_pixel = pixel_word & ~room_for_one;
+    wire drop_line = (open_line & ~room_for_two) | drop_pixel;
     wire reserve_frame_end = close_frame & room_for_one;
     wire drop_frame_end = close_frame & ~room_for_one;
 
@@ -100,13 +103,17 @@ module line_writer (
     wire [11:0] line_number = line_count - 12'd1;
     wire [10:0] line_span = write_pointer - line_start - 11'd1;
     wire [11:0] line_words = {1'b0, line_span};
-    wire        first_line = (line_count == 12'd1);
     wire        word_error_in_frame = in_frame & word & word_error & ~write_pixel;
     wire [10:0] pointer_plus_one = write_pointer + 11'd1;
     wire [10:0] pointer_plus_two = write_pointer + 11'd2;
 
+    // a line dropped at its opening word has no error of its own yet, and
+    // line_error still holds the previous line's, so only a drop inside a
+    // written line passes its error to the frame
+    wire dropped_line_error = drop_pixel & line_error;
+
     // header words
-    wire [31:0] line_header = {1'b1, 2'd0, 2'd0, first_line, line_error | lock_lost, 1'b0, line_number, line_words};
+    wire [31:0] line_header = {1'b1, 2'd0, 2'd0, line_first, line_error | lock_lost, 1'b0, line_number, line_words};
     wire [31:0] frame_end_header = {1'b1, 2'd1, 2'd0, 1'b0, frame_end_error, 1'b0, frame_end_lines, 12'd0};
 
     // line and frame tracking
@@ -114,11 +121,13 @@ module line_writer (
         if (!rst_n) begin
             line_start <= 11'd0;
             line_error <= 1'b0;
+            line_first <= 1'b0;
             line_active <= 1'b0;
             line_skipped <= 1'b0;
             line_count <= 12'd0;
             frame_error <= 1'b0;
             frame_active <= 1'b0;
+            first_line_due <= 1'b0;
             previous_frame_valid <= 1'b1;
         end else if (clear | ring_hold) begin
             line_active <= 1'b0;
@@ -145,14 +154,21 @@ module line_writer (
             end
 
             if (frame_rise) begin
+                first_line_due <= ~open_line;
+            end else if (open_line) begin
+                first_line_due <= 1'b0;
+            end
+
+            if (frame_rise) begin
                 frame_error <= word_error_in_frame;
-            end else if (word_error_in_frame) begin
+            end else if (word_error_in_frame | dropped_line_error) begin
                 frame_error <= 1'b1;
             end
 
             if (open_line) begin
                 line_start <= write_pointer;
                 line_error <= word_error;
+                line_first <= frame_rise | first_line_due;
             end else if (pixel_word) begin
                 line_error <= line_error | word_error;
             end
@@ -189,7 +205,7 @@ module line_writer (
             end
             frame_end_pending <= 1'b0;
         end else begin
-            if (pixel_word & ~room_for_one) begin
+            if (drop_pixel) begin
                 write_pointer <= line_start;
             end else if (open_line & room_for_two) begin
                 write_pointer <= pointer_plus_two;
@@ -273,20 +289,34 @@ module line_writer (
         if (!rst_n) begin
             header_written <= 1'b0;
             commit_request <= 1'b0;
-            commit_count <= 8'd0;
-            commit_gray <= 8'd0;
         end else if (ring_hold) begin
             header_written <= 1'b0;
             commit_request <= 1'b0;
-            commit_count <= 8'd0;
-            commit_gray <= 8'd0;
         end else begin
             header_written <= ~clear & (close_line | write_frame_end);
             commit_request <= header_written;
-            if (commit_request) begin
-                commit_count <= commit_next;
-                commit_gray <= commit_next ^ (commit_next >> 1);
-            end
+        end
+    end
+
+    wire commit_clk;
+
+    clock_gate u_commit_gate (
+        .clk         (clk),
+        .enable      (ring_hold | commit_request),
+        .test_enable (scan_enable),
+        .gated_clk   (commit_clk)
+    );
+
+    always @(posedge commit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_count <= 11'd0;
+            commit_gray <= 11'd0;
+        end else if (ring_hold) begin
+            commit_count <= 11'd0;
+            commit_gray <= 11'd0;
+        end else begin
+            commit_count <= commit_next;
+            commit_gray <= commit_next ^ (commit_next >> 1);
         end
     end
 
