@@ -482,6 +482,14 @@ The run is refused when the bench fails, when a flop cannot be given to exactly 
      - asynchronous to 0, held by ``clear`` and ``ring_hold``
      - 99.8
      - 399.0
+   * - frame gearbox, previous frame's data ``previous_data``
+     - 4
+     - 26
+     - 0.06% (estimate)
+     - ``count_frame``, a frame counted in hunt
+     - asynchronous to 0
+     - 109.7
+     - 438.6
    * - register file, SPI read data ``read_data``
      - 1
      - 16
@@ -523,16 +531,17 @@ The run is refused when the bench fails, when a flop cannot be given to exactly 
      - 62.9
      - 251.4
    * - all
-     - 37
-     - 880 flops
+     - 41
+     - 984 flops
      -
      -
      -
      -
-     - 2,690.6
+     - 3,129.2
 
 Flop counts are those of the synthesized netlist, in which constant bits are removed (two bits of ``frame``, six of ``code_held`` and four of ``ram_data`` in each link).
 The decoder's and the gearbox's shares are near one half because a frame arrives every second cycle while a link is locked.
+The share of the gearbox's ``previous_data`` is an estimate from its load condition, which holds only on frames counted in hunt, about 16 for each lock, and the workload run locks each link once.
 Registers of at least 8 flops that load at fewer than half of the edges and are not gated are listed below.
 
 .. list-table:: Register groups of 8 flops or more, under 50% load share, not gated

@@ -14,6 +14,28 @@ module frame_gearbox (
     localparam [3:0] GOOD_TO_LOCK = 4'd15;
     localparam [1:0] BAD_TO_LOSE = 2'd3;
 
+    function [25:0] data_of;
+        /* verilator lint_off UNUSEDSIGNAL */
+        input [31:0] code;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            data_of = {code[31:17], code[15:9], code[7:5], code[3]};
+        end
+    endfunction
+
+    function [4:0] syndrome_of;
+        input [31:0] code;
+        integer position;
+        begin
+            syndrome_of = 5'd0;
+            for (position = 1; position < 32; position = position + 1) begin
+                if (code[position]) begin
+                    syndrome_of = syndrome_of ^ position[4:0];
+                end
+            end
+        end
+    endfunction
+
     // buffer holds fill bits from bit 0, the oldest, and zeros above them
     reg [52:0] buffer;
     reg  [5:0] fill;
@@ -24,7 +46,26 @@ module frame_gearbox (
     // hunting waits for 36 bits, so that a failed frame can drop one more
     wire clock_good = buffer[0] & ~buffer[34];
     wire frame_ready = locked ? (fill >= 6'd35) : (fill >= 6'd36);
-    wire slip = frame_ready & ~locked & ~clock_good;
+
+    // code check, in hunt only
+    // the flag inverts an even number of the bits under the parity and every
+    // syndrome bit but bit 0, so it toggles syndrome bit 0 alone and stays off
+    // the path through the slip into the barrel insertion
+    wire        balance_flag = buffer[1];
+    wire [31:0] code_received = buffer[33:2];
+    wire  [4:0] syndrome = syndrome_of(code_received) ^ {4'd0, balance_flag};
+    wire        code_good = (syndrome == 5'd0) & ~(^code_received);
+    wire        hunt_good = clock_good & code_good;
+    wire        slip = frame_ready & ~locked & ~hunt_good;
+
+    // changed data
+    // every data bit sits at c[3] or above, so the flag inverts all of them
+    wire [25:0] data = data_of(code_received) ^ {26{balance_flag}};
+    reg  [25:0] previous_data;
+    wire        counted = (good_frames == 4'd0) | (data != previous_data);
+
+    // a passing frame that is not counted carries the data held already
+    wire        count_frame = frame_ready & ~locked & hunt_good & counted;
 
     // the frame that gives lock and the frame that loses it are not delivered
     wire deliver = frame_ready & locked & (clock_good | (bad_frames != BAD_TO_LOSE));
@@ -80,13 +121,15 @@ module frame_gearbox (
         end else begin
             lock_lost <= 1'b0;
             if (frame_ready & ~locked) begin
-                if (!clock_good) begin
+                if (!hunt_good) begin
                     good_frames <= 4'd0;
-                end else if (good_frames == GOOD_TO_LOCK) begin
-                    good_frames <= 4'd0;
-                    locked <= 1'b1;
-                end else begin
-                    good_frames <= good_frames + 4'd1;
+                end else if (counted) begin
+                    if (good_frames == GOOD_TO_LOCK) begin
+                        good_frames <= 4'd0;
+                        locked <= 1'b1;
+                    end else begin
+                        good_frames <= good_frames + 4'd1;
+                    end
                 end
             end
             if (frame_ready & locked) begin
@@ -130,6 +173,25 @@ module frame_gearbox (
             frame <= 35'd0;
         end else begin
             frame <= buffer[34:0];
+        end
+    end
+
+    // data of the last counted frame
+    // it needs no clear, because a count of 0 counts the next frame whatever it holds
+    wire data_clk;
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (count_frame),
+        .test_enable (scan_enable),
+        .gated_clk   (data_clk)
+    );
+
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            previous_data <= 26'd0;
+        end else begin
+            previous_data <= data;
         end
     end
 
