@@ -614,7 +614,10 @@ The bus output registers ``out_data``, the CDR, the gearbox's ``buffer``, the ec
 Core power of revision 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Core power is ``power_mw - pad_power_mw - macro_power_mw`` on the workload at the typical corner, and revision 3.0 must bring it to at most 52.0 mW.
+Core power is ``power_mw - pad_power_mw - macro_power_mw`` on the workload at sign-off's power corner, the slow corner (1.08 V, 125 C).
+Revision 3.0's goal was set at the typical corner, at most 52.0 mW against 69.76 mW at its start (R65).
+At the slow corner the goal is at most 42.8 mW, which is 52.0 mW scaled by the ratio of the slow-corner core power of R89 (39.75 mW) to the typical-corner core power of R84 (48.30 mW), two builds of the same RTL and flow but for the 11 long-net clock buffers that R89's tree stage sizes up.
+The budget below is at the typical corner, where the goal was set.
 The saving comes from the gates above and from leaf buffers sized to their load.
 
 .. list-table:: Core power budget of revision 3.0
@@ -1031,7 +1034,7 @@ Power grid
 The core grid uses TopMetal1 and TopMetal2 straps down to the Metal1 rails, fed from the seven core supply pairs through the pad ring.
 The SRAMs' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4) are joined by Metal5 straps in a macro grid, and the front end's ``VDD`` and ``VSS`` straps on TopMetal1 take the TopMetal2 straps above them.
 Signals route on Metal1 to Metal5 only.
-The static drop is at most 3% on each rail at the typical corner's workload power, at the front end's supply pins too.
+The static drop is at most 3% on each rail at the slow corner's workload power, at the front end's supply pins too.
 Sign-off feeds each rail at the core supply pads and reports the worst drop on the rail.
 Its analysis ties the front end's ``VDD`` and ``VSS`` terminals to the centre of each of their six TopMetal1 straps, so the drop along the straps is bounded from the strap segments' currents and the strap resistance and added to the terminal's drop on ``VDD`` and its rise on ``VSS`` (``scripts/ir_frontend_check.py``, run after sign-off).
 The front end draws 24 mW, about 20 mA from the core supply.

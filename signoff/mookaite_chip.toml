@@ -9,10 +9,12 @@ odb = "build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/mookaite_chip/base/6_final.gds"
 
 # revision 3.0's power and margin targets
+# core power at the slow corner, where sign-off's power analysis runs: the
+# typical corner's 52.0 mW scaled by R89's slow over R84's typical figure
 [[goal]]
 figure = "core_power_mw"
 value = "power_mw - pad_power_mw - macro_power_mw"
-max = 52.0
+max = 42.8
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
