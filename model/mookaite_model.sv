@@ -11,12 +11,27 @@
 //   int        balance_disparity(bit [31:0] code)         ones minus zeros of c[2] to c[31]
 //   bit [34:0] encode_frame(bit [25:0] data, inout int disparity)
 //              DC balance with the camera's running disparity, which is updated
+//   bit        balance_flag(int word_disparity, int disparity)   the flag that encode_frame sets
 //   bit [34:0] encode_frame_flag(bit [25:0] data, bit flag)
 //              forced flag, disparity untouched
 //   int        frame_disparity(bit [34:0] frame)          flag and code bits only
 //   decoded_frame_t decode_frame(bit [34:0] frame)
 //              clock check, flag undone, syndrome, parity, correction; data holds
 //              the corrected bits, or the bits as received for an uncorrectable word
+//
+// Frame gearbox
+//   bit clock_check(bit [34:0] frame)              frame bit 0 is 1 and bit 34 is 0
+//   bit code_check(bit [34:0] frame)               flag undone, zero syndrome, even parity
+//   gearbox_reference gearbox = new();
+//   gearbox.add_bits(bit [17:0] bits, int count)   picked bits, bit 0 first on the wire;
+//                                                  every frame that the bits complete is
+//                                                  checked, counted, delivered or dropped
+//   gearbox.clear()                                back to hunt with no bits held
+//   events[$]: GEARBOX_LOCK, GEARBOX_FRAME (with the delivered frame) and
+//   GEARBOX_LOSS in order; locked, slips, frames_counted
+//   In hunt a frame needs both checks, and a passing frame counts toward the 16
+//   for lock only when it is the first since hunt began or since a failing frame,
+//   or when its data bits differ from the passing frame before it.
 //
 // Output bus words
 //   bit [31:0] pixel_word(bit [11:0] first, bit [11:0] second)
@@ -50,9 +65,11 @@
 //   dropped[$]: ordinals of lines to treat as overflowed (every line opened since
 //   the start counts, from 0); a line of more than LINE_WORDS_MAX pixel words
 //   always overflows
-//   Frame start is set on line number 0. After a lock loss the next word with
-//   frame valid starts a frame; after a ring reset the writer waits for frame
-//   valid to be seen low and then high.
+//   Frame start is set on the first line opened in a frame only. After a lock
+//   loss the next word with frame valid starts a frame; after a ring reset the
+//   writer waits for frame valid to be seen low and then high. A dropped line's
+//   error flag, and an uncorrectable word anywhere in a dropped line, set the
+//   frame-end entry's error flag.
 //   Writer behaviour that can be switched, with its default:
 //     count_dropped_lines = 1       line numbers and frame-end counts include dropped lines
 //     frame_end_without_frame = 0   a lock loss outside a frame writes no frame-end entry
@@ -203,13 +220,15 @@ package mookaite_model;
     return 2 * ones - 33;
   endfunction
 
+  function automatic bit balance_flag(int word_disparity, int disparity);
+    return word_disparity != 0 && disparity != 0 && ((word_disparity > 0) == (disparity > 0));
+  endfunction
+
   function automatic bit [34:0] encode_frame(bit [25:0] data, inout int disparity);
     bit [34:0] frame;
-    int word_disparity;
     bit flag;
 
-    word_disparity = balance_disparity(hamming_encode(data));
-    flag = word_disparity != 0 && disparity != 0 && ((word_disparity > 0) == (disparity > 0));
+    flag = balance_flag(balance_disparity(hamming_encode(data)), disparity);
     frame = encode_frame_flag(data, flag);
     disparity += frame_disparity(frame);
     return frame;
@@ -241,6 +260,134 @@ package mookaite_model;
     result.data = hamming_data(result.code);
     return result;
   endfunction
+
+  // frame gearbox
+
+  localparam int GEARBOX_FRAMES_TO_LOCK = 16;
+  localparam int GEARBOX_FAILS_TO_LOSE = 4;
+
+  typedef enum int {
+    GEARBOX_FRAME,
+    GEARBOX_LOCK,
+    GEARBOX_LOSS
+  } gearbox_event_kind_t;
+
+  typedef struct packed {
+    gearbox_event_kind_t kind;
+    bit [34:0] frame;
+  } gearbox_event_t;
+
+  function automatic bit clock_check(bit [34:0] frame);
+    return frame[0] == 1'b1 && frame[34] == 1'b0;
+  endfunction
+
+  function automatic bit code_check(bit [34:0] frame);
+    decoded_frame_t decoded;
+
+    decoded = decode_frame(frame);
+    return decoded.syndrome == 0 && decoded.parity == 1'b0;
+  endfunction
+
+  class gearbox_reference;
+    bit locked;
+    int slips;
+    int frames_counted;
+    gearbox_event_t events[$];
+
+    local bit held[$];
+    local int counted;
+    local bit counted_since_failure;
+    local bit [25:0] previous_data;
+    local int failures_in_row;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      held.delete();
+      events.delete();
+      locked = 1'b0;
+      slips = 0;
+      frames_counted = 0;
+      counted = 0;
+      counted_since_failure = 1'b0;
+      previous_data = '0;
+      failures_in_row = 0;
+    endfunction
+
+    local function void start_hunt();
+      locked = 1'b0;
+      counted = 0;
+      counted_since_failure = 1'b0;
+      failures_in_row = 0;
+    endfunction
+
+    local function void push_event(gearbox_event_kind_t kind, bit [34:0] frame);
+      gearbox_event_t item;
+
+      item.kind = kind;
+      item.frame = frame;
+      events.push_back(item);
+    endfunction
+
+    local function void hunt_frame(bit [34:0] frame);
+      bit [25:0] data;
+
+      if (!clock_check(frame) || !code_check(frame)) begin
+        repeat (36)
+          void'(held.pop_front());
+        counted = 0;
+        counted_since_failure = 1'b0;
+        slips++;
+        return;
+      end
+
+      repeat (35)
+        void'(held.pop_front());
+      data = decode_frame(frame).data;
+      if (!counted_since_failure || data != previous_data) begin
+        counted++;
+        frames_counted++;
+        counted_since_failure = 1'b1;
+      end
+      previous_data = data;
+      if (counted == GEARBOX_FRAMES_TO_LOCK) begin
+        start_hunt();
+        locked = 1'b1;
+        push_event(GEARBOX_LOCK, frame);
+      end
+    endfunction
+
+    local function void locked_frame(bit [34:0] frame);
+      repeat (35)
+        void'(held.pop_front());
+      failures_in_row = clock_check(frame) ? 0 : failures_in_row + 1;
+      if (failures_in_row == GEARBOX_FAILS_TO_LOSE) begin
+        start_hunt();
+        push_event(GEARBOX_LOSS, frame);
+      end
+      else begin
+        push_event(GEARBOX_FRAME, frame);
+      end
+    endfunction
+
+    // a frame is checked in hunt once 36 bits are held, so that a failing one can drop the bit after it
+    function void add_bits(bit [17:0] bits, int count);
+      bit [34:0] frame;
+
+      for (int i = 0; i < count; i++)
+        held.push_back(bits[i]);
+      while (held.size() >= (locked ? 35 : 36)) begin
+        for (int b = 0; b < 35; b++)
+          frame[b] = held[b];
+        if (locked)
+          locked_frame(frame);
+        else
+          hunt_frame(frame);
+      end
+    endfunction
+  endclass
 
   // bus words
 
@@ -333,6 +480,7 @@ package mookaite_model;
     local bit waiting_frame_start;
     local bit line_open;
     local bit line_dropping;
+    local bit line_first;
     local bit line_error;
     local bit frame_error;
     local int line_ordinal;
@@ -390,7 +538,8 @@ package mookaite_model;
       int number;
 
       number = count_dropped_lines ? line_number : frame_lines;
-      expected.push_back(tag_word(TAG_LINE, link, number == 0, line_error, number, line_words.size()));
+      expected.push_back(tag_word(TAG_LINE, link, count_dropped_lines ? line_first : number == 0, line_error, number,
+                                  line_words.size()));
       expected_ordinal.push_back(line_ordinal);
       foreach (line_words[i]) begin
         expected.push_back(line_words[i]);
@@ -405,6 +554,8 @@ package mookaite_model;
     endfunction
 
     local function void drop_line();
+      if (line_error)
+        frame_error = 1'b1;
       line_words.delete();
       line_open = 1'b0;
       line_dropping = 1'b1;
@@ -454,6 +605,7 @@ package mookaite_model;
 
       if (active && !line_open && !line_dropping) begin
         line_open = 1'b1;
+        line_first = opened_in_frame == 0;
         line_error = 1'b0;
         line_number = opened_in_frame;
         line_ordinal = ordinal_next;
@@ -474,9 +626,11 @@ package mookaite_model;
             line_error = 1'b1;
         end
       end
-      else if (uncorrectable && !line_dropping && !active) begin
+
+      // the model drops a line from its first word. An uncorrectable word before the drop point reaches the
+      // frame through the line's flag and one after it directly, so any word of a dropped line does
+      if (!line_open && uncorrectable && (line_dropping || !active))
         frame_error = 1'b1;
-      end
     endfunction
 
     function void build();
@@ -496,6 +650,7 @@ package mookaite_model;
       waiting_frame_start = 1'b0;
       line_open = 1'b0;
       line_dropping = 1'b0;
+      line_first = 1'b0;
       line_error = 1'b0;
       frame_error = 1'b0;
       line_ordinal = -1;

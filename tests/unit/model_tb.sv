@@ -268,6 +268,64 @@ module model_tb;
           && reference.expected[LINE_WORDS_MAX + 1] == tag_word(TAG_FRAME_END, 2, 1'b0, 1'b0, 2, 0)
           && reference.lines_dropped == 1, "a 1,023-word line fits and a 1,024-word line overflows");
 
+    // frame start only on the first line opened in a frame, past the wrap of the line number
+    reference = new(1);
+    reference.add_word(data_word(12'h0, 12'h0, 1'b0, 1'b1));
+    for (int line = 0; line < 4098; line++) begin
+      reference.add_word(data_word(12'(line), 12'h0, 1'b1, 1'b1));
+      reference.add_word(data_word(12'h0, 12'h0, 1'b0, 1'b1));
+    end
+    reference.add_word(data_word(12'h0, 12'h0, 1'b0, 1'b0));
+    reference.build();
+    check(reference.expected.size() == 2 * 4098 + 1 && reference.expected[0] == tag_word(TAG_LINE, 1, 1'b1, 1'b0, 0, 1)
+          && reference.expected[2 * 4096] == tag_word(TAG_LINE, 1, 1'b0, 1'b0, 0, 1)
+          && reference.expected[2 * 4096] == 32'h8800_0001
+          && reference.expected[2 * 4098] == tag_word(TAG_FRAME_END, 1, 1'b0, 1'b0, 2, 0),
+          "line 4,096 of a frame is numbered 0 without frame start, and the frame end counts 4,098 lines modulo 4,096");
+
+    // a dropped first line leaves no line with frame start
+    reference = new(0);
+    reference.add_word(data_word(12'h0, 12'h0, 1'b0, 1'b1));
+    for (int line = 0; line < 2; line++) begin
+      reference.add_word(data_word(12'(line), 12'h0, 1'b1, 1'b1));
+      reference.add_word(data_word(12'h0, 12'h0, 1'b0, 1'b1));
+    end
+    reference.add_word(data_word(12'h0, 12'h0, 1'b0, 1'b0));
+    reference.dropped = '{0};
+    reference.build();
+    want = '{tag_word(TAG_LINE, 0, 1'b0, 1'b0, 1, 1), pixel_word(12'h001, 12'h000), tag_word(TAG_FRAME_END, 0, 1'b0, 1'b0, 2, 0)};
+    check(same_words(reference.expected, want, "dropped first line"), "frame start stays with a dropped first line");
+
+    // an uncorrectable word in a dropped line flags the frame, and one in a committed line only that line
+    reference = new(2);
+    reference.add_word(data_word(12'h0, 12'h0, 1'b0, 1'b1));
+    reference.add_word(data_word(12'h031, 12'h032, 1'b1, 1'b1));
+    reference.add_word(data_word(12'h033, 12'h034, 1'b1, 1'b1), 1'b1);
+    reference.add_word(data_word(12'h0, 12'h0, 1'b0, 1'b1));
+    reference.add_word(data_word(12'h035, 12'h036, 1'b1, 1'b1));
+    reference.add_word(data_word(12'h037, 12'h038, 1'b1, 1'b1), 1'b1);
+    reference.add_word(data_word(12'h039, 12'h03A, 1'b1, 1'b1));
+    reference.add_word(data_word(12'h0, 12'h0, 1'b0, 1'b1));
+    reference.add_word(data_word(12'h0, 12'h0, 1'b0, 1'b0));
+    reference.build();
+    check(reference.expected.size() == 8 && reference.expected[7] == tag_word(TAG_FRAME_END, 2, 1'b0, 1'b0, 2, 0),
+          "errors inside committed lines leave the frame-end flag clear");
+    reference.dropped = '{1};
+    reference.build();
+    want = '{tag_word(TAG_LINE, 2, 1'b1, 1'b1, 0, 2), pixel_word(12'h031, 12'h032), pixel_word(12'h033, 12'h034),
+             tag_word(TAG_FRAME_END, 2, 1'b0, 1'b1, 2, 0)};
+    check(same_words(reference.expected, want, "dropped line's error"), "a dropped line's error reaches the frame-end tag");
+
+    // a line over the ring's size is dropped, and its error so far passes to the frame
+    reference = new(3);
+    reference.add_word(data_word(12'h0, 12'h0, 1'b0, 1'b1));
+    for (int i = 0; i < LINE_WORDS_MAX + 8; i++)
+      reference.add_word(data_word(12'(i), 12'h0, 1'b1, 1'b1), i == 5);
+    reference.add_word(data_word(12'h0, 12'h0, 1'b0, 1'b0));
+    reference.build();
+    check(reference.expected.size() == 1 && reference.expected[0] == tag_word(TAG_FRAME_END, 3, 1'b0, 1'b1, 1, 0)
+          && reference.lines_dropped == 1, "a line over 1,023 words passes its error to the frame");
+
     // ring reset in mid-line resumes at the next frame start
     reference = new(0);
     reference.add_word(data_word(12'h021, 12'h022, 1'b1, 1'b1));
@@ -280,6 +338,145 @@ module model_tb;
     want = '{tag_word(TAG_LINE, 0, 1'b1, 1'b0, 0, 1), pixel_word(12'h025, 12'h026),
              tag_word(TAG_FRAME_END, 0, 1'b0, 1'b0, 1, 0)};
     check(same_words(reference.expected, want, "ring reset"), "ring reset discards the line and waits for a frame start");
+  endtask
+
+  // frame gearbox
+
+  // frames of a data sequence, as the camera sends them from a running disparity
+  function automatic void gearbox_stream(ref bit stream[$], input bit [25:0] words[$], input int disparity, int skipped);
+    bit [34:0] frame;
+
+    stream.delete();
+    foreach (words[i]) begin
+      frame = encode_frame(words[i], disparity);
+      for (int b = 0; b < 35; b++)
+        stream.push_back(frame[b]);
+    end
+    repeat (skipped)
+      void'(stream.pop_front());
+  endfunction
+
+  function automatic void feed(gearbox_reference gearbox, bit stream[$]);
+    bit [17:0] chunk;
+    int count;
+
+    for (int position = 0; position < stream.size(); position += count) begin
+      count = position % 2 == 0 ? 18 : 17;
+      chunk = '0;
+      for (int j = 0; j < count && position + j < stream.size(); j++)
+        chunk[j] = stream[position + j];
+      gearbox.add_bits(chunk, position + count <= stream.size() ? count : stream.size() - position);
+    end
+  endfunction
+
+  function automatic int count_kind(gearbox_reference gearbox, gearbox_event_kind_t kind);
+    int count;
+
+    count = 0;
+    foreach (gearbox.events[i])
+      count += gearbox.events[i].kind == kind;
+    return count;
+  endfunction
+
+  task automatic test_gearbox();
+    gearbox_reference gearbox;
+    bit [25:0] words[$];
+    bit [34:0] sent[$];
+    bit stream[$];
+    bit [34:0] frame;
+    int disparity;
+    int locks;
+    int wrong;
+
+    gearbox = new();
+    check(clock_check(35'h0_0000_0001) && !clock_check(35'h4_0000_0001) && !clock_check(35'h0_0000_0000),
+          "clock check on frame bits 0 and 34");
+    frame = encode_frame_flag(26'h1234567, 1'b1);
+    check(code_check(frame), "code check passes a flagged code word");
+    frame[1] = 1'b0;
+    check(!code_check(frame), "code check fails a wrong flag");
+    frame = encode_frame_flag(26'h1234567, 1'b0);
+    frame[9] = ~frame[9];
+    check(!code_check(frame) && clock_check(frame), "code check fails a single error that the clock check passes");
+
+    // changing data from every bit phase locks on the 16th frame and delivers the next on its alignment
+    for (int skipped = 0; skipped < 35; skipped++) begin
+      words.delete();
+      sent.delete();
+      disparity = 0;
+      for (int i = 0; i < 80; i++) begin
+        words.push_back(26'($urandom()));
+        sent.push_back(encode_frame(words[i], disparity));
+      end
+      gearbox_stream(stream, words, 0, skipped);
+      gearbox.clear();
+      feed(gearbox, stream);
+      check(gearbox.locked && gearbox.events.size() > 4 && gearbox.events[0].kind == GEARBOX_LOCK
+            && count_kind(gearbox, GEARBOX_LOCK) == 1 && count_kind(gearbox, GEARBOX_LOSS) == 0,
+            $sformatf("changing data from bit phase %0d gives one lock", skipped));
+      if (gearbox.events.size() > 1) begin
+        int first;
+
+        first = -1;
+        foreach (sent[i])
+          if (first < 0 && sent[i] == gearbox.events[1].frame)
+            first = i;
+        check(first > 0 && gearbox.events[1].frame == sent[first] && (skipped != 0 || first == 16),
+              $sformatf("first frame after lock from bit phase %0d is frame %0d", skipped, first));
+        for (int e = 1; e < gearbox.events.size() && first > 0; e++)
+          check(gearbox.events[e].frame == sent[first + e - 1], $sformatf("frame %0d after lock in order", e));
+      end
+    end
+
+    // a repeated word never locks, even one that passes both checks at a wrong alignment
+    locks = 0;
+    wrong = 0;
+    for (int value = 0; value < 4096; value += 37) begin
+      foreach (words[i])
+        words[i] = data_word(12'(value), 12'(value), 1'b0, 1'b0);
+      gearbox_stream(stream, words, value % 3 == 0 ? 0 : (value % 3 == 1 ? 20 : -20), value % 35);
+      gearbox.clear();
+      feed(gearbox, stream);
+      locks += count_kind(gearbox, GEARBOX_LOCK);
+    end
+    words.delete();
+    for (int i = 0; i < 80; i++)
+      words.push_back(data_word(12'h17f, 12'h17f, 1'b0, 1'b0));
+    for (int skipped = 0; skipped < 35; skipped++) begin
+      gearbox_stream(stream, words, 0, skipped);
+      gearbox.clear();
+      feed(gearbox, stream);
+      locks += count_kind(gearbox, GEARBOX_LOCK);
+      wrong += gearbox.frames_counted > 1;
+    end
+    check(locks == 0, $sformatf("%0d locks on a repeated word", locks));
+    check(wrong == 0, "a repeated word counts at most one frame");
+
+    // once locked, three clock failures are delivered and the fourth loses lock without a slip
+    words.delete();
+    sent.delete();
+    disparity = 0;
+    for (int i = 0; i < 60; i++) begin
+      words.push_back(26'($urandom()));
+      sent.push_back(encode_frame(words[i], disparity));
+    end
+    for (int i = 20; i < 23; i++)
+      sent[i][34] = 1'b1;
+    for (int i = 30; i < 34; i++)
+      sent[i][0] = 1'b0;
+    stream.delete();
+    foreach (sent[i])
+      for (int b = 0; b < 35; b++)
+        stream.push_back(sent[i][b]);
+    gearbox.clear();
+    feed(gearbox, stream);
+    check(gearbox.events.size() == 30 && gearbox.events[0].kind == GEARBOX_LOCK
+          && gearbox.events[1].frame == sent[16] && gearbox.events[5].frame == sent[20]
+          && gearbox.events[17].frame == sent[32] && gearbox.events[18].kind == GEARBOX_LOSS
+          && gearbox.events[19].kind == GEARBOX_LOCK && gearbox.events[20].frame == sent[50],
+          $sformatf("three clock failures kept, the fourth loses lock, and the next 16 frames relock (%0d events)",
+                    gearbox.events.size()));
+    check(gearbox.slips == 0, $sformatf("%0d slips on an aligned stream", gearbox.slips));
   endtask
 
   // front end
@@ -531,6 +728,7 @@ module model_tb;
     test_disparity();
     test_bus_words();
     test_entries();
+    test_gearbox();
     test_frontend();
     check(period_worst < 0.002, $sformatf("word clock period off by %0.4f ns", period_worst));
     check(high_worst < 0.002, $sformatf("word clock high time off by %0.4f ns", high_worst));
