@@ -259,10 +259,14 @@ module mookaite_tb;
     value = int'(data);
   endtask
 
+  task automatic clear_link_counters(int link);
+    for (int offset = CORRECTED; offset <= LOCK_LOSS; offset++)
+      spi_write(link_register(link, offset), 16'h0000);
+  endtask
+
   task automatic clear_counters();
     for (int link = 0; link < LINKS; link++)
-      for (int offset = CORRECTED; offset <= LOCK_LOSS; offset++)
-        spi_write(link_register(link, offset), 16'h0000);
+      clear_link_counters(link);
   endtask
 
   task automatic wait_lock(bit [3:0] links, real timeout_ns, string what);
@@ -385,6 +389,19 @@ module mookaite_tb;
     for (int link = 0; link < LINKS; link++)
       wait_sent(link, 0);
   endtask
+
+  // idle words between the bench's frames carry new pixels every cycle, because a hunting link counts
+  // only changed data toward lock. Every link takes the same word, so that links in step stay in step
+  bit idle_changes[LINKS] = '{default: 1'b1};
+  bit [11:0] idle_pixel = 12'h001;
+
+  always @(ref_clk) begin
+    #2.0;
+    idle_pixel = {idle_pixel[10:0], idle_pixel[11] ^ idle_pixel[10] ^ idle_pixel[9] ^ idle_pixel[3]};
+    for (int link = 0; link < LINKS; link++)
+      if (idle_changes[link])
+        idle_word[link] = data_word(idle_pixel, ~idle_pixel, 1'b0, 1'b0);
+  end
 
   // output bus monitor
 
@@ -1112,13 +1129,19 @@ module mookaite_tb;
 
   // loss of frame lock
 
+  // the frames delivered between the slip and the loss of lock straddle idle words, which stay at zero
+  // meanwhile so that none of them opens a line
   task automatic slip_link(int link);
     send_frame(link, 2, 256, 200);
+    idle_changes[link] = 1'b0;
+    idle_word[link] = '0;
     wait_sent(link, 0);
     word_cycles(40);
     phase_jump[link] = 1.0;
     current(link).reference.add_lock_loss();
-    word_cycles(words_of_us(4.0) * 2);
+    word_cycles(40);
+    idle_changes[link] = 1'b1;
+    word_cycles(words_of_us(4.0) * 2 - 40);
     send_frame(link, 2, 256, 200);
   endtask
 
@@ -1252,6 +1275,73 @@ module mookaite_tb;
           $sformatf("frame lock: IRQ_STATUS 0x%04h, expected lock loss on links 0 to 2", value));
     expect_register(REG_STATUS, 16'h000F, "frame lock, after");
     hunt_after_loss();
+  endtask
+
+  // blanking from the release of rst_n
+  // a camera that repeats one word can send a stream that passes both checks at a wrong alignment (links 0
+  // to 2 here, at 0 ppm) or the clock check alone (link 3), so no link may lock until its data changes. The
+  // data changes first at the first frame's frame-valid words, so every link locks inside that frame, which
+  // the writer skips after the reset, and the later frames reach the bus whole
+  task automatic blanking_lock();
+    bit [11:0] blanking[LINKS];
+    bit [15:0] status;
+    bit [3:0] locked_seen;
+    longint start;
+    int polls;
+
+    blanking = '{12'h17f, 12'h2cf, 12'h9dc, 12'h593};
+    rst_n = 1'b0;
+    for (int link = 0; link < LINKS; link++) begin
+      idle_changes[link] = 1'b0;
+      idle_word[link] = data_word(blanking[link], blanking[link], 1'b0, 1'b0);
+      ppm[link] = 0.0;
+      new_epoch(link, 1'b1, 1'b0, 1'b0);
+      current(link).reference.add_ring_reset(1'b1);
+    end
+    wait_ns(200.0);
+    rst_n = 1'b1;
+    start = word_count;
+    spi_released_ns = $realtime + RESET_TO_SELECT_NS - DESELECT_NS;
+
+    locked_seen = 4'b0000;
+    polls = 0;
+    while (word_count < start + 2600) begin
+      spi_read(REG_STATUS, status);
+      locked_seen |= status[3:0];
+      polls++;
+    end
+    check(locked_seen == 4'b0000, $sformatf("blanking: links %04b locked while their cameras repeated one word (%0d STATUS reads)",
+                                            locked_seen, polls));
+    while (word_count < start + 3000)
+      @(ref_clk);
+
+    // the first frame's blanking words go to no reference, which waits for a frame start as the writer does
+    for (int link = 0; link < LINKS; link++) begin
+      for (int frame = 0; frame < 3; frame++) begin
+        capture_on = frame == 0;
+        for (int i = 0; i < 4; i++)
+          void'(send(link, data_word(blanking[link], blanking[link], 1'b0, 1'b0)));
+        capture_on = 1'b0;
+        send_blank(link, 2, 1'b1);
+        for (int line = 0; line < 4; line++) begin
+          send_line(link, 40);
+          send_blank(link, 4, 1'b1);
+        end
+        void'(send(link, data_word(blanking[link], blanking[link], 1'b0, 1'b0)));
+      end
+    end
+    captured.delete();
+    wait_bus_quiet(2000.0, 60000.0);
+    check_entries("blanking");
+    for (int link = 0; link < LINKS; link++) begin
+      check(epoch_lines(current(link)) == 8, $sformatf("blanking: %0d lines of link %0d, expected the 8 of the second and third frames",
+                                                       epoch_lines(current(link)), link));
+      check_counters(link, 0, 0, 0, 0, "blanking");
+    end
+    expect_register(REG_IRQ_STATUS, 16'h0000, "blanking");
+    expect_register(REG_STATUS, 16'h000F, "blanking, after the frames");
+    for (int link = 0; link < LINKS; link++)
+      idle_changes[link] = 1'b1;
   endtask
 
   // back-channel, frame sync and echo cancellation
@@ -2270,6 +2360,57 @@ module mookaite_tb;
           "round robin: link 3's frame end is not the last entry");
   endtask
 
+  // frame-end entries waiting while out_clk is stopped
+  // 300 frames without lines leave 300 one-word entries in link 0's ring, more than an 8-bit count tells
+  // apart. Every one must reach the bus once out_clk runs, and the frames after them whole
+  task automatic waiting_frame_ends();
+    link_epoch epoch;
+    int frame_ends;
+    int lines;
+
+    rst_n = 1'b0;
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b1, 1'b1, 1'b1);
+    wait_ns(200.0);
+    rst_n = 1'b1;
+    spi_released_ns = $realtime + RESET_TO_SELECT_NS - DESELECT_NS;
+    repeat (300)
+      @(posedge out_clk);
+    pause_out();
+    wait_lock(4'hF, 30000.0, "waiting frame ends");
+    wait_ns(5000.0);
+    clear_link_counters(0);
+    spi_write(REG_IRQ_STATUS, 16'hFFFF);
+    current(0).unchecked = 1'b1;
+    new_epoch(0, 1'b0, 1'b0, 1'b0);
+
+    for (int i = 0; i < 300; i++) begin
+      void'(send(0, data_word(pixel(), pixel(), 1'b0, 1'b1)));
+      void'(send(0, data_word(pixel(), pixel(), 1'b0, 1'b0)));
+    end
+    wait_sent(0, 0);
+    word_cycles(100);
+    out_paused = 1'b0;
+    word_cycles(2000);
+    for (int frame = 0; frame < 6; frame++)
+      send_frame(0, 4, 200, 150);
+    wait_bus_quiet(2000.0, 100000.0);
+    check_entries("waiting frame ends");
+
+    epoch = current(0);
+    frame_ends = 0;
+    lines = 0;
+    foreach (epoch.observed[i])
+      if (is_tag(epoch.observed[i])) begin
+        frame_ends += tag_kind(epoch.observed[i]) == TAG_FRAME_END;
+        lines += tag_kind(epoch.observed[i]) == TAG_LINE;
+      end
+    check(frame_ends == 306 && lines == 24, $sformatf("waiting frame ends: %0d frame-end and %0d line tags of link 0, expected 306 and 24",
+                                                      frame_ends, lines));
+    check_counters(0, 0, 0, 0, 0, "waiting frame ends");
+    expect_register(REG_IRQ_STATUS, 16'h0000, "waiting frame ends");
+  endtask
+
   // frame valid and line valid
 
   task automatic test_frame_end();
@@ -2320,6 +2461,92 @@ module mookaite_tb;
     check(frame_ends == 1, $sformatf("frame end: %0d frame-end tags of link 0", frame_ends));
     for (int link = 0; link < LINKS; link++)
       check_counters(link, 0, 0, 0, 0, "frame end");
+  endtask
+
+  // a dropped line's error
+  // with out_clk stopped and the ring empty, a line of 900 pixel words leaves room for 122 of the next
+  // line's, which is dropped after its uncorrectable word 85. That error must reach the frame-end tag
+  task automatic dropped_line_error();
+    link_epoch epoch;
+    bit [31:0] frame_end;
+
+    wait_bus_quiet(1500.0, 60000.0);
+    clear_link_counters(0);
+    spi_write(REG_IRQ_STATUS, 16'hFFFF);
+    new_epoch(0, 1'b0, 1'b0, 1'b0);
+    current(0).overflow_allowed = 1'b1;
+    pause_out();
+
+    void'(send(0, data_word(pixel(), pixel(), 1'b0, 1'b1)));
+    send_line(0, 1800);
+    void'(send(0, data_word(pixel(), pixel(), 1'b0, 1'b1)));
+    for (int i = 0; i < 200; i++)
+      void'(send(0, data_word(pixel(), pixel(), 1'b1, 1'b1), i == 85 ? 35'h0_0000_0084 : 35'h0));
+    void'(send(0, data_word(pixel(), pixel(), 1'b0, 1'b1)));
+    void'(send(0, data_word(pixel(), pixel(), 1'b0, 1'b0)));
+    wait_sent(0, 0);
+    word_cycles(100);
+    out_paused = 1'b0;
+    wait_bus_quiet(1500.0, 60000.0);
+    check_entries("dropped line's error");
+
+    epoch = current(0);
+    frame_end = '0;
+    foreach (epoch.observed[i])
+      if (is_tag(epoch.observed[i]) && tag_kind(epoch.observed[i]) == TAG_FRAME_END)
+        frame_end = epoch.observed[i];
+    check(epoch.dropped == 1 && epoch_lines(epoch) == 1,
+          $sformatf("dropped line's error: %0d lines sent and %0d dropped, expected 1 and 1", epoch_lines(epoch),
+                    epoch.dropped));
+    check(frame_end == 32'hA200_2000, $sformatf("dropped line's error: frame-end tag %08h, expected a200_2000", frame_end));
+    check_counters(0, 0, 1, 1, 0, "dropped line's error");
+    expect_register(REG_IRQ_STATUS, 16'h0101, "dropped line's error");
+  endtask
+
+  // frame start past 4,095 lines
+  // line numbers wrap at 4,096, and only the first line of the frame carries frame start
+  task automatic long_frame();
+    link_epoch epoch;
+    bit [31:0] wrapped;
+    bit [31:0] frame_end;
+    int lines;
+    int starts;
+
+    clear_link_counters(0);
+    spi_write(REG_IRQ_STATUS, 16'hFFFF);
+    new_epoch(0, 1'b0, 1'b0, 1'b0);
+    send_blank(0, 4, 1'b1);
+    for (int line = 0; line < 4098; line++) begin
+      void'(send(0, data_word(pixel(), pixel(), 1'b1, 1'b1)));
+      send_blank(0, 6, 1'b1);
+    end
+    void'(send(0, data_word(pixel(), pixel(), 1'b0, 1'b0)));
+    wait_bus_quiet(2000.0, 700000.0);
+    check_entries("frame past 4,095 lines");
+
+    epoch = current(0);
+    wrapped = '0;
+    frame_end = '0;
+    lines = 0;
+    starts = 0;
+    foreach (epoch.observed[i])
+      if (is_tag(epoch.observed[i])) begin
+        if (tag_kind(epoch.observed[i]) == TAG_LINE) begin
+          if (lines == 4096)
+            wrapped = epoch.observed[i];
+          lines++;
+          starts += tag_frame_start(epoch.observed[i]);
+        end
+        else begin
+          frame_end = epoch.observed[i];
+        end
+      end
+    check(lines == 4098 && starts == 1, $sformatf("frame past 4,095 lines: %0d line tags, %0d with frame start, expected 4098 and 1",
+                                                  lines, starts));
+    check(wrapped == 32'h8000_0001, $sformatf("frame past 4,095 lines: tag of line 4,096 %08h, expected 8000_0001", wrapped));
+    check(frame_end == 32'hA000_2000, $sformatf("frame past 4,095 lines: frame-end tag %08h, expected a000_2000", frame_end));
+    check_counters(0, 0, 0, 0, 0, "frame past 4,095 lines");
+    expect_register(REG_IRQ_STATUS, 16'h0000, "frame past 4,095 lines");
   endtask
 
   // test mode
@@ -3824,6 +4051,8 @@ module mookaite_tb;
         echo_tap[link][k] = 0;
     end
     record_enable = 1'b0;
+    idle_changes = '{default: 1'b1};
+    idle_pixel = 12'h001;
 
     // the done and control cases follow the run's own test, each from a chip reset
     done_name = "";
@@ -3832,6 +4061,9 @@ module mookaite_tb;
       limit_ns = 1600000.0;
     control_name = "";
     if ($value$plusargs("control=%s", control_name))
+      limit_ns += 800000.0;
+    // the frame of 4,098 lines takes half a millisecond to send
+    if (test_name == "frame_end")
       limit_ns += 800000.0;
     fork
       begin
@@ -3845,14 +4077,24 @@ module mookaite_tb;
       "workload": test_workload();
       "ppm": test_ppm();
       "bit_errors": test_bit_errors();
-      "frame_lock": test_frame_lock();
+      "frame_lock": begin
+        test_frame_lock();
+        blanking_lock();
+      end
       "backchannel": test_backchannel();
       "echo": test_echo();
       "spi": test_spi();
       "resets": test_resets();
       "alignment": test_alignment();
-      "frame_end": test_frame_end();
-      "round_robin": test_round_robin();
+      "frame_end": begin
+        test_frame_end();
+        dropped_line_error();
+        long_frame();
+      end
+      "round_robin": begin
+        test_round_robin();
+        waiting_frame_ends();
+      end
       "test_clock": test_test_clock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
