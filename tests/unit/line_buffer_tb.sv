@@ -7,12 +7,18 @@ module line_buffer_tb;
     logic out_clk = 1'b0;
     logic rst_n = 1'b0;
     real  out_half_period = 5.0;
+    bit   out_stopped = 1'b0;
 
     always #4.3475 word_clk = ~word_clk;
 
     initial begin
         #1.3;
-        forever #(out_half_period) out_clk = ~out_clk;
+        forever begin
+            #(out_half_period);
+            if (!out_stopped) begin
+                out_clk = ~out_clk;
+            end
+        end
     end
 
     logic [1:0] word_reset_stages;
@@ -49,9 +55,9 @@ module line_buffer_tb;
     wire   [3:0] ram_write;
     wire   [9:0] write_address [4];
     wire  [31:0] write_data [4];
-    wire  [31:0] commit_gray;
+    wire  [43:0] commit_gray;
     wire  [43:0] read_gray;
-    logic [31:0] commit_gray_late = 32'd0;
+    logic [43:0] commit_gray_late = 44'd0;
     logic [43:0] read_gray_late = 44'd0;
     logic  [3:0] hold_request_late = 4'd0;
     logic  [3:0] hold_acknowledge_late = 4'd0;
@@ -90,7 +96,7 @@ module line_buffer_tb;
                 .ram_write    (ram_write[link]),
                 .ram_address  (write_address[link]),
                 .ram_data     (write_data[link]),
-                .commit_gray  (commit_gray[8*link +: 8]),
+                .commit_gray  (commit_gray[11*link +: 11]),
                 .read_gray    (read_gray_late[11*link +: 11]),
                 .ring_hold    (ring_hold[link]),
                 .overflow     (overflow[link])
@@ -161,7 +167,7 @@ module line_buffer_tb;
         return arrival - $realtime;
     endfunction
 
-    realtime commit_arrival [32];
+    realtime commit_arrival [44];
     realtime read_arrival [44];
     realtime hold_arrival [4];
     realtime acknowledge_arrival [4];
@@ -169,7 +175,7 @@ module line_buffer_tb;
 
     genvar bit_index;
     generate
-        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : commit_skew
+        for (bit_index = 0; bit_index < 44; bit_index = bit_index + 1) begin : commit_skew
             initial commit_arrival[bit_index] = 0.0;
             always @(commit_gray[bit_index]) begin
                 fork
@@ -491,7 +497,7 @@ module line_buffer_tb;
         for (int l = 0; l < 4; l++) begin
             int commit_count = reader_commit_count(l);
             bit held = !out_rst_n || u_arbiter.hold_sync[l] || hold_acknowledge[l];
-            if (!held && !last_reader_held[l] && ((commit_count - last_commit_count[l]) & 255) >= 128) begin
+            if (!held && !last_reader_held[l] && ((commit_count - last_commit_count[l]) & 2047) >= 1024) begin
                 fail($sformatf("link %0d reader saw its committed count go back from %0d to %0d", l, last_commit_count[l], commit_count));
             end
             last_commit_count[l] = commit_count;
@@ -1056,6 +1062,27 @@ module line_buffer_tb;
         end_phase(1'b0);
     endtask
 
+    // frame-end entries waiting while out_clk is stopped, 300 of them, more than an 8-bit count tells apart
+    task automatic phase_waiting_entries();
+        start_phase("waiting_entries");
+        @(posedge out_clk);
+        #1;
+        out_stopped = 1'b1;
+        drive_blank(0, 1'b0, 2, 0);
+        for (int frame = 0; frame < 300; frame++) begin
+            drive_word(0, 1'b0, 1'b1, 1'b0, 2);
+            drive_word(0, 1'b0, 1'b0, 1'b0, 2);
+        end
+        drive_idle(0, 100);
+        out_stopped = 1'b0;
+        camera_frames(0, 2, 3, 100, 150);
+        end_phase(1'b0);
+        if (delivered_frame_ends[0] != 302 || delivered_lines[0] != 6) begin
+            fail($sformatf("link 0 delivered %0d frame ends and %0d lines, expected 302 and 6", delivered_frame_ends[0],
+                delivered_lines[0]));
+        end
+    endtask
+
     task automatic fresh_frames(int l);
         drive_blank(l, 1'b0, 2, 0);
         drive_frame(l, 2, 50, 150, 0, 0);
@@ -1158,6 +1185,7 @@ module line_buffer_tb;
         if (test_name == "all" || test_name == "output_reset") phase_output_reset();
         if (test_name == "all" || test_name == "first_cycle") phase_first_cycle();
         if (test_name == "all" || test_name == "overlap") phase_overlap();
+        if (test_name == "all" || test_name == "waiting_entries") phase_waiting_entries();
         if (test_name == "all" || test_name == "chip_reset") phase_chip_reset();
         if (errors == 0) begin
             $display("PASS line_buffer_tb");

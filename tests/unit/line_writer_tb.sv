@@ -10,6 +10,7 @@ module line_writer_tb;
     always #4.3475 clk = ~clk;
 
     logic        clear = 1'b0;
+    logic [10:0] read_gray = 11'd0;
     logic        word_valid = 1'b0;
     logic [11:0] pixel_first = 12'd0;
     logic [11:0] pixel_second = 12'd0;
@@ -21,7 +22,7 @@ module line_writer_tb;
     wire         ram_write;
     wire   [9:0] ram_address;
     wire  [31:0] ram_data;
-    wire   [7:0] commit_gray;
+    wire  [10:0] commit_gray;
     wire         overflow;
 
     // the reader never moves, so the ring fills and lines are dropped until a ring hold
@@ -41,7 +42,7 @@ module line_writer_tb;
         .ram_address  (ram_address),
         .ram_data     (ram_data),
         .commit_gray  (commit_gray),
-        .read_gray    (11'd0),
+        .read_gray    (read_gray),
         .ring_hold    (ring_hold),
         .overflow     (overflow)
     );
@@ -82,7 +83,7 @@ module line_writer_tb;
             frame_end_in_clear++;
         if (ring_hold && reserve)
             frame_end_in_hold++;
-        if (ring_hold && dut.commit_request && dut.commit_count != 8'd0)
+        if (ring_hold && dut.commit_request && dut.commit_count != 11'd0)
             commit_in_hold++;
         if (!clear && !ring_hold && reserve)
             frame_ends++;
@@ -101,8 +102,8 @@ module line_writer_tb;
     bit [31:0] data_before = 32'd0;
     bit [34:0] frame_end_before = 35'd0;
 
-    function automatic bit [7:0] gray(int value);
-        bit [7:0] binary = 8'(value);
+    function automatic bit [10:0] gray(int value);
+        bit [10:0] binary = 11'(value);
         return binary ^ (binary >> 1);
     endfunction
 
@@ -119,7 +120,7 @@ module line_writer_tb;
             commit_model = 0;
             request_model = 1'b0;
         end else begin
-            commit_model = (commit_model + int'(request_model)) % 256;
+            commit_model = (commit_model + int'(request_model)) % 2048;
             request_model = written_model;
         end
         written_model = ram_write & ram_data[31];
@@ -225,6 +226,119 @@ module line_writer_tb;
         lock_lost = !word_valid && $urandom_range(0, 199) == 0;
     endtask
 
+    // directed cases, each from a ring hold, one word every two cycles
+    // the reader stays at 0 but in the long frame, where it follows the writer
+    bit [31:0] headers [$];
+    int overflows = 0;
+    bit reader_follows = 1'b0;
+
+    task automatic directed_cycle();
+        @(negedge clk);
+        check();
+        if (ram_write && ram_data[31])
+            headers.push_back(ram_data);
+        overflows += overflow;
+        if (reader_follows)
+            read_gray = gray(int'(dut.write_pointer));
+    endtask
+
+    task automatic directed_word(input bit line, input bit frame, input bit error);
+        word_valid = 1'b1;
+        line_valid = line;
+        frame_valid = frame;
+        word_error = error;
+        pixel_first = 12'($urandom);
+        pixel_second = 12'($urandom);
+        directed_cycle();
+        word_valid = 1'b0;
+        word_error = 1'b0;
+        directed_cycle();
+    endtask
+
+    task automatic directed_start();
+        clear = 1'b0;
+        lock_lost = 1'b0;
+        word_valid = 1'b0;
+        reader_follows = 1'b0;
+        read_gray = 11'd0;
+        ring_hold = 1'b1;
+        repeat (4)
+            directed_cycle();
+        ring_hold = 1'b0;
+        repeat (4)
+            directed_cycle();
+        headers.delete();
+        overflows = 0;
+        directed_word(1'b0, 1'b0, 1'b0);
+    endtask
+
+    task automatic directed_end();
+        word_valid = 1'b0;
+        repeat (8)
+            directed_cycle();
+    endtask
+
+    // one-word frame-end entries fill the ring, 1,024 of them, which an 8-bit count cannot tell from none
+    task automatic frames_without_lines();
+        int wrong;
+
+        directed_start();
+        for (int frame = 0; frame < 1025; frame++) begin
+            directed_word(1'b0, 1'b1, 1'b0);
+            directed_word(1'b0, 1'b0, 1'b0);
+        end
+        directed_end();
+        wrong = 0;
+        foreach (headers[i])
+            wrong += headers[i] != 32'hA000_0000;
+        $display("frames without lines: %0d frame ends written (%0d wrong), %0d overflows, commit_gray %h", headers.size(),
+                 wrong, overflows, commit_gray);
+        if (headers.size() != 1024 || wrong != 0 || overflows != 1 || commit_gray != gray(1024))
+            fail("frames without lines: expected 1,024 frame ends, 1 overflow and commit_gray 600");
+    endtask
+
+    // after 900 pixel words the next line has room for 122, and its uncorrectable word 85 flags the frame
+    task automatic dropped_line_error();
+        directed_start();
+        directed_word(1'b0, 1'b1, 1'b0);
+        repeat (900)
+            directed_word(1'b1, 1'b1, 1'b0);
+        directed_word(1'b0, 1'b1, 1'b0);
+        for (int i = 0; i < 200; i++)
+            directed_word(1'b1, 1'b1, i == 85);
+        directed_word(1'b0, 1'b1, 1'b0);
+        directed_word(1'b0, 1'b0, 1'b0);
+        directed_end();
+        $display("dropped line error: headers %p, %0d overflows", headers, overflows);
+        if (headers.size() != 2 || headers[0] != 32'h8400_0384 || headers[1] != 32'hA200_2000 || overflows != 1)
+            fail("dropped line error: expected headers 84000384 and a2002000, and 1 overflow");
+    endtask
+
+    // line numbers wrap at 4,096, and frame start marks only the frame's first line
+    task automatic long_frame();
+        int starts;
+
+        directed_start();
+        reader_follows = 1'b1;
+        directed_word(1'b0, 1'b1, 1'b0);
+        for (int line = 0; line < 4098; line++) begin
+            directed_word(1'b1, 1'b1, 1'b0);
+            repeat (6)
+                directed_word(1'b0, 1'b1, 1'b0);
+        end
+        directed_word(1'b0, 1'b0, 1'b0);
+        directed_end();
+        starts = 0;
+        foreach (headers[i])
+            starts += headers[i][26];
+        $display("long frame: %0d headers, %0d with frame start, line 0 %h, line 4,096 %h, frame end %h, %0d overflows",
+                 headers.size(), starts, headers.size() > 0 ? headers[0] : 0, headers.size() > 4096 ? headers[4096] : 0,
+                 headers.size() > 4098 ? headers[4098] : 0, overflows);
+        if (headers.size() != 4099 || starts != 1 || headers[0] != 32'h8400_0001 || headers[4096] != 32'h8000_0001
+            || headers[4098] != 32'hA000_2000 || overflows != 0)
+            fail("long frame: expected 4,099 headers, one frame start, line 4,096 as 80000001 and frame end a0002000");
+    endtask
+
     initial begin
         #20ms;
         $display("FAIL line_writer_tb: watchdog");
@@ -257,6 +371,9 @@ module line_writer_tb;
         if (pixel_in_clear == 0 || header_in_clear == 0 || frame_end_in_clear == 0 || pixel_in_hold == 0
             || header_in_hold == 0 || frame_end_in_hold == 0 || commit_in_hold == 0 || frame_ends == 0 || drops == 0)
             fail("a case of the gated registers was not reached");
+        frames_without_lines();
+        dropped_line_error();
+        long_frame();
         if (failures == 0) begin
             $display("PASS line_writer_tb (seed %0d)", seed);
             $finish;

@@ -20,7 +20,7 @@ control="rtl/synchronizer.v rtl/reset_synchronizer.v rtl/clock_gate.v rtl/spi_sl
 
 declare -A sources=(
   [cdr_tb]="$receive"
-  [frame_gearbox_tb]="rtl/clock_gate.v rtl/frame_gearbox.v $cells"
+  [frame_gearbox_tb]="$model rtl/clock_gate.v rtl/frame_gearbox.v $cells"
   [frame_decoder_tb]="$model rtl/clock_gate.v rtl/frame_decoder.v $cells"
   [model_tb]="$model $frontend"
   [line_buffer_tb]="$ring"
