@@ -232,6 +232,7 @@ module frame_gearbox_tb;
         @(negedge clk);
         cycle_count++;
         check_outputs();
+        check_events();
     endtask
 
     task automatic check_outputs();
@@ -285,6 +286,221 @@ module frame_gearbox_tb;
             fail($sformatf("cycle %0d: frame changed from %h to %h without a delivery", cycle_count, frame_before, frame));
         frame_before = frame;
         locked_before = locked;
+    endtask
+
+    // reference gearbox fed the same bits
+    // it takes each frame as soon as its bits are there and the dut a cycle later, so the dut's events are
+    // compared in order against the reference's, which are never behind them. A clear empties both
+    import mookaite_model::*;
+
+    gearbox_reference reference = new();
+    int compared = 0;
+    int compared_total = 0;
+    int mismatches = 0;
+    bit reference_locked = 1'b0;
+
+    function automatic string describe_event(gearbox_event_kind_t kind, bit [34:0] value);
+        case (kind)
+            GEARBOX_LOCK: return "lock";
+            GEARBOX_LOSS: return "loss of lock";
+            default: return $sformatf("frame %h", value);
+        endcase
+    endfunction
+
+    task automatic dut_event(gearbox_event_kind_t kind, bit [34:0] value);
+        if (compared >= reference.events.size()) begin
+            mismatches++;
+            if (mismatches <= 5)
+                fail($sformatf("cycle %0d: %s from the dut, none from the reference", cycle_count, describe_event(kind, value)));
+        end else if (reference.events[compared].kind != kind
+                     || (kind == GEARBOX_FRAME && reference.events[compared].frame != value)) begin
+            mismatches++;
+            if (mismatches <= 5)
+                fail($sformatf("cycle %0d: event %0d is %s, reference %s", cycle_count, compared, describe_event(kind, value),
+                               describe_event(reference.events[compared].kind, reference.events[compared].frame)));
+        end
+        compared++;
+        compared_total++;
+    endtask
+
+    // the bits of the edge just past, then the dut's outputs after it
+    task automatic check_events();
+        reference.add_bits(bits, int'(bit_count));
+        if (locked && !reference_locked)
+            dut_event(GEARBOX_LOCK, '0);
+        if (frame_valid)
+            dut_event(GEARBOX_FRAME, frame);
+        if (lock_lost)
+            dut_event(GEARBOX_LOSS, '0);
+        reference_locked = locked;
+    endtask
+
+    task automatic compare_event_counts(input string when);
+        if (compared != reference.events.size())
+            fail($sformatf("%s: %0d events from the dut, %0d from the reference", when, compared, reference.events.size()));
+    endtask
+
+    always @(posedge clk)
+        if (clear) begin
+            compare_event_counts("at a clear");
+            reference.clear();
+            compared = 0;
+            reference_locked = 1'b0;
+        end
+
+    // blanking values
+    // every pixel value repeated in both pixels with both valids low, at three bit phases and three starting
+    // disparities. A repeated word never gives lock, though many of them pass both checks at a wrong
+    // alignment, and once the data changes the gearbox must lock on the frames' own alignment
+    localparam int BLANK_FRAMES = 64;
+    localparam int CHANGED_FRAMES = 60;
+    localparam int SWEEP_BITS = (BLANK_FRAMES + CHANGED_FRAMES) * 35;
+    localparam int REFERENCE_EVERY = 8;
+
+    bit sweep_stream [0:SWEEP_BITS - 1];
+    bit [34:0] sweep_changed [0:CHANGED_FRAMES - 1];
+
+    function automatic int changed_index(bit [34:0] value);
+        for (int f = 0; f < CHANGED_FRAMES; f++)
+            if (sweep_changed[f] == value)
+                return f;
+        return -1;
+    endfunction
+
+    // early: lock before 15 changed frames had arrived; wrong: the first frame of that lock is not the
+    // blanking word; late: no lock on the changed frames, or a lock off their alignment
+    task automatic sweep_trial(input int value, input int skipped, input int start_disparity, input bit with_reference,
+                               output bit early, output bit wrong, output bit late);
+        bit [25:0] data;
+        bit [34:0] plain;
+        bit [34:0] flagged;
+        bit [34:0] sent;
+        int word_disparity;
+        int disparity;
+        int length;
+        int position;
+        int count;
+        bit [17:0] chunk;
+        bit locked_now;
+        bit first_pending;
+        bit early_pending;
+
+        data = data_word(12'(value), 12'(value), 1'b0, 1'b0);
+        plain = encode_frame_flag(data, 1'b0);
+        flagged = encode_frame_flag(data, 1'b1);
+        word_disparity = balance_disparity(mookaite_model::hamming_encode(data));
+        disparity = start_disparity;
+        length = 0;
+        for (int f = 0; f < BLANK_FRAMES; f++) begin
+            sent = balance_flag(word_disparity, disparity) ? flagged : plain;
+            disparity += frame_disparity(sent);
+            for (int b = 0; b < 35; b++)
+                sweep_stream[length + b] = sent[b];
+            length += 35;
+        end
+        for (int f = 0; f < CHANGED_FRAMES; f++) begin
+            sweep_changed[f] = mookaite_model::encode_frame(26'($urandom), disparity);
+            for (int b = 0; b < 35; b++)
+                sweep_stream[length + b] = sweep_changed[f][b];
+            length += 35;
+        end
+
+        clear = 1'b1;
+        bits = '0;
+        bit_count = 5'd0;
+        @(negedge clk);
+        clear = 1'b0;
+
+        early = 1'b0;
+        wrong = 1'b0;
+        late = 1'b0;
+        locked_now = 1'b0;
+        first_pending = 1'b0;
+        early_pending = 1'b0;
+        position = skipped;
+        while (position < length + 36) begin
+            count = ($urandom_range(0, 1) == 1) ? 18 : 17;
+            chunk = 18'($urandom);
+            for (int j = 0; j < count; j++)
+                chunk[j] = position + j < length ? sweep_stream[position + j] : 1'b0;
+            if (position >= length)
+                count = 0;
+            position += count > 0 ? count : 18;
+            bits = chunk;
+            bit_count = 5'(count);
+            if (with_reference)
+                reference.add_bits(chunk, count);
+            @(negedge clk);
+            cycle_count++;
+
+            if (with_reference) begin
+                if (locked && !locked_now)
+                    dut_event(GEARBOX_LOCK, '0);
+                if (frame_valid)
+                    dut_event(GEARBOX_FRAME, frame);
+                if (lock_lost)
+                    dut_event(GEARBOX_LOSS, '0);
+            end
+            if (locked && !locked_now) begin
+                first_pending = 1'b1;
+                early_pending = position < (BLANK_FRAMES + 15) * 35;
+                early |= early_pending;
+            end
+            if (frame_valid && first_pending) begin
+                first_pending = 1'b0;
+                if (early_pending)
+                    wrong |= decode_frame(frame).data != data || !clock_check(frame);
+                else if (changed_index(frame) < 0)
+                    late = 1'b1;
+            end
+            locked_now = locked;
+        end
+        if (!locked)
+            late = 1'b1;
+        if (with_reference)
+            compare_event_counts($sformatf("blanking %03h", value));
+    endtask
+
+    task automatic blanking_sweep();
+        int disparities [3];
+        int trials;
+        int early_count;
+        int wrong_count;
+        int late_count;
+        int mismatches_before;
+        bit early;
+        bit wrong;
+        bit late;
+        string wrong_values;
+
+        disparities = '{0, 20, -20};
+        trials = 0;
+        early_count = 0;
+        wrong_count = 0;
+        late_count = 0;
+        wrong_values = "";
+        mismatches_before = mismatches;
+        for (int value = 0; value < 4096; value++) begin
+            for (int k = 0; k < 3; k++) begin
+                sweep_trial(value, (7 * value + 12 * k) % 35, disparities[k], (value % REFERENCE_EVERY) == k, early,
+                            wrong, late);
+                trials++;
+                early_count += early;
+                wrong_count += wrong;
+                late_count += late;
+                if (wrong && wrong_count <= 8)
+                    wrong_values = {wrong_values, $sformatf(" %03h", value)};
+                if (late && late_count <= 5)
+                    fail($sformatf("blanking %03h, phase %0d, disparity %0d: no lock on the frames' alignment after the data changed",
+                                   value, (7 * value + 12 * k) % 35, disparities[k]));
+            end
+        end
+        $display("blanking: %0d trials, %0d locked on a repeated word, %0d of them at a wrong alignment, %0d without lock after the change, %0d reference mismatches",
+                 trials, early_count, wrong_count, late_count, mismatches - mismatches_before);
+        if (early_count != 0)
+            fail($sformatf("blanking: %0d of %0d trials locked on a repeated word", early_count, trials));
+        if (wrong_count != 0)
+            fail($sformatf("blanking: %0d trials locked at a wrong alignment, values%s", wrong_count, wrong_values));
     endtask
 
     task automatic run_until_frame(input int target);
@@ -482,6 +698,18 @@ module frame_gearbox_tb;
             fail($sformatf("%0d losses in total, expected 10", losses));
 
         $display("%0d frames delivered over %0d cycles, %0d locks, %0d losses", delivered, cycle_count, lock_count, losses);
+        bits = '0;
+        bit_count = 5'd0;
+        repeat (4) begin
+            @(negedge clk);
+            cycle_count++;
+            check_outputs();
+            check_events();
+        end
+        compare_event_counts("end of the stream");
+        $display("%0d events compared with the reference gearbox, %0d differ", compared_total, mismatches);
+        blanking_sweep();
+
         if (failures == 0) begin
             $display("PASS frame_gearbox_tb (seed %0d)", seed);
             $finish;

@@ -7,12 +7,18 @@ module line_buffer_tb;
     logic out_clk = 1'b0;
     logic rst_n = 1'b0;
     real  out_half_period = 5.0;
+    bit   out_stopped = 1'b0;
 
     always #4.3475 word_clk = ~word_clk;
 
     initial begin
         #1.3;
-        forever #(out_half_period) out_clk = ~out_clk;
+        forever begin
+            #(out_half_period);
+            if (!out_stopped) begin
+                out_clk = ~out_clk;
+            end
+        end
     end
 
     logic [1:0] word_reset_stages;
@@ -1056,6 +1062,27 @@ module line_buffer_tb;
         end_phase(1'b0);
     endtask
 
+    // frame-end entries waiting while out_clk is stopped, 300 of them, more than an 8-bit count tells apart
+    task automatic phase_waiting_entries();
+        start_phase("waiting_entries");
+        @(posedge out_clk);
+        #1;
+        out_stopped = 1'b1;
+        drive_blank(0, 1'b0, 2, 0);
+        for (int frame = 0; frame < 300; frame++) begin
+            drive_word(0, 1'b0, 1'b1, 1'b0, 2);
+            drive_word(0, 1'b0, 1'b0, 1'b0, 2);
+        end
+        drive_idle(0, 100);
+        out_stopped = 1'b0;
+        camera_frames(0, 2, 3, 100, 150);
+        end_phase(1'b0);
+        if (delivered_frame_ends[0] != 302 || delivered_lines[0] != 6) begin
+            fail($sformatf("link 0 delivered %0d frame ends and %0d lines, expected 302 and 6", delivered_frame_ends[0],
+                delivered_lines[0]));
+        end
+    endtask
+
     task automatic fresh_frames(int l);
         drive_blank(l, 1'b0, 2, 0);
         drive_frame(l, 2, 50, 150, 0, 0);
@@ -1158,6 +1185,7 @@ module line_buffer_tb;
         if (test_name == "all" || test_name == "output_reset") phase_output_reset();
         if (test_name == "all" || test_name == "first_cycle") phase_first_cycle();
         if (test_name == "all" || test_name == "overlap") phase_overlap();
+        if (test_name == "all" || test_name == "waiting_entries") phase_waiting_entries();
         if (test_name == "all" || test_name == "chip_reset") phase_chip_reset();
         if (errors == 0) begin
             $display("PASS line_buffer_tb");
