@@ -236,3 +236,43 @@ Each row below is a fault shown with a failing case, and the plan was corrected 
      - minor
      - The target is the specification's 0.15 ns.
      - the clock report on the release build
+
+Functional repairs of revision 3.0
+==================================
+
+The faults below were shown on revision 3.0's RTL and hand-off, each with the input given, and the specification, the reference model and the design were corrected for each in one layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A camera that repeats one blanking word passes the clock check at a wrong alignment: with both pixels 0x593 on link 3 the link locks wrongly during blanking, counts an error about every other word, loses lock when the frames begin and puts entries on the bus that the camera never sent. A check of the code word as well leaves some such words locking wrongly, because a rotation of their frame is a code word too.
+     - serious
+     - In hunt a frame must also pass the code check, and only a frame whose data bits changed counts toward lock, which leaves at most one counted frame at any wrong alignment of a repeated word.
+     - the blanking case of run ``test=frame_lock``, and the gearbox unit bench's sweep of every blanking word at three bit phases and three starting disparities
+   * - F2
+     - With ``out_clk`` stopped, 300 frames without lines leave 300 frame-end entries waiting, which the 8-bit entry counts see as 44, so 256 entries are lost and the ring stays 256 entries behind until a reset.
+     - serious
+     - The committed and consumed counts are 11 bits, which tells apart every number of entries that the ring's 1,024 words can hold.
+     - the waiting frame-end case of run ``test=round_robin``, and the line writer's and line buffer's unit benches (1,024 entries, and the 1,025th dropped)
+   * - F3
+     - A line dropped by an overflow after an uncorrectable pixel word leaves the frame-end entry's error flag clear (0xA0002000 where 0xA2002000 is due).
+     - minor
+     - A dropped line passes its error flag so far to the frame's.
+     - the dropped-line case of run ``test=frame_end``, and the line writer's unit bench
+   * - F4
+     - The 4,097th line of a frame carries frame start, because the first line was taken from a 12-bit line count of 1.
+     - minor
+     - Frame start comes from a state that the frame's first opened line clears.
+     - the 4,098-line frame of run ``test=frame_end``, and the line writer's unit bench
+   * - F5
+     - The handed-over constraints propagate the clocks only when a flow variable is set, so a timer that reads the handed-over netlist, SPEF and constraints times every clock ideal, and the read-back check passed them.
+     - serious
+     - The hand-off writes each mode's constraints for the routed design with every clock propagated, and the read-back check fails on an ideal clock.
+     - the hand-off's read-back of each mode's constraints, and the planted faults ``sdc_clock_ideal`` and ``sdc_switch_unresolved``
