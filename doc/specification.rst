@@ -1185,16 +1185,17 @@ Revisions
      - ``BC_CONTROL`` with ``AUTO_CLEAR``, as a metal-only change of revision 2.0 from its spare islands
    * - 3.0
      - 0x0300
-     - release 2.1's function in the RTL, on every layer, as the start of power recovery
+     - release 2.1's function in the RTL with lower power and four functional repairs, on every layer
 
 Revision 2.0 keeps release 1.1's ports, pads, pad order, die, front end, keep-out band, SRAM bank, power grid, clocks, modes and constraints.
 Its outline is release 1.1's, held by the flow (``HELD_CORE_AREA``), because the outline was fixed from the first synthesis; the synthesized cell area grew by 0.4% with release 1.2's logic, and the starting utilization over the L is 52.0%.
 
 Revision 3.0 keeps release 2.1's function, ports, pads, pad order, die, front end, SRAM bank, spare islands, clocks, modes and constraints, and is built on every layer with revision 2.0's flow.
 Its RTL is revision 2.0's with release 2.1's change applied from its patches and ``REVISION`` set to 0x0300, and R65 proved that only ``REVISION``'s read value differs from release 2.1's patched sources.
-Its start (7cde086) has no power change. The power work that follows must leave the bench's files as they are.
+Its start (7cde086) has no power change, and the power work left the bench's files as they were.
+The functional repairs that followed change the RTL, the reference model and the bench (Frame gearbox, Line buffer, Pointers and crossing, Overflow), and the bench's idle words now change every cycle, so that a link locks before its camera's first frame.
 
-Revision 3.0's RTL is proven against its start by ``make revision-equiv``, gated registers included.
+The gated RTL as it stood before those repairs (b2d50ef) is proven against revision 3.0's start by ``make revision-equiv`` run at that commit, gated registers included.
 Both designs are flattened from the chip down.
 The kit's clock gate is read as its function, a latch that is open while the clock is low and takes the enable ORed with the test enable, followed by an AND with the clock.
 Every other kit cell, the pads, the SRAMs and the front end are black boxes, which must pair up by name.
