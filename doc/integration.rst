@@ -33,7 +33,7 @@ Supplies and power-up
 The die has three supplies: the core supply (``VDD``, ``VSS``), the I/O supply of the pad ring (``IOVDD``, ``IOVSS``) and the front end's analog supplies (``avdd``, ``avss``), which reach the front end only.
 Their pads are listed under Pads.
 
-.. list-table:: Supplies, with the workload at the typical corner (R17)
+.. list-table:: Supplies, with the workload at the slow corner (R90)
    :header-rows: 1
 
    * - supply
@@ -41,20 +41,20 @@ Their pads are listed under Pads.
      - power and current
    * - ``VDD``, ``VSS``
      - 1.08, 1.20 and 1.32 V
-     - 121.4 mW in the drop analysis, about 100 mA, of which the front end 24.2 mW (about 20 mA)
+     - 86.8 mW in the drop analysis, about 80 mA, of which the front end 24.0 mW (about 22 mA)
    * - ``IOVDD``, ``IOVSS``
      - 3.0, 3.3 and 3.6 V
-     - within the pad cells' 122.9 mW, which the power report does not split by supply
+     - within the pad cells' 101.3 mW, which the power report does not split by supply
    * - ``avdd``, ``avss``
      - set by the front end
      - not specified, and each net is wired for 20 mA
 
-Sign-off's power analysis of the bench's workload run gives 244.3 mW, of which the pad cells take 122.9 mW and the macros (the front end and the SRAMs) 48.5 mW (R17).
-Its drop analysis loads the rest, 121.4 mW, onto ``VDD`` and ``VSS``.
-Note that 98.0 mW of the pad cells' figure is switching power that the analysis puts on the twelve analog pads (8.17 mW each), whose nets carry the front end's supplies and the coax rather than logic, so the total overstates the die's draw.
-The 34 bus output pads take 24.9 mW at 5 pF (both R10).
+Sign-off's power analysis of the bench's workload run at the slow corner gives 188.2 mW, of which the pad cells take 101.3 mW and the macros (the front end and the SRAMs) 46.0 mW (R90).
+Its drop analysis loads the rest, 86.8 mW, onto ``VDD`` and ``VSS``.
+Note that most of the pad cells' figure is switching power that the analysis puts on the twelve analog pads, whose nets carry the front end's supplies and the coax rather than logic, so the total overstates the die's draw.
+The 34 bus output pads take 24.9 mW at 5 pF at the typical corner (R10).
 
-.. list-table:: Static drop at the typical corner (R17)
+.. list-table:: Static drop at the slow corner (R90)
    :header-rows: 1
 
    * - rail
@@ -62,16 +62,16 @@ The 34 bus output pads take 24.9 mW at 5 pF (both R10).
      - at the front end's straps
      - limit
    * - ``VDD``
-     - 1.34% (16.0 mV)
-     - 1.47%
+     - 1.336% (14.43 mV)
+     - 1.482%
      - 3%
    * - ``VSS``
-     - 1.26% (15.2 mV)
-     - 1.45%
+     - 1.265% (13.66 mV)
+     - 1.458%
      - 3%
 
 The drop at the front end's straps adds the drop along its TopMetal1 straps to the drop that sign-off finds at their centres.
-The die's drop and the front end's own drop add, so the front end's internal grid has the rest of the 3%, which is 1.53% on ``VDD`` and 1.55% on ``VSS`` at these figures.
+The die's drop and the front end's own drop add, so the front end's internal grid has the rest of the 3%, which is 1.51% on ``VDD`` and 1.54% on ``VSS`` at these figures.
 
 The logic has no power-on reset, so ``rst_n`` must be held low until ``VDD`` is stable.
 It resets every register asynchronously and needs no clock while it is low.

@@ -757,22 +757,22 @@ The bus registers are visited in their pads' order, so that the scan wiring keep
    * - 0
      - ``fsync[0]``
      - ``out_data[0]``
-     - 1,205
+     - 1,251
    * - 1
      - ``fsync[1]``
      - ``out_data[1]``
-     - 1,205
+     - 1,251
    * - 2
      - ``fsync[2]``
      - ``out_data[2]``
-     - 1,204
+     - 1,251
    * - 3
      - ``fsync[3]``
      - ``out_data[3]``
-     - 1,204
+     - 1,250
 
 The shift simulation drives each ``fsync[i]`` of the final netlist with its own pseudo-random stream for 2,512 cycles of 40 ns with ``scan_en`` high, and takes each chain's length as the one delay at which ``out_data[i]`` repeats that stream.
-It passes when all four chains shift and their lengths add up to the netlist's scan flops, which for the present layout are the 4,818 in the table.
+It passes when all four chains shift and their lengths add up to the netlist's scan flops, which for the present layout are the 5,003 in the table (R90).
 
 The tester drives the scan inputs with no hold time after the rising edge of ``out_clk`` (input delays of 0 to 10 ns, outputs likewise), while the head registers' clock arrives through the clock mux and the word-clock tree.
 Shift mode times the head register's functional and scan inputs alike, so eight ``sg13g2_dlygate4sd3_1`` sit between each ``fsync`` pad and both inputs of its synchronizer's first stage (about 2.1 ns at the fast corner and 6.4 ns at the slow one).
