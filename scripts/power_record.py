@@ -765,14 +765,18 @@ def record_analog_pads(run_name, figures, instances, netlist, added, config, sig
             activity[plain(found[1])] = (float(found[2]), float(found[3]))
     if not activity:
         fail(f"{signoff / 'activity' / 'activity.tcl'} gives no activity")
-    typical = [corner for corner in config.get("corner", []) if corner.get("role") == "typical"]
-    if len(typical) != 1:
-        fail("the configuration has no single typical corner, at which sign-off measures power")
-    libraries = [existing(FLOW / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib")]
-    libraries += [existing(os.path.expandvars(path)) for path in typical[0].get("extra_lib", [])]
+    # sign-off measures power at the limits' power corner, else at the typical one
+    power_corner = config.get("power", {}).get("corner")
+    corners = [corner for corner in config.get("corner", [])
+               if (corner.get("name") == power_corner if power_corner else corner.get("role") == "typical")]
+    if len(corners) != 1:
+        fail(f"the configuration has no single corner {power_corner or 'of role typical'}, at which sign-off measures power")
+    corner = corners[0]["name"]
+    libraries = [existing(FLOW / f"platforms/ihp-sg13g2/lib/sg13g2_stdcell_{corner}.lib")]
+    libraries += [existing(os.path.expandvars(path)) for path in corners[0].get("extra_lib", [])]
     pad_library = next((path for path in libraries if "sg13g2_IOPadAnalog" in path.read_text()), None)
     if pad_library is None:
-        fail("no Liberty of the typical corner holds sg13g2_IOPadAnalog")
+        fail(f"no Liberty of the corner {corner} holds sg13g2_IOPadAnalog")
     (work / "analog_pads.txt").write_text("\n".join(ANALOG_PADS) + "\n")
     run(["openroad", "-no_init", "-threads", "2", "-exit", str(ROOT / "scripts" / "power_pads.tcl")], work / "pads.log",
         {"POWER_LIBS": " ".join(str(path) for path in libraries), "POWER_DB": str(database),
