@@ -663,12 +663,6 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - as R17
-
-R02 is the first run of the top-level bench and has no layout figures, nor has R32.
-R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.
-R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
-R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
-From R06 on, slacks are read with one corner loaded at a time on extracted parasitics, and the other corner's are given in parentheses.
    * - R78
      - sign-off, clean-clone ``make signoff`` of 41f61ea (5,651 s): SIGNOFF FAIL on ``goals`` (setup +0.185 ns slow), ``faults`` and ``record``; every hold goal met (+0.079 ns fast), electrical clean; core power 48.38 mW; word clock 2.316 / 0.550 ns routed against 2.073 / 0.294 ns at the tree stage; see ``runs/r78_release_build.rst``
      - +0.185
@@ -757,3 +751,41 @@ From R06 on, slacks are read with one corner loaded at a time on extracted paras
      - not routed
      - not run
      - as R17
+   * - R89
+     - clean-clone ``make signoff JOBS=8`` of b2d50ef (main's flow with R86's sizing, limits with the slow power corner) with the lock beside it and an empty home, 5,484 s: SIGNOFF FAIL, 28 passed, failed ``faults`` (the clock report: 3 of 64 taps over 0.05 ns) and ``record``; drop 1.334% / 1.263% and core power 39.75 mW at the slow corner; see ``runs/r89_slow_power_corner.rst``
+     - +0.238
+     - 0
+     - +0.081 (+0.230 slow)
+     - 0
+     - 0
+     - not recorded
+   * - R90
+     - clean-clone ``make signoff JOBS=8`` of 3bc7c99 (release 3.0, the functional repairs), fast-forwarded to 54403eb before its sign-off run, with the lock beside it and an empty home, 5,921 s: SIGNOFF FAIL, 28 passed, failed ``faults`` (the clock report: 3 of 72 taps over 0.05 ns, up to 0.068 ns) and ``record``; every goal met, core power 40.83 mW at the slow corner, word clock routed 1.875 / 0.269 / 0.453 ns; see ``runs/r90_functional_repairs_build.rst``
+     - +0.438
+     - 0
+     - +0.074 (+0.197 slow)
+     - 0
+     - 0
+     - 672,636
+   * - R91
+     - ``signoff run --record`` on R90's database, its clone fast-forwarded to 1865611 (pending rows for the clock report and its two faults), 8 threads: SIGNOFF OPEN, 28 passed, open ``routing``, ``parasitics`` and ``faults``; ``runs/signoff.csv`` written
+     - as R90
+     - as R90
+     - as R90
+     - as R90
+     - as R90
+     - as R90
+   * - R92
+     - four mutant draws on the repaired RTL and bench: default 29/30 and 20/20, ``--seed 2`` 29/30 and 19/20, ``--seed 3`` 27/30 and 17/20, ``--seed 4`` 27/30 and 20/20; see ``runs/r92_mutant_draws.rst``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
+
+R02 is the first run of the top-level bench and has no layout figures, nor has R32.
+R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.
+R09's slacks are the project's clock report on the flow's extraction, and R10's are sign-off's, with the slow corner at its maximum RC.
+R07 is the CI script's own run; its floorplan check (chains included), early sign-off and scan shift simulation passed.
+From R06 on, slacks are read with one corner loaded at a time on extracted parasitics, and the other corner's are given in parentheses.

@@ -6,23 +6,23 @@ The core recovers each link's bits, aligns and decodes frames into RAW12 pixel p
 It also sends each camera a Manchester back-channel with a done interrupt, cancels its echo through the front end's DAC, and has its registers behind a 10 MHz SPI slave.
 The chip, `mookaite_chip`, holds the 84-pad ring, the front end and about 30,000 standard cells, and is signed off flat.
 
-<img src="runs/r84_routed.png" width="320" alt="routed mookaite_chip of revision 3.0 (R84) with seal ring and fill: front end in the north-west corner, SRAM bank with its two logic bands, pads on four sides">
+<img src="runs/r90_routed.png" width="320" alt="routed mookaite_chip of release 3.0 (R90) with seal ring and fill: front end in the north-west corner, SRAM bank with its two logic bands, pads on four sides">
 
-Main is revision 3.0, an all-layer revision for lower power, with release 2.1's function and `REVISION` 0x0300.
-Its clock trees' leaves are sized to their load by the tree builder's own settings, and 37 RTL clock gates stop 880 flops that seldom load, with the bench of 7cde086 held fixed.
-Its first full build (R75) brought the core's own power from 69.76 mW (R65) to 48.31 mW, under the goal of 52.0 mW.
-Its third (R84, main's flow) meets every goal of the revision, 48.30 mW of core power and +0.231 ns of slow setup among them, with the routed word clock at 1.899 ns of insertion and 0.219 ns of skew, after the word-clock trunk gained a middle drop down the SRAM bank.
-None is a release: in R84 5 of the word clock's 64 taps lie 0.051 to 0.117 ns from the tree stage's estimate, against 0.05 ns allowed, so the clock report fails, and with it the sign-off's check of the two faults planted for that report (see Status).
-Ports, pads, pad order, die, front end, SRAM bank, spare islands, clocks, modes, constraints and the locked limits are release 2.1's.
+Main is release 3.0, an all-layer revision with `REVISION` 0x0300.
+It has release 2.1's function with four repairs, and lower power.
+The repairs are a gearbox that cannot lock at a wrong alignment on a repeated blanking word, ring entry counts that hold every entry of the ring, a dropped line's error flag carried to its frame, and frame start on the first line of a frame only; the hand-off's constraints now propagate every clock (specification, Frame gearbox, Line buffer, Pointers and crossing; integration notes, Hand-off views).
+For power, the clock trees' leaves are sized to their load, and 45 RTL clock gates stop 1,068 flops that seldom load.
+Release 3.0 was built and judged in R90 and recorded in R91, and meets every target of the requirements and every goal of the revision, 40.83 mW of core power at the slow corner and +0.438 ns of slow setup among them, but one target of its own specification (below).
+Ports, pads, pad order, die, front end, SRAM bank, spare islands, clocks, modes and the locked limits are release 2.1's, but for the limits' power corner, which is now the slow corner.
 
-Release 2.1, the released part, is the first metal-only change of revision 2.0: `BC_CONTROL` (0x08) with an `AUTO_CLEAR` bit, made from 23 spare cells, with `REVISION` 0x0201 (R59).
-
-The design is not signed off, because two checks of the command stay open on faults of the command itself (see Status).
+The design is not signed off: besides the two checks of the command that stay open on faults of the command itself, the project's clock report misses its per-tap estimate on 3 of the word clock's 72 taps, by at most 0.018 ns, and the sign-off's check of the two faults planted for that report has no passing baseline (see Status).
 
 ## Releases
 
 | release | commit | `REVISION` | how it was built | verdict |
 |---|---|---|---|---|
+| 3.0 | 3bc7c99, fast-forwarded to 54403eb before its sign-off run and to 1865611 before the recording run | 0x0300 | `make signoff` from a clean clone with the lock beside it (R90), then `signoff run --record` on its database (R91) | R90 SIGNOFF FAIL, 28 passed, failed `faults` (the clock report fails on the build) and `record`; R91 SIGNOFF OPEN, 28 passed, open `routing`, `parasitics` and `faults`, each on a row of `signoff/pending` |
+| 3.0's flow before the repairs, with the slow power corner (not a release) | b2d50ef | 0x0300 | `make signoff` from a clean clone with the lock beside it (R89) | SIGNOFF FAIL, 28 passed, failed `faults` (the clock report fails on the build) and `record`; open only the two rows |
 | 3.0, third full build (main's flow, not a release) | 18d4ba4 | 0x0300 | `make signoff` from a clean clone with the lock beside it (R84) | SIGNOFF FAIL, 28 passed, failed `faults` (the clock report fails on the build) and `record`; open only the two rows |
 | 3.0, second full build (not a release) | 41f61ea | 0x0300 | `make signoff` from a clean clone with the lock beside it (R78) | SIGNOFF FAIL, 27 passed, failed `goals` (slow setup +0.185 ns), `faults` (the clock report fails on the build) and `record`; open only the two rows |
 | 3.0, first full build (not a release) | 24ce4d1 | 0x0300 | `make signoff` from a clean clone with the lock beside it (R75) | SIGNOFF FAIL, 26 passed, failed `electrical` (one trunk node at 11 loads), `goals` (fast hold +0.047 ns), `faults` (the clock report fails on the build) and `record`; open only the two rows |
@@ -36,84 +36,85 @@ The design is not signed off, because two checks of the command stay open on fau
 
 R65's clone was fast-forwarded to cc16d07 during the flow's routing, before its sign-off run; that commit changes only the floorplan check's expected `REVISION`, which no flow stage reads (`runs/r65_release_build.rst`).
 R59's clone was likewise made of 97278e6 and fast-forwarded to e433fa6, which adds only `VERSION` and release 2.1's rows of `runs/signoff.csv` (`runs/r59_release_build.rst`).
-Release 3.0 is not yet built: main's flow is R84's with two changes since, the clock report's cell comparison widened to every cell of the word clock's tree (R85, `runs/r84_release_build.rst`) and the long inner clock nets' drivers sized at the tree stage (R86, `runs/r86_long_net_drivers.rst`), which has run through detailed routing on R84's placement but not through a full build.
-Release 2.1 as released builds from e433fa6 with `make signoff`, revision 2.0 from bff9a8d with `make signoff` and release 1.2 from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
-`eco/` keeps the scripts of release 1.2's functional ECO and `eco/metal/` those of release 2.1's metal-only change, with their planted faults, for later changes; release 2.1's patches, change file, configuration and make targets are in e433fa6.
+R90's clone was made of 3bc7c99 and fast-forwarded during its flow to 54403eb, which adds only the reference model, the bench, the unit benches, documents and the core-power goal, and before R91 to 1865611, which adds the pending rows; no file that the flow reads differs (`runs/r90_functional_repairs_build.rst`).
+Release 3.0 builds from main with `make signoff`, release 2.1 as released from e433fa6 with `make signoff`, revision 2.0 from bff9a8d with `make signoff` and release 1.2 from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
+`eco/` keeps the scripts of release 1.2's functional ECO, which run at 891abcb (`make eco-signoff`), and `eco/metal/` those of release 2.1's metal-only change, which run at e433fa6, with their planted faults, for later changes; release 2.1's patches, change file, configuration and make targets are in e433fa6. Neither is part of the build or of CI.
 
 ## RTL freeze
 
 The RTL of revision 2.0 (bff9a8d) was frozen, and the freeze was lifted for one reason only: release 2.1's released change, applied exactly from its RTL, model, bench and unit-bench patches (916cd52), with `REVISION` set to 0x0300.
 R65's record holds the proof of `rtl/` against release 2.1's patched sources, with only `REVISION`'s bits 0 and 8 differing.
-`make revision-equiv` now proves `rtl/` against revision 3.0's start (7cde086), gated registers included (specification, Revisions).
+The freeze was lifted again for revision 3.0's four functional repairs (the gearbox's hunt, the ring entry counts, a dropped line's error and frame start), each with a bench case that fails on the RTL before it (`runs/r90_functional_repairs_build.rst`).
+`make revision-equiv` proves the gated RTL as it stood before those repairs (b2d50ef) against revision 3.0's start (7cde086), gated registers included, and runs at b2d50ef (specification, Revisions).
 Earlier, release 1.1's freeze was lifted for release 1.2's ECO (73e1f5a) and for the revision-bit wrappers (4acc90e).
 A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for revision 3.0's third build in R84 (main's flow), its second in R78 and its start in R65, whose layout, timing, power and drop figures R69 repeats; R75's figures are in its record.
+Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for release 3.0 (R90), for R89, main's flow before the repairs with the slow power corner, and for R84, the same flow before the long-net sizing, whose power and drop were measured at the typical corner; R78's and R65's figures are in their records.
 Revision 3.0's own goals are in `signoff/mookaite_chip.toml`.
 
-| target | specification or goal | R84 (18d4ba4) | R78 (41f61ea) | 3.0's start (R65) |
+| target | specification or goal | release 3.0 (R90) | R89 (b2d50ef) | R84 (18d4ba4) |
 |---|---|---|---|---|
-| core power, `power_mw - pad_power_mw - macro_power_mw` | at most 52.0 mW | 48.30 mW, met | 48.38 mW | 69.76 mW |
-| power, `power_mw` | none | 219.68 mW | 219.77 mW | 241.15 mW |
-| setup func slow / typ / fast | at least +0.2 ns slow | +0.231 / +2.122 / +3.112 ns, met | **+0.185** / +2.177 / +3.056 ns | +0.436 / +2.039 / +2.929 ns |
-| setup shift and capture slow / typ / fast | none | +3.189 / +3.799 / +4.159 ns | +3.164 / +3.784 / +4.151 ns | |
-| hold func slow / typ / fast | at least +0.05 ns slow and fast | +0.234 / +0.151 / +0.080 ns, met | +0.276 / +0.157 / +0.079 ns | +0.024 / - / +0.040 ns |
-| hold shift and capture slow / typ / fast | at least +0.05 ns slow and fast | +0.234 / +0.150 / +0.080 ns, met | +0.276 / +0.157 / +0.079 ns | +0.024 / - / +0.040 ns |
-| word clock at the tree stage, insertion / skew | at most 2.3 / 0.3 ns | 1.881 / 0.210 ns, met | 2.073 / 0.294 ns | 2.534 / 0.548 ns (R72) |
-| word clock routed, insertion / skew / derated spread | 2.4 / 0.4 / 0.6 ns, no tap sized after routing | 1.899 / 0.219 / 0.405 ns, none sized, met | 2.316 / **0.550** / **0.762** ns | 2.326 / 0.328 ns after the routed tap sizing |
-| taps within 0.05 ns of the tree-stage estimate | all | **59 of 64**, largest 0.117 ns | **40 of 62**, largest 0.318 ns | 25 of 27 (R72) |
+| core power, `power_mw - pad_power_mw - macro_power_mw` | at most 42.8 mW at the slow corner (52.0 mW at the typical corner) | 40.83 mW, met | 39.75 mW | 48.30 mW, typical corner |
+| power, `power_mw` | none | 188.16 mW | 187.07 mW | 219.68 mW, typical corner |
+| setup func slow / typ / fast | at least +0.2 ns slow | +0.438 / +2.247 / +3.158 ns, met | +0.238 / +2.127 / +3.112 ns | +0.231 / +2.122 / +3.112 ns |
+| setup shift and capture slow / typ / fast | none | +3.180 / +3.839 / +4.212 ns | +3.186 / +3.798 / +4.158 ns | +3.189 / +3.799 / +4.159 ns |
+| hold func slow / typ / fast | at least +0.05 ns slow and fast | +0.197 / +0.142 / +0.074 ns, met | +0.230 / +0.148 / +0.081 ns | +0.234 / +0.151 / +0.080 ns |
+| hold shift and capture slow / typ / fast | at least +0.05 ns slow and fast | +0.197 / +0.142 / +0.084 ns, met | +0.230 / +0.148 / +0.081 ns | +0.234 / +0.150 / +0.080 ns |
+| word clock at the tree stage, insertion / skew | at most 2.3 / 0.3 ns | 1.842 / 0.255 ns, met | 1.882 / 0.261 ns | 1.881 / 0.210 ns |
+| word clock routed, insertion / skew / derated spread | 2.4 / 0.4 / 0.6 ns, no tap sized after routing | 1.875 / 0.269 / 0.453 ns, none sized, met | 1.919 / 0.279 / 0.465 ns | 1.899 / 0.219 / 0.405 ns |
+| taps within 0.05 ns of the tree-stage estimate | all | **69 of 72**, largest 0.068 ns | **61 of 64**, largest 0.070 ns | **59 of 64**, largest 0.117 ns |
 | electrical (fanout 8) | every pin | clean | clean | clean |
-| bus lag slow / fast, register spread | -1.0 to 4.5 ns, 150 ps | 3.561-4.446 / 1.325-1.848 ns, 0.079 ns | 3.560-4.352 / 1.325-1.821 ns, 0.079 ns | 3.455-4.232 / 1.287-1.781 ns, 0.088 ns |
-| IR drop VDD / VSS | at most 3% | 1.179% / 1.116% | 1.180% / 1.117% | 1.312% / 1.241% |
+| bus lag slow / fast, register spread | -1.0 to 4.5 ns, 150 ps | 3.544-4.233 / 1.312-1.785 ns, 0.141 ns | 3.561-4.439 / 1.326-1.846 ns, 0.075 ns | 3.561-4.446 / 1.325-1.848 ns, 0.079 ns |
+| static drop VDD / VSS, at the slow corner | at most 3% | 1.336% / 1.265%; 1.482% / 1.458% at the front end's straps | 1.334% / 1.263%; 1.480% / 1.457% | 1.179% / 1.116%, typical corner |
 | throughput | at least 147 Mpixel/s | 172.1 | 172.1 | 172.1 |
-| logic cells / placed area | about 30,000 | 29,621 / 650,297 um2 | 29,621 / 651,920 um2 | 30,562 / 693,168 um2 |
-| DRC / LVS / antenna | clean | clean / clean, 336,021 instances, 41,011 nets / clean | clean / clean, 335,708 instances, 41,132 nets / clean | clean / clean / clean |
-| clock-pin slew, typical | at most 150 ps | 138 ps | 114 ps | 52 ps |
-| coverage lines / branches | 90% | 99.4% / 98.6% | 99.4% / 98.6% | 99.2% / 98.0% |
-| mutants all / control, four draws | 26 of 30, 14 of 20 each | default 29/20 (R84); the four draws are R74's on the same RTL: 29/20, 29/19, 27/17, 26/20 | default 29/20 | 29/20, 29/20, 27/18, 27/19 (R68) |
+| logic cells / placed area | about 30,000 | 30,487 / 672,636 um2 | | 29,621 / 650,297 um2 |
+| DRC / LVS / antenna | clean | clean / clean, 331,044 instances, 41,991 nets / clean | clean / clean / clean | clean / clean, 336,021 instances, 41,011 nets / clean |
+| clock-pin slew, typical | at most 150 ps | 124 ps | | 138 ps |
+| coverage lines / branches | 90% | 99.5% / 98.4% | | 99.4% / 98.6% |
+| mutants all / control, four draws | 26 of 30, 14 of 20 each | default 29/20 (R90); R92's draws 29/20, 29/19, 27/17, 27/20 | | default 29/20; R74's draws 29/20, 29/19, 27/17, 26/20 |
 
-The R84 record (`runs/r84_release_build.rst`), the R83 record of the middle drop (`runs/r83_middle_drop.rst`), the R78 record (`runs/r78_release_build.rst`) and the R75 record (`runs/r75_release_build.rst`) have the causes; R73 (`runs/r73_clock_tree_options.rst`) compares the leaf options at the tree stage, and R74 (`runs/r74_gated_rtl.rst`) the gated RTL's checks and mutant draws.
+The R90 record (`runs/r90_functional_repairs_build.rst`) has the repairs, their tests and the build's figures, the R89 record (`runs/r89_slow_power_corner.rst`) the move to the slow power corner and the restated goal, and the R84 record (`runs/r84_release_build.rst`), R86 (`runs/r86_long_net_drivers.rst`), R83 (`runs/r83_middle_drop.rst`), R78, R75, R74 and R73 the word clock's and the gated RTL's history.
 
 ## Power
 
-R75's power record (`runs/r75_power_record.txt`) puts the `word_clk` tree at 10.50 mW (882 leaves of `buf_2` and `buf_8`, 8.20 mW), the `out_clk` tree at 4.21 mW and all flops at 25.81 mW, against R65's figures below; R78's (`runs/r78_power_record.txt`) gives 10.51, 4.25 and 25.81 mW, and R84's (`runs/r84_power_record.txt`) 10.51, 4.24 and 25.81 mW.
-The analog pads' 98.0 mW (their open `padres` pins at the timer's default activity) and the front end's 24 mW counted twice (its Liberty leakage and `power.macro_mw`) are not the chip's, and are the same in both.
+Sign-off measures power at the slow corner, on the bench's workload run.
+`make power-record` groups it by unit, clock tree and pad group, and takes register load shares, SRAM accesses and bus toggles from its own trace of the workload run on the RTL (`runs/r90_power_record.txt`; R65's picture in `runs/r65_power_picture.rst`).
 
-
-`make power-record` groups R65's power by unit, clock tree and pad group, and takes register load shares, SRAM accesses and bus toggles from its own trace of the workload run on the RTL (`runs/r65_power_picture.rst`).
-
-| group (R65) | mW | share |
+| group (R90, slow corner) | mW | share |
 |---|---|---|
-| twelve analog pads | 98.010 | 40.6% |
-| front end (24.000 from its Liberty view's leakage and 24.000 from sign-off's `power.macro_mw`) | 48.150 | 20.0% |
-| four links | 32.184 | 13.3% |
-| `word_clk` tree, 1,458 cells | 25.630 | 10.6% |
-| output bus pads | 24.893 | 10.3% |
-| `out_clk` tree | 6.582 | 2.7% |
-| all else | 5.697 | 2.4% |
-| total, `power_mw` | 241.146 | |
+| twelve analog pads | 81.000 | 43.0% |
+| front end (21.600 from its Liberty view's leakage and 24.000 from sign-off's `power.macro_mw`) | 45.739 | 24.3% |
+| four links | 25.279 | 13.4% |
+| output bus pads | 20.300 | 10.8% |
+| `word_clk` tree, 1,325 cells (941 leaf buffers 6.805 mW) | 8.656 | 4.6% |
+| `out_clk` tree, 538 cells | 3.549 | 1.9% |
+| all else | 3.635 | 1.9% |
+| total, `power_mw` | 188.158 | |
 
-Each analog pad's 8.167 mW lies on its open `padres` pin, to which the analysis gives the timer's default activity of 1e8 toggles a second, and none on the analog nets themselves.
+All flops and latches take 21.96 mW.
+Each analog pad's 6.750 mW lies on its open `padres` pin, to which the analysis gives the timer's default activity of 1e8 toggles a second, and none on the analog nets themselves; with the front end's 24 mW counted twice, these figures are not the chip's.
+R84's power record (`runs/r84_power_record.txt`) gives the typical corner's figures of the same flow before the repairs: `word_clk` tree 10.51 mW, `out_clk` tree 4.24 mW and flops 25.81 mW.
 
 ## Bench
 
-The bench (`tb/`, the model and the front end's model) is complete for revision 3.0's power work, which must not change what it sees.
+The bench (`tb/`, the model and the front end's model) follows revision 3.0's functional repairs, with a case for each, and its idle words change every cycle, so that a hunting link, which counts only changed data toward lock, locks before the camera's first frame.
 In every run and every cycle it compares each output that the interface defines: `out_data` and `out_valid` on every `out_clk` cycle, with `out_data` holding the last word sent while `out_valid` is low; `irq` at every `word_clk` edge; `spi_miso` at every bit while `spi_cs_n` is low; and each link's back-channel bit and DAC code at every `word_clk` edge, against a reference that keeps every timing that an SPI access, a frame-sync edge or a link reset allows.
 The interface names the cycles that it leaves free, and the bench leaves only those.
 Each reset alone (`rst_n`, each link's software reset and the output-path software reset) is met in mid-traffic by an access in its first cycle after the reset ends, exact to the cycle against the model, and by one in the cycle before, which must be refused.
 
 | check (RTL, `signoff run --only`) | bar | result |
 |---|---|---|
-| runs | at most 12 | 12, all pass |
-| coverage lines / branches | 90% | 99.4% / 98.6% |
+| runs | at most 12 | 12, all pass (12.3 s of simulation) |
+| coverage lines / branches | 90% | 99.5% / 98.4% |
 | mutants, default draw | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 |
-| mutants, `--seed 2` | same | 29 of 30, 20 of 20 |
-| mutants, `--seed 3` | same | 27 of 30, 18 of 20 |
-| mutants, `--seed 4` | same | 27 of 30, 19 of 20 |
+| mutants, `--seed 2` | same | 29 of 30, 19 of 20 |
+| mutants, `--seed 3` | same | 27 of 30, 17 of 20 |
+| mutants, `--seed 4` | same | 27 of 30, 20 of 20 |
 
-Every survivor is listed with the reason that no run of the bench's length reaches it in `runs/r67_mutant_draws.rst`.
+The four draws ran on the bench of the functional repairs (R92).
+Their survivors and the reasons that the bench does not reach them are in `runs/r92_mutant_draws.rst`; R67's record (`runs/r67_mutant_draws.rst`) has those of revision 3.0's start.
 
 ## Release 2.1
 
@@ -131,36 +132,37 @@ Revision 3.0's spare plan is revision 2.0's: islands on a 200 um pitch and besid
 
 ## Status
 
-R84, revision 3.0's third full build and main's flow but for the clock report's wider cell comparison, passed every check of sign-off but `faults` and `record`, with the command's two faults open: RTL, bench, gate-level simulation, coverage and mutants, equivalence, structure and crossings, placement, macros, electrical, power grid, power and IR drop, DRC with density, LVS, routing, antennas, slack, the constraints of all three modes and every goal of the revision.
-Of the own checks it passed the netlist reset simulation, the floorplan check, scan shift through four chains, the drop at the front end's straps, capture-mode timing, the density windows and the tree stage's verdict; the clock report failed.
-`make revision-equiv` proves the gated RTL against 7cde086 (20,344 key points, 23 s) and fails on a counter gate without its saturation term (`tests/faults/counter_gate_without_saturation.patch`).
-A clock gate's test enable tied low fails the scan shift check (`tests/faults/clock_gate_test_enable_low.tcl`).
-The clock report's tree-stage file lists the cell of each of the word clock's own cells (`word_clk_*`) and of each clock gate, and the routed report fails on any that was sized, added or lost since; the planted fault `word_clk_far_tap_sized` sizes the far tap after routing and fails it so on R78's and R84's databases (`word_clk_tap_band0_3` and `word_clk_tap_west_4`), where the earlier fault, which sized only a tap below `sg13g2_buf_16`, left R75's far tap as it was.
-The two rows of `signoff/pending` were run again with signoff 1.6d on R78's database (R82) and fail as before.
+R90, release 3.0's build, passed every check of sign-off but `faults` and `record`, with the command's two faults open: RTL, bench, gate-level simulation, coverage and mutants, equivalence, structure and crossings, placement, macros, electrical, power grid, power and IR drop at the slow corner, DRC with density, LVS, routing, antennas, slack, the constraints of all three modes and every goal of the revision.
+Of the own checks it passed the netlist reset simulation, the floorplan check, scan shift through four chains, the drop at the front end's straps, capture-mode timing, the density windows and the tree stage's verdict; the clock report failed on its per-tap estimate.
+R91, `signoff run --record` on R90's database with the pending rows below, gave SIGNOFF OPEN (28 passed, open `routing`, `parasitics` and `faults`), and `runs/signoff.csv` holds its figures.
+The hand-off (`make handoff-views` on R90's database) wrote 21 views, each read back (`runs/r90_handoff_manifest.txt`), and rejected all 12 damaged views of `make handoff-faults`, the ideal clock and the unresolved switch of the constraints among them.
 
-Open in R84, with what limits each:
+Open in release 3.0, each in `signoff/pending` with its figure:
 
-- 5 of the word clock's 64 taps lie more than 0.05 ns from the tree stage's estimate: link 1's and link 3's line-writer SRAM-port gates (+0.117 and +0.059 ns at their latest sinks), link 2's and link 0's echo-canceller weight gates (+0.085 and -0.051 ns) and `word_clk_tap_band1_east_1` (+0.051 ns in its mean). The mean difference over all taps is 0.000 ns; the misses sit on a few long inner nets of those gates' trees, 90 to 190 fF of estimated wire driven by `sg13g2_buf_8`, which cross an SRAM row or run in the corridor by the front end's corner and route at 1.28 to 1.64 times their estimated capacitance (0.64 to 1.75 in R75), and on padding chains whose abutting cells get no global-route wire. Every routed budget is met with room (1.899 / 0.219 / 0.405 ns against 2.4 / 0.4 / 0.6 ns).
-- Because the clock report fails on the build, the faults `word_clk_tap_late` and `word_clk_far_tap_sized` have no passing baseline, and `faults` fails.
-- R86 sized the 11 inner tree buffers whose nets carry over 80 fF of estimated wire up to `sg13g2_buf_16` and routed the tree on R84's placement: 2 taps stay over 0.05 ns (link 0's weight gate -0.053 ns, `word_clk_tap_band0_east_1` +0.082 ns), both from the trunk's own wire (the east arm routed 9 to 19% under its estimate, the middle drop's last two nets 7 and 10% over), at 1.920 / 0.279 / 0.464 ns routed; the sizing's extra 0.05 to 0.06 ns of skew was not traced. R86 stopped at detailed routing, without the route-stage repairs, fill or sign-off.
-- `runs/signoff.csv` still holds R65's figures; it is to be recorded from the release build.
-- Only the default mutant draw ran on R84; its RTL is R74's, whose four draws stand.
-- The two rows of `signoff/pending`, faults of the command, with the project's own check that stands in:
+- `clock_report`: 3 of the word clock's 72 taps lie 0.051 to 0.068 ns from the tree stage's estimate at their latest sinks, against 0.05 ns: link 2's echo-canceller weight gate (+0.068 ns), link 3's gearbox data gate (+0.055 ns) and link 3's line-writer commit gate (+0.051 ns). Every routed budget is met with room (1.875 / 0.269 / 0.453 ns against 2.4 / 0.4 / 0.6 ns), and no tree cell was sized after the tree stage. R90's misses were not traced; those of R84, R86 and R89 sat on long inner clock nets and on the trunk's own wire, which routed 7 to 64% away from their estimated capacitance. Class factors (R75), the middle drop (R83, R84) and the long-net sizing (R86) each reduced the misses, from 22 of 62 taps in R78 to 3 of 72, and none removed them.
+- `faults:word_clk_tap_late` and `faults:word_clk_far_tap_sized`: the two faults planted for the clock report have no passing baseline while it fails. `word_clk_far_tap_sized` was seen to fail through the cell comparison on R78's and R84's databases, and `word_clk_tap_late` last failed on its own figure (insertion 4.363 ns) in R72.
+- The two rows of the command's faults, with the project's own check that stands in (both run again with signoff 1.6d on R78's database in R82, where they fail as before):
   - `routing:top_layer`: the check counts the 60 port nets, which reach TopMetal2 only at the kit's bond pads, as signal routing above Metal5; the floorplan check shows every signal and clock wire on Metal1 to Metal5.
   - `parasitics`: the check counts the 12 analog nets, which have no timing, as loaded nets without parasitics, because the analog supplies are special wiring, which the extraction does not carry. The flow's read-back of the analog wires and LVS stand in.
 
+The handed-over constraints are written from `constraints/` for the routed design, with every clock propagated and the flow's switches resolved (`scripts/handoff_sdc.tcl`), and each file read alone gives the same constraints as sign-off reads (integration notes, Hand-off views).
+A clock gate's test enable tied low fails the scan shift check (`tests/faults/clock_gate_test_enable_low.tcl`).
+The clock report's tree-stage file lists the cell of each of the word clock's own cells and of each clock gate, and the routed report fails on any that was sized, added or lost since.
+
 Weaknesses that stay:
 
-- Mutant survivors behind the new counter gates (`--seed 3` 92, a clear term of a counter's enable; `--seed 4` 29, a counter never reset) are reached by the register file's unit bench and `make revision-equiv`, not by the locked bench, and the `--seed 4` draw sits on its bar of 26 of 30.
-- The tree-stage estimate misreads single long clock nets by up to 64% of their capacitance, and trunk branches over about 1 mm (R78: 0.22 ns estimated against 0.55 ns routed on one wire); R84 hangs no branch over 0.94 mm from its trunk node.
-- The sign-off run's `faults` check has not yet judged `word_clk_tap_late` and `word_clk_far_tap_sized` against a passing baseline. `word_clk_far_tap_sized` was seen to fail through the cell comparison on R78's and R84's databases; `word_clk_tap_late` was last seen to fail on its own figure (insertion 4.363 ns) in R72.
+- A camera that sends one word throughout never locks its link, and a link locks only once its camera's data changes, so the first frame after a reset or a loss of lock is lost when the camera starts streaming from constant blanking (specification, Frame gearbox).
+- The bench's idle words change every cycle, where R84's bench held them constant, so the workload's power and the load shares of the specification's gating table come from different stimuli; the gearbox's `previous_data` share (0.06%) is an estimate.
+- The bus registers' clock spread is 0.141 ns against 0.150 ns (R84: 0.079 ns).
+- The mutant draws on the repaired bench leave survivors in the ring reset control's handshake, a gearbox count after lock and registers never reset (R92), which the bench does not yet reach.
+- The tree-stage estimate misreads single long clock nets by up to 64% of their capacitance, and trunk branches over about 1 mm (R78: 0.22 ns estimated against 0.55 ns routed on one wire).
 - The echo cancellers' weight gates never close during the workload, so they cost their cells and padding there.
 - The line readers' pointers and the arbiter's bus data are not gated, because the `out_clk` tree takes no gate.
 - A cell inside a CDR box can lie farther from an island than the 150 um bound, up to the box's longer side and half the pitch (specification, Spare cells), because islands keep out of the CDR loops.
-- The front end's abstract still declares its analog supplies as signal inputs (R33), and the power analysis gives each analog pad's open `padres` pin the timer's default activity, 98.0 mW of R75's 219.7 mW.
-- Sign-off counts the front end's 24 mW twice, from its Liberty view's leakage and from `power.macro_mw`.
+- The front end's abstract still declares its analog supplies as signal inputs (R33), and the power analysis gives each analog pad's open `padres` pin the timer's default activity (81.0 mW of R90's 188.2 mW on the coax and analog supply pads).
+- Sign-off counts the front end's 24 mW twice, from its Liberty view's leakage (21.6 mW at the slow corner) and from `power.macro_mw`.
 - The extraction gives the coax wires a minimum-width resistance, about 17 times the kit's sheet figure for their width.
-- `make revision-equiv` needs the repository's history back to 7cde086, so it is not part of CI, which may run on a shallow clone; it proves the RTL with `scan_en` low only, and the registers that it lists as fed by an unproven key point are the structural fan-out of that key point's net.
+- `make revision-equiv` runs at b2d50ef, before the functional repairs, and needs the repository's history back to 7cde086, so it is not part of CI; it proves the RTL with `scan_en` low only.
 
 ## Use
 
@@ -173,7 +175,7 @@ It runs the front end's view check, the unit benches, the four-state reset simul
 | `make bench` | sign-off's bench check on the RTL |
 | `make unit` | the unit benches in `tests/unit/` |
 | `make load-shares` | each register's share of clock edges with its RTL load condition true, on the workload run |
-| `make revision-equiv` | sequential proof of `rtl/` against 7cde086's, gated registers included, with `scan_en` low |
+| `make revision-equiv` | sequential proof of `rtl/` against 7cde086's, gated registers included, with `scan_en` low; run at b2d50ef, before the functional repairs |
 | `make place` | the flow through detailed placement, spare stage included, under `build/flow/` |
 | `make floorplan-check` | the project's check of the placed floorplan and the spare plan |
 | `make picture` | the placement picture |
