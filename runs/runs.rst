@@ -783,6 +783,14 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - not placed
+   * - R93
+     - R90's late word-clock taps traced stage by stage on its tree-stage and routed databases: one long leaf net (+0.043 ns) and the lower band's stages below the middle drop (5 to 7% slow); see ``runs/r93_tap_trace.rst``
+     - as R90
+     - as R90
+     - as R90
+     - as R90
+     - as R90
+     - as R90
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.

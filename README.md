@@ -139,7 +139,7 @@ The hand-off (`make handoff-views` on R90's database) wrote 21 views, each read 
 
 Open in release 3.0, each in `signoff/pending` with its figure:
 
-- `clock_report`: 3 of the word clock's 72 taps lie 0.051 to 0.068 ns from the tree stage's estimate at their latest sinks, against 0.05 ns: link 2's echo-canceller weight gate (+0.068 ns), link 3's gearbox data gate (+0.055 ns) and link 3's line-writer commit gate (+0.051 ns). Every routed budget is met with room (1.875 / 0.269 / 0.453 ns against 2.4 / 0.4 / 0.6 ns), and no tree cell was sized after the tree stage. R90's misses were not traced; those of R84, R86 and R89 sat on long inner clock nets and on the trunk's own wire, which routed 7 to 64% away from their estimated capacitance. Class factors (R75), the middle drop (R83, R84) and the long-net sizing (R86) each reduced the misses, from 22 of 62 taps in R78 to 3 of 72, and none removed them.
+- `clock_report`: 3 of the word clock's 72 taps lie 0.051 to 0.068 ns from the tree stage's estimate at their latest sinks, against 0.05 ns: link 2's echo-canceller weight gate (+0.068 ns), link 3's gearbox data gate (+0.055 ns) and link 3's line-writer commit gate (+0.051 ns). Every routed budget is met with room (1.875 / 0.269 / 0.453 ns against 2.4 / 0.4 / 0.6 ns), and no tree cell was sized after the tree stage. R93 traced them: a long leaf net of link 2's weight gate routes 0.043 ns slower than its estimate, and every stage below the middle drop's node in the lower band routes 5 to 7% slower; R84's and R86's misses sat on long inner clock nets and on the trunk's own wire, which routed 7 to 64% away from their estimated capacitance. Class factors (R75), the middle drop (R83, R84) and the long-net sizing (R86) each reduced the misses, from 22 of 62 taps in R78 to 3 of 72, and none removed them.
 - `faults:word_clk_tap_late` and `faults:word_clk_far_tap_sized`: the two faults planted for the clock report have no passing baseline while it fails. `word_clk_far_tap_sized` was seen to fail through the cell comparison on R78's and R84's databases, and `word_clk_tap_late` last failed on its own figure (insertion 4.363 ns) in R72.
 - The two rows of the command's faults, with the project's own check that stands in (both run again with signoff 1.6d on R78's database in R82, where they fail as before):
   - `routing:top_layer`: the check counts the 60 port nets, which reach TopMetal2 only at the kit's bond pads, as signal routing above Metal5; the floorplan check shows every signal and clock wire on Metal1 to Metal5.
