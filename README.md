@@ -37,12 +37,12 @@ The design is not signed off: besides the two checks of the command that stay op
 R65's clone was fast-forwarded to cc16d07 during the flow's routing, before its sign-off run; that commit changes only the floorplan check's expected `REVISION`, which no flow stage reads (`runs/r65_release_build.rst`).
 R59's clone was likewise made of 97278e6 and fast-forwarded to e433fa6, which adds only `VERSION` and release 2.1's rows of `runs/signoff.csv` (`runs/r59_release_build.rst`).
 R90's clone was made of 3bc7c99 and fast-forwarded during its flow to 54403eb, which adds only the reference model, the bench, the unit benches, documents and the core-power goal, and before R91 to 1865611, which adds the pending rows; no file that the flow reads differs (`runs/r90_functional_repairs_build.rst`).
-Release 3.0 builds from main with `make signoff`, release 2.1 as released from e433fa6 with `make signoff`, revision 2.0 from bff9a8d with `make signoff` and release 1.2 from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
+Release 3.0 builds from 1865611 or a later main with `make signoff`, release 2.1 as released from e433fa6 with `make signoff`, revision 2.0 from bff9a8d with `make signoff` and release 1.2 from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
 `eco/` keeps the scripts of release 1.2's functional ECO, which run at 891abcb (`make eco-signoff`), and `eco/metal/` those of release 2.1's metal-only change, which run at e433fa6, with their planted faults, for later changes; release 2.1's patches, change file, configuration and make targets are in e433fa6. Neither is part of the build or of CI.
 
 ## RTL freeze
 
-The RTL of revision 2.0 (bff9a8d) was frozen, and the freeze was lifted for one reason only: release 2.1's released change, applied exactly from its RTL, model, bench and unit-bench patches (916cd52), with `REVISION` set to 0x0300.
+The RTL of revision 2.0 (bff9a8d) was frozen, and the freeze was first lifted for release 2.1's released change, applied exactly from its RTL, model, bench and unit-bench patches (916cd52), with `REVISION` set to 0x0300.
 R65's record holds the proof of `rtl/` against release 2.1's patched sources, with only `REVISION`'s bits 0 and 8 differing.
 The freeze was lifted again for revision 3.0's four functional repairs (the gearbox's hunt, the ring entry counts, a dropped line's error and frame start), each with a bench case that fails on the RTL before it (`runs/r90_functional_repairs_build.rst`).
 `make revision-equiv` proves the gated RTL as it stood before those repairs (b2d50ef) against revision 3.0's start (7cde086), gated registers included, and runs at b2d50ef (specification, Revisions).
