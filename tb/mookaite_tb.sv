@@ -2231,6 +2231,7 @@ module mookaite_tb;
     blank_in_step(1000, 1'b0);
     wait_lock(4'hF, 30000.0, "links in step");
     ring_lines_in_step();
+    deferred_resets_in_step();
 
     // a fast camera moves the edges across a class inside many words, so that two classes share a
     // word's votes. At 3,700 ppm the drift of 265/1,024 sample a cycle holds F at its limit of -255. The
@@ -4014,6 +4015,124 @@ module mookaite_tb;
     check_reset_line(1, word_number(edge_ns) + 2, !early, 1'b0, 8'h00, what);
     write_model(REG_BC_DONE_ENABLE, 16'h0000);
     wait_lock(4'hF, 30000.0, what);
+  endtask
+
+  // output-path reset, then link resets of all four once every ring has acknowledged it
+  // each link then starts its own handshake when the output-path reset ends, all four at the same edge.
+  // out_clk stops after the acknowledges rise and again after they fall, so that SOFT_RESET reads 0x001F
+  // and then 0x000F. A frame sync on all four links puts a marker's high cell where the holds begin
+  task automatic deferred_resets_in_step();
+    string what;
+    bit [15:0] value;
+    real resume_ns;
+    real rise_ns;
+    real fall_ns;
+    real cleared_ns;
+    real probe_ns;
+    real fsync_ns;
+    real deadline;
+    longint probe_edge;
+    longint high_edge;
+    longint cleared_edge;
+    longint target;
+    longint hold_edge;
+    int first;
+    int cells;
+    int attempt;
+
+    what = "links in step, link resets after the output-path reset's acknowledges";
+    wait_bus_quiet(1500.0, 60000.0);
+
+    // the acknowledges rise at the third edge after the resume, and the writers drop their requests
+    pause_out();
+    spi_write(REG_SOFT_RESET, 16'h0010);
+    resume_ns = resume_time($realtime + 10.0);
+    rise_ns = out_after(resumed_rise(resume_ns), resume_ns, 3);
+    fork
+      resume_out(resume_ns);
+    join_none
+    pause_after(rise_ns);
+
+    // marker timing: a frame sync raised half a cycle after an edge, on all four links
+    @(ref_clk);
+    #(word_step_ns / 2.0);
+    probe_ns = $realtime;
+    probe_edge = word_number(word_after(probe_ns, 1));
+    fsync = 4'hF;
+    word_cycles(4);
+    fsync = 4'h0;
+    word_cycles(40);
+    high_edge = -1;
+    for (int i = int'(probe_edge - history_base); i + 3 < backchannel_seen[0].size() && high_edge < 0; i++)
+      if (backchannel_seen[0][i] && backchannel_seen[0][i + 1] && backchannel_seen[0][i + 2]
+          && backchannel_seen[0][i + 3])
+        high_edge = history_base + i;
+    check(high_edge > 0, $sformatf("%s: no marker after the frame sync at edge %0d", what, probe_edge));
+
+    spi_write(REG_SOFT_RESET, 16'h000F);
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b1, 1'b1, 1'b1);
+    spi_read(REG_SOFT_RESET, value);
+    check(value == 16'h001F, $sformatf("%s: SOFT_RESET 0x%04h while out_clk stops after the acknowledges", what,
+                                       value));
+
+    // the acknowledges fall at the fourth edge after the resume and SOFT_RESET[4] clears at the seventh
+    // word_clk edge after that. A frame sync a whole number of cells after the first puts its high cell
+    // on the second to fifth edges after that clear
+    attempt = 0;
+    do begin
+      edge_clash = 1'b0;
+      resume_ns = resume_time($realtime + 150.0 + 10.0 * attempt);
+      fall_ns = out_after(resumed_rise(resume_ns), resume_ns, 4);
+      cleared_ns = word_after(fall_ns, 3) + 4.0 * word_step_ns;
+      cleared_edge = word_number(cleared_ns);
+      target = cleared_edge + 2;
+      cells = int'((target - high_edge) / 4);
+      fsync_ns = probe_ns + 4.0 * real'(cells) * word_step_ns;
+      attempt++;
+    end while ((edge_clash || (target - high_edge) % 4 != 0 || fsync_ns < $realtime + 20.0) && attempt < 40);
+    check(!edge_clash && (target - high_edge) % 4 == 0, $sformatf("%s: no resume time that places the marker",
+                                                                  what));
+    fork
+      resume_out(resume_ns);
+      begin
+        #(fsync_ns - $realtime);
+        fsync = 4'hF;
+        word_cycles(4);
+        fsync = 4'h0;
+      end
+    join_none
+    pause_after(fall_ns);
+
+    // each link's own handshake waits for out_clk
+    word_cycles(60);
+    spi_read(REG_SOFT_RESET, value);
+    check(value == 16'h000F, $sformatf("%s: SOFT_RESET 0x%04h after the output-path reset ended, expected 0x000F",
+                                       what, value));
+    resume_out(resume_time($realtime + 10.0));
+    deadline = $realtime + 20000.0;
+    do
+      spi_read(REG_SOFT_RESET, value);
+    while (value[4:0] != 0 && $realtime < deadline);
+    check(value == 16'h0000, $sformatf("%s: SOFT_RESET still 0x%04h", what, value));
+
+    // the holds begin at the same edge on every link
+    first = int'(target - history_base) - 4;
+    hold_edge = -1;
+    for (int i = first + 4; i < first + 12 && hold_edge < 0; i++)
+      if (!backchannel_seen[0][i])
+        hold_edge = history_base + i;
+    note($sformatf("%s: SOFT_RESET[4] clears at edge %0d, high cell from edge %0d, link 0 low from edge %0d", what,
+                   cleared_edge, target, hold_edge));
+    for (int link = 1; link < LINKS; link++)
+      for (int i = first; i < first + 24; i++) begin
+        check(backchannel_seen[link][i] == backchannel_seen[0][i],
+              $sformatf("%s: back-channel bit %b of link %0d at edge %0d, link 0's %b", what,
+                        backchannel_seen[link][i], link, history_base + i, backchannel_seen[0][i]));
+        check(dac_seen[link][i] == dac_seen[0][i],
+              $sformatf("%s: DAC code %0d of link %0d at edge %0d, link 0's %0d", what, dac_seen[link][i], link,
+                        history_base + i, dac_seen[0][i]));
+      end
   endtask
 
   task automatic first_cycle_resets();
