@@ -1927,23 +1927,33 @@ module mookaite_tb;
 
   // resets in mid-traffic
 
-  task automatic send_corrected_word();
+  // a corrected and an uncorrectable word on each link, between frames
+  task automatic send_error_words();
+    int first;
+
     for (int link = 0; link < LINKS; link++) begin
       send_blank(link, 10, 1'b0);
       void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0), 35'(1) << $urandom_range(33, 2)));
+      send_blank(link, 10, 1'b0);
+      first = $urandom_range(33, 3);
+      void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0),
+                 (35'(1) << first) | (35'(1) << $urandom_range(first - 1, 2))));
       send_blank(link, 10, 1'b0);
     end
     wait_streams_done();
     word_cycles(60);
   endtask
 
-  task automatic expect_corrected(bit [3:0] reset_links, string what);
+  task automatic expect_error_counts(bit [3:0] reset_links, string what);
     int value;
 
     for (int link = 0; link < LINKS; link++) begin
       read_counter(link, CORRECTED, value);
       check(value == (reset_links[link] ? 0 : 1), $sformatf("%s: CORRECTED[%0d] %0d after the reset", what, link,
                                                             value));
+      read_counter(link, UNCORRECTABLE, value);
+      check(value == (reset_links[link] ? 0 : 1), $sformatf("%s: UNCORRECTABLE[%0d] %0d after the reset", what,
+                                                            link, value));
     end
   endtask
 
@@ -1962,13 +1972,13 @@ module mookaite_tb;
     bit [7:0] bytes[$];
     bit [15:0] value;
     real released_ns;
-    int lagging[2];
+    int lagging[3];
 
     record_enable = 1'b1;
     random_phases();
     start_chip();
     spi_write(link_register(1, ECHO_CTRL), 16'h0005);
-    send_corrected_word();
+    send_error_words();
 
     // link reset, writer far ahead
     period = words_of_us(25.0);
@@ -1983,7 +1993,7 @@ module mookaite_tb;
     restart_history();
     bytes.push_back(8'($urandom()));
     spi_write(link_register(target, BC_TX), {8'h00, bytes[0]});
-    expect_corrected(4'(1 << target), "link reset");
+    expect_error_counts(4'(1 << target), "link reset");
     pulse_fsync(target, 6);
     wait_streams_done();
     word_cycles(100);
@@ -2033,7 +2043,7 @@ module mookaite_tb;
     wait_ns(released_ns + RESET_TO_SELECT_NS - $realtime);
     expect_register(REG_CHIP_ID, 16'h4D44, "first access after rst_n");
     expect_register(link_register(1, ECHO_CTRL), 16'h000B, "rst_n");
-    expect_corrected(4'hF, "rst_n");
+    expect_error_counts(4'hF, "rst_n");
     pulse_fsync(0, 6);
     word_cycles(60);
     bytes.delete();
@@ -2051,7 +2061,7 @@ module mookaite_tb;
     expect_register(REG_IRQ_ENABLE, 16'h0222, "write after an aborted read");
 
     // remaining link resets
-    send_corrected_word();
+    send_error_words();
     for (int link = 0; link < LINKS; link++)
       if (link != target)
         others.push_back(link);
@@ -2085,17 +2095,17 @@ module mookaite_tb;
     check(value[4:0] == 0, $sformatf("overlapping link resets: SOFT_RESET still 0x%04h", value));
     new_epoch(others[0], 1'b1, 1'b1, 1'b1);
     new_epoch(others[1], 1'b1, 1'b1, 1'b1);
-    expect_corrected(4'hF & ~4'(1 << target), "link resets");
+    expect_error_counts(4'hF & ~4'(1 << target), "link resets");
     check_line(others[2], bytes, 0, "link reset in the middle of a line");
     wait_streams_done();
     word_cycles(100);
     clean_frames("after the link resets");
 
-    // output-path reset after a link's acknowledge, link 1's ring last and then another ring last
+    // output-path reset after a link's acknowledge, with rings 1, 2 and 0 last in turn
     // at an out_clk period of 3 us the ring that runs a second handshake ends microseconds after
     // the others, which SPI reads can resolve. SOFT_RESET[4] reads 1 until that ring is done, so
     // every camera's next frame after it reads 0 must be delivered
-    lagging = '{1, 2};
+    lagging = '{1, 2, 0};
     foreach (lagging[i]) begin
       out_half_ns = 1500.0;
       wait_ns(3000.0);
