@@ -1174,6 +1174,53 @@ module mookaite_tb;
     end
   endtask
 
+  // a hunt after a loss of lock that counts 11 frames
+  // ten words are each sent twice and the camera then repeats one word. Every frame passes both checks at
+  // the kept alignment, but a frame whose data repeats the one before it is not counted, so no link may
+  // lock before the data changes again
+  task automatic short_hunt();
+    bit [15:0] status;
+    bit [25:0] repeated;
+    bit [25:0] word;
+    int value;
+
+    for (int link = 0; link < LINKS; link++)
+      spi_write(link_register(link, LOCK_LOSS), 16'h0000);
+    repeated = data_word(pixel(), pixel(), 1'b0, 1'b0);
+    for (int link = 0; link < LINKS; link++) begin
+      new_epoch(link, 1'b0, 1'b0, 1'b0);
+      send_blank(link, 20, 1'b0);
+      for (int i = 0; i < 4; i++)
+        void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0), CLOCK_BITS));
+      current(link).reference.add_lock_loss();
+      for (int i = 0; i < 10; i++) begin
+        word = data_word(pixel(), pixel(), 1'b0, 1'b0);
+        void'(send(link, word));
+        void'(send(link, word));
+      end
+      idle_changes[link] = 1'b0;
+      idle_word[link] = repeated;
+    end
+    wait_streams_done();
+    word_cycles(200);
+    spi_read(REG_STATUS, status);
+    check(status[3:0] == 4'b0000, $sformatf("short hunt: STATUS 0x%04h after 11 counted frames", status));
+
+    for (int link = 0; link < LINKS; link++)
+      idle_changes[link] = 1'b1;
+    word_cycles(200);
+    for (int link = 0; link < LINKS; link++)
+      send_frame(link, 1, 256, 0);
+    wait_bus_quiet(2000.0, 60000.0);
+    check_entries("short hunt");
+    for (int link = 0; link < LINKS; link++) begin
+      read_counter(link, LOCK_LOSS, value);
+      check(value == 1, $sformatf("short hunt: LOCK_LOSS[%0d] %0d, expected 1", link, value));
+      check(epoch_lines(current(link)) == 1, $sformatf("short hunt: %0d lines of link %0d", epoch_lines(current(link)),
+                                                       link));
+    end
+  endtask
+
   task automatic test_frame_lock();
     bit [34:0] corrupted[$];
     bit [34:0] after[$];
@@ -1275,6 +1322,7 @@ module mookaite_tb;
           $sformatf("frame lock: IRQ_STATUS 0x%04h, expected lock loss on links 0 to 2", value));
     expect_register(REG_STATUS, 16'h000F, "frame lock, after");
     hunt_after_loss();
+    short_hunt();
   endtask
 
   // blanking from the release of rst_n
@@ -2131,6 +2179,7 @@ module mookaite_tb;
               $sformatf("link %0d reset, then output-path reset: %0d lines of link %0d after SOFT_RESET read 0",
                         lagging[i], epoch_lines(current(link)), link));
     end
+    deferred_output_rings();
     first_cycle_resets();
     check_entries("resets");
   endtask
@@ -4143,6 +4192,97 @@ module mookaite_tb;
               $sformatf("%s: DAC code %0d of link %0d at edge %0d, link 0's %0d", what, dac_seen[link][i], link,
                         history_base + i, dac_seen[0][i]));
       end
+  endtask
+
+  // output-path reset written after a ring has acknowledged a link reset of its own link
+  // the ring starts its own handshake for the output-path reset when the link's ends. out_clk stops just
+  // after the edge halfway between the second and third word_clk edges after the link's release, then
+  // gives two edges and, after a pause, four more, and stops while SOFT_RESET is read. Every ring
+  // follows the same rule, so the read must not depend on the ring
+  task automatic deferred_output_trial(int ring, output bit [15:0] value);
+    real resume_ns;
+    real first_ns;
+    real rise_ns;
+    real fall_ns;
+    real release_ns;
+    real cross_ns;
+    real position;
+    real deadline;
+    bit [15:0] polled;
+    int attempt;
+
+    wait_bus_quiet(1500.0, 60000.0);
+    pause_out();
+    spi_write(REG_SOFT_RESET, 16'(1 << ring));
+    resume_ns = resume_time($realtime + 10.0);
+    rise_ns = out_after(resumed_rise(resume_ns), resume_ns, 3);
+    fork
+      resume_out(resume_ns);
+    join_none
+    pause_after(rise_ns);
+    spi_write(REG_SOFT_RESET, 16'h0010);
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b1, 1'b1, link == ring);
+
+    // the acknowledge falls at the fourth edge after the resume, and the link's release follows at the
+    // sixth word_clk edge after that
+    attempt = 0;
+    do begin
+      edge_clash = 1'b0;
+      resume_ns = resume_time($realtime + 10.0 + 10.0 * attempt);
+      first_ns = resumed_rise(resume_ns);
+      fall_ns = out_after(first_ns, resume_ns, 4);
+      release_ns = word_after(fall_ns, 3) + 3.0 * word_step_ns;
+      cross_ns = first_ns + 2.0 * out_half_ns * $floor((release_ns + 2.5 * word_step_ns - first_ns)
+                                                       / (2.0 * out_half_ns) + 0.5);
+      position = (cross_ns - release_ns) / word_step_ns;
+      attempt++;
+    end while ((edge_clash || position < 2.2 || position > 2.8) && attempt < 40);
+    check(!edge_clash && position >= 2.2 && position <= 2.8,
+          $sformatf("ring %0d, output-path reset after its link reset: no out_clk edge between release edges", ring));
+    fork
+      resume_out(resume_ns);
+    join_none
+    pause_after(cross_ns);
+    wait_ns(200.0);
+
+    resume_ns = resume_time($realtime + 10.0);
+    rise_ns = out_after(resumed_rise(resume_ns), resume_ns, 2);
+    fork
+      resume_out(resume_ns);
+    join_none
+    pause_after(rise_ns);
+    wait_ns(300.0);
+
+    resume_ns = resume_time($realtime + 10.0);
+    rise_ns = out_after(resumed_rise(resume_ns), resume_ns, 4);
+    fork
+      resume_out(resume_ns);
+    join_none
+    pause_after(rise_ns);
+    wait_ns(300.0);
+    spi_read(REG_SOFT_RESET, value);
+
+    resume_out(resume_time($realtime + 10.0));
+    deadline = $realtime + 20000.0;
+    do
+      spi_read(REG_SOFT_RESET, polled);
+    while (polled[4:0] != 0 && $realtime < deadline);
+    check(polled == 16'h0000, $sformatf("ring %0d, output-path reset after its link reset: SOFT_RESET still 0x%04h",
+                                        ring, polled));
+  endtask
+
+  task automatic deferred_output_rings();
+    bit [15:0] first;
+    bit [15:0] last;
+
+    deferred_output_trial(0, first);
+    deferred_output_trial(3, last);
+    note($sformatf("output-path reset after a link reset: SOFT_RESET 0x%04h with ring 0 lagging, 0x%04h with ring 3",
+                   first, last));
+    check(first == last, $sformatf("output-path reset after a link reset: SOFT_RESET 0x%04h with ring 0 lagging, 0x%04h with ring 3",
+                                   first, last));
+    clean_frames("after the output-path resets behind link resets");
   endtask
 
   task automatic first_cycle_resets();
