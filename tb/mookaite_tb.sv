@@ -2665,6 +2665,35 @@ module mookaite_tb;
     end
   endtask
 
+  // links in step in test mode
+  // with ref_clk stopped every link holds the same samples, and a pulse of rst_n between two out_clk edges
+  // resets every register directly, so the F of every link, read the same number of cycles after such a
+  // pulse, must be the same. Each read follows a pulse that ended the frame before, at a spacing that
+  // puts the pulses of one pass in cycles of one word parity and those of the other pass in the other
+  task automatic test_mode_frequencies();
+    bit [31:0] miso_bits;
+    bit [15:0] values[LINKS];
+
+    for (int spacing = 0; spacing < 2; spacing++) begin
+      for (int read = -1; read < LINKS; read++) begin
+        repeat (40 + spacing)
+          @(negedge out_clk);
+        #(out_half_ns / 4.0);
+        rst_n = 1'b0;
+        #(out_half_ns / 4.0);
+        rst_n = 1'b1;
+        test_mode_shift({1'b1, link_register(read < 0 ? 0 : read, CDR_FREQ), 8'h00, 16'h0000}, 32, miso_bits);
+        if (read >= 0)
+          values[read] = miso_bits[15:0];
+      end
+      note($sformatf("test clock: CDR_FREQ 0x%04h 0x%04h 0x%04h 0x%04h after pulses %0d cycles apart", values[0],
+                     values[1], values[2], values[3], 72 + spacing));
+      for (int link = 1; link < LINKS; link++)
+        check(values[link] == values[0], $sformatf("test clock: CDR_FREQ[%0d] 0x%04h after a pulse of rst_n, link 0 0x%04h with the same samples",
+                                                   link, values[link], values[0]));
+    end
+  endtask
+
   // test mode entered with state kept
   // a done bit and its enable set in functional operation hold irq high. test_mode then rises with out_clk
   // and spi_sck low, and an SPI write clears the bit. Every root takes out_clk in test mode, so irq must
@@ -2716,6 +2745,10 @@ module mookaite_tb;
   task automatic test_test_clock();
     bit [15:0] value;
 
+    // a quarter bit later every edge falls on an odd sample class, which gives the held samples votes of
+    // classes 1 and 3
+    for (int link = 0; link < LINKS; link++)
+      phase[link] = 0.75;
     test_mode_irq_edge();
     ref_running = 1'b0;
     out_half_ns = 20.0;
@@ -2729,6 +2762,7 @@ module mookaite_tb;
     test_mode_read(link_register(3, ECHO_CTRL), value);
     check(value == 16'h000B, $sformatf("test clock: ECHO_CTRL[3] reads 0x%04h, expected 0x000B", value));
     check(out_valid == 1'b0, "test clock: out_valid high without traffic");
+    test_mode_frequencies();
     test_mode_reset_after_byte();
   endtask
 
