@@ -1174,6 +1174,53 @@ module mookaite_tb;
     end
   endtask
 
+  // a hunt after a loss of lock that counts 11 frames
+  // ten words are each sent twice and the camera then repeats one word. Every frame passes both checks at
+  // the kept alignment, but a frame whose data repeats the one before it is not counted, so no link may
+  // lock before the data changes again
+  task automatic short_hunt();
+    bit [15:0] status;
+    bit [25:0] repeated;
+    bit [25:0] word;
+    int value;
+
+    for (int link = 0; link < LINKS; link++)
+      spi_write(link_register(link, LOCK_LOSS), 16'h0000);
+    repeated = data_word(pixel(), pixel(), 1'b0, 1'b0);
+    for (int link = 0; link < LINKS; link++) begin
+      new_epoch(link, 1'b0, 1'b0, 1'b0);
+      send_blank(link, 20, 1'b0);
+      for (int i = 0; i < 4; i++)
+        void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0), CLOCK_BITS));
+      current(link).reference.add_lock_loss();
+      for (int i = 0; i < 10; i++) begin
+        word = data_word(pixel(), pixel(), 1'b0, 1'b0);
+        void'(send(link, word));
+        void'(send(link, word));
+      end
+      idle_changes[link] = 1'b0;
+      idle_word[link] = repeated;
+    end
+    wait_streams_done();
+    word_cycles(200);
+    spi_read(REG_STATUS, status);
+    check(status[3:0] == 4'b0000, $sformatf("short hunt: STATUS 0x%04h after 11 counted frames", status));
+
+    for (int link = 0; link < LINKS; link++)
+      idle_changes[link] = 1'b1;
+    word_cycles(200);
+    for (int link = 0; link < LINKS; link++)
+      send_frame(link, 1, 256, 0);
+    wait_bus_quiet(2000.0, 60000.0);
+    check_entries("short hunt");
+    for (int link = 0; link < LINKS; link++) begin
+      read_counter(link, LOCK_LOSS, value);
+      check(value == 1, $sformatf("short hunt: LOCK_LOSS[%0d] %0d, expected 1", link, value));
+      check(epoch_lines(current(link)) == 1, $sformatf("short hunt: %0d lines of link %0d", epoch_lines(current(link)),
+                                                       link));
+    end
+  endtask
+
   task automatic test_frame_lock();
     bit [34:0] corrupted[$];
     bit [34:0] after[$];
@@ -1275,6 +1322,7 @@ module mookaite_tb;
           $sformatf("frame lock: IRQ_STATUS 0x%04h, expected lock loss on links 0 to 2", value));
     expect_register(REG_STATUS, 16'h000F, "frame lock, after");
     hunt_after_loss();
+    short_hunt();
   endtask
 
   // blanking from the release of rst_n
@@ -1927,23 +1975,33 @@ module mookaite_tb;
 
   // resets in mid-traffic
 
-  task automatic send_corrected_word();
+  // a corrected and an uncorrectable word on each link, between frames
+  task automatic send_error_words();
+    int first;
+
     for (int link = 0; link < LINKS; link++) begin
       send_blank(link, 10, 1'b0);
       void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0), 35'(1) << $urandom_range(33, 2)));
+      send_blank(link, 10, 1'b0);
+      first = $urandom_range(33, 3);
+      void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0),
+                 (35'(1) << first) | (35'(1) << $urandom_range(first - 1, 2))));
       send_blank(link, 10, 1'b0);
     end
     wait_streams_done();
     word_cycles(60);
   endtask
 
-  task automatic expect_corrected(bit [3:0] reset_links, string what);
+  task automatic expect_error_counts(bit [3:0] reset_links, string what);
     int value;
 
     for (int link = 0; link < LINKS; link++) begin
       read_counter(link, CORRECTED, value);
       check(value == (reset_links[link] ? 0 : 1), $sformatf("%s: CORRECTED[%0d] %0d after the reset", what, link,
                                                             value));
+      read_counter(link, UNCORRECTABLE, value);
+      check(value == (reset_links[link] ? 0 : 1), $sformatf("%s: UNCORRECTABLE[%0d] %0d after the reset", what,
+                                                            link, value));
     end
   endtask
 
@@ -1962,13 +2020,13 @@ module mookaite_tb;
     bit [7:0] bytes[$];
     bit [15:0] value;
     real released_ns;
-    int lagging[2];
+    int lagging[3];
 
     record_enable = 1'b1;
     random_phases();
     start_chip();
     spi_write(link_register(1, ECHO_CTRL), 16'h0005);
-    send_corrected_word();
+    send_error_words();
 
     // link reset, writer far ahead
     period = words_of_us(25.0);
@@ -1983,7 +2041,7 @@ module mookaite_tb;
     restart_history();
     bytes.push_back(8'($urandom()));
     spi_write(link_register(target, BC_TX), {8'h00, bytes[0]});
-    expect_corrected(4'(1 << target), "link reset");
+    expect_error_counts(4'(1 << target), "link reset");
     pulse_fsync(target, 6);
     wait_streams_done();
     word_cycles(100);
@@ -2033,7 +2091,7 @@ module mookaite_tb;
     wait_ns(released_ns + RESET_TO_SELECT_NS - $realtime);
     expect_register(REG_CHIP_ID, 16'h4D44, "first access after rst_n");
     expect_register(link_register(1, ECHO_CTRL), 16'h000B, "rst_n");
-    expect_corrected(4'hF, "rst_n");
+    expect_error_counts(4'hF, "rst_n");
     pulse_fsync(0, 6);
     word_cycles(60);
     bytes.delete();
@@ -2051,7 +2109,7 @@ module mookaite_tb;
     expect_register(REG_IRQ_ENABLE, 16'h0222, "write after an aborted read");
 
     // remaining link resets
-    send_corrected_word();
+    send_error_words();
     for (int link = 0; link < LINKS; link++)
       if (link != target)
         others.push_back(link);
@@ -2085,17 +2143,17 @@ module mookaite_tb;
     check(value[4:0] == 0, $sformatf("overlapping link resets: SOFT_RESET still 0x%04h", value));
     new_epoch(others[0], 1'b1, 1'b1, 1'b1);
     new_epoch(others[1], 1'b1, 1'b1, 1'b1);
-    expect_corrected(4'hF & ~4'(1 << target), "link resets");
+    expect_error_counts(4'hF & ~4'(1 << target), "link resets");
     check_line(others[2], bytes, 0, "link reset in the middle of a line");
     wait_streams_done();
     word_cycles(100);
     clean_frames("after the link resets");
 
-    // output-path reset after a link's acknowledge, link 1's ring last and then another ring last
+    // output-path reset after a link's acknowledge, with rings 1, 2 and 0 last in turn
     // at an out_clk period of 3 us the ring that runs a second handshake ends microseconds after
     // the others, which SPI reads can resolve. SOFT_RESET[4] reads 1 until that ring is done, so
     // every camera's next frame after it reads 0 must be delivered
-    lagging = '{1, 2};
+    lagging = '{1, 2, 0};
     foreach (lagging[i]) begin
       out_half_ns = 1500.0;
       wait_ns(3000.0);
@@ -2121,6 +2179,7 @@ module mookaite_tb;
               $sformatf("link %0d reset, then output-path reset: %0d lines of link %0d after SOFT_RESET read 0",
                         lagging[i], epoch_lines(current(link)), link));
     end
+    deferred_output_rings();
     first_cycle_resets();
     check_entries("resets");
   endtask
@@ -2231,6 +2290,7 @@ module mookaite_tb;
     blank_in_step(1000, 1'b0);
     wait_lock(4'hF, 30000.0, "links in step");
     ring_lines_in_step();
+    deferred_resets_in_step();
 
     // a fast camera moves the edges across a class inside many words, so that two classes share a
     // word's votes. At 3,700 ppm the drift of 265/1,024 sample a cycle holds F at its limit of -255. The
@@ -2605,6 +2665,35 @@ module mookaite_tb;
     end
   endtask
 
+  // links in step in test mode
+  // with ref_clk stopped every link holds the same samples, and a pulse of rst_n between two out_clk edges
+  // resets every register directly, so the F of every link, read the same number of cycles after such a
+  // pulse, must be the same. Each read follows a pulse that ended the frame before, at a spacing that
+  // puts the pulses of one pass in cycles of one word parity and those of the other pass in the other
+  task automatic test_mode_frequencies();
+    bit [31:0] miso_bits;
+    bit [15:0] values[LINKS];
+
+    for (int spacing = 0; spacing < 2; spacing++) begin
+      for (int read = -1; read < LINKS; read++) begin
+        repeat (40 + spacing)
+          @(negedge out_clk);
+        #(out_half_ns / 4.0);
+        rst_n = 1'b0;
+        #(out_half_ns / 4.0);
+        rst_n = 1'b1;
+        test_mode_shift({1'b1, link_register(read < 0 ? 0 : read, CDR_FREQ), 8'h00, 16'h0000}, 32, miso_bits);
+        if (read >= 0)
+          values[read] = miso_bits[15:0];
+      end
+      note($sformatf("test clock: CDR_FREQ 0x%04h 0x%04h 0x%04h 0x%04h after pulses %0d cycles apart", values[0],
+                     values[1], values[2], values[3], 72 + spacing));
+      for (int link = 1; link < LINKS; link++)
+        check(values[link] == values[0], $sformatf("test clock: CDR_FREQ[%0d] 0x%04h after a pulse of rst_n, link 0 0x%04h with the same samples",
+                                                   link, values[link], values[0]));
+    end
+  endtask
+
   // test mode entered with state kept
   // a done bit and its enable set in functional operation hold irq high. test_mode then rises with out_clk
   // and spi_sck low, and an SPI write clears the bit. Every root takes out_clk in test mode, so irq must
@@ -2656,6 +2745,10 @@ module mookaite_tb;
   task automatic test_test_clock();
     bit [15:0] value;
 
+    // a quarter bit later every edge falls on an odd sample class, which gives the held samples votes of
+    // classes 1 and 3
+    for (int link = 0; link < LINKS; link++)
+      phase[link] = 0.75;
     test_mode_irq_edge();
     ref_running = 1'b0;
     out_half_ns = 20.0;
@@ -2669,6 +2762,7 @@ module mookaite_tb;
     test_mode_read(link_register(3, ECHO_CTRL), value);
     check(value == 16'h000B, $sformatf("test clock: ECHO_CTRL[3] reads 0x%04h, expected 0x000B", value));
     check(out_valid == 1'b0, "test clock: out_valid high without traffic");
+    test_mode_frequencies();
     test_mode_reset_after_byte();
   endtask
 
@@ -4014,6 +4108,215 @@ module mookaite_tb;
     check_reset_line(1, word_number(edge_ns) + 2, !early, 1'b0, 8'h00, what);
     write_model(REG_BC_DONE_ENABLE, 16'h0000);
     wait_lock(4'hF, 30000.0, what);
+  endtask
+
+  // output-path reset, then link resets of all four once every ring has acknowledged it
+  // each link then starts its own handshake when the output-path reset ends, all four at the same edge.
+  // out_clk stops after the acknowledges rise and again after they fall, so that SOFT_RESET reads 0x001F
+  // and then 0x000F. A frame sync on all four links puts a marker's high cell where the holds begin
+  task automatic deferred_resets_in_step();
+    string what;
+    bit [15:0] value;
+    real resume_ns;
+    real rise_ns;
+    real fall_ns;
+    real cleared_ns;
+    real probe_ns;
+    real fsync_ns;
+    real deadline;
+    longint probe_edge;
+    longint high_edge;
+    longint cleared_edge;
+    longint target;
+    longint hold_edge;
+    int first;
+    int cells;
+    int attempt;
+
+    what = "links in step, link resets after the output-path reset's acknowledges";
+    wait_bus_quiet(1500.0, 60000.0);
+
+    // the acknowledges rise at the third edge after the resume, and the writers drop their requests
+    pause_out();
+    spi_write(REG_SOFT_RESET, 16'h0010);
+    resume_ns = resume_time($realtime + 10.0);
+    rise_ns = out_after(resumed_rise(resume_ns), resume_ns, 3);
+    fork
+      resume_out(resume_ns);
+    join_none
+    pause_after(rise_ns);
+
+    // marker timing: a frame sync raised half a cycle after an edge, on all four links
+    @(ref_clk);
+    #(word_step_ns / 2.0);
+    probe_ns = $realtime;
+    probe_edge = word_number(word_after(probe_ns, 1));
+    fsync = 4'hF;
+    word_cycles(4);
+    fsync = 4'h0;
+    word_cycles(40);
+    high_edge = -1;
+    for (int i = int'(probe_edge - history_base); i + 3 < backchannel_seen[0].size() && high_edge < 0; i++)
+      if (backchannel_seen[0][i] && backchannel_seen[0][i + 1] && backchannel_seen[0][i + 2]
+          && backchannel_seen[0][i + 3])
+        high_edge = history_base + i;
+    check(high_edge > 0, $sformatf("%s: no marker after the frame sync at edge %0d", what, probe_edge));
+
+    spi_write(REG_SOFT_RESET, 16'h000F);
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b1, 1'b1, 1'b1);
+    spi_read(REG_SOFT_RESET, value);
+    check(value == 16'h001F, $sformatf("%s: SOFT_RESET 0x%04h while out_clk stops after the acknowledges", what,
+                                       value));
+
+    // the acknowledges fall at the fourth edge after the resume and SOFT_RESET[4] clears at the seventh
+    // word_clk edge after that. A frame sync a whole number of cells after the first puts its high cell
+    // on the second to fifth edges after that clear
+    attempt = 0;
+    do begin
+      edge_clash = 1'b0;
+      resume_ns = resume_time($realtime + 150.0 + 10.0 * attempt);
+      fall_ns = out_after(resumed_rise(resume_ns), resume_ns, 4);
+      cleared_ns = word_after(fall_ns, 3) + 4.0 * word_step_ns;
+      cleared_edge = word_number(cleared_ns);
+      target = cleared_edge + 2;
+      cells = int'((target - high_edge) / 4);
+      fsync_ns = probe_ns + 4.0 * real'(cells) * word_step_ns;
+      attempt++;
+    end while ((edge_clash || (target - high_edge) % 4 != 0 || fsync_ns < $realtime + 20.0) && attempt < 40);
+    check(!edge_clash && (target - high_edge) % 4 == 0, $sformatf("%s: no resume time that places the marker",
+                                                                  what));
+    fork
+      resume_out(resume_ns);
+      begin
+        #(fsync_ns - $realtime);
+        fsync = 4'hF;
+        word_cycles(4);
+        fsync = 4'h0;
+      end
+    join_none
+    pause_after(fall_ns);
+
+    // each link's own handshake waits for out_clk
+    word_cycles(60);
+    spi_read(REG_SOFT_RESET, value);
+    check(value == 16'h000F, $sformatf("%s: SOFT_RESET 0x%04h after the output-path reset ended, expected 0x000F",
+                                       what, value));
+    resume_out(resume_time($realtime + 10.0));
+    deadline = $realtime + 20000.0;
+    do
+      spi_read(REG_SOFT_RESET, value);
+    while (value[4:0] != 0 && $realtime < deadline);
+    check(value == 16'h0000, $sformatf("%s: SOFT_RESET still 0x%04h", what, value));
+
+    // the holds begin at the same edge on every link
+    first = int'(target - history_base) - 4;
+    hold_edge = -1;
+    for (int i = first + 4; i < first + 12 && hold_edge < 0; i++)
+      if (!backchannel_seen[0][i])
+        hold_edge = history_base + i;
+    note($sformatf("%s: SOFT_RESET[4] clears at edge %0d, high cell from edge %0d, link 0 low from edge %0d", what,
+                   cleared_edge, target, hold_edge));
+    for (int link = 1; link < LINKS; link++)
+      for (int i = first; i < first + 24; i++) begin
+        check(backchannel_seen[link][i] == backchannel_seen[0][i],
+              $sformatf("%s: back-channel bit %b of link %0d at edge %0d, link 0's %b", what,
+                        backchannel_seen[link][i], link, history_base + i, backchannel_seen[0][i]));
+        check(dac_seen[link][i] == dac_seen[0][i],
+              $sformatf("%s: DAC code %0d of link %0d at edge %0d, link 0's %0d", what, dac_seen[link][i], link,
+                        history_base + i, dac_seen[0][i]));
+      end
+  endtask
+
+  // output-path reset written after a ring has acknowledged a link reset of its own link
+  // the ring starts its own handshake for the output-path reset when the link's ends. out_clk stops just
+  // after the edge halfway between the second and third word_clk edges after the link's release, then
+  // gives two edges and, after a pause, four more, and stops while SOFT_RESET is read. Every ring
+  // follows the same rule, so the read must not depend on the ring
+  task automatic deferred_output_trial(int ring, output bit [15:0] value);
+    real resume_ns;
+    real first_ns;
+    real rise_ns;
+    real fall_ns;
+    real release_ns;
+    real cross_ns;
+    real position;
+    real deadline;
+    bit [15:0] polled;
+    int attempt;
+
+    wait_bus_quiet(1500.0, 60000.0);
+    pause_out();
+    spi_write(REG_SOFT_RESET, 16'(1 << ring));
+    resume_ns = resume_time($realtime + 10.0);
+    rise_ns = out_after(resumed_rise(resume_ns), resume_ns, 3);
+    fork
+      resume_out(resume_ns);
+    join_none
+    pause_after(rise_ns);
+    spi_write(REG_SOFT_RESET, 16'h0010);
+    for (int link = 0; link < LINKS; link++)
+      new_epoch(link, 1'b1, 1'b1, link == ring);
+
+    // the acknowledge falls at the fourth edge after the resume, and the link's release follows at the
+    // sixth word_clk edge after that
+    attempt = 0;
+    do begin
+      edge_clash = 1'b0;
+      resume_ns = resume_time($realtime + 10.0 + 10.0 * attempt);
+      first_ns = resumed_rise(resume_ns);
+      fall_ns = out_after(first_ns, resume_ns, 4);
+      release_ns = word_after(fall_ns, 3) + 3.0 * word_step_ns;
+      cross_ns = first_ns + 2.0 * out_half_ns * $floor((release_ns + 2.5 * word_step_ns - first_ns)
+                                                       / (2.0 * out_half_ns) + 0.5);
+      position = (cross_ns - release_ns) / word_step_ns;
+      attempt++;
+    end while ((edge_clash || position < 2.2 || position > 2.8) && attempt < 40);
+    check(!edge_clash && position >= 2.2 && position <= 2.8,
+          $sformatf("ring %0d, output-path reset after its link reset: no out_clk edge between release edges", ring));
+    fork
+      resume_out(resume_ns);
+    join_none
+    pause_after(cross_ns);
+    wait_ns(200.0);
+
+    resume_ns = resume_time($realtime + 10.0);
+    rise_ns = out_after(resumed_rise(resume_ns), resume_ns, 2);
+    fork
+      resume_out(resume_ns);
+    join_none
+    pause_after(rise_ns);
+    wait_ns(300.0);
+
+    resume_ns = resume_time($realtime + 10.0);
+    rise_ns = out_after(resumed_rise(resume_ns), resume_ns, 4);
+    fork
+      resume_out(resume_ns);
+    join_none
+    pause_after(rise_ns);
+    wait_ns(300.0);
+    spi_read(REG_SOFT_RESET, value);
+
+    resume_out(resume_time($realtime + 10.0));
+    deadline = $realtime + 20000.0;
+    do
+      spi_read(REG_SOFT_RESET, polled);
+    while (polled[4:0] != 0 && $realtime < deadline);
+    check(polled == 16'h0000, $sformatf("ring %0d, output-path reset after its link reset: SOFT_RESET still 0x%04h",
+                                        ring, polled));
+  endtask
+
+  task automatic deferred_output_rings();
+    bit [15:0] first;
+    bit [15:0] last;
+
+    deferred_output_trial(0, first);
+    deferred_output_trial(3, last);
+    note($sformatf("output-path reset after a link reset: SOFT_RESET 0x%04h with ring 0 lagging, 0x%04h with ring 3",
+                   first, last));
+    check(first == last, $sformatf("output-path reset after a link reset: SOFT_RESET 0x%04h with ring 0 lagging, 0x%04h with ring 3",
+                                   first, last));
+    clean_frames("after the output-path resets behind link resets");
   endtask
 
   task automatic first_cycle_resets();
