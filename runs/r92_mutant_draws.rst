@@ -40,4 +40,4 @@ Every draw passed its bars (26 of 30 and 14 of 20):
 The default draw's survivor is R67's: ``vote3`` reloads its reset value while the reset synchronizer still holds the domain, so no port sees it.
 The registers never reset (seed 3's three and seed 4's ``lock_lost_delay``) and the inverted test enable belong with the survivors of that kind in R67's record, which no run of the bench's length reaches; they were not worked through again for this bench.
 The survivors in the ring reset control's handshake, the counter clear and the gearbox's count after lock are reachable from the ports: a link software reset that meets an output-path reset's handshake, and a hunt after a loss of lock whose first frames all pass, would show them.
-The bench does not yet hold those cases, so they stand as weaknesses of the bench.
+R95 adds those cases to the bench.

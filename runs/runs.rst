@@ -799,6 +799,14 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - as R17
+   * - R95
+     - four mutant draws on the bench with the reset cases for R92's survivors (2fe300a): default 30/30 and 20/20, ``--seed 2`` 30/30 and 20/20, ``--seed 3`` 27/30 and 20/20, ``--seed 4`` 28/30 and 20/20, coverage 99.46% / 98.37%; see ``runs/r95_mutant_draws.rst``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.

@@ -73,7 +73,7 @@ Revision 3.0's own goals are in `signoff/mookaite_chip.toml`.
 | DRC / LVS / antenna | clean | clean / clean, 331,044 instances, 41,991 nets / clean | clean / clean / clean | clean / clean, 336,021 instances, 41,011 nets / clean |
 | clock-pin slew, typical | at most 150 ps | 124 ps | | 138 ps |
 | coverage lines / branches | 90% | 99.5% / 98.4% | | 99.4% / 98.6% |
-| mutants all / control, four draws | 26 of 30, 14 of 20 each | default 29/20 (R90); R92's draws 29/20, 29/19, 27/17, 27/20 | | default 29/20; R74's draws 29/20, 29/19, 27/17, 26/20 |
+| mutants all / control, four draws | 26 of 30, 14 of 20 each | default 29/20 (R90); R95's draws on the later bench 30/20, 30/20, 27/20, 28/20 | | default 29/20; R74's draws 29/20, 29/19, 27/17, 26/20 |
 
 The R90 record (`runs/r90_functional_repairs_build.rst`) has the repairs, their tests and the build's figures, the R89 record (`runs/r89_slow_power_corner.rst`) the move to the slow power corner and the restated goal, and the R84 record (`runs/r84_release_build.rst`), R86 (`runs/r86_long_net_drivers.rst`), R83 (`runs/r83_middle_drop.rst`), R78, R75, R74 and R73 the word clock's and the gated RTL's history.
 
@@ -108,13 +108,13 @@ Each reset alone (`rst_n`, each link's software reset and the output-path softwa
 |---|---|---|
 | runs | at most 12 | 12, all pass (12.3 s of simulation) |
 | coverage lines / branches | 90% | 99.5% / 98.4% |
-| mutants, default draw | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 |
-| mutants, `--seed 2` | same | 29 of 30, 19 of 20 |
-| mutants, `--seed 3` | same | 27 of 30, 17 of 20 |
-| mutants, `--seed 4` | same | 27 of 30, 20 of 20 |
+| mutants, default draw | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 |
+| mutants, `--seed 2` | same | 30 of 30, 20 of 20 |
+| mutants, `--seed 3` | same | 27 of 30, 20 of 20 |
+| mutants, `--seed 4` | same | 28 of 30, 20 of 20 |
 
-The four draws ran on the bench of the functional repairs (R92).
-Their survivors and the reasons that the bench does not reach them are in `runs/r92_mutant_draws.rst`; R67's record (`runs/r67_mutant_draws.rst`) has those of revision 3.0's start.
+The four draws ran on the bench of the functional repairs with the reset cases that R92's survivors called for (R95, `runs/r95_mutant_draws.rst`); that bench is newer than the one that R90's sign-off judged, and the RTL is the same.
+The survivors left are registers never reset, a gate's test enable that only scan shift exercises, and one comparison bit of a phase loop; R67's record (`runs/r67_mutant_draws.rst`) explains the first kind.
 
 ## Release 2.1
 
@@ -154,7 +154,7 @@ Weaknesses that stay:
 - A camera that sends one word throughout never locks its link, and a link locks only once its camera's data changes, so the first frame after a reset or a loss of lock is lost when the camera starts streaming from constant blanking (specification, Frame gearbox).
 - The bench's idle words change every cycle, where R84's bench held them constant, so the workload's power and the load shares of the specification's gating table come from different stimuli; the gearbox's `previous_data` share (0.06%) is an estimate.
 - The bus registers' clock spread is 0.141 ns against 0.150 ns (R84: 0.079 ns).
-- The mutant draws on the repaired bench leave survivors in the ring reset control's handshake, a gearbox count after lock and registers never reset (R92), which the bench does not yet reach.
+- The mutant draws leave registers never reset, a gate's test enable at its SCE pin and one bit of link 2's phase-loop comparison as survivors (R95); the last was not worked through.
 - The tree-stage estimate misreads single long clock nets by up to 64% of their capacitance, and trunk branches over about 1 mm (R78: 0.22 ns estimated against 0.55 ns routed on one wire).
 - The echo cancellers' weight gates never close during the workload, so they cost their cells and padding there.
 - The line readers' pointers and the arbiter's bus data are not gated, because the `out_clk` tree takes no gate.
