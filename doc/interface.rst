@@ -138,7 +138,7 @@ Release 1.2 adds ``REVISION``, ``BC_DONE`` and ``BC_DONE_ENABLE`` at 0x05 to 0x0
 Every other register and bit reads and writes as in release 1.1.
 Revision 2.0 changes only the value of ``REVISION``.
 Release 2.1 adds ``BC_CONTROL`` at 0x08, an unlisted address in revision 2.0, and changes the value of ``REVISION``.
-Revision 3.0 has release 2.1's registers and changes only the value of ``REVISION``.
+Revisions 3.0 and 4.0 have release 2.1's registers and change only the value of ``REVISION``.
 While ``AUTO_CLEAR`` is clear, every register behaves exactly as in revision 2.0, so software written for revision 2.0, which never writes 0x08, runs unchanged.
 
 .. list-table::
@@ -177,7 +177,7 @@ While ``AUTO_CLEAR`` is clear, every register behaves exactly as in revision 2.0
    * - 0x05
      - ``REVISION``
      - RO
-     - 0x0300
+     - 0x0400
      - bits 15 to 8: all-layer revision; bits 7 to 0: metal revision
    * - 0x06
      - ``BC_DONE``
@@ -269,9 +269,11 @@ Each bit is taken from its own pair of tie cells, so that a metal-only change ca
      - 0x0201
    * - 3.0
      - 0x0300
+   * - 4.0
+     - 0x0400
 
 Release 2.1 is the first metal-only change of revision 2.0.
-Revision 3.0 is an all-layer revision with release 2.1's function, so its metal revision starts again at 0.
+Revisions 3.0 and 4.0 are all-layer revisions, so each metal revision starts again at 0.
 
 Back-channel done
 -----------------

@@ -58,14 +58,16 @@ module frame_gearbox (
     wire        hunt_good = clock_good & code_good;
     wire        slip = frame_ready & ~locked & ~hunt_good;
 
-    // changed data
+    // new data
     // every data bit sits at c[3] or above, so the flag inverts all of them
     wire [25:0] data = data_of(code_received) ^ {26{balance_flag}};
     reg  [25:0] previous_data;
-    wire        counted = (good_frames == 4'd0) | (data != previous_data);
-
-    // a passing frame that is not counted carries the data held already
-    wire        count_frame = frame_ready & ~locked & hunt_good & counted;
+    reg  [25:0] second_previous_data;
+    reg  [25:0] third_previous_data;
+    wire        first_passing = (good_frames == 4'd0);
+    wire        new_data = (data != previous_data) & (data != second_previous_data) & (data != third_previous_data);
+    wire        counted = first_passing | new_data;
+    wire        pass_frame = frame_ready & ~locked & hunt_good;
 
     // the frame that gives lock and the frame that loses it are not delivered
     wire deliver = frame_ready & locked & (clock_good | (bad_frames != BAD_TO_LOSE));
@@ -176,13 +178,13 @@ module frame_gearbox (
         end
     end
 
-    // data of the last counted frame
-    // it needs no clear, because a count of 0 counts the next frame whatever it holds
+    // data of the last three passing frames
+    // the first frame to pass since hunt began or a frame failed loads all three, so they need no clear
     wire data_clk;
 
     clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (count_frame),
+        .enable      (pass_frame),
         .test_enable (scan_enable),
         .gated_clk   (data_clk)
     );
@@ -190,8 +192,12 @@ module frame_gearbox (
     always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             previous_data <= 26'd0;
+            second_previous_data <= 26'd0;
+            third_previous_data <= 26'd0;
         end else begin
             previous_data <= data;
+            second_previous_data <= first_passing ? data : previous_data;
+            third_previous_data <= first_passing ? data : second_previous_data;
         end
     end
 

@@ -37,7 +37,7 @@ module register_file (
 
     localparam [15:0] CHIP_ID = 16'h4D44;
     // bits 15 to 8: the all-layer revision; bits 7 to 0: the metal revision
-    localparam [15:0] REVISION = 16'h0300;
+    localparam [15:0] REVISION = 16'h0400;
     localparam [3:0]  ECHO_CTRL_RESET = 4'hB;
 
     // spi clear hold
