@@ -815,6 +815,14 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - as R17
+   * - R97
+     - ``signoff run --only routing,parasitics`` with signoff 1.6d on R90's final database: ``routing`` 6 of 7 items passed, ``top_layer`` open on the same 60 port nets at the bond pads, ``parasitics`` open on the same 12 analog nets, at each corner; the two ``tool:`` rows stand
+     - as R90
+     - as R90
+     - as R90
+     - 0
+     - not run
+     - as R90
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.
