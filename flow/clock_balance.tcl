@@ -106,6 +106,24 @@ proc net_loads { net } {
   }
   return $loads
 }
+
+# a trunk node whose last tap or gate moved up drives nothing, and its net
+# has no wire for the estimate: it is removed, and so is a node above it that
+# this leaves without a load
+proc remove_unloaded_trunk { node } {
+  while { $node != "" } {
+    set net [[$node getFirstOutput] getNet]
+    if { [net_loads $net] > 0 } {
+      return
+    }
+    set input [[$node findITerm A] getNet]
+    set name [$node getName]
+    odb::dbInst_destroy $node
+    odb::dbNet_destroy $net
+    utl::info FLW 1257 "trunk node $name removed, since it drives no load"
+    set node [trunk_driver $input]
+  }
+}
 set tap_mean 0.0
 dict for {tap entry} $::word_clock_taps {
   if { [string match word_clk_tap_* $tap] } {
@@ -137,6 +155,7 @@ foreach round {1 2} {
       }
       $clock_pin disconnect
       $clock_pin connect $upstream
+      remove_unloaded_trunk $node
       incr moves
       estimate_clock_parasitics
     }
