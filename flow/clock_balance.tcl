@@ -107,22 +107,33 @@ proc net_loads { net } {
   return $loads
 }
 
-# a trunk node whose last tap or gate moved up drives nothing, and its net
-# has no wire for the estimate: it is removed, and so is a node above it that
-# this leaves without a load
+# the latest register of the whole word clock
+proc word_clock_latest {} {
+  set latest 0.0
+  dict for {tap entry} $::word_clock_taps {
+    set latest [expr { max($latest, [tcl::mathfunc::max {*}[tap_arrivals [lindex $entry 1]]]) }]
+  }
+  return $latest
+}
+
+# a trunk node whose taps and gates all moved up drives nothing: it is
+# removed, and so is a node above it that this leaves without a load
 proc remove_unloaded_trunk { node } {
+  set removed 0
   while { $node != "" } {
     set net [[$node getFirstOutput] getNet]
     if { [net_loads $net] > 0 } {
-      return
+      break
     }
     set input [[$node findITerm A] getNet]
     set name [$node getName]
     odb::dbInst_destroy $node
     odb::dbNet_destroy $net
     utl::info FLW 1257 "trunk node $name removed, since it drives no load"
+    incr removed
     set node [trunk_driver $input]
   }
+  return $removed
 }
 set tap_mean 0.0
 dict for {tap entry} $::word_clock_taps {
@@ -153,17 +164,49 @@ foreach round {1 2} {
       if { [trunk_driver $upstream] == "" } {
         break
       }
+
+      # A move loads the node above with the branch's wire, which delays
+      # every other branch below that node. In R99's first tree the late
+      # branches of the lower band's east end moved onto the middle drop,
+      # whose SRAM write clocks then came 0.39 ns later than before, so a
+      # move that makes the tree's latest register later is taken back.
+      set latest [word_clock_latest]
+      set previous [$clock_pin getNet]
       $clock_pin disconnect
       $clock_pin connect $upstream
-      remove_unloaded_trunk $node
-      incr moves
       estimate_clock_parasitics
+      set moved_latest [word_clock_latest]
+      if { $moved_latest > $latest + 0.001 } {
+        $clock_pin disconnect
+        $clock_pin connect $previous
+        estimate_clock_parasitics
+        utl::info FLW 1258 [format "%s kept on its node: a move up makes the latest register %.3f ns, against %.3f ns" \
+          $input $moved_latest $latest]
+        break
+      }
+      incr moves
     }
     if { $moves > 0 } {
       utl::info FLW 974 [format "%s moved %d trunk nodes up, latest register %.3f ns against %.3f ns" \
         $input $moves [tcl::mathfunc::max {*}[tap_arrivals $pins]] $branch_limit]
     }
   }
+}
+set unloaded {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match word_clk_trunk_* [$inst getName]] && [net_loads [[$inst getFirstOutput] getNet]] == 0 } {
+    lappend unloaded [$inst getName]
+  }
+}
+set removed 0
+foreach name $unloaded {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst != "NULL" } {
+    incr removed [remove_unloaded_trunk $inst]
+  }
+}
+if { $removed > 0 } {
+  estimate_clock_parasitics
 }
 
 # the word clock's taps are balanced on their latest register, so that no

@@ -114,6 +114,10 @@ proc clock_estimate_classes {} {
   set classes {}
   set spaced 0
   foreach net [[ord::get_db_block] getNets] {
+    # a trunk node whose loads all moved up has no wire until it is removed
+    if { [$net getNonDefaultRule] != "NULL" && [clock_estimate_loads $net] == 0 } {
+      continue
+    }
     if { [$net getNonDefaultRule] != "NULL" } {
       dict set classes [$net getName] spaced
       incr spaced
@@ -125,6 +129,16 @@ proc clock_estimate_classes {} {
     utl::error FLW 990 "clock estimate: no net carries a non-default rule"
   }
   return $classes
+}
+
+proc clock_estimate_loads { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
 }
 
 proc clock_estimate_leaf { net } {
