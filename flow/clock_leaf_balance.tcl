@@ -42,11 +42,15 @@ proc leaf_driver { net } {
 set leaf_step $::env(TAP_PAD_DELAY)
 set leaf_cells 0
 set pin_cells 0
+
+# every pass pads against the first measurement's latest sink, since a
+# target taken anew each pass rose with the padding: on R99's placement the
+# leaves took 1,635 cells and the insertion went from 2.121 to 2.399 ns
+set latest [tcl::mathfunc::max {*}[lmap pin [word_clock_sinks] { sink_arrival $pin }]]
+set floor [expr { $latest - $::env(WORD_CLK_LEAF_SKEW) }]
 foreach pass {1 2 3} {
   set sinks [word_clock_sinks]
   set arrivals [lmap pin $sinks { sink_arrival $pin }]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set floor [expr { $latest - $::env(WORD_CLK_LEAF_SKEW) }]
   set nets {}
   foreach pin $sinks arrival $arrivals {
     if { $arrival < $floor } {
@@ -82,6 +86,9 @@ foreach pass {1 2 3} {
     }
   }
   estimate_clock_parasitics
+  set arrivals [lmap pin [word_clock_sinks] { sink_arrival $pin }]
+  utl::info FLW 1259 [format "word_clk leaf pass %d: %d and %d cells so far, latest register %.3f ns against %.3f ns" \
+    $pass $leaf_cells $pin_cells [tcl::mathfunc::max {*}$arrivals] $latest]
 }
 set arrivals [lmap pin [word_clock_sinks] { sink_arrival $pin }]
 utl::info FLW 971 [format "word_clk leaves: %d cells ahead of leaf buffers, %d ahead of clock pins; insertion %.3f ns, skew %.3f ns" \
