@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(JOBS)
 RESULTS := build/flow/results/ihp-sg13g2/$(TOP)/base
 
-.PHONY: test ci unit revision-equiv bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff own-checks risk-report power-record load-shares layout-picture spare-picture clean
+.PHONY: test ci unit revision-equiv bench mutants coverage verify synth floorplan global-place place early floorplan-check scan-check reset-rtl reset-check picture views views-check signoff own-checks risk-report power-record load-shares hunt-odds layout-picture spare-picture clean
 
 test: ci
 
@@ -178,6 +178,14 @@ power-record:
 # of the RTL first
 load-shares:
 	JOBS=$(JOBS) $(PYTHON) scripts/load_shares.py $(if $(LOAD_PATCH),--patch $(LOAD_PATCH) --work build/load_shares_patched)
+
+# chance of a gearbox lock at a wrong alignment on repeated blanking words, with
+# revision 3.0's and 4.0's count rules; about half an hour on four threads
+HUNT_ODDS_ARGS ?= --seed 1 --threads 4
+hunt-odds:
+	mkdir -p build
+	g++ -O2 -std=c++17 -pthread -o build/hunt_odds scripts/hunt_odds.cpp
+	build/hunt_odds $(HUNT_ODDS_ARGS)
 
 clean:
 	rm -rf build/flow build/signoff build/handoff
