@@ -236,38 +236,69 @@ int windows_to_lock(int length, int depth)
 // chance that every window of a repeated sequence passes at one offset
 // for fixed flags the window checks are affine in the words' 24 pixel bits, so
 // over independent words the chance is 2^-rank of the windows' equations, or 0
-// when they contradict each other
+// when they contradict; it is taken given each word's c[1] and the parity of its
+// c[2] to c[31], the affine part of what sets the flags, because a flag pattern
+// that needs a balanced word (odd parity) is otherwise scored over every word
+
+// a constant is a sum of terms: term 0 is 1, then two features a word
+const int features = 2;
+
+unsigned word_features(uint32_t data)
+{
+    uint32_t code = hamming_encode(data);
+    return ((code >> 1) & 1u) | (unsigned)(__builtin_popcount(code >> 2) & 1) << 1;
+}
 
 struct Equations {
     uint128 mask[64];
-    int constant[64];
+    uint32_t constant[64];
     int rank;
-    bool contradiction;
+    std::vector<uint32_t> conditions;
 
-    Equations() : rank(0), contradiction(false) {}
+    Equations() : rank(0) {}
 
-    void add(uint128 row, int value)
+    void add(uint128 row, uint32_t constant_terms)
     {
         for (int i = 0; i < rank; i++) {
             uint128 pivot = mask[i] & (~mask[i] + 1);
             if (row & pivot) {
                 row ^= mask[i];
-                value ^= constant[i];
+                constant_terms ^= constant[i];
             }
         }
         if (row == 0) {
-            contradiction = contradiction || value;
+            if (constant_terms)
+                conditions.push_back(constant_terms);
             return;
         }
         mask[rank] = row;
-        constant[rank] = value;
+        constant[rank] = constant_terms;
         rank++;
     }
 };
 
-double repeat_pass_chance(int length, int offset, unsigned flag_pattern)
+struct RepeatChance {
+    int rank;
+    std::vector<uint32_t> conditions;
+};
+
+RepeatChance repeat_chance(int length, int offset, unsigned flag_pattern)
 {
     Equations equations;
+    for (int slot = 0; slot < length; slot++) {
+        uint128 rows[features] = {};
+        for (int bit = 0; bit < 24; bit++) {
+            unsigned column = word_features(1u << bit);
+            for (int feature = 0; feature < features; feature++) {
+                if ((column >> feature) & 1)
+                    rows[feature] |= ((uint128)1) << (24 * slot + bit);
+            }
+        }
+        for (int feature = 0; feature < features; feature++)
+            equations.add(rows[feature], 1u << (1 + features * slot + feature));
+    }
+    int known = equations.rank;
+
     for (int slot = 0; slot < length; slot++) {
         int next = (slot + 1) % length;
         int earlier_flag = (flag_pattern >> slot) & 1;
@@ -293,18 +324,28 @@ double repeat_pass_chance(int length, int offset, unsigned flag_pattern)
         for (int check = 0; check < 8; check++)
             equations.add(rows[check], (base >> check) & 1);
     }
-    return equations.contradiction ? 0.0 : std::ldexp(1.0, -equations.rank);
+    return {equations.rank - known, equations.conditions};
 }
 
-// chance tables by sequence length, offset and flag pattern
-std::vector<double> pass_chances[longest_sequence + 1];
-
-void fill_pass_chances(int length)
+// terms holds 1 and the features of the words in slot order
+double chance_given(const RepeatChance &chance, uint32_t terms)
 {
-    pass_chances[length].assign(frame_bits << length, 0.0);
+    for (uint32_t condition : chance.conditions) {
+        if (__builtin_popcount(condition & terms) & 1)
+            return 0.0;
+    }
+    return std::ldexp(1.0, -chance.rank);
+}
+
+// tables by sequence length, offset and flag pattern
+std::vector<RepeatChance> repeat_chances[longest_sequence + 1];
+
+void fill_repeat_chances(int length)
+{
+    repeat_chances[length].assign(frame_bits << length, RepeatChance{0, {1u}});
     for (int offset = 1; offset < frame_bits; offset++) {
         for (unsigned pattern = 0; pattern < (1u << length); pattern++)
-            pass_chances[length][(offset << length) | pattern] = repeat_pass_chance(length, offset, pattern);
+            repeat_chances[length][(offset << length) | pattern] = repeat_chance(length, offset, pattern);
     }
 }
 
@@ -387,6 +428,9 @@ Hunt run_hunt(const Camera &camera, int phase, int cycles, Tally *tally)
     int lock_windows[2];
     for (int rule = 0; rule < 2; rule++)
         lock_windows[rule] = windows_to_lock(length, depths[rule]);
+    uint32_t word_terms[longest_sequence];
+    for (int slot = 0; slot < length; slot++)
+        word_terms[slot] = word_features(camera.words[slot]);
 
     // wire
     uint64_t wire = 0;
@@ -439,9 +483,12 @@ Hunt run_hunt(const Camera &camera, int phase, int cycles, Tally *tally)
                     if (!periodic)
                         continue;
                     unsigned pattern = 0;
-                    for (int slot = 0; slot < length; slot++)
+                    uint32_t terms = 1;
+                    for (int slot = 0; slot < length; slot++) {
                         pattern |= (unsigned)transmitter.flag(first_frame + slot) << slot;
-                    double chance = pass_chances[length][(offset << length) | pattern];
+                        terms |= word_terms[(first_frame + slot) % length] << (1 + features * slot);
+                    }
+                    double chance = chance_given(repeat_chances[length][(offset << length) | pattern], terms);
                     hunt.estimate[rule] += chance;
                     if (tally)
                         tally->offset_estimate[rule][offset] += chance;
@@ -680,7 +727,7 @@ int main(int argc, char **argv)
     }
 
     for (int length = 1; length <= longest_sequence; length++)
-        fill_pass_chances(length);
+        fill_repeat_chances(length);
 
     if (!run_checks(cycles)) {
         std::printf("checks FAIL\n");
@@ -690,7 +737,8 @@ int main(int argc, char **argv)
     std::printf("\nseed %llu, %d word_clk cycles a run, start disparity %d to %d, bit phase 0 to 34, %d threads\n",
                 (unsigned long long)seed, cycles, -disparity_range, disparity_range, threads);
     std::printf("estimate: sum over each arrival at a wrong offset of the chance that the windows up to lock all pass,\n"
-                "for the flags ahead and independent uniform words (zero where the flags are not periodic with the words)\n");
+                "given the flags ahead and each word's c[1] and parity of c[2] to c[31], over words uniform otherwise\n"
+                "(zero where the flags are not periodic with the words)\n");
     std::printf("independent windows: sum over offsets r of r/35 times p(r)^k, with p(r) measured at arrivals\n\n");
     std::printf("%2s %-4s %10s %8s %10s %-21s %10s %9s %9s %10s %7s %11s %8s\n", "k", "rule", "trials", "wrong", "rate",
                 "95% interval", "true", "hunt true", "hunt wrong", "estimate", "error", "independent", "seconds");
