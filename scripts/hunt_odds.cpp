@@ -528,18 +528,34 @@ Hunt run_hunt(const Camera &camera, int phase, int cycles, Tally *tally)
     return hunt;
 }
 
-void run_trial(uint64_t seed, int length, uint64_t trial, int cycles, int disparity_range, Tally &tally)
+struct Settings {
+    uint64_t seed = 1;
+    int cycles = 3000;
+    int disparity_range = 8;
+    int counter_bit = -1;
+};
+
+// independent random words, or with counter_bit a random word whose copies
+// carry the slot number from that pixel bit up
+void run_trial(const Settings &settings, int length, uint64_t trial, Tally &tally)
 {
-    uint64_t state = seed ^ ((uint64_t)length << 56) ^ (trial * 0xd1b54a32d192ed03ull);
+    uint64_t state = settings.seed ^ ((uint64_t)length << 56) ^ (trial * 0xd1b54a32d192ed03ull);
     splitmix(state);
     Camera camera;
     camera.length = length;
-    for (int slot = 0; slot < length; slot++)
-        camera.words[slot] = (uint32_t)(splitmix(state) & 0xffffffu);
-    camera.start_disparity = (int)(splitmix(state) % (uint64_t)(2 * disparity_range + 1)) - disparity_range;
+    if (settings.counter_bit < 0) {
+        for (int slot = 0; slot < length; slot++)
+            camera.words[slot] = (uint32_t)(splitmix(state) & 0xffffffu);
+    } else {
+        uint32_t base = (uint32_t)(splitmix(state) & 0xffffffu);
+        for (int slot = 0; slot < length; slot++)
+            camera.words[slot] = (base ^ ((uint32_t)slot << settings.counter_bit)) & 0xffffffu;
+    }
+    int range = settings.disparity_range;
+    camera.start_disparity = (int)(splitmix(state) % (uint64_t)(2 * range + 1)) - range;
     int phase = (int)(splitmix(state) % frame_bits);
 
-    Hunt hunt = run_hunt(camera, phase, cycles, &tally);
+    Hunt hunt = run_hunt(camera, phase, settings.cycles, &tally);
 
     tally.trials++;
     for (int rule = 0; rule < 2; rule++) {
@@ -689,23 +705,23 @@ double rate(double count, double trials)
 
 int main(int argc, char **argv)
 {
-    uint64_t seed = 1;
+    Settings settings;
     int threads = 4;
-    int cycles = 3000;
-    int disparity_range = 8;
     std::vector<long long> lengths = {1, 2, 3, 4};
     std::vector<long long> trial_counts = {10000000, 100000000, 1000000000, 1000000000};
 
     for (int i = 1; i + 1 < argc; i += 2) {
         std::string option = argv[i];
         if (option == "--seed")
-            seed = std::strtoull(argv[i + 1], nullptr, 10);
+            settings.seed = std::strtoull(argv[i + 1], nullptr, 10);
         else if (option == "--threads")
             threads = std::atoi(argv[i + 1]);
         else if (option == "--cycles")
-            cycles = std::atoi(argv[i + 1]);
+            settings.cycles = std::atoi(argv[i + 1]);
         else if (option == "--disparity")
-            disparity_range = std::atoi(argv[i + 1]);
+            settings.disparity_range = std::atoi(argv[i + 1]);
+        else if (option == "--counter")
+            settings.counter_bit = std::atoi(argv[i + 1]);
         else if (option == "--lengths")
             lengths = number_list(argv[i + 1]);
         else if (option == "--trials")
@@ -716,7 +732,8 @@ int main(int argc, char **argv)
         }
     }
     if (argc % 2 == 0 || lengths.empty() || lengths.size() != trial_counts.size() || threads < 1) {
-        std::fprintf(stderr, "usage: hunt_odds [--seed N] [--threads N] [--cycles N] [--disparity N] [--lengths 1,2,3,4] [--trials N,N,N,N]\n");
+        std::fprintf(stderr, "usage: hunt_odds [--seed N] [--threads N] [--cycles N] [--disparity N] [--counter BIT] [--lengths 1,2,3,4] "
+                             "[--trials N,N,N,N]\n");
         return 2;
     }
     for (long long length : lengths) {
@@ -725,17 +742,24 @@ int main(int argc, char **argv)
             return 2;
         }
     }
+    if (settings.counter_bit > 21 || settings.disparity_range < 0 || settings.cycles < 1) {
+        std::fprintf(stderr, "the counter starts at pixel bit 21 or below, and range and cycles are positive\n");
+        return 2;
+    }
 
     for (int length = 1; length <= longest_sequence; length++)
         fill_repeat_chances(length);
 
-    if (!run_checks(cycles)) {
+    if (!run_checks(settings.cycles)) {
         std::printf("checks FAIL\n");
         return 1;
     }
 
     std::printf("\nseed %llu, %d word_clk cycles a run, start disparity %d to %d, bit phase 0 to 34, %d threads\n",
-                (unsigned long long)seed, cycles, -disparity_range, disparity_range, threads);
+                (unsigned long long)settings.seed, settings.cycles, -settings.disparity_range, settings.disparity_range, threads);
+    if (settings.counter_bit >= 0)
+        std::printf("words: one random word with the slot number added from pixel bit %d up; estimates need independent words\n",
+                    settings.counter_bit);
     std::printf("estimate: sum over each arrival at a wrong offset of the chance that the windows up to lock all pass,\n"
                 "given the flags ahead and each word's c[1] and parity of c[2] to c[31], over words uniform otherwise\n"
                 "(zero where the flags are not periodic with the words)\n");
@@ -754,7 +778,7 @@ int main(int argc, char **argv)
         for (int thread = 0; thread < threads; thread++) {
             workers.emplace_back([&, thread]() {
                 for (uint64_t trial = (uint64_t)thread; trial < trials; trial += (uint64_t)threads)
-                    run_trial(seed, length, trial, cycles, disparity_range, parts[thread]);
+                    run_trial(settings, length, trial, parts[thread]);
             });
         }
         for (std::thread &worker : workers)
@@ -786,11 +810,13 @@ int main(int argc, char **argv)
             double upper = count == 0 ? 3.0 : count + half_width;
             char interval[64];
             std::snprintf(interval, sizeof interval, "%.2e-%.2e", rate(lower, (double)trials), rate(upper, (double)trials));
-            std::printf("%2d %-4s %10llu %8llu %10.3e %-21s %10llu %9llu %9llu %10.3e %6.1f%% %11.3e %8.1f\n", length,
-                        rule_names[rule], (unsigned long long)trials, (unsigned long long)total.wrong_locks[rule],
-                        rate(count, (double)trials), interval, (unsigned long long)total.true_locks[rule],
-                        (unsigned long long)total.hunting_true[rule], (unsigned long long)total.hunting_wrong[rule], mean,
-                        100.0 * error, independent, seconds);
+            char estimates[64] = "       n/a     n/a         n/a";
+            if (settings.counter_bit < 0)
+                std::snprintf(estimates, sizeof estimates, "%10.3e %6.1f%% %11.3e", mean, 100.0 * error, independent);
+            std::printf("%2d %-4s %10llu %8llu %10.3e %-21s %10llu %9llu %9llu %s %8.1f\n", length, rule_names[rule],
+                        (unsigned long long)trials, (unsigned long long)total.wrong_locks[rule], rate(count, (double)trials),
+                        interval, (unsigned long long)total.true_locks[rule], (unsigned long long)total.hunting_true[rule],
+                        (unsigned long long)total.hunting_wrong[rule], estimates, seconds);
         }
         std::fflush(stdout);
     }
