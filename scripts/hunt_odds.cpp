@@ -535,8 +535,8 @@ struct Settings {
     int counter_bit = -1;
 };
 
-// independent random words, or with counter_bit a random word whose copies
-// carry the slot number from that pixel bit up
+// independent random words, or with counter_bit copies of one random word,
+// each with its slot number exclusive-ORed in from that pixel bit up
 void run_trial(const Settings &settings, int length, uint64_t trial, Tally &tally)
 {
     uint64_t state = settings.seed ^ ((uint64_t)length << 56) ^ (trial * 0xd1b54a32d192ed03ull);
@@ -758,7 +758,7 @@ int main(int argc, char **argv)
     std::printf("\nseed %llu, %d word_clk cycles a run, start disparity %d to %d, bit phase 0 to 34, %d threads\n",
                 (unsigned long long)settings.seed, settings.cycles, -settings.disparity_range, settings.disparity_range, threads);
     if (settings.counter_bit >= 0)
-        std::printf("words: one random word with the slot number added from pixel bit %d up; estimates need independent words\n",
+        std::printf("words: one random word with the slot number exclusive-ORed in from pixel bit %d up; estimates need independent words\n",
                     settings.counter_bit);
     std::printf("estimate: sum over each arrival at a wrong offset of the chance that the windows up to lock all pass,\n"
                 "given the flags ahead and each word's c[1] and parity of c[2] to c[31], over words uniform otherwise\n"
