@@ -20,9 +20,10 @@ Bring-up
 
 After ``rst_n`` rises, ``CHIP_ID`` reads 0x4D44 and every link starts to recover its camera's clock without software.
 A link is ready when its bit in ``STATUS`` shows frame lock.
-A link locks only once its camera's data changes, so a camera that sends one blanking word until it streams locks its link during its first frame, whose lines are not delivered (specification, Frame gearbox).
+A link does not lock while its camera repeats one, two or three words, so a camera that sends such blanking until it streams locks its link during its first frame, whose lines are not delivered (specification, Frame gearbox).
+Blanking that carries a counter can lock a link at a wrong alignment, about once in 1,100 link-ups for a 2-bit counter in the lowest pixel bit, so cameras should send constant blanking.
 Software normally enables the interrupts it needs in ``IRQ_ENABLE`` and then only reads counters and clears ``IRQ_STATUS``.
-``REVISION`` tells the releases apart: release 1.1 reads 0, release 1.2 reads 0x0001 and revision 2.0 reads 0x0200, release 2.1 reads 0x0201 and revision 3.0 reads 0x0300, and a metal-only change raises the low byte.
+``REVISION`` tells the releases apart: release 1.1 reads 0, release 1.2 reads 0x0001 and revision 2.0 reads 0x0200, release 2.1 reads 0x0201, revision 3.0 reads 0x0300 and revision 4.0 reads 0x0400, and a metal-only change raises the low byte.
 From release 1.2 on, software that sends control bytes can enable ``BC_DONE_ENABLE`` and wait for ``irq`` in place of polling bit 8 of ``BC_TX``.
 It must clear a link's ``BC_DONE`` bit before it writes that link's ``BC_TX``, as the interface states.
 A release 1.1 driver runs unchanged on release 1.2 and revision 2.0, because ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their bits.

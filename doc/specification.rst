@@ -206,9 +206,13 @@ In hunt a frame passes only when it also passes its code check: after the flag i
      - frames go to the decoder, and 4 frames in a row that fail the clock check give loss of lock, which is counted and returns to hunt
 
 In hunt a frame is checked once 36 bits are held, and a frame that fails is dropped together with the bit after it.
-A passing frame is counted when no frame has been counted since hunt began or since the last failing frame, or when its data bits differ from those of the passing frame before it.
-The count needs changed data because a camera that repeats one word, as in blanking, can send a stream that passes both checks at a wrong alignment too, while it leaves at most one counted frame at any wrong alignment of such a stream.
-A link therefore locks once the camera's data changes, and never while one word is repeated.
+A passing frame is counted when it is the first to pass since hunt began or since the last failing frame, or when its data bits differ from those of each of the three passing frames before it (of each one that passed since then, when fewer than three did).
+The count needs new data because a camera that repeats a short sequence of words, as in blanking, can send a stream that passes both checks at a wrong alignment too, where the bits of two neighbouring frames form code words again.
+At every offset from 2 to 33 bits a change of either neighbouring frame's flag changes the result of the checks, so within a run of passing frames every flag is fixed and the frames repeat exactly with the camera's words.
+A repeated sequence of one, two or three words therefore leaves at most three counted frames at any alignment, so a link does not lock while its camera sends one, and locks once the data leave the sequence.
+A sequence of four or more words can still lock a link at a wrong alignment when all of its windows pass at one offset.
+In R98 this happened for one random sequence of four blanking words in about 30 million (3.3e-8), and for five words the estimate is 1.8e-10.
+Words that differ in a few bits only, such as a blanking counter, lock far more often: four words with a 2-bit counter in pixel bit 0 locked a link at a wrong alignment in 8.8e-4 of link-ups (R98).
 When locked, a frame is taken at 35 bits.
 The frame that completes the 16 for lock and the frame that completes the 4 for loss are not delivered, and the frame that loses lock does not slip the alignment.
 Frames that fail the clock check while locked are delivered as received until the fourth in a row.
@@ -459,7 +463,7 @@ The script elaborates the RTL with Yosys (``proc``, ``flatten`` and ``opt_dff -n
 At every rising edge of each register's clock it counts whether the enable is true, and a register behind a clock gate is counted at the edges of its gated clock against its root clock's edges.
 The run is refused when the bench fails, when a flop cannot be given to exactly one register of the RTL, when a clock is neither a root nor a ``clock_gate`` output (``tests/faults/load_shares_strobe_clock.patch``), when the RTL holds a latch, memory or falling-edge flop, and when a register changes value at more edges than its load condition and its asynchronous resets allow.
 
-.. list-table:: Register groups gated in revision 3.0, in order of load share (one gate a link or line reader where four are listed)
+.. list-table:: Register groups gated in revisions 3.0 and 4.0, in order of load share (one gate a link or line reader where four are listed)
    :header-rows: 1
 
    * - unit and registers
@@ -494,14 +498,14 @@ The run is refused when the bench fails, when a flop cannot be given to exactly 
      - asynchronous to 0, and a synchronous clear to 0 on ``ring_hold``
      - 84.8
      - 339.1
-   * - frame gearbox, previous frame's data ``previous_data``
+   * - frame gearbox, the last three passing frames' data ``previous_data``, ``second_previous_data``, ``third_previous_data``
      - 4
-     - 26
+     - 78
      - 0.06% (estimate)
-     - ``count_frame``, a frame counted in hunt
+     - ``pass_frame``, a frame that passes both checks in hunt
      - asynchronous to 0
-     - 109.7
-     - 438.6
+     - 369.0
+     - 1,476.0
    * - register file, SPI read data ``read_data``
      - 1
      - 16
@@ -544,16 +548,16 @@ The run is refused when the bench fails, when a flop cannot be given to exactly 
      - 251.4
    * - all
      - 45
-     - 1,068 flops
+     - 1,276 flops
      -
      -
      -
      -
-     - 3,468.3
+     - 4,505.7
 
 Flop counts are those of the synthesized netlist, in which constant bits are removed (two bits of ``frame``, six of ``code_held`` and four of ``ram_data`` in each link) and the top bits of ``commit_count`` and ``commit_gray``, which are always equal, are merged.
 The decoder's and the gearbox's shares are near one half because a frame arrives every second cycle while a link is locked.
-The share of the gearbox's ``previous_data`` is an estimate from its load condition, which holds only on frames counted in hunt, about 16 for each lock, and the workload run locks each link once.
+The share of the gearbox's three data registers is an estimate from their load condition, which holds only on frames that pass in hunt, about 16 for each lock when the data change every frame, and the workload run locks each link once.
 Registers of at least 8 flops that load at fewer than half of the edges and are not gated are listed below.
 
 .. list-table:: Register groups of 8 flops or more, under 50% load share, not gated
@@ -1068,7 +1072,7 @@ In revision 3.0 the tree builder's leaves are ``sg13g2_buf_2`` in clusters of at
 Each tap is a ``sg13g2_buf_16`` that drives the first level of its tree itself, in place of the builder's root buffer, which saves a stage of about 0.15 ns on every path (``flow/clock_taps.tcl``).
 A corner of the trunk that ends a segment under 150 um gets no node, which takes the 60 um step from the root to the corridor out of the west branch.
 The builder's inner buffers go onto their loads' centre, or beside their driver where that centre lies over an SRAM, and a clock gate goes to its registers' median, so that only the branches to registers on the far side of an SRAM row go round its end.
-A tap or gate whose latest register comes more than 0.10 ns after the latest tap's mean hangs one trunk node higher, every tap and gate is then padded to the latest register of the latest branch, and leaves whose registers lie more than 0.20 ns before it are padded at the leaf (``flow/clock_balance.tcl``, ``flow/clock_leaf_balance.tcl``), all on the tree-stage estimate below.
+A tap or gate whose latest register comes more than 0.10 ns after the latest tap's mean hangs one trunk node higher, a trunk node that this leaves without a load is removed, every tap and gate is then padded to the latest register of the latest branch, and leaves whose registers lie more than 0.20 ns before it are padded at the leaf (``flow/clock_balance.tcl``, ``flow/clock_leaf_balance.tcl``), all on the tree-stage estimate below.
 The leaf options were compared at the tree stage in R73 (``runs/r73_clock_tree_options.rst``).
 Before the move-up, each inner buffer of the tree builder whose net carries more than 80 fF of estimated wire at the slow corner is sized to ``sg13g2_buf_16`` (``CLOCK_LONG_NET_CAP`` and ``CLOCK_LONG_NET_BUFFER``), because such nets route at 0.64 to 1.75 times their estimated capacitance, one by one, and a stronger driver makes the tap's delay depend less on them; on R84's placement it sized 11 buffers and brought the taps more than 0.05 ns from the estimate from 5 to 2 (R86, ``runs/r86_long_net_drivers.rst``).
 
@@ -1186,6 +1190,9 @@ Revisions
    * - 3.0
      - 0x0300
      - release 2.1's function in the RTL with lower power and four functional repairs, on every layer
+   * - 4.0
+     - 0x0400
+     - revision 3.0 with a gearbox that counts toward lock only data that differ from the last three passing frames, on every layer
 
 Revision 2.0 keeps release 1.1's ports, pads, pad order, die, front end, keep-out band, SRAM bank, power grid, clocks, modes and constraints.
 Its outline is release 1.1's, held by the flow (``HELD_CORE_AREA``), because the outline was fixed from the first synthesis; the synthesized cell area grew by 0.4% with release 1.2's logic, and the starting utilization over the L is 52.0%.
@@ -1194,6 +1201,9 @@ Revision 3.0 keeps release 2.1's function, ports, pads, pad order, die, front en
 Its RTL is revision 2.0's with release 2.1's change applied from its patches and ``REVISION`` set to 0x0300, and R65 proved that only ``REVISION``'s read value differs from release 2.1's patched sources.
 Its start (7cde086) has no power change, and the power work left the bench's files as they were.
 The functional repairs that followed change the RTL, the reference model and the bench (Frame gearbox, Line buffer, Pointers and crossing, Overflow), and the bench's idle words now change every cycle, so that a link locks before its camera's first frame.
+
+Revision 4.0 is revision 3.0 with one change of function, the gearbox's count toward lock (Frame gearbox), which puts three data registers behind the gate that held one, and with ``REVISION`` 0x0400.
+Its ports, pads, pad order, die, front end, SRAM bank, spare islands, clocks, modes, constraints, goals and flow are revision 3.0's, and it is built on every layer.
 
 The gated RTL as it stood before those repairs (b2d50ef) is proven against revision 3.0's start by ``make revision-equiv`` run at that commit, gated registers included.
 Both designs are flattened from the chip down.

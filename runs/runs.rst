@@ -823,6 +823,14 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - 0
      - not run
      - as R90
+   * - R98
+     - ``make hunt-odds`` at 4494395, wrong-alignment locks on k repeated random blanking words: revision 3.0's rule 1.874e-4 (k = 2), 3.70e-7 (3), 3.3e-8 (4); revision 4.0's 0, 0, 3.3e-8; a 2-bit counter in pixel bit 0, 8.8e-4 (k = 4) with either rule; see ``runs/r98_hunt_odds.rst``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.
