@@ -31,7 +31,8 @@
 //   GEARBOX_LOSS in order; locked, slips, frames_counted
 //   In hunt a frame needs both checks, and a passing frame counts toward the 16
 //   for lock only when it is the first since hunt began or since a failing frame,
-//   or when its data bits differ from the passing frame before it.
+//   or when its data bits differ from those of each of the three passing frames
+//   before it (of each one that passed since then, when fewer than three did).
 //
 // Output bus words
 //   bit [31:0] pixel_word(bit [11:0] first, bit [11:0] second)
@@ -296,8 +297,7 @@ package mookaite_model;
 
     local bit held[$];
     local int counted;
-    local bit counted_since_failure;
-    local bit [25:0] previous_data;
+    local bit [25:0] passed_data[$];
     local int failures_in_row;
 
     function new();
@@ -311,15 +311,14 @@ package mookaite_model;
       slips = 0;
       frames_counted = 0;
       counted = 0;
-      counted_since_failure = 1'b0;
-      previous_data = '0;
+      passed_data.delete();
       failures_in_row = 0;
     endfunction
 
     local function void start_hunt();
       locked = 1'b0;
       counted = 0;
-      counted_since_failure = 1'b0;
+      passed_data.delete();
       failures_in_row = 0;
     endfunction
 
@@ -331,14 +330,16 @@ package mookaite_model;
       events.push_back(item);
     endfunction
 
+    // passed_data holds the data of the passing frames since hunt began or a frame failed, newest first
     local function void hunt_frame(bit [34:0] frame);
       bit [25:0] data;
+      bit repeated;
 
       if (!clock_check(frame) || !code_check(frame)) begin
         repeat (36)
           void'(held.pop_front());
         counted = 0;
-        counted_since_failure = 1'b0;
+        passed_data.delete();
         slips++;
         return;
       end
@@ -346,12 +347,17 @@ package mookaite_model;
       repeat (35)
         void'(held.pop_front());
       data = decode_frame(frame).data;
-      if (!counted_since_failure || data != previous_data) begin
+      repeated = 1'b0;
+      foreach (passed_data[i])
+        if (passed_data[i] == data)
+          repeated = 1'b1;
+      if (!repeated) begin
         counted++;
         frames_counted++;
-        counted_since_failure = 1'b1;
       end
-      previous_data = data;
+      passed_data.push_front(data);
+      if (passed_data.size() > 3)
+        void'(passed_data.pop_back());
       if (counted == GEARBOX_FRAMES_TO_LOCK) begin
         start_hunt();
         locked = 1'b1;

@@ -381,6 +381,7 @@ module model_tb;
   task automatic test_gearbox();
     gearbox_reference gearbox;
     bit [25:0] words[$];
+    bit [25:0] history[6];
     bit [34:0] sent[$];
     bit stream[$];
     bit [34:0] frame;
@@ -451,6 +452,46 @@ module model_tb;
     end
     check(locks == 0, $sformatf("%0d locks on a repeated word", locks));
     check(wrong == 0, "a repeated word counts at most one frame");
+
+    // two and three words repeated count each word once, at their own alignment and at bit 22, a wrong offset
+    // where every window passes
+    for (int r = 0; r < 2; r++) begin
+      bit [25:0] repeated[$];
+
+      if (r == 0)
+        repeated = '{26'h0135570, 26'h0732721};
+      else
+        repeated = '{26'h090D07F, 26'h043C4EF, 26'h0315C3F};
+      words.delete();
+      for (int i = 0; i < 120; i++)
+        words.push_back(repeated[i % repeated.size()]);
+      for (int skipped = 0; skipped <= 22; skipped += 22) begin
+        gearbox_stream(stream, words, 0, skipped);
+        gearbox.clear();
+        feed(gearbox, stream);
+        check(count_kind(gearbox, GEARBOX_LOCK) == 0 && gearbox.frames_counted == repeated.size()
+              && gearbox.slips == 0,
+              $sformatf("%0d words repeated from bit %0d: %0d locks, %0d frames counted, %0d slips", repeated.size(),
+                        skipped, count_kind(gearbox, GEARBOX_LOCK), gearbox.frames_counted, gearbox.slips));
+      end
+    end
+
+    // a passing frame that is not counted still enters the history, so A B C A D B repeated counts its 16th frame
+    // at frame 29 (from 1) and delivers from frame 30
+    history = '{26'h1A2B3C4, 26'h0555555, 26'h2AAAAAA, 26'h1A2B3C4, 26'h3C3C3C3, 26'h0555555};
+    words.delete();
+    sent.delete();
+    disparity = 0;
+    for (int i = 0; i < 48; i++) begin
+      words.push_back(history[i % 6]);
+      sent.push_back(encode_frame(words[i], disparity));
+    end
+    gearbox_stream(stream, words, 0, 0);
+    gearbox.clear();
+    feed(gearbox, stream);
+    check(gearbox.events.size() == 20 && gearbox.events[0].kind == GEARBOX_LOCK && count_kind(gearbox, GEARBOX_FRAME) == 19
+          && gearbox.events[1].frame == sent[29],
+          $sformatf("A B C A D B repeated locks on frame 29 and delivers from frame 30 (%0d events)", gearbox.events.size()));
 
     // once locked, three clock failures are delivered and the fourth loses lock without a slip
     words.delete();
