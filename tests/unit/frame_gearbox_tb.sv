@@ -367,15 +367,19 @@ module frame_gearbox_tb;
         return -1;
     endfunction
 
-    // early: lock before 15 changed frames had arrived; wrong: the first frame of that lock is not the
-    // blanking word; late: no lock on the changed frames, or a lock off their alignment
-    task automatic sweep_trial(input int value, input int skipped, input int start_disparity, input bit with_reference,
-                               output bit early, output bit wrong, output bit late);
-        bit [25:0] data;
-        bit [34:0] plain;
-        bit [34:0] flagged;
+    function automatic bit blanking_data(bit [25:0] data, bit [25:0] words[$]);
+        foreach (words[i])
+            if (words[i] == data)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // The blanking repeats one word or a sequence of them, which counts each of its words once at the frames' own
+    // alignment. early: lock before the changed frames could complete the 16; wrong: the first frame of that lock
+    // does not hold blanking data; late: no lock on the changed frames, or a lock off their alignment
+    task automatic sweep_trial(input bit [25:0] words[$], input int skipped, input int start_disparity,
+                               input bit with_reference, output bit early, output bit wrong, output bit late);
         bit [34:0] sent;
-        int word_disparity;
         int disparity;
         int length;
         int position;
@@ -385,15 +389,10 @@ module frame_gearbox_tb;
         bit first_pending;
         bit early_pending;
 
-        data = data_word(12'(value), 12'(value), 1'b0, 1'b0);
-        plain = encode_frame_flag(data, 1'b0);
-        flagged = encode_frame_flag(data, 1'b1);
-        word_disparity = balance_disparity(mookaite_model::hamming_encode(data));
         disparity = start_disparity;
         length = 0;
         for (int f = 0; f < BLANK_FRAMES; f++) begin
-            sent = balance_flag(word_disparity, disparity) ? flagged : plain;
-            disparity += frame_disparity(sent);
+            sent = mookaite_model::encode_frame(words[f % words.size()], disparity);
             for (int b = 0; b < 35; b++)
                 sweep_stream[length + b] = sent[b];
             length += 35;
@@ -443,13 +442,13 @@ module frame_gearbox_tb;
             end
             if (locked && !locked_now) begin
                 first_pending = 1'b1;
-                early_pending = position < (BLANK_FRAMES + 15) * 35;
+                early_pending = position < (BLANK_FRAMES + 16 - words.size()) * 35;
                 early |= early_pending;
             end
             if (frame_valid && first_pending) begin
                 first_pending = 1'b0;
                 if (early_pending)
-                    wrong |= decode_frame(frame).data != data || !clock_check(frame);
+                    wrong |= !blanking_data(decode_frame(frame).data, words) || !clock_check(frame);
                 else if (changed_index(frame) < 0)
                     late = 1'b1;
             end
@@ -458,7 +457,7 @@ module frame_gearbox_tb;
         if (!locked)
             late = 1'b1;
         if (with_reference)
-            compare_event_counts($sformatf("blanking %03h", value));
+            compare_event_counts($sformatf("blanking from %07h", words[0]));
     endtask
 
     task automatic blanking_sweep();
@@ -482,8 +481,8 @@ module frame_gearbox_tb;
         mismatches_before = mismatches;
         for (int value = 0; value < 4096; value++) begin
             for (int k = 0; k < 3; k++) begin
-                sweep_trial(value, (7 * value + 12 * k) % 35, disparities[k], (value % REFERENCE_EVERY) == k, early,
-                            wrong, late);
+                sweep_trial('{data_word(12'(value), 12'(value), 1'b0, 1'b0)}, (7 * value + 12 * k) % 35, disparities[k],
+                            (value % REFERENCE_EVERY) == k, early, wrong, late);
                 trials++;
                 early_count += early;
                 wrong_count += wrong;
@@ -501,6 +500,197 @@ module frame_gearbox_tb;
             fail($sformatf("blanking: %0d of %0d trials locked on a repeated word", early_count, trials));
         if (wrong_count != 0)
             fail($sformatf("blanking: %0d trials locked at a wrong alignment, values%s", wrong_count, wrong_values));
+    endtask
+
+    // blanking of two and three words
+    // Every window at one wrong offset of each sequence passes both checks from its second repeat on, while the
+    // data change from frame to frame. The values come from scripts/blanking_search.sh run with +seed=3 and
+    // +seed=4, each with +pairs=16 +triples=3 +least_offset=5. Each sequence starts at its own alignment, one bit
+    // after it, halfway to the wrong offset and at that offset, from each of the three starting disparities
+    localparam int PAIRS = 32;
+    localparam int TRIPLES = 6;
+
+    localparam bit [25:0] PAIR_WORDS [PAIRS][2] = '{
+        '{26'h0260EDA, 26'h0863027},
+        '{26'h04C319E, 26'h0575C34},
+        '{26'h0F12E94, 26'h0747D44},
+        '{26'h016C2CB, 26'h0D816DF},
+        '{26'h0788A9E, 26'h0E3ADB1},
+        '{26'h02A4FCC, 26'h0E035A6},
+        '{26'h0DB4264, 26'h03CCD54},
+        '{26'h00ED352, 26'h0618475},
+        '{26'h0A25E22, 26'h029B164},
+        '{26'h01486BC, 26'h0D8ACE8},
+        '{26'h04ADA2A, 26'h06A89C6},
+        '{26'h0AFECD3, 26'h0F6D2C7},
+        '{26'h0F0C3E5, 26'h0FEC0B2},
+        '{26'h00A122F, 26'h01DC9A2},
+        '{26'h048B04A, 26'h007989A},
+        '{26'h0F20C75, 26'h01886F2},
+        '{26'h006099C, 26'h000FAD1},
+        '{26'h0A1F1B4, 26'h0F11512},
+        '{26'h016AAE2, 26'h01B2CB4},
+        '{26'h0CEB2AB, 26'h08F7A8A},
+        '{26'h0B2B81E, 26'h0FC5A44},
+        '{26'h03D3274, 26'h0771CB5},
+        '{26'h09F0A37, 26'h07E792A},
+        '{26'h03F0D54, 26'h0F1E912},
+        '{26'h0DA1183, 26'h0D91254},
+        '{26'h0648AB5, 26'h0123AFE},
+        '{26'h0D419C4, 26'h0428A8A},
+        '{26'h0B9FA5A, 26'h0F5F90D},
+        '{26'h030A265, 26'h09210B3},
+        '{26'h082D327, 26'h0E11AAF},
+        '{26'h05BA2C8, 26'h03599A2},
+        '{26'h0159453, 26'h0D8992C}
+    };
+    localparam int PAIR_OFFSETS [PAIRS] = '{
+        9, 19, 8, 27, 19, 22, 8, 8, 8, 27, 16, 21, 8, 16, 19, 5,
+        16, 8, 8, 16, 7, 8, 16, 8, 16, 16, 26, 16, 8, 19, 16, 27
+    };
+
+    localparam bit [25:0] TRIPLE_WORDS [TRIPLES][3] = '{
+        '{26'h01BCADC, 26'h0E34A57, 26'h0673AAE},
+        '{26'h0F355A3, 26'h0FC4F23, 26'h03F47D4},
+        '{26'h0BB7A83, 26'h071EA36, 26'h0ACD26D},
+        '{26'h06836AE, 26'h0F932E9, 26'h0547DE5},
+        '{26'h04D4AEA, 26'h03582FE, 26'h09E226D},
+        '{26'h0F5A237, 26'h05D725B, 26'h09CDA58}
+    };
+    localparam int TRIPLE_OFFSETS [TRIPLES] = '{16, 22, 16, 12, 16, 16};
+
+    task automatic sequence_sweep(input int length);
+        int disparities [3];
+        int phases [4];
+        int trials;
+        int early_count;
+        int wrong_count;
+        int late_count;
+        int mismatches_before;
+        bit early;
+        bit wrong;
+        bit late;
+        string name;
+        string wrong_values;
+
+        name = length == 2 ? "two-word blanking" : "three-word blanking";
+        disparities = '{0, 20, -20};
+        trials = 0;
+        early_count = 0;
+        wrong_count = 0;
+        late_count = 0;
+        wrong_values = "";
+        mismatches_before = mismatches;
+        for (int index = 0; index < (length == 2 ? PAIRS : TRIPLES); index++) begin
+            bit [25:0] words[$];
+            int offset;
+
+            if (length == 2) begin
+                words = '{PAIR_WORDS[index][0], PAIR_WORDS[index][1]};
+                offset = PAIR_OFFSETS[index];
+            end else begin
+                words = '{TRIPLE_WORDS[index][0], TRIPLE_WORDS[index][1], TRIPLE_WORDS[index][2]};
+                offset = TRIPLE_OFFSETS[index];
+            end
+            phases = '{0, 1, (offset + 1) / 2, offset};
+            foreach (phases[p])
+                foreach (disparities[k]) begin
+                    sweep_trial(words, phases[p], disparities[k], 1'b1, early, wrong, late);
+                    trials++;
+                    early_count += early;
+                    wrong_count += wrong;
+                    late_count += late;
+                    if (wrong && wrong_count <= 8)
+                        wrong_values = {wrong_values, $sformatf(" %07h", words[0])};
+                    if (late && late_count <= 5)
+                        fail($sformatf("%s from %07h, phase %0d, disparity %0d: no lock on the frames' alignment after the data changed",
+                                       name, words[0], phases[p], disparities[k]));
+                end
+        end
+        $display("%s: %0d trials, %0d locked on a repeated sequence, %0d of them at a wrong alignment, %0d without lock after the change, %0d reference mismatches",
+                 name, trials, early_count, wrong_count, late_count, mismatches - mismatches_before);
+        if (early_count != 0)
+            fail($sformatf("%s: %0d of %0d trials locked on a repeated sequence", name, early_count, trials));
+        if (wrong_count != 0)
+            fail($sformatf("%s: %0d trials locked at a wrong alignment, sequences from%s", name, wrong_count, wrong_values));
+    endtask
+
+    // A passing frame that is not counted still enters the history. From its own alignment, A B C A D B repeated
+    // counts its 16th frame at frame 29 (from 1), so the first frame delivered is frame 30. A history of the
+    // counted frames alone would lock at frame 23, a history of two frames earlier still, and a comparison with
+    // the frame before alone at frame 16
+    task automatic history_case();
+        bit [25:0] letters[4];
+        bit [25:0] words[$];
+        bit [34:0] sent[$];
+        int disparity;
+        int length;
+        int position;
+        int count;
+        int deliveries;
+        bit [17:0] chunk;
+
+        do
+            foreach (letters[i])
+                letters[i] = 26'($urandom);
+        while (letters[0] == letters[1] || letters[0] == letters[2] || letters[0] == letters[3] || letters[1] == letters[2]
+               || letters[1] == letters[3] || letters[2] == letters[3]);
+        words = '{letters[0], letters[1], letters[2], letters[0], letters[3], letters[1]};
+        disparity = 0;
+        length = 0;
+        for (int f = 0; f < 48; f++) begin
+            sent.push_back(mookaite_model::encode_frame(words[f % 6], disparity));
+            for (int b = 0; b < 35; b++)
+                sweep_stream[length + b] = sent[f][b];
+            length += 35;
+        end
+
+        clear = 1'b1;
+        bits = '0;
+        bit_count = 5'd0;
+        @(negedge clk);
+        clear = 1'b0;
+
+        deliveries = 0;
+        position = 0;
+        while (position < length) begin
+            count = ($urandom_range(0, 1) == 1) ? 18 : 17;
+            if (position + count > length)
+                count = length - position;
+            chunk = 18'($urandom);
+            for (int j = 0; j < count; j++)
+                chunk[j] = sweep_stream[position + j];
+            position += count;
+            bits = chunk;
+            bit_count = 5'(count);
+            reference.add_bits(chunk, count);
+            @(negedge clk);
+            cycle_count++;
+            if (locked && !reference_locked)
+                dut_event(GEARBOX_LOCK, '0);
+            if (frame_valid)
+                dut_event(GEARBOX_FRAME, frame);
+            if (lock_lost)
+                dut_event(GEARBOX_LOSS, '0);
+            reference_locked = locked;
+            deliveries += frame_valid;
+        end
+
+        // frames of one word can be equal, so the first frame delivered is told by the count
+        repeat (2) begin
+            bits = '0;
+            bit_count = 5'd0;
+            @(negedge clk);
+            if (frame_valid)
+                dut_event(GEARBOX_FRAME, frame);
+            deliveries += frame_valid;
+        end
+        compare_event_counts("history");
+        if (!locked || deliveries != 19)
+            fail($sformatf("history: A B C A D B repeated delivers %0d frames, expected the 19 from frame 29 (from 0)",
+                           deliveries));
+        else
+            $display("history: A B C A D B repeated delivers from frame %0d (from 0)", sent.size() - deliveries);
     endtask
 
     task automatic run_until_frame(input int target);
@@ -709,6 +899,9 @@ module frame_gearbox_tb;
         compare_event_counts("end of the stream");
         $display("%0d events compared with the reference gearbox, %0d differ", compared_total, mismatches);
         blanking_sweep();
+        sequence_sweep(2);
+        sequence_sweep(3);
+        history_case();
 
         if (failures == 0) begin
             $display("PASS frame_gearbox_tb (seed %0d)", seed);
