@@ -1392,6 +1392,163 @@ module mookaite_tb;
       idle_changes[link] = 1'b1;
   endtask
 
+  // blanking that repeats a sequence of words from the release of rst_n
+  // Every window at one wrong offset of each link's stream passes both checks from the sequence's second repeat
+  // on, and its data change from frame to frame, so a hunt that counted any change of data would lock there and
+  // decode the blanking as pixels and valids. Link 3's three words test the third frame of the history. The words
+  // come from scripts/blanking_search.sh: link 2's and link 3's from +seed=1 +pairs=1 +triples=1
+  // +least_offset=10, and links 0 and 1 were checked with +word0 and +word1
+  bit [25:0] repeated_words[LINKS][$];
+  int repeated_next[LINKS];
+  bit repeating = 1'b0;
+
+  function automatic bit [25:0] next_repeated(int link);
+    bit [25:0] word;
+
+    word = repeated_words[link][repeated_next[link]];
+    repeated_next[link] = (repeated_next[link] + 1) % repeated_words[link].size();
+    return word;
+  endfunction
+
+  // the queue is kept short, so that the frames follow the blanking without a gap
+  task automatic keep_repeating();
+    while (repeating) begin
+      for (int link = 0; link < LINKS; link++)
+        while (frames[link].size() < 4)
+          void'(send_word(link, next_repeated(link)));
+      @(ref_clk);
+    end
+  endtask
+
+  // The first bit that the CDR picks after the reset lies first_bit[link] bits into a frame. The hunt's first
+  // two windows hold the picker's 53 zero bits, so its third starts 19 bits later, four bits before the wrong
+  // offset
+  task automatic repeated_blanking();
+    int wrong_offset[LINKS];
+    int first_bit[LINKS];
+    bit [15:0] status;
+    bit [3:0] locked_seen;
+    longint start;
+    int polls;
+    int records;
+    int lines;
+    int frame_ends;
+
+    repeated_words[0] = '{26'h0135570, 26'h0732721};
+    repeated_words[1] = '{26'h095750A, 26'h0E2BEB3};
+    repeated_words[2] = '{26'h0162144, 26'h0D8380A};
+    repeated_words[3] = '{26'h090D07F, 26'h043C4EF, 26'h0315C3F};
+    wrong_offset = '{22, 19, 27, 22};
+
+    rst_n = 1'b0;
+    for (int link = 0; link < LINKS; link++) begin
+      idle_changes[link] = 1'b0;
+      ppm[link] = 0.0;
+      new_epoch(link, 1'b1, 1'b0, 1'b0);
+      current(link).reference.add_ring_reset(1'b1);
+      first_bit[link] = (wrong_offset[link] - 19 - 4 + 35) % 35;
+    end
+
+    // bit phases
+    // the CDR's first word comes four words after the jump, 70 bits on, and its sampling class starts
+    // half a bit after sample 0
+    wait_ns(200.0);
+    @(ref_clk);
+    #1.0;
+    for (int link = 0; link < LINKS; link++) begin
+      real jump;
+
+      jump = real'(first_bit[link]) - next_position[link];
+      jump -= 35.0 * $floor(jump / 35.0);
+      phase_jump[link] = jump;
+    end
+    @(ref_clk);
+    #1.0;
+    for (int link = 0; link < LINKS; link++) begin
+      frames[link].delete();
+      disparity[link] = 0;
+      repeated_next[link] = 0;
+    end
+    repeating = 1'b1;
+    fork
+      keep_repeating();
+    join_none
+    word_cycles(2);
+    #3.0;
+    rst_n = 1'b1;
+    start = word_count;
+    records = bus_records.size();
+    spi_released_ns = $realtime + RESET_TO_SELECT_NS - DESELECT_NS;
+
+    // no lock, no entry and nothing counted during the blanking
+    locked_seen = 4'b0000;
+    polls = 0;
+    while (word_count < start + 3000) begin
+      spi_read(REG_STATUS, status);
+      locked_seen |= status[3:0];
+      polls++;
+    end
+    check(locked_seen == 4'b0000, $sformatf("repeated blanking: links %04b locked during the blanking (%0d STATUS reads)",
+                                            locked_seen, polls));
+    for (int link = 0; link < LINKS; link++) begin
+      int value;
+
+      read_counter(link, CORRECTED, value);
+      check(value == 0, $sformatf("repeated blanking: CORRECTED[%0d] %0d after the blanking", link, value));
+      read_counter(link, UNCORRECTABLE, value);
+      check(value == 0, $sformatf("repeated blanking: UNCORRECTABLE[%0d] %0d after the blanking", link, value));
+      read_counter(link, LOCK_LOSS, value);
+      check(value == 0, $sformatf("repeated blanking: LOCK_LOSS[%0d] %0d after the blanking", link, value));
+    end
+    expect_register(REG_IRQ_STATUS, 16'h0000, "repeated blanking, after the blanking");
+    expect_register(REG_STATUS, 16'h0000, "repeated blanking, after the blanking");
+    for (int link = 0; link < LINKS; link++)
+      check(current(link).observed.size() == 0, $sformatf("repeated blanking: %0d bus words of link %0d during the blanking",
+                                                          current(link).observed.size(), link));
+    check(bus_records.size() == records && entry_left == 0,
+          $sformatf("repeated blanking: %0d bus entries during the blanking", bus_records.size() - records));
+
+    // three frames follow the blanking; the writer skips the first, inside which every link locks
+    repeating = 1'b0;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int frame = 0; frame < 3; frame++) begin
+        capture_on = frame == 0;
+        for (int i = 0; i < 4; i++)
+          void'(send(link, next_repeated(link)));
+        capture_on = 1'b0;
+        send_blank(link, 2, 1'b1);
+        for (int line = 0; line < 4; line++) begin
+          send_line(link, 40);
+          send_blank(link, 4, 1'b1);
+        end
+        void'(send(link, next_repeated(link)));
+      end
+    end
+    captured.delete();
+    wait_bus_quiet(2000.0, 60000.0);
+    check_entries("repeated blanking");
+    for (int link = 0; link < LINKS; link++) begin
+      link_epoch epoch;
+
+      epoch = current(link);
+      lines = 0;
+      frame_ends = 0;
+      foreach (epoch.observed[i])
+        if (is_tag(epoch.observed[i])) begin
+          lines += tag_kind(epoch.observed[i]) == TAG_LINE;
+          frame_ends += tag_kind(epoch.observed[i]) == TAG_FRAME_END;
+        end
+      check(lines == 8 && frame_ends == 2,
+            $sformatf("repeated blanking: %0d lines and %0d frame ends of link %0d, expected those of the second and third frames",
+                      lines, frame_ends, link));
+      check_counters(link, 0, 0, 0, 0, "repeated blanking");
+    end
+    expect_register(REG_IRQ_STATUS, 16'h0000, "repeated blanking");
+    expect_register(REG_STATUS, 16'h000F, "repeated blanking, after the frames");
+    for (int link = 0; link < LINKS; link++)
+      idle_changes[link] = 1'b1;
+  endtask
+
   // back-channel, frame sync and echo cancellation
 
   bit fsync_repeat_on = 1'b0;
@@ -4383,6 +4540,7 @@ module mookaite_tb;
       "frame_lock": begin
         test_frame_lock();
         blanking_lock();
+        repeated_blanking();
       end
       "backchannel": test_backchannel();
       "echo": test_echo();
