@@ -770,7 +770,7 @@ package mookaite_model;
   localparam bit [6:0] ADDRESS_BC_DONE = 7'h06;
   localparam bit [6:0] ADDRESS_BC_DONE_ENABLE = 7'h07;
   localparam bit [6:0] ADDRESS_BC_CONTROL = 7'h08;
-  localparam bit [7:0] REVISION_ALL_LAYER = 8'h03;
+  localparam bit [7:0] REVISION_ALL_LAYER = 8'h04;
   localparam bit [7:0] REVISION_METAL = 8'h00;
   localparam bit [15:0] REVISION = {REVISION_ALL_LAYER, REVISION_METAL};
 

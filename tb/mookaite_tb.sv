@@ -1957,7 +1957,7 @@ module mookaite_tb;
     expect_register(REG_IRQ_ENABLE, 16'h0000, "spi, reset value");
     spi_read(REG_REVISION, value);
     check(value == REVISION, $sformatf("spi: REVISION reads 0x%04h, expected 0x%04h", value, REVISION));
-    check(value[15:8] == 8'h03, $sformatf("spi: REVISION all-layer revision 0x%02h, expected 0x03", value[15:8]));
+    check(value[15:8] == 8'h04, $sformatf("spi: REVISION all-layer revision 0x%02h, expected 0x04", value[15:8]));
     check(value[7:0] == 8'h00, $sformatf("spi: REVISION metal revision 0x%02h, expected 0x00", value[7:0]));
     expect_register(REG_BC_DONE, 16'h0000, "spi, reset value");
     expect_register(REG_BC_DONE_ENABLE, 16'h0000, "spi, reset value");
@@ -3544,7 +3544,7 @@ module mookaite_tb;
     restart_with_control();
 
     spi_read(REG_REVISION, value);
-    check(value == 16'h0300, $sformatf("control: REVISION reads 0x%04h, expected 0x0300", value));
+    check(value == 16'h0400, $sformatf("control: REVISION reads 0x%04h, expected 0x0400", value));
     spi_write(REG_REVISION, 16'h00FE);
     expect_model(REG_REVISION, "control, REVISION written");
 
