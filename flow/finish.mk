@@ -73,7 +73,7 @@ eco: route
 # or when one of its outputs is not what it wrote; build/flow/finish/ records
 # both.
 FINISH_DIR := build/flow/finish
-FINISH_INPUTS := $(RESULTS)/5_route.odb $(sort $(wildcard flow/*.mk flow/*.tcl constraints/*.sdc views/*))
+FINISH_INPUTS := $(RESULTS)/5_route.odb $(sort $(wildcard flow/*.mk flow/*.tcl constraints/*.sdc views/*.lef views/*.gds views/*.lib))
 FINISH_OUTPUTS := $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
                   $(RESULTS)/6_1_merged.gds
 
