@@ -31,8 +31,6 @@
 //                          back-channel bit and DAC code captured at the latest edge, and
 //                          the error bit handed over with that edge's word, whatever
 //                          record_enable is
-//   next_position[link]    wire position of sample 0 of the next word, in bits, before
-//                          any phase_jump
 //
 // Helpers
 //   bit [34:0] send_word(int link, bit [25:0] data, bit [34:0] flip = '0)
@@ -76,7 +74,6 @@ package frontend_stimulus_pkg;
   bit backchannel_now[LINKS] = '{default: 1'b0};
   int dac_now[LINKS] = '{default: 0};
   bit error_now[LINKS] = '{default: 1'b0};
-  real next_position[LINKS] = '{default: 0.0};
 
   function automatic bit [34:0] send_word(int link, bit [25:0] data, bit [34:0] flip = '0);
     bit [34:0] frame;

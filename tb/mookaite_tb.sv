@@ -1420,6 +1420,35 @@ module mookaite_tb;
     end
   endtask
 
+  // wire position of each link's next sample 0, in bits, while no link has run at a frequency offset or
+  // taken a phase jump: the front end's model starts each link at phase[link] on its first edge and moves
+  // it 70 samples of a quarter bit at every edge
+  real first_phase[LINKS];
+  bit first_phase_taken = 1'b0;
+  bit wire_steady = 1'b1;
+
+  always @(ref_clk) begin
+    #0.5;
+    if (!first_phase_taken && word_count > 0) begin
+      first_phase = phase;
+      first_phase_taken = 1'b1;
+    end
+    for (int link = 0; link < LINKS; link++)
+      if (ppm[link] != 0.0 || phase_jump[link] != 0.0)
+        wire_steady = 1'b0;
+  end
+
+  function automatic real wire_position(int link);
+    real position;
+
+    position = first_phase[link] + 17.5 * real'(word_count);
+    if (!wire_steady)
+      fail($sformatf("wire position of link %0d: a frequency offset or a phase jump came first", link));
+    if (frames_sent[link] != longint'($floor((position - 0.25) / 35.0)) + 1)
+      fail($sformatf("wire position of link %0d: %.2f bits, but %0d frames sent", link, position, frames_sent[link]));
+    return position;
+  endfunction
+
   // The first bit that the CDR picks after the reset lies first_bit[link] bits into a frame. The hunt's first
   // two windows hold the picker's 53 zero bits, so its third starts 19 bits later, four bits before the wrong
   // offset
@@ -1458,7 +1487,7 @@ module mookaite_tb;
     for (int link = 0; link < LINKS; link++) begin
       real jump;
 
-      jump = real'(first_bit[link]) - next_position[link];
+      jump = real'(first_bit[link]) - wire_position(link);
       jump -= 35.0 * $floor(jump / 35.0);
       phase_jump[link] = jump;
     end

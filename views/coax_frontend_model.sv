@@ -126,7 +126,6 @@ module coax_frontend (
         word[i] = wire_frame_before[link][offset + 35];
       position[link] += step;
     end
-    next_position[link] = real'(position[link]) / POSITION_UNIT;
 
     if (remainder > LEVEL)
       word = '1;
