@@ -31,8 +31,9 @@
 //   GEARBOX_LOSS in order; locked, slips, frames_counted
 //   In hunt a frame needs both checks, and a passing frame counts toward the 16
 //   for lock only when it is the first since hunt began or since a failing frame,
-//   or when its data bits differ from those of each of the three passing frames
-//   before it (of each one that passed since then, when fewer than three did).
+//   or when the 8-bit signature of its data bits differs from those of each of
+//   the three passing frames before it (of each one that passed since then, when
+//   fewer than three did); data_signature() gives it.
 //
 // Output bus words
 //   bit [31:0] pixel_word(bit [11:0] first, bit [11:0] second)
@@ -289,6 +290,10 @@ package mookaite_model;
     return decoded.syndrome == 0 && decoded.parity == 1'b0;
   endfunction
 
+  function automatic bit [7:0] data_signature(bit [25:0] data);
+    return data[7:0] ^ data[15:8] ^ data[23:16] ^ {6'd0, data[25:24]};
+  endfunction
+
   class gearbox_reference;
     bit locked;
     int slips;
@@ -297,7 +302,7 @@ package mookaite_model;
 
     local bit held[$];
     local int counted;
-    local bit [25:0] passed_data[$];
+    local bit [7:0] passed_signatures[$];
     local int failures_in_row;
 
     function new();
@@ -311,14 +316,14 @@ package mookaite_model;
       slips = 0;
       frames_counted = 0;
       counted = 0;
-      passed_data.delete();
+      passed_signatures.delete();
       failures_in_row = 0;
     endfunction
 
     local function void start_hunt();
       locked = 1'b0;
       counted = 0;
-      passed_data.delete();
+      passed_signatures.delete();
       failures_in_row = 0;
     endfunction
 
@@ -330,7 +335,8 @@ package mookaite_model;
       events.push_back(item);
     endfunction
 
-    // passed_data holds the data of the passing frames since hunt began or a frame failed, newest first
+    // passed_signatures holds the signatures of the passing frames since hunt began or a frame failed,
+    // newest first
     local function void hunt_frame(bit [34:0] frame);
       bit [25:0] data;
       bit repeated;
@@ -339,7 +345,7 @@ package mookaite_model;
         repeat (36)
           void'(held.pop_front());
         counted = 0;
-        passed_data.delete();
+        passed_signatures.delete();
         slips++;
         return;
       end
@@ -348,16 +354,16 @@ package mookaite_model;
         void'(held.pop_front());
       data = decode_frame(frame).data;
       repeated = 1'b0;
-      foreach (passed_data[i])
-        if (passed_data[i] == data)
+      foreach (passed_signatures[i])
+        if (passed_signatures[i] == data_signature(data))
           repeated = 1'b1;
       if (!repeated) begin
         counted++;
         frames_counted++;
       end
-      passed_data.push_front(data);
-      if (passed_data.size() > 3)
-        void'(passed_data.pop_back());
+      passed_signatures.push_front(data_signature(data));
+      if (passed_signatures.size() > 3)
+        void'(passed_signatures.pop_back());
       if (counted == GEARBOX_FRAMES_TO_LOCK) begin
         start_hunt();
         locked = 1'b1;

@@ -58,15 +58,19 @@ module frame_gearbox (
     wire        hunt_good = clock_good & code_good;
     wire        slip = frame_ready & ~locked & ~hunt_good;
 
-    // new data
+    // new data, told by an 8-bit signature
     // every data bit sits at c[3] or above, so the flag inverts all of them
     wire [25:0] data = data_of(code_received) ^ {26{balance_flag}};
-    reg  [25:0] previous_data;
-    reg  [25:0] second_previous_data;
-    reg  [25:0] third_previous_data;
+    wire  [7:0] signature = data[7:0] ^ data[15:8] ^ data[23:16] ^ {6'd0, data[25:24]};
+    reg   [7:0] previous_signature;
+    reg   [7:0] second_previous_signature;
+    reg   [7:0] third_previous_signature;
+    reg   [1:0] passed_frames;
     wire        first_passing = (good_frames == 4'd0);
-    wire        new_data = (data != previous_data) & (data != second_previous_data) & (data != third_previous_data);
-    wire        counted = first_passing | new_data;
+    wire        new_first = (signature != previous_signature);
+    wire        new_second = (passed_frames < 2'd2) | (signature != second_previous_signature);
+    wire        new_third = (passed_frames < 2'd3) | (signature != third_previous_signature);
+    wire        counted = first_passing | (new_first & new_second & new_third);
     wire        pass_frame = frame_ready & ~locked & hunt_good;
 
     // the frame that gives lock and the frame that loses it are not delivered
@@ -114,23 +118,30 @@ module frame_gearbox (
             locked <= 1'b0;
             lock_lost <= 1'b0;
             good_frames <= 4'd0;
+            passed_frames <= 2'd0;
             bad_frames <= 2'd0;
         end else if (clear) begin
             locked <= 1'b0;
             lock_lost <= 1'b0;
             good_frames <= 4'd0;
+            passed_frames <= 2'd0;
             bad_frames <= 2'd0;
         end else begin
             lock_lost <= 1'b0;
             if (frame_ready & ~locked) begin
                 if (!hunt_good) begin
                     good_frames <= 4'd0;
-                end else if (counted) begin
-                    if (good_frames == GOOD_TO_LOCK) begin
-                        good_frames <= 4'd0;
-                        locked <= 1'b1;
-                    end else begin
+                    passed_frames <= 2'd0;
+                end else if (counted & (good_frames == GOOD_TO_LOCK)) begin
+                    good_frames <= 4'd0;
+                    passed_frames <= 2'd0;
+                    locked <= 1'b1;
+                end else begin
+                    if (counted) begin
                         good_frames <= good_frames + 4'd1;
+                    end
+                    if (passed_frames != 2'd3) begin
+                        passed_frames <= passed_frames + 2'd1;
                     end
                 end
             end
@@ -178,8 +189,8 @@ module frame_gearbox (
         end
     end
 
-    // data of the last three passing frames
-    // the first frame to pass since hunt began or a frame failed loads all three, so they need no clear
+    // signatures of the last three passing frames
+    // passed_frames tells which of them belong to this hunt, so they need no clear
     wire data_clk;
 
     clock_gate u_data_gate (
@@ -191,13 +202,13 @@ module frame_gearbox (
 
     always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
-            previous_data <= 26'd0;
-            second_previous_data <= 26'd0;
-            third_previous_data <= 26'd0;
+            previous_signature <= 8'd0;
+            second_previous_signature <= 8'd0;
+            third_previous_signature <= 8'd0;
         end else begin
-            previous_data <= data;
-            second_previous_data <= first_passing ? data : previous_data;
-            third_previous_data <= first_passing ? data : second_previous_data;
+            previous_signature <= signature;
+            second_previous_signature <= previous_signature;
+            third_previous_signature <= second_previous_signature;
         end
     end
 

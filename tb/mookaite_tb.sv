@@ -980,7 +980,7 @@ module mookaite_tb;
     word_cycles(1150);
     for (int step = 0; step < 4; step++) begin
       for (int link = 0; link < LINKS; link++)
-        phase_jump[link] = -0.5;
+        jump_wire(link, -0.5);
       word_cycles(230);
       for (int link = 0; link < LINKS; link++)
         ppm[link] = -30.0;
@@ -995,7 +995,7 @@ module mookaite_tb;
       // a quarter-bit jump between the second and third steps reaches the two other classes
       if (step == 1) begin
         for (int link = 0; link < LINKS; link++)
-          phase_jump[link] = -0.25;
+          jump_wire(link, -0.25);
         word_cycles(1150);
       end
     end
@@ -1137,7 +1137,7 @@ module mookaite_tb;
     idle_word[link] = '0;
     wait_sent(link, 0);
     word_cycles(40);
-    phase_jump[link] = 1.0;
+    jump_wire(link, 1.0);
     current(link).reference.add_lock_loss();
     word_cycles(40);
     idle_changes[link] = 1'b1;
@@ -1420,12 +1420,13 @@ module mookaite_tb;
     end
   endtask
 
-  // wire position of each link's next sample 0, in bits, while no link has run at a frequency offset or
-  // taken a phase jump: the front end's model starts each link at phase[link] on its first edge and moves
-  // it 70 samples of a quarter bit at every edge
+  // wire position of each link's next sample 0, in bits: the front end's model starts each link at phase[link]
+  // on its first edge, moves it 70 samples of a quarter bit at every edge at 0 ppm, and adds each phase jump,
+  // which the bench writes through jump_wire
   real first_phase[LINKS];
   bit first_phase_taken = 1'b0;
-  bit wire_steady = 1'b1;
+  real wire_jumps[LINKS] = '{default: 0.0};
+  bit wire_offset = 1'b0;
 
   always @(ref_clk) begin
     #0.5;
@@ -1434,16 +1435,21 @@ module mookaite_tb;
       first_phase_taken = 1'b1;
     end
     for (int link = 0; link < LINKS; link++)
-      if (ppm[link] != 0.0 || phase_jump[link] != 0.0)
-        wire_steady = 1'b0;
+      if (ppm[link] != 0.0)
+        wire_offset = 1'b1;
   end
+
+  function automatic void jump_wire(int link, real bits);
+    phase_jump[link] = bits;
+    wire_jumps[link] += bits;
+  endfunction
 
   function automatic real wire_position(int link);
     real position;
 
-    position = first_phase[link] + 17.5 * real'(word_count);
-    if (!wire_steady)
-      fail($sformatf("wire position of link %0d: a frequency offset or a phase jump came first", link));
+    position = first_phase[link] + 17.5 * real'(word_count) + wire_jumps[link];
+    if (wire_offset)
+      fail($sformatf("wire position of link %0d: a frequency offset came first", link));
     if (frames_sent[link] != longint'($floor((position - 0.25) / 35.0)) + 1)
       fail($sformatf("wire position of link %0d: %.2f bits, but %0d frames sent", link, position, frames_sent[link]));
     return position;
@@ -1489,7 +1495,7 @@ module mookaite_tb;
 
       jump = real'(first_bit[link]) - wire_position(link);
       jump -= 35.0 * $floor(jump / 35.0);
-      phase_jump[link] = jump;
+      jump_wire(link, jump);
     end
     @(ref_clk);
     #1.0;

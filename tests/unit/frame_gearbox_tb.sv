@@ -124,6 +124,13 @@ module frame_gearbox_tb;
         return f >= first && f < first + length;
     endfunction
 
+    function automatic bit signature_recent(bit [25:0] data, int f);
+        for (int back = 1; back <= 3 && back <= f; back++)
+            if (data_signature(data) == data_signature(data_sent[f - back]))
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
     function automatic void build_stream(int skipped);
         bit [34:0] value;
         bit [25:0] data;
@@ -136,10 +143,11 @@ module frame_gearbox_tb;
         for (int p = 0; p < MAX_BITS; p++)
             frame_at[p] = -1;
         for (int f = 0; f < FRAMES; f++) begin
-            // data changes from frame to frame except in the repeated sections
+            // data changes from frame to frame except in the repeated sections, and its signature differs from
+            // those of the three frames before it, so that every frame counts in hunt
             do
                 data = 26'($urandom);
-            while (f > 0 && (data == data_sent[f - 1] || data == {2'b00, blank_pixel, blank_pixel}));
+            while (f > 0 && (signature_recent(data, f) || data == {2'b00, blank_pixel, blank_pixel}));
             if (in_section(f, REPEAT_LOSS + 4, REPEAT_LENGTH))
                 data = data_sent[FIRST_LOSS + 4 + 15];
             if (in_section(f, BLANK_CLEAR, BLANK_LENGTH))

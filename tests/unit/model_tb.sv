@@ -497,8 +497,19 @@ module model_tb;
     words.delete();
     sent.delete();
     disparity = 0;
+    // signatures differ from those of the three words before, so that every frame counts in hunt
     for (int i = 0; i < 60; i++) begin
-      words.push_back(26'($urandom()));
+      bit [25:0] word;
+      bit recent;
+
+      do begin
+        word = 26'($urandom());
+        recent = 1'b0;
+        for (int back = 1; back <= 3 && back <= i; back++)
+          if (data_signature(word) == data_signature(words[i - back]))
+            recent = 1'b1;
+      end while (recent);
+      words.push_back(word);
       sent.push_back(encode_frame(words[i], disparity));
     end
     for (int i = 20; i < 23; i++)
