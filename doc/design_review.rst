@@ -294,5 +294,5 @@ The fault below was shown on revision 3.0's RTL with the input given, and the sp
    * - F6
      - A camera whose blanking alternates between two words locks a link at a wrong alignment: with 0x0135570 and 0x0732721 from the release of ``rst_n``, link 0 locks at frame bit 22, puts 368 line entries and 368 frame-end entries on the bus during blanking and loses lock when the frames begin. The two frames that a window at that offset straddles form code words again, and their data change every frame, so every frame counts. About 1 random pair of blanking words in 5,340 and 1 triple in 2.7 million does the same (R98).
      - serious
-     - A passing frame counts toward lock only when its data differ from each of the last three passing frames, so a repeated sequence of one, two or three words leaves at most three counted frames at any alignment. Four or more words, and blanking counters, are left with the chances that the specification's Frame gearbox section gives.
+     - A passing frame counts toward lock only when the 8-bit signature of its data differs from those of each of the last three passing frames, so a repeated sequence of one, two or three words leaves at most three counted frames at any alignment. Four or more words, and blanking counters, are left with the chances that the specification's Frame gearbox section gives.
      - the repeated-blanking case of run ``test=frame_lock`` (two words on links 0 to 2 and three on link 3, each reaching its wrong offset first), and the gearbox unit bench's sweeps of 32 two-word and 6 three-word sequences and its directed case of six words in which a word returns after three others

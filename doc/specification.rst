@@ -206,12 +206,14 @@ In hunt a frame passes only when it also passes its code check: after the flag i
      - frames go to the decoder, and 4 frames in a row that fail the clock check give loss of lock, which is counted and returns to hunt
 
 In hunt a frame is checked once 36 bits are held, and a frame that fails is dropped together with the bit after it.
-A passing frame is counted when it is the first to pass since hunt began or since the last failing frame, or when its data bits differ from those of each of the three passing frames before it (of each one that passed since then, when fewer than three did).
+A passing frame is counted when it is the first to pass since hunt began or since the last failing frame, or when the signature of its data bits differs from those of each of the three passing frames before it (of each one that passed since then, when fewer than three did).
+The signature is the exclusive OR of the data's bits 7 to 0, 15 to 8 and 23 to 16 and of bits 25 and 24 in its bits 1 and 0.
+Frames with different data share a signature about once in 256, which holds such a frame back from the count, and a repeated frame never counts.
 The count needs new data because a camera that repeats a short sequence of words, as in blanking, can send a stream that passes both checks at a wrong alignment too, where the bits of two neighbouring frames form code words again.
 At every offset from 2 to 33 bits a change of either neighbouring frame's flag changes the result of the checks, so within a run of passing frames every flag is fixed and the frames repeat exactly with the camera's words.
 A repeated sequence of one, two or three words therefore leaves at most three counted frames at any alignment, so a link does not lock while its camera sends one, and locks once the data leave the sequence.
 A sequence of four or more words can still lock a link at a wrong alignment when all of its windows pass at one offset.
-In R98 this happened for one random sequence of four blanking words in about 30 million (3.3e-8), and for five words the estimate is 1.8e-10.
+In R98, which compared the full data, this happened for one random sequence of four blanking words in about 30 million (3.3e-8), and for five words the estimate is 1.8e-10; a frame whose signature differs has different data too, so the signature can only lower these figures.
 Words that differ in a few bits only, such as a blanking counter, lock far more often: four words with a 2-bit counter in pixel bit 0 locked a link at a wrong alignment in 8.8e-4 of link-ups (R98).
 When locked, a frame is taken at 35 bits.
 The frame that completes the 16 for lock and the frame that completes the 4 for loss are not delivered, and the frame that loses lock does not slip the alignment.
@@ -498,14 +500,14 @@ The run is refused when the bench fails, when a flop cannot be given to exactly 
      - asynchronous to 0, and a synchronous clear to 0 on ``ring_hold``
      - 84.8
      - 339.1
-   * - frame gearbox, the last three passing frames' data ``previous_data``, ``second_previous_data``, ``third_previous_data``
+   * - frame gearbox, the last three passing frames' signatures ``previous_signature``, ``second_previous_signature``, ``third_previous_signature``
      - 4
-     - 78
+     - 24
      - 0.06% (estimate)
      - ``pass_frame``, a frame that passes both checks in hunt
      - asynchronous to 0
-     - 369.0
-     - 1,476.0
+     - 99.7
+     - 398.8
    * - register file, SPI read data ``read_data``
      - 1
      - 16
@@ -548,16 +550,16 @@ The run is refused when the bench fails, when a flop cannot be given to exactly 
      - 251.4
    * - all
      - 45
-     - 1,276 flops
+     - 1,060 flops
      -
      -
      -
      -
-     - 4,505.7
+     - 3,428.5
 
 Flop counts are those of the synthesized netlist, in which constant bits are removed (two bits of ``frame``, six of ``code_held`` and four of ``ram_data`` in each link) and the top bits of ``commit_count`` and ``commit_gray``, which are always equal, are merged.
 The decoder's and the gearbox's shares are near one half because a frame arrives every second cycle while a link is locked.
-The share of the gearbox's three data registers is an estimate from their load condition, which holds only on frames that pass in hunt, about 16 for each lock when the data change every frame, and the workload run locks each link once.
+The share of the gearbox's three signature registers is an estimate from their load condition, which holds only on frames that pass in hunt, about 16 for each lock when the data change every frame, and the workload run locks each link once.
 Registers of at least 8 flops that load at fewer than half of the edges and are not gated are listed below.
 
 .. list-table:: Register groups of 8 flops or more, under 50% load share, not gated
@@ -1192,7 +1194,7 @@ Revisions
      - release 2.1's function in the RTL with lower power and four functional repairs, on every layer
    * - 4.0
      - 0x0400
-     - revision 3.0 with a gearbox that counts toward lock only data that differ from the last three passing frames, on every layer
+     - revision 3.0 with a gearbox that counts toward lock only data whose signature differs from the last three passing frames', on every layer
 
 Revision 2.0 keeps release 1.1's ports, pads, pad order, die, front end, keep-out band, SRAM bank, power grid, clocks, modes and constraints.
 Its outline is release 1.1's, held by the flow (``HELD_CORE_AREA``), because the outline was fixed from the first synthesis; the synthesized cell area grew by 0.4% with release 1.2's logic, and the starting utilization over the L is 52.0%.
@@ -1202,7 +1204,7 @@ Its RTL is revision 2.0's with release 2.1's change applied from its patches and
 Its start (7cde086) has no power change, and the power work left the bench's files as they were.
 The functional repairs that followed change the RTL, the reference model and the bench (Frame gearbox, Line buffer, Pointers and crossing, Overflow), and the bench's idle words now change every cycle, so that a link locks before its camera's first frame.
 
-Revision 4.0 is revision 3.0 with one change of function, the gearbox's count toward lock (Frame gearbox), which puts three data registers behind the gate that held one, and with ``REVISION`` 0x0400.
+Revision 4.0 is revision 3.0 with one change of function, the gearbox's count toward lock (Frame gearbox), which puts three 8-bit signature registers behind the gate that held the previous frame's 26 data bits, and with ``REVISION`` 0x0400.
 Its ports, pads, pad order, die, front end, SRAM bank, spare islands, clocks, modes, constraints, goals and flow are revision 3.0's, and it is built on every layer.
 
 The gated RTL as it stood before those repairs (b2d50ef) is proven against revision 3.0's start by ``make revision-equiv`` run at that commit, gated registers included.

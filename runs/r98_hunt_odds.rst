@@ -5,6 +5,7 @@ R98: wrong-alignment locks on repeated blanking words
 A camera whose blanking alternates between two words locked link 0 at frame bit 22 on revision 3.0 (words 0x0135570 and 0x0732721 from a running disparity of 0), because the two frames that a window at a wrong offset straddles can form code words again, and their data change from frame to frame, so every frame counted toward lock.
 Revision 4.0 counts a passing frame only when its data differ from each of the last three passing frames (specification, Frame gearbox).
 R98 measures how often either count rule locks at a wrong alignment on a camera that repeats k random blanking words.
+It compares the full 26 data bits; revision 4.0 as built compares an 8-bit signature of them, which counts only frames that the full data would count too, so its chances are at most those below.
 
 ``make hunt-odds`` at 4494395 builds ``scripts/hunt_odds.cpp`` and runs ``build/hunt_odds --seed 1 --threads 4`` (35 min 29 s on 4 threads).
 The program encodes the words with the specification's code word and DC balance from a start disparity drawn from -8 to 8, drops a bit phase drawn from 0 to 34, feeds the gearbox 18 and 17 bits a cycle in turn for 3,000 ``word_clk`` cycles, and runs the hunt under both rules on the same frames.

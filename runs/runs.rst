@@ -831,6 +831,22 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - not placed
+   * - R99
+     - ``make signoff`` of revision 4.0 with full-data history from a clean clone of 6ca19b5, resumed after two stops in the tree stage and one in the finishing stages, and ``signoff run --record`` at 8bb53b2: SIGNOFF FAIL, 27 passed, failed ``gatesim`` (the bench's wire position) and ``faults`` (floorplan check on utilization 52.8%, clock report); core power 41.96 mW, tree stage 2.196 / 0.389 ns; see ``runs/r99_revision_4_build.rst``
+     - +0.441
+     - 0
+     - +0.080
+     - 0
+     - clean
+     - 698,586
+   * - R100
+     - CI from a clean clone of 8bb53b2 with an empty home (1,360 s), failed at the floorplan check: starting utilization over the L 52.8%, above 52%
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.
