@@ -8,19 +8,22 @@ The chip, `mookaite_chip`, holds the 84-pad ring, the front end and about 30,000
 
 <img src="runs/r90_routed.png" width="320" alt="routed mookaite_chip of release 3.0 (R90) with seal ring and fill: front end in the north-west corner, SRAM bank with its two logic bands, pads on four sides">
 
-Main is release 3.0, an all-layer revision with `REVISION` 0x0300.
-It has release 2.1's function with four repairs, and lower power.
-The repairs are a gearbox that cannot lock at a wrong alignment on a repeated blanking word, ring entry counts that hold every entry of the ring, a dropped line's error flag carried to its frame, and frame start on the first line of a frame only; the hand-off's constraints now propagate every clock (specification, Frame gearbox, Line buffer, Pointers and crossing; integration notes, Hand-off views).
-For power, the clock trees' leaves are sized to their load, and 45 RTL clock gates stop 1,068 flops that seldom load.
-Release 3.0 was built and judged in R90 and recorded in R91, and meets every target of the requirements and every goal of the revision, 40.83 mW of core power at the slow corner and +0.438 ns of slow setup among them, but one target of its own specification (below).
-Ports, pads, pad order, die, front end, SRAM bank, spare islands, clocks, modes and the locked limits are release 2.1's, but for the limits' power corner, which is now the slow corner.
+Main is revision 4.0, an all-layer revision with `REVISION` 0x0400, which has no layout of its own yet.
+It is release 3.0 with one more repair: in hunt the gearbox counts a passing frame toward lock only when the 8-bit signature of its data differs from those of the last three passing frames, so a camera whose blanking repeats one, two or three words cannot lock a link at a wrong alignment (specification, Frame gearbox; design review results, F6).
+Release 3.0's repairs are a gearbox that cannot lock at a wrong alignment on one repeated blanking word, ring entry counts that hold every entry of the ring, a dropped line's error flag carried to its frame, and frame start on the first line of a frame only; the hand-off's constraints propagate every clock (specification, Frame gearbox, Line buffer, Pointers and crossing; integration notes, Hand-off views).
+For power, the clock trees' leaves are sized to their load, and 45 RTL clock gates stop 1,060 flops that seldom load.
+Ports, pads, pad order, die, front end, SRAM bank, spare islands, clocks, modes, goals and the locked limits are release 3.0's.
 
-The design is not signed off: besides the two checks of the command that stay open on faults of the command itself, the project's clock report misses its per-tap estimate on 3 of the word clock's 72 taps, by at most 0.018 ns, and the sign-off's check of the two faults planted for that report has no passing baseline (see Status).
+The last layout is R99, revision 4.0 as it stood at 8bb53b2, which kept the last three frames' full 26 data bits: its starting utilization over the L came to 52.8% against the requirements' 52%, so the RTL now keeps 8-bit signatures instead, and that RTL has not been laid out.
+R99's sign-off (SIGNOFF FAIL, 27 passed) met every goal, 41.96 mW of core power and +0.441 ns of slow setup among them, and failed on a fault of the bench that is now repaired, on the clock report and on the floorplan check's utilization (see Status).
+Release 3.0 (R90, recorded in R91) is the last recorded layout, and `runs/signoff.csv` holds its figures.
+The design is not signed off.
 
 ## Releases
 
 | release | commit | `REVISION` | how it was built | verdict |
 |---|---|---|---|---|
+| 4.0 with full-data history (not a release) | 6ca19b5, fast-forwarded to c42fa29 and 61e4407 for the tree stage, to 632b23c for the finishing stages and to 8bb53b2 before its sign-off run | 0x0400 | `make signoff` from a clean clone with the lock beside it, resumed in the same build folder after each stop, then `signoff run --record` (R99) | SIGNOFF FAIL, 27 passed, failed `gatesim` (the bench's wire position missed a phase jump at one gate-level seed) and `faults` (the floorplan check fails on utilization and the clock report on its estimate), open only the two rows; `runs/signoff.csv` was not taken from it |
 | 3.0 | 3bc7c99, fast-forwarded to 54403eb before its sign-off run and to 1865611 before the recording run | 0x0300 | `make signoff` from a clean clone with the lock beside it (R90), then `signoff run --record` on its database (R91) | R90 SIGNOFF FAIL, 28 passed, failed `faults` (the clock report fails on the build) and `record`; R91 SIGNOFF OPEN, 28 passed, open `routing`, `parasitics` and `faults`, each on a row of `signoff/pending` |
 | 3.0's flow before the repairs, with the slow power corner (not a release) | b2d50ef | 0x0300 | `make signoff` from a clean clone with the lock beside it (R89) | SIGNOFF FAIL, 28 passed, failed `faults` (the clock report fails on the build) and `record`; open only the two rows |
 | 3.0, third full build (main's flow, not a release) | 18d4ba4 | 0x0300 | `make signoff` from a clean clone with the lock beside it (R84) | SIGNOFF FAIL, 28 passed, failed `faults` (the clock report fails on the build) and `record`; open only the two rows |
@@ -37,7 +40,8 @@ The design is not signed off: besides the two checks of the command that stay op
 R65's clone was fast-forwarded to cc16d07 during the flow's routing, before its sign-off run; that commit changes only the floorplan check's expected `REVISION`, which no flow stage reads (`runs/r65_release_build.rst`).
 R59's clone was likewise made of 97278e6 and fast-forwarded to e433fa6, which adds only `VERSION` and release 2.1's rows of `runs/signoff.csv` (`runs/r59_release_build.rst`).
 R90's clone was made of 3bc7c99 and fast-forwarded during its flow to 54403eb, which adds only the reference model, the bench, the unit benches, documents and the core-power goal, and before R91 to 1865611, which adds the pending rows; no file that the flow reads differs (`runs/r90_functional_repairs_build.rst`).
-Release 3.0 builds from 1865611 or a later main with `make signoff`, release 2.1 as released from e433fa6 with `make signoff`, revision 2.0 from bff9a8d with `make signoff` and release 1.2 from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
+R99's clone was made of 6ca19b5 and fast-forwarded to the flow's repairs of its tree stage and finishing stages, each made after the flow stopped there, and to the bench's repair of the locked front-end model; synthesis, floorplan and placement are those of 6ca19b5, which no later commit changes (`runs/r99_revision_4_build.rst`).
+Main builds revision 4.0 with `make signoff`, release 3.0 builds from 1865611 with `make signoff`, release 2.1 as released from e433fa6 with `make signoff`, revision 2.0 from bff9a8d with `make signoff` and release 1.2 from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
 `eco/` keeps the scripts of release 1.2's functional ECO, which run at 891abcb (`make eco-signoff`), and `eco/metal/` those of release 2.1's metal-only change, which run at e433fa6, with their planted faults, for later changes; release 2.1's patches, change file, configuration and make targets are in e433fa6. Neither is part of the build or of CI.
 
 ## RTL freeze
@@ -47,35 +51,37 @@ R65's record holds the proof of `rtl/` against release 2.1's patched sources, wi
 The freeze was lifted again for revision 3.0's four functional repairs (the gearbox's hunt, the ring entry counts, a dropped line's error and frame start), each with a bench case that fails on the RTL before it (`runs/r90_functional_repairs_build.rst`).
 `make revision-equiv` proves the gated RTL as it stood before those repairs (b2d50ef) against revision 3.0's start (7cde086), gated registers included, and runs at b2d50ef (specification, Revisions).
 Earlier, release 1.1's freeze was lifted for release 1.2's ECO (73e1f5a) and for the revision-bit wrappers (4acc90e).
+The freeze was lifted again for revision 4.0's gearbox repair (6ca19b5), with bench and unit-bench cases that fail on the RTL before it, and once more for its 8-bit signatures, which R99's utilization called for.
 A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for release 3.0 (R90), for R89, main's flow before the repairs with the slow power corner, and for R84, the same flow before the long-net sizing, whose power and drop were measured at the typical corner; R78's and R65's figures are in their records.
-Revision 3.0's own goals are in `signoff/mookaite_chip.toml`.
+Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for R99, revision 4.0 with full-data history (8bb53b2, not main's RTL), for release 3.0 (R90) and for R89, release 3.0's flow before its repairs; R84's, R78's and R65's figures are in their records.
+The revision's own goals are in `signoff/mookaite_chip.toml`.
 
-| target | specification or goal | release 3.0 (R90) | R89 (b2d50ef) | R84 (18d4ba4) |
+| target | specification or goal | R99 (revision 4.0 at 8bb53b2) | release 3.0 (R90) | R89 (b2d50ef) |
 |---|---|---|---|---|
-| core power, `power_mw - pad_power_mw - macro_power_mw` | at most 42.8 mW at the slow corner (52.0 mW at the typical corner) | 40.83 mW, met | 39.75 mW | 48.30 mW, typical corner |
-| power, `power_mw` | none | 188.16 mW | 187.07 mW | 219.68 mW, typical corner |
-| setup func slow / typ / fast | at least +0.2 ns slow | +0.438 / +2.247 / +3.158 ns, met | +0.238 / +2.127 / +3.112 ns | +0.231 / +2.122 / +3.112 ns |
-| setup shift and capture slow / typ / fast | none | +3.180 / +3.839 / +4.212 ns | +3.186 / +3.798 / +4.158 ns | +3.189 / +3.799 / +4.159 ns |
-| hold func slow / typ / fast | at least +0.05 ns slow and fast | +0.197 / +0.142 / +0.074 ns, met | +0.230 / +0.148 / +0.081 ns | +0.234 / +0.151 / +0.080 ns |
-| hold shift and capture slow / typ / fast | at least +0.05 ns slow and fast | +0.197 / +0.142 / +0.084 ns, met | +0.230 / +0.148 / +0.081 ns | +0.234 / +0.150 / +0.080 ns |
-| word clock at the tree stage, insertion / skew | at most 2.3 / 0.3 ns | 1.842 / 0.255 ns, met | 1.882 / 0.261 ns | 1.881 / 0.210 ns |
-| word clock routed, insertion / skew / derated spread | 2.4 / 0.4 / 0.6 ns, no tap sized after routing | 1.875 / 0.269 / 0.453 ns, none sized, met | 1.919 / 0.279 / 0.465 ns | 1.899 / 0.219 / 0.405 ns |
-| taps within 0.05 ns of the tree-stage estimate | all | **69 of 72**, largest 0.068 ns | **61 of 64**, largest 0.070 ns | **59 of 64**, largest 0.117 ns |
+| core power, `power_mw - pad_power_mw - macro_power_mw` | at most 42.8 mW at the slow corner (52.0 mW at the typical corner) | 41.96 mW, met | 40.83 mW, met | 39.75 mW |
+| power, `power_mw` | none | 189.28 mW | 188.16 mW | 187.07 mW |
+| setup func slow / typ / fast | at least +0.2 ns slow | +0.441 / +2.241 / +3.175 ns, met | +0.438 / +2.247 / +3.158 ns, met | +0.238 / +2.127 / +3.112 ns |
+| setup shift and capture slow / typ / fast | none | +3.580 / +4.063 / +4.340 ns | +3.180 / +3.839 / +4.212 ns | +3.186 / +3.798 / +4.158 ns |
+| hold func slow / typ / fast | at least +0.05 ns slow and fast | +0.245 / +0.142 / +0.080 ns, met | +0.197 / +0.142 / +0.074 ns, met | +0.230 / +0.148 / +0.081 ns |
+| hold shift and capture slow / typ / fast | at least +0.05 ns slow and fast | +0.245 / +0.142 / +0.080 ns, met | +0.197 / +0.142 / +0.084 ns, met | +0.230 / +0.148 / +0.081 ns |
+| starting utilization over the L | 52% | **52.8%** | 52.2% | 52.2% |
+| word clock at the tree stage, insertion / skew | at most 2.3 / 0.3 ns | 2.196 / **0.389** ns | 1.842 / 0.255 ns, met | 1.882 / 0.261 ns |
+| word clock routed, insertion / skew / derated spread | 2.4 / 0.4 / 0.6 ns, no tap sized after routing | 2.181 / 0.370 / 0.578 ns on both extractions | 1.875 / 0.269 / 0.453 ns, none sized, met | 1.919 / 0.279 / 0.465 ns |
+| taps within 0.05 ns of the tree-stage estimate | all | **66 of 72**, largest 0.135 ns (mean of link 3's frame gate) | **69 of 72**, largest 0.068 ns | **61 of 64**, largest 0.070 ns |
 | electrical (fanout 8) | every pin | clean | clean | clean |
-| bus lag slow / fast, register spread | -1.0 to 4.5 ns, 150 ps | 3.544-4.233 / 1.312-1.785 ns, 0.141 ns | 3.561-4.439 / 1.326-1.846 ns, 0.075 ns | 3.561-4.446 / 1.325-1.848 ns, 0.079 ns |
-| static drop VDD / VSS, at the slow corner | at most 3% | 1.336% / 1.265%; 1.482% / 1.458% at the front end's straps | 1.334% / 1.263%; 1.480% / 1.457% | 1.179% / 1.116%, typical corner |
+| bus lag slow / fast, register spread | -1.0 to 4.5 ns, 150 ps | 3.545-4.246 / 1.323-1.784 ns, 0.092 ns | 3.544-4.233 / 1.312-1.785 ns, 0.141 ns | 3.561-4.439 / 1.326-1.846 ns, 0.075 ns |
+| static drop VDD / VSS, at the slow corner | at most 3% | 1.342% / 1.272%; 1.490% / 1.466% at the front end's straps | 1.336% / 1.265%; 1.482% / 1.458% at the front end's straps | 1.334% / 1.263%; 1.480% / 1.457% |
 | throughput | at least 147 Mpixel/s | 172.1 | 172.1 | 172.1 |
-| logic cells / placed area | about 30,000 | 30,487 / 672,636 um2 | | 29,621 / 650,297 um2 |
-| DRC / LVS / antenna | clean | clean / clean, 331,044 instances, 41,991 nets / clean | clean / clean / clean | clean / clean, 336,021 instances, 41,011 nets / clean |
-| clock-pin slew, typical | at most 150 ps | 124 ps | | 138 ps |
-| coverage lines / branches | 90% | 99.5% / 98.4% | | 99.4% / 98.6% |
-| mutants all / control, four draws | 26 of 30, 14 of 20 each | default 29/20 (R90); R95's draws on the later bench 30/20, 30/20, 27/20, 28/20 | | default 29/20; R74's draws 29/20, 29/19, 27/17, 26/20 |
+| logic cells / placed area | about 30,000 | 31,594 / 698,586 um2 | 30,487 / 672,636 um2 | |
+| DRC / LVS / antenna | clean | clean / clean / clean | clean / clean, 331,044 instances, 41,991 nets / clean | clean / clean / clean |
+| clock-pin slew, typical | at most 150 ps | 133 ps | 124 ps | |
+| coverage lines / branches | 90% | 99.5% / 98.4% | 99.5% / 98.4% | |
+| mutants all / control | 26 of 30, 14 of 20 each | default draw 30/20 | default 29/20 (R90); R95's draws on the later bench 30/20, 30/20, 27/20, 28/20 | |
 
-The R90 record (`runs/r90_functional_repairs_build.rst`) has the repairs, their tests and the build's figures, the R89 record (`runs/r89_slow_power_corner.rst`) the move to the slow power corner and the restated goal, and the R84 record (`runs/r84_release_build.rst`), R86 (`runs/r86_long_net_drivers.rst`), R83 (`runs/r83_middle_drop.rst`), R78, R75, R74 and R73 the word clock's and the gated RTL's history.
+The R99 record (`runs/r99_revision_4_build.rst`) has the repair, its tests, the flow's repairs and the build's figures, the R98 record (`runs/r98_hunt_odds.rst`) the chances of a wrong-alignment lock, the R90 record (`runs/r90_functional_repairs_build.rst`) release 3.0's repairs and build, the R89 record (`runs/r89_slow_power_corner.rst`) the move to the slow power corner and the restated goal, and the R84 record (`runs/r84_release_build.rst`), R86 (`runs/r86_long_net_drivers.rst`), R83 (`runs/r83_middle_drop.rst`), R78, R75, R74 and R73 the word clock's and the gated RTL's history.
 
 ## Power
 
@@ -94,27 +100,27 @@ Sign-off measures power at the slow corner, on the bench's workload run.
 | total, `power_mw` | 188.158 | |
 
 All flops and latches take 21.96 mW.
+R99 was not grouped this way; sign-off gave it 189.28 mW in all and 41.96 mW of core power, with 22.31 mW in sequential cells.
 Each analog pad's 6.750 mW lies on its open `padres` pin, to which the analysis gives the timer's default activity of 1e8 toggles a second, and none on the analog nets themselves; with the front end's 24 mW counted twice, these figures are not the chip's.
 R84's power record (`runs/r84_power_record.txt`) gives the typical corner's figures of the same flow before the repairs: `word_clk` tree 10.51 mW, `out_clk` tree 4.24 mW and flops 25.81 mW.
 
 ## Bench
 
-The bench (`tb/`, the model and the front end's model) follows revision 3.0's functional repairs, with a case for each, and its idle words change every cycle, so that a hunting link, which counts only changed data toward lock, locks before the camera's first frame.
+The bench (`tb/`, the model and the front end's model) follows revision 3.0's functional repairs and revision 4.0's hunt, with a case for each, and its idle words change every cycle, so that a hunting link, which counts only new data toward lock, locks before the camera's first frame.
+The frame_lock run sends each link blanking of two or three words from the release of `rst_n`, at a bit phase whose first passing window is the sequence's wrong one, and no link may lock, count or write during it.
 In every run and every cycle it compares each output that the interface defines: `out_data` and `out_valid` on every `out_clk` cycle, with `out_data` holding the last word sent while `out_valid` is low; `irq` at every `word_clk` edge; `spi_miso` at every bit while `spi_cs_n` is low; and each link's back-channel bit and DAC code at every `word_clk` edge, against a reference that keeps every timing that an SPI access, a frame-sync edge or a link reset allows.
 The interface names the cycles that it leaves free, and the bench leaves only those.
 Each reset alone (`rst_n`, each link's software reset and the output-path software reset) is met in mid-traffic by an access in its first cycle after the reset ends, exact to the cycle against the model, and by one in the cycle before, which must be refused.
 
 | check (RTL, `signoff run --only`) | bar | result |
 |---|---|---|
-| runs | at most 12 | 12, all pass (12.3 s of simulation) |
-| coverage lines / branches | 90% | 99.5% / 98.4% |
-| mutants, default draw | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 |
-| mutants, `--seed 2` | same | 30 of 30, 20 of 20 |
-| mutants, `--seed 3` | same | 27 of 30, 20 of 20 |
-| mutants, `--seed 4` | same | 28 of 30, 20 of 20 |
+| runs | at most 12 | 12, all pass (9.0 s of simulation, main) |
+| coverage lines / branches | 90% | 99.5% / 98.4% (R99) |
+| mutants, default draw | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (R99) |
+| mutants, `--seed 2`, `--seed 3`, `--seed 4` | same | not run on revision 4.0; on release 3.0's bench (R95) 30/20, 27/20 and 28/20 |
 
-The four draws ran on the bench of the functional repairs with the reset cases that R92's survivors called for (R95, `runs/r95_mutant_draws.rst`); that bench is newer than the one that R90's sign-off judged, and the RTL is the same.
-The survivors left are registers never reset, a gate's test enable that only scan shift exercises, and one comparison bit of a phase loop; R67's record (`runs/r67_mutant_draws.rst`) explains the first kind.
+R99's default draw and coverage ran on revision 4.0 with full-data history and the bench of 8bb53b2; main's signature RTL and bench were judged by `make test`'s bench, mutants and coverage checks in CI only.
+R95's survivors were registers never reset, a gate's test enable that only scan shift exercises, and one comparison bit of a phase loop; R67's record (`runs/r67_mutant_draws.rst`) explains the first kind.
 
 ## Release 2.1
 
@@ -132,18 +138,25 @@ Revision 3.0's spare plan is revision 2.0's: islands on a 200 um pitch and besid
 
 ## Status
 
-R90, release 3.0's build, passed every check of sign-off but `faults` and `record`, with the command's two faults open: RTL, bench, gate-level simulation, coverage and mutants, equivalence, structure and crossings, placement, macros, electrical, power grid, power and IR drop at the slow corner, DRC with density, LVS, routing, antennas, slack, the constraints of all three modes and every goal of the revision.
-Of the own checks it passed the netlist reset simulation, the floorplan check, scan shift through four chains, the drop at the front end's straps, capture-mode timing, the density windows and the tree stage's verdict; the clock report failed on its per-tap estimate.
-R91, `signoff run --record` on R90's database with the pending rows below, gave SIGNOFF OPEN (28 passed, open `routing`, `parasitics` and `faults`), and `runs/signoff.csv` holds its figures.
-The hand-off (`make handoff-views` on R90's database) wrote 21 views, each read back (`runs/r90_handoff_manifest.txt`), and rejected all 12 damaged views of `make handoff-faults`, the ideal clock and the unresolved switch of the constraints among them.
+R99, the layout of revision 4.0 as it stood at 8bb53b2, passed every check of sign-off but `gatesim` and `faults`, with the command's two faults open, and met every goal of the revision.
+- `gatesim`: the frame_lock run failed at one of its gate-level seeds on the bench's own check of the wire position ("wire position of link 1: 657160.07 bits, but 18777 frames sent"), because a phase jump that an earlier case wrote was not counted. The bench now writes every jump through one function that counts it, and its position matched the front end's model at that seed and at the default one.
+- `faults`: five planted faults of the floorplan check have no passing baseline while the check fails on R99's starting utilization (52.8% against 52%), and the two of the clock report none while the report fails.
+- The floorplan check failed on utilization only. Revision 4.0's three 26-bit registers and comparators in each link added 17,814 um2 of synthesized cells to an outline that is held, and main's RTL keeps 8-bit signatures instead, whose starting utilization is 52.3% in CI's floorplan check (R101), within the check's bound.
+- The tree stage's verdict failed on skew, 0.389 ns against 0.3 ns, and the clock report on 6 of 72 taps, up to 0.135 ns; the routed word clock met its budgets (2.181 / 0.370 / 0.578 ns on both extractions).
+Of the other own checks R99 passed the netlist reset simulation, scan shift through four chains, the drop at the front end's straps, capture-mode timing and the density windows.
+R99's clone was resumed after the flow stopped twice in the tree stage and once in the finishing stages, and those repairs are on main (`runs/r99_revision_4_build.rst`).
 
-Open in release 3.0, each in `signoff/pending` with its figure:
+Main's RTL, revision 4.0 with signatures, has no layout, so it is not signed off; its bench, unit benches and CI pass (R101: CI from a clean clone of 7a03469 with an empty home, 1,206 s).
+Release 3.0 (R90, R91) stays the last recorded layout, and its open items were the clock report's per-tap estimate on 3 of 72 taps and the faults planted for it.
 
-- `clock_report`: 3 of the word clock's 72 taps lie 0.051 to 0.068 ns from the tree stage's estimate at their latest sinks, against 0.05 ns: link 2's echo-canceller weight gate (+0.068 ns), link 3's gearbox data gate (+0.055 ns) and link 3's line-writer commit gate (+0.051 ns). Every routed budget is met with room (1.875 / 0.269 / 0.453 ns against 2.4 / 0.4 / 0.6 ns), and no tree cell was sized after the tree stage. R93 traced them: a long leaf net of link 2's weight gate routes 0.043 ns slower than its estimate, and every stage below the middle drop's node in the lower band routes 5 to 7% slower; R84's and R86's misses sat on long inner clock nets and on the trunk's own wire, which routed 7 to 64% away from their estimated capacitance. Class factors (R75), the middle drop (R83, R84) and the long-net sizing (R86) each reduced the misses, from 22 of 62 taps in R78 to 3 of 72, and none removed them.
-- `faults:word_clk_tap_late` and `faults:word_clk_far_tap_sized`: the two faults planted for the clock report have no passing baseline while it fails. `word_clk_far_tap_sized` was seen to fail through the cell comparison on R78's and R84's databases, and `word_clk_tap_late` last failed on its own figure (insertion 4.363 ns) in R72.
-- The two rows of the command's faults, with the project's own check that stands in (both run again with signoff 1.6d on R78's database in R82, where they fail as before):
+Open, each in `signoff/pending` with its figure where sign-off names it:
+
+- `clock_report`: the per-tap estimate (R90: 3 of 72 taps; R99: 6 of 72 taps, up to 0.135 ns), and on R99 the tree stage's skew.
+- `faults:word_clk_tap_late` and `faults:word_clk_far_tap_sized`: no passing baseline while the clock report fails.
+- The two rows of the command's faults, with the project's own check that stands in (tried again with signoff 1.6d on R90's database in R97, where they fail as before):
   - `routing:top_layer`: the check counts the 60 port nets, which reach TopMetal2 only at the kit's bond pads, as signal routing above Metal5; the floorplan check shows every signal and clock wire on Metal1 to Metal5.
   - `parasitics`: the check counts the 12 analog nets, which have no timing, as loaded nets without parasitics, because the analog supplies are special wiring, which the extraction does not carry. The flow's read-back of the analog wires and LVS stand in.
+- A layout of main's RTL, with its sign-off at every level.
 
 The handed-over constraints are written from `constraints/` for the routed design, with every clock propagated and the flow's switches resolved (`scripts/handoff_sdc.tcl`), and each file read alone gives the same constraints as sign-off reads (integration notes, Hand-off views).
 A clock gate's test enable tied low fails the scan shift check (`tests/faults/clock_gate_test_enable_low.tcl`).
@@ -151,10 +164,15 @@ The clock report's tree-stage file lists the cell of each of the word clock's ow
 
 Weaknesses that stay:
 
-- A camera that sends one word throughout never locks its link, and a link locks only once its camera's data changes, so the first frame after a reset or a loss of lock is lost when the camera starts streaming from constant blanking (specification, Frame gearbox).
-- The bench's idle words change every cycle, where R84's bench held them constant, so the workload's power and the load shares of the specification's gating table come from different stimuli; the gearbox's `previous_data` share (0.06%) is an estimate.
+- A camera that repeats one, two or three words never locks its link, so the first frame after a reset or a loss of lock is lost when the camera starts streaming from such blanking (specification, Frame gearbox).
+- Blanking of four or more words can still lock a link at a wrong alignment, about one random sequence of four words in 30 million, and blanking that carries a counter far more often, 8.8e-4 of link-ups for a 2-bit counter in the lowest pixel bit (R98, with the full data; signatures only lower these figures). A count of recent data cannot tell such cycles from a camera's data.
+- Two frames with different data share a signature once in 256, which holds one of them back from the count; a flat test pattern whose frame, line and blank words share signatures locks only at the frame's edges.
+- The frame_lock run's repeated-blanking case reaches the sequence's wrong window first only while the bench's wire position equals the front end's model's, which no port shows; it was compared with the model's own position at two seeds outside the bench, and the case's old-gearbox failure shows the links locking, not where.
+- Revision 4.0's signature RTL has no layout: its synthesized area, placement, tree and timing are judged only through placement in CI, and R99's figures are those of the full-data RTL.
+- The bench's idle words change every cycle, where R84's bench held them constant, so the workload's power and the load shares of the specification's gating table come from different stimuli; the share of the gearbox's signature registers (0.06%) is an estimate.
 - The bus registers' clock spread is 0.141 ns against 0.150 ns (R84: 0.079 ns).
-- The mutant draws leave registers never reset, a gate's test enable at its SCE pin and one bit of link 2's phase-loop comparison as survivors (R95); the last was not worked through.
+- The mutant draws leave registers never reset, a gate's test enable at its SCE pin and one bit of link 2's phase-loop comparison as survivors (R95); the last was not worked through, and draws other than the default one were not run on revision 4.0.
+- On R99's placement the tree stage's estimate rose by 0.143 ns between two leaf passes with 41 cells added, which the cells cannot explain, and link 3's `frame` register lies on both sides of the lower SRAM row; neither was traced.
 - The tree-stage estimate misreads single long clock nets by up to 64% of their capacitance, and trunk branches over about 1 mm (R78: 0.22 ns estimated against 0.55 ns routed on one wire).
 - The echo cancellers' weight gates never close during the workload, so they cost their cells and padding there.
 - The line readers' pointers and the arbiter's bus data are not gated, because the `out_clk` tree takes no gate.
@@ -167,7 +185,7 @@ Weaknesses that stay:
 ## Use
 
 The test command, which CI runs, is `make test`.
-It runs the front end's view check, the unit benches, the four-state reset simulation on the RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks, the flow through detailed placement with its spare stage and gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain (1,230 s in the dry run R96).
+It runs the front end's view check, the unit benches, the four-state reset simulation on the RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks, the flow through detailed placement with its spare stage and gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain (1,206 s in the dry run R101).
 
 | command | what it does |
 |---|---|
