@@ -855,6 +855,14 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - as R17
+   * - R102
+     - mutant draws ``--seed 2``, ``--seed 3`` and ``--seed 4`` on main at f446911, 3 jobs each: 30/30 and 19/20, 27/30 and 19/20, 28/30 and 20/20; control survivors in the gearbox: ``frame_gearbox.v:132`` (a failing frame leaves the count at 2) and ``frame_gearbox.v:69`` (``first_passing`` stuck at 0)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.

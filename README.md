@@ -79,7 +79,7 @@ The revision's own goals are in `signoff/mookaite_chip.toml`.
 | DRC / LVS / antenna | clean | clean / clean / clean | clean / clean, 331,044 instances, 41,991 nets / clean | clean / clean / clean |
 | clock-pin slew, typical | at most 150 ps | 133 ps | 124 ps | |
 | coverage lines / branches | 90% | 99.5% / 98.4% | 99.5% / 98.4% | |
-| mutants all / control | 26 of 30, 14 of 20 each | default draw 30/20 | default 29/20 (R90); R95's draws on the later bench 30/20, 30/20, 27/20, 28/20 | |
+| mutants all / control | 26 of 30, 14 of 20 each | default draw 30/20; on main (R101, R102) 30/20, 30/19, 27/19, 28/20 | default 29/20 (R90); R95's draws on the later bench 30/20, 30/20, 27/20, 28/20 | |
 
 The R99 record (`runs/r99_revision_4_build.rst`) has the repair, its tests, the flow's repairs and the build's figures, the R98 record (`runs/r98_hunt_odds.rst`) the chances of a wrong-alignment lock, the R90 record (`runs/r90_functional_repairs_build.rst`) release 3.0's repairs and build, the R89 record (`runs/r89_slow_power_corner.rst`) the move to the slow power corner and the restated goal, and the R84 record (`runs/r84_release_build.rst`), R86 (`runs/r86_long_net_drivers.rst`), R83 (`runs/r83_middle_drop.rst`), R78, R75, R74 and R73 the word clock's and the gated RTL's history.
 
@@ -114,13 +114,16 @@ Each reset alone (`rst_n`, each link's software reset and the output-path softwa
 
 | check (RTL, `signoff run --only`) | bar | result |
 |---|---|---|
-| runs | at most 12 | 12, all pass (9.0 s of simulation, main) |
-| coverage lines / branches | 90% | 99.5% / 98.4% (R99) |
-| mutants, default draw | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (R99) |
-| mutants, `--seed 2`, `--seed 3`, `--seed 4` | same | not run on revision 4.0; on release 3.0's bench (R95) 30/20, 27/20 and 28/20 |
+| runs | at most 12 | 12, all pass (9.0 s of simulation) |
+| coverage lines / branches | 90% | 99.5% / 98.4% (R101) |
+| mutants, default draw | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (R101) |
+| mutants, `--seed 2` | same | 30 of 30, **19 of 20** (R102) |
+| mutants, `--seed 3` | same | 27 of 30, **19 of 20** (R102) |
+| mutants, `--seed 4` | same | 28 of 30, 20 of 20 (R102) |
 
-R99's default draw and coverage ran on revision 4.0 with full-data history and the bench of 8bb53b2; main's signature RTL and bench were judged by `make test`'s bench, mutants and coverage checks in CI only.
-R95's survivors were registers never reset, a gate's test enable that only scan shift exercises, and one comparison bit of a phase loop; R67's record (`runs/r67_mutant_draws.rst`) explains the first kind.
+The default draw and coverage are CI's on main (R101), and the other three draws ran on main at f446911 with 3 jobs each (R102).
+Two control mutants of revision 4.0's gearbox survive, and the bench has no case for either yet: a failing frame in hunt that leaves the count at 2 instead of 0 (`frame_gearbox.v:132`, `--seed 2`), and the first passing frame after a failure counted only when its signature differs from the previous one's (`first_passing` stuck at 0, `frame_gearbox.v:69`, `--seed 3`).
+The other survivors are registers never reset, a gate's test enable that only scan shift exercises, and one comparison bit of a phase loop, as in R95; R67's record (`runs/r67_mutant_draws.rst`) explains the first kind.
 
 ## Release 2.1
 
@@ -171,7 +174,7 @@ Weaknesses that stay:
 - Revision 4.0's signature RTL has no layout: its synthesized area, placement, tree and timing are judged only through placement in CI, and R99's figures are those of the full-data RTL.
 - The bench's idle words change every cycle, where R84's bench held them constant, so the workload's power and the load shares of the specification's gating table come from different stimuli; the share of the gearbox's signature registers (0.06%) is an estimate.
 - The bus registers' clock spread is 0.141 ns against 0.150 ns (R84: 0.079 ns).
-- The mutant draws leave registers never reset, a gate's test enable at its SCE pin and one bit of link 2's phase-loop comparison as survivors (R95); the last was not worked through, and draws other than the default one were not run on revision 4.0.
+- The mutant draws leave two control mutants of the gearbox's hunt count alive (R102: a failing frame that leaves the count at 2, and `first_passing` stuck at 0), and registers never reset, a gate's test enable at its SCE pin and one bit of link 2's phase-loop comparison (R95, R102); none has a bench case yet.
 - On R99's placement the tree stage's estimate rose by 0.143 ns between two leaf passes with 41 cells added, which the cells cannot explain, and link 3's `frame` register lies on both sides of the lower SRAM row; neither was traced.
 - The tree-stage estimate misreads single long clock nets by up to 64% of their capacitance, and trunk branches over about 1 mm (R78: 0.22 ns estimated against 0.55 ns routed on one wire).
 - The echo cancellers' weight gates never close during the workload, so they cost their cells and padding there.
