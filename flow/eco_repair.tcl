@@ -2,8 +2,9 @@
 # usage: ECO_DB=5_3_fillcell.odb ECO_SPEF_DIR=folder ECO_OUTPUT=5_route.odb
 #        openroad -no_init -threads N -exit flow/eco_repair.tcl
 # ECO_SPEF_DIR holds slow.spef and fast.spef of ECO_DB (flow/eco_extract.tcl)
-# ECO_SETUP_MARGIN (ns, default 0.05) keeps the repair clear of the limit on the
-# next extraction, which differs a little after the incremental route.
+# ECO_SETUP_MARGIN (ns, default 0.25) is the goal's 0.2 ns of setup at the slow
+# corner and 0.05 ns more, since the next extraction differs a little after the
+# incremental route.
 # ECO_HOLD_LIST names the hold endpoints and their deficits (flow/eco_hold.tcl).
 # Nets over their load or slew limit are split (flow/eco_split.tcl).
 # Cells move at most ECO_MAX_DISPLACEMENT (um, x and y, default 100 50) when
@@ -76,7 +77,7 @@ set placed [eco_open]
 # put some of them far from their nets, and after the new route setup at the
 # slow corner went from -0.115 ns on 1 endpoint to -0.665 ns on 37.
 if { ![info exists ::env(ECO_SETUP_MARGIN)] } {
-  set ::env(ECO_SETUP_MARGIN) 0.05
+  set ::env(ECO_SETUP_MARGIN) 0.25
 }
 repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 

@@ -2,7 +2,10 @@
 # A net whose driver exceeds its capacitance limit, or whose loads see more
 # slew than theirs, is split: the loads farther from the driver than the
 # median distance get a sg13g2_buf_4 at the centre of their box, so that the
-# driver's wire ends at that buffer. Nets of the pad cells are left alone, as
+# driver's wire ends at that buffer. A net with one load gets the
+# sg13g2_buf_4 beside its driver instead, which then drives the whole wire:
+# in R104 three gates already at their largest size drove one load each across
+# an SRAM row, 270 to 540 um away, at up to 2.665 ns of slew against 2.507 ns. Nets of the pad cells are left alone, as
 # sign-off holds the pads' loads to their own tables. A net is left whole when
 # the far loads' setup slack at the slow corner is under ECO_SPLIT_SETUP (ns,
 # default 0.3), since the buffer adds about 0.15 ns to them.
@@ -52,12 +55,25 @@ proc eco_split_nets {} {
         lappend loads $iterm
       }
     }
-    if { $driver == "" || [llength $loads] < 2 || [llength [$net getBTerms]] > 0
+    if { $driver == "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0
          || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]] } {
-      utl::warn FLW 980 "eco: $name misses its load or slew limit but has no driver cell and two loads to split"
+      utl::warn FLW 980 "eco: $name misses its load or slew limit but has no driver cell and no load to split"
       continue
     }
     lassign [[$driver getInst] getLocation] dx dy
+
+    # one load: a buffer beside the driver
+    if { [llength $loads] == 1 } {
+      set load [lindex $loads 0]
+      set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      incr count
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [expr { double($dx) / $units }] [expr { double($dy) / $units }]] \
+        -buffer_name eco_split_$count -net_name eco_split_${count}_net
+      lappend touched $name [[$load getNet] getName]
+      utl::info FLW 1260 [format "eco: %s driven through a sg13g2_buf_4 beside its driver, its one load %.0f um away" $name \
+        [expr { double(abs([lindex [[$load getInst] getLocation] 0] - $dx) + abs([lindex [[$load getInst] getLocation] 1] - $dy)) / $units }]]
+      continue
+    }
     set ranked [lsort -real -index 1 [lmap iterm $loads {
       lassign [[$iterm getInst] getLocation] x y
       list $iterm [expr { abs($x - $dx) + abs($y - $dy) }] $x $y
