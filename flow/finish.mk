@@ -3,7 +3,7 @@ KLAYOUT_KIT := KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz
 # the SRAM's abstract layout leaves its bit-cell placeholders empty
 GDS_EMPTY_CELLS := RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: cts clock-estimate route eco final sealed-gds clock-report
+.PHONY: cts clock-trim clock-estimate route eco final sealed-gds clock-report
 
 cts:
 	$(ORFS) cts
@@ -15,10 +15,37 @@ cts:
 # same, so that the routed checks report too, and the file keeps the verdict.
 WORD_CLOCK_TAPS = $(REPORTS)/4_word_clock_taps.txt
 
-clock-estimate: cts
+# The tree stage's leaves padded again on the clock report's estimate
+# (flow/clock_trim.tcl). It reads the tree stage's own database 4_1_cts.odb
+# and writes 4_cts.odb in its place, and runs again only when that database
+# or one of its scripts changes content, or when 4_cts.odb is not the one that
+# it wrote.
+CLOCK_TRIM_DIR := build/flow/clock_trim
+CLOCK_TRIM_INPUTS := $(RESULTS)/4_1_cts.odb flow/clock_trim.tcl flow/clock_leaf_balance.tcl flow/clock_pads.tcl \
+                     flow/clock_estimate.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/fastroute.tcl \
+                     scripts/chip_timing.tcl constraints/func.sdc
+
+clock-trim: cts
+	@mkdir -p $(CLOCK_TRIM_DIR)
+	@if sha256sum $(CLOCK_TRIM_INPUTS) | cmp -s - $(CLOCK_TRIM_DIR)/inputs.sha256 && \
+	    sha256sum $(RESULTS)/4_cts.odb | cmp -s - $(CLOCK_TRIM_DIR)/output.sha256; then \
+	  echo "clock trim: inputs unchanged, $(RESULTS)/4_cts.odb is the trimmed tree"; \
+	else \
+	  rm -f $(CLOCK_TRIM_DIR)/inputs.sha256 $(CLOCK_TRIM_DIR)/output.sha256 && \
+	  TRIM_DB=$(CURDIR)/$(RESULTS)/4_1_cts.odb TRIM_OUTPUT=$(CURDIR)/$(CLOCK_TRIM_DIR)/4_cts.odb \
+	    openroad -no_init -threads $(JOBS) -exit flow/clock_trim.tcl > $(CLOCK_TRIM_DIR)/trim.log 2>&1 && \
+	  grep -E 'FLW-(1259|0971|1261)' $(CLOCK_TRIM_DIR)/trim.log && \
+	  cp $(CLOCK_TRIM_DIR)/4_cts.odb $(RESULTS)/4_cts.odb && \
+	  sha256sum $(CLOCK_TRIM_INPUTS) > $(CLOCK_TRIM_DIR)/inputs.sha256 && \
+	  sha256sum $(RESULTS)/4_cts.odb > $(CLOCK_TRIM_DIR)/output.sha256 || \
+	  { tail -n 20 $(CLOCK_TRIM_DIR)/trim.log; echo "clock trim: FAIL, see $(CLOCK_TRIM_DIR)/trim.log"; exit 1; }; \
+	fi
+
+clock-estimate: clock-trim
 	JOBS=$(JOBS) scripts/clock_report.sh --tree $(RESULTS)/4_cts.odb $(WORD_CLOCK_TAPS)
 
 route: cts
+	$(MAKE) --no-print-directory clock-trim
 	$(MAKE) --no-print-directory clock-estimate || grep -q '^verdict FAIL' $(WORD_CLOCK_TAPS)
 	$(ORFS) route
 
