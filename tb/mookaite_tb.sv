@@ -1221,6 +1221,187 @@ module mookaite_tb;
     end
   endtask
 
+  // hunts with a failing frame
+  // a loss of lock keeps the alignment, so each hunt starts on a frame boundary with two passing frames. The
+  // wire then steps back one bit inside the third frame, whose bit 33 is 1, so that window fails wherever the
+  // repeated bit lies and the next one starts on a boundary again. Lock must come on the 16th frame after the
+  // failing one, a one-word line that the writer never sees, and the first frame delivered is a blanking word
+  // with a single bit error, which the decoder corrects and counts.
+  // A failing frame takes one bit more than a passing one, so the bits held when the failing frame is checked
+  // drop by one from each hunt to the next. They lie between 36 and 53, and at 36 the next frame is checked
+  // three cycles later instead of two, so 18 hunts meet every level.
+  localparam int FAILED_HUNTS = 18;
+  localparam int HUNT_FRAMES = 19;
+  localparam bit [34:0] SINGLE_ERROR = 35'h0_0010_0000;
+
+  // links 2 and 3 repeat a signature with other data: bits 0 and 8 meet in signature bit 0
+  function automatic bit [25:0] repeated_signature(int link, bit [25:0] data);
+    return link >= 2 ? data ^ 26'h000_0101 : data;
+  endfunction
+
+  function automatic bit [25:0] fresh_word(ref bit [7:0] used[$], input bit line);
+    bit [25:0] data;
+    bit taken;
+
+    do begin
+      data = data_word(pixel(), pixel(), line, line);
+      taken = 1'b0;
+      foreach (used[i])
+        if (used[i] == data_signature(data))
+          taken = 1'b1;
+    end while (taken);
+    used.push_back(data_signature(data));
+    return data;
+  endfunction
+
+  // frames after the failing one, from index 0: in the first kind of hunt the first frame repeats B, in the
+  // other the second and third repeat A and B, and each counts because the history starts again at the failure
+  function automatic bit [25:0] passing_word(int link, int index, bit history, bit [25:0] first, bit [25:0] second,
+                                             ref bit [7:0] used[$]);
+    if (!history && index == 0)
+      return repeated_signature(link, second);
+    if (history && index == 1)
+      return repeated_signature(link, first);
+    if (history && index == 2)
+      return repeated_signature(link, second);
+    return fresh_word(used, index == 15);
+  endfunction
+
+  // the reference gearbox from the first window of the hunt, with one bit of the failing frame sent twice
+  function automatic string predicted_lock(bit [34:0] hunt[$], int repeated);
+    gearbox_reference gearbox;
+    bit stream[$];
+    bit [17:0] chunk;
+    int lock_frame;
+    int first_frame;
+
+    foreach (hunt[f])
+      for (int b = 0; b < 35; b++) begin
+        stream.push_back(hunt[f][b]);
+        if (f == 2 && b == repeated)
+          stream.push_back(hunt[f][b]);
+      end
+    gearbox = new();
+    for (int position = 0; position < stream.size(); position += 18) begin
+      chunk = '0;
+      for (int b = 0; b < 18 && position + b < stream.size(); b++)
+        chunk[b] = stream[position + b];
+      gearbox.add_bits(chunk, stream.size() - position < 18 ? stream.size() - position : 18);
+    end
+    lock_frame = -1;
+    first_frame = -1;
+    foreach (gearbox.events[e])
+      foreach (hunt[f]) begin
+        if (gearbox.events[e].kind == GEARBOX_LOCK && lock_frame < 0 && hunt[f] == gearbox.events[e].frame)
+          lock_frame = f;
+        if (gearbox.events[e].kind == GEARBOX_FRAME && first_frame < 0 && hunt[f] == gearbox.events[e].frame)
+          first_frame = f;
+      end
+    if (lock_frame == HUNT_FRAMES - 1 && first_frame == HUNT_FRAMES)
+      return "";
+    return $sformatf("the reference gearbox locks on frame %0d and delivers frame %0d first", lock_frame, first_frame);
+  endfunction
+
+  longint failing_frames[LINKS][$];
+
+  function automatic void failing_hunt(int link, bit history, string what);
+    int repeated[3] = '{0, 16, 33};
+    bit [7:0] used[$];
+    bit [34:0] hunt[$];
+    bit [25:0] first;
+    bit [25:0] second;
+    bit [25:0] data;
+    bit [34:0] frame;
+    int trial;
+    string problem;
+
+    send_blank(link, 4, 1'b0);
+    for (int i = 0; i < 4; i++)
+      void'(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0), CLOCK_BITS));
+    current(link).reference.add_lock_loss();
+
+    capture_on = 1'b1;
+    first = fresh_word(used, 1'b0);
+    second = fresh_word(used, 1'b0);
+    hunt.push_back(send(link, first));
+    hunt.push_back(send(link, second));
+
+    // frame bit 33 is frame valid, inverted by the flag
+    do begin
+      data = data_word(pixel(), pixel(), 1'b0, 1'($urandom()));
+      trial = disparity[link];
+      frame = encode_frame(data, trial);
+    end while (!frame[33]);
+    hunt.push_back(send(link, data));
+    failing_frames[link].push_back(frames_sent[link] + longint'(frames[link].size()));
+
+    for (int i = 0; i < HUNT_FRAMES - 3; i++)
+      hunt.push_back(send(link, passing_word(link, i, history, first, second, used)));
+    capture_on = 1'b0;
+    captured.delete();
+    hunt.push_back(send(link, data_word(pixel(), pixel(), 1'b0, 1'b0), SINGLE_ERROR));
+
+    foreach (repeated[i]) begin
+      problem = predicted_lock(hunt, repeated[i]);
+      check(problem == "", $sformatf("%s: link %0d, bit %0d of the failing frame repeated: %s", what, link,
+                                     repeated[i], problem));
+    end
+  endfunction
+
+  // the step lands 8 to 26 bits into the failing frame, well clear of its clock bits
+  task automatic step_back(int link, string what);
+    real start;
+    real position;
+
+    foreach (failing_frames[link][i]) begin
+      start = 35.0 * real'(failing_frames[link][i] - 1);
+      do begin
+        @(ref_clk);
+        #1.0;
+        position = wire_position(link);
+      end while (position < start + 8.0);
+      check(position < start + 26.0, $sformatf("%s: link %0d stepped back at %.2f bits, %.2f into the failing frame",
+                                               what, link, position, position - start));
+      jump_wire(link, -1.0);
+    end
+  endtask
+
+  task automatic failing_hunts(bit history, string what);
+    int value;
+
+    for (int link = 0; link < LINKS; link++) begin
+      clear_link_counters(link);
+      new_epoch(link, 1'b0, 1'b0, 1'b0);
+      failing_frames[link].delete();
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      for (int hunt = 0; hunt < FAILED_HUNTS; hunt++)
+        failing_hunt(link, history, what);
+      send_blank(link, 20, 1'b0);
+      send_frame(link, 1, 64, 0);
+    end
+    fork
+      step_back(0, what);
+      step_back(1, what);
+      step_back(2, what);
+      step_back(3, what);
+    join
+    wait_bus_quiet(2000.0, 60000.0);
+    check_entries(what);
+    for (int link = 0; link < LINKS; link++) begin
+      read_counter(link, LOCK_LOSS, value);
+      check(value == FAILED_HUNTS, $sformatf("%s: LOCK_LOSS[%0d] %0d, expected %0d", what, link, value, FAILED_HUNTS));
+      read_counter(link, CORRECTED, value);
+      check(value == FAILED_HUNTS, $sformatf("%s: CORRECTED[%0d] %0d, expected %0d, one after each lock", what, link,
+                                             value, FAILED_HUNTS));
+      read_counter(link, UNCORRECTABLE, value);
+      check(value == 0, $sformatf("%s: UNCORRECTABLE[%0d] %0d", what, link, value));
+      check(epoch_lines(current(link)) == 1, $sformatf("%s: %0d lines of link %0d, expected the last frame's one", what,
+                                                       epoch_lines(current(link)), link));
+    end
+    expect_register(REG_STATUS, 16'h000F, what);
+  endtask
+
   task automatic test_frame_lock();
     bit [34:0] corrupted[$];
     bit [34:0] after[$];
@@ -1323,6 +1504,8 @@ module mookaite_tb;
     expect_register(REG_STATUS, 16'h000F, "frame lock, after");
     hunt_after_loss();
     short_hunt();
+    failing_hunts(1'b0, "first frame after a failing frame");
+    failing_hunts(1'b1, "frames after a failing frame");
   endtask
 
   // blanking from the release of rst_n
