@@ -2635,6 +2635,7 @@ module mookaite_tb;
 
   task automatic links_in_step();
     bit [15:0] values[LINKS];
+    bit [25:0] still[$];
     int frequency;
 
     // chip reset, then 300 cycles of acquisition
@@ -2685,6 +2686,27 @@ module mookaite_tb;
       check(backchannel_seen[link] == backchannel_seen[0],
             $sformatf("links in step: back-channel of link %0d differs from link 0's", link));
       check(dac_seen[link] == dac_seen[0], $sformatf("links in step: DAC codes of link %0d differ from link 0's", link));
+    end
+
+    // quarter-bit steps on words without data
+    // their frames hold two to four edges, so a word's class votes are counts of one or two against none.
+    // Each step moves the edges by one class, four steps go each way, and the loop must answer every step
+    // alike on every link
+    blank_in_step(1200, 1'b0);
+    ramp_ppm(0.0, 12000.0);
+    word_cycles(300);
+    for (int step = 0; step < 8; step++) begin
+      for (int link = 0; link < LINKS; link++)
+        frames[link].delete();
+      still.delete();
+      for (int i = 0; i < 400; i++)
+        still.push_back(26'h0);
+      send_in_step(still);
+      word_cycles(300);
+      for (int link = 0; link < LINKS; link++)
+        jump_wire(link, step < 4 ? 0.25 : -0.25);
+      word_cycles(40);
+      frozen_frequencies(values, $sformatf("links in step, quarter-bit step %0d", step + 1));
     end
   endtask
 
