@@ -863,6 +863,14 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - not placed
+   * - R103
+     - bench cases for R102's survivors and R95's ``phase_loop.v:44`` (hunts with a failing frame in ``frame_lock``, quarter-bit steps in ``alignment``), draws at f79882c: ``--seed 2`` 30/30 and 20/20, ``--seed 3`` 28/30 and 20/20; survivors are two registers never reset; see ``runs/r103_mutant_cases.rst``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.
