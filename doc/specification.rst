@@ -1012,7 +1012,7 @@ In R10, link 3's line writer was placed partly in the south edge band, pulled th
 Regions that held each writer in its band were tried and made the placed timing worse, because they pushed the writers' predecessors or repair buffers across the SRAM rows, or congested the band's west end (R14).
 The detour is instead repaired at global routing, whose layer RC now follows the extraction rules (R13) but still reads the detoured bundles light: on R17's nets sign-off found up to 17% more slew and 27% more load than the global route's limits allowed, and link 1's writer lost 0.27 ns of setup between the global route and the extraction in R21a.
 The global route's repair therefore keeps margins of 20% of the slew limit, 30% of the load limit and 0.3 ns of setup (``GRT_SLEW_MARGIN``, ``GRT_CAP_MARGIN`` and ``GRT_SETUP_SLACK_MARGIN`` in the flow's configuration, applied by ``flow/route_legalize.tcl`` to that step alone).
-After the detailed route a routed repair stage (``make eco``, ``flow/eco_repair.tcl``) times the flow's own extraction, which equals sign-off's at the slow corner, and sizes cells and swaps pins on any setup miss; it adds a delay cell beside each register or macro input that has less than 0.08 ns of hold at the slow or the fast corner in ``func``, ``shift`` or ``capture``, one session a corner and mode (``flow/eco_hold.tcl``), and times those again after its route, in front of the far half of the loads of a net that still misses its load or slew limit (``flow/eco_split.tcl``), and at gates whose antenna violations outlive its diode rounds (``flow/antenna_buffers.tcl``).
+After the detailed route a routed repair stage (``make eco``, ``flow/eco_repair.tcl``) times the flow's own extraction, which equals sign-off's at the slow corner, and sizes cells and swaps pins on any path with less than 0.25 ns of setup, the goal's 0.2 ns and 0.05 ns for the change that its own route brings; it adds a delay cell beside each register or macro input that has less than 0.08 ns of hold at the slow or the fast corner in ``func``, ``shift`` or ``capture``, one session a corner and mode (``flow/eco_hold.tcl``), and times those again after its route, in front of the far half of the loads of a net that still misses its load or slew limit, or beside the driver of such a net with one load (``flow/eco_split.tcl``), and at gates whose antenna violations outlive its diode rounds (``flow/antenna_buffers.tcl``).
 A first form of the stage also ran ``repair_design`` and made R17's setup worse, from -0.115 ns on one endpoint to -0.665 ns on 37, through buffers added for the Liberty's fanout limit and placed far from their nets (R20).
 
 .. list-table::
@@ -1107,6 +1107,9 @@ The resistance factors are R69's fit; the capacitance factors by net class were 
 
 The global route is made with the trunk's factors in place, as in the fit, because the route itself changes with the layer RC.
 Later calls route again only the nets that changed since, as an incremental route, because a second full route in one session left some nets without a route.
+The tree stage's session therefore balances on routes that differ from a fresh route of its finished tree, since the output clock's padding, hold buffers and legalization come after the word clock's leaves and change the congestion that the route sees.
+A net that crosses an SRAM row is the most exposed: in R104 the net below link 1's RAM clock gate carried 122 fF of wire in one route and 50 fF in another, and the session's 0.199 ns of skew (derated) read as 0.395 ns on the clock report's fresh estimate and 0.409 ns routed.
+So the finished tree stage is read again in a session of its own with a fresh route, as the clock report makes it, and its early leaves and registers are padded as in the tree stage (``make clock-trim``, ``flow/clock_trim.tcl``); on R104's tree this added 70 pad cells and gave 0.227 ns of skew on the report's estimate.
 The estimate is written out once with each set of factors and read back as one SPEF a corner, because a SPEF read into a session with several corners replaces that corner's estimate of every net.
 One call takes about 30 s with three threads on R69's tree and a later call about 14 s.
 
