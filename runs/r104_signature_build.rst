@@ -94,4 +94,20 @@ Slow corner unless stated, from sign-off's extraction.
      - 99.46% / 98.38%, 30 of 30 and 20 of 20
      - 99.46% / 98.39%, 30 of 30 and 20 of 20
 
-R104's database was then taken through the routed repair again with 70316fb, and a new build (R105) started from a clean clone with both repairs.
+The routed repair again
+=======================
+
+R104's routed database before the repair (``5_3_fillcell.odb``) was then taken through the routed repair of 70316fb and the finishing stages in the same build folder, on 7 threads, and signed off again without ``--record``.
+The repair drove the three nets through a ``sg13g2_buf_4`` beside each driver and sized two cells on the three paths under 0.25 ns:
+
+.. code-block:: text
+
+   [INFO FLW-1260] eco: _31998_ driven through a sg13g2_buf_4 beside its driver, its one load 605 um away
+   [INFO FLW-1260] eco: _26361_ driven through a sg13g2_buf_4 beside its driver, its one load 296 um away
+   [INFO FLW-1260] eco: _32029_ driven through a sg13g2_buf_4 beside its driver, its one load 560 um away
+   eco after slow: setup 0.290 ns (tns 0.000 ns, 0 endpoints), hold 0.273 ns (tns 0.000 ns, 0 endpoints)
+
+``SIGNOFF FAIL``, 28 passed, failed only ``record`` (against release 3.0's figures, as before), open ``routing``, ``parasitics`` and ``faults``.
+``electrical`` passes 28 of 28, and slow setup is +0.290 ns, with every other figure above within 0.01 ns or 0.1% of R104's.
+The tree is R104's, so the tree stage's verdict and the clock report fail as above (routed 2.165 / 0.409 / 0.613 ns).
+A build from a clean clone with both repairs and the trim followed (R105).

@@ -871,6 +871,30 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - not placed
+   * - R104
+     - ``make signoff`` of main's revision 4.0 (8-bit signatures) from a clean clone of 9617ef3: SIGNOFF FAIL, 26 passed, failed ``electrical`` (three one-load nets across SRAM rows, up to 2.665 ns of slew), ``goals`` (slow setup +0.166 ns) and ``record``; tree stage 2.140 / 0.395 ns, routed 2.165 / 0.409 / 0.613 ns; then the routed repair of 70316fb on its database: 28 passed, failed only ``record``, slow setup +0.290 ns; see ``runs/r104_signature_build.rst``
+     - +0.290 (+0.166 before the repair)
+     - 0
+     - +0.079
+     - 0
+     - clean
+     - 677,067
+   * - R105
+     - release 4.0: ``make sealed-gds`` from a clean clone of d024fb7 (routed repair and tree-stage trim), fast-forwarded to cb4af7d, then ``make views-check`` and ``signoff run --record``: SIGNOFF OPEN, 28 passed, open ``routing``, ``parasitics`` and ``faults`` on their rows; tree stage 2.165 / 0.227 ns (PASS), routed 2.227 / 0.286 / 0.503 ns, 64 of 73 taps within 0.05 ns of the estimate; core power 41.60 mW; see ``runs/r105_release_build.rst``
+     - +0.317
+     - 0
+     - +0.079
+     - 0
+     - clean
+     - 678,134
+   * - R106
+     - CI from a clean clone of 4144251 with an empty home (1,355 s), passed; default draw 30/30 and 20/20, coverage 99.46% / 98.38%
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.

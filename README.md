@@ -6,23 +6,23 @@ The core recovers each link's bits, aligns and decodes frames into RAW12 pixel p
 It also sends each camera a Manchester back-channel with a done interrupt, cancels its echo through the front end's DAC, and has its registers behind a 10 MHz SPI slave.
 The chip, `mookaite_chip`, holds the 84-pad ring, the front end and about 30,000 standard cells, and is signed off flat.
 
-<img src="runs/r90_routed.png" width="320" alt="routed mookaite_chip of release 3.0 (R90) with seal ring and fill: front end in the north-west corner, SRAM bank with its two logic bands, pads on four sides">
+<img src="runs/r105_routed.png" width="320" alt="routed mookaite_chip of release 4.0 (R105) with seal ring and fill: front end in the north-west corner, SRAM bank with its two logic bands, pads on four sides">
 
-Main is revision 4.0, an all-layer revision with `REVISION` 0x0400, which has no layout of its own yet.
+Main is release 4.0, an all-layer revision with `REVISION` 0x0400.
 It is release 3.0 with one more repair: in hunt the gearbox counts a passing frame toward lock only when the 8-bit signature of its data differs from those of the last three passing frames, so a camera whose blanking repeats one, two or three words cannot lock a link at a wrong alignment (specification, Frame gearbox; design review results, F6).
 Release 3.0's repairs are a gearbox that cannot lock at a wrong alignment on one repeated blanking word, ring entry counts that hold every entry of the ring, a dropped line's error flag carried to its frame, and frame start on the first line of a frame only; the hand-off's constraints propagate every clock (specification, Frame gearbox, Line buffer, Pointers and crossing; integration notes, Hand-off views).
 For power, the clock trees' leaves are sized to their load, and 45 RTL clock gates stop 1,060 flops that seldom load.
 Ports, pads, pad order, die, front end, SRAM bank, spare islands, clocks, modes, goals and the locked limits are release 3.0's.
 
-The last layout is R99, revision 4.0 as it stood at 8bb53b2, which kept the last three frames' full 26 data bits: its starting utilization over the L came to 52.8% against the requirements' 52%, so the RTL now keeps 8-bit signatures instead, and that RTL has not been laid out.
-R99's sign-off (SIGNOFF FAIL, 27 passed) met every goal, 41.96 mW of core power and +0.441 ns of slow setup among them, and failed on a fault of the bench that is now repaired, on the clock report and on the floorplan check's utilization (see Status).
-Release 3.0 (R90, recorded in R91) is the last recorded layout, and `runs/signoff.csv` holds its figures.
-The design is not signed off.
+Release 4.0's layout is R105, recorded with `signoff run --record` (`runs/signoff.csv`): SIGNOFF OPEN, 28 passed, with every goal met (41.60 mW of core power, +0.317 ns of slow setup) and three items open on the rows of `signoff/pending`, two of them faults of the sign-off command and one the planted faults of the clock report, which fails on its per-tap estimate (see Status).
+The design is not signed off, since sign-off passes only with nothing open.
 
 ## Releases
 
 | release | commit | `REVISION` | how it was built | verdict |
 |---|---|---|---|---|
+| 4.0 | d024fb7, fast-forwarded to cb4af7d before its sign-off run | 0x0400 | `make sealed-gds` from a clean clone with the lock beside it, then `make views-check` and `signoff run --record` on its database (R105) | SIGNOFF OPEN, 28 passed, open `routing`, `parasitics` and `faults`, each on a row of `signoff/pending`; a first sign-off run failed only `rebuilt`, for want of the fresh front-end LEF that `make signoff` writes first |
+| 4.0's signatures before the flow's repairs (not a release) | 9617ef3, then the routed repair of 70316fb on its database | 0x0400 | `make signoff` from a clean clone with the lock beside it (R104) | SIGNOFF FAIL, 26 passed, failed `electrical`, `goals` (slow setup +0.166 ns) and `record`; after the routed repair 28 passed, failed only `record`; the tree stage and clock report fail on skew |
 | 4.0 with full-data history (not a release) | 6ca19b5, fast-forwarded to c42fa29 and 61e4407 for the tree stage, to 632b23c for the finishing stages and to 8bb53b2 before its sign-off run | 0x0400 | `make signoff` from a clean clone with the lock beside it, resumed in the same build folder after each stop, then `signoff run --record` (R99) | SIGNOFF FAIL, 27 passed, failed `gatesim` (the bench's wire position missed a phase jump at one gate-level seed) and `faults` (the floorplan check fails on utilization and the clock report on its estimate), open only the two rows; `runs/signoff.csv` was not taken from it |
 | 3.0 | 3bc7c99, fast-forwarded to 54403eb before its sign-off run and to 1865611 before the recording run | 0x0300 | `make signoff` from a clean clone with the lock beside it (R90), then `signoff run --record` on its database (R91) | R90 SIGNOFF FAIL, 28 passed, failed `faults` (the clock report fails on the build) and `record`; R91 SIGNOFF OPEN, 28 passed, open `routing`, `parasitics` and `faults`, each on a row of `signoff/pending` |
 | 3.0's flow before the repairs, with the slow power corner (not a release) | b2d50ef | 0x0300 | `make signoff` from a clean clone with the lock beside it (R89) | SIGNOFF FAIL, 28 passed, failed `faults` (the clock report fails on the build) and `record`; open only the two rows |
@@ -40,8 +40,9 @@ The design is not signed off.
 R65's clone was fast-forwarded to cc16d07 during the flow's routing, before its sign-off run; that commit changes only the floorplan check's expected `REVISION`, which no flow stage reads (`runs/r65_release_build.rst`).
 R59's clone was likewise made of 97278e6 and fast-forwarded to e433fa6, which adds only `VERSION` and release 2.1's rows of `runs/signoff.csv` (`runs/r59_release_build.rst`).
 R90's clone was made of 3bc7c99 and fast-forwarded during its flow to 54403eb, which adds only the reference model, the bench, the unit benches, documents and the core-power goal, and before R91 to 1865611, which adds the pending rows; no file that the flow reads differs (`runs/r90_functional_repairs_build.rst`).
+R105's clone was made of d024fb7 and fast-forwarded to cb4af7d before sign-off, which adds only the bench's cases of R103 and run records (`runs/r105_release_build.rst`).
 R99's clone was made of 6ca19b5 and fast-forwarded to the flow's repairs of its tree stage and finishing stages, each made after the flow stopped there, and to the bench's repair of the locked front-end model; synthesis, floorplan and placement are those of 6ca19b5, which no later commit changes (`runs/r99_revision_4_build.rst`).
-Main builds revision 4.0 with `make signoff`, release 3.0 builds from 1865611 with `make signoff`, release 2.1 as released from e433fa6 with `make signoff`, revision 2.0 from bff9a8d with `make signoff` and release 1.2 from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
+Main builds release 4.0 with `make signoff`, release 3.0 builds from 1865611 with `make signoff`, release 2.1 as released from e433fa6 with `make signoff`, revision 2.0 from bff9a8d with `make signoff` and release 1.2 from 891abcb with `make eco-signoff`, in each case with the specification's lock beside the clone.
 `eco/` keeps the scripts of release 1.2's functional ECO, which run at 891abcb (`make eco-signoff`), and `eco/metal/` those of release 2.1's metal-only change, which run at e433fa6, with their planted faults, for later changes; release 2.1's patches, change file, configuration and make targets are in e433fa6. Neither is part of the build or of CI.
 
 ## RTL freeze
@@ -51,79 +52,82 @@ R65's record holds the proof of `rtl/` against release 2.1's patched sources, wi
 The freeze was lifted again for revision 3.0's four functional repairs (the gearbox's hunt, the ring entry counts, a dropped line's error and frame start), each with a bench case that fails on the RTL before it (`runs/r90_functional_repairs_build.rst`).
 `make revision-equiv` proves the gated RTL as it stood before those repairs (b2d50ef) against revision 3.0's start (7cde086), gated registers included, and runs at b2d50ef (specification, Revisions).
 Earlier, release 1.1's freeze was lifted for release 1.2's ECO (73e1f5a) and for the revision-bit wrappers (4acc90e).
-The freeze was lifted again for revision 4.0's gearbox repair (6ca19b5), with bench and unit-bench cases that fail on the RTL before it, and once more for its 8-bit signatures, which R99's utilization called for.
+The freeze was lifted again for revision 4.0's gearbox repair (6ca19b5), with bench and unit-bench cases that fail on the RTL before it, and once more for its 8-bit signatures (7a03469), which R99's utilization called for; release 4.0 is laid out from that RTL.
 A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for R99, revision 4.0 with full-data history (8bb53b2, not main's RTL), for release 3.0 (R90) and for R89, release 3.0's flow before its repairs; R84's, R78's and R65's figures are in their records.
+Figures are at the slow corner (1.08 V, 125 C) unless stated, from sign-off's extraction, for release 4.0 (R105) and release 3.0 (R90); R104's, R99's, R89's, R84's, R78's and R65's figures are in their records.
 The revision's own goals are in `signoff/mookaite_chip.toml`.
 
-| target | specification or goal | R99 (revision 4.0 at 8bb53b2) | release 3.0 (R90) | R89 (b2d50ef) |
-|---|---|---|---|---|
-| core power, `power_mw - pad_power_mw - macro_power_mw` | at most 42.8 mW at the slow corner (52.0 mW at the typical corner) | 41.96 mW, met | 40.83 mW, met | 39.75 mW |
-| power, `power_mw` | none | 189.28 mW | 188.16 mW | 187.07 mW |
-| setup func slow / typ / fast | at least +0.2 ns slow | +0.441 / +2.241 / +3.175 ns, met | +0.438 / +2.247 / +3.158 ns, met | +0.238 / +2.127 / +3.112 ns |
-| setup shift and capture slow / typ / fast | none | +3.580 / +4.063 / +4.340 ns | +3.180 / +3.839 / +4.212 ns | +3.186 / +3.798 / +4.158 ns |
-| hold func slow / typ / fast | at least +0.05 ns slow and fast | +0.245 / +0.142 / +0.080 ns, met | +0.197 / +0.142 / +0.074 ns, met | +0.230 / +0.148 / +0.081 ns |
-| hold shift and capture slow / typ / fast | at least +0.05 ns slow and fast | +0.245 / +0.142 / +0.080 ns, met | +0.197 / +0.142 / +0.084 ns, met | +0.230 / +0.148 / +0.081 ns |
-| starting utilization over the L | 52% | **52.8%** | 52.2% | 52.2% |
-| word clock at the tree stage, insertion / skew | at most 2.3 / 0.3 ns | 2.196 / **0.389** ns | 1.842 / 0.255 ns, met | 1.882 / 0.261 ns |
-| word clock routed, insertion / skew / derated spread | 2.4 / 0.4 / 0.6 ns, no tap sized after routing | 2.181 / 0.370 / 0.578 ns on both extractions | 1.875 / 0.269 / 0.453 ns, none sized, met | 1.919 / 0.279 / 0.465 ns |
-| taps within 0.05 ns of the tree-stage estimate | all | **66 of 72**, largest 0.135 ns (mean of link 3's frame gate) | **69 of 72**, largest 0.068 ns | **61 of 64**, largest 0.070 ns |
-| electrical (fanout 8) | every pin | clean | clean | clean |
-| bus lag slow / fast, register spread | -1.0 to 4.5 ns, 150 ps | 3.545-4.246 / 1.323-1.784 ns, 0.092 ns | 3.544-4.233 / 1.312-1.785 ns, 0.141 ns | 3.561-4.439 / 1.326-1.846 ns, 0.075 ns |
-| static drop VDD / VSS, at the slow corner | at most 3% | 1.342% / 1.272%; 1.490% / 1.466% at the front end's straps | 1.336% / 1.265%; 1.482% / 1.458% at the front end's straps | 1.334% / 1.263%; 1.480% / 1.457% |
-| throughput | at least 147 Mpixel/s | 172.1 | 172.1 | 172.1 |
-| logic cells / placed area | about 30,000 | 31,594 / 698,586 um2 | 30,487 / 672,636 um2 | |
-| DRC / LVS / antenna | clean | clean / clean / clean | clean / clean, 331,044 instances, 41,991 nets / clean | clean / clean / clean |
-| clock-pin slew, typical | at most 150 ps | 133 ps | 124 ps | |
-| coverage lines / branches | 90% | 99.5% / 98.4% | 99.5% / 98.4% | |
-| mutants all / control | 26 of 30, 14 of 20 each | default draw 30/20; on main (R101, R102) 30/20, 30/19, 27/19, 28/20 | default 29/20 (R90); R95's draws on the later bench 30/20, 30/20, 27/20, 28/20 | |
+| target | specification or goal | release 4.0 (R105) | release 3.0 (R90) |
+|---|---|---|---|
+| core power, `power_mw - pad_power_mw - macro_power_mw` | at most 42.8 mW at the slow corner (52.0 mW at the typical corner) | 41.60 mW, met | 40.83 mW, met |
+| power, `power_mw` | none | 188.91 mW | 188.16 mW |
+| setup func slow / typ / fast | at least +0.2 ns slow | +0.317 / +2.143 / +3.014 ns, met | +0.438 / +2.247 / +3.158 ns, met |
+| setup shift and capture slow / typ / fast | none | +2.997 / +3.757 / +4.188 ns | +3.180 / +3.839 / +4.212 ns |
+| hold func slow / typ / fast | at least +0.05 ns slow and fast | +0.259 / +0.154 / +0.079 ns, met | +0.197 / +0.142 / +0.074 ns, met |
+| hold shift and capture slow / typ / fast | at least +0.05 ns slow and fast | +0.259 / +0.154 / +0.081 ns, met | +0.197 / +0.142 / +0.084 ns, met |
+| starting utilization over the L | 52% | **52.3%**, at the floorplan check's tolerance of 0.3 points | 52.2% |
+| word clock at the tree stage, insertion / skew | at most 2.3 / 0.3 ns | 2.165 / 0.227 ns, met | 1.842 / 0.255 ns, met |
+| word clock routed, insertion / skew / derated spread | 2.4 / 0.4 / 0.6 ns, no tap sized after routing | 2.227 / 0.286 / 0.503 ns, none sized, met | 1.875 / 0.269 / 0.453 ns, none sized, met |
+| taps within 0.05 ns of the tree-stage estimate | all | **64 of 73**, largest 0.160 ns (`word_clk_tap_band0_east_1`) | **69 of 72**, largest 0.068 ns |
+| electrical (fanout 8) | every pin | clean | clean |
+| bus lag slow / fast, register spread | -1.0 to 4.5 ns, 150 ps | 3.534-4.364 / 1.317-1.828 ns, 0.130 ns | 3.544-4.233 / 1.312-1.785 ns, 0.141 ns |
+| static drop VDD / VSS, at the slow corner | at most 3% | 1.341% / 1.271%; 1.488% / 1.466% at the front end's straps | 1.336% / 1.265%; 1.482% / 1.458% at the front end's straps |
+| throughput | at least 147 Mpixel/s | 172.1 | 172.1 |
+| logic cells / placed area | about 30,000 | 30,730 / 678,134 um2 | 30,487 / 672,636 um2 |
+| DRC / LVS / antenna | clean | clean / clean / clean | clean / clean / clean |
+| clock-pin slew, typical | at most 150 ps | 116 ps | 124 ps |
+| coverage lines / branches | 90% | 99.5% / 98.4% | 99.5% / 98.4% |
+| mutants all / control | 26 of 30, 14 of 20 each | default draw 30/20 (R105); R103's draws `--seed 2` 30/20 and `--seed 3` 28/20 | default 29/20 (R90) |
 
-The R99 record (`runs/r99_revision_4_build.rst`) has the repair, its tests, the flow's repairs and the build's figures, the R98 record (`runs/r98_hunt_odds.rst`) the chances of a wrong-alignment lock, the R90 record (`runs/r90_functional_repairs_build.rst`) release 3.0's repairs and build, the R89 record (`runs/r89_slow_power_corner.rst`) the move to the slow power corner and the restated goal, and the R84 record (`runs/r84_release_build.rst`), R86 (`runs/r86_long_net_drivers.rst`), R83 (`runs/r83_middle_drop.rst`), R78, R75, R74 and R73 the word clock's and the gated RTL's history.
+The R105 record (`runs/r105_release_build.rst`) has release 4.0's build and figures, the R104 record (`runs/r104_signature_build.rst`) the first build of the signature RTL and the repairs of the routed repair and the tree stage that it called for, the R103 record (`runs/r103_mutant_cases.rst`) the bench's cases for the mutant survivors, the R99 record (`runs/r99_revision_4_build.rst`) the gearbox repair, its tests and the full-data layout, the R98 record (`runs/r98_hunt_odds.rst`) the chances of a wrong-alignment lock, the R90 record (`runs/r90_functional_repairs_build.rst`) release 3.0's repairs and build, and R89, R86, R84, R83, R78, R75, R74 and R73 the word clock's and the gated RTL's history.
+The hand-off views of release 4.0 are listed with their checksums in `runs/r105_handoff_manifest.txt`, and the risk report's lines in `runs/r105_risk_report_slow.txt` and `runs/r105_risk_report_fast.txt`.
 
 ## Power
 
 Sign-off measures power at the slow corner, on the bench's workload run.
-`make power-record` groups it by unit, clock tree and pad group, and takes register load shares, SRAM accesses and bus toggles from its own trace of the workload run on the RTL (`runs/r90_power_record.txt`; R65's picture in `runs/r65_power_picture.rst`).
+`make power-record` groups it by unit, clock tree and pad group, and takes register load shares, SRAM accesses and bus toggles from its own trace of the workload run on the RTL (`runs/r105_power_record.txt`; R65's picture in `runs/r65_power_picture.rst`).
 
-| group (R90, slow corner) | mW | share |
+| group (R105, slow corner) | mW | share |
 |---|---|---|
-| twelve analog pads | 81.000 | 43.0% |
-| front end (21.600 from its Liberty view's leakage and 24.000 from sign-off's `power.macro_mw`) | 45.739 | 24.3% |
-| four links | 25.279 | 13.4% |
-| output bus pads | 20.300 | 10.8% |
-| `word_clk` tree, 1,325 cells (941 leaf buffers 6.805 mW) | 8.656 | 4.6% |
-| `out_clk` tree, 538 cells | 3.549 | 1.9% |
-| all else | 3.635 | 1.9% |
-| total, `power_mw` | 188.158 | |
+| twelve analog pads | 81.000 | 42.9% |
+| front end (21.600 from its Liberty view's leakage and 24.000 from sign-off's `power.macro_mw`) | 45.726 | 24.2% |
+| four links | 25.523 | 13.5% |
+| output bus pads | 20.300 | 10.7% |
+| `word_clk` tree, 1,510 cells (965 leaf buffers 7.043 mW) | 9.249 | 4.9% |
+| `out_clk` tree, 529 cells | 3.431 | 1.8% |
+| all else | 3.685 | 2.0% |
+| total, `power_mw` | 188.914 | |
 
-All flops and latches take 21.96 mW.
-R99 was not grouped this way; sign-off gave it 189.28 mW in all and 41.96 mW of core power, with 22.31 mW in sequential cells.
+All flops and latches take 21.93 mW.
+The `word_clk` tree has 185 cells more than R90's, 70 of them the tree stage's trim, and takes 0.59 mW more.
 Each analog pad's 6.750 mW lies on its open `padres` pin, to which the analysis gives the timer's default activity of 1e8 toggles a second, and none on the analog nets themselves; with the front end's 24 mW counted twice, these figures are not the chip's.
-R84's power record (`runs/r84_power_record.txt`) gives the typical corner's figures of the same flow before the repairs: `word_clk` tree 10.51 mW, `out_clk` tree 4.24 mW and flops 25.81 mW.
+R90's power record (`runs/r90_power_record.txt`) gives release 3.0's figures, and R84's (`runs/r84_power_record.txt`) the typical corner's figures of the same flow before revision 3.0's repairs: `word_clk` tree 10.51 mW, `out_clk` tree 4.24 mW and flops 25.81 mW.
 
 ## Bench
 
 The bench (`tb/`, the model and the front end's model) follows revision 3.0's functional repairs and revision 4.0's hunt, with a case for each, and its idle words change every cycle, so that a hunting link, which counts only new data toward lock, locks before the camera's first frame.
 The frame_lock run sends each link blanking of two or three words from the release of `rst_n`, at a bit phase whose first passing window is the sequence's wrong one, and no link may lock, count or write during it.
+It also makes each link hunt 18 times from a loss of lock with a failing frame after two passing ones, at every number of bits held from 36 to 53, with frames after the failure that repeat the signatures of those before it, and the link must lock on exactly the 16th frame after the failure.
+The alignment run steps the wire a quarter bit eight times on words without data, and every link's frozen `CDR_FREQ` must then read alike.
 In every run and every cycle it compares each output that the interface defines: `out_data` and `out_valid` on every `out_clk` cycle, with `out_data` holding the last word sent while `out_valid` is low; `irq` at every `word_clk` edge; `spi_miso` at every bit while `spi_cs_n` is low; and each link's back-channel bit and DAC code at every `word_clk` edge, against a reference that keeps every timing that an SPI access, a frame-sync edge or a link reset allows.
 The interface names the cycles that it leaves free, and the bench leaves only those.
 Each reset alone (`rst_n`, each link's software reset and the output-path software reset) is met in mid-traffic by an access in its first cycle after the reset ends, exact to the cycle against the model, and by one in the cycle before, which must be refused.
 
 | check (RTL, `signoff run --only`) | bar | result |
 |---|---|---|
-| runs | at most 12 | 12, all pass (9.0 s of simulation) |
-| coverage lines / branches | 90% | 99.5% / 98.4% (R101) |
-| mutants, default draw | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (R101) |
-| mutants, `--seed 2` | same | 30 of 30, **19 of 20** (R102) |
-| mutants, `--seed 3` | same | 27 of 30, **19 of 20** (R102) |
-| mutants, `--seed 4` | same | 28 of 30, 20 of 20 (R102) |
+| runs | at most 12 | 12, all pass (9.7 s of simulation in R105) |
+| coverage lines / branches | 90% | 99.5% / 98.4% (R105, R106) |
+| mutants, default draw | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (R105, R106) |
+| mutants, `--seed 2` | same | 30 of 30, 20 of 20 (R103) |
+| mutants, `--seed 3` | same | 28 of 30, 20 of 20 (R103) |
+| mutants, `--seed 4` | same | 28 of 30, 20 of 20 (R102, on the bench before R103's cases) |
 
-The default draw and coverage are CI's on main (R101), and the other three draws ran on main at f446911 with 3 jobs each (R102).
-Two control mutants of revision 4.0's gearbox survive, and the bench has no case for either yet: a failing frame in hunt that leaves the count at 2 instead of 0 (`frame_gearbox.v:132`, `--seed 2`), and the first passing frame after a failure counted only when its signature differs from the previous one's (`first_passing` stuck at 0, `frame_gearbox.v:69`, `--seed 3`).
-The other survivors are registers never reset, a gate's test enable that only scan shift exercises, and one comparison bit of a phase loop, as in R95; R67's record (`runs/r67_mutant_draws.rst`) explains the first kind.
+The default draw and coverage are sign-off's in R105 and CI's dry run on main (R106); R103's draws ran on the bench with its new cases with 3 jobs each.
+The cases of R103 catch the two control mutants of revision 4.0's gearbox that R102 left (`frame_gearbox.v:132`, one bit of the hunt count's next value inverted, and `frame_gearbox.v:69`, `first_passing` stuck at 0) and R95's survivor in link 2's phase loop (`phase_loop.v:44`).
+The survivors left are registers never reset and a gate's test enable that only scan shift exercises; R67's record (`runs/r67_mutant_draws.rst`) explains the first kind.
 
 ## Release 2.1
 
@@ -141,25 +145,19 @@ Revision 3.0's spare plan is revision 2.0's: islands on a 200 um pitch and besid
 
 ## Status
 
-R99, the layout of revision 4.0 as it stood at 8bb53b2, passed every check of sign-off but `gatesim` and `faults`, with the command's two faults open, and met every goal of the revision.
-- `gatesim`: the frame_lock run failed at one of its gate-level seeds on the bench's own check of the wire position ("wire position of link 1: 657160.07 bits, but 18777 frames sent"), because a phase jump that an earlier case wrote was not counted. The bench now writes every jump through one function that counts it, and its position matched the front end's model at that seed and at the default one.
-- `faults`: five planted faults of the floorplan check have no passing baseline while the check fails on R99's starting utilization (52.8% against 52%), and the two of the clock report none while the report fails.
-- The floorplan check failed on utilization only. Revision 4.0's three 26-bit registers and comparators in each link added 17,814 um2 of synthesized cells to an outline that is held, and main's RTL keeps 8-bit signatures instead, whose starting utilization is 52.3% in CI's floorplan check (R101), within the check's bound.
-- The tree stage's verdict failed on skew, 0.389 ns against 0.3 ns, and the clock report on 6 of 72 taps, up to 0.135 ns; the routed word clock met its budgets (2.181 / 0.370 / 0.578 ns on both extractions).
-Of the other own checks R99 passed the netlist reset simulation, scan shift through four chains, the drop at the front end's straps, capture-mode timing and the density windows.
-R99's clone was resumed after the flow stopped twice in the tree stage and once in the finishing stages, and those repairs are on main (`runs/r99_revision_4_build.rst`).
-
-Main's RTL, revision 4.0 with signatures, has no layout, so it is not signed off; its bench, unit benches and CI pass (R101: CI from a clean clone of 7a03469 with an empty home, 1,206 s).
-Release 3.0 (R90, R91) stays the last recorded layout, and its open items were the clock report's per-tap estimate on 3 of 72 taps and the faults planted for it.
+Release 4.0 (R105) passed 28 checks of sign-off and met every goal of the revision, with three items open, each on its row of `signoff/pending`.
+Of the own checks it passed the netlist reset simulation, the floorplan check, scan shift through four chains, the tree stage's verdict, the drop at the front end's straps, capture-mode timing and the density windows, and failed the clock report on its per-tap estimate only.
+The routed word clock met its budgets on both extractions (2.227 / 0.286 / 0.503 ns at the slow corner on sign-off's), and 9 of its 73 taps lie 0.050 to 0.160 ns later than the tree stage's estimate, all in the lower band's east half and on link 3's SRAM write clocks but two.
+R104, the first build of the signature RTL, had failed slew on three one-load nets across SRAM rows, slow setup at +0.166 ns and the word clock's skew (0.395 ns at the tree stage, 0.409 ns routed), which the routed repair's buffer and margin (70316fb) and the tree stage's trim on the clock report's estimate (d024fb7) repaired (`runs/r104_signature_build.rst`).
+CI's dry run from a clean clone of 4144251 with an empty home passed in 1,355 s (R106).
 
 Open, each in `signoff/pending` with its figure where sign-off names it:
 
-- `clock_report`: the per-tap estimate (R90: 3 of 72 taps; R99: 6 of 72 taps, up to 0.135 ns), and on R99 the tree stage's skew.
+- `clock_report`: the per-tap estimate (R105: 9 of 73 taps, up to 0.160 ns; R90: 3 of 72 taps).
 - `faults:word_clk_tap_late` and `faults:word_clk_far_tap_sized`: no passing baseline while the clock report fails.
-- The two rows of the command's faults, with the project's own check that stands in (tried again with signoff 1.6d on R90's database in R97, where they fail as before):
+- The two rows of the command's faults, with the project's own check that stands in (tried again with signoff 1.6d in R97 and in R105, where they fail as before):
   - `routing:top_layer`: the check counts the 60 port nets, which reach TopMetal2 only at the kit's bond pads, as signal routing above Metal5; the floorplan check shows every signal and clock wire on Metal1 to Metal5.
   - `parasitics`: the check counts the 12 analog nets, which have no timing, as loaded nets without parasitics, because the analog supplies are special wiring, which the extraction does not carry. The flow's read-back of the analog wires and LVS stand in.
-- A layout of main's RTL, with its sign-off at every level.
 
 The handed-over constraints are written from `constraints/` for the routed design, with every clock propagated and the flow's switches resolved (`scripts/handoff_sdc.tcl`), and each file read alone gives the same constraints as sign-off reads (integration notes, Hand-off views).
 A clock gate's test enable tied low fails the scan shift check (`tests/faults/clock_gate_test_enable_low.tcl`).
@@ -171,11 +169,14 @@ Weaknesses that stay:
 - Blanking of four or more words can still lock a link at a wrong alignment, about one random sequence of four words in 30 million, and blanking that carries a counter far more often, 8.8e-4 of link-ups for a 2-bit counter in the lowest pixel bit (R98, with the full data; signatures only lower these figures). A count of recent data cannot tell such cycles from a camera's data.
 - Two frames with different data share a signature once in 256, which holds one of them back from the count; a flat test pattern whose frame, line and blank words share signatures locks only at the frame's edges.
 - The frame_lock run's repeated-blanking case reaches the sequence's wrong window first only while the bench's wire position equals the front end's model's, which no port shows; it was compared with the model's own position at two seeds outside the bench, and the case's old-gearbox failure shows the links locking, not where.
-- Revision 4.0's signature RTL has no layout: its synthesized area, placement, tree and timing are judged only through placement in CI, and R99's figures are those of the full-data RTL.
+- Release 4.0's starting utilization over the L is 52.3%, at the floorplan check's tolerance of 0.3 points over the requirements' 52%, because the outline is held from the first synthesis (51.9%) while the RTL has grown; more logic needs a larger core.
+- The placer puts link 3's line writer and frame decoder on both sides of the lower SRAM row (R104: 98 and 35 cells in the lower band, 68 and 24 south of the row), and the slowest paths (+0.317 ns in R105) and the nets that the routed repair buffers for slew run across it.
+- The tree stage's trim pads on one fresh global route, and a net that crosses an SRAM row can route with half or twice the wire in another (R104: 50 against 122 fF), so the tree stage's skew is only as good as that route; the lower band's east half still routes up to 0.16 ns later than its estimate.
 - The bench's idle words change every cycle, where R84's bench held them constant, so the workload's power and the load shares of the specification's gating table come from different stimuli; the share of the gearbox's signature registers (0.06%) is an estimate.
-- The bus registers' clock spread is 0.141 ns against 0.150 ns (R84: 0.079 ns).
-- The mutant draws leave two control mutants of the gearbox's hunt count alive (R102: a failing frame that leaves the count at 2, and `first_passing` stuck at 0), and registers never reset, a gate's test enable at its SCE pin and one bit of link 2's phase-loop comparison (R95, R102); none has a bench case yet.
-- On R99's placement the tree stage's estimate rose by 0.143 ns between two leaf passes with 41 cells added, which the cells cannot explain, and link 3's `frame` register lies on both sides of the lower SRAM row; neither was traced.
+- The bus registers' clock spread is 0.130 ns against 0.150 ns (R105; R84: 0.079 ns).
+- The mutant draws leave registers never reset and a gate's test enable at its SCE pin alive (R95, R103); the bench's quarter-bit steps catch link 2's phase-loop mutant in 4 to 6 of 8 steps, so a change of starting phase could let it pass.
+- After a loss of lock the specification (Line buffer) and the line writer wait for frame valid low before a frame starts, while the reference model starts a frame at the first word with frame valid; no bench case relocks inside a frame, so the two are never compared (R103).
+- On R99's placement the tree stage's estimate rose by 0.143 ns between two leaf passes with 41 cells added, which was not traced; R104's databases showed that the global route of a net across an SRAM row changes between the stage's steps (50 against 122 fF), which may explain it.
 - The tree-stage estimate misreads single long clock nets by up to 64% of their capacitance, and trunk branches over about 1 mm (R78: 0.22 ns estimated against 0.55 ns routed on one wire).
 - The echo cancellers' weight gates never close during the workload, so they cost their cells and padding there.
 - The line readers' pointers and the arbiter's bus data are not gated, because the `out_clk` tree takes no gate.
@@ -188,7 +189,7 @@ Weaknesses that stay:
 ## Use
 
 The test command, which CI runs, is `make test`.
-It runs the front end's view check, the unit benches, the four-state reset simulation on the RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks, the flow through detailed placement with its spare stage and gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain (1,206 s in the dry run R101).
+It runs the front end's view check, the unit benches, the four-state reset simulation on the RTL, sign-off's lock, design, rebuilt, bench, mutants and coverage checks, the flow through detailed placement with its spare stage and gates, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation through every chain (1,355 s in the dry run R106).
 
 | command | what it does |
 |---|---|
@@ -201,7 +202,8 @@ It runs the front end's view check, the unit benches, the four-state reset simul
 | `make floorplan-check` | the project's check of the placed floorplan and the spare plan |
 | `make picture` | the placement picture |
 | `make scan-check`, `make reset-check` | scan shift through every chain; four-state reset simulation on RTL and netlist |
-| `make clock-estimate` | the flow through the tree stage and the word clock per tap on the tree stage's estimate, judged against 2.3 ns of insertion and 0.3 ns of skew |
+| `make clock-trim` | the flow through the tree stage, with its leaves padded again in a session of their own on the clock report's fresh estimate |
+| `make clock-estimate` | the flow through the tree stage's trim and the word clock per tap on the tree stage's estimate, judged against 2.3 ns of insertion and 0.3 ns of skew |
 | `make eco` | the flow through routing and the routed repair stage on the flow's extraction |
 | `make clock-report` | the word clock's taps, insertion, skew and derated spread on the routed database against the tree stage's estimate, and the bus lag |
 | `make sealed-gds` | the flow through routing, the GDS with seal ring and fill |
