@@ -895,6 +895,14 @@ Area is the placed standard-cell area, or its share of the core less the front e
      - not routed
      - not run
      - as R17
+   * - R107
+     - CI from a clean clone of 0b2d4ce, release 4.0's documents and records, with an empty home (1,282 s), passed
+     - as R18
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - as R17
 
 R02 is the first run of the top-level bench and has no layout figures, nor has R32.
 R33a and R33b ran in the build folder of a working copy and are recorded in ``runs/r33_analog_supplies.rst``.
